@@ -1,0 +1,163 @@
+======================================
+Senigallia-RXC Design Specification
+======================================
+
+1 Design
+========
+
+Senigallia-RXC is the header-data split receive coalescer of a 2x400G
+SmartNIC, built in ASAP7. The parser hashes flows to eight identical slices.
+Each slice strips the header of every TCP segment, writes the payload into
+the flow's 4 KB host page at its write offset, writes the header into a
+128-byte slot of the page's header block, and issues 64-byte masked host
+writes. A closed page produces a completion. The top merges the writes of
+each group of four slices onto two 512-bit AXI4 write masters, merges the
+completions onto one link, hands out free pages from one host ring per group,
+holds the register port, and carries the 576-bit transmit bus through two
+register stages. What is seen at the ports is given in the Senigallia-RXC
+Interface Specification.
+
+The block has two levels. The slice (``rxc_slice``) is hardened once and
+placed eight times, and the top (``rxc_top``) holds the slices and its own
+logic.
+
+2 Slice
+=======
+
+2.1 Units
+---------
+
+The data flow runs north to south through the units listed below.
+
+==================  ==========================================================
+Unit                Job
+==================  ==========================================================
+``rxc_ingress``     Skid register, segment framing, header and payload byte
+                    ranges of each beat, header checks, acceptance
+``rxc_flow_ctx``    Flow contexts and page-fill descriptors, sequence check,
+                    the same-flow update, page flips, idle sweep, flow init
+``rxc_page_queue``  Eight prefetched pages in flip-flops
+``rxc_rotate``      Rotation of the payload to the write offset, residue
+``rxc_hdr_pack``    Header staging in 32 slots of 128 bytes
+``rxc_egress``      Egress queue, 64-byte write assembly, response counting,
+                    completion release
+==================  ==========================================================
+
+2.2 Memories
+------------
+
+Each slice holds the ten macros below, each behind an ``rxc_ram_*`` wrapper.
+
+==================================  =====  ===================================
+Macro                               Count  Content
+==================================  =====  ===================================
+``fakeregfile_128x64`` (1R1W)       2      Flow contexts, flows 0-127, 128-255
+``fakeregfile_128x64`` (1R1W)       2      Page-fill descriptors, same split
+``fakeram7_64x256`` (single port)   2      Header staging, 32-byte words
+``fakeregfile_64x64`` (1R1W)        4      Egress queue, 256 bits wide
+==================================  =====  ===================================
+
+A flow context holds the expected sequence (32 bits), the page's byte count
+(12 bits), the time stamp (16 bits), and the flags ``synced`` and ``open``. A
+page-fill descriptor holds the page number (52 bits) and the page's segment
+count (5 bits). A page never stays open at 4,096 bytes, so 12 bits of byte
+count serve.
+
+2.3 Context pipeline
+--------------------
+
+The context pipeline has no stall. Back-pressure acts only at the ingress,
+which takes a beat when every unit behind it has room for all beats in flight
+(by credit), the page queue holds at least 4 pages and ``ctl_enable`` is set.
+
+A beat moves through three stages:
+
+- **A** (accept). On a segment's first beat the flow index addresses both
+  tables, whose macros are read at the end of the cycle.
+- **D** (read). The macros drive their data, which is registered at the end of
+  the cycle. The macro's clock-to-output (218 ps, 240 ps with its derate) is
+  spent here and never in the loop.
+- **U** (update). The running state of the beat's flow (byte count, page
+  number, segment count, expected sequence, flags) is held in the update
+  register. A first beat loads it from the registered read, or by bypass, and
+  later beats of the segment update it in place.
+
+The bypass serves the state that the macro read may have missed. When a first
+beat enters U, its flow is compared with the flow in U in the cycle before
+(a back-to-back segment of one flow) and with the two write-back stages
+**W1** and **W2** that are still on their way into the macros. The newest
+match wins; with no match the registered read is used. A sweep or init
+write-back in W1 or W2 is compared in the same way.
+
+The same-flow update is one cycle. In U the byte count, taken from the update
+register or the bypass, is added to the beat's payload bytes in a 13-bit add.
+Its carry (a sum of 4,096 or more) marks the page boundary, selects the
+queue's head page as the next page and pops the queue. The sequence check
+(S against the expected sequence) and the open-page test act on a first beat
+in the same cycle. A page is closed in U by a carry, an out-of-sequence
+first beat, or the sixteenth segment's last beat, and a close passes a
+completion request down the data pipeline behind the page's last data. At a
+segment's last beat the state is written back through W1 and W2.
+
+The sweep uses the read port in cycles when A holds no first beat. Its read
+comes back one stage later, in step with U. It closes a page only when its
+flow is not in A, D, U, W1 or W2, and U makes no write-back and no close in
+that cycle; otherwise it moves on and returns in its next round. A
+``FLOW_INIT`` request takes the sweep's place and waits for the same
+conditions, after which ``ctl_ack`` is raised.
+
+2.4 Data path
+-------------
+
+The header of a segment occupies its first beats and needs no rotation:
+byte ``b`` of the segment is byte ``b`` of the slot. The ingress writes each
+header word (32 bytes) into a staging slot, and word ``k`` goes to macro
+``k mod 2``. A line read takes one word from each macro, and a one-word write
+buffer lets a read use both macros while a write waits. A dropped segment's
+words are abandoned.
+
+The payload is rotated by ``(o - H) mod 32`` bytes, where ``o`` is the flow's
+byte count at the segment's start, in two stages (16 bytes, then bytes). The
+rotation is the same on both sides of a page boundary, because 4,096 is a
+multiple of 32. The residue of each beat completes the next half-line, and
+the last residue of a segment is flushed at its end, so no segment's bytes
+wait for another segment. Each 32-byte half-line with its byte mask enters the
+egress queue.
+
+2.5 Egress and completions
+--------------------------
+
+The egress issues one 64-byte write a cycle on ``wr_*``. It merges two
+half-lines of one line into one write, and reads header lines from staging.
+Writes, header lines and completion requests leave in the order in which U
+made them, so a completion request reaches the egress head only after every
+write of its page has been issued.
+
+At that point the egress records, for each master, how many writes it has
+issued. The completion is released when each master's count of responses
+reaches its record. Each master also keeps an in-order queue of the page that
+each outstanding write belongs to, so an error response marks the completion
+of that page alone.
+
+3 Top
+=====
+
+The top's units are listed below.
+
+=====================  =======================================================
+Unit                   Job
+=====================  =======================================================
+``rxc_group_merge``    One allocator a group grants up to two different slices
+                       a cycle, one to each master
+``rxc_cpl_merge``      Round-robin merge of eight completion streams
+``rxc_page_dist``      Hands each page of a ring to the emptiest slice
+``rxc_csr``            Register port, its crossing to ``core_clk``, core
+                       registers
+``rxc_tx_pipe``        Two register stages on the transmit bus
+``rxc_reset_sync``     Reset synchronizers
+=====================  =======================================================
+
+The register block crosses a request to ``core_clk`` by a toggle handshake
+through two-stage synchronizers and answers it after the core side has
+applied it. Each reset is also synchronized into the other domain, and while
+either is asserted both ends of the handshake are held cleared.
