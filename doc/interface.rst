@@ -366,8 +366,9 @@ reset values. While the core domain is in reset, ``rxN_tready``,
 access to a ``reg_clk`` register behaves as usual, and an access to a core
 register is acknowledged with ``csr_error`` and has no effect.
 
-After the release each slice sets every flow to unsynced, which takes 128
-cycles, and then takes beats again once it holds 4 pages and ``CTRL.ENABLE``
+``STATUS`` bit 0 and the error answer to core registers last for up to 4
+``reg_clk`` cycles after ``core_rst_n`` rises. After the release each slice
+sets every flow to unsynced, which takes 128 cycles, and then takes beats again once it holds 4 pages and ``CTRL.ENABLE``
 is set. Responses to writes issued before a core reset must never arrive
 after it, so the host's write slaves, and the partners on the completion and
 page links, must be reset with ``core_rst_n``.
@@ -377,8 +378,10 @@ page links, must be reset with ``core_rst_n``.
 
 ``reg_rst_n`` alone clears the ``reg_clk`` side of the register block.
 ``csr_ack`` is low while it is asserted, and the core domain goes on with its
-traffic and keeps its registers. An access that was in progress when either
-reset was asserted is not acknowledged, and has taken effect at most once.
+traffic and keeps its registers. An access that was in progress when
+``reg_rst_n`` was asserted is not acknowledged. An access to a core register
+that was in progress when ``core_rst_n`` was asserted is acknowledged with
+``csr_error``. In both cases a write has taken effect at most once.
 
 7.3 Minimum length and timing
 -----------------------------

@@ -161,3 +161,78 @@ The register block crosses a request to ``core_clk`` by a toggle handshake
 through two-stage synchronizers and answers it after the core side has
 applied it. Each reset is also synchronized into the other domain, and while
 either is asserted both ends of the handshake are held cleared.
+
+4 Clocks and modes
+==================
+
+The block has two clocks and two modes, listed below. The targets are at the
+slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation on cells and nets,
+and 10% on the macros, which have only a typical timing view. Hold is also
+checked at the fast corner.
+
+=============  ======  ==========  =================  ==============  ========
+Clock          Mode    Period      Setup uncertainty  Hold uncert.    Relation
+=============  ======  ==========  =================  ==============  ========
+``core_clk``   func    694.44 ps   20.9 ps (3%)       8 ps            --
+``reg_clk``    func    4,000 ps    120 ps (3%)        8 ps            async
+every clock    shift   5,000 ps    150 ps (3%)        8 ps            --
+=============  ======  ==========  =================  ==============  ========
+
+B0 raises ``core_clk`` to 1.5 GHz (666.67 ps, 20.0 ps of setup uncertainty).
+The RTL is pipelined for 666.67 ps so that B0 needs only sizing, threshold
+swaps and buffers.
+
+``core_clk`` enters at the centre of the south edge and runs along the band
+under the slices to each slice's clock pin and to the band's registers. The
+top's tree is balanced against the slices' insertion delay as their timing
+views give it. The macros' clock pins are on the register tree.
+
+5 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain (``rxc_reset_sync``). The logic behind it uses
+the synchronized reset as a synchronous reset, because the library's scan
+flip-flops have no asynchronous clear. Every ready and valid output is gated
+by the synchronized reset, so that no port takes a transfer while its logic
+is in reset. In test mode the synchronizer is bypassed and the reset pin
+drives the logic directly.
+
+The minimum reset length of 40 ns covers two ``reg_clk`` cycles of the
+synchronizers in the register clock domain, the synchronizers of each reset
+into the other domain, and the slices' own reset pipeline, with margin.
+
+6 Scan
+======
+
+Every flip-flop but the synchronizers is replaced by its scan twin. The
+chains are per clock domain. A slice has 16 chains of at most 1,000
+flip-flops, stitched by location after the first global placement. The top
+joins chain ``i`` of the eight slices in series between ``scan_in[i]`` and
+``scan_out[i]`` (``i`` from 0 to 15), holds its own ``core_clk`` registers in
+chains 16 to 23 and its ``reg_clk`` registers in chain 24. Clock gates take
+``test_mode`` as their test enable. No chain ends on a synchronizer's first
+stage. The scan order is written by the flow and is frozen for the ECO.
+
+7 Power
+=======
+
+The static IR-drop limit of 2.5% a rail is shared as 0.5% in the slice and
+2.0% in the top, since the drops of the two levels add. The macros are
+counted at 1.2 mW for each 1R1W macro and 2 mW for each single-port macro,
+which is 13.6 mW for the ten macros of a slice and 108.8 mW for the block.
+
+The slice has M1 rails and M5 straps, and its supply pins are on M5. The top
+adds an M6 and M7 mesh over the slices and an M8 and M9 mesh fed from bumps.
+Each rail has its own bump grid at a 50 um pitch, and each bump is modelled
+as several feed points on the M9 straps under its 16 um pad.
+
+8 ECO
+=====
+
+A0 tapes out at 1.44 GHz. B0 is a script on A0's routed databases that raises
+``core_clk`` to 1.5 GHz by resizing, threshold swaps, buffers and moved
+standard cells. It touches at most 5% of the instances of each level and adds
+at most 1%, keeps A0's clock-tree cells, their sizes and places, and leaves
+function, floorplan, macros, pins, power grid and scan order as they are. One
+slice ECO serves all eight placements.

@@ -1,0 +1,168 @@
+=================================
+Senigallia-RXC Design Review
+=================================
+
+1 Result
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second reading of the plan followed. Each
+finding below is a failing case worked through the plan, with the fix that
+was made to the specification and the test or run that covers it. Slice
+bench runs are named ``slice:NAME`` and top bench runs ``top:NAME``, after
+their ``+test=`` argument.
+
+2 Findings of the first review
+==============================
+
+The first review found the ten faults listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With only slice 2 requesting, both masters' arbiters grant it in one
+       cycle, so the write goes out twice and the extra response releases a
+       completion early.
+     - high
+     - One allocator a group grants at most two different slices a cycle,
+       one to each master.
+     - ``top:one_slice``, ``top:group``: every host write is checked once
+       against the expected image.
+   * - 2
+     - One acknowledge pulse cannot order completions behind writes on two
+       masters. A write on master 1 is still open when master 0's responses
+       reach the count, and two responses in one cycle lose a pulse. Errors
+       pass as success.
+     - high
+     - ``wr_master`` on the write handshake, ``wr_ack`` and ``wr_err`` per
+       master, per-master issue counts recorded at each completion, error
+       flag and counter.
+     - ``slice:responses``, ``top:bresp``, message model.
+   * - 3
+     - Sixteen slots a flow wrap inside one page. Flow 7 with 66-byte headers
+       and 200-byte payloads fits 20 segments in a page, and segment 17
+       overwrites the header of segment 1.
+     - high
+     - A page closes at its sixteenth segment, with a 5-bit segment count.
+       Header blocks are per page (finding 11).
+     - ``slice:slots``, message model.
+   * - 4
+     - A flow's last page never completes when the flow goes quiet, and every
+       idle flow holds a page.
+     - high
+     - ``IDLE_TIMEOUT`` register and a sweep of the flow contexts in cycles
+       with no segment start.
+     - ``slice:idle``.
+   * - 5
+     - One write a cycle is too few for short segments. 66-byte headers and
+       30-byte payloads of different flows need 4 writes in 3 beats. Four
+       slices with MTU segments need 2.13 writes a cycle against the
+       group's 2.
+     - high
+     - No second write port, because the group's two masters limit the
+       block's rate anyway and a header port would add about 640 pins a
+       slice. The sustained workload, the short-segment rate and the group
+       limit are stated in the Interface Specification, section 8.
+     - ``slice:workload`` (``beats_per_kcycle``), ``slice:short``,
+       ``top:group``.
+   * - 6
+     - Header staging by slot parity stalls: alternating 66-byte and 54-byte
+       header-only segments put every long header in one macro.
+     - high
+     - Word k of the header stream goes to macro k mod 2, with a one-word
+       write buffer.
+     - ``slice:hdr_alt``: ``in_tready`` never falls.
+   * - 7
+     - An empty page queue at a flip is seen too late, with up to three beats
+       past the ingress.
+     - medium
+     - The ingress takes a beat only while the queue holds at least 4 pages.
+     - ``slice:starve``.
+   * - 8
+     - A reset of one domain breaks the register handshake: after
+       ``core_rst_n`` alone the core side repeats the last write, and a
+       write issued during the reset is acknowledged and never applied.
+     - high
+     - Each reset is synchronized into the other domain and clears both ends
+       of the handshake. A core register access during a core reset is
+       answered with ``csr_error``. During ``reg_rst_n`` nothing is
+       acknowledged. Minimum reset length of 40 ns.
+     - ``top:core_reset``, ``top:reg_reset``, ``top:reset_cycles``,
+       ``top:both_resets``.
+   * - 9
+     - A slice outline set at first synthesis ends at 74% once scan and hold
+       buffers are added.
+     - medium
+     - Utilization is measured on the placed design and the outline is sized
+       from the synthesized area with that growth.
+     - The floorplan check in CI (``make check-floorplan``).
+   * - 10
+     - The top cannot hold its IR-drop share with one feed point a bump at a
+       50 um pitch shared by both rails.
+     - medium
+     - Each rail has its own 50 um bump grid, each bump modelled as several
+       feed points. The drop is shared as 0.5% in the slice and 2.0% in the
+       top.
+     - Sign-off ``ir`` at both levels.
+
+3 Findings of the second reading
+================================
+
+The second reading found the five cases listed below. All were settled in the
+specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A flow at full rate with 54-byte headers and 1,460-byte payloads fills
+       a page every 94 ns, so with two halves of 16 slots a flow, page C
+       overwrites page A's headers while A's completion may still wait for
+       its responses.
+     - high
+     - Each page has its own block of 16 slots, chosen by the low
+       ``HDR_BITS`` bits of its page number, so a block is reused only
+       after the host has returned its page.
+     - ``slice:slots``, message model.
+   * - 12
+     - The sweep reads flow 7 one cycle after a segment of flow 7 started,
+       sees the old time stamp and closes the page that the segment goes on
+       writing.
+     - high
+     - The sweep skips any flow in the pipeline or in write-back, and a
+       segment start sees the sweep's write-back through the bypass.
+     - ``slice:idle``, pipeline model.
+   * - 13
+     - The residue of a page closed at its sixteenth segment, or by the
+       sweep, is lost when it is carried into the next segment.
+     - high
+     - The residue is flushed at every segment's end and never carried.
+     - ``slice:slots`` (sixteen 101-byte payloads), ``slice:idle``.
+   * - 14
+     - A write error of flow A's open page is reported on flow B's
+       completion, which happens to be the only one waiting.
+     - high
+     - Each master keeps an in-order queue of the page of every outstanding
+       write, and an error marks that page's completion only.
+     - ``slice:responses``, ``top:bresp``, message model.
+   * - 15
+     - After a core reset in mid-traffic, old responses held at the host
+       side are counted against new writes and release new completions
+       early.
+     - high
+     - ``core_rst_n`` also resets the host's write slaves and the link
+       partners (Interface Specification, section 7.1).
+     - ``top:core_reset`` with responses pending at assertion.

@@ -1,0 +1,265 @@
+// ============================================================================
+// rxc_group_merge.sv
+// Four slices' writes onto two AXI4 write masters
+// ============================================================================
+
+module rxc_group_merge #(
+  parameter bit GROUP = 1'b0
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+
+  // Slices of the group
+  input  logic [3:0]           slice_wr_valid,
+  output logic [3:0]           slice_wr_ready,
+  output logic [3:0]           slice_wr_master,
+  input  logic [3:0][57:0]     slice_wr_addr,
+  input  logic [3:0][511:0]    slice_wr_data,
+  input  logic [3:0][63:0]     slice_wr_strb,
+  output logic [3:0][1:0]      slice_wr_ack,
+  output logic [3:0][1:0]      slice_wr_err,
+
+  // Masters
+  output logic [1:0]           m_awvalid,
+  input  logic [1:0]           m_awready,
+  output logic [1:0][63:0]     m_awaddr,
+  output logic [1:0][7:0]      m_awlen,
+  output logic [1:0][2:0]      m_awsize,
+  output logic [1:0][1:0]      m_awburst,
+  output logic [1:0][2:0]      m_awid,
+  output logic [1:0]           m_wvalid,
+  input  logic [1:0]           m_wready,
+  output logic [1:0][511:0]    m_wdata,
+  output logic [1:0][63:0]     m_wstrb,
+  output logic [1:0]           m_wlast,
+  input  logic [1:0]           m_bvalid,
+  output logic [1:0]           m_bready,
+  input  logic [1:0][2:0]      m_bid,
+  input  logic [1:0][1:0]      m_bresp
+);
+
+  localparam int SLICES     = 4;
+  localparam int WRITE_BITS = 2 + 58 + 64 + 512;
+  localparam int GATE_BITS  = 64;
+  localparam int GATES      = (WRITE_BITS + GATE_BITS - 1) / GATE_BITS;
+
+  // --------------------------------------------------------------------------
+  // Allocator
+  // --------------------------------------------------------------------------
+
+  // The grants reach 636 bits of each master and return to the slices as
+  // wr_ready in the same cycle, so each is a flat sum of products over a
+  // one-hot pointer rather than a search in round-robin order.
+  logic [SLICES-1:0]      pointer;
+  logic [1:0]             available;
+  logic [SLICES-1:0]      first;
+  logic [SLICES-1:0]      second;
+  logic [1:0][SLICES-1:0] grant;
+  logic [SLICES-1:0]      last;
+  logic [1:0]             skid_valid;
+
+  assign available = ~skid_valid;
+
+  // Requests ahead of slice k when the round starts at slice start
+  function automatic logic [1:0] ahead(logic [SLICES-1:0] request, int start, int k);
+    logic none;
+    logic one;
+    none = 1'b1;
+    one  = 1'b0;
+    for (int step = 0; step < SLICES - 1; step++) begin
+      if (step < ((k - start + SLICES) % SLICES)) begin
+        one  = (one & ~request[(start + step) % SLICES]) | (none & request[(start + step) % SLICES]);
+        none = none & ~request[(start + step) % SLICES];
+      end
+    end
+    return {one, none};
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      first[k]  = 1'b0;
+      second[k] = 1'b0;
+      for (int start = 0; start < SLICES; start++) begin
+        first[k]  = first[k] | (pointer[start] & ahead(slice_wr_valid, start, k)[0]);
+        second[k] = second[k] | (pointer[start] & ahead(slice_wr_valid, start, k)[1]);
+      end
+      first[k]  = first[k] & slice_wr_valid[k];
+      second[k] = second[k] & slice_wr_valid[k];
+    end
+  end
+
+  // Master 0 takes the first requester when it can, so the two grants of a
+  // cycle always name different slices.
+  always_comb begin
+    grant[0] = available[0] ? first : '0;
+    grant[1] = '0;
+    if (available[1]) begin
+      grant[1] = available[0] ? second : first;
+    end
+  end
+
+  // The round continues after the last slice granted
+  assign last = (|grant[1]) ? grant[1] : grant[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= 4'b0001;
+    end else if (|last) begin
+      pointer <= {last[SLICES-2:0], last[SLICES-1]};
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      slice_wr_ready[k]  = rst_n & (grant[0][k] | grant[1][k]);
+      slice_wr_master[k] = grant[1][k];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Master output stages
+  // --------------------------------------------------------------------------
+
+  logic [1:0][WRITE_BITS-1:0] selected;
+  logic [1:0][WRITE_BITS-1:0] out_write;
+  logic [1:0][WRITE_BITS-1:0] skid_write;
+  logic [1:0]                 aw_pending;
+  logic [1:0]                 w_pending;
+  logic [1:0]                 out_free;
+  logic [1:0]                 master_grant;
+
+  // One AND-OR level from the slices' write registers to each master
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      selected[m] = '0;
+      for (int k = 0; k < SLICES; k++) begin
+        selected[m] = selected[m] | ({WRITE_BITS{grant[m][k]}} & {k[1:0], slice_wr_addr[k], slice_wr_strb[k], slice_wr_data[k]});
+      end
+      master_grant[m] = |grant[m];
+      out_free[m]     = (!aw_pending[m] || m_awready[m]) && (!w_pending[m] || m_wready[m]);
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : gen_master
+
+    // Write on the ports, replaced once both channels are taken. The host's
+    // ready arrives late in the cycle, so it enables clock gates, each over
+    // 64 bits, instead of a multiplexer in front of every flip-flop.
+    logic [WRITE_BITS-1:0] out_next;
+
+    assign out_next = selected[m] | ({WRITE_BITS{skid_valid[m]}} & skid_write[m]);
+
+    for (genvar g = 0; g < GATES; g++) begin : gen_bank
+      localparam int LOW  = g * GATE_BITS;
+      localparam int HIGH = (LOW + GATE_BITS > WRITE_BITS) ? WRITE_BITS - 1 : LOW + GATE_BITS - 1;
+
+      logic            bank_clk;
+      logic [HIGH:LOW] bank;
+
+      rxc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (out_free[m]),
+        .test_enable (test_mode),
+        .gclk        (bank_clk)
+      );
+
+      always_ff @(posedge bank_clk) begin
+        bank <= out_next[HIGH:LOW];
+      end
+
+      assign out_write[m][HIGH:LOW] = bank;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        aw_pending[m] <= 1'b0;
+        w_pending[m]  <= 1'b0;
+      end else if (out_free[m]) begin
+        aw_pending[m] <= skid_valid[m] | master_grant[m];
+        w_pending[m]  <= skid_valid[m] | master_grant[m];
+      end else begin
+        aw_pending[m] <= aw_pending[m] & ~m_awready[m];
+        w_pending[m]  <= w_pending[m] & ~m_wready[m];
+      end
+    end
+
+    // Second entry, filled when a write is granted while the ports still
+    // hold the last one. It loads on every cycle in which it is empty, so
+    // its gates depend on registered state alone.
+    for (genvar g = 0; g < GATES; g++) begin : gen_skid_bank
+      localparam int LOW  = g * GATE_BITS;
+      localparam int HIGH = (LOW + GATE_BITS > WRITE_BITS) ? WRITE_BITS - 1 : LOW + GATE_BITS - 1;
+
+      logic            bank_clk;
+      logic [HIGH:LOW] bank;
+
+      rxc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (~skid_valid[m]),
+        .test_enable (test_mode),
+        .gclk        (bank_clk)
+      );
+
+      always_ff @(posedge bank_clk) begin
+        bank <= selected[m][HIGH:LOW];
+      end
+
+      assign skid_write[m][HIGH:LOW] = bank;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_valid[m] <= 1'b0;
+      end else begin
+        skid_valid[m] <= ~out_free[m] & (skid_valid[m] | master_grant[m]);
+      end
+    end
+
+    assign m_awvalid[m] = aw_pending[m] & rst_n;
+    assign m_wvalid[m]  = w_pending[m] & rst_n;
+    assign m_awid[m]    = {GROUP, out_write[m][WRITE_BITS-1 -: 2]};
+    assign m_awaddr[m]  = {out_write[m][WRITE_BITS-3 -: 58], 6'b0};
+    assign m_wstrb[m]   = out_write[m][575:512];
+    assign m_wdata[m]   = out_write[m][511:0];
+    assign m_awlen[m]   = 8'd0;
+    assign m_awsize[m]  = 3'd6;
+    assign m_awburst[m] = 2'd1;
+    assign m_wlast[m]   = 1'b1;
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Write responses
+  // --------------------------------------------------------------------------
+
+  logic [1:0] bready_q;
+  logic [1:0] response;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bready_q <= '0;
+    end else begin
+      bready_q <= '1;
+    end
+  end
+
+  assign m_bready = bready_q & {2{rst_n}};
+  assign response = m_bvalid & m_bready;
+
+  // The low two bits of bid name the slice within the group
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_wr_ack <= '0;
+      slice_wr_err <= '0;
+    end else begin
+      for (int k = 0; k < SLICES; k++) begin
+        for (int m = 0; m < 2; m++) begin
+          slice_wr_ack[k][m] <= response[m] & (m_bid[m][1:0] == k[1:0]);
+          slice_wr_err[k][m] <= response[m] & (m_bid[m][1:0] == k[1:0]) & m_bresp[m][1];
+        end
+      end
+    end
+  end
+
+endmodule
