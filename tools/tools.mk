@@ -14,3 +14,6 @@ EQCHECK      ?= eqcheck
 
 # Sign-off
 SIGNOFF      ?= signoff
+
+# Synthesis rules
+include tools/synth.mk
