@@ -1,0 +1,129 @@
+# ============================================================================
+# rxc_slice.toml
+# Sign-off configuration of the receive slice
+# ============================================================================
+
+include = "signoff/rxc_slice.limits.toml"
+design  = "designs/rxc_slice.json"
+
+[files]
+synth = "build/rxc_slice/synth/rxc_slice.v"
+def   = "build/rxc_slice/final/rxc_slice.def"
+gds   = "build/rxc_slice/final/rxc_slice.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rxc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rxc_slice_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the Senigallia-RXC Timing Budgets, section 4
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["in_*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["wr_valid"]
+modes      = ["func"]
+output_pct = [0, 55]
+
+[[timing.port]]
+name       = ["wr_addr*", "wr_data*", "wr_strb*"]
+modes      = ["func"]
+output_pct = [0, 35]
+
+[[timing.port]]
+name       = ["wr_ready", "wr_master"]
+modes      = ["func"]
+input_pct  = [0, 45]
+
+[[timing.port]]
+name       = ["wr_ack*", "wr_err*"]
+modes      = ["func"]
+input_pct  = [0, 35]
+
+[[timing.port]]
+name       = ["cpl_*"]
+modes      = ["func"]
+input_pct  = [0, 60]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = ["page_count*"]
+modes      = ["func"]
+output_pct = [0, 75]
+
+[[timing.port]]
+name       = ["page_*"]
+modes      = ["func"]
+input_pct  = [0, 45]
+output_pct = [0, 55]
+
+[[timing.port]]
+name       = ["ctl_*"]
+modes      = ["func"]
+input_pct  = [0, 65]
+output_pct = [0, 75]
+
+[[timing.port]]
+name       = ["core_rst_n"]
+modes      = ["func"]
+input_pct  = [0, 30]
+
+# Test ports in function, and every port in scan shift
+[[timing.port]]
+name       = ["*"]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+input_pct  = [0, 50]
+output_pct = [0, 60]
+
+# ----------------------------------------------------------------------------
+# Memories, typical view only
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches the chains after synthesis"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+mode = "func"
