@@ -1,0 +1,1942 @@
+// ============================================================================
+// rxc_slice_tb.sv
+// Self-checking testbench of the receive slice
+// ============================================================================
+
+module rxc_slice_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int REASON_FULL     = 0;
+  localparam int REASON_SEGMENTS = 1;
+  localparam int REASON_SEQUENCE = 2;
+  localparam int REASON_IDLE     = 3;
+  localparam int REASON_INIT     = 4;
+
+  localparam int PAGE_TAKEN     = 1;
+  localparam int PAGE_COMPLETED = 2;
+  localparam int PAGE_ABANDONED = 3;
+
+  localparam int CMD_SEGMENT   = 0;
+  localparam int CMD_CLOSE     = 1;
+  localparam int CMD_INIT      = 2;
+  localparam int CMD_CLOSE_ALL = 3;
+
+  localparam int REG_SEGMENTS     = 0;
+  localparam int REG_DROPPED      = 1;
+  localparam int REG_SEQUENCE     = 2;
+  localparam int REG_WRITE_ERRORS = 3;
+  localparam int REG_COMPLETIONS  = 4;
+  localparam int REG_PAGES        = 5;
+  localparam int REG_FLOW_INIT    = 6;
+
+  localparam int MAX_CYCLES      = 30000;
+  localparam int STALL_CYCLES    = 4000;
+  localparam int CTL_TIMEOUT     = 3000;
+  localparam int MAX_ERRORS      = 40;
+
+  // ==========================================================================
+  // Types
+  // ==========================================================================
+
+  typedef struct packed {
+    bit [31:0] id;
+    bit [7:0]  flow;
+    bit [7:0]  hdr;
+    bit [15:0] len;
+    bit [31:0] seq;
+    bit [15:0] gap;
+    bit [63:0] first_cycle;
+    bit [63:0] last_cycle;
+  } segment_t;
+
+  typedef struct packed {
+    bit [511:0] data;
+    bit [63:0]  mask;
+    bit [63:0]  last_cycle;
+  } line_t;
+
+  typedef struct packed {
+    bit [51:0] page;
+    bit [12:0] bytes;
+    bit [4:0]  segments;
+    bit [7:0]  flow;
+    bit [2:0]  reason;
+    bit        error;
+    bit [63:0] cycle;
+    bit [31:0] order;
+  } completion_t;
+
+  typedef struct packed {
+    bit [51:0] page;
+    bit        error;
+    bit [63:0] due;
+  } response_t;
+
+  typedef struct packed {
+    bit [2:0]  kind;
+    bit [7:0]  flow;
+    bit [2:0]  reason;
+    segment_t  seg;
+  } command_t;
+
+  typedef struct packed {
+    bit        write;
+    bit [3:0]  addr;
+    bit [31:0] wdata;
+  } ctl_op_t;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic [255:0] in_tdata = '0;
+  logic [31:0]  in_tkeep = '0;
+  logic [63:0]  in_tuser = '0;
+  logic         in_tlast = 1'b0;
+  logic         in_tvalid = 1'b0;
+  logic         in_tready;
+  logic         wr_valid;
+  logic         wr_ready = 1'b0;
+  logic         wr_master = 1'b0;
+  logic [63:6]  wr_addr;
+  logic [511:0] wr_data;
+  logic [63:0]  wr_strb;
+  logic [1:0]   wr_ack = '0;
+  logic [1:0]   wr_err = '0;
+  logic         cpl_valid;
+  logic         cpl_ready = 1'b0;
+  logic [127:0] cpl_data;
+  logic         page_valid = 1'b0;
+  logic         page_ready;
+  logic [63:12] page_addr = '0;
+  logic [3:0]   page_count;
+  logic         ctl_enable = 1'b0;
+  logic [63:11] ctl_hdr_base = '0;
+  logic [4:0]   ctl_hdr_bits = '0;
+  logic [15:0]  ctl_idle_timeout = '0;
+  logic         ctl_req = 1'b0;
+  logic         ctl_write = 1'b0;
+  logic [3:0]   ctl_addr = '0;
+  logic [31:0]  ctl_wdata = '0;
+  logic         ctl_ack;
+  logic [31:0]  ctl_rdata;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  rxc_slice dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .in_tdata         (in_tdata),
+    .in_tkeep         (in_tkeep),
+    .in_tuser         (in_tuser),
+    .in_tlast         (in_tlast),
+    .in_tvalid        (in_tvalid),
+    .in_tready        (in_tready),
+    .wr_valid         (wr_valid),
+    .wr_ready         (wr_ready),
+    .wr_master        (wr_master),
+    .wr_addr          (wr_addr),
+    .wr_data          (wr_data),
+    .wr_strb          (wr_strb),
+    .wr_ack           (wr_ack),
+    .wr_err           (wr_err),
+    .cpl_valid        (cpl_valid),
+    .cpl_ready        (cpl_ready),
+    .cpl_data         (cpl_data),
+    .page_valid       (page_valid),
+    .page_ready       (page_ready),
+    .page_addr        (page_addr),
+    .page_count       (page_count),
+    .ctl_enable       (ctl_enable),
+    .ctl_hdr_base     (ctl_hdr_base),
+    .ctl_hdr_bits     (ctl_hdr_bits),
+    .ctl_idle_timeout (ctl_idle_timeout),
+    .ctl_req          (ctl_req),
+    .ctl_write        (ctl_write),
+    .ctl_addr         (ctl_addr),
+    .ctl_wdata        (ctl_wdata),
+    .ctl_ack          (ctl_ack),
+    .ctl_rdata        (ctl_rdata),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string           test_name = "workload";
+  int              seed = 1;
+  real             period_ns = 0.69444;
+  int              reset_cycles = 58;
+
+  bit [63:0]       rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  bit [63:0]       hdr_base = '0;
+  int              hdr_width = 20;
+  bit [31:0]       ring_high = '0;
+  bit [19:0]       ring_step = 20'h9_E377;
+  bit [19:0]       ring_offset = '0;
+
+  int              wr_ready_pct = 100;
+  int              cpl_ready_pct = 100;
+  int              page_rate_pct = 100;
+  int              beat_gap_pct = 0;
+  int              latency_min [2] = '{4, 10};
+  int              latency_max [2] = '{20, 40};
+  int              error_per_mille = 0;
+  bit              err_noise = 1'b0;
+  bit [51:0]       error_page = '0;
+  int              error_page_write = -1;
+  bit              ring_pause = 1'b0;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  bit [63:0]       cycle = '0;
+  int              error_count = 0;
+  bit              checks_on = 1'b0;
+  bit              rst_seen_prev = 1'b0;
+  bit              enable_prev = 1'b0;
+  bit              finishing = 1'b0;
+  bit              verbose = 1'b0;
+  int              cycles_in_use = 0;
+
+  // stimulus
+  segment_t        seg_q [$];
+  segment_t        cur_seg;
+  bit              cur_active = 1'b0;
+  int              cur_beat = 0;
+  int              gap_left = 0;
+  bit [31:0]       next_seg_id = 1;
+  bit [31:0]       gen_seq [256];
+  bit              gen_synced [256];
+
+  // stream measurement
+  bit [63:0]       beats_taken = '0;
+  bit [63:0]       first_beat_cycle = '0;
+  bit              any_beat = 1'b0;
+  bit [63:0]       last_beat_cycle = '0;
+  bit [63:0]       last_activity = '0;
+  bit [63:0]       window_start = '0;
+  bit [63:0]       window_end = '0;
+  bit [63:0]       window_beats = '0;
+  bit              ready_watch = 1'b0;
+  int              ready_drops = 0;
+
+  // page ring
+  int              ring_index = 0;
+  bit [51:0]       taken_pages [$];
+  int              pop_base = 0;
+  int              page_state [bit [51:0]];
+  bit [51:0]       hdr_owner [bit [19:0]];
+  int              taken_since_reset = 0;
+  int              popped_prev = 0;
+  int              min_page_count = 8;
+
+  // host memory and expected image
+  line_t           host_mem [bit [57:0]];
+  line_t           exp_mem [bit [57:0]];
+  int              outstanding [bit [51:0]];
+  bit              page_err [bit [51:0]];
+  int              page_writes [bit [51:0]];
+  int              writes_total = 0;
+
+  // write responses
+  response_t       resp_q [2][$];
+  int              both_acks = 0;
+  int              errors_sent = 0;
+
+  // completions
+  completion_t     exp_cpl [bit [51:0]];
+  completion_t     dut_cpl [bit [51:0]];
+  bit              matched [bit [51:0]];
+  bit [51:0]       arrival [$];
+  int              dut_cpl_count = 0;
+  int              close_order = 0;
+  int              reason_count [5] = '{0, 0, 0, 0, 0};
+
+  // control port
+  ctl_op_t         ctl_q [$];
+  bit [31:0]       ctl_results [$];
+  int              ctl_posted = 0;
+  int              ctl_done = 0;
+  bit              ctl_busy = 1'b0;
+  bit [63:0]       ctl_start = '0;
+  bit [63:0]       ctl_req_cycle [$];
+  bit [63:0]       ctl_ack_cycle [$];
+
+  // reference model
+  segment_t        model_q [$];
+  command_t        command_q [$];
+  bit [51:0]       match_q [$];
+  bit              model_hold = 1'b0;
+  bit              flow_synced [256];
+  bit [31:0]       flow_expected [256];
+  bit              flow_open [256];
+  bit [51:0]       flow_page [256];
+  int              flow_bytes [256];
+  int              flow_segs [256];
+  int              flow_pages [256];
+  bit [63:0]       flow_last_cycle [256];
+  bit [63:0]       flow_first_cycle [256];
+  int              page_flow [bit [51:0]];
+  int              page_flow_index [bit [51:0]];
+  bit              model_opened [bit [51:0]];
+  int              model_segments = 0;
+  int              segments_started = 0;
+  int              model_dropped = 0;
+  int              model_sequence = 0;
+  int              pop_index = 0;
+
+  // ==========================================================================
+  // Utilities
+  // ==========================================================================
+
+  function automatic void fail(string what);
+    error_count++;
+    if (error_count <= MAX_ERRORS) begin
+      $display("BENCH ERROR cycle %0d time %0t: %s", cycle, $time, what);
+    end
+  endfunction
+
+  function automatic bit [31:0] rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(rand32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int pct);
+    return rand_range(0, 99) < pct;
+  endfunction
+
+  function automatic bit [7:0] seg_byte(bit [31:0] id, int index);
+    bit [31:0] hash;
+    hash = (id * 32'h9E37_79B1) ^ (32'(index) * 32'h85EB_CA77) ^ 32'hC2B2_AE3D;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2C1B_3C6D;
+    hash = hash ^ (hash >> 12);
+    hash = hash * 32'h297A_2D39;
+    hash = hash ^ (hash >> 15);
+    return hash[7:0];
+  endfunction
+
+  function automatic bit [511:0] byte_mask(bit [63:0] strobes);
+    bit [511:0] mask;
+    for (int i = 0; i < 64; i++) begin
+      mask[i*8 +: 8] = {8{strobes[i]}};
+    end
+    return mask;
+  endfunction
+
+  function automatic bit [51:0] ring_page(int index);
+    bit [19:0] low;
+    low = 20'(index) * ring_step + ring_offset;
+    return {ring_high, low};
+  endfunction
+
+  function automatic bit [63:0] header_address(bit [51:0] page, int slot, int index);
+    bit [63:0] high_mask;
+    bit [63:0] block;
+    high_mask = ~((64'd1 << (11 + hdr_width)) - 64'd1);
+    block = (64'(page) & ((64'd1 << hdr_width) - 64'd1)) << 11;
+    return ((hdr_base & high_mask) | block) + 64'(slot * 128 + index);
+  endfunction
+
+  function automatic string reason_name(int reason);
+    case (reason)
+      REASON_FULL:     return "FULL";
+      REASON_SEGMENTS: return "SEGMENTS";
+      REASON_SEQUENCE: return "OUT_OF_SEQUENCE";
+      REASON_IDLE:     return "IDLE";
+      REASON_INIT:     return "INIT";
+      default:         return "?";
+    endcase
+  endfunction
+
+  function automatic string cpl_text(completion_t c);
+    return $sformatf("page %h flow %0d bytes %0d segments %0d reason %s error %0d",
+                     c.page, c.flow, c.bytes, c.segments, reason_name(int'(c.reason)), c.error);
+  endfunction
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+
+  initial begin
+    forever begin
+      #(period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Reference model
+  // ==========================================================================
+
+  function automatic void expect_byte(bit [63:0] address, bit [7:0] value);
+    bit [57:0] line;
+    int lane;
+    line_t entry;
+    line = address[63:6];
+    lane = int'(address[5:0]);
+    entry = exp_mem.exists(line) ? exp_mem[line] : '0;
+    if (entry.mask[lane]) begin
+      fail($sformatf("model: byte %h expected twice", address));
+    end
+    entry.data[lane*8 +: 8] = value;
+    entry.mask[lane] = 1'b1;
+    exp_mem[line] = entry;
+  endfunction
+
+  function automatic void model_open(int flow);
+    bit [51:0] page;
+    if (pop_index >= taken_pages.size()) begin
+      fail($sformatf("model: flow %0d needs a page but only %0d were supplied", flow, taken_pages.size()));
+      page = 52'hF_FFFF_FFFF_FFFF;
+    end else begin
+      page = taken_pages[pop_index];
+    end
+    pop_index++;
+    flow_open[flow] = 1'b1;
+    flow_page[flow] = page;
+    flow_bytes[flow] = 0;
+    flow_segs[flow] = 0;
+    page_flow[page] = flow;
+    page_flow_index[page] = flow_pages[flow];
+    model_opened[page] = 1'b1;
+    flow_pages[flow]++;
+  endfunction
+
+  function automatic void model_close(int flow, int reason);
+    completion_t c;
+    c = '0;
+    c.page = flow_page[flow];
+    c.bytes = 13'(flow_bytes[flow]);
+    c.segments = 5'(flow_segs[flow]);
+    c.flow = 8'(flow);
+    c.reason = 3'(reason);
+    c.order = 32'(close_order);
+    close_order++;
+    flow_open[flow] = 1'b0;
+    if (verbose) begin
+      $display("BENCH model: close %s", cpl_text(c));
+    end
+    exp_cpl[c.page] = c;
+    match_q.push_back(c.page);
+  endfunction
+
+  function automatic void model_segment(segment_t s);
+    int flow;
+    int payload;
+    flow = int'(s.flow);
+    model_segments++;
+    flow_last_cycle[flow] = s.last_cycle;
+
+    // header checks
+    if (s.hdr > 128 || 16'(s.hdr) > s.len) begin
+      model_dropped++;
+      return;
+    end
+    payload = int'(s.len) - int'(s.hdr);
+
+    // sequence check
+    if (flow_synced[flow] && s.seq != flow_expected[flow]) begin
+      if (verbose) begin
+        $display("BENCH model: segment %0d of flow %0d out of sequence, %h for %h", s.id, flow, s.seq, flow_expected[flow]);
+      end
+      model_sequence++;
+      if (flow_open[flow]) begin
+        model_close(flow, REASON_SEQUENCE);
+      end
+    end
+    if (!flow_open[flow]) begin
+      model_open(flow);
+    end
+
+    // header slot
+    for (int b = 0; b < int'(s.hdr); b++) begin
+      expect_byte(header_address(flow_page[flow], flow_segs[flow], b), seg_byte(s.id, b));
+    end
+    flow_segs[flow]++;
+
+    // payload
+    for (int i = 0; i < payload; i++) begin
+      if (!flow_open[flow]) begin
+        model_open(flow);
+      end
+      expect_byte({flow_page[flow], 12'(flow_bytes[flow])}, seg_byte(s.id, int'(s.hdr) + i));
+      flow_bytes[flow]++;
+      if (flow_bytes[flow] == 4096) begin
+        model_close(flow, REASON_FULL);
+      end
+    end
+
+    // segment end
+    flow_synced[flow] = 1'b1;
+    flow_expected[flow] = s.seq + 32'(payload);
+    if (flow_open[flow] && flow_segs[flow] == 16) begin
+      model_close(flow, REASON_SEGMENTS);
+    end
+  endfunction
+
+  function automatic void model_init(int flow);
+    if (flow_open[flow]) begin
+      model_close(flow, REASON_INIT);
+    end
+    flow_synced[flow] = 1'b0;
+  endfunction
+
+  function automatic void model_close_all(int reason);
+    for (int f = 0; f < 256; f++) begin
+      if (flow_open[f]) begin
+        model_close(f, reason);
+      end
+    end
+  endfunction
+
+  function automatic void model_step();
+    command_t command;
+    if (!model_hold) begin
+      while (model_q.size() > 0) begin
+        command = '0;
+        command.kind = 3'(CMD_SEGMENT);
+        command.seg = model_q.pop_front();
+        command_q.push_back(command);
+      end
+    end
+    while (command_q.size() > 0) begin
+      command = command_q.pop_front();
+      case (int'(command.kind))
+        CMD_SEGMENT: model_segment(command.seg);
+        CMD_CLOSE: begin
+          if (flow_open[command.flow]) begin
+            model_close(int'(command.flow), int'(command.reason));
+          end else begin
+            fail($sformatf("bench: close of flow %0d, which has no open page", command.flow));
+          end
+        end
+        CMD_INIT: model_init(int'(command.flow));
+        default: model_close_all(int'(command.reason));
+      endcase
+    end
+    while (match_q.size() > 0) begin
+      try_match(match_q.pop_front());
+    end
+  endfunction
+
+  // Commands from the runs are applied at the next clock edge.
+  task automatic model_command(int kind, int flow = 0, int reason = 0, segment_t seg = '0);
+    command_t command;
+    command.kind = 3'(kind);
+    command.flow = 8'(flow);
+    command.reason = 3'(reason);
+    command.seg = seg;
+    command_q.push_back(command);
+    while (command_q.size() > 0) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // A close seen at the ports settles where a timed close fell among the
+  // flow's segments: it is applied when the DUT sent a completion of exactly
+  // the model's open page.
+  function automatic bit seen_close(int flow, int reason);
+    completion_t c;
+    if (!flow_open[flow] || !dut_cpl.exists(flow_page[flow]) || matched.exists(flow_page[flow])) begin
+      return 1'b0;
+    end
+    c = dut_cpl[flow_page[flow]];
+    return int'(c.reason) == reason && int'(c.bytes) == flow_bytes[flow] &&
+           int'(c.segments) == flow_segs[flow] && int'(c.flow) == flow;
+  endfunction
+
+  function automatic void model_reset();
+    model_q.delete();
+    command_q.delete();
+    for (int f = 0; f < 256; f++) begin
+      flow_synced[f] = 1'b0;
+      flow_open[f] = 1'b0;
+    end
+    foreach (page_state[page]) begin
+      if (page_state[page] == PAGE_TAKEN) begin
+        page_state[page] = PAGE_ABANDONED;
+      end
+    end
+    foreach (exp_cpl[page]) begin
+      if (!matched.exists(page)) begin
+        exp_cpl.delete(page);
+      end
+    end
+    resp_q[0].delete();
+    resp_q[1].delete();
+    pop_index = taken_pages.size();
+    pop_base = taken_pages.size();
+    model_segments = 0;
+    segments_started = 0;
+    model_dropped = 0;
+    model_sequence = 0;
+    dut_cpl_count = 0;
+    errors_sent = 0;
+    taken_since_reset = 0;
+    popped_prev = 0;
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  function automatic bit [57:0] page_line(bit [51:0] page, int index);
+    bit [63:0] address;
+    if (index < 64) begin
+      return {page, 6'(index)};
+    end
+    address = header_address(page, (index - 64) / 2, ((index - 64) % 2) * 64);
+    return address[63:6];
+  endfunction
+
+  // Payload lines, then header lines; a limit of zero skips the time check.
+  function automatic void check_page_image(bit [51:0] page, bit [63:0] limit, string what);
+    bit [57:0] line;
+    line_t want;
+    line_t have;
+    bit [511:0] mask;
+    int reported;
+    reported = 0;
+    for (int i = 0; i < 96; i++) begin
+      line = page_line(page, i);
+      want = exp_mem.exists(line) ? exp_mem[line] : '0;
+      have = host_mem.exists(line) ? host_mem[line] : '0;
+      mask = byte_mask(want.mask);
+      if (have.mask != want.mask) begin
+        if (reported < 2) begin
+          fail($sformatf("%s page %h line %h: bytes written %h, expected %h",
+                         what, page, line, have.mask, want.mask));
+        end
+        reported++;
+      end else if (((have.data ^ want.data) & mask) != '0) begin
+        if (reported < 2) begin
+          fail($sformatf("%s page %h line %h: data %h, expected %h",
+                         what, page, line, have.data & mask, want.data & mask));
+        end
+        reported++;
+      end else if (limit != 0 && want.mask != '0 && have.last_cycle >= limit) begin
+        if (reported < 2) begin
+          fail($sformatf("%s page %h line %h written at cycle %0d, after its completion at %0d",
+                         what, page, line, have.last_cycle, limit));
+        end
+        reported++;
+      end
+    end
+  endfunction
+
+  function automatic void try_match(bit [51:0] page);
+    completion_t want;
+    completion_t have;
+    if (!exp_cpl.exists(page) || !dut_cpl.exists(page) || matched.exists(page)) begin
+      return;
+    end
+    want = exp_cpl[page];
+    have = dut_cpl[page];
+    matched[page] = 1'b1;
+    if (have.bytes != want.bytes || have.segments != want.segments ||
+        have.flow != want.flow || have.reason != want.reason) begin
+      fail($sformatf("completion mismatch: seen %s, expected %s", cpl_text(have), cpl_text(want)));
+    end
+    check_page_image(page, have.cycle, "completed");
+  endfunction
+
+  function automatic bit page_of_address(bit [63:0] address, output bit [51:0] page, output bit header);
+    bit [63:0] high_mask;
+    bit [19:0] block;
+    high_mask = ~((64'd1 << (11 + hdr_width)) - 64'd1);
+    header = (address & high_mask) == (hdr_base & high_mask);
+    if (header) begin
+      block = 20'((address >> 11) & ((64'd1 << hdr_width) - 64'd1));
+      if (!hdr_owner.exists(block)) begin
+        return 1'b0;
+      end
+      page = hdr_owner[block];
+      return 1'b1;
+    end
+    page = address[63:12];
+    return page_state.exists(page);
+  endfunction
+
+  function automatic void record_write(bit [57:0] line, bit [511:0] data, bit [63:0] strobes, bit master);
+    bit [51:0] page;
+    bit header;
+    line_t entry;
+    response_t response;
+    bit error;
+
+    if ($isunknown(strobes) || $isunknown(line) || $isunknown(master)) begin
+      fail($sformatf("write with unknown address or strobes: line %h strobes %h", line, strobes));
+      return;
+    end
+    if (strobes == '0) begin
+      fail($sformatf("write to line %h with no strobe set", line));
+    end
+    for (int i = 0; i < 64; i++) begin
+      if (strobes[i] && $isunknown(data[i*8 +: 8])) begin
+        fail($sformatf("write to line %h carries an unknown byte %0d", line, i));
+        break;
+      end
+    end
+    if (!page_of_address({line, 6'b0}, page, header)) begin
+      fail($sformatf("write to line %h outside every page and header block handed out", line));
+      return;
+    end
+    if (page_state[page] == PAGE_COMPLETED) begin
+      fail($sformatf("write to line %h of page %h after its completion", line, page));
+    end else if (page_state[page] == PAGE_ABANDONED) begin
+      fail($sformatf("write to line %h of page %h, discarded at reset", line, page));
+    end
+
+    // host memory
+    entry = host_mem.exists(line) ? host_mem[line] : '0;
+    if ((entry.mask & strobes) != '0) begin
+      fail($sformatf("bytes %h of line %h written twice", entry.mask & strobes, line));
+    end
+    entry.data = (entry.data & ~byte_mask(strobes)) | (data & byte_mask(strobes));
+    entry.mask = entry.mask | strobes;
+    entry.last_cycle = cycle;
+    host_mem[line] = entry;
+
+    // response plan
+    if (!page_writes.exists(page)) begin
+      page_writes[page] = 0;
+    end
+    error = rand_range(0, 999) < error_per_mille;
+    if (page == error_page && page_writes[page] == error_page_write) begin
+      error = 1'b1;
+    end
+    page_writes[page]++;
+    writes_total++;
+    outstanding[page] = outstanding.exists(page) ? outstanding[page] + 1 : 1;
+    response.page = page;
+    response.error = error;
+    response.due = cycle + 64'(rand_range(latency_min[master], latency_max[master]) - 1);
+    resp_q[master].push_back(response);
+  endfunction
+
+  function automatic void record_completion(bit [127:0] data);
+    completion_t c;
+    if ($isunknown(data)) begin
+      fail($sformatf("completion with unknown bits: %h", data));
+      return;
+    end
+    c = '0;
+    c.page = data[51:0];
+    c.bytes = data[64:52];
+    c.segments = data[69:65];
+    c.flow = data[77:70];
+    c.reason = data[83:81];
+    c.error = data[84];
+    c.cycle = cycle;
+    c.order = 32'(arrival.size());
+    if (data[80:78] != 3'd0) begin
+      fail($sformatf("completion with slice field %0d", data[80:78]));
+    end
+    if (data[127:85] != '0) begin
+      fail($sformatf("completion with unused bits set: %h", data));
+    end
+    if (c.reason > 3'd4) begin
+      fail($sformatf("completion with reason code %0d", c.reason));
+    end
+    if (!page_state.exists(c.page)) begin
+      fail($sformatf("completion of page %h, never handed out", c.page));
+      return;
+    end
+    if (page_state[c.page] == PAGE_COMPLETED) begin
+      fail($sformatf("second completion of page %h: %s", c.page, cpl_text(c)));
+      return;
+    end
+    if (page_state[c.page] == PAGE_ABANDONED) begin
+      fail($sformatf("completion of page %h, discarded at reset", c.page));
+      return;
+    end
+
+    // release after responses
+    if (outstanding.exists(c.page) && outstanding[c.page] != 0) begin
+      fail($sformatf("completion of page %h with %0d write responses outstanding", c.page, outstanding[c.page]));
+    end
+    if (c.error != (page_err.exists(c.page) && page_err[c.page])) begin
+      fail($sformatf("completion of page %h has error flag %0d, responses say %0d",
+                     c.page, c.error, page_err.exists(c.page) && page_err[c.page]));
+    end
+
+    if (verbose) begin
+      $display("BENCH completion at cycle %0d: %s", cycle, cpl_text(c));
+    end
+    page_state[c.page] = PAGE_COMPLETED;
+    dut_cpl[c.page] = c;
+    arrival.push_back(c.page);
+    dut_cpl_count++;
+    if (c.reason <= 3'd4) begin
+      reason_count[c.reason]++;
+    end
+    match_q.push_back(c.page);
+  endfunction
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  function automatic int beat_count(segment_t s);
+    return (int'(s.len) + 31) / 32;
+  endfunction
+
+  function automatic void drive_beat(segment_t s, int beat);
+    bit [255:0] data;
+    bit [31:0] keep;
+    int index;
+    for (int i = 0; i < 32; i++) begin
+      index = beat * 32 + i;
+      if (index < int'(s.len)) begin
+        data[i*8 +: 8] = seg_byte(s.id, index);
+        keep[i] = 1'b1;
+      end else begin
+        data[i*8 +: 8] = 8'(rand32());
+        keep[i] = 1'b0;
+      end
+    end
+    in_tdata <= data;
+    in_tkeep <= keep;
+    in_tlast <= (beat == beat_count(s) - 1);
+    if (beat == 0) begin
+      in_tuser <= {16'h0, s.seq, s.hdr, s.flow};
+    end else begin
+      in_tuser <= {rand32(), rand32()};
+    end
+    in_tvalid <= 1'b1;
+  endfunction
+
+  // Segment of a flow; a mode of 1 puts it out of sequence, 2 gives it a
+  // random sequence number.
+  task automatic send(int flow, int hdr, int payload, int mode = 0, int gap = 0, int length = -1);
+    segment_t s;
+    int len;
+    len = length >= 0 ? length : hdr + payload;
+    payload = len - hdr;
+    s = '0;
+    s.id = next_seg_id;
+    next_seg_id++;
+    s.flow = 8'(flow);
+    s.hdr = 8'(hdr);
+    s.len = 16'(len);
+    s.gap = 16'(gap);
+    if (mode == 2 || !gen_synced[flow]) begin
+      s.seq = rand32();
+    end else if (mode == 1) begin
+      s.seq = gen_seq[flow] + 32'(rand_range(1, 100000));
+    end else begin
+      s.seq = gen_seq[flow];
+    end
+    if (len < 1) begin
+      fail("bench: segment of no bytes");
+    end
+    if (!(hdr > 128 || hdr > len)) begin
+      gen_seq[flow] = s.seq + 32'(payload);
+      gen_synced[flow] = 1'b1;
+    end
+    seg_q.push_back(s);
+  endtask
+
+  // The next segment of every flow gets a random sequence number.
+  function automatic void forget_flows();
+    for (int f = 0; f < 256; f++) begin
+      gen_synced[f] = 1'b0;
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_sent();
+    while (seg_q.size() > 0 || cur_active) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic drain(int quiet = 200);
+    wait_sent();
+    while (cycle - last_activity < 64'(quiet) || resp_q[0].size() > 0 || resp_q[1].size() > 0 ||
+           ctl_busy || ctl_q.size() > 0) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Control port access
+  // ==========================================================================
+
+  task automatic ctl_post(bit write, int addr, bit [31:0] wdata, output int ticket);
+    ctl_op_t op;
+    op.write = write;
+    op.addr = 4'(addr);
+    op.wdata = wdata;
+    ticket = ctl_posted;
+    ctl_posted++;
+    ctl_q.push_back(op);
+  endtask
+
+  task automatic ctl_wait(int ticket, output bit [31:0] data);
+    while (ctl_done <= ticket) begin
+      @(negedge core_clk);
+    end
+    data = ctl_results[ticket];
+  endtask
+
+  task automatic ctl_read(int addr, output bit [31:0] data);
+    int ticket;
+    ctl_post(1'b0, addr, '0, ticket);
+    ctl_wait(ticket, data);
+  endtask
+
+  task automatic ctl_write_reg(int addr, bit [31:0] wdata);
+    int ticket;
+    bit [31:0] data;
+    ctl_post(1'b1, addr, wdata, ticket);
+    ctl_wait(ticket, data);
+  endtask
+
+  task automatic expect_reg(int addr, bit [31:0] want, string name);
+    bit [31:0] data;
+    ctl_read(addr, data);
+    if (data != want) begin
+      fail($sformatf("register %s reads %0d, expected %0d", name, data, want));
+    end
+  endtask
+
+  // ==========================================================================
+  // Cycle by cycle: monitors, responders and drivers
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    bit beat_taken;
+    bit page_taken;
+    bit [1:0] ack_next;
+    bit [1:0] err_next;
+    response_t response;
+    int popped;
+
+    cycle = cycle + 1;
+    beat_taken = 1'b0;
+    page_taken = 1'b0;
+
+    // reset
+    // The reset is synchronous, so its first edge may still see registered
+    // outputs high; from the second edge on the slice must be quiet.
+    if (!core_rst_n) begin
+      if (rst_seen_prev) begin
+        if (in_tvalid === 1'b1 && in_tready === 1'b1) begin
+          fail("beat taken while core_rst_n is low");
+        end
+        if (page_valid === 1'b1 && page_ready === 1'b1) begin
+          fail("page taken while core_rst_n is low");
+        end
+        if (wr_valid === 1'b1) begin
+          fail("wr_valid high while core_rst_n is low");
+        end
+        if (cpl_valid === 1'b1) begin
+          fail("cpl_valid high while core_rst_n is low");
+        end
+        if (in_tready !== 1'b0 || page_ready !== 1'b0 || ctl_ack !== 1'b0) begin
+          fail($sformatf("in reset: in_tready %b page_ready %b ctl_ack %b, expected low",
+                         in_tready, page_ready, ctl_ack));
+        end
+        if (page_count !== 4'd0) begin
+          fail($sformatf("in reset: page_count %0d, expected 0", page_count));
+        end
+      end
+      if (checks_on) begin
+        model_reset();
+        cur_active = 1'b0;
+        if (ctl_busy) begin
+          ctl_busy = 1'b0;
+          ctl_results.push_back('0);
+          ctl_ack_cycle.push_back(cycle);
+          ctl_done++;
+        end
+      end
+      checks_on = 1'b0;
+      cycles_in_use = 0;
+      rst_seen_prev = 1'b1;
+    end else begin
+      if (rst_seen_prev) begin
+        checks_on = 1'b1;
+      end
+      rst_seen_prev = 1'b0;
+    end
+
+    if (checks_on) begin
+
+      // outputs known
+      if ($isunknown({in_tready, wr_valid, cpl_valid, page_ready, page_count, ctl_ack})) begin
+        fail($sformatf("unknown control output: in_tready %b wr_valid %b cpl_valid %b page_ready %b page_count %b ctl_ack %b",
+                       in_tready, wr_valid, cpl_valid, page_ready, page_count, ctl_ack));
+      end
+
+      // page queue
+      if (page_count > 4'd8) begin
+        fail($sformatf("page_count %0d over 8", page_count));
+      end
+      cycles_in_use++;
+      if (cycles_in_use > 1 && page_ready !== (page_count < 4'd8)) begin
+        fail($sformatf("page_ready %b with page_count %0d", page_ready, page_count));
+      end
+      popped = taken_since_reset - int'(page_count);
+      if (popped < popped_prev) begin
+        fail($sformatf("page_count rose to %0d with %0d pages taken", page_count, taken_since_reset));
+      end
+      popped_prev = popped;
+      if (int'(page_count) < min_page_count) begin
+        min_page_count = int'(page_count);
+      end
+
+      // parser stream
+      if (in_tvalid && in_tready === 1'b1) begin
+        beat_taken = 1'b1;
+        beats_taken++;
+        last_activity = cycle;
+        last_beat_cycle = cycle;
+        if (!any_beat) begin
+          first_beat_cycle = cycle;
+          any_beat = 1'b1;
+        end
+        if (cycle >= window_start && cycle < window_end) begin
+          window_beats++;
+        end
+        if (page_count < 4'd4) begin
+          fail($sformatf("beat taken with page_count %0d", page_count));
+        end
+        if (!ctl_enable && !enable_prev) begin
+          fail("beat taken while ctl_enable is low");
+        end
+        if (!cur_active) begin
+          fail("bench: beat taken with no segment on the stream");
+        end else begin
+          if (cur_beat == 0) begin
+            cur_seg.first_cycle = cycle;
+            flow_first_cycle[cur_seg.flow] = cycle;
+            segments_started++;
+          end
+          if (cur_beat == beat_count(cur_seg) - 1) begin
+            cur_seg.last_cycle = cycle;
+            model_q.push_back(cur_seg);
+          end
+        end
+      end
+      if (ready_watch && in_tvalid && in_tready !== 1'b1) begin
+        ready_drops++;
+        if (ready_drops <= 3) begin
+          fail($sformatf("in_tready low with a beat offered (cycle %0d)", cycle));
+        end
+      end
+
+      // page link
+      if (page_valid && page_ready === 1'b1) begin
+        page_taken = 1'b1;
+        taken_pages.push_back(page_addr);
+        if (page_state.exists(page_addr)) begin
+          fail($sformatf("bench: page %h handed out twice", page_addr));
+        end
+        page_state[page_addr] = PAGE_TAKEN;
+        hdr_owner[20'(64'(page_addr) & ((64'd1 << hdr_width) - 64'd1))] = page_addr;
+        taken_since_reset++;
+        ring_index++;
+      end
+
+      // host writes
+      if (wr_valid === 1'b1 && wr_ready) begin
+        last_activity = cycle;
+        record_write(wr_addr, wr_data, wr_strb, wr_master);
+      end
+
+      // completions
+      if (cpl_valid === 1'b1 && cpl_ready) begin
+        last_activity = cycle;
+        record_completion(cpl_data);
+      end
+
+      // control port
+      if (ctl_ack === 1'b1) begin
+        if (!ctl_req) begin
+          fail("ctl_ack without ctl_req");
+        end else begin
+          if (ctl_write && ctl_rdata !== 32'd0) begin
+            fail($sformatf("ctl_rdata %h on a write", ctl_rdata));
+          end
+          ctl_results.push_back(ctl_rdata);
+          ctl_ack_cycle.push_back(cycle);
+          ctl_done++;
+          ctl_busy = 1'b0;
+        end
+      end
+      if (ctl_busy && cycle - ctl_start > CTL_TIMEOUT) begin
+        fail($sformatf("no ctl_ack within %0d cycles of a request to index %0d", CTL_TIMEOUT, ctl_addr));
+        ctl_busy = 1'b0;
+        ctl_results.push_back('0);
+        ctl_ack_cycle.push_back(cycle);
+        ctl_done++;
+      end
+
+      // reference model
+      model_step();
+    end
+
+    // responses: at most one a master a cycle, in order
+    ack_next = '0;
+    err_next = err_noise ? 2'(rand32()) : 2'b00;
+    if (checks_on) begin
+      for (int m = 0; m < 2; m++) begin
+        if (resp_q[m].size() > 0 && resp_q[m][0].due <= cycle) begin
+          response = resp_q[m].pop_front();
+          ack_next[m] = 1'b1;
+          err_next[m] = response.error;
+          outstanding[response.page]--;
+          if (response.error) begin
+            page_err[response.page] = 1'b1;
+            errors_sent++;
+          end
+        end
+      end
+    end
+    if (ack_next == 2'b11) begin
+      both_acks++;
+    end
+    wr_ack <= ack_next;
+    wr_err <= err_next;
+
+    // write and completion acceptance
+    wr_ready <= checks_on && chance(wr_ready_pct);
+    wr_master <= 1'(rand32() >> 4);
+    cpl_ready <= checks_on && chance(cpl_ready_pct);
+
+    // page ring
+    if (page_taken || !page_valid) begin
+      if (!ring_pause && checks_on && chance(page_rate_pct)) begin
+        page_valid <= 1'b1;
+        page_addr <= ring_page(ring_index);
+      end else begin
+        page_valid <= 1'b0;
+      end
+    end
+
+    // parser stream
+    if (beat_taken) begin
+      cur_beat++;
+      if (cur_beat == beat_count(cur_seg)) begin
+        cur_active = 1'b0;
+      end else if (chance(beat_gap_pct)) begin
+        gap_left = rand_range(1, 3);
+      end
+    end
+    if (!cur_active && seg_q.size() > 0 && (checks_on || !core_rst_n)) begin
+      cur_seg = seg_q.pop_front();
+      cur_active = 1'b1;
+      cur_beat = 0;
+      gap_left = int'(cur_seg.gap);
+    end
+    if (in_tvalid && !beat_taken && cur_active && checks_on) begin
+      // held until taken
+    end else if (cur_active && gap_left == 0) begin
+      drive_beat(cur_seg, cur_beat);
+    end else begin
+      in_tvalid <= 1'b0;
+      in_tuser <= {rand32(), rand32()};
+      if (gap_left > 0) begin
+        gap_left--;
+      end
+    end
+
+    // control port
+    if (!ctl_busy && ctl_q.size() > 0 && checks_on) begin
+      ctl_op_t op;
+      op = ctl_q.pop_front();
+      ctl_req <= 1'b1;
+      ctl_write <= op.write;
+      ctl_addr <= op.addr;
+      ctl_wdata <= op.wdata;
+      ctl_busy = 1'b1;
+      ctl_start = cycle;
+      ctl_req_cycle.push_back(cycle + 1);
+    end else if (!ctl_busy) begin
+      ctl_req <= 1'b0;
+      ctl_wdata <= rand32();
+    end
+
+    enable_prev = ctl_enable;
+
+    // watchdogs
+    if (cycle > MAX_CYCLES) begin
+      fail($sformatf("watchdog: run still going at cycle %0d", cycle));
+      end_run();
+    end
+    if (checks_on && cur_active && cycle - last_beat_cycle > STALL_CYCLES && any_beat) begin
+      fail($sformatf("watchdog: no beat taken for %0d cycles", STALL_CYCLES));
+      end_run();
+    end
+    if (checks_on && cur_active && !any_beat && cycle > 64'(STALL_CYCLES)) begin
+      fail("watchdog: the slice never took a beat");
+      end_run();
+    end
+    if (error_count > MAX_ERRORS) begin
+      $display("BENCH too many errors, run stopped");
+      end_run();
+    end
+  end
+
+  // ==========================================================================
+  // Handshake assertions
+  // ==========================================================================
+
+  wire [511:0] wr_bit_mask = byte_mask(wr_strb);
+
+  a_wr_held: assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n)
+    (wr_valid && !wr_ready) |=> wr_valid)
+    else fail("wr_valid fell before wr_ready");
+
+  a_wr_stable: assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n)
+    (wr_valid && !wr_ready) |=> (wr_addr == $past(wr_addr) && wr_strb == $past(wr_strb) &&
+                                 ((wr_data ^ $past(wr_data)) & wr_bit_mask) == '0))
+    else fail("wr_addr, wr_strb or strobed wr_data changed while wr_valid waited");
+
+  a_cpl_held: assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n)
+    (cpl_valid && !cpl_ready) |=> (cpl_valid && cpl_data == $past(cpl_data)))
+    else fail("cpl_valid fell or cpl_data changed before cpl_ready");
+
+  a_ctl_ack: assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n)
+    ctl_ack |-> ctl_req)
+    else fail("ctl_ack without ctl_req");
+
+  a_in_held: assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n)
+    (in_tvalid && !in_tready) |=> (in_tvalid && in_tdata == $past(in_tdata) && in_tkeep == $past(in_tkeep) &&
+                                   in_tlast == $past(in_tlast) && in_tuser == $past(in_tuser)))
+    else fail("bench: in_tvalid or its beat changed before in_tready");
+
+  a_page_held: assert property (@(posedge core_clk) disable iff (!checks_on || !core_rst_n)
+    (page_valid && !page_ready) |=> (page_valid && page_addr == $past(page_addr)))
+    else fail("bench: page_valid or page_addr changed before page_ready");
+
+  // ==========================================================================
+  // Run steps
+  // ==========================================================================
+
+  // Loops from here on carry a pragma that stops Verilator from unrolling
+  // them: unrolled around the inlined stimulus tasks, they made the build
+  // five times longer.
+
+  task automatic apply_reset(int length);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic configure(int bits);
+    bit [63:0] base;
+    ctl_hdr_bits = 5'(bits);
+    hdr_width = bits > 20 ? 20 : bits;
+    base = {1'b1, 63'(rand32()) << 31 | 63'(rand32())};
+    hdr_base = base & ~64'h7FF;
+    ctl_hdr_base = hdr_base[63:11];
+    ring_high = {4'h1, 28'(rand32())};
+    ring_offset = 20'(rand32());
+  endtask
+
+  task automatic start(int bits = 20);
+    configure(bits);
+    apply_reset(reset_cycles);
+    ctl_enable = 1'b1;
+  endtask
+
+  task automatic flush_idle();
+    drain(100);
+    if (verbose) begin
+      $display("BENCH flush from cycle %0d", cycle);
+    end
+    ctl_idle_timeout = 16'd1;
+    wait_cycles(16 * 2 + 700);
+    model_command(CMD_CLOSE_ALL, 0, REASON_IDLE);
+    ctl_idle_timeout = 16'd0;
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] data;
+    expect_reg(REG_SEGMENTS, 32'(model_segments), "SEGMENTS");
+    expect_reg(REG_DROPPED, 32'(model_dropped), "DROPPED");
+    expect_reg(REG_SEQUENCE, 32'(model_sequence), "OUT_OF_SEQUENCE");
+    expect_reg(REG_WRITE_ERRORS, 32'(errors_sent), "WRITE_ERRORS");
+    expect_reg(REG_COMPLETIONS, 32'(dut_cpl_count), "COMPLETIONS");
+    ctl_read(REG_PAGES, data);
+    if (data[31:4] != '0 || data[3:0] !== page_count) begin
+      fail($sformatf("register PAGES reads %0d with page_count %0d", data, page_count));
+    end
+    expect_reg(REG_FLOW_INIT, 32'd0, "FLOW_INIT");
+    if (int'(page_count) != taken_since_reset - (pop_index - pop_base)) begin
+      fail($sformatf("page_count %0d, expected %0d (%0d taken, %0d opened)", page_count,
+                     taken_since_reset - (pop_index - pop_base), taken_since_reset, pop_index - pop_base));
+    end
+  endtask
+
+  task automatic final_checks();
+    int last_strict;
+    int last_index [256];
+    completion_t c;
+    wait_cycles(2);
+    if (model_hold || model_q.size() > 0) begin
+      fail("bench: reference model still held at the end");
+    end
+
+    // every page against its image
+    /*verilator unroll_disable*/
+    foreach (page_state[page]) begin
+      if (page_state[page] == PAGE_ABANDONED) begin
+        continue;
+      end
+      if (exp_cpl.exists(page) && !dut_cpl.exists(page)) begin
+        fail($sformatf("no completion for closed page: %s", cpl_text(exp_cpl[page])));
+      end else if (dut_cpl.exists(page) && !exp_cpl.exists(page)) begin
+        fail($sformatf("completion of a page the model holds open or never opened: %s", cpl_text(dut_cpl[page])));
+      end
+      if (!matched.exists(page)) begin
+        check_page_image(page, 0, model_opened.exists(page) ? "open" : "unused");
+      end
+    end
+
+    // close order, strict for closes that segments cause
+    last_strict = -1;
+    /*verilator unroll_disable*/
+    for (int f = 0; f < 256; f++) begin
+      last_index[f] = -1;
+    end
+    /*verilator unroll_disable*/
+    foreach (arrival[i]) begin
+      if (!matched.exists(arrival[i])) begin
+        continue;
+      end
+      c = exp_cpl[arrival[i]];
+      if (c.reason <= 3'(REASON_SEQUENCE)) begin
+        if (int'(c.order) < last_strict) begin
+          fail($sformatf("completion out of close order: %s", cpl_text(c)));
+        end
+        last_strict = int'(c.order);
+      end
+      if (page_flow_index[c.page] < last_index[c.flow]) begin
+        fail($sformatf("completion out of page order of flow %0d: %s", c.flow, cpl_text(c)));
+      end
+      last_index[c.flow] = page_flow_index[c.page];
+    end
+    check_counters();
+  endtask
+
+  function automatic void end_run();
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    $display("BENCH summary: test %s seed %0d cycles %0d beats %0d writes %0d completions %0d (full %0d segments %0d sequence %0d idle %0d init %0d) errors %0d",
+             test_name, seed, cycle, beats_taken, writes_total, arrival.size(), reason_count[0],
+             reason_count[1], reason_count[2], reason_count[3], reason_count[4], errors_sent);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  task automatic finish_test();
+    drain(200);
+    final_checks();
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // 1 sustained workload
+  task automatic run_workload();
+    int flows [64];
+    int flow;
+    int previous;
+    int window;
+    start();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 64; i++) begin
+      flows[i] = i * 4 + rand_range(0, 3);
+    end
+    previous = -1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 190; i++) begin
+      do begin
+        flow = flows[rand_range(0, 63)];
+      end while (flow == previous);
+      previous = flow;
+      send(flow, rand_range(54, 128), rand_range(512, 1460), chance(1) ? 1 : 0);
+    end
+    while (!any_beat) begin
+      @(negedge core_clk);
+    end
+    window = 4000;
+    window_start = first_beat_cycle + 1000;
+    window_end = window_start + 64'(window);
+    while (cycle < window_end) begin
+      @(negedge core_clk);
+    end
+    if (!cur_active && seg_q.size() == 0) begin
+      fail("bench: the workload ran out before the end of the window");
+    end
+    $display("FIGURE beats_per_kcycle %0d", window_beats * 1000 / 64'(window));
+    flush_idle();
+  endtask
+
+  // 2 short segments of interleaved flows
+  task automatic run_short();
+    int flow;
+    int previous;
+    int window;
+    start();
+    previous = -1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 320; i++) begin
+      do begin
+        flow = rand_range(0, 47) * 5;
+      end while (flow == previous);
+      previous = flow;
+      send(flow, 66, 30);
+    end
+    while (!any_beat) begin
+      @(negedge core_clk);
+    end
+    window = 800;
+    window_start = first_beat_cycle + 64;
+    window_end = window_start + 64'(window);
+    while (cycle < window_end) begin
+      @(negedge core_clk);
+    end
+    if (!cur_active && seg_q.size() == 0) begin
+      fail("bench: the short segments ran out before the end of the window");
+    end
+    $display("FIGURE short_beats_per_kcycle %0d", window_beats * 1000 / 64'(window));
+    flush_idle();
+  endtask
+
+  // 3 header slots and the sixteenth segment
+  task automatic run_slots();
+    int lengths [8] = '{66, 0, 128, 1, 64, 65, 127, 54};
+    start(9);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 20; i++) begin
+      send(7, lengths[i % 8], 200);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 28; i++) begin
+      send(7, rand_range(0, 128), 64);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      send(130, 54, 101);
+    end
+    drain();
+    if (reason_count[REASON_SEGMENTS] < 4) begin
+      fail($sformatf("slots: %0d pages closed at their sixteenth segment, expected 4", reason_count[REASON_SEGMENTS]));
+    end
+  endtask
+
+  // 4 idle timeout and a segment that meets it
+  task automatic run_idle();
+    int timeout;
+    int early [24];
+    bit [51:0] page;
+    bit [63:0] last;
+    int closed_first;
+    segment_t s;
+    timeout = 24;
+    /*verilator unroll_disable*/
+    foreach (early[i]) begin
+      early[i] = i * 10 + 3;
+    end
+    start();
+
+    // no timeout while it is zero
+    send(40, 54, 300);
+    drain();
+    wait_cycles(600);
+    if (arrival.size() != 0) begin
+      fail("idle: completion with IDLE_TIMEOUT at zero");
+    end
+    ctl_idle_timeout = 16'(timeout);
+
+    // flows stopped mid-page
+    /*verilator unroll_disable*/
+    foreach (early[i]) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 2; k++) begin
+        send(early[i], 60, rand_range(100, 900), 0, rand_range(0, 12));
+      end
+    end
+    drain(20);
+    wait_cycles(16 * timeout + 900);
+    /*verilator unroll_disable*/
+    foreach (early[i]) begin
+      page = flow_page[early[i]];
+      last = flow_last_cycle[early[i]];
+      if (!flow_open[early[i]] || !dut_cpl.exists(page)) begin
+        fail($sformatf("idle: flow %0d got no completion after its timeout", early[i]));
+      end else if (dut_cpl[page].cycle < last + 64'(16 * timeout - 16)) begin
+        fail($sformatf("idle: flow %0d completed %0d cycles after its last beat, before its timeout of %0d",
+                       early[i], dut_cpl[page].cycle - last, 16 * timeout));
+      end else if (dut_cpl[page].cycle > last + 64'(16 * timeout + 16 + 512 + 300)) begin
+        fail($sformatf("idle: flow %0d completed %0d cycles after its last beat", early[i], dut_cpl[page].cycle - last));
+      end
+    end
+    model_command(CMD_CLOSE, 40, REASON_IDLE);
+    /*verilator unroll_disable*/
+    foreach (early[i]) begin
+      model_command(CMD_CLOSE, early[i], REASON_IDLE);
+    end
+
+    // a train of segments, repeated just as each flow times out
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 51; j++) begin
+      send(j * 5, 54, 40);
+    end
+    wait_sent();
+    while (cycle < first_beat_of(0) + 64'(16 * timeout + 24)) begin
+      @(negedge core_clk);
+    end
+    model_hold = 1'b1;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 51; j++) begin
+      send(j * 5, 54, 40, 0, 2);
+    end
+    wait_sent();
+    wait_cycles(200);
+    closed_first = 0;
+    while (model_q.size() > 0) begin
+      s = model_q.pop_front();
+      if (seen_close(int'(s.flow), REASON_IDLE)) begin
+        page = flow_page[s.flow];
+        if (dut_cpl[page].cycle < flow_last_cycle[s.flow] + 64'(16 * timeout - 16)) begin
+          fail($sformatf("idle: flow %0d completed %0d cycles after its last beat, before its timeout of %0d",
+                         s.flow, dut_cpl[page].cycle - flow_last_cycle[s.flow], 16 * timeout));
+        end
+        model_command(CMD_CLOSE, int'(s.flow), REASON_IDLE);
+        closed_first++;
+      end
+      model_command(CMD_SEGMENT, 0, 0, s);
+    end
+    model_hold = 1'b0;
+    $display("BENCH idle: %0d of 51 flows closed before their repeated segment", closed_first);
+    drain(20);
+    wait_cycles(16 * timeout + 900);
+    model_command(CMD_CLOSE_ALL, 0, REASON_IDLE);
+  endtask
+
+  function automatic bit [63:0] first_beat_of(int flow);
+    return flow_first_cycle[flow];
+  endfunction
+
+  // 5 header-only segments of 54 and 66 bytes
+  task automatic run_hdr_alt();
+    start();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 96; i++) begin
+      send(21, (i % 2) ? 66 : 54, 0);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 96; i++) begin
+      send(rand_range(0, 255), (i % 2) ? 66 : 54, 0);
+    end
+    while (!any_beat) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(32);
+    ready_watch = 1'b1;
+    while (seg_q.size() > 0) begin
+      @(negedge core_clk);
+    end
+    ready_watch = 1'b0;
+    if (ready_drops > 0) begin
+      fail($sformatf("hdr_alt: in_tready fell in %0d cycles", ready_drops));
+    end
+  endtask
+
+  // 6 page link starved during traffic
+  task automatic run_starve();
+    start();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 40; i++) begin
+      send(rand_range(0, 15) * 16, rand_range(54, 90), rand_range(100, 1400));
+    end
+    wait_cycles(300);
+    ring_pause = 1'b1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++) begin
+      send(i * 10 + 1, 54, rand_range(20, 200), 1);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 20; i++) begin
+      send(rand_range(0, 15) * 16, 54, rand_range(20, 1400), chance(30) ? 1 : 0);
+    end
+    wait_cycles(900);
+    if (min_page_count > 4) begin
+      fail($sformatf("starve: page_count never fell below %0d", min_page_count));
+    end
+    ring_pause = 1'b0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 30; i++) begin
+      send(rand_range(0, 31) * 8, 54, rand_range(20, 600), chance(20) ? 1 : 0);
+    end
+    flush_idle();
+  endtask
+
+  // 7 write responses and errors
+  task automatic run_responses();
+    int flow_a;
+    int flow_b;
+    start();
+    flow_a = 10;
+    flow_b = 20;
+    latency_min = '{1, 12};
+    latency_max = '{6, 45};
+    wr_ready_pct = 70;
+    cpl_ready_pct = 80;
+    err_noise = 1'b1;
+    while (taken_pages.size() < 2) begin
+      @(negedge core_clk);
+    end
+    error_page = taken_pages[0];
+    error_page_write = 1;
+    send(flow_a, 66, 400);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      send(flow_b, 54, 120);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      send(flow_a, 66, 500);
+    end
+    drain();
+    if (!dut_cpl.exists(error_page) || !dut_cpl[error_page].error) begin
+      fail("responses: the page of flow A does not report its failed write");
+    end
+    if (!matched.exists(taken_pages[1]) || dut_cpl[taken_pages[1]].error) begin
+      fail("responses: the page of flow B is missing or reports an error");
+    end
+    error_per_mille = 20;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 120; i++) begin
+      send(rand_range(0, 31), rand_range(0, 128), rand_range(0, 1500), chance(3) ? 1 : 0);
+    end
+    flush_idle();
+    if (both_acks == 0) begin
+      fail("responses: the masters never answered in the same cycle");
+    end
+    $display("BENCH responses: %0d cycles with both masters answering, %0d failed responses", both_acks, errors_sent);
+  endtask
+
+  // 8 header errors, short segments and page crossings
+  task automatic run_errors();
+    start(31);
+    send(5, 129, 100);
+    send(5, 200, 40);
+    send(5, 255, 0);
+    send(5, 50, 0);
+    send(5, 40, 0, 0, 0, 30);
+    send(5, 0, 300);
+    send(5, 0, 1);
+    send(5, 128, 0);
+    send(5, 10, 5);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 12; i++) begin
+      send(6, 0, rand_range(1, 32));
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 12; i++) begin
+      send(6, rand_range(1, 20), rand_range(0, 12));
+    end
+    send(6, 140, 10);
+    send(6, 33, 0, 0, 0, 32);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      send(9, 54, 1460);
+    end
+    send(9, 129, 1460, 1);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      send(9, 80, rand_range(1000, 1460));
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 40; i++) begin
+      send(rand_range(100, 104), chance(20) ? rand_range(129, 255) : rand_range(0, 128), rand_range(0, 64));
+    end
+    drain();
+    if (reason_count[REASON_FULL] == 0) begin
+      fail("errors: no page closed full");
+    end
+  endtask
+
+  // 9 core reset in mid-traffic
+  task automatic run_reset();
+    int ticket;
+    bit [31:0] data;
+    start();
+    latency_min = '{2, 20};
+    latency_max = '{10, 60};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 60; i++) begin
+      send(rand_range(0, 15), rand_range(54, 128), rand_range(40, 1460));
+    end
+    wait_cycles(700);
+
+    // first reset: traffic and writes in flight
+    seg_q.delete();
+    forget_flows();
+    send(3, 54, 700);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 20; i++) begin
+      send(rand_range(0, 15), 60, rand_range(40, 900));
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(reset_cycles);
+    core_rst_n = 1'b1;
+    ctl_post(1'b0, REG_SEGMENTS, '0, ticket);
+    ctl_wait(ticket, data);
+    if (data > 32'(segments_started)) begin
+      fail($sformatf("reset: SEGMENTS reads %0d right after reset", data));
+    end
+    wait_sent();
+    drain();
+    check_counters();
+
+    // second reset: completions held back
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 40; i++) begin
+      send(rand_range(0, 15), rand_range(54, 128), rand_range(40, 1460), chance(10) ? 1 : 0);
+    end
+    wait_cycles(400);
+    cpl_ready_pct = 0;
+    wait_cycles(300);
+    seg_q.delete();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(reset_cycles);
+    core_rst_n = 1'b1;
+    cpl_ready_pct = 100;
+    forget_flows();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 30; i++) begin
+      send(rand_range(0, 15), rand_range(54, 128), rand_range(40, 1460));
+    end
+    drain();
+    if (model_sequence != 0) begin
+      fail($sformatf("reset: %0d segments out of sequence after reset, flows must start unsynced", model_sequence));
+    end
+  endtask
+
+  // 10 flow initialization against its own traffic
+  task automatic run_init();
+    int ticket;
+    int flow;
+    bit [31:0] data;
+    bit [63:0] request;
+    bit [63:0] acknowledge;
+    bit applied;
+    segment_t s;
+    start();
+
+    // registers
+    expect_reg(REG_SEGMENTS, 0, "SEGMENTS");
+    expect_reg(REG_FLOW_INIT, 0, "FLOW_INIT");
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 7; r++) begin
+      ctl_post(1'b0, r, '0, ticket);
+    end
+    ctl_wait(ticket, data);
+    /*verilator unroll_disable*/
+    for (int r = 0; r < 6; r++) begin
+      ctl_write_reg(r, 32'hFFFF_FFFF);
+    end
+    expect_reg(REG_SEGMENTS, 0, "SEGMENTS after a write");
+    expect_reg(REG_COMPLETIONS, 0, "COMPLETIONS after a write");
+
+    // init of a quiet flow
+    send(50, 54, 500);
+    send(50, 54, 500);
+    drain();
+    ctl_write_reg(REG_FLOW_INIT, 32'hFFFF_FF00 | 32'd50);
+    model_command(CMD_INIT, 50);
+    ctl_write_reg(REG_FLOW_INIT, 32'd51);
+    model_command(CMD_INIT, 51);
+    send(50, 54, 300, 2);
+    drain();
+    if (model_sequence != 0) begin
+      fail("init: the flow is not unsynced after FLOW_INIT");
+    end
+
+    // init against the flow's traffic
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 6; round++) begin
+      flow = 60 + round;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 3; i++) begin
+        send(flow, 54, rand_range(40, 400));
+      end
+      drain(20);
+      model_hold = 1'b1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 10; i++) begin
+        send(flow, 54, rand_range(10, 100), 0, rand_range(0, 6));
+        send(flow + 100, 54, rand_range(10, 100));
+      end
+      wait_cycles(round * 7 + 3);
+      ctl_post(1'b1, REG_FLOW_INIT, 32'(flow), ticket);
+      ctl_wait(ticket, data);
+      request = ctl_req_cycle[ticket];
+      acknowledge = ctl_ack_cycle[ticket];
+      drain();
+      applied = 1'b0;
+      while (model_q.size() > 0) begin
+        s = model_q.pop_front();
+        if (int'(s.flow) == flow && !applied) begin
+          if (s.first_cycle > acknowledge || (s.first_cycle >= request && seen_close(flow, REASON_INIT))) begin
+            model_command(CMD_INIT, flow);
+            applied = 1'b1;
+          end
+        end
+        model_command(CMD_SEGMENT, 0, 0, s);
+      end
+      if (!applied) begin
+        model_command(CMD_INIT, flow);
+      end
+      model_hold = 1'b0;
+    end
+
+    // enable cleared inside a segment
+    send(90, 54, 1400);
+    send(91, 54, 1400);
+    wait_cycles(20);
+    ctl_enable = 1'b0;
+    wait_cycles(60);
+    ctl_enable = 1'b1;
+    wait_cycles(10);
+    ctl_enable = 1'b0;
+    wait_cycles(3);
+    ctl_enable = 1'b1;
+    drain();
+    if (model_sequence != 0) begin
+      fail($sformatf("init: %0d segments out of sequence, all were in sequence or after FLOW_INIT", model_sequence));
+    end
+  endtask
+
+  // 11 random mixes
+  task automatic run_random();
+    int flows;
+    int hdr;
+    int payload;
+    start(rand_range(10, 24));
+    flows = rand_range(4, 40);
+    wr_ready_pct = rand_range(60, 100);
+    cpl_ready_pct = rand_range(60, 100);
+    page_rate_pct = rand_range(30, 100);
+    beat_gap_pct = rand_range(0, 20);
+    latency_min = '{rand_range(1, 5), rand_range(1, 20)};
+    latency_max = '{latency_min[0] + rand_range(0, 30), latency_min[1] + rand_range(0, 40)};
+    error_per_mille = rand_range(0, 15);
+    err_noise = 1'b1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 260; i++) begin
+      case (rand_range(0, 9))
+        0:       payload = 0;
+        1, 2:    payload = rand_range(1, 64);
+        3, 4, 5: payload = rand_range(65, 600);
+        default: payload = rand_range(600, 1500);
+      endcase
+      hdr = chance(4) ? rand_range(129, 255) : rand_range(0, 128);
+      if (hdr + payload == 0) begin
+        hdr = 1;
+      end
+      send(rand_range(0, flows - 1) * (256 / flows), hdr, payload, chance(4) ? 1 : 0, chance(10) ? rand_range(1, 8) : 0);
+    end
+    while (seg_q.size() > 130) begin
+      @(negedge core_clk);
+    end
+    ctl_enable = 1'b0;
+    wait_cycles(rand_range(1, 40));
+    ctl_enable = 1'b1;
+    flush_idle();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    verbose = $test$plusargs("verbose");
+    reset_cycles = int'($ceil(40.0 / period_ns));
+    rng_state = rng_state ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      void'(rand32());
+    end
+    /*verilator unroll_disable*/
+    for (int f = 0; f < 256; f++) begin
+      gen_synced[f] = 1'b0;
+      gen_seq[f] = '0;
+      flow_synced[f] = 1'b0;
+      flow_open[f] = 1'b0;
+      flow_pages[f] = 0;
+      flow_first_cycle[f] = '0;
+    end
+    $display("BENCH test %s seed %0d period %0.5f ns reset %0d cycles", test_name, seed, period_ns, reset_cycles);
+    case (test_name)
+      "workload":  run_workload();
+      "short":     run_short();
+      "slots":     run_slots();
+      "idle":      run_idle();
+      "hdr_alt":   run_hdr_alt();
+      "starve":    run_starve();
+      "responses": run_responses();
+      "errors":    run_errors();
+      "reset":     run_reset();
+      "init":      run_init();
+      "random":    run_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        end_run();
+      end
+    endcase
+    finish_test();
+  end
+
+endmodule
