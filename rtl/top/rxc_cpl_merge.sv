@@ -6,6 +6,7 @@
 module rxc_cpl_merge (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   // Slices
   input  logic [7:0]        slice_cpl_valid,
@@ -26,32 +27,62 @@ module rxc_cpl_merge (
 
   // Each slice's completion is registered beside the merge first, so the
   // long wires from the slices end in a register and the arbiter works on
-  // local state only. Bits 80 to 78 are left out and filled in later.
+  // local state only. The register loads whenever it is empty and its ready
+  // is that state alone, which takes at most one completion every two
+  // cycles from a slice. Bits 80 to 78 are left out and filled in later.
+  // held_ready and held_empty are copies of ~held_valid for the slice's
+  // ready and the register's clock gate, so the arbiter's inputs and the
+  // ready carry light loads.
   logic [SLICES-1:0]        held_valid;
+  logic [SLICES-1:0]        held_ready;
+  logic [SLICES-1:0]        held_empty;
   logic [SLICES-1:0][124:0] held_data;
   logic [SLICES-1:0]        grant;
-  logic [SLICES-1:0]        load;
 
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
-      slice_cpl_ready[k] = rst_n & (~held_valid[k] | grant[k]);
-      load[k]            = slice_cpl_valid[k] & slice_cpl_ready[k];
+      slice_cpl_ready[k] = rst_n & held_ready[k];
+    end
+  end
+
+  // The slice field is zero from every slice
+  logic unused_slice_field;
+
+  always_comb begin
+    unused_slice_field = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      unused_slice_field = unused_slice_field ^ (^slice_cpl_data[k][80:78]);
     end
   end
 
   for (genvar k = 0; k < SLICES; k++) begin : gen_held
 
-    always_ff @(posedge clk) begin
-      if (load[k]) begin
-        held_data[k] <= {slice_cpl_data[k][127:81], slice_cpl_data[k][77:0]};
-      end
+    logic held_clk;
+
+    rxc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (held_empty[k]),
+      .test_enable (test_mode),
+      .gclk        (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_data[k] <= {slice_cpl_data[k][127:81], slice_cpl_data[k][77:0]};
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         held_valid[k] <= 1'b0;
+        held_ready[k] <= 1'b1;
+        held_empty[k] <= 1'b1;
+      end else if (held_valid[k]) begin
+        held_valid[k] <= ~grant[k];
+        held_ready[k] <= grant[k];
+        held_empty[k] <= grant[k];
       end else begin
-        held_valid[k] <= load[k] | (held_valid[k] & ~grant[k]);
+        held_valid[k] <= slice_cpl_valid[k];
+        held_ready[k] <= ~slice_cpl_valid[k];
+        held_empty[k] <= ~slice_cpl_valid[k];
       end
     end
 
@@ -61,11 +92,14 @@ module rxc_cpl_merge (
   // Arbiter
   // --------------------------------------------------------------------------
 
-  // One-hot pointer and grant, so the grant is a flat sum of products and
-  // the data multiplexer an AND-OR
+  // One-hot pointer and grant, so the grant is a flat sum of products. The
+  // grant is registered and selects the completion in the next cycle. The
+  // granted register still holds it then, because it is empty only from
+  // that cycle on and loads again at its end.
   logic [SLICES-1:0] pointer;
   logic [SLICES-1:0] first;
-  logic              skid_valid;
+  logic [SLICES-1:0] chosen;
+  logic              room;
   logic [127:0]      selected;
 
   function automatic logic none_ahead(logic [SLICES-1:0] request, int start, int k);
@@ -89,59 +123,97 @@ module rxc_cpl_merge (
     end
   end
 
-  assign grant = first & {SLICES{~skid_valid & rst_n}};
+  assign grant = first & {SLICES{room}};
+
+  // chosen drives the 128-bit multiplexer, and its copy last drives the
+  // pointer and the queue, so the arbiter's loop stays lightly loaded.
+  logic [SLICES-1:0] last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      chosen <= '0;
+      last   <= '0;
+    end else begin
+      chosen <= grant;
+      last   <= grant;
+    end
+  end
+
+  // The round continues after the slice chosen, one cycle behind
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       pointer <= 8'd1;
-    end else if (|grant) begin
-      pointer <= {grant[SLICES-2:0], grant[SLICES-1]};
+    end else if (|last) begin
+      pointer <= {last[SLICES-2:0], last[SLICES-1]};
     end
   end
 
   always_comb begin
     selected = '0;
     for (int k = 0; k < SLICES; k++) begin
-      selected = selected | ({128{first[k]}} & {held_data[k][124:78], 3'(k), held_data[k][77:0]});
+      selected = selected | ({128{chosen[k]}} & {held_data[k][124:78], 3'(k), held_data[k][77:0]});
     end
   end
 
   // --------------------------------------------------------------------------
-  // Output register and second entry
+  // Output queue
   // --------------------------------------------------------------------------
 
-  logic         out_valid;
-  logic [127:0] out_data;
-  logic [127:0] skid_data;
-  logic         out_free;
+  // Two entries with registered pointers. The entry at the write pointer
+  // loads through its clock gate whenever it is free, and the link's ready
+  // only moves the read pointer, so it reaches no wide enable. A grant is
+  // made only when the entries and the completion chosen in the last cycle
+  // leave a place, without counting on a completion leaving, which allows
+  // two completions in three cycles.
+  logic [1:0]        entry_valid;
+  logic [1:0][127:0] entry_data;
+  logic              write_pointer;
+  logic              read_pointer;
+  logic              push;
+  logic              pop;
 
-  assign out_free = ~out_valid | cpl_ready;
+  assign push = |last;
+  assign pop  = cpl_valid & cpl_ready;
+  assign room = ~(entry_valid[0] & entry_valid[1]) & ~((entry_valid[0] | entry_valid[1]) & push);
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data <= skid_valid ? skid_data : selected;
+  for (genvar e = 0; e < 2; e++) begin : gen_entry
+
+    logic entry_clk;
+
+    rxc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!entry_valid[e] && write_pointer == e[0]),
+      .test_enable (test_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data[e] <= selected;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= selected;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[e] <= 1'b0;
+      end else if (push && write_pointer == e[0]) begin
+        entry_valid[e] <= 1'b1;
+      end else if (pop && read_pointer == e[0]) begin
+        entry_valid[e] <= 1'b0;
+      end
     end
+
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
     end else begin
-      if (out_free) begin
-        out_valid <= skid_valid | (|grant);
-      end
-      skid_valid <= ~out_free & (skid_valid | (|grant));
+      write_pointer <= write_pointer ^ push;
+      read_pointer  <= read_pointer ^ pop;
     end
   end
 
-  assign cpl_valid = out_valid & rst_n;
-  assign cpl_data  = out_data;
+  assign cpl_valid = entry_valid[read_pointer] & rst_n;
+  assign cpl_data  = entry_data[read_pointer];
 
 endmodule

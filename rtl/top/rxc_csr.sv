@@ -10,6 +10,7 @@ module rxc_csr (
   input  logic             core_rst_n,
   input  logic             reg_rst_async_n,
   input  logic             core_rst_async_n,
+  input  logic             test_mode,
 
   // Register port
   input  logic             csr_req,
@@ -116,6 +117,7 @@ module rxc_csr (
   rxc_csr_core u_core (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .reg_alive        (reg_alive),
     .req_toggle_sync  (req_toggle_sync),
     .ack_toggle       (ack_toggle),

@@ -6,6 +6,7 @@
 module rxc_csr_core (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             reg_alive,
 
   // Crossing from the register port
@@ -41,25 +42,43 @@ module rxc_csr_core (
   logic slice_busy;
   logic live;
   logic accept;
-  logic core_access;
   logic slice_done;
+  logic core_access;
+  logic core_written;
+  logic core_read_load;
+  logic slice_start;
+  logic slice_answered;
 
   // The register side's toggle is taken only while that side is out of
   // reset, so a toggle left over from before a register reset is never
   // served.
-  assign accept      = reg_alive & ~slice_busy & (req_toggle_sync != req_seen);
-  assign core_access = accept & ~xfer_select[5];
-  assign slice_done  = slice_busy & (|(ctl_req & ctl_ack));
+  assign accept     = reg_alive & ~slice_busy & ~slice_start & ~core_access & ~core_written & (req_toggle_sync != req_seen);
+  assign slice_done = slice_busy & (|(ctl_req & ctl_ack));
 
+  // A core register is written one cycle after the request is taken, and
+  // the broadcast stages beside the groups copy it in the next. The
+  // acknowledge toggles with that copy, so a write is seen by every slice
+  // before the register port can answer it. core_read_load is a copy of
+  // core_access for the read data's clock gate.
   always_ff @(posedge clk) begin
     if (!rst_n || !reg_alive) begin
-      req_seen   <= 1'b0;
-      ack_toggle <= 1'b0;
+      req_seen       <= 1'b0;
+      ack_toggle     <= 1'b0;
+      core_access    <= 1'b0;
+      core_written   <= 1'b0;
+      core_read_load <= 1'b0;
+      slice_start    <= 1'b0;
+      slice_answered <= 1'b0;
     end else begin
       if (accept) begin
         req_seen <= req_toggle_sync;
       end
-      if (core_access || (slice_done && live)) begin
+      core_access    <= accept & ~xfer_select[5];
+      core_written   <= core_access;
+      core_read_load <= accept & ~xfer_select[5];
+      slice_start    <= accept & xfer_select[5];
+      slice_answered <= slice_done & live;
+      if (core_written || slice_answered) begin
         ack_toggle <= ~ack_toggle;
       end
     end
@@ -75,7 +94,15 @@ module rxc_csr_core (
   logic [15:0]  idle_timeout;
   logic [4:0]   write_core;
 
-  assign write_core = {5{core_access & xfer_write}} & xfer_select[4:0];
+  // The write strobes are registered apart from core_access, one for each
+  // register, so that no flip-flop of the handshake drives the 75 enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !reg_alive) begin
+      write_core <= '0;
+    end else begin
+      write_core <= {5{accept & ~xfer_select[5] & xfer_write}} & xfer_select[4:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,17 +152,21 @@ module rxc_csr_core (
   // Slice access
   // --------------------------------------------------------------------------
 
-  logic [2:0] slice_number;
+  logic [2:0]  slice_number;
+  logic [31:0] slice_rdata;
+  logic        field_load;
+  logic        data_load;
 
-  // A slice access runs to its ctl_ack even when a reset of the register
-  // side drops it, because the slice port has no way to withdraw a request.
+  // A slice access starts one cycle after the request is taken. Once
+  // started it runs to its ctl_ack even when a reset of the register side
+  // drops it, because the slice port has no way to withdraw a request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctl_req    <= '0;
       slice_busy <= 1'b0;
       live       <= 1'b0;
     end else begin
-      if (accept && xfer_select[5]) begin
+      if (slice_start) begin
         ctl_req    <= 8'd1 << xfer_slice;
         slice_busy <= 1'b1;
       end else if (slice_done) begin
@@ -144,31 +175,60 @@ module rxc_csr_core (
       end
       if (!reg_alive) begin
         live <= 1'b0;
-      end else if (accept) begin
+      end else if (slice_start) begin
         live <= 1'b1;
       end
     end
   end
 
+  // Copies of slice_start load the access fields, so that the request's
+  // own flip-flop drives only the few registers of the handshake.
   always_ff @(posedge clk) begin
-    if (accept && xfer_select[5]) begin
+    field_load <= accept & xfer_select[5];
+    data_load  <= accept & xfer_select[5];
+  end
+
+  always_ff @(posedge clk) begin
+    if (field_load) begin
       slice_number <= xfer_slice;
       ctl_write    <= xfer_write;
       ctl_addr     <= xfer_index;
-      ctl_wdata    <= xfer_wdata;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_load) begin
+      ctl_wdata <= xfer_wdata;
+    end
+  end
+
+  // The read data of the slices comes from across the block, so it is
+  // registered on every cycle and used one cycle after the acknowledge.
+  always_ff @(posedge clk) begin
+    slice_rdata <= ctl_rdata[slice_number];
   end
 
   // --------------------------------------------------------------------------
   // Read data to the register side
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (core_access) begin
-      core_rdata <= core_read;
-    end else if (slice_done && live) begin
-      core_rdata <= ctl_write ? 32'd0 : ctl_rdata[slice_number];
-    end
+  // A slice access selects no core register, so core_read is zero then,
+  // and the slice's data is masked for every other access. The register
+  // then needs no select in front of its 32 bits.
+  logic        rdata_clk;
+  logic [31:0] slice_read;
+
+  assign slice_read = slice_rdata & {32{xfer_select[5] & ~ctl_write}};
+
+  rxc_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (core_read_load | slice_answered),
+    .test_enable (test_mode),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    core_rdata <= core_read | slice_read;
   end
 
 endmodule

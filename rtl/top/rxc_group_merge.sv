@@ -48,18 +48,19 @@ module rxc_group_merge #(
   // Allocator
   // --------------------------------------------------------------------------
 
-  // The grants reach 636 bits of each master and return to the slices as
-  // wr_ready in the same cycle, so each is a flat sum of products over a
-  // one-hot pointer rather than a search in round-robin order.
+  // The grants are formed one cycle ahead and registered, so wr_ready,
+  // wr_master and the selects of the 636-bit multiplexers come from
+  // flip-flops. A grant goes to a slice that requested in the cycle before,
+  // on the expectation that it still holds a write. When it does not, that
+  // master stays idle for the cycle.
   logic [SLICES-1:0]      pointer;
-  logic [1:0]             available;
   logic [SLICES-1:0]      first;
   logic [SLICES-1:0]      second;
   logic [1:0][SLICES-1:0] grant;
   logic [SLICES-1:0]      last;
+  logic [1:0]             taken;
   logic [1:0]             skid_valid;
-
-  assign available = ~skid_valid;
+  logic [1:0]             out_free;
 
   // Requests ahead of slice k when the round starts at slice start
   function automatic logic [1:0] ahead(logic [SLICES-1:0] request, int start, int k);
@@ -89,17 +90,58 @@ module rxc_group_merge #(
     end
   end
 
-  // Master 0 takes the first requester when it can, so the two grants of a
-  // cycle always name different slices.
+  // A master is free in the next cycle unless its second entry will be
+  // full. A master that holds a grant counts as taking a write, whether or
+  // not the slice has one, which keeps the slices' valid out of this loop
+  // and costs a cycle only when the host also stalls.
+  logic [1:0] early_free;
+  logic [1:0] free_next;
+
   always_comb begin
-    grant[0] = available[0] ? first : '0;
-    grant[1] = '0;
-    if (available[1]) begin
-      grant[1] = available[0] ? second : first;
+    for (int m = 0; m < 2; m++) begin
+      taken[m]      = |(grant[m] & slice_wr_valid);
+      early_free[m] = ~skid_valid[m] & ~(|grant[m]);
+      free_next[m]  = out_free[m] | early_free[m];
     end
   end
 
-  // The round continues after the last slice granted
+  // Each master has its own candidate, the first or the second requester,
+  // and the two swap every cycle, so a slice alone uses both masters. The
+  // host's ready then gates one candidate each and meets no other logic on
+  // its way to the flip-flops. A candidate whose master is not free waits
+  // for the next cycle.
+  logic                   lead;
+  logic [1:0][SLICES-1:0] candidate;
+  logic [1:0][SLICES-1:0] grant_next;
+  logic [SLICES-1:0]      ready_q;
+
+  assign candidate[0] = lead ? second : first;
+  assign candidate[1] = lead ? first : second;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      grant_next[m] = candidate[m] & {SLICES{free_next[m]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead    <= 1'b0;
+      grant   <= '0;
+      ready_q <= '0;
+    end else begin
+      lead    <= ~lead;
+      grant   <= grant_next;
+      ready_q <= grant_next[0] | grant_next[1];
+    end
+  end
+
+  assign slice_wr_ready  = ready_q;
+  assign slice_wr_master = grant[1];
+
+  // The round continues after the last slice granted. The pointer follows
+  // the registered grants, one cycle behind, to keep the host's ready out
+  // of it, so a slice can be granted in two cycles in a row.
   assign last = (|grant[1]) ? grant[1] : grant[0];
 
   always_ff @(posedge clk) begin
@@ -107,13 +149,6 @@ module rxc_group_merge #(
       pointer <= 4'b0001;
     end else if (|last) begin
       pointer <= {last[SLICES-2:0], last[SLICES-1]};
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < SLICES; k++) begin
-      slice_wr_ready[k]  = rst_n & (grant[0][k] | grant[1][k]);
-      slice_wr_master[k] = grant[1][k];
     end
   end
 
@@ -126,18 +161,18 @@ module rxc_group_merge #(
   logic [1:0][WRITE_BITS-1:0] skid_write;
   logic [1:0]                 aw_pending;
   logic [1:0]                 w_pending;
-  logic [1:0]                 out_free;
-  logic [1:0]                 master_grant;
+  logic [1:0]                 skid_full;
 
-  // One AND-OR level from the slices' write registers to each master
+  // One AND-OR level from the slices' write registers to each master. A
+  // grant is never made while the second entry is full, so the two terms
+  // never meet.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       selected[m] = '0;
       for (int k = 0; k < SLICES; k++) begin
         selected[m] = selected[m] | ({WRITE_BITS{grant[m][k]}} & {k[1:0], slice_wr_addr[k], slice_wr_strb[k], slice_wr_data[k]});
       end
-      master_grant[m] = |grant[m];
-      out_free[m]     = (!aw_pending[m] || m_awready[m]) && (!w_pending[m] || m_wready[m]);
+      out_free[m] = (!aw_pending[m] || m_awready[m]) && (!w_pending[m] || m_wready[m]);
     end
   end
 
@@ -148,7 +183,7 @@ module rxc_group_merge #(
     // 64 bits, instead of a multiplexer in front of every flip-flop.
     logic [WRITE_BITS-1:0] out_next;
 
-    assign out_next = selected[m] | ({WRITE_BITS{skid_valid[m]}} & skid_write[m]);
+    assign out_next = selected[m] | ({WRITE_BITS{skid_full[m]}} & skid_write[m]);
 
     for (genvar g = 0; g < GATES; g++) begin : gen_bank
       localparam int LOW  = g * GATE_BITS;
@@ -171,20 +206,19 @@ module rxc_group_merge #(
       assign out_write[m][HIGH:LOW] = bank;
     end
 
+    // A channel still waiting for its ready keeps the write, and otherwise
+    // the next write is offered once the other channel is done too
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         aw_pending[m] <= 1'b0;
         w_pending[m]  <= 1'b0;
-      end else if (out_free[m]) begin
-        aw_pending[m] <= skid_valid[m] | master_grant[m];
-        w_pending[m]  <= skid_valid[m] | master_grant[m];
       end else begin
-        aw_pending[m] <= aw_pending[m] & ~m_awready[m];
-        w_pending[m]  <= w_pending[m] & ~m_wready[m];
+        aw_pending[m] <= (aw_pending[m] & ~m_awready[m]) | ((~w_pending[m] | m_wready[m]) & (skid_valid[m] | taken[m]));
+        w_pending[m]  <= (w_pending[m] & ~m_wready[m]) | ((~aw_pending[m] | m_awready[m]) & (skid_valid[m] | taken[m]));
       end
     end
 
-    // Second entry, filled when a write is granted while the ports still
+    // Second entry, filled when a write is taken while the ports still
     // hold the last one. It loads on every cycle in which it is empty, so
     // its gates depend on registered state alone.
     for (genvar g = 0; g < GATES; g++) begin : gen_skid_bank
@@ -196,7 +230,7 @@ module rxc_group_merge #(
 
       rxc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (~skid_valid[m]),
+        .enable      (~skid_full[m]),
         .test_enable (test_mode),
         .gclk        (bank_clk)
       );
@@ -208,11 +242,15 @@ module rxc_group_merge #(
       assign skid_write[m][HIGH:LOW] = bank;
     end
 
+    // skid_full is a copy of skid_valid for the 636 bits and the gates, so
+    // the allocator reads a lightly loaded flip-flop
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         skid_valid[m] <= 1'b0;
+        skid_full[m]  <= 1'b0;
       end else begin
-        skid_valid[m] <= ~out_free[m] & (skid_valid[m] | master_grant[m]);
+        skid_valid[m] <= ~out_free[m] & (skid_valid[m] | taken[m]);
+        skid_full[m]  <= ~out_free[m] & (skid_valid[m] | taken[m]);
       end
     end
 

@@ -75,8 +75,12 @@ module rxc_top (
   // Reset synchronizers
   // --------------------------------------------------------------------------
 
-  logic core_rst_sync_n;
-  logic reg_rst_sync_n;
+  logic       core_rst_sync_n;
+  logic       reg_rst_sync_n;
+  logic [7:0] slice_rst_n;
+  logic [1:0] group_rst_n;
+  logic       cpl_rst_n;
+  logic       csr_core_rst_n;
 
   rxc_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -90,6 +94,40 @@ module rxc_top (
     .arst_n    (reg_rst_n),
     .test_mode (test_mode),
     .rst_n     (reg_rst_sync_n)
+  );
+
+  // The core reset is copied by one stage beside each slice, each group and
+  // each shared unit. Every copy asserts with the first synchronizer and
+  // releases one cycle after it, in the same cycle as the others, so no
+  // reset net across the block has to settle within a cycle. Each port is
+  // gated by the copy of the logic behind it. The stages are named like
+  // synchronizers, so that synthesis keeps them and scan leaves them out.
+  for (genvar k = 0; k < 8; k++) begin : gen_slice_reset
+    rxc_reset_stage u_reset_sync (
+      .clk    (core_clk),
+      .arst_n (core_rst_sync_n),
+      .rst_n  (slice_rst_n[k])
+    );
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : gen_group_reset
+    rxc_reset_stage u_reset_sync (
+      .clk    (core_clk),
+      .arst_n (core_rst_sync_n),
+      .rst_n  (group_rst_n[g])
+    );
+  end
+
+  rxc_reset_stage u_cpl_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_sync_n),
+    .rst_n  (cpl_rst_n)
+  );
+
+  rxc_reset_stage u_csr_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_sync_n),
+    .rst_n  (csr_core_rst_n)
   );
 
   // --------------------------------------------------------------------------
@@ -116,6 +154,10 @@ module rxc_top (
   logic [63:11]      ctl_hdr_base;
   logic [4:0]        ctl_hdr_bits;
   logic [15:0]       ctl_idle_timeout;
+  logic [1:0]        group_enable;
+  logic [1:0][63:11] group_hdr_base;
+  logic [1:0][4:0]   group_hdr_bits;
+  logic [1:0][15:0]  group_idle_timeout;
   logic [7:0]        ctl_req;
   logic              ctl_write;
   logic [3:0]        ctl_addr;
@@ -124,12 +166,23 @@ module rxc_top (
   logic [7:0][31:0]  ctl_rdata;
   logic [8:0][15:0]  scan_chain;
 
+  // Control registers, copied once beside each group. The register block
+  // answers a write only after this copy has taken it.
+  for (genvar g = 0; g < 2; g++) begin : gen_group_control
+    always_ff @(posedge core_clk) begin
+      group_enable[g]       <= ctl_enable;
+      group_hdr_base[g]     <= ctl_hdr_base;
+      group_hdr_bits[g]     <= ctl_hdr_bits;
+      group_idle_timeout[g] <= ctl_idle_timeout;
+    end
+  end
+
   // Chains 0 to 15 run through the slices in order
   assign scan_chain[0] = scan_in[15:0];
 
   rxc_slice u_slice0 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (slice_rst_n[0]),
     .in_tdata         (rx0_tdata),
     .in_tkeep         (rx0_tkeep),
     .in_tuser         (rx0_tuser),
@@ -151,10 +204,10 @@ module rxc_top (
     .page_ready       (slice_page_ready[0]),
     .page_addr        (group_page_addr[0]),
     .page_count       (slice_page_count[0]),
-    .ctl_enable       (ctl_enable),
-    .ctl_hdr_base     (ctl_hdr_base),
-    .ctl_hdr_bits     (ctl_hdr_bits),
-    .ctl_idle_timeout (ctl_idle_timeout),
+    .ctl_enable       (group_enable[0]),
+    .ctl_hdr_base     (group_hdr_base[0]),
+    .ctl_hdr_bits     (group_hdr_bits[0]),
+    .ctl_idle_timeout (group_idle_timeout[0]),
     .ctl_req          (ctl_req[0]),
     .ctl_write        (ctl_write),
     .ctl_addr         (ctl_addr),
@@ -169,7 +222,7 @@ module rxc_top (
 
   rxc_slice u_slice1 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (slice_rst_n[1]),
     .in_tdata         (rx1_tdata),
     .in_tkeep         (rx1_tkeep),
     .in_tuser         (rx1_tuser),
@@ -191,10 +244,10 @@ module rxc_top (
     .page_ready       (slice_page_ready[1]),
     .page_addr        (group_page_addr[0]),
     .page_count       (slice_page_count[1]),
-    .ctl_enable       (ctl_enable),
-    .ctl_hdr_base     (ctl_hdr_base),
-    .ctl_hdr_bits     (ctl_hdr_bits),
-    .ctl_idle_timeout (ctl_idle_timeout),
+    .ctl_enable       (group_enable[0]),
+    .ctl_hdr_base     (group_hdr_base[0]),
+    .ctl_hdr_bits     (group_hdr_bits[0]),
+    .ctl_idle_timeout (group_idle_timeout[0]),
     .ctl_req          (ctl_req[1]),
     .ctl_write        (ctl_write),
     .ctl_addr         (ctl_addr),
@@ -209,7 +262,7 @@ module rxc_top (
 
   rxc_slice u_slice2 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (slice_rst_n[2]),
     .in_tdata         (rx2_tdata),
     .in_tkeep         (rx2_tkeep),
     .in_tuser         (rx2_tuser),
@@ -231,10 +284,10 @@ module rxc_top (
     .page_ready       (slice_page_ready[2]),
     .page_addr        (group_page_addr[0]),
     .page_count       (slice_page_count[2]),
-    .ctl_enable       (ctl_enable),
-    .ctl_hdr_base     (ctl_hdr_base),
-    .ctl_hdr_bits     (ctl_hdr_bits),
-    .ctl_idle_timeout (ctl_idle_timeout),
+    .ctl_enable       (group_enable[0]),
+    .ctl_hdr_base     (group_hdr_base[0]),
+    .ctl_hdr_bits     (group_hdr_bits[0]),
+    .ctl_idle_timeout (group_idle_timeout[0]),
     .ctl_req          (ctl_req[2]),
     .ctl_write        (ctl_write),
     .ctl_addr         (ctl_addr),
@@ -249,7 +302,7 @@ module rxc_top (
 
   rxc_slice u_slice3 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (slice_rst_n[3]),
     .in_tdata         (rx3_tdata),
     .in_tkeep         (rx3_tkeep),
     .in_tuser         (rx3_tuser),
@@ -271,10 +324,10 @@ module rxc_top (
     .page_ready       (slice_page_ready[3]),
     .page_addr        (group_page_addr[0]),
     .page_count       (slice_page_count[3]),
-    .ctl_enable       (ctl_enable),
-    .ctl_hdr_base     (ctl_hdr_base),
-    .ctl_hdr_bits     (ctl_hdr_bits),
-    .ctl_idle_timeout (ctl_idle_timeout),
+    .ctl_enable       (group_enable[0]),
+    .ctl_hdr_base     (group_hdr_base[0]),
+    .ctl_hdr_bits     (group_hdr_bits[0]),
+    .ctl_idle_timeout (group_idle_timeout[0]),
     .ctl_req          (ctl_req[3]),
     .ctl_write        (ctl_write),
     .ctl_addr         (ctl_addr),
@@ -289,7 +342,7 @@ module rxc_top (
 
   rxc_slice u_slice4 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (slice_rst_n[4]),
     .in_tdata         (rx4_tdata),
     .in_tkeep         (rx4_tkeep),
     .in_tuser         (rx4_tuser),
@@ -311,10 +364,10 @@ module rxc_top (
     .page_ready       (slice_page_ready[4]),
     .page_addr        (group_page_addr[1]),
     .page_count       (slice_page_count[4]),
-    .ctl_enable       (ctl_enable),
-    .ctl_hdr_base     (ctl_hdr_base),
-    .ctl_hdr_bits     (ctl_hdr_bits),
-    .ctl_idle_timeout (ctl_idle_timeout),
+    .ctl_enable       (group_enable[1]),
+    .ctl_hdr_base     (group_hdr_base[1]),
+    .ctl_hdr_bits     (group_hdr_bits[1]),
+    .ctl_idle_timeout (group_idle_timeout[1]),
     .ctl_req          (ctl_req[4]),
     .ctl_write        (ctl_write),
     .ctl_addr         (ctl_addr),
@@ -329,7 +382,7 @@ module rxc_top (
 
   rxc_slice u_slice5 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (slice_rst_n[5]),
     .in_tdata         (rx5_tdata),
     .in_tkeep         (rx5_tkeep),
     .in_tuser         (rx5_tuser),
@@ -351,10 +404,10 @@ module rxc_top (
     .page_ready       (slice_page_ready[5]),
     .page_addr        (group_page_addr[1]),
     .page_count       (slice_page_count[5]),
-    .ctl_enable       (ctl_enable),
-    .ctl_hdr_base     (ctl_hdr_base),
-    .ctl_hdr_bits     (ctl_hdr_bits),
-    .ctl_idle_timeout (ctl_idle_timeout),
+    .ctl_enable       (group_enable[1]),
+    .ctl_hdr_base     (group_hdr_base[1]),
+    .ctl_hdr_bits     (group_hdr_bits[1]),
+    .ctl_idle_timeout (group_idle_timeout[1]),
     .ctl_req          (ctl_req[5]),
     .ctl_write        (ctl_write),
     .ctl_addr         (ctl_addr),
@@ -369,7 +422,7 @@ module rxc_top (
 
   rxc_slice u_slice6 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (slice_rst_n[6]),
     .in_tdata         (rx6_tdata),
     .in_tkeep         (rx6_tkeep),
     .in_tuser         (rx6_tuser),
@@ -391,10 +444,10 @@ module rxc_top (
     .page_ready       (slice_page_ready[6]),
     .page_addr        (group_page_addr[1]),
     .page_count       (slice_page_count[6]),
-    .ctl_enable       (ctl_enable),
-    .ctl_hdr_base     (ctl_hdr_base),
-    .ctl_hdr_bits     (ctl_hdr_bits),
-    .ctl_idle_timeout (ctl_idle_timeout),
+    .ctl_enable       (group_enable[1]),
+    .ctl_hdr_base     (group_hdr_base[1]),
+    .ctl_hdr_bits     (group_hdr_bits[1]),
+    .ctl_idle_timeout (group_idle_timeout[1]),
     .ctl_req          (ctl_req[6]),
     .ctl_write        (ctl_write),
     .ctl_addr         (ctl_addr),
@@ -409,7 +462,7 @@ module rxc_top (
 
   rxc_slice u_slice7 (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (slice_rst_n[7]),
     .in_tdata         (rx7_tdata),
     .in_tkeep         (rx7_tkeep),
     .in_tuser         (rx7_tuser),
@@ -431,10 +484,10 @@ module rxc_top (
     .page_ready       (slice_page_ready[7]),
     .page_addr        (group_page_addr[1]),
     .page_count       (slice_page_count[7]),
-    .ctl_enable       (ctl_enable),
-    .ctl_hdr_base     (ctl_hdr_base),
-    .ctl_hdr_bits     (ctl_hdr_bits),
-    .ctl_idle_timeout (ctl_idle_timeout),
+    .ctl_enable       (group_enable[1]),
+    .ctl_hdr_base     (group_hdr_base[1]),
+    .ctl_hdr_bits     (group_hdr_bits[1]),
+    .ctl_idle_timeout (group_idle_timeout[1]),
     .ctl_req          (ctl_req[7]),
     .ctl_write        (ctl_write),
     .ctl_addr         (ctl_addr),
@@ -456,14 +509,14 @@ module rxc_top (
   assign unused_scan_in  = ^scan_in[24:16];
 
   // Streams are not taken while the core domain is in reset
-  assign rx0_tready = slice_in_tready[0] & core_rst_sync_n;
-  assign rx1_tready = slice_in_tready[1] & core_rst_sync_n;
-  assign rx2_tready = slice_in_tready[2] & core_rst_sync_n;
-  assign rx3_tready = slice_in_tready[3] & core_rst_sync_n;
-  assign rx4_tready = slice_in_tready[4] & core_rst_sync_n;
-  assign rx5_tready = slice_in_tready[5] & core_rst_sync_n;
-  assign rx6_tready = slice_in_tready[6] & core_rst_sync_n;
-  assign rx7_tready = slice_in_tready[7] & core_rst_sync_n;
+  assign rx0_tready = slice_in_tready[0] & slice_rst_n[0];
+  assign rx1_tready = slice_in_tready[1] & slice_rst_n[1];
+  assign rx2_tready = slice_in_tready[2] & slice_rst_n[2];
+  assign rx3_tready = slice_in_tready[3] & slice_rst_n[3];
+  assign rx4_tready = slice_in_tready[4] & slice_rst_n[4];
+  assign rx5_tready = slice_in_tready[5] & slice_rst_n[5];
+  assign rx6_tready = slice_in_tready[6] & slice_rst_n[6];
+  assign rx7_tready = slice_in_tready[7] & slice_rst_n[7];
 
   // --------------------------------------------------------------------------
   // Host write masters
@@ -507,7 +560,7 @@ module rxc_top (
     .GROUP (1'b0)
   ) u_group_merge0 (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (group_rst_n[0]),
     .test_mode       (test_mode),
     .slice_wr_valid  (slice_wr_valid[3:0]),
     .slice_wr_ready  (slice_wr_ready[3:0]),
@@ -539,7 +592,7 @@ module rxc_top (
     .GROUP (1'b1)
   ) u_group_merge1 (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (group_rst_n[1]),
     .test_mode       (test_mode),
     .slice_wr_valid  (slice_wr_valid[7:4]),
     .slice_wr_ready  (slice_wr_ready[7:4]),
@@ -641,7 +694,8 @@ module rxc_top (
 
   rxc_cpl_merge u_cpl_merge (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (cpl_rst_n),
+    .test_mode       (test_mode),
     .slice_cpl_valid (slice_cpl_valid),
     .slice_cpl_ready (slice_cpl_ready),
     .slice_cpl_data  (slice_cpl_data),
@@ -656,7 +710,8 @@ module rxc_top (
 
   rxc_page_dist u_page_dist0 (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (group_rst_n[0]),
+    .test_mode        (test_mode),
     .page_valid       (page0_valid),
     .page_ready       (page0_ready),
     .page_addr        (page0_addr),
@@ -668,7 +723,8 @@ module rxc_top (
 
   rxc_page_dist u_page_dist1 (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (group_rst_n[1]),
+    .test_mode        (test_mode),
     .page_valid       (page1_valid),
     .page_ready       (page1_ready),
     .page_addr        (page1_addr),
@@ -686,9 +742,10 @@ module rxc_top (
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_rst_sync_n),
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_sync_n),
+    .core_rst_n       (csr_core_rst_n),
     .reg_rst_async_n  (reg_rst_n),
     .core_rst_async_n (core_rst_n),
+    .test_mode        (test_mode),
     .csr_req          (csr_req),
     .csr_write        (csr_write),
     .csr_addr         (csr_addr),
