@@ -1,0 +1,375 @@
+==========================================
+Senigallia-RXC Floorplan and Scan Plan
+==========================================
+
+1 Design
+========
+
+The block is laid out at two levels. The slice (``rxc_slice``) is placed
+once, and its abstract is placed eight times in one row across the north part
+of the top (``rxc_top``). The top's own logic fills a band along the south
+edge, under the slices. Data flows from the parser streams on the north edge
+down through the slices to the host writes, completions and page links on
+the south edge, and the floorplan follows that flow at both levels.
+
+Macros, pins and regions are found by query on master and instance names, so
+the scripts in ``flow/`` hold no coordinates of their own. The outline of
+each level is derived by ``flow/common/outline.tcl`` from the level's
+synthesized netlist, with the margins set in ``flow/slice/geometry.tcl`` and
+``flow/top/geometry.tcl``. The flow writes the derivation of each run to
+``build/<level>/outline.mk``.
+
+The top is placed against the slice's abstract (LEF and a timing view for
+each corner), written from the placed slice. Every figure of the top
+therefore rests on that abstract, and its timing on the slice's placed
+estimate rather than on a routed and extracted slice.
+
+The figures below are those of the first synthesized netlists of both
+levels, with the top's slices as black boxes. They change with the RTL, and
+the outline then follows from the same rules.
+
+2 Slice
+=======
+
+2.1 Outline
+-----------
+
+The slice's width is a multiple of 0.432 um, so that the pins of its north
+and south edges fall on the tracks of M3 and M5 at every slice position of
+the top, and its height a multiple of 2.16 um, the smallest step on which the
+rows (0.27 um) and the M4 pin pitch of the macros (0.048 um) meet. The free
+core area follows from the cell area. The width is then chosen so that the
+top is twice as wide as tall: with A the slice's area, the top is
+2 x 14.256 + 8w + 7 x 7.776 um wide and 45.36 + A/w + 4.86 um tall, and the
+width w that gives an aspect of 2 is raised to the next step of 0.432 um. It
+is never below 72.144 um, which the south pins need (section 2.4).
+
+Utilization is the area of standard cells, with scan, taps, clock and repair
+buffers and hold buffers but without fill, over the core area that the macros
+and their keep-out leave free. It must be 62%. The placed area is planned
+from the synthesized area with the growth items below.
+
+=============================  ==============  ===============================
+Item                           Area (um2)      Basis
+=============================  ==============  ===============================
+Synthesized standard cells     9,440.3         Netlist, 62,753 cells
+Scan swap                      1,266.9         17,378 flops, SDFH over DFFHQN
+Taps                           122.0           Two end caps and 1.6 taps a row
+Repair at placement            321.2           3% of cells with scan
+Clock tree                     214.1           2% of cells with scan
+Hold buffers                   369.6           1,690 macro inputs x 3 x BUFx2
+Placed cells, planned          11,734.1        Sum
+Free core area needed          18,925.9        11,734.1 / 0.62
+Macros with keep-out           6,076.0         Section 2.2
+Outline                        80.352 x 313.2  (18,925.9 + 6,076.0) / 80.352
+=============================  ==============  ===============================
+
+The scan growth is counted exactly, flop by flop, from the LEF sizes of each
+flop and its scan twin (1.08 against 1.35 um wide for the single-drive flop). Scan
+adds 13.4% to the synthesized area. The hold allowance assumes three buffers
+of 0.0729 um2 on each macro input on average, out of the five that each pin
+edge has room for (section 2.3).
+
+2.2 Macros
+----------
+
+The ten macros stand in four columns, each flush with a side edge of the
+slice. Their signal pins lie on the macro's own west edge on M4, so the
+columns on the west edge are mirrored (``MY``) and those on the east edge are
+not turned (``R0``). Every pin edge then faces the logic in the middle of the
+slice. Macro origins lie on the 0.048 um pitch of M4, so their pins are on
+track. The columns are listed below, from the north.
+
+==========  =====================  =====  =====  =====  ====  ===============
+Column      Master                 Count  Edge   End    Turn  Instances
+==========  =====================  =====  =====  =====  ====  ===============
+Context     fakeregfile_128x64     2      West   North  MY    ``*u_ctx*``
+Fill        fakeregfile_128x64     2      East   North  R0    ``*u_fill*``
+Header      fakeram7_64x256        2      West   South  MY    ``*u_hdr*``
+Egress      fakeregfile_64x64      4      East   South  R0    ``*u_queue*``
+==========  =====================  =====  =====  =====  ====  ===============
+
+A column takes the macros of its master whose names match its patterns first,
+in name order, and the two context and fill columns share the four
+``fakeregfile_128x64`` macros evenly when no name matches. The north columns
+reach the north edge and stack downwards, 67.2 um tall. The south columns
+start 16.32 um above the south edge, which leaves a band of logic along the
+whole south edge for the egress and for the south pins. The header column is
+93.6 um tall and the egress column 112.1 um, since each 28 um macro is raised
+to the next step of 0.048 um. The core between the columns stays 59.6 um wide
+in the north and 34.7 um wide in the south, both well over the 14 um below
+which a row gets no tap.
+
+The keep-out around every macro is 2.0 um, the same as the rows' halo that
+the tap step cuts, so no cell can stand in it. The area that macros and
+keep-out take is the sum over the columns of (width + 2.0) x (stack + 2.0)
+for the north columns, which touch the north edge, and (width + 2.0) x
+(stack + 4.0) for the south ones, which is 6,076.0 um2 against 5,172.1 um2 of
+macros.
+
+2.3 Hold buffer bands
+---------------------
+
+The macros' inputs need about 50 ps of hold at every corner. Room for five
+hold buffers on each input is kept in front of every pin edge by a band
+4.0 um deep, outside the keep-out, which global placement fills to at most
+50%. The depth follows from the densest edge.
+
+=====================  ======  ===========  ==========  ======================
+Master                 Inputs  Edge (um)    Five BUFx2  Depth at 50% (um)
+=====================  ======  ===========  ==========  ======================
+fakeregfile_128x64     146     33.6         53.2 um2    3.2
+fakeregfile_64x64      144     28.0         52.5 um2    3.8
+fakeram7_64x256        265     46.8         96.6 um2    4.1
+=====================  ======  ===========  ==========  ======================
+
+The bands are removed after global placement, because the detailed placer
+takes a part-density blockage for a full one and fails on the taps under it.
+They shape only the global placement.
+
+2.4 Pins
+--------
+
+The parser stream enters on the north edge between the two north columns,
+above the ingress. Every other port leaves on the south edge, with
+``core_clk`` at its centre. The pins use the two vertical layers M3 and M5,
+on every second track. The pin counts and the places that each edge holds are
+given below.
+
+=======  ======================================  =====  ======  ==============
+Edge     Ports                                   Pins   Places  Layers
+=======  ======================================  =====  ======  ==============
+North    ``in_*``                                355    1,450   M3 214, M5 141
+South    ``wr_*``, ``cpl_*``, ``page_*``,        1,011  1,950   M3 604, M5 407
+         ``ctl_*``, clock, reset, test ports
+=======  ======================================  =====  ======  ==============
+
+The places are the edge's length over 0.072 um (M3) and 0.096 um (M5). About
+50 places on M5 are lost next to the supply straps. The south edge is then 52%
+full, and at the smallest width of 72.144 um it would be 58% full. No signal routes above M5.
+
+2.5 Power grid
+--------------
+
+The slice has M1 rails and M5 straps, and its supply pins are the M5 straps,
+which the top's M6 straps cross. The M1 rails are doubled on M2, as the kit's
+grid does. The macros' own supply bars run on M4 under the straps and are
+joined to them.
+
+=====  =========  ============  =========  ===================================
+Layer  Width      Spacing       Pitch      Use
+=====  =========  ============  =========  ===================================
+M1     0.018 um   --            0.54 um    Rails under every row
+M2     0.018 um   --            0.54 um    Rails, over M1
+M4     --         --            --         Macro supply bars, joined to M5
+M5     0.120 um   0.072 um      5.4 um     Straps and supply pins
+=====  =========  ============  =========  ===================================
+
+2.6 Taps
+--------
+
+Taps are placed every 25 um in a checkerboard, with a tap cell as end cap at
+each end of every row piece. Since the wells are shared by neighbouring rows,
+no cell is more than 12.5 um from a tap along either well, against the kit's
+30 um. Every row piece beside a macro is over 14 um long and gets taps.
+
+3 Top
+=====
+
+3.1 Outline
+-----------
+
+The top is a rectangle about twice as wide as tall. Its width is the row of
+slices with its channels and side margins, and its height the band, the
+slices and a north margin for the stream pins.
+
+=====================  ===========================  ==========================
+Item                   Value                        Basis
+=====================  ===========================  ==========================
+Slice                  80.352 x 313.2 um            Section 2.1
+Channel                7.776 um                     18 x 0.432 um, under 10 um
+Side margin            14.256 um                    Cells beside the end slices
+Width                  725.76 um                    2 x 14.256 + 8 x 80.352 + 7 x 7.776
+Band                   45.36 um                     21 x 2.16 um
+North margin           4.86 um                      Stream pins over the slices
+Height                 365.04 um                    363.42, raised to 2.16 um
+Aspect                 1.99                         --
+=====================  ===========================  ==========================
+
+Every slice origin falls on a multiple of 0.432 um in x and of 2.16 um in y,
+so the slices' pins meet the top's tracks.
+
+3.2 Slices and band
+-------------------
+
+Slice N stands at the Nth place from the west, by the number in its instance
+name, so slice 0 is at the west end. The slices are not turned. The band
+holds the top's units in inclusive regions, which keep a unit's cells inside
+and let others in. The regions are listed below, with the centre as a share
+of the die's width.
+
+=======================  ======  =========  ==================================
+Instances                Centre  Width      Place
+=======================  ======  =========  ==================================
+``u_page_dist0*``        0.12    40 um      Under group 0
+``u_group_merge0*``      0.25    70 um      Under the middle of group 0
+``u_tx_pipe.stage_a*``   0.333   24 um      First transmit stage
+``u_cpl_merge*``         0.50    50 um      Centre
+``u_tx_pipe.stage_b*``   0.667   24 um      Second transmit stage
+``u_group_merge1*``      0.75    70 um      Under the middle of group 1
+``u_page_dist1*``        0.88    40 um      Under group 1
+``u_csr*``               0.955   40 um      East end, beside the register port
+=======================  ======  =========  ==================================
+
+Each region ends 2 um under the slices. The merges' buses from the slices
+come down the slices' south edges into the band, and may run over the slices
+on M6 and M7, since the slices route only to M5.
+
+3.3 Pins
+--------
+
+The pins are listed below by edge. Each ``rxN_`` group takes the stretch of
+the north edge right above the stream pins of slice N, which the flow reads
+from the slice's abstract.
+
+=======  ==============================================  =====  ==============
+Edge     Ports                                           Pins   Layers
+=======  ==============================================  =====  ==============
+North    ``rx0_*`` to ``rx7_*``, above their slices      2,840  M3, M5
+South    ``host*``, ``cpl_*``, ``page*``, ``core_clk``,  2,988  M3, M5
+         ``core_rst_n``, test ports
+East     ``csr_*``, ``reg_clk``, ``reg_rst_n``,          658    M4, M6
+         ``tx_out``
+West     ``tx_in``, within the band's 45.36 um           576    M4, M6
+=======  ==============================================  =====  ==============
+
+``core_clk`` is at the centre of the south edge. Signal routing stops at M7.
+
+3.4 Power grid
+--------------
+
+The top has M1 rails and M5 straps for the band and channels, an M6 and M7
+mesh over the whole die that lands on the slices' M5 pins, and an M8 and M9
+mesh for the bumps, in which each rail has its own 50 um pitch. Its supply
+pins are on M9.
+
+=====  =========  ============  =========  ===================================
+Layer  Width      Spacing       Pitch      Use
+=====  =========  ============  =========  ===================================
+M1/M2  0.018 um   --            0.54 um    Rails of the band and channels
+M5     0.120 um   0.072 um      5.4 um     Band and channel straps
+M6     0.288 um   0.096 um      10.8 um    Mesh, joined to the slices' M5
+M7     0.544 um   0.128 um      10.8 um    Mesh
+M8     1.6 um     23.4 um       50 um      Mesh, each rail on its own pitch
+M9     1.6 um     23.4 um       50 um      Mesh and supply pins
+=====  =========  ============  =========  ===================================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 one of 0.114 um, because the default via arrays there break the cut
+spacing rules.
+
+4 Scan
+======
+
+Every flip-flop but the stages of the synchronizers (instances of
+``rxc_sync`` and ``rxc_reset_sync``, whose registers are named ``stage``) is
+swapped for its scan twin after the floorplan: ``DFFHQNx1`` to ``x3`` become
+``SDFHx1`` to ``x3``, whose scan enable is ``scan_en``. ``SDFH`` has only QN,
+as has ``DFFHQN``, so the function keeps its polarity. A ``DFFHQx4`` would
+take ``SDFHx4`` with an inverter behind it. Flops with an asynchronous reset
+have no scan twin, and the floorplan check fails on any that is not a
+synchronizer stage.
+
+The chains are stitched after the first global placement. The flops of one
+clock domain are ordered in a snake over bands of ten rows and cut into runs
+of equal length, so that each chain keeps to one stretch of the die. Each
+flop's QN drives the next flop's SI, so every stage inverts the shifted bit,
+and the order file gives each flop's count of inversions from its chain's
+input. The last QN drives the chain's scan output through a buffer of its
+own. The chains of each level are given below.
+
+=========  =========  ==========  =========  ============  ===================
+Level      Clock      Chains      Flops      Per chain     Limit
+=========  =========  ==========  =========  ============  ===================
+Slice      core_clk   0 to 15     17,378     1,087         1,000
+Top        core_clk   16 to 23    8,267      1,034         1,100
+Top        reg_clk    24          115        115           1,100
+=========  =========  ==========  =========  ============  ===================
+
+At 17,378 flops the slice's sixteen chains are 1,087 long, over their limit
+of 1,000, and the floorplan check fails on them. Either the slice's flops
+must come down by 1,378 or the slice needs a seventeenth chain, which its
+ports don't have. Chains 0 to 15 pass through the slices in series in the
+RTL. The top's chain
+count is fixed by its ports, and the 1,000-flop bound is the slice's, so the
+top's chains are allowed 10% more. No chain holds a synchronizer, so none
+ends on a synchronizer's first stage. The order is written to
+``build/<level>/place/scan_order.tsv``. ``scan_en`` reaches the flops through
+the buffer tree that repair builds at placement.
+
+5 Floorplan check
+=================
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+DEF of each level, with the settings that the flow wrote beside it, and fails
+on any of the faults below. ``make check-floorplan-bad`` runs it on
+``tests/cases/floorplan_bad``, a slice floorplan with a stream pin on the
+south edge and a west macro that is not mirrored, and passes only if the
+check fails on both.
+
+=====================  =======================================================
+Check                  Fails when
+=====================  =======================================================
+utilization            The slice's placed cells, with the planned clock tree
+                       and hold buffers, are off 62% by over 2 points
+macros_on_die          A macro lies outside the die
+macros_on_grid         A macro origin is off the manufacturing grid
+macro_overlap          Two macros overlap
+macro_orientation      A slice macro is not flush with a side edge with its
+                       pins inward, or a slice of the top is turned
+keep_out               A standard cell lies within 2.0 um of a macro
+slice_row              The top's slices are not in one row from slice 0 west
+channels               A channel between slices is over 10 um
+pins                   A pin is off its edge, an ``rxN_`` pin is not above
+                       slice N, or ``tx_in`` is above the band
+routing_layers         The routing setting, a pin or a signal wire is above
+                       the top layer of the level's limits
+scan_enable_tree       ``scan_en`` drives over 64 pins directly
+scan_chains            A chain is missing, over its limit, mixes clocks,
+                       holds a synchronizer, is broken between flops or at
+                       its scan output, a scan flop is on no chain, or a
+                       flop other than a synchronizer stage has no scan
+=====================  =======================================================
+
+The tolerance of 2 points on utilization is about three steps of the
+outline's height (0.6 points each) and covers the spread of the clock tree
+and hold repair that follow placement. A closer band would fail on that
+spread, and a wider one would let the outline drift from its target.
+
+6 Placed figures
+================
+
+The figures below were read from the placed layouts of the first synthesized
+netlists, at the slow corner with 5% on-chip variation and ideal clocks,
+before the clock tree and hold repair. The top's figures rest on the slice's
+abstract.
+
+=========================  ==================  ==================
+Figure                     Slice               Top
+=========================  ==================  ==================
+Outline                    80.352 x 313.2 um   725.76 x 365.04 um
+Utilization, placed        59.1%               --
+Utilization, planned       62.1%               --
+Standard cells             69,120              72,567
+SLVT share of cells        4.9%                32.8%
+Worst setup slack          -159.4 ps           -969.6 ps
+Total negative slack       -4.1 ns             -2,386.6 ns
+Longest scan chain         1,087               1,034
+=========================  ==================  ==================
+
+The slice misses on paths from ``core_rst_n`` straight to ``in_tready`` and
+``ctl_ack``, which the ports' budgets leave no room for, and on port paths of
+the page queue. The top misses on the group merges' grant registers, each of
+which drives the select of a whole 650-bit bank, and on the wires between the
+slices and the completion merge, the page distributors and the register
+block at the east end.

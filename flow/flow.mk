@@ -1,0 +1,130 @@
+# ============================================================================
+# flow.mk
+# Layout targets of the slice and the top
+# ============================================================================
+
+-include tools/flow.mk
+
+.PHONY: slice-place top-place slice-abstract check-floorplan check-floorplan-bad
+
+FLOW_ROOT     := $(abspath .)
+FLOW_BUILD    := $(FLOW_ROOT)/build
+FLOW_THREADS  ?= 4
+FLOW_CPUS     ?= 0-3
+FLOW_TIMEOUT  ?= 3h
+LAYOUT_VIEWER ?= openroad
+
+export FLOW_ROOT FLOW_BUILD
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# A netlist and SDC are taken from the synthesis folder of each level; the
+# SDC falls back to the constraints folder when synthesis has not copied one.
+SLICE_NETLIST ?= $(FLOW_BUILD)/rxc_slice/synth/rxc_slice.v
+SLICE_SDC     ?= $(firstword $(wildcard $(FLOW_BUILD)/rxc_slice/synth/rxc_slice.sdc) $(FLOW_ROOT)/constraints/rxc_slice_func.sdc)
+TOP_NETLIST   ?= $(FLOW_BUILD)/rxc_top/synth/rxc_top.v
+TOP_SDC       ?= $(firstword $(wildcard $(FLOW_BUILD)/rxc_top/synth/rxc_top.sdc) $(FLOW_ROOT)/constraints/rxc_top_func.sdc)
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) netlist, $(3) SDC. The stage cache compares a hash of each
+# stage's inputs with the one stored beside its results and removes the
+# results from the first stage that changed, so that make's dates, which a
+# fresh checkout resets, decide nothing.
+define run_level
+	mkdir -p $(FLOW_BUILD)/$(1)/place
+	test -s $(2) || { echo "missing netlist $(2)"; exit 1; }
+	test -s $(3) || { echo "missing SDC $(3)"; exit 1; }
+	tclsh $(FLOW_ROOT)/flow/common/outline.tcl $(1) $(2) > $(FLOW_BUILD)/$(1)/outline.mk.new
+	cmp -s $(FLOW_BUILD)/$(1)/outline.mk.new $(FLOW_BUILD)/$(1)/outline.mk || mv $(FLOW_BUILD)/$(1)/outline.mk.new $(FLOW_BUILD)/$(1)/outline.mk
+	bash $(FLOW_ROOT)/flow/common/stage_cache.sh check $(1) $(2) $(3)
+	cd $(FLOW_BUILD)/$(1) && timeout $(FLOW_TIMEOUT) taskset -c $(FLOW_CPUS) \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(subst rxc_,,$(1))/config.mk \
+	  NUM_CORES=$(FLOW_THREADS) FLOW_NETLIST=$(2) FLOW_SDC=$(3) WORK_HOME=$(FLOW_BUILD)/$(1) \
+	  -o $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
+	  -o $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc \
+	  place
+	bash $(FLOW_ROOT)/flow/common/stage_cache.sh store $(1) $(2) $(3)
+	cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) $(LAYOUT_VIEWER) -exit -no_init \
+	  $(FLOW_ROOT)/flow/common/picture.tcl > $(FLOW_BUILD)/$(1)/place/picture.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/$(1)/place/picture.log; exit 1; }
+	grep -E "^(worst slack|tns)" $(FLOW_BUILD)/$(1)/place/timing_slow.rpt
+endef
+
+export FLOW_LEVEL
+
+# The synthesized netlists come from the synthesis rules, unless a netlist is
+# named on the command line
+SLICE_SYNTH = $(if $(filter $(FLOW_BUILD)/rxc_slice/synth/rxc_slice.v,$(SLICE_NETLIST)),synth-slice)
+TOP_SYNTH   = $(if $(filter $(FLOW_BUILD)/rxc_top/synth/rxc_top.v,$(TOP_NETLIST)),synth-top)
+
+slice-place: FLOW_LEVEL = rxc_slice
+slice-place: $(SLICE_SYNTH)
+	$(call run_level,rxc_slice,$(SLICE_NETLIST),$(SLICE_SDC))
+
+top-place: FLOW_LEVEL = rxc_top
+top-place: slice-abstract $(TOP_SYNTH)
+	$(call run_level,rxc_top,$(TOP_NETLIST),$(TOP_SDC))
+
+# ----------------------------------------------------------------------------
+# Slice abstract
+# ----------------------------------------------------------------------------
+
+# The top is placed against views of the placed slice. Each corner's timing
+# view is written in a session of its own, because with both corners loaded
+# the fast view takes the slow clock-to-output.
+SLICE_RESULTS = $(FLOW_BUILD)/rxc_slice/results/asap7/rxc_slice/base
+
+SLICE_VIEWS = $(SLICE_RESULTS)/rxc_slice.lef $(SLICE_RESULTS)/rxc_slice_slow.lib $(SLICE_RESULTS)/rxc_slice_fast.lib
+
+slice-abstract: $(SLICE_VIEWS)
+
+# The views are written from the placed slice and a copy of its SDC without
+# the driving cells, which name the slow library and would count the clock
+# port's driver into every arc.
+$(SLICE_VIEWS) &: $(SLICE_RESULTS)/3_place.odb
+	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_views.odb
+	sed '/^set_driving_cell/d' $(SLICE_RESULTS)/3_place.sdc > $(SLICE_RESULTS)/3_views.sdc
+	for corner in slow fast; do \
+	  cd $(FLOW_BUILD)/rxc_slice && timeout 30m taskset -c $(FLOW_CPUS) \
+	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/slice/config.mk \
+	    NUM_CORES=$(FLOW_THREADS) FLOW_NETLIST=$(SLICE_NETLIST) FLOW_SDC=$(SLICE_SDC) WORK_HOME=$(FLOW_BUILD)/rxc_slice \
+	    ABSTRACT_SOURCE=3_views CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	rm -f $(SLICE_RESULTS)/3_views.odb $(SLICE_RESULTS)/3_views.sdc
+
+$(SLICE_RESULTS)/3_place.odb:
+	$(MAKE) slice-place
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+
+check-floorplan:
+	@status=0; for level in rxc_slice rxc_top; do \
+	  place=$(FLOW_BUILD)/$$level/place; \
+	  if [ ! -s $$place/$$level.def ]; then echo "FAIL $$level: no placed DEF in $$place"; status=1; continue; fi; \
+	  CHECK_LEVEL=$$level CHECK_DEF=$$place/$$level.def CHECK_SETTINGS=$$place/settings.tcl \
+	    CHECK_SCAN_ORDER=$$place/scan_order.tsv $(OPENROAD_EXE) -exit -no_init \
+	    $(FLOW_ROOT)/scripts/check_floorplan.tcl > $$place/check_floorplan.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|INFO|FLOORPLAN)" $$place/check_floorplan.log; \
+	done; exit $$status
+
+# The bad case holds a pin on the wrong edge and a macro that is not
+# mirrored, and the check must name both.
+BAD_CASE = $(FLOW_ROOT)/tests/cases/floorplan_bad
+
+check-floorplan-bad:
+	@mkdir -p $(FLOW_BUILD)/flow
+	@CHECK_LEVEL=rxc_slice CHECK_DEF=$(BAD_CASE)/rxc_slice.def CHECK_SETTINGS=$(BAD_CASE)/settings.tcl \
+	  CHECK_SCAN_ORDER=$(BAD_CASE)/scan_order.tsv $(OPENROAD_EXE) -exit -no_init \
+	  $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(FLOW_BUILD)/flow/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(FLOW_BUILD)/flow/check_floorplan_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL pins: .*in_tdata\[0\] on south" $(FLOW_BUILD)/flow/check_floorplan_bad.log && \
+	   grep -q "^FAIL macro_orientation" $(FLOW_BUILD)/flow/check_floorplan_bad.log; then \
+	  echo "PASS: the floorplan check failed the bad case on its pin and its macro"; \
+	else echo "FAIL: the floorplan check did not fail the bad case as it must"; exit 1; fi

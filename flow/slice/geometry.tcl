@@ -1,0 +1,50 @@
+# ============================================================================
+# geometry.tcl
+# Outline, macro plan and margins of the slice
+# ============================================================================
+
+# Outline. The width is a multiple of 0.432 um and the height of 2.16 um,
+# so that sites, rows and the pin tracks of M3, M4 and M5 meet the edges.
+# The width is chosen so that the top is twice as wide as tall, and is never
+# below what the south pins need.
+set geometry(min_width)          72.144
+set geometry(width_step)         0.432
+set geometry(top_aspect)         2.0
+set geometry(utilization)        0.62
+set geometry(site_width)         0.054
+set geometry(row_height)         0.270
+set geometry(height_step)        2.160
+set geometry(macro_step)         0.048
+
+# Growth from the synthesized netlist to the placed and routed slice
+set geometry(repair_share)       0.03
+set geometry(clock_share)        0.02
+set geometry(hold_per_input)     3
+set geometry(hold_buffer)        BUFx2_ASAP7_75t_R
+set geometry(tap_cell)           TAPCELL_ASAP7_75t_R
+set geometry(tap_distance)       25.0
+
+# Keep-out around macros, and the band in front of each pin edge that is
+# held at half density for the hold buffers of the macro inputs
+set geometry(halo)               2.0
+set geometry(hold_band)          4.0
+set geometry(hold_band_density)  50
+
+# Logic band along the south edge, under the south macros, for the egress
+# and the pins of the south edge
+set geometry(egress_band)        16.32
+
+# Macro columns: name, edge, end, master, instance patterns in stacking order
+# from the end. The west columns are mirrored so that their pins, which the
+# macros have on their own west edge, face the logic.
+set geometry(columns) {
+  {context     west north fakeregfile_128x64 {*u_ctx* *ctx*}}
+  {fill        east north fakeregfile_128x64 {*u_pfd* *u_fill* *fill*}}
+  {header      west south fakeram7_64x256    {*u_hdr* *stage* *hdr*}}
+  {egress      east south fakeregfile_64x64  {*u_queue* *queue* *egress*}}
+}
+
+# Units whose ports on the south edge leave them little of the period
+set geometry(south_units) {
+  u_regs.*
+}

@@ -1,0 +1,77 @@
+# ============================================================================
+# config.mk
+# Layout settings of the top
+# ============================================================================
+
+export DESIGN_NAME      = rxc_top
+export DESIGN_NICKNAME  = rxc_top
+export PLATFORM         = asap7
+export FLOW_PART        = top
+export FLOW_PART_DIR    = $(FLOW_ROOT)/flow/top
+export FLOW_COMMON_DIR  = $(FLOW_ROOT)/flow/common
+export FLOW_LEVEL_BUILD = $(FLOW_BUILD)/rxc_top
+
+# ----------------------------------------------------------------------------
+# Netlist and libraries
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE            = $(FLOW_SDC)
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+# The slices are placed as the abstract of the placed slice
+SLICE_VIEWS = $(FLOW_BUILD)/rxc_slice/results/asap7/rxc_slice/base
+
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rxc_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rxc_slice_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rxc_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rxc_slice_fast.lib
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+include $(FLOW_BUILD)/rxc_top/outline.mk
+
+export FOOTPRINT_TCL      = $(FLOW_PART_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
+export TAPCELL_TCL        = $(FLOW_COMMON_DIR)/tapcell.tcl
+export PDN_TCL            = $(FLOW_PART_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export MACRO_ROWS_HALO_X  = 2.0
+export MACRO_ROWS_HALO_Y  = 2.0
+export TAP_DISTANCE       = 25
+
+export IO_PLACER_H        = M4 M6
+export IO_PLACER_V        = M3 M5
+export PLACE_PINS_ARGS    = -corner_avoidance 2.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY                 = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_PART_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_COMMON_DIR)/release_bands.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON_DIR)/placed_views.tcl
+export SCAN_DOMAINS                  = core_clk {16 8} reg_clk {24 1}
+
+# The ports fix the top's chains at eight on core_clk and one on reg_clk.
+# The 1,000-flop bound is the slice's, so the top's chains may run 10% over.
+export SCAN_CHAIN_MAX                = 1100
+export SCAN_SYNC_PATTERNS            = *sync*.stage*
+export SCAN_ORDER_FILE               = $(FLOW_BUILD)/rxc_top/place/scan_order.tsv
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS = 1
