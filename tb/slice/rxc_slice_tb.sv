@@ -51,6 +51,7 @@ module rxc_slice_tb;
     bit [15:0] len;
     bit [31:0] seq;
     bit [15:0] gap;
+    bit [15:0] hold;
     bit [63:0] first_cycle;
     bit [63:0] last_cycle;
   } segment_t;
@@ -130,8 +131,8 @@ module rxc_slice_tb;
   logic [31:0]  ctl_rdata;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
+  logic [19:0]  scan_in = '0;
+  logic [19:0]  scan_out;
 
   rxc_slice dut (
     .core_clk         (core_clk),
@@ -227,6 +228,8 @@ module rxc_slice_tb;
 
   // stream measurement
   bit [63:0]       beats_taken = '0;
+  bit [63:0]       segment_end_cycle = '0;
+  int              taken_gaps [$];
   bit [63:0]       first_beat_cycle = '0;
   bit              any_beat = 1'b0;
   bit [63:0]       last_beat_cycle = '0;
@@ -301,6 +304,10 @@ module rxc_slice_tb;
   int              model_dropped = 0;
   int              model_sequence = 0;
   int              pop_index = 0;
+
+  // directed cases
+  string           case_name = "";
+  int              case_errors = 0;
 
   // ==========================================================================
   // Utilities
@@ -764,6 +771,9 @@ module rxc_slice_tb;
     if (c.reason > 3'd4) begin
       fail($sformatf("completion with reason code %0d", c.reason));
     end
+    if (c.bytes == '0 && c.segments == '0) begin
+      fail($sformatf("completion of an empty page: %s", cpl_text(c)));
+    end
     if (!page_state.exists(c.page)) begin
       fail($sformatf("completion of page %h, never handed out", c.page));
       return;
@@ -834,7 +844,8 @@ module rxc_slice_tb;
 
   // Segment of a flow; a mode of 1 puts it out of sequence, 2 gives it a
   // random sequence number.
-  task automatic send(int flow, int hdr, int payload, int mode = 0, int gap = 0, int length = -1);
+  task automatic send(int flow, int hdr, int payload, int mode = 0, int gap = 0, int length = -1,
+                      int hold = 0);
     segment_t s;
     int len;
     len = length >= 0 ? length : hdr + payload;
@@ -846,6 +857,7 @@ module rxc_slice_tb;
     s.hdr = 8'(hdr);
     s.len = 16'(len);
     s.gap = 16'(gap);
+    s.hold = 16'(hold);
     if (mode == 2 || !gen_synced[flow]) begin
       s.seq = rand32();
     end else if (mode == 1) begin
@@ -1039,11 +1051,13 @@ module rxc_slice_tb;
           fail("bench: beat taken with no segment on the stream");
         end else begin
           if (cur_beat == 0) begin
+            taken_gaps.push_back(int'(cycle - segment_end_cycle) - 1);
             cur_seg.first_cycle = cycle;
             flow_first_cycle[cur_seg.flow] = cycle;
             segments_started++;
           end
           if (cur_beat == beat_count(cur_seg) - 1) begin
+            segment_end_cycle = cycle;
             cur_seg.last_cycle = cycle;
             model_q.push_back(cur_seg);
           end
@@ -1150,6 +1164,8 @@ module rxc_slice_tb;
       cur_beat++;
       if (cur_beat == beat_count(cur_seg)) begin
         cur_active = 1'b0;
+      end else if (cur_beat == 1 && cur_seg.hold != '0) begin
+        gap_left = int'(cur_seg.hold);
       end else if (chance(beat_gap_pct)) begin
         gap_left = rand_range(1, 3);
       end
@@ -1556,6 +1572,10 @@ module rxc_slice_tb;
     drain(20);
     wait_cycles(16 * timeout + 900);
     model_command(CMD_CLOSE_ALL, 0, REASON_IDLE);
+    case_exact_fill();
+    case_paused_sweep(1'b1);
+    case_paused_sweep(1'b0);
+    case_sweep_window();
   endtask
 
   function automatic bit [63:0] first_beat_of(int flow);
@@ -1700,6 +1720,7 @@ module rxc_slice_tb;
     if (reason_count[REASON_FULL] == 0) begin
       fail("errors: no page closed full");
     end
+    case_bypass_gap();
   endtask
 
   // 9 core reset in mid-traffic
@@ -1854,6 +1875,9 @@ module rxc_slice_tb;
     if (model_sequence != 0) begin
       fail($sformatf("init: %0d segments out of sequence, all were in sequence or after FLOW_INIT", model_sequence));
     end
+    case_paused_init(1'b1);
+    case_paused_init(1'b0);
+    case_init_sweep();
   endtask
 
   // 11 random mixes
@@ -1892,6 +1916,259 @@ module rxc_slice_tb;
     wait_cycles(rand_range(1, 40));
     ctl_enable = 1'b1;
     flush_idle();
+  endtask
+
+  // ==========================================================================
+  // Cases from the pipeline model
+  // ==========================================================================
+
+  task automatic case_begin(string name);
+    case_name = name;
+    case_errors = error_count;
+    $display("BENCH case %s from cycle %0d", name, cycle);
+  endtask
+
+  task automatic case_end();
+    $display("BENCH case %s: %0d errors", case_name, error_count - case_errors);
+  endtask
+
+  task automatic expect_completion(bit [51:0] page, int reason, int bytes, int segments, string what);
+    int waited;
+    waited = 0;
+    while (!dut_cpl.exists(page) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!dut_cpl.exists(page)) begin
+      fail($sformatf("%s: no completion of page %h", what, page));
+    end else if (int'(dut_cpl[page].reason) != reason || int'(dut_cpl[page].bytes) != bytes ||
+                 int'(dut_cpl[page].segments) != segments) begin
+      fail($sformatf("%s: %s, expected reason %s bytes %0d segments %0d", what, cpl_text(dut_cpl[page]),
+                     reason_name(reason), bytes, segments));
+    end
+  endtask
+
+  task automatic wait_first_beat();
+    while (!(cur_active && cur_beat >= 1)) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Two segments of one flow 0 to 4 empty cycles apart, then a third at once.
+  // The first carries no payload, so no residue flush spaces the second.
+  task automatic case_bypass_gap();
+    bit [51:0] page;
+    case_begin("model_bypass_gap");
+    ctl_idle_timeout = 16'd0;
+    drain(40);
+    /*verilator unroll_disable*/
+    for (int gap = 0; gap <= 4; gap++) begin
+      taken_gaps.delete();
+      send(8, 32, 0, 2);
+      send(8, 16, 16, 0, gap);
+      send(8, 0, 32);
+      drain(40);
+      if (taken_gaps.size() != 3 || taken_gaps[1] != gap || taken_gaps[2] != 0) begin
+        fail($sformatf("bench: gap %0d not kept, %0d segments taken", gap, taken_gaps.size()));
+      end
+      page = flow_page[8];
+      ctl_write_reg(REG_FLOW_INIT, 32'd8);
+      model_command(CMD_INIT, 8);
+      drain(40);
+      expect_completion(page, REASON_INIT, 48, 3, $sformatf("model_bypass_gap %0d", gap));
+    end
+    case_end();
+  endtask
+
+  // Page filled exactly at a segment's end, then out of sequence, idle, init
+  task automatic case_exact_fill();
+    bit [51:0] page;
+    case_begin("model_exact_fill");
+    ctl_idle_timeout = 16'd0;
+    drain(40);
+    send(7, 0, 2048, 2);
+    send(7, 0, 2048);
+    drain(40);
+    expect_completion(flow_page[7], REASON_FULL, 4096, 2, "model_exact_fill full");
+    if (flow_open[7]) begin
+      fail("bench: model_exact_fill left a page open");
+    end
+
+    send(7, 0, 1, 1);
+    drain(40);
+    page = flow_page[7];
+    ctl_idle_timeout = 16'd1;
+    wait_cycles(16 * 2 + 600);
+    model_command(CMD_CLOSE, 7, REASON_IDLE);
+    expect_completion(page, REASON_IDLE, 1, 1, "model_exact_fill idle");
+
+    ctl_write_reg(REG_FLOW_INIT, 32'd7);
+    model_command(CMD_INIT, 7);
+    send(7, 0, 40, 1);
+    drain(40);
+    page = flow_page[7];
+    wait_cycles(16 * 2 + 600);
+    model_command(CMD_CLOSE, 7, REASON_IDLE);
+    expect_completion(page, REASON_IDLE, 40, 1, "model_exact_fill after init");
+    ctl_idle_timeout = 16'd0;
+    case_end();
+  endtask
+
+  // FLOW_INIT while a segment of its flow stops between beats
+  task automatic case_paused_init(bit use_enable);
+    int ticket;
+    int payload;
+    bit [31:0] data;
+    bit [51:0] page;
+    case_begin(use_enable ? "model_paused_segment init, enable cleared" :
+                            "model_paused_segment init, parser paused");
+    ctl_idle_timeout = 16'd0;
+    drain(40);
+    payload = use_enable ? 608 : 64;
+    send(8, 32, payload, 2, 0, -1, use_enable ? 0 : 400);
+    wait_first_beat();
+    if (use_enable) begin
+      wait_cycles(3);
+      ctl_enable = 1'b0;
+    end
+    wait_cycles(8);
+    ctl_post(1'b1, REG_FLOW_INIT, 32'd8, ticket);
+    wait_cycles(200);
+    if (ctl_done > ticket) begin
+      fail("model_paused_segment: FLOW_INIT acknowledged while a segment of its flow is paused");
+    end
+    ctl_enable = 1'b1;
+    ctl_wait(ticket, data);
+    if (ctl_ack_cycle[ticket] <= flow_last_cycle[8]) begin
+      fail("model_paused_segment: FLOW_INIT acknowledged before the last beat of its flow's segment");
+    end
+    page = flow_page[8];
+    model_command(CMD_INIT, 8);
+    send(8, 32, 32, 1);
+    drain(40);
+    expect_completion(page, REASON_INIT, payload, 1, "model_paused_segment init");
+    ctl_write_reg(REG_FLOW_INIT, 32'd8);
+    model_command(CMD_INIT, 8);
+    drain(40);
+    case_end();
+  endtask
+
+  // Idle sweep while a segment that crossed a page boundary is paused
+  task automatic case_paused_sweep(bit use_enable);
+    int payload;
+    int count_before;
+    bit [51:0] first_page;
+    bit [51:0] second_page;
+    case_begin(use_enable ? "model_paused_segment sweep, enable cleared" :
+                            "model_paused_segment sweep, parser paused");
+    ctl_idle_timeout = 16'd0;
+    drain(40);
+    send(8, 0, 4080, 2);
+    drain(40);
+    first_page = flow_page[8];
+    count_before = arrival.size();
+    payload = use_enable ? 640 : 64;
+    send(8, 0, payload, 0, 0, -1, use_enable ? 0 : 600);
+    wait_first_beat();
+    if (use_enable) begin
+      wait_cycles(3);
+      ctl_enable = 1'b0;
+    end
+    wait_cycles(8);
+    ctl_idle_timeout = 16'd1;
+    wait_cycles(540);
+    if (arrival.size() != count_before + 1 || !dut_cpl.exists(first_page)) begin
+      fail($sformatf("model_paused_segment: %0d completions during the pause, expected the full page alone",
+                     arrival.size() - count_before));
+    end
+    ctl_enable = 1'b1;
+    wait_sent();
+    drain(40);
+    expect_completion(first_page, REASON_FULL, 4096, 2, "model_paused_segment full");
+    second_page = flow_page[8];
+    wait_cycles(16 * 2 + 600);
+    model_command(CMD_CLOSE, 8, REASON_IDLE);
+    expect_completion(second_page, REASON_IDLE, payload - 16, 0, "model_paused_segment idle");
+    ctl_idle_timeout = 16'd0;
+    case_end();
+  endtask
+
+  // A segment of an idle flow at each phase of the sweep's first visit. A
+  // core reset before each phase puts the sweep at flow 0, and it stays there
+  // while IDLE_TIMEOUT is zero. Each reset also draws new page numbers.
+  task automatic case_sweep_window();
+    segment_t s;
+    case_begin("model_sweep_window");
+    /*verilator unroll_disable*/
+    for (int phase = -8; phase <= 3; phase++) begin
+      drain(20);
+      ctl_idle_timeout = 16'd0;
+      start();
+      send(0, 54, 200, 2);
+      drain(40);
+      model_hold = 1'b1;
+      if (phase < 0) begin
+        send(0, 54, 64);
+        wait_cycles(-phase);
+        ctl_idle_timeout = 16'd1;
+      end else begin
+        ctl_idle_timeout = 16'd1;
+        wait_cycles(phase);
+        send(0, 54, 64);
+      end
+      wait_sent();
+      wait_cycles(40);
+      ctl_idle_timeout = 16'd0;
+      if (model_q.size() != 1) begin
+        fail($sformatf("bench: model_sweep_window holds %0d segments", model_q.size()));
+      end
+      s = model_q.pop_front();
+      if (seen_close(0, REASON_IDLE)) begin
+        model_command(CMD_CLOSE, 0, REASON_IDLE);
+      end
+      model_command(CMD_SEGMENT, 0, 0, s);
+      model_hold = 1'b0;
+      send(0, 54, 64);
+      drain(40);
+      ctl_write_reg(REG_FLOW_INIT, 32'd0);
+      model_command(CMD_INIT, 0);
+    end
+    drain(40);
+    case_end();
+  endtask
+
+  // FLOW_INIT of an idle flow at each phase of the sweep's first visit
+  task automatic case_init_sweep();
+    int ticket;
+    bit [31:0] data;
+    case_begin("model_init_sweep");
+    /*verilator unroll_disable*/
+    for (int phase = -9; phase <= 2; phase++) begin
+      drain(20);
+      ctl_idle_timeout = 16'd0;
+      start();
+      send(0, 54, 200, 2);
+      drain(40);
+      if (phase < 0) begin
+        ctl_post(1'b1, REG_FLOW_INIT, 32'd0, ticket);
+        wait_cycles(-phase);
+        ctl_idle_timeout = 16'd1;
+      end else begin
+        ctl_idle_timeout = 16'd1;
+        wait_cycles(phase);
+        ctl_post(1'b1, REG_FLOW_INIT, 32'd0, ticket);
+      end
+      ctl_wait(ticket, data);
+      wait_cycles(16);
+      ctl_idle_timeout = 16'd0;
+      drain(40);
+      if (seen_close(0, REASON_IDLE)) begin
+        model_command(CMD_CLOSE, 0, REASON_IDLE);
+      end
+      model_command(CMD_INIT, 0);
+    end
+    drain(40);
+    case_end();
   endtask
 
   // ==========================================================================

@@ -1,0 +1,145 @@
+// ============================================================================
+// rxc_slice_regs.sv
+// Slice counters and the register access port
+// ============================================================================
+
+module rxc_slice_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Register access
+  input  logic        ctl_req,
+  input  logic        ctl_write,
+  input  logic [3:0]  ctl_addr,
+  input  logic [31:0] ctl_wdata,
+  output logic        ctl_ack,
+  output logic [31:0] ctl_rdata,
+
+  // Events
+  input  logic [3:0]  page_count,
+  input  logic        segment_taken,
+  input  logic        segment_dropped,
+  input  logic        out_of_sequence,
+  input  logic [1:0]  write_errors,
+  input  logic        completion_sent,
+
+  // Flow init
+  output logic        init_request,
+  output logic [7:0]  init_flow,
+  input  logic        init_done
+);
+
+  localparam logic [3:0] REG_SEGMENTS     = 4'd0;
+  localparam logic [3:0] REG_DROPPED      = 4'd1;
+  localparam logic [3:0] REG_SEQUENCE     = 4'd2;
+  localparam logic [3:0] REG_WRITE_ERRORS = 4'd3;
+  localparam logic [3:0] REG_COMPLETIONS  = 4'd4;
+  localparam logic [3:0] REG_PAGES        = 4'd5;
+  localparam logic [3:0] REG_FLOW_INIT    = 4'd6;
+
+  // ==========================================================================
+  // Counters
+  // ==========================================================================
+
+  logic [31:0] segments;
+  logic [31:0] dropped;
+  logic [31:0] sequence_errors;
+  logic [31:0] write_error_count;
+  logic [31:0] completions;
+
+  rxc_event_counter u_segments (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .step  ({1'b0, segment_taken}),
+    .value (segments)
+  );
+
+  rxc_event_counter u_dropped (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .step  ({1'b0, segment_dropped}),
+    .value (dropped)
+  );
+
+  rxc_event_counter u_sequence (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .step  ({1'b0, out_of_sequence}),
+    .value (sequence_errors)
+  );
+
+  rxc_event_counter u_write_errors (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .step  (write_errors),
+    .value (write_error_count)
+  );
+
+  rxc_event_counter u_completions (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .step  ({1'b0, completion_sent}),
+    .value (completions)
+  );
+
+  // ==========================================================================
+  // Access
+  // ==========================================================================
+
+  // The request stays high in the acknowledge cycle, so no access starts
+  // there; a write of FLOW_INIT is answered once it has taken effect.
+  logic        busy;
+  logic        ack_q;
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (ctl_addr)
+      REG_SEGMENTS:     read_value = segments;
+      REG_DROPPED:      read_value = dropped;
+      REG_SEQUENCE:     read_value = sequence_errors;
+      REG_WRITE_ERRORS: read_value = write_error_count;
+      REG_COMPLETIONS:  read_value = completions;
+      REG_PAGES:        read_value = {28'd0, page_count};
+      default:          read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy         <= 1'b0;
+      ack_q        <= 1'b0;
+      init_request <= 1'b0;
+      ctl_rdata    <= '0;
+    end else begin
+      ack_q        <= 1'b0;
+      init_request <= 1'b0;
+      if (ctl_req && !busy && !ack_q) begin
+        if (ctl_write && (ctl_addr == REG_FLOW_INIT)) begin
+          busy         <= 1'b1;
+          init_request <= 1'b1;
+        end else begin
+          ack_q     <= 1'b1;
+          ctl_rdata <= ctl_write ? 32'd0 : read_value;
+        end
+      end
+      if (busy && init_done) begin
+        busy      <= 1'b0;
+        ack_q     <= 1'b1;
+        ctl_rdata <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctl_req && !busy && !ack_q) begin
+      init_flow <= ctl_wdata[7:0];
+    end
+  end
+
+  assign ctl_ack = ack_q;
+
+  logic unused_wdata;
+
+  assign unused_wdata = &{1'b0, ctl_wdata[31:8]};
+
+endmodule
