@@ -86,10 +86,10 @@ set_input_delay  {*}$reg_outside -max [expr {0.40 * $reg_period}] $ports_in
 set_output_delay {*}$reg_outside -min 0 $ports_out
 set_output_delay {*}$reg_outside -max [expr {0.40 * $reg_period}] $ports_out
 
-# Test ports; chain 24 holds the reg_clk registers
+# Test ports; chain 30 holds the reg_clk registers
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 24} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
   lappend core_scan_in  "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -97,10 +97,10 @@ set_input_delay  {*}$core_outside -min 0 [get_ports [concat test_mode scan_en $c
 set_input_delay  {*}$core_outside -max [expr {0.40 * $::core_period}] [get_ports [concat test_mode scan_en $core_scan_in]]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -max [expr {0.40 * $::core_period}] [get_ports $core_scan_out]
-set_input_delay  {*}$reg_outside  -min 0 [get_ports {scan_in[24]}]
-set_input_delay  {*}$reg_outside  -max [expr {0.40 * $reg_period}] [get_ports {scan_in[24]}]
-set_output_delay {*}$reg_outside  -min 0 [get_ports {scan_out[24]}]
-set_output_delay {*}$reg_outside  -max [expr {0.40 * $reg_period}] [get_ports {scan_out[24]}]
+set_input_delay  {*}$reg_outside  -min 0 [get_ports {scan_in[30]}]
+set_input_delay  {*}$reg_outside  -max [expr {0.40 * $reg_period}] [get_ports {scan_in[30]}]
+set_output_delay {*}$reg_outside  -min 0 [get_ports {scan_out[30]}]
+set_output_delay {*}$reg_outside  -max [expr {0.40 * $reg_period}] [get_ports {scan_out[30]}]
 
 # ----------------------------------------------------------------------------
 # Resets

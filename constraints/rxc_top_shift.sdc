@@ -43,9 +43,9 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside  [at_mean_arrival reg_clk]
 
-# Register port, its reset and chain 24 on reg_clk
-set reg_in  [get_ports [list csr_req csr_write csr_addr* csr_wdata* reg_rst_n {scan_in[24]}]]
-set reg_out [get_ports [list csr_ack csr_rdata* csr_error {scan_out[24]}]]
+# Register port, its reset and chain 30 on reg_clk
+set reg_in  [get_ports [list csr_req csr_write csr_addr* csr_wdata* reg_rst_n {scan_in[30]}]]
+set reg_out [get_ports [list csr_ack csr_rdata* csr_error {scan_out[30]}]]
 set_input_delay  {*}$reg_outside -min 0 $reg_in
 set_input_delay  {*}$reg_outside -max [expr {0.40 * $shift_period}] $reg_in
 set_output_delay {*}$reg_outside -min 0 $reg_out

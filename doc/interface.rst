@@ -31,12 +31,12 @@ Port               Dir   Width  Function
 ``reg_rst_n``      in    1      Register port reset, active low
 ``test_mode``      in    1      High in every scan mode, low in function
 ``scan_en``        in    1      High while scan chains shift
-``scan_in``        in    25     Scan chain inputs
-``scan_out``       out   25     Scan chain outputs
+``scan_in``        in    31     Scan chain inputs
+``scan_out``       out   31     Scan chain outputs
 =================  ====  =====  ==============================================
 
-Chains 0 to 15 run through the slices in series, from slice 0 to slice 7.
-Chains 16 to 23 hold the top's ``core_clk`` registers and chain 24 its
+Chains 0 to 19 run through the slices in series, from slice 0 to slice 7.
+Chains 20 to 29 hold the top's ``core_clk`` registers and chain 30 its
 ``reg_clk`` registers. In function mode ``test_mode`` and ``scan_en`` must be
 low.
 
@@ -263,7 +263,8 @@ if any, with reason ``INIT``, and makes F unsynced. The write is acknowledged
 after it has taken effect. A segment of F whose first beat was taken before
 ``csr_req`` rose is processed with the old state. One taken after
 ``csr_ack`` is processed with the new state. For one taken in between, either
-outcome is allowed.
+outcome is allowed. The init waits for the end of every segment already
+taken, so a parser that stops in mid-segment delays the acknowledge.
 
 3.7 Enable
 ----------
@@ -446,12 +447,12 @@ Port                    Dir   Width  Function
 ``ctl_rdata``           out   32
 ``test_mode``           in    1
 ``scan_en``             in    1
-``scan_in``             in    16
-``scan_out``            out   16
+``scan_in``             in    20
+``scan_out``            out   20
 ======================  ====  =====  =========================================
 
 ``wr_ack`` and ``wr_err`` carry at most one response a cycle from each
-master. The ``ctl_`` access follows the rules of the register port in 2.7, on
+master, and a response comes at least one cycle after its write was taken. The ``ctl_`` access follows the rules of the register port in 2.7, on
 ``core_clk``, without an error output: the register block sends a slice only
 the indices 0 to 6. ``page_ready`` is high while the slice holds fewer than 8
 pages and is out of reset.

@@ -91,60 +91,94 @@ page.
 3.1 Content
 -----------
 
-The model (``murphi/context_pipeline.m``) holds stages A, D and U, the
-update register, the write-back stages W1 and W2, the context table (read at
-the edge that ends A, written from W2, a read of a word written at the same
-edge returning the old word, as the macro model does), the sweep's read in
-cycles with no first beat in A and its test in step with U, ``FLOW_INIT`` in
-the sweep's place, and the page pops. The environment chooses in every cycle
-between no beat, a first beat (flow, in or out of sequence, payload, last) and
-the second beat of the open segment, and whether the sweep finds its flow idle.
+The model (``murphi/context_pipeline.m``) steps the context pipeline of the
+Senigallia-RXC Design Specification, section 2.3, one clock cycle at a time,
+with the cycle timing of its RTL (``rxc_flow_ctx``). It holds stages A, D and
+U, the update register, the write-back registers W1 and W2, the context
+table, the sweep and ``FLOW_INIT`` reads, and the page pops. The environment
+chooses in every cycle between no lead beat, the lead beat of a segment
+(flow, in or out of sequence, payload, last) and the last beat of the open
+segment, and whether the sweep finds its flow idle. ``FLOW_INIT`` requests
+arrive at any time.
+
+The model takes the following timing from the RTL:
+
+- The beat on which the header ends (the lead beat) reads the context. Header
+  beats before it read and write nothing, so the model leaves them out; they
+  would only add to the sweep's exclusions.
+- The macros are read at the edge that ends A and written from W1 at the edge
+  that ends W1's cycle. A read at the edge of a write returns the old word,
+  as the macro model does.
+- The bypass is chosen in D against the last beat in U (whose state the
+  update register holds in the next cycle), W1 and W2, newest first, and is
+  registered into U.
+- The sweep and ``FLOW_INIT`` read in every cycle with no lead beat in A. An
+  init takes the slot while none is in D or U and no segment is open at the
+  ingress. The sweep's pointer moves on only in its own slots.
+- The sweep's and init's test is made in D and registered into U. It passes
+  when their flow has no beat in A, D or U, no write-back in W1 or W2, no
+  segment whose lead beat has left U and whose last beat has not, and no
+  sweep or init in U. In U they act only when U's beat makes no write-back.
+- A carry pops the next page only when more payload of the segment follows.
+  A beat that fills the page exactly closes it, and the next beat with
+  payload opens the next page.
 
 Each copy of a context in flight carries one bit that says whether it still
 equals the context of one-at-a-time processing, which the model keeps as its
-reference. A stale copy is an error when it is used, so no context data is
-duplicated in the state.
+reference. The reads and write-backs also carry the open flag, because the
+sweep and ``FLOW_INIT`` decide on it, so a stale read that shows an open page
+is caught even after the page has been closed.
 
 3.2 Sizes
 ---------
 
-The model has 2 flows, 2 pages, a page of 2 units, first beats of 0 or 1 unit,
-second beats of 1 or 2 units, segments of one or two beats and a segment
-limit of 2. A first beat is kept shorter than a page, as 32 bytes are shorter
-than 4,096.
+The model has 2 flows, 2 pages, a page of 2 units, lead beats of 0 or 1 unit,
+last beats of 1 or 2 units, segments of one or two beats and a segment limit
+of 2. A lead beat is kept shorter than a page, as 32 bytes are shorter than
+4,096.
 
 3.3 Properties
 --------------
 
-Every first beat in U, every later beat, every sweep close and every
-``FLOW_INIT`` must see the reference context. Pages are never opened or closed
-twice, and a close is always of the flow's own open page. A flow with nothing
-in flight has its reference context in the table.
+Every lead beat in U, every later beat, every sweep close and every
+``FLOW_INIT`` must see the reference context. A ``FLOW_INIT`` on a stale read
+passes only when both the read and the reference show no open page. Pages are
+never opened or closed twice, and a close is always of the flow's own open
+page. A flow with nothing in flight has its reference context in the table.
 
 3.4 Runs
 --------
 
-The runs of the pipeline model are listed below. The last three take the
-model as the specification first stated it and must find their
-counterexample.
+The runs of the pipeline model are listed below. ``context_pipeline`` is the
+pipeline as built. The others change one rule back to an earlier form and
+must find their counterexample. ``make -k model`` runs them all.
 
-===============================  ========================  =========  ======
-Run                              Result                    States     Time
-===============================  ========================  =========  ======
-``context_pipeline``             No error                  1,392,160  66 s
-``pipeline_bypass``              Stale first beat          6,853      0 s
-``pipeline_sweep_window``        Stale sweep close         3,237      0 s
-``pipeline_paused_segment``      Stale sweep close         1,429      0 s
-===============================  ========================  =========  ======
+================================  ===============================  =========  ======
+Run                               Result                           States     Time
+================================  ===============================  =========  ======
+``context_pipeline``              RESULT_MAIN
+``pipeline_bypass``               RESULT_BYPASS
+``pipeline_sweep_window``         RESULT_WINDOW
+``pipeline_paused_segment``       RESULT_PAUSED
+``pipeline_operation_u``          RESULT_OPU
+================================  ===============================  =========  ======
+
+``pipeline_bypass`` writes the macros from W2 and compares in U, with the sweep
+off. ``pipeline_sweep_window`` makes the sweep's test in U.
+``pipeline_paused_segment`` drops the exclusion of the segment in progress,
+and ``pipeline_operation_u`` that of a sweep or init in U. Times were measured
+on one thread.
 
 3.5 Left out
 ------------
 
 The sequence number, time stamp and idle timeout are not modeled as values.
-The environment decides whether a segment is in sequence and whether the sweep
-finds a flow idle. The data path behind U, credits, ``CTRL.ENABLE`` (only as a
-pause between beats), and the page queue's threshold are left out, and a
-closed page is free again at once.
+The environment decides whether a segment is in sequence and whether the
+sweep finds a flow idle. The data path behind U, credits and the room in the
+side queue (taken as always there), ``CTRL.ENABLE`` (only as a pause between
+beats), dropped segments, and the page queue's threshold are left out, and a
+closed page is free again at once. The ingress holds back new segments while
+an init is pending; the model does not, so it allows more than the RTL.
 
 4 Findings and decisions
 ========================
@@ -153,41 +187,55 @@ closed page is free again at once.
 ------------
 
 The findings are listed below with their directed test cases in
-``tests/cases``. Each needs a change in the Senigallia-RXC Design
-Specification, section 2.3.
+``tests/cases``, which the slice testbench runs. Findings 1 to 3 were found
+against the first text of the Senigallia-RXC Design Specification, section
+2.3, which wrote the macros from W2, compared the bypass in U against U's
+previous cycle, W1 and W2, and tested the sweep in step with U. Finding 4
+was found against the RTL.
 
 =====  ========================================  ========================================  ===========================
-No.    Case                                      Fix                                       Status
+No.    Case                                      Fix                                       Test
 =====  ========================================  ========================================  ===========================
-1      A one-beat segment of flow 0 is in A in   Keep two more write-back registers, W3    Fixed in the model;
-       cycle 1, nothing in cycles 2 and 3, and   and W4, holding what W2 wrote in the      specification and RTL to
-       the next segment of flow 0 in cycle 4.    last two cycles, and compare the first    follow
-       Its read at the end of cycle 4 misses     beat in U with U's previous cycle, W1,
-       the write landing at the end of cycle 5,  W2, W3 and W4, newest first. One extra
-       and in U at cycle 6 nothing matches, so   register is not enough (three empty
-       the update is lost. A gap of three        cycles then fail).
-       cycles fails too (the write lands at the  (``model_bypass_gap.txt``)
+1      A one-beat segment of flow 0 is in A in   The macros are written from W1 a cycle    ``model_bypass_gap.txt``
+       cycle 1, nothing in cycles 2 and 3, and   earlier, and the bypass is chosen in D
+       the next segment of flow 0 in cycle 4.    against U's last beat, W1 and W2. A lead
+       Its read at the end of cycle 4 misses     beat three or more empty cycles after
+       the write landing at the end of cycle 5,  the last beat of its flow reads the
+       and in U at cycle 6 nothing matches, so   macro one edge or more after the write.
+       the update is lost. A gap of three
+       cycles fails too (the write lands at the
        edge of the read).
-2      The same window for the sweep. A read     The sweep and ``FLOW_INIT`` also pass     Fixed in the model;
-       latched one or two edges before a         over a flow in W3 or W4.                  specification and RTL to
-       write-back lands is tested when the flow  (``model_sweep_window.txt``)              follow
-       is in none of A, D, U, W1, W2, so the
-       sweep can close a page on an old
-       context and write it back.
-3      A segment's first beat has passed U and   The sweep and ``FLOW_INIT`` also pass     Fixed in the model;
-       its last beat is not yet taken (the       over the flow of the segment in           specification and RTL to
-       parser pauses or ``CTRL.ENABLE`` is       progress, from its first beat in A until  follow
-       cleared). The flow is in no stage, its    its last beat has left U.
-       state lives only in the update register,  (``model_paused_segment.txt``)
+2      The same window for the sweep and         The test is made in D, where the          ``model_sweep_window.txt``
+       ``FLOW_INIT``. A read latched one or two  flow's write-back is still in W1 or W2,
+       edges before a write-back lands is        and registered into U.
+       tested in U when the flow is in none of
+       A, D, U, W1 and W2, so it acts on an
+       old context and writes it back.
+3      A segment's lead beat has passed U and    The sweep and ``FLOW_INIT`` pass over     ``model_paused_segment.txt``
+       its last beat is not yet taken (the       the flow of a segment whose lead beat
+       parser pauses or ``CTRL.ENABLE`` is       has left U and whose last beat has not.
+       cleared). The flow is in no stage, its    An init also waits at the ingress for
+       state lives only in the update register,  the open segment's end.
        and the sweep or ``FLOW_INIT`` acts on
-       the table's old context. An init is then
-       overwritten by the segment's write-back
-       after its acknowledge, and the sweep can
-       close a page that the segment's carry
-       closed already.
+       the table's old context.
+4      ``FLOW_INIT`` of flow 0 reads in cycle 1  The sweep's and init's test also         ``model_init_sweep.txt``
+       and the sweep, whose pointer is at flow   compares with a sweep or init in U.
+       0, reads in cycle 2. In cycle 3 the init
+       closes the page in U, while the sweep's
+       test in D finds flow 0 in no stage,
+       since U holds no beat. In cycle 4 the
+       sweep acts on its read of cycle 2, which
+       shows the page open, and closes it a
+       second time. The sweep in cycle 1 and
+       the init in cycle 2 fail the same way.
 =====  ========================================  ========================================  ===========================
 
-The page protocol model found no error at either size.
+The specification and the RTL now follow every fix. The first version of
+finding 1's fix in the model kept two more write-back registers after W2;
+writing from W1 and choosing the bypass in D took their place. Finding 4 was
+seen in the RTL before its fix: the case ``model_init_sweep`` gave a second
+completion of the page at three phases (two with reason IDLE after INIT, one
+with INIT after IDLE). The page protocol model found no error at either size.
 
 4.2 Decisions
 -------------

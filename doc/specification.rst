@@ -66,6 +66,13 @@ count serve.
 2.3 Context pipeline
 --------------------
 
+The ingress holds a two-entry skid register loaded from the pins and a
+frame register in which each beat's header and payload byte ranges are
+worked out. A segment's context is read and updated at its lead beat, the
+beat in which its header ends (its first beat for headers of up to 32
+bytes). The header checks are decided in the ingress by then, so a dropped
+segment never enters the context pipeline.
+
 The context pipeline has no stall. Back-pressure acts only at the ingress,
 which takes a beat when every unit behind it has room for all beats in flight
 (by credit), the page queue holds at least 4 pages and ``ctl_enable`` is set.
@@ -119,11 +126,14 @@ for that segment's end. ``ctl_ack`` is raised once the init has been written.
 -------------
 
 The header of a segment occupies its first beats and needs no rotation:
-byte ``b`` of the segment is byte ``b`` of the slot. The ingress writes each
-header word (32 bytes) into a staging slot, and word ``k`` goes to macro
-``k mod 2``. A line read takes one word from each macro, and a one-word write
-buffer lets a read use both macros while a write waits. A dropped segment's
-words are abandoned.
+byte ``b`` of the segment is byte ``b`` of the slot. Header staging is a
+circular buffer of 32 slots of 128 bytes, taken at the lead beat and freed
+when the egress takes the header's last line. Header words alternate between
+the two macros along the whole header stream, and each slot records which
+macro holds its first word. A one-word write buffer lets a read use a macro
+while the write waits. Alternating header-only segments of 54 and 66 bytes
+keep the staging fully busy at one beat a cycle. A dropped segment's words
+are abandoned.
 
 The payload is rotated by ``(o - H) mod 32`` bytes, where ``o`` is the flow's
 byte count at the segment's start, in two stages (16 bytes, then bytes). The
@@ -136,17 +146,23 @@ egress queue.
 2.5 Egress and completions
 --------------------------
 
-The egress issues one 64-byte write a cycle on ``wr_*``. It merges two
+The egress queue uses 32 of the 64 rows of its macros, with the metadata
+of each entry (page, line, byte range, pairing and flow) in flip-flops. The
+egress issues one 64-byte write a cycle on ``wr_*``. It merges two
 half-lines of one line into one write, and reads header lines from staging.
-Writes, header lines and completion requests leave in the order in which U
-made them, so a completion request reaches the egress head only after every
-write of its page has been issued.
+Header lines and completion requests carry a tag, the number of half-lines
+made before them, and leave in that order. A close for an out-of-sequence
+segment leaves before the new segment's header, a ``FULL`` close after the
+half-line that filled the page, and the others last, so a flow's completion
+always passes the egress before any write of the flow's next page.
 
-At that point the egress records, for each master, how many writes it has
-issued. The completion is released when each master's count of responses
-reaches its record. Each master also keeps an in-order queue of the page that
-each outstanding write belongs to, so an error response marks the completion
-of that page alone.
+A completion records, for each master, how many writes are still
+unanswered ahead of it, counting those that the host takes after it has
+passed the egress, and is released when both counts reach zero. A slice has
+at most 32 writes outstanding on each master. Each master keeps an in-order
+queue of the flow of every outstanding write and of the number of
+completions ahead of it, so an error response marks the completion of that
+write's page alone.
 
 3 Top
 =====
@@ -215,11 +231,11 @@ into the other domain, and the slices' own reset pipeline, with margin.
 ======
 
 Every flip-flop but the synchronizers is replaced by its scan twin. The
-chains are per clock domain. A slice has 16 chains of at most 1,000
+chains are per clock domain. A slice has 20 chains of at most 1,000
 flip-flops, stitched by location after the first global placement. The top
 joins chain ``i`` of the eight slices in series between ``scan_in[i]`` and
-``scan_out[i]`` (``i`` from 0 to 15), holds its own ``core_clk`` registers in
-chains 16 to 23 and its ``reg_clk`` registers in chain 24. Clock gates take
+``scan_out[i]`` (``i`` from 0 to 19), holds its own ``core_clk`` registers in
+chains 20 to 29 and its ``reg_clk`` registers in chain 30. Clock gates take
 ``test_mode`` as their test enable. No chain ends on a synchronizer's first
 stage. The scan order is written by the flow and is frozen for the ECO.
 

@@ -77,7 +77,7 @@ Ports                  Clock   Budget    Top's own path
 other ports            core    40%       Test ports and scan chains
 =====================  ======  ========  =====================================
 
-Scan chain 24 and the register port are timed against ``reg_clk``. Both
+Scan chain 30 and the register port are timed against ``reg_clk``. Both
 resets are asynchronous in function and are bounded to one core period from
 their pins to the synchronizers. In scan shift every clock runs at 5000 ps
 and every port of the top has 40%.

@@ -62,11 +62,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_PART_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_COMMON_DIR)/release_bands.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON_DIR)/placed_views.tcl
-export SCAN_DOMAINS                  = core_clk {16 8} reg_clk {24 1}
+export SCAN_DOMAINS                  = core_clk {20 10} reg_clk {30 1}
 
-# The ports fix the top's chains at eight on core_clk and one on reg_clk.
-# The 1,000-flop bound is the slice's, so the top's chains may run 10% over.
-export SCAN_CHAIN_MAX                = 1100
+# The ports fix the top's chains at ten on core_clk and one on reg_clk,
+# held to the slice's bound of 1,000 flops.
+export SCAN_CHAIN_MAX                = 1000
 export SCAN_SYNC_PATTERNS            = *sync*.stage*
 export SCAN_ORDER_FILE               = $(FLOW_BUILD)/rxc_top/place/scan_order.tsv
 

@@ -67,8 +67,8 @@ module rxc_top (
   // Test
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [24:0]   scan_in,
-  output logic [24:0]   scan_out
+  input  logic [30:0]   scan_in,
+  output logic [30:0]   scan_out
 );
 
   // --------------------------------------------------------------------------
@@ -164,7 +164,7 @@ module rxc_top (
   logic [31:0]       ctl_wdata;
   logic [7:0]        ctl_ack;
   logic [7:0][31:0]  ctl_rdata;
-  logic [8:0][15:0]  scan_chain;
+  logic [8:0][19:0]  scan_chain;
 
   // Control registers, copied once beside each group. The register block
   // answers a write only after this copy has taken it.
@@ -177,8 +177,8 @@ module rxc_top (
     end
   end
 
-  // Chains 0 to 15 run through the slices in order
-  assign scan_chain[0] = scan_in[15:0];
+  // Chains 0 to 19 run through the slices in order
+  assign scan_chain[0] = scan_in[19:0];
 
   rxc_slice u_slice0 (
     .core_clk         (core_clk),
@@ -500,13 +500,13 @@ module rxc_top (
     .scan_out         (scan_chain[8])
   );
 
-  assign scan_out[15:0]  = scan_chain[8];
+  assign scan_out[19:0]  = scan_chain[8];
 
   // The top's own chains are stitched in by the flow
   logic unused_scan_in;
 
-  assign scan_out[24:16] = 9'd0;
-  assign unused_scan_in  = ^scan_in[24:16];
+  assign scan_out[30:20] = 11'd0;
+  assign unused_scan_in  = ^scan_in[30:20];
 
   // Streams are not taken while the core domain is in reset
   assign rx0_tready = slice_in_tready[0] & slice_rst_n[0];

@@ -111,8 +111,8 @@ module rxc_top_tb;
 
   logic          test_mode;
   logic          scan_en;
-  logic [24:0]   scan_in;
-  logic [24:0]   scan_out;
+  logic [30:0]   scan_in;
+  logic [30:0]   scan_out;
 
   // ==========================================================================
   // Design
@@ -1273,7 +1273,7 @@ module rxc_top_tb;
       value[i*32 +: 32] = rand32();
     end
     tx_in   <= value;
-    scan_in <= 25'(rand32());
+    scan_in <= 31'(rand32());
   end
 
   always @(posedge core_clk) begin
