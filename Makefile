@@ -3,7 +3,7 @@
 # Build, test and sign-off targets of Senigallia-RXC
 # ============================================================================
 
-.PHONY: all test lint bench model flow signoff clean
+.PHONY: all test bench model flow signoff clean
 
 all: flow
 
@@ -12,6 +12,39 @@ include tools/tools.mk
 -include model/model.mk
 -include murphi/model.mk
 -include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off checks run in CI
+# ----------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= 2
+CI_FUNCTION  ?= lock,design,bench,mutants
+
+.PHONY: signoff-function-slice signoff-function-top early-slice early-top
+
+signoff-function-slice:
+	$(SIGNOFF) run signoff/rxc_slice.toml --only $(CI_FUNCTION) --out build/signoff/rxc_slice.function -j $(SIGNOFF_JOBS)
+
+signoff-function-top:
+	$(SIGNOFF) run signoff/rxc_top.toml --only $(CI_FUNCTION) --out build/signoff/rxc_top.function -j $(SIGNOFF_JOBS)
+
+early-slice:
+	$(SIGNOFF) run signoff/rxc_slice.toml --early build/rxc_slice/place/rxc_slice.def --out build/signoff/rxc_slice.early -j $(SIGNOFF_JOBS)
+
+early-top:
+	$(SIGNOFF) run signoff/rxc_top.toml --early build/rxc_top/place/rxc_top.def --out build/signoff/rxc_top.early -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_STEPS = model-test signoff-function-slice signoff-function-top \
+           slice-place check-flow-slice early-slice \
+           top-place check-flow-top early-top \
+           check-floorplan check-floorplan-bad
+
+test:
+	scripts/run_checks.sh $(CI_STEPS)
 
 clean:
 	rm -rf build/*

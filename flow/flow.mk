@@ -128,3 +128,34 @@ check-floorplan-bad:
 	   grep -q "^FAIL macro_orientation" $(FLOW_BUILD)/flow/check_floorplan_bad.log; then \
 	  echo "PASS: the floorplan check failed the bad case on its pin and its macro"; \
 	else echo "FAIL: the floorplan check did not fail the bad case as it must"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Flow gate
+# ----------------------------------------------------------------------------
+
+# Holds each level's last stage to placement, supplies, constraints and
+# slack; a miss passes only where signoff/pending lists it
+FLOW_GATE_STAGE ?= place
+
+.PHONY: check-flow check-flow-slice check-flow-top
+
+check-flow: check-flow-slice check-flow-top
+
+check-flow-slice: FLOW_LEVEL = rxc_slice
+check-flow-slice:
+	$(call run_gate,rxc_slice,$(SLICE_NETLIST),$(SLICE_SDC))
+
+check-flow-top: FLOW_LEVEL = rxc_top
+check-flow-top:
+	$(call run_gate,rxc_top,$(TOP_NETLIST),$(TOP_SDC))
+
+define run_gate
+	cd $(FLOW_BUILD)/$(1) && CHECK_LEVEL=$(1) CHECK_STAGE=$(FLOW_GATE_STAGE) \
+	  CHECK_PENDING=$(FLOW_ROOT)/signoff/pending CHECK_ODB=3_place.odb CHECK_SDC=3_place.sdc \
+	  timeout 30m taskset -c $(FLOW_CPUS) \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(subst rxc_,,$(1))/config.mk \
+	  NUM_CORES=$(FLOW_THREADS) FLOW_NETLIST=$(2) FLOW_SDC=$(3) WORK_HOME=$(FLOW_BUILD)/$(1) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_flow.tcl run > $(FLOW_BUILD)/$(1)/place/check_flow.log 2>&1; \
+	status=$$?; grep -E "^(PASS|OPEN|FAIL|FLOW CHECK)" $(FLOW_BUILD)/$(1)/place/check_flow.log; \
+	grep -q "^FLOW CHECK PASS" $(FLOW_BUILD)/$(1)/place/check_flow.log && [ $$status -eq 0 ]
+endef
