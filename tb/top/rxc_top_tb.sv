@@ -1782,7 +1782,10 @@ module rxc_top_tb;
     settings_default();
     b_pulse        = 1;
     fail_permille  = 30;
-    small_pct      = 70;
+
+    // Mostly short payloads, so that pages also close at their sixteenth
+    // segment and every close reason meets the failed responses
+    small_pct      = 90;
     for (int m = 0; m < 4; m++) begin
       b_latency_min[m] = (m % 2 == 0) ? 1 : 25;
       b_latency_max[m] = (m % 2 == 0) ? 6 : 70;
