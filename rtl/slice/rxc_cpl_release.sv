@@ -6,6 +6,7 @@
 module rxc_cpl_release (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // Writes taken by the host
   input  logic         took,
@@ -218,6 +219,25 @@ module rxc_cpl_release (
     merge_slot <= rel_tail;
   end
 
+  // An open mark is applied a cycle late. It can never be for the flow of a
+  // completion that passes in its own cycle, which takes the mark itself, so
+  // the merge a cycle after a pass still sees every earlier mark.
+  logic [1:0] open_mark_q;
+  logic [7:0] open_flow_q [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_mark_q <= '0;
+    end else begin
+      open_mark_q <= {mark_open[1], mark_open[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    open_flow_q[0] <= error_flow[0];
+    open_flow_q[1] <= error_flow[1];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_error <= '0;
@@ -226,8 +246,8 @@ module rxc_cpl_release (
         open_error[merge_flow] <= 1'b0;
       end
       for (int m = 0; m < 2; m++) begin
-        if (mark_open[m]) begin
-          open_error[error_flow[m]] <= 1'b1;
+        if (open_mark_q[m]) begin
+          open_error[open_flow_q[m]] <= 1'b1;
         end
       end
     end
@@ -287,26 +307,39 @@ module rxc_cpl_release (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cpl_valid_q     <= 1'b0;
       completion_sent <= 1'b0;
       write_errors    <= '0;
     end else begin
-      if (cpl_valid_q) begin
-        cpl_valid_q <= !cpl_ready;
-      end else begin
-        cpl_valid_q <= release_go;
-      end
       completion_sent <= cpl_valid_q && cpl_ready;
       write_errors    <= 2'(answer_error[0]) + 2'(answer_error[1]);
     end
   end
 
+  // The valid flip-flops clear at the reset pin's first edge; the port copy
+  // drives cpl_valid alone.
+  logic valid_next;
+  logic valid_port;
+
+  assign valid_next = cpl_valid_q ? !cpl_ready : release_go;
+
   always_ff @(posedge clk) begin
-    if (release_go) begin
+    if (!port_rst_n) begin
+      cpl_valid_q <= 1'b0;
+      valid_port  <= 1'b0;
+    end else begin
+      cpl_valid_q <= valid_next;
+      valid_port  <= valid_next;
+    end
+  end
+
+  // The record follows the head until it is offered, so the load does not
+  // wait for the release decision.
+  always_ff @(posedge clk) begin
+    if (!cpl_valid_q) begin
       cpl_data <= {43'd0, rel_error[rel_head], rel_record[rel_head]};
     end
   end
 
-  assign cpl_valid = cpl_valid_q;
+  assign cpl_valid = valid_port;
 
 endmodule

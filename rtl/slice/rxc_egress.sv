@@ -6,6 +6,7 @@
 module rxc_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // From the rotator
   input  logic         line_valid,
@@ -203,61 +204,97 @@ module rxc_egress (
   logic        e2_valid;
   logic        e2_header;
   logic        line_ready;
+  logic        side_pop;
 
   // A staged line is claimed at E0 and taken at E2.
   assign line_ready = (stage_lines > 3'(e1_valid && e1_header) + 3'(e2_valid && e2_header));
 
   // The heads of both queues are kept in registers, loaded with the entry
   // after the one taken, so the scheduling starts from flip-flops.
-  logic [4:0]  side_read_next;
-  logic [6:0]  read_count_next;
+  // Both candidates of each head are read from flip-flops, the entry at the
+  // read pointer and the one after it, and the late take only picks one.
+  logic [4:0]  side_read_plus;
+  logic [6:0]  read_plus;
+  logic [4:0]  side_written;
 
-  assign side_read_next  = side_read_ptr + 5'(side_read);
-  assign read_count_next = read_count + 7'(hl_go);
+  assign side_written = side_write_ptr + 5'(lane_count);
 
   // An event written into an empty queue goes straight to the head, so it is
   // seen in the same cycle as the half-lines that follow it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       side_any <= 1'b0;
+    end else if (side_pop) begin
+      side_any <= (side_written != side_read_plus);
     end else begin
-      side_any <= ((side_write_ptr + 5'(lane_count)) != side_read_next);
+      side_any <= (side_written != side_read_ptr);
     end
   end
 
-  // Registered flags of an empty queue and of a single entry tell when the
-  // half-line written now becomes the head.
+  // Registered flags of an empty queue, a single entry and two entries tell
+  // when the half-line written now becomes the head.
   logic       queue_empty;
   logic       queue_single;
-  logic [6:0] queue_fill_next;
-
-  assign queue_fill_next = write_count + 7'(queue_write) - read_count_next;
+  logic       queue_double;
+  logic [5:0] queue_fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_empty  <= 1'b1;
       queue_single <= 1'b0;
+      queue_double <= 1'b0;
+      queue_fill   <= '0;
     end else begin
-      queue_empty  <= (queue_fill_next == 7'd0);
-      queue_single <= (queue_fill_next == 7'd1);
+      queue_fill <= queue_fill + 6'(queue_write) - 6'(hl_go);
+      case ({queue_write, hl_go})
+        2'b10: begin
+          queue_empty  <= 1'b0;
+          queue_single <= queue_empty;
+          queue_double <= queue_single;
+        end
+        2'b01: begin
+          queue_empty  <= queue_single;
+          queue_single <= queue_double;
+          queue_double <= (queue_fill == 6'd3);
+        end
+        default: begin
+        end
+      endcase
     end
   end
+
+  logic [91:0] side_stay;
+  logic [91:0] side_advance;
+  logic [77:0] meta_stay;
+  logic [77:0] meta_advance;
+
+  assign side_stay    = (side_write_ptr == side_read_ptr) ? lane_entry[0] : side[side_read_ptr[3:0]];
+  assign side_advance = (side_write_ptr == side_read_plus) ? lane_entry[0] : side[side_read_plus[3:0]];
+  assign meta_stay    = (queue_write && queue_empty) ? line_meta : meta[read_count[4:0]];
+  assign meta_advance = (queue_write && queue_single) ? line_meta : meta[read_plus[4:0]];
 
   always_ff @(posedge clk) begin
-    if (side_write_ptr == side_read_next) begin
-      side_head <= lane_entry[0];
-    end else begin
-      side_head <= side[side_read_next[3:0]];
-    end
-    if (queue_write && (queue_empty || (queue_single && hl_go))) begin
-      head_meta <= line_meta;
-    end else begin
-      head_meta <= meta[read_count_next[4:0]];
-    end
+    side_head <= side_pop ? side_advance : side_stay;
+    head_meta <= hl_go ? meta_advance : meta_stay;
   end
 
-  assign side_next = side_any && (side_head[90:84] == read_count);
-  assign queue_any = (read_count != write_count);
+  // The tag comparison is made a cycle ahead on each pair of candidates.
+  logic tag_match;
+
+  always_ff @(posedge clk) begin
+    case ({side_pop, hl_go})
+      2'b00:   tag_match <= (side_stay[90:84] == read_count);
+      2'b01:   tag_match <= (side_stay[90:84] == read_plus);
+      2'b10:   tag_match <= (side_advance[90:84] == read_count);
+      default: tag_match <= (side_advance[90:84] == read_plus);
+    endcase
+  end
+
+  logic unused_head_tag;
+
+  assign unused_head_tag = &{1'b0, side_head[90:84]};
+  assign side_next       = side_any && tag_match;
+  assign queue_any = !queue_empty;
   assign head_pair = head_meta[69];
   assign hdr_two   = (side_head[63:56] > 8'd64);
 
@@ -267,8 +304,7 @@ module rxc_egress (
   assign hdr_done = hdr_go && (hdr_line || !hdr_two);
   assign cpl_go   = side_next && (side_head[91] == KIND_CLOSE) && release_space;
 
-  assign queue_read   = hl_go;
-  assign side_read    = hdr_done || cpl_go;
+  assign side_pop     = hdr_done || cpl_go;
   assign stage_return = hdr_done;
   assign pass_valid   = cpl_go;
   assign pass_record  = side_head[83:0];
@@ -280,14 +316,27 @@ module rxc_egress (
 
   assign pass_pending = 3'(e1_write) + 3'(e2_write) + 3'(out_count) + 3'(out_valid) + 3'(took_q);
 
+  // The credits return to the ingress a cycle after the reads.
+  logic side_pop_q;
+
+  assign side_read = side_pop_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_count    <= '0;
-      side_read_ptr <= '0;
-      hdr_line      <= 1'b0;
+      read_count     <= '0;
+      read_plus      <= 7'd1;
+      side_read_ptr  <= '0;
+      side_read_plus <= 5'd1;
+      hdr_line       <= 1'b0;
+      queue_read     <= 1'b0;
+      side_pop_q     <= 1'b0;
     end else begin
-      read_count    <= read_count + 7'(hl_go);
-      side_read_ptr <= side_read_ptr + 5'(side_read);
+      read_count     <= read_count + 7'(hl_go);
+      read_plus      <= read_plus + 7'(hl_go);
+      side_read_ptr  <= side_read_ptr + 5'(side_pop);
+      side_read_plus <= side_read_plus + 5'(side_pop);
+      queue_read     <= hl_go;
+      side_pop_q     <= side_pop;
       if (hdr_go) begin
         hdr_line <= !hdr_done;
       end
@@ -429,7 +478,6 @@ module rxc_egress (
       out_write_ptr <= 1'b0;
       out_read_ptr  <= 1'b0;
       out_count     <= '0;
-      out_valid     <= 1'b0;
       took_q        <= 1'b0;
     end else begin
       if (push) begin
@@ -439,10 +487,21 @@ module rxc_egress (
         out_read_ptr <= !out_read_ptr;
       end
       out_count <= out_count + 2'(push) - 2'(out_load);
-      if (!out_valid || wr_ready) begin
-        out_valid <= (out_count != 2'd0);
-      end
-      took_q     <= wr_valid && wr_ready;
+      took_q    <= out_valid && wr_ready;
+    end
+  end
+
+  // The valid flip-flops clear at the reset pin's first edge; the port copy
+  // drives wr_valid alone.
+  logic valid_port;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      out_valid  <= 1'b0;
+      valid_port <= 1'b0;
+    end else if (!out_valid || wr_ready) begin
+      out_valid  <= (out_count != 2'd0);
+      valid_port <= (out_count != 2'd0);
     end
   end
 
@@ -450,12 +509,15 @@ module rxc_egress (
     if (push) begin
       out_entry[out_write_ptr] <= push_entry;
     end
-    if (!out_valid || wr_ready) begin
+    // wr_ready is the last select before the flip-flops.
+    if (wr_ready) begin
+      {out_seq, out_flow, wr_addr, wr_data, wr_strb} <= out_entry[out_read_ptr];
+    end else if (!out_valid) begin
       {out_seq, out_flow, wr_addr, wr_data, wr_strb} <= out_entry[out_read_ptr];
     end
   end
 
-  assign wr_valid = out_valid;
+  assign wr_valid = valid_port;
 
   logic       took_master_q;
   logic [7:0] took_flow_q;

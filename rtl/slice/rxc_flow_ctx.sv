@@ -638,6 +638,10 @@ module rxc_flow_ctx (
 
   logic [83:0] op_record;
 
+  logic unused_flags;
+
+  assign unused_flags = &{1'b0, cur_ctx[63:62], op_ctx[63:62]};
+
   assign op_record = {u_init ? REASON_INIT : REASON_IDLE, 3'd0, u_op_flow, op_pfd[56:52],
                       1'b0, op_ctx[43:32], op_pfd[51:0]};
 

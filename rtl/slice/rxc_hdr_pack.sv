@@ -194,14 +194,16 @@ module rxc_hdr_pack (
   logic [255:0] macro_read [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic         take_buffer;
+    logic         buffer_here;
     logic [5:0]   addr;
     logic [255:0] wr_data;
 
-    assign take_buffer = write_from_buffer && (buffer_macro == 1'(bank));
+    // A macro that holds the buffered word's bank is written from the buffer
+    // whenever it is written, so the data select comes from flip-flops.
+    assign buffer_here = buffer_valid && (buffer_macro == 1'(bank));
     assign addr        = read[bank] ? {cur_slot, cur_line} :
-                         (take_buffer ? buffer_addr : new_addr);
-    assign wr_data     = take_buffer ? buffer_data : a_data;
+                         (buffer_here ? buffer_addr : new_addr);
+    assign wr_data     = buffer_here ? buffer_data : a_data;
 
     rxc_ram_64x256 u_stage (
       .clk     (clk),

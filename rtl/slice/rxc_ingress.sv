@@ -8,6 +8,7 @@ module rxc_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // Parser stream
   input  logic [255:0] in_tdata,
@@ -20,7 +21,7 @@ module rxc_ingress #(
   // Conditions for taking a beat
   input  logic         running,
   input  logic         enable,
-  input  logic         enable_now,
+  input  logic         enable_pin,
   input  logic         page_ok,
   input  logic         init_request,
   input  logic         init_pending,
@@ -68,21 +69,30 @@ module rxc_ingress #(
   // Skid register
   // ==========================================================================
 
-  // Both entries load straight from the pins; the selection comes after.
+  // Both entries load straight from the pins. Each beat's segment fields,
+  // beat index and byte count are resolved as it is pushed, from the stream
+  // order, so the framing of the skid's head starts from flip-flops.
   logic [255:0] skid_data [2];
-  logic [31:0]  skid_keep [2];
-  logic [47:0]  skid_user [2];
+  logic [5:0]   skid_end [2];
+  logic [7:0]   skid_flow [2];
+  logic [7:0]   skid_hdr_len [2];
+  logic [31:0]  skid_seq [2];
+  logic         skid_too_long [2];
+  logic         skid_first [2];
+  logic [2:0]   skid_index [2];
   logic         skid_last [2];
   logic         skid_write_ptr;
   logic         skid_read_ptr;
   logic [1:0]   skid_count;
   logic         ready_q;
+  logic         ready_port;
+  logic         ready_next;
   logic         push;
   logic         frame_load;
   logic         move;
   logic [1:0]   skid_count_next;
 
-  assign push            = in_tvalid && in_tready;
+  assign push            = in_tvalid && ready_q;
   assign skid_count_next = skid_count + 2'(push) - 2'(frame_load);
 
   always_ff @(posedge clk) begin
@@ -90,7 +100,6 @@ module rxc_ingress #(
       skid_write_ptr <= 1'b0;
       skid_read_ptr  <= 1'b0;
       skid_count     <= '0;
-      ready_q        <= 1'b0;
     end else begin
       if (push) begin
         skid_write_ptr <= !skid_write_ptr;
@@ -99,30 +108,92 @@ module rxc_ingress #(
         skid_read_ptr <= !skid_read_ptr;
       end
       skid_count <= skid_count_next;
-      ready_q    <= running && enable_now && page_ok && (skid_count_next < 2'd2);
+    end
+  end
+
+  // The enable pin meets the ready flip-flops through a single gate, so a
+  // cleared enable stops the stream at the next edge. The port copy drives
+  // in_tready alone.
+  assign ready_next = running && page_ok && (skid_count_next < 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      ready_q    <= 1'b0;
+      ready_port <= 1'b0;
+    end else begin
+      ready_q    <= enable_pin && ready_next;
+      ready_port <= enable_pin && ready_next;
+    end
+  end
+
+  assign in_tready = ready_port;
+
+  // Segment state of the pushed beats
+  logic        push_in_segment;
+  logic [2:0]  push_index_q;
+  logic [7:0]  push_flow_q;
+  logic [7:0]  push_hdr_len_q;
+  logic [31:0] push_seq_q;
+  logic        push_too_long_q;
+
+  logic        push_first;
+  logic [7:0]  push_flow;
+  logic [7:0]  push_hdr_len;
+  logic [31:0] push_seq;
+  logic        push_too_long;
+  logic [2:0]  push_index;
+  logic [31:0] keep_edge;
+  logic [5:0]  push_end;
+
+  assign push_first    = !push_in_segment;
+  assign push_flow     = push_first ? in_tuser[7:0] : push_flow_q;
+  assign push_hdr_len  = push_first ? in_tuser[15:8] : push_hdr_len_q;
+  assign push_seq      = push_first ? in_tuser[47:16] : push_seq_q;
+  assign push_too_long = push_first ? (in_tuser[15:8] > 8'd128) : push_too_long_q;
+  assign push_index    = push_first ? 3'd0 : push_index_q;
+
+  // The keep mask is a run of ones from bit 0, so its edge gives the count.
+  always_comb begin
+    keep_edge = in_tkeep & ~{1'b0, in_tkeep[31:1]};
+    push_end  = '0;
+    for (int i = 0; i < 32; i++) begin
+      push_end = push_end | ({6{keep_edge[i]}} & 6'(i + 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_in_segment <= 1'b0;
+    end else if (push) begin
+      push_in_segment <= !in_tlast;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      skid_data[skid_write_ptr] <= in_tdata;
-      skid_keep[skid_write_ptr] <= in_tkeep;
-      skid_user[skid_write_ptr] <= in_tuser[47:0];
-      skid_last[skid_write_ptr] <= in_tlast;
+      push_index_q <= (push_index == 3'd4) ? 3'd4 : push_index + 3'd1;
+      if (push_first) begin
+        push_flow_q     <= push_flow;
+        push_hdr_len_q  <= push_hdr_len;
+        push_seq_q      <= push_seq;
+        push_too_long_q <= push_too_long;
+      end
     end
   end
 
-  assign in_tready = ready_q;
-
-  logic [255:0] beat_data;
-  logic [31:0]  beat_keep;
-  logic [47:0]  beat_user;
-  logic         beat_last;
-
-  assign beat_data = skid_data[skid_read_ptr];
-  assign beat_keep = skid_keep[skid_read_ptr];
-  assign beat_user = skid_user[skid_read_ptr];
-  assign beat_last = skid_last[skid_read_ptr];
+  always_ff @(posedge clk) begin
+    if (push) begin
+      skid_data[skid_write_ptr]     <= in_tdata;
+      skid_end[skid_write_ptr]      <= push_end;
+      skid_flow[skid_write_ptr]     <= push_flow;
+      skid_hdr_len[skid_write_ptr]  <= push_hdr_len;
+      skid_seq[skid_write_ptr]      <= push_seq;
+      skid_too_long[skid_write_ptr] <= push_too_long;
+      skid_first[skid_write_ptr]    <= push_first;
+      skid_index[skid_write_ptr]    <= push_index;
+      skid_last[skid_write_ptr]     <= in_tlast;
+    end
+  end
 
   // TUSER bits 63 to 48 are zero by the stream's definition.
   logic unused_user;
@@ -133,14 +204,10 @@ module rxc_ingress #(
   // Segment framing of the skid's head
   // ==========================================================================
 
-  logic        in_segment;
-  logic [2:0]  beat_index_q;
-  logic [7:0]  seg_flow;
-  logic [7:0]  seg_hdr_len;
-  logic [31:0] seg_seq;
-  logic        seg_too_long;
   logic        lead_done;
 
+  logic [255:0] beat_data;
+  logic        beat_last;
   logic        first;
   logic [7:0]  flow;
   logic [7:0]  hdr_len;
@@ -148,7 +215,6 @@ module rxc_ingress #(
   logic        too_long;
   logic [2:0]  beat_index;
   logic [5:0]  pay_end;
-  logic [31:0] keep_edge;
   logic [8:0]  hdr_left;
   logic        lead;
   logic        short_drop;
@@ -157,21 +223,15 @@ module rxc_ingress #(
   logic [5:0]  pay_bytes;
   logic        hdr_write;
 
-  assign first      = !in_segment;
-  assign flow       = first ? beat_user[7:0] : seg_flow;
-  assign hdr_len    = first ? beat_user[15:8] : seg_hdr_len;
-  assign seq        = first ? beat_user[47:16] : seg_seq;
-  assign too_long   = first ? (beat_user[15:8] > 8'd128) : seg_too_long;
-  assign beat_index = first ? 3'd0 : beat_index_q;
-
-  // The keep mask is a run of ones from bit 0, so its edge gives the count.
-  always_comb begin
-    keep_edge = beat_keep & ~{1'b0, beat_keep[31:1]};
-    pay_end   = '0;
-    for (int i = 0; i < 32; i++) begin
-      pay_end = pay_end | ({6{keep_edge[i]}} & 6'(i + 1));
-    end
-  end
+  assign beat_data  = skid_data[skid_read_ptr];
+  assign beat_last  = skid_last[skid_read_ptr];
+  assign first      = skid_first[skid_read_ptr];
+  assign flow       = skid_flow[skid_read_ptr];
+  assign hdr_len    = skid_hdr_len[skid_read_ptr];
+  assign seq        = skid_seq[skid_read_ptr];
+  assign too_long   = skid_too_long[skid_read_ptr];
+  assign beat_index = skid_index[skid_read_ptr];
+  assign pay_end    = skid_end[skid_read_ptr];
 
   // Header bytes left at the start of this beat; beats past the fourth hold
   // no header because a longer header drops the segment.
@@ -199,23 +259,9 @@ module rxc_ingress #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_segment <= 1'b0;
-      lead_done  <= 1'b0;
+      lead_done <= 1'b0;
     end else if (frame_load) begin
-      in_segment <= !beat_last;
-      lead_done  <= !beat_last && (lead_done || lead);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (frame_load) begin
-      beat_index_q <= (beat_index == 3'd4) ? 3'd4 : beat_index + 3'd1;
-      if (first) begin
-        seg_flow     <= flow;
-        seg_hdr_len  <= hdr_len;
-        seg_seq      <= seq;
-        seg_too_long <= too_long;
-      end
+      lead_done <= !beat_last && (lead_done || lead);
     end
   end
 

@@ -68,7 +68,7 @@ module rxc_rotate (
   end
 
   // ==========================================================================
-  // Stage R1: 16-byte rotation and byte ranges
+  // Stage R1: word rotation and byte ranges
   // ==========================================================================
 
   logic [255:0] r1_data;
@@ -87,7 +87,19 @@ module rxc_rotate (
   logic [5:0]   high_end;
   logic         has_payload;
 
-  assign half_rotated = r_rot[4] ? {r1_data[127:0], r1_data[255:128]} : r1_data;
+  // Rotation by 16 bytes, then by words of four bytes
+  logic [255:0] half_step;
+
+  assign half_step = r_rot[4] ? {r1_data[127:0], r1_data[255:128]} : r1_data;
+
+  always_comb begin
+    case (r_rot[3:2])
+      2'd0:    half_rotated = half_step;
+      2'd1:    half_rotated = {half_step[223:0], half_step[255:224]};
+      2'd2:    half_rotated = {half_step[191:0], half_step[255:192]};
+      default: half_rotated = {half_step[159:0], half_step[255:160]};
+    endcase
+  end
 
   assign has_payload = r_valid && r_state && (r_pay_bytes != 6'd0);
 
@@ -124,7 +136,7 @@ module rxc_rotate (
   logic         r2_state;
   logic         r2_last;
   logic         r2_payload;
-  logic [3:0]   r2_rot;
+  logic [1:0]   r2_rot;
   logic         r2_low_any;
   logic         r2_high_any;
   logic [4:0]   r2_low_start;
@@ -165,7 +177,7 @@ module rxc_rotate (
   always_ff @(posedge clk) begin
     if (has_payload) begin
       r2_data       <= half_rotated;
-      r2_rot        <= r_rot[3:0];
+      r2_rot        <= r_rot[1:0];
       r2_low_any    <= low_any;
       r2_high_any   <= high_any;
       r2_low_start  <= low_start[4:0];
@@ -194,22 +206,15 @@ module rxc_rotate (
     r2_sweep_record  <= r_sweep_record;
   end
 
-  // Byte rotation by 0 to 15 in two steps of four
-  logic [255:0] step_data;
+  // Byte rotation by 0 to 3
   logic [255:0] rotated;
 
   always_comb begin
-    case (r2_rot[3:2])
-      2'd0:    step_data = r2_data;
-      2'd1:    step_data = {r2_data[223:0], r2_data[255:224]};
-      2'd2:    step_data = {r2_data[191:0], r2_data[255:192]};
-      default: step_data = {r2_data[159:0], r2_data[255:160]};
-    endcase
-    case (r2_rot[1:0])
-      2'd0:    rotated = step_data;
-      2'd1:    rotated = {step_data[247:0], step_data[255:248]};
-      2'd2:    rotated = {step_data[239:0], step_data[255:240]};
-      default: rotated = {step_data[231:0], step_data[255:232]};
+    case (r2_rot)
+      2'd0:    rotated = r2_data;
+      2'd1:    rotated = {r2_data[247:0], r2_data[255:248]};
+      2'd2:    rotated = {r2_data[239:0], r2_data[255:240]};
+      default: rotated = {r2_data[231:0], r2_data[255:232]};
     endcase
   end
 

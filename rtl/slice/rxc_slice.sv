@@ -58,46 +58,54 @@ module rxc_slice #(
 );
 
   // ==========================================================================
-  // Reset and port handshakes
+  // Reset
   // ==========================================================================
 
   // The units take the reset a cycle late through a register, which gives its
-  // tree a whole cycle; the handshakes at the ports fall with the pin itself.
-  logic rst_n;
+  // tree a whole cycle. The flip-flops that drive the handshake outputs clear
+  // at the pin's first edge instead, so no port takes a transfer while the
+  // logic behind it is in reset.
+  // Each unit has its own copy of the register.
+  logic rst_in_n;
+  logic rst_page_n;
   logic rst_ctx_n;
   logic rst_data_n;
-  logic in_ready;
-  logic write_valid;
-  logic completion_valid;
-  logic free_ready;
-  logic access_ack;
+  logic rst_out_n;
+  logic rst_cpl_n;
+  logic rst_regs_n;
 
   always_ff @(posedge core_clk) begin
-    rst_n      <= core_rst_n;
+    rst_in_n   <= core_rst_n;
+    rst_page_n <= core_rst_n;
     rst_ctx_n  <= core_rst_n;
     rst_data_n <= core_rst_n;
+    rst_out_n  <= core_rst_n;
+    rst_cpl_n  <= core_rst_n;
+    rst_regs_n <= core_rst_n;
   end
-
-  assign in_tready  = in_ready && core_rst_n;
-  assign wr_valid   = write_valid && core_rst_n;
-  assign cpl_valid  = completion_valid && core_rst_n;
-  assign page_ready = free_ready && core_rst_n;
-  assign ctl_ack    = access_ack && core_rst_n;
 
   // ==========================================================================
   // Control inputs
   // ==========================================================================
 
-  logic        enable_q;
+  // The settings pass two registers, so the first can sit by the pins and
+  // the second by the logic that reads them.
+  logic         enable_q;
+  logic [63:11] hdr_base_pin_q;
+  logic [4:0]   hdr_bits_pin_q;
+  logic [15:0]  idle_timeout_pin_q;
   logic [63:11] hdr_base_q;
-  logic [4:0]  hdr_bits_q;
-  logic [15:0] idle_timeout_q;
+  logic [4:0]   hdr_bits_q;
+  logic [15:0]  idle_timeout_q;
 
   always_ff @(posedge core_clk) begin
-    enable_q       <= ctl_enable;
-    hdr_base_q     <= ctl_hdr_base;
-    hdr_bits_q     <= ctl_hdr_bits;
-    idle_timeout_q <= ctl_idle_timeout;
+    enable_q           <= ctl_enable;
+    hdr_base_pin_q     <= ctl_hdr_base;
+    hdr_bits_pin_q     <= ctl_hdr_bits;
+    idle_timeout_pin_q <= ctl_idle_timeout;
+    hdr_base_q         <= hdr_base_pin_q;
+    hdr_bits_q         <= hdr_bits_pin_q;
+    idle_timeout_q     <= idle_timeout_pin_q;
   end
 
   // ==========================================================================
@@ -148,16 +156,17 @@ module rxc_slice #(
     .LANES (LANES)
   ) u_ingress (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_in_n),
+    .port_rst_n      (core_rst_n),
     .in_tdata        (in_tdata),
     .in_tkeep        (in_tkeep),
     .in_tuser        (in_tuser),
     .in_tlast        (in_tlast),
     .in_tvalid       (in_tvalid),
-    .in_tready       (in_ready),
+    .in_tready       (in_tready),
     .running         (running),
     .enable          (enable_q),
-    .enable_now      (ctl_enable),
+    .enable_pin      (ctl_enable),
     .page_ok         (page_ok),
     .init_request    (init_request),
     .init_pending    (init_pending),
@@ -194,16 +203,17 @@ module rxc_slice #(
   logic         page_pop;
   logic [51:0]  head_page;
   logic [51:0]  second_page;
+  logic [3:0]   pages_held;
 
-  // The page queue takes the pin's reset, so page_count reads zero and
-  // page_ready rises in the first cycles after the edges of the reset.
   rxc_page_queue u_page_queue (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (rst_page_n),
+    .port_rst_n  (core_rst_n),
     .page_valid  (page_valid),
-    .page_ready  (free_ready),
+    .page_ready  (page_ready),
     .page_addr   (page_addr),
     .page_count  (page_count),
+    .pages_held  (pages_held),
     .pop         (page_pop),
     .head_page   (head_page),
     .second_page (second_page),
@@ -380,7 +390,8 @@ module rxc_slice #(
 
   rxc_egress u_egress (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_out_n),
+    .port_rst_n    (core_rst_n),
     .line_valid    (line_valid),
     .line_data     (line_data),
     .line_meta     (line_meta),
@@ -405,7 +416,7 @@ module rxc_slice #(
     .queue_read    (queue_read),
     .side_read     (side_read),
     .stage_return  (stage_return),
-    .wr_valid      (write_valid),
+    .wr_valid      (wr_valid),
     .wr_ready      (wr_ready),
     .wr_master     (wr_master),
     .wr_addr       (wr_addr),
@@ -425,7 +436,8 @@ module rxc_slice #(
 
   rxc_cpl_release u_cpl_release (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_cpl_n),
+    .port_rst_n      (core_rst_n),
     .took            (took),
     .took_master     (took_master),
     .took_flow       (took_flow),
@@ -438,7 +450,7 @@ module rxc_slice #(
     .pass_record     (pass_record),
     .release_space   (release_space),
     .pass_count      (pass_count),
-    .cpl_valid       (completion_valid),
+    .cpl_valid       (cpl_valid),
     .cpl_ready       (cpl_ready),
     .cpl_data        (cpl_data),
     .write_errors    (write_errors),
@@ -447,14 +459,15 @@ module rxc_slice #(
 
   rxc_slice_regs u_regs (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_regs_n),
+    .port_rst_n      (core_rst_n),
     .ctl_req         (ctl_req),
     .ctl_write       (ctl_write),
     .ctl_addr        (ctl_addr),
     .ctl_wdata       (ctl_wdata),
-    .ctl_ack         (access_ack),
+    .ctl_ack         (ctl_ack),
     .ctl_rdata       (ctl_rdata),
-    .page_count      (page_count),
+    .page_count      (pages_held),
     .segment_taken   (segment_taken),
     .segment_dropped (segment_dropped),
     .out_of_sequence (out_of_sequence),

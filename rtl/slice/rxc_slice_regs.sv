@@ -6,6 +6,7 @@
 module rxc_slice_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   // Register access
   input  logic        ctl_req,
@@ -86,14 +87,38 @@ module rxc_slice_regs (
   // Access
   // ==========================================================================
 
-  // The request stays high in the acknowledge cycle, so no access starts
-  // there; a write of FLOW_INIT is answered once it has taken effect.
+  // The port is registered before it is decoded. The request is still high
+  // in the cycle after the acknowledge as seen through that register, so
+  // no access starts for two cycles after an acknowledge. A write of
+  // FLOW_INIT is answered once it has taken effect.
+  logic        req_q;
+  logic        write_q;
+  logic [3:0]  addr_q;
+  logic [7:0]  wdata_q;
   logic        busy;
   logic        ack_q;
+  logic        ack_port;
+  logic        ack_hold;
+  logic        ack_next;
+  logic        start;
   logic [31:0] read_value;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_q <= 1'b0;
+    end else begin
+      req_q <= ctl_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_q <= ctl_write;
+    addr_q  <= ctl_addr;
+    wdata_q <= ctl_wdata[7:0];
+  end
+
   always_comb begin
-    case (ctl_addr)
+    case (addr_q)
       REG_SEGMENTS:     read_value = segments;
       REG_DROPPED:      read_value = dropped;
       REG_SEQUENCE:     read_value = sequence_errors;
@@ -104,39 +129,50 @@ module rxc_slice_regs (
     endcase
   end
 
+  assign start    = req_q && !busy && !ack_q && !ack_hold;
+  assign ack_next = (start && !(write_q && (addr_q == REG_FLOW_INIT))) || (busy && init_done);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy         <= 1'b0;
-      ack_q        <= 1'b0;
+      ack_hold     <= 1'b0;
       init_request <= 1'b0;
       ctl_rdata    <= '0;
     end else begin
-      ack_q        <= 1'b0;
+      ack_hold     <= ack_q;
       init_request <= 1'b0;
-      if (ctl_req && !busy && !ack_q) begin
-        if (ctl_write && (ctl_addr == REG_FLOW_INIT)) begin
+      if (start) begin
+        if (write_q && (addr_q == REG_FLOW_INIT)) begin
           busy         <= 1'b1;
           init_request <= 1'b1;
         end else begin
-          ack_q     <= 1'b1;
-          ctl_rdata <= ctl_write ? 32'd0 : read_value;
+          ctl_rdata <= write_q ? 32'd0 : read_value;
         end
       end
       if (busy && init_done) begin
         busy      <= 1'b0;
-        ack_q     <= 1'b1;
         ctl_rdata <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ctl_req && !busy && !ack_q) begin
-      init_flow <= ctl_wdata[7:0];
+    if (!port_rst_n) begin
+      ack_q    <= 1'b0;
+      ack_port <= 1'b0;
+    end else begin
+      ack_q    <= ack_next;
+      ack_port <= ack_next;
     end
   end
 
-  assign ctl_ack = ack_q;
+  always_ff @(posedge clk) begin
+    if (start) begin
+      init_flow <= wdata_q;
+    end
+  end
+
+  assign ctl_ack = ack_port;
 
   logic unused_wdata;
 
