@@ -216,12 +216,18 @@ views give it. The macros' clock pins are on the register tree.
 ========
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain (``rxc_reset_sync``). The logic behind it uses
-the synchronized reset as a synchronous reset, because the library's scan
-flip-flops have no asynchronous clear. Every ready and valid output is gated
-by the synchronized reset, so that no port takes a transfer while its logic
-is in reset. In test mode the synchronizer is bypassed and the reset pin
-drives the logic directly.
+synchronizer in its own domain (``rxc_reset_sync``). The core reset then
+reaches each slice and each unit of the band through a local reset stage,
+cleared by the synchronizer and released one cycle after it. The logic
+behind it uses the reset as a synchronous reset, because the library's scan
+flip-flops have no asynchronous clear.
+
+At the top every ready and valid port is gated by the reset stage of the
+logic behind it, so that no port takes a transfer while its logic is in
+reset. Inside a slice, whose reset is synchronous, each handshake output
+comes from its own flip-flop, cleared at the first clock edge of the reset.
+In test mode the synchronizers are bypassed, so the reset pins assert the
+resets directly, and the local stages release one cycle after the pin.
 
 The minimum reset length of 40 ns covers two ``reg_clk`` cycles of the
 synchronizers in the register clock domain, the synchronizers of each reset
