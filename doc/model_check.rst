@@ -104,8 +104,8 @@ arrive at any time.
 The model takes the following timing from the RTL:
 
 - The beat on which the header ends (the lead beat) reads the context. Header
-  beats before it read and write nothing, so the model leaves them out; they
-  would only add to the sweep's exclusions.
+  beats before it read and write nothing and would only add to the sweep's
+  exclusions, so the model leaves them out.
 - The macros are read at the edge that ends A and written from W1 at the edge
   that ends W1's cycle. A read at the edge of a write returns the old word,
   as the macro model does.
@@ -151,16 +151,16 @@ page. A flow with nothing in flight has its reference context in the table.
 
 The runs of the pipeline model are listed below. ``context_pipeline`` is the
 pipeline as built. The others change one rule back to an earlier form and
-must find their counterexample. ``make -k model`` runs them all.
+must find their counterexample. ``make model`` runs them all.
 
 ================================  ===============================  =========  ======
 Run                               Result                           States     Time
 ================================  ===============================  =========  ======
-``context_pipeline``              RESULT_MAIN
-``pipeline_bypass``               RESULT_BYPASS
-``pipeline_sweep_window``         RESULT_WINDOW
-``pipeline_paused_segment``       RESULT_PAUSED
-``pipeline_operation_u``          RESULT_OPU
+``context_pipeline``              No error                         850,418    120 s
+``pipeline_bypass``               Stale lead beat                  58,928     1 s
+``pipeline_sweep_window``         Stale ``FLOW_INIT``              187,191    9 s
+``pipeline_paused_segment``       Stale sweep close                352,286    18 s
+``pipeline_operation_u``          Stale sweep close                669,663    64 s
 ================================  ===============================  =========  ======
 
 ``pipeline_bypass`` writes the macros from W2 and compares in U, with the sweep
@@ -178,7 +178,9 @@ sweep finds a flow idle. The data path behind U, credits and the room in the
 side queue (taken as always there), ``CTRL.ENABLE`` (only as a pause between
 beats), dropped segments, and the page queue's threshold are left out, and a
 closed page is free again at once. The ingress holds back new segments while
-an init is pending; the model does not, so it allows more than the RTL.
+an init is pending, which the model does not, so it allows more than the RTL.
+With two flows the sweep returns to a flow every other slot, far sooner than
+with 256.
 
 4 Findings and decisions
 ========================
@@ -193,9 +195,9 @@ against the first text of the Senigallia-RXC Design Specification, section
 previous cycle, W1 and W2, and tested the sweep in step with U. Finding 4
 was found against the RTL.
 
-=====  ========================================  ========================================  ===========================
+=====  ========================================  ========================================  ============================
 No.    Case                                      Fix                                       Test
-=====  ========================================  ========================================  ===========================
+=====  ========================================  ========================================  ============================
 1      A one-beat segment of flow 0 is in A in   The macros are written from W1 a cycle    ``model_bypass_gap.txt``
        cycle 1, nothing in cycles 2 and 3, and   earlier, and the bypass is chosen in D
        the next segment of flow 0 in cycle 4.    against U's last beat, W1 and W2. A lead
@@ -218,7 +220,7 @@ No.    Case                                      Fix                            
        state lives only in the update register,  the open segment's end.
        and the sweep or ``FLOW_INIT`` acts on
        the table's old context.
-4      ``FLOW_INIT`` of flow 0 reads in cycle 1  The sweep's and init's test also         ``model_init_sweep.txt``
+4      ``FLOW_INIT`` of flow 0 reads in cycle 1  The sweep's and init's test also          ``model_init_sweep.txt``
        and the sweep, whose pointer is at flow   compares with a sweep or init in U.
        0, reads in cycle 2. In cycle 3 the init
        closes the page in U, while the sweep's
@@ -228,14 +230,33 @@ No.    Case                                      Fix                            
        shows the page open, and closes it a
        second time. The sweep in cycle 1 and
        the init in cycle 2 fail the same way.
-=====  ========================================  ========================================  ===========================
+=====  ========================================  ========================================  ============================
 
-The specification and the RTL now follow every fix. The first version of
-finding 1's fix in the model kept two more write-back registers after W2;
-writing from W1 and choosing the bypass in D took their place. Finding 4 was
-seen in the RTL before its fix: the case ``model_init_sweep`` gave a second
-completion of the page at three phases (two with reason IDLE after INIT, one
-with INIT after IDLE). The page protocol model found no error at either size.
+Each case is part of a run of the slice testbench and prints its name and
+error count. Each was also run against a copy of the RTL with its rule taken
+out, with the results below.
+
+=============================  ==================================  =====================================
+Case (run)                     Rule taken out                      Result
+=============================  ==================================  =====================================
+``model_bypass_gap`` (errors)  none                                Passes. Gaps 0 to 3 were traced to
+                                                                   U, W1, W2 and the macro read
+``model_sweep_window`` (idle)  W1 and W2 in the sweep's test       Page completed early, bytes lost
+``model_paused_segment``       Segment in progress in the test     Second completion of the full page
+(idle, init)                                                       in both sweep cases. The init cases
+                                                                   wait at the ingress and pass
+``model_init_sweep`` (init)    Sweep or init in U in the test      Second completion at three phases
+``model_exact_fill`` (idle)    none                                Passes
+=============================  ==================================  =====================================
+
+The RTL follows every fix. The Senigallia-RXC Design Specification, section
+2.3, states fixes 1 to 3 but not yet fix 4 or that the test is made in D.
+The first version of finding 1's fix in the model kept two more write-back
+registers after W2. Writing from W1 and choosing the bypass in D took their
+place instead. Finding 4 was seen in the RTL before its fix: the case
+``model_init_sweep`` gave a second completion of the page at three phases
+(two with reason IDLE after INIT, one with INIT after IDLE). The page
+protocol model found no error at either size.
 
 4.2 Decisions
 -------------

@@ -18,11 +18,15 @@ MODEL_CC      ?= cc
 PROTOCOL_TWO_FLOWS = -e 's/^  SLICES        : 2;/  SLICES        : 1;/' \
                      -e 's/^  FLOWS         : 1;/  FLOWS         : 2;/'
 
-# The pipeline as the specification first stated it, for the counterexamples
-PIPELINE_NO_LATE   = -e 's/^  LATE_STAGES   : 2;/  LATE_STAGES   : 0;/'
-PIPELINE_NO_SWEEP  = -e 's/^    (kind = 0 -> (f = 0/    !idle \& (kind = 0 -> (f = 0/' \
-                     -e 's/^    !init_busy$$/    false \& !init_busy/'
-PIPELINE_NO_SKIP   = -e 's/^  SKIP_OPEN_SEGMENT : true;/  SKIP_OPEN_SEGMENT : false;/'
+# The pipeline as the specification first stated it, for its counterexamples
+PIPELINE_FIRST_TEXT = -e 's/^  FIRST_TEXT        : false;/  FIRST_TEXT        : true;/'
+PIPELINE_TEST_IN_U  = -e 's/^  SWEEP_TEST_IN_U   : false;/  SWEEP_TEST_IN_U   : true;/'
+PIPELINE_NO_SWEEP   = -e 's/^    (kind = 0 -> (f = 0/    !idle \& (kind = 0 -> (f = 0/' \
+                      -e 's/^    !init_busy$$/    false \& !init_busy/'
+PIPELINE_NO_SKIP    = -e 's/^  SKIP_OPEN_SEGMENT : true;/  SKIP_OPEN_SEGMENT : false;/'
+
+# The sweep and init not held off by a sweep or init of their flow in U
+PIPELINE_NO_SKIP_U  = -e 's/^  SKIP_OPERATION_U  : true;/  SKIP_OPERATION_U  : false;/'
 
 # ----------------------------------------------------------------------------
 # Runner: NAME, SOURCE, SED EXPRESSIONS, EXPECTED LINE
@@ -57,6 +61,7 @@ model-pipeline:
 
 # Each of these must still find its counterexample.
 model-counterexamples:
-	$(call run_model,pipeline_bypass,murphi/context_pipeline.m,$(PIPELINE_NO_LATE) $(PIPELINE_NO_SWEEP),first beat sees a stale context)
-	$(call run_model,pipeline_sweep_window,murphi/context_pipeline.m,$(PIPELINE_NO_LATE),sweep closes on a stale context)
+	$(call run_model,pipeline_bypass,murphi/context_pipeline.m,$(PIPELINE_FIRST_TEXT) $(PIPELINE_NO_SWEEP),lead beat sees a stale context)
+	$(call run_model,pipeline_sweep_window,murphi/context_pipeline.m,$(PIPELINE_TEST_IN_U),FLOW_INIT acts on a stale context)
 	$(call run_model,pipeline_paused_segment,murphi/context_pipeline.m,$(PIPELINE_NO_SKIP),sweep closes on a stale context)
+	$(call run_model,pipeline_operation_u,murphi/context_pipeline.m,$(PIPELINE_NO_SKIP_U),sweep closes on a stale context)

@@ -202,6 +202,8 @@ module rxc_slice_tb;
   bit [51:0]       error_page = '0;
   int              error_page_write = -1;
   bit              ring_pause = 1'b0;
+  bit [51:0]       slow_page = '1;
+  int              slow_cycles = 0;
 
   // ==========================================================================
   // Bench state
@@ -744,6 +746,9 @@ module rxc_slice_tb;
     response.page = page;
     response.error = error;
     response.due = cycle + 64'(rand_range(latency_min[master], latency_max[master]) - 1);
+    if (page == slow_page) begin
+      response.due = response.due + 64'(slow_cycles);
+    end
     resp_q[master].push_back(response);
   endfunction
 
@@ -1721,6 +1726,7 @@ module rxc_slice_tb;
       fail("errors: no page closed full");
     end
     case_bypass_gap();
+    case_close_release();
   endtask
 
   // 9 core reset in mid-traffic
@@ -1977,6 +1983,32 @@ module rxc_slice_tb;
       drain(40);
       expect_completion(page, REASON_INIT, 48, 3, $sformatf("model_bypass_gap %0d", gap));
     end
+    case_end();
+  endtask
+
+  // An out-of-sequence close waits only for its own page's responses. Those
+  // of the new page, issued after it, are held back here.
+  task automatic case_close_release();
+    bit [51:0] page;
+    case_begin("close_release");
+    ctl_idle_timeout = 16'd0;
+    drain(40);
+    send(12, 54, 300, 2);
+    drain(40);
+    page = flow_page[12];
+    slow_page = taken_pages[pop_index];
+    slow_cycles = 600;
+    send(12, 0, 32, 1);
+    wait_cycles(200);
+    if (!dut_cpl.exists(page)) begin
+      fail("close_release: the out-of-sequence close waited for the next page's responses");
+    end
+    drain(40);
+    slow_cycles = 0;
+    page = flow_page[12];
+    ctl_write_reg(REG_FLOW_INIT, 32'd12);
+    model_command(CMD_INIT, 12);
+    expect_completion(page, REASON_INIT, 32, 1, "close_release init");
     case_end();
   endtask
 
