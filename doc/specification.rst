@@ -80,14 +80,14 @@ which takes a beat when every unit behind it has room for all beats in flight
 A beat moves through three stages, and a segment's state is written back
 through two more:
 
-- **A** (accept). On a segment's first beat the flow index addresses both
+- **A** (accept). On a segment's lead beat the flow index addresses both
   tables, whose macros are read at the end of the cycle.
 - **D** (read). The macros drive their data, which is registered at the end of
   the cycle. The macro's clock-to-output (218 ps, 240 ps with its derate) is
   spent here and never in the loop. The bypass is chosen here.
 - **U** (update). The running state of the beat's flow (byte count, page
   number, segment count, expected sequence, flags) is held in the update
-  register. A first beat loads it from the registered read, or by bypass, and
+  register. A lead beat loads it from the registered read, or by bypass, and
   later beats of the segment update it in place.
 - **W1** and **W2** (write-back). A segment's last beat in U writes its state
   into W1, and the macros are written from W1 at the end of the next cycle.
@@ -95,11 +95,10 @@ through two more:
 
 The bypass serves the state that the macro read may have missed. A read at
 the end of A sees every write made from W1 up to the cycle before. When a
-first beat is in D, its flow is compared with the last beat in U (a
+lead beat is in D, its flow is compared with the last beat in U (a
 back-to-back segment of one flow), with W1 and with W2. The newest match
-wins, and with no match the registered read is used. A segment in A two or
-more cycles after its flow left W1 needs no bypass, because its read follows
-the write. Sweep and init write-backs pass through W1 and W2 in the same way.
+wins, and with no match the registered read is used. A lead beat in A after
+its flow has left W1 needs no bypass, because its read follows the write. Sweep and init write-backs pass through W1 and W2 in the same way.
 
 The same-flow update is one cycle. In U the byte count, taken from the update
 register or the bypass, is added to the beat's payload bytes in a 13-bit add.
@@ -108,19 +107,21 @@ of the segment follows, the carry selects the queue's head page as the next
 page and pops the queue. A page filled to exactly 4,096 bytes at the end of a
 segment is closed without a pop, so that no empty page is ever opened. The
 sequence check (S against the expected sequence) and the open-page test act
-on a first beat in the same cycle. A page is closed in U by a carry, an
-out-of-sequence first beat, or the sixteenth segment's last beat, and a close
+on a lead beat in the same cycle. A page is closed in U by a carry, an
+out-of-sequence lead beat, or the sixteenth segment's last beat, and a close
 passes a completion request down the data pipeline behind the page's last
 data.
 
-The sweep uses the read port in cycles when A holds no first beat. Its read
-comes back in step with D, and it acts in U. It closes a page only when its
-flow is in none of A, D, U, W1 and W2, is not the flow of a segment whose
-first beat has passed U and whose last beat has not, and U makes no
+The sweep uses the read port in cycles when A holds no lead beat. Its read
+comes back in step with D, where its test is made and registered, and it
+acts in U. It closes a page only when its flow is in none of A, D, U, W1 and
+W2, is not the flow of a segment whose lead beat has passed U and whose last
+beat has not, is not the flow of a sweep or init already in U, and U makes no
 write-back in that cycle. Otherwise it moves on and returns in its next
 round. A ``FLOW_INIT`` request takes the sweep's place and waits for the same
-conditions, so an init of a flow whose segment is paused between beats waits
-for that segment's end. ``ctl_ack`` is raised once the init has been written.
+conditions. The ingress holds back new segments while an init is pending and
+lets it take its slot only when no segment is open, so an init of a flow
+whose segment is paused between beats waits for that segment's end. ``ctl_ack`` is raised once the init has been written.
 
 2.4 Data path
 -------------
