@@ -70,7 +70,7 @@ module rxc_cpl_release (
   logic [6:0]  response_count [2];
   logic [7:0]  error_flow [2];
   logic [3:0]  error_seq [2];
-  logic [5:0]  outstanding [2];
+  logic        fits [2];
 
   for (genvar master = 0; master < 2; master++) begin : g_master
     logic [11:0] entry [OUTSTANDING];
@@ -109,10 +109,23 @@ module rxc_cpl_release (
 
     assign issue_count[master]    = issued;
     assign response_count[master] = answered;
-    assign outstanding[master]    = waiting_next;
 
+    // The room test on the next count is made on the present count, once
+    // for each step, so the master select only picks a result.
+    always_comb begin
+      if (push && !ack_q[master]) begin
+        fits[master] = (waiting <= 6'(OUTSTANDING - 8));
+      end else if (!push && ack_q[master]) begin
+        fits[master] = (waiting <= 6'(OUTSTANDING - 6));
+      end else begin
+        fits[master] = (waiting <= 6'(OUTSTANDING - 7));
+      end
+    end
+
+    // The entry at the write pointer is free, so every take writes it in
+    // both masters and only the push moves the pointer.
     always_ff @(posedge clk) begin
-      if (push) begin
+      if (took) begin
         entry[write_ptr] <= {took_seq, took_flow};
       end
       {error_seq[master], error_flow[master]} <= entry[read_ptr];
@@ -135,8 +148,7 @@ module rxc_cpl_release (
     if (!rst_n) begin
       room <= 1'b1;
     end else begin
-      room <= (outstanding[0] <= 6'(OUTSTANDING - 7)) &&
-              (outstanding[1] <= 6'(OUTSTANDING - 7));
+      room <= fits[0] && fits[1];
     end
   end
 
@@ -157,43 +169,57 @@ module rxc_cpl_release (
   logic [1:0]  rel_tail;
 
   assign release_space = (rel_count != 3'(RELEASE));
-  assign head_seq      = pass_count - 4'(rel_count);
 
   // Error attribution: the oldest waiting completion of the write's flow at
-  // or after its pass count, else the flow's next completion.
+  // or after its pass count, else the flow's next completion. Every entry is
+  // tested in place against its age, and only the four results are turned
+  // to age order for the choice of the oldest.
   logic [RELEASE-1:0] mark [2];
   logic               mark_pass [2];
   logic               mark_open [2];
+  logic [1:0]         age [RELEASE];
+
+  always_comb begin
+    for (int i = 0; i < RELEASE; i++) begin
+      age[i] = 2'(i) - rel_head;
+    end
+  end
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      logic       found;
-      logic [3:0] distance;
+      logic               found;
+      logic [3:0]         distance;
+      logic [RELEASE-1:0] hit;
+      logic [RELEASE-1:0] hit_by_age;
+      logic [RELEASE-1:0] first_by_age;
 
-      found        = 1'b0;
-      distance     = error_seq[m] - head_seq;
-      mark[m]      = '0;
-      mark_pass[m] = 1'b0;
-      mark_open[m] = 1'b0;
+      distance = error_seq[m] - head_seq;
       for (int i = 0; i < RELEASE; i++) begin
-        logic [1:0] index;
-
-        index = rel_head + 2'(i);
-        if (!found && (3'(i) < rel_count) && (4'(i) >= distance) &&
-            (rel_record[index][77:70] == error_flow[m])) begin
-          found          = 1'b1;
-          mark[m][index] = 1'b1;
+        hit[i] = (3'(age[i]) < rel_count) && (4'(age[i]) >= distance) &&
+                 (rel_record[i][77:70] == error_flow[m]);
+      end
+      for (int a = 0; a < RELEASE; a++) begin
+        hit_by_age[a] = hit[2'(a) + rel_head];
+      end
+      found        = 1'b0;
+      first_by_age = '0;
+      for (int a = 0; a < RELEASE; a++) begin
+        if (!found && hit_by_age[a]) begin
+          found           = 1'b1;
+          first_by_age[a] = 1'b1;
         end
       end
+      for (int i = 0; i < RELEASE; i++) begin
+        mark[m][i] = answer_error[m] && first_by_age[age[i]];
+      end
+      mark_pass[m] = 1'b0;
+      mark_open[m] = 1'b0;
       if (answer_error[m] && !found) begin
         if (pass_valid && (pass_record[77:70] == error_flow[m])) begin
           mark_pass[m] = 1'b1;
         end else begin
           mark_open[m] = 1'b1;
         end
-      end
-      if (!answer_error[m]) begin
-        mark[m] = '0;
       end
     end
   end
@@ -262,10 +288,12 @@ module rxc_cpl_release (
       rel_head   <= '0;
       rel_count  <= '0;
       pass_count <= '0;
+      head_seq   <= '0;
     end else begin
       rel_head   <= rel_head + 2'(release_go);
       rel_count  <= rel_count + 3'(pass_valid) - 3'(release_go);
       pass_count <= pass_count + 4'(pass_valid);
+      head_seq   <= head_seq + 4'(release_go);
     end
   end
 

@@ -78,6 +78,8 @@ module rxc_egress (
   logic        queue_write;
   logic [6:0]  write_count;
   logic [6:0]  read_count;
+  logic [4:0]  read_row;
+  logic [4:0]  read_row_plus;
   logic [77:0] meta [QUEUE_DEPTH];
 
   assign queue_write = line_valid;
@@ -103,7 +105,7 @@ module rxc_egress (
     rxc_ram_64x64 u_queue (
       .clk     (clk),
       .rd_en   (hl_go),
-      .rd_addr ({1'b0, read_count[4:0]}),
+      .rd_addr ({1'b0, read_row}),
       .rd_data (queue_read_data[64*bank +: 64]),
       .wr_en   (queue_write),
       .wr_addr ({1'b0, write_count[4:0]}),
@@ -121,7 +123,6 @@ module rxc_egress (
   logic [91:0] side [SIDE_DEPTH];
   logic [4:0]  side_write_ptr;
   logic [4:0]  side_read_ptr;
-  logic [91:0] lane_entry [3];
   logic [1:0]  lane_count;
   logic [91:0] close_entry;
   logic [91:0] hdr_entry;
@@ -131,18 +132,18 @@ module rxc_egress (
   assign hdr_entry   = {KIND_HEADER, hdr_tag, 7'd0, hdr_event};
   assign sweep_entry = {KIND_CLOSE, sweep_tag, sweep_record};
 
+  // The first event written this cycle, for an empty queue's head
+  logic [91:0] first_entry;
+
+  assign lane_count = 2'(close_valid) + 2'(hdr_valid) + 2'(sweep_valid);
+
   always_comb begin
-    lane_entry[0] = sweep_entry;
-    lane_entry[1] = sweep_entry;
-    lane_entry[2] = sweep_entry;
-    lane_count    = 2'(close_valid) + 2'(hdr_valid) + 2'(sweep_valid);
-    if (close_valid && hdr_valid) begin
-      lane_entry[0] = close_first ? close_entry : hdr_entry;
-      lane_entry[1] = close_first ? hdr_entry : close_entry;
-    end else if (close_valid) begin
-      lane_entry[0] = close_entry;
+    if (close_valid && (close_first || !hdr_valid)) begin
+      first_entry = close_entry;
     end else if (hdr_valid) begin
-      lane_entry[0] = hdr_entry;
+      first_entry = hdr_entry;
+    end else begin
+      first_entry = sweep_entry;
     end
   end
 
@@ -164,14 +165,46 @@ module rxc_egress (
     end
   end
 
+  // Each entry picks its event straight from the three valids and the
+  // pointer, not through the lanes, so the wide data select stays shallow.
+  logic                  close_second;
+  logic                  hdr_second;
+  logic [1:0]            sweep_position;
+  logic [SIDE_DEPTH-1:0] take_close;
+  logic [SIDE_DEPTH-1:0] take_hdr;
+  logic [SIDE_DEPTH-1:0] take_sweep;
+
+  assign close_second   = hdr_valid && !close_first;
+  assign hdr_second     = close_valid && close_first;
+  assign sweep_position = 2'(close_valid) + 2'(hdr_valid);
+
+  always_comb begin
+    for (int entry = 0; entry < SIDE_DEPTH; entry++) begin
+      logic hot_here;
+      logic hot_one_back;
+      logic hot_two_back;
+
+      hot_here     = side_write_hot[entry];
+      hot_one_back = side_write_hot[(entry + SIDE_DEPTH - 1) % SIDE_DEPTH];
+      hot_two_back = side_write_hot[(entry + SIDE_DEPTH - 2) % SIDE_DEPTH];
+      take_close[entry] = close_valid && (close_second ? hot_one_back : hot_here);
+      take_hdr[entry]   = hdr_valid && (hdr_second ? hot_one_back : hot_here);
+      case (sweep_position)
+        2'd0:    take_sweep[entry] = sweep_valid && hot_here;
+        2'd1:    take_sweep[entry] = sweep_valid && hot_one_back;
+        default: take_sweep[entry] = sweep_valid && hot_two_back;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < SIDE_DEPTH; entry++) begin
-      if (side_write_hot[entry] && (lane_count != 2'd0)) begin
-        side[entry] <= lane_entry[0];
-      end else if (side_write_hot[(entry + SIDE_DEPTH - 1) % SIDE_DEPTH] && (lane_count >= 2'd2)) begin
-        side[entry] <= lane_entry[1];
-      end else if (side_write_hot[(entry + SIDE_DEPTH - 2) % SIDE_DEPTH] && (lane_count == 2'd3)) begin
-        side[entry] <= lane_entry[2];
+      if (take_close[entry]) begin
+        side[entry] <= close_entry;
+      end else if (take_hdr[entry]) begin
+        side[entry] <= hdr_entry;
+      end else if (take_sweep[entry]) begin
+        side[entry] <= sweep_entry;
       end
     end
   end
@@ -191,6 +224,7 @@ module rxc_egress (
   logic [77:0] head_meta;
   logic        head_pair;
   logic        stall;
+  logic        hold;
   logic        hdr_line;
   logic        hdr_two;
   logic        hdr_go;
@@ -268,10 +302,10 @@ module rxc_egress (
   logic [77:0] meta_stay;
   logic [77:0] meta_advance;
 
-  assign side_stay    = (side_write_ptr == side_read_ptr) ? lane_entry[0] : side[side_read_ptr[3:0]];
-  assign side_advance = (side_write_ptr == side_read_plus) ? lane_entry[0] : side[side_read_plus[3:0]];
-  assign meta_stay    = (queue_write && queue_empty) ? line_meta : meta[read_count[4:0]];
-  assign meta_advance = (queue_write && queue_single) ? line_meta : meta[read_plus[4:0]];
+  assign side_stay    = (side_write_ptr == side_read_ptr) ? first_entry : side[side_read_ptr[3:0]];
+  assign side_advance = (side_write_ptr == side_read_plus) ? first_entry : side[side_read_plus[3:0]];
+  assign meta_stay    = (queue_write && queue_empty) ? line_meta : meta[read_row];
+  assign meta_advance = (queue_write && queue_single) ? line_meta : meta[read_row_plus];
 
   always_ff @(posedge clk) begin
     side_head <= side_pop ? side_advance : side_stay;
@@ -316,7 +350,10 @@ module rxc_egress (
 
   assign pass_pending = 3'(e1_write) + 3'(e2_write) + 3'(out_count) + 3'(out_valid) + 3'(took_q);
 
-  // The credits return to the ingress a cycle after the reads.
+  // The credits return to the ingress a cycle after the reads. The row
+  // counters repeat the low bits of the read counts for the queue macros and
+  // the metadata select, so the tag compare and the increment see a light
+  // load.
   logic side_pop_q;
 
   assign side_read = side_pop_q;
@@ -325,6 +362,8 @@ module rxc_egress (
     if (!rst_n) begin
       read_count     <= '0;
       read_plus      <= 7'd1;
+      read_row       <= '0;
+      read_row_plus  <= 5'd1;
       side_read_ptr  <= '0;
       side_read_plus <= 5'd1;
       hdr_line       <= 1'b0;
@@ -333,6 +372,8 @@ module rxc_egress (
     end else begin
       read_count     <= read_count + 7'(hl_go);
       read_plus      <= read_plus + 7'(hl_go);
+      read_row       <= read_row + 5'(hl_go);
+      read_row_plus  <= read_row_plus + 5'(hl_go);
       side_read_ptr  <= side_read_ptr + 5'(side_pop);
       side_read_plus <= side_read_plus + 5'(side_pop);
       queue_read     <= hl_go;
@@ -388,7 +429,7 @@ module rxc_egress (
 
   // A stall holds E1 and E2; the queue macro keeps its read word meanwhile.
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!hold) begin
       e1_header <= hdr_go;
       e1_meta   <= hdr_go ? {side_head[76:69], 1'b0, 11'd0, hdr_addr[57:52], hdr_addr[51:0]} :
                    head_meta;
@@ -449,7 +490,7 @@ module rxc_egress (
   end
 
   always_ff @(posedge clk) begin
-    if (e2_valid && !e2_header && !pair_valid && !stall) begin
+    if (e2_valid && !e2_header && !pair_valid && !hold) begin
       pair_data <= e2_data;
       pair_strb <= half_strb;
       pair_addr <= {e2_meta[51:0], e2_meta[58:53]};
@@ -470,14 +511,21 @@ module rxc_egress (
   logic [3:0]   out_seq;
   logic         out_load;
 
-  assign out_load = (!out_valid || wr_ready) && (out_count != 2'd0);
-  assign stall    = (out_count == 2'(OUT_DEPTH));
+  logic [1:0]   out_count_next;
 
+  assign out_load       = (!out_valid || wr_ready) && (out_count != 2'd0);
+  assign out_count_next = out_count + 2'(push) - 2'(out_load);
+
+  // The full flag is registered twice: stall for the scheduling and the
+  // push, hold for the enables of the wide E1, E2 and pair registers. Each
+  // copy then drives only its own fan-out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_write_ptr <= 1'b0;
       out_read_ptr  <= 1'b0;
       out_count     <= '0;
+      stall         <= 1'b0;
+      hold          <= 1'b0;
       took_q        <= 1'b0;
     end else begin
       if (push) begin
@@ -486,7 +534,9 @@ module rxc_egress (
       if (out_load) begin
         out_read_ptr <= !out_read_ptr;
       end
-      out_count <= out_count + 2'(push) - 2'(out_load);
+      out_count <= out_count_next;
+      stall     <= (out_count_next == 2'(OUT_DEPTH));
+      hold      <= (out_count_next == 2'(OUT_DEPTH));
       took_q    <= out_valid && wr_ready;
     end
   end

@@ -11,6 +11,7 @@ module rxc_flow_ctx (
   input  logic         a_valid,
   input  logic         a_first,
   input  logic         a_lead,
+  input  logic         a_lead_valid,
   input  logic         a_state,
   input  logic         a_last,
   input  logic [7:0]   a_flow,
@@ -30,6 +31,7 @@ module rxc_flow_ctx (
 
   // Control
   input  logic [15:0]  idle_timeout,
+  input  logic         sweep_enable,
   input  logic         init_request,
   input  logic         init_clear,
   input  logic [7:0]   init_flow,
@@ -126,8 +128,8 @@ module rxc_flow_ctx (
   logic [7:0] read_flow;
   logic       read_enable;
 
-  assign lead_op    = a_valid && a_lead;
-  assign sweep_on   = (idle_timeout != 16'd0);
+  assign lead_op    = a_lead_valid;
+  assign sweep_on   = sweep_enable;
   assign slot_init  = running && !lead_op && init_pending && !init_inflight && init_clear;
   assign slot_sweep = running && !lead_op && !slot_init && sweep_on;
 
@@ -150,8 +152,13 @@ module rxc_flow_ctx (
   logic        w1_valid;
   logic        w1_all;
   logic [7:0]  w1_flow;
+  logic [7:0]  w1_key;
   logic [63:0] w1_ctx;
   logic [63:0] w1_pfd;
+  logic [4:0]  w1_segments;
+  logic [51:0] w1_page_cur;
+  logic [51:0] w1_page_next;
+  logic        w1_turn;
   logic [63:0] ctx_read [2];
   logic [63:0] pfd_read [2];
   logic [6:0]  write_addr;
@@ -256,6 +263,7 @@ module rxc_flow_ctx (
   logic        u_init;
   logic [7:0]  u_flow;
   logic [7:0]  u_op_flow;
+  logic        u_op_bank;
   logic [31:0] u_end_seq;
   logic        w2_valid;
   logic        w2_all;
@@ -273,7 +281,7 @@ module rxc_flow_ctx (
   logic        exclude;
 
   assign match_live = u_valid && u_state && u_last && (u_flow == d_flow);
-  assign match_w1   = w1_valid && !w1_all && (w1_flow == d_flow);
+  assign match_w1   = w1_valid && !w1_all && (w1_key == d_flow);
   assign match_w2   = w2_valid && !w2_all && (w2_flow == d_flow);
   assign bypass_ctx = match_w1 ? w1_ctx : w2_ctx;
   assign bypass_pfd = match_w1 ? w1_pfd[56:0] : w2_pfd;
@@ -285,22 +293,26 @@ module rxc_flow_ctx (
                    (u_valid && (u_flow == d_flow)) ||
                    ((u_sweep || u_init) && (u_op_flow == d_flow)) ||
                    (seg_active && (seg_flow == d_flow)) ||
-                   (w1_valid && (w1_flow == d_flow)) ||
+                   (w1_valid && (w1_key == d_flow)) ||
                    (w2_valid && (w2_flow == d_flow));
 
   logic        u_sel_live;
   logic        u_sel_bypass;
   logic        u_sel_read0;
   logic        u_sel_read1;
+  logic        u_key_live;
+  logic        u_key_bypass;
+  logic        u_key_read0;
+  logic        u_key_read1;
   logic        u_eq_live;
   logic        u_eq_bypass;
+  logic        u_eq_read [2];
   logic [63:0] u_bypass_ctx;
   logic [56:0] u_bypass_pfd;
   logic [63:0] u_ctx_read [2];
   logic [63:0] u_pfd_read [2];
   logic        u_clear;
   logic [7:0]  u_hdr_len;
-  logic [31:0] u_seq;
   logic [5:0]  u_pay_start;
   logic [5:0]  u_pay_end;
   logic [5:0]  u_pay_bytes;
@@ -331,8 +343,14 @@ module rxc_flow_ctx (
     u_sel_bypass    <= d_lead && !match_live && (match_w1 || match_w2);
     u_sel_read0     <= d_lead && !match_live && !match_w1 && !match_w2 && !d_flow[7];
     u_sel_read1     <= d_lead && !match_live && !match_w1 && !match_w2 && d_flow[7];
+    u_key_live      <= !d_lead || match_live;
+    u_key_bypass    <= d_lead && !match_live && (match_w1 || match_w2);
+    u_key_read0     <= d_lead && !match_live && !match_w1 && !match_w2 && !d_flow[7];
+    u_key_read1     <= d_lead && !match_live && !match_w1 && !match_w2 && d_flow[7];
     u_eq_live       <= (d_seq == u_end_seq);
     u_eq_bypass     <= match_w1 ? (d_seq == w1_ctx[31:0]) : (d_seq == w2_ctx[31:0]);
+    u_eq_read[0]    <= (d_seq == ctx_read[0][31:0]);
+    u_eq_read[1]    <= (d_seq == ctx_read[1][31:0]);
     u_bypass_ctx    <= bypass_ctx;
     u_bypass_pfd    <= bypass_pfd;
     u_clear         <= !exclude;
@@ -341,8 +359,8 @@ module rxc_flow_ctx (
     u_last          <= d_last;
     u_flow          <= d_beat_flow;
     u_op_flow       <= d_flow;
+    u_op_bank       <= d_flow[7];
     u_hdr_len       <= d_hdr_len;
-    u_seq           <= d_seq;
     u_end_seq       <= d_end_seq;
     u_pay_start     <= d_pay_start;
     u_pay_end       <= d_pay_end;
@@ -365,6 +383,9 @@ module rxc_flow_ctx (
   logic        run_synced;
   logic        run_open;
   logic [51:0] run_page;
+  logic [51:0] run_page_cur;
+  logic [51:0] run_page_next;
+  logic        run_turn;
   logic [4:0]  run_segments;
   logic [4:0]  run_rot;
 
@@ -381,12 +402,19 @@ module rxc_flow_ctx (
 
   // Four one-hot selects from flops, the running state among them, keep the
   // loop at two gate levels here. Later beats of a segment take the running
-  // state.
+  // state. The selects are held twice: the u_key copy picks the fields of
+  // the loop and the sequence check, the u_sel copy the wide page, stamp
+  // and expected sequence.
   logic [63:0] run_ctx;
   logic [56:0] run_pfd;
+  logic [13:0] key_ctx;
+  logic [4:0]  key_pfd;
 
-  assign run_ctx = {2'b00, run_open, run_synced, run_stamp, run_bytes, run_expected};
-  assign run_pfd = {run_segments, run_page};
+  // The running page is kept as both candidates and the turn that picks
+  // one, so the late turn does not drive the page registers.
+  assign run_page = run_turn ? run_page_next : run_page_cur;
+  assign run_ctx  = {2'b00, run_open, run_synced, run_stamp, run_bytes, run_expected};
+  assign run_pfd  = {run_segments, run_page};
 
   always_comb begin
     cur_ctx = ({64{u_sel_live}}   & run_ctx) |
@@ -397,20 +425,28 @@ module rxc_flow_ctx (
               ({57{u_sel_bypass}} & u_bypass_pfd) |
               ({57{u_sel_read0}}  & u_pfd_read[0][56:0]) |
               ({57{u_sel_read1}}  & u_pfd_read[1][56:0]);
+    key_ctx = ({14{u_key_live}}   & {run_open, run_synced, run_bytes}) |
+              ({14{u_key_bypass}} & {u_bypass_ctx[61:60], u_bypass_ctx[43:32]}) |
+              ({14{u_key_read0}}  & {u_ctx_read[0][61:60], u_ctx_read[0][43:32]}) |
+              ({14{u_key_read1}}  & {u_ctx_read[1][61:60], u_ctx_read[1][43:32]});
+    key_pfd = ({5{u_key_live}}    & run_segments) |
+              ({5{u_key_bypass}}  & u_bypass_pfd[56:52]) |
+              ({5{u_key_read0}}   & u_pfd_read[0][56:52]) |
+              ({5{u_key_read1}}   & u_pfd_read[1][56:52]);
   end
 
   assign cur_expected = cur_ctx[31:0];
-  assign cur_bytes    = cur_ctx[43:32];
+  assign cur_bytes    = key_ctx[11:0];
   assign cur_stamp    = cur_ctx[59:44];
-  assign cur_synced   = cur_ctx[CTX_SYNCED];
-  assign cur_open     = cur_ctx[CTX_OPEN];
+  assign cur_synced   = key_ctx[12];
+  assign cur_open     = key_ctx[13];
   assign cur_page     = cur_pfd[51:0];
-  assign cur_segments = cur_pfd[56:52];
+  assign cur_segments = key_pfd;
 
-  assign seq_equal = (u_sel_live   && u_eq_live) ||
-                     (u_sel_bypass && u_eq_bypass) ||
-                     (u_sel_read0  && (u_seq == u_ctx_read[0][31:0])) ||
-                     (u_sel_read1  && (u_seq == u_ctx_read[1][31:0]));
+  assign seq_equal = (u_key_live   && u_eq_live) ||
+                     (u_key_bypass && u_eq_bypass) ||
+                     (u_key_read0  && u_eq_read[0]) ||
+                     (u_key_read1  && u_eq_read[1]);
 
   logic        beat_active;
   logic        lead_active;
@@ -420,10 +456,10 @@ module rxc_flow_ctx (
   logic [11:0] sum;
   logic        full;
   logic        spill;
+  logic        turn;
   logic        pop;
   logic        pop_q;
   logic [51:0] next_page;
-  logic [51:0] page_new;
   logic [4:0]  slot;
   logic [4:0]  segments_after;
   logic [4:0]  segments_new;
@@ -446,19 +482,20 @@ module rxc_flow_ctx (
   assign base     = fresh ? 12'd0 : cur_bytes;
   assign sum_open = {1'b0, cur_bytes} + 13'(u_pay_bytes);
   assign sum      = fresh ? 12'(u_pay_bytes) : sum_open[11:0];
-  assign full     = !fresh && sum_open[12];
+  assign full     = cur_open && !oos && sum_open[12];
   assign spill    = !fresh && u_payload && (({1'b0, cur_bytes} + 13'(u_pay_less)) >= 13'd4096);
-  assign pop      = beat_active && (fresh || spill);
+  assign turn     = fresh || spill;
+  assign pop      = beat_active && turn;
 
   // The queue applies a pop one cycle late, so the head moves on here.
   assign next_page = pop_q ? second_page : head_page;
-  assign page_new  = (fresh || spill) ? next_page : cur_page;
 
   assign slot           = fresh ? 5'd0 : cur_segments;
   assign segments_after = u_lead ? slot + 5'd1 : slot;
   assign segments_new   = full ? 5'd0 : segments_after;
   assign open_after     = full ? spill : (cur_open || fresh);
-  assign close_segments = u_last && open_after && (segments_new == 5'd16);
+  assign close_segments = u_last && cur_open && !oos && !sum_open[12] &&
+                          (u_lead ? (cur_segments == 5'd15) : (cur_segments == 5'd16));
   assign open_new       = open_after && !close_segments;
   assign rot            = u_lead ? base[4:0] - u_hdr_len[4:0] : run_rot;
 
@@ -474,26 +511,27 @@ module rxc_flow_ctx (
   logic [1:0]  close_page;
   logic [31:0] close_record;
 
+  // The close is decided on the open flag, the sequence check and the
+  // carry directly, not on fresh, which waits for the sequence check. A
+  // sixteenth segment or a full page always continues an open page, so its
+  // counts come from the current state.
+  logic seq_close;
+
+  assign seq_close   = oos && cur_open;
+  assign close_valid = beat_active && cur_open && (oos || sum_open[12] || close_segments);
+
   always_comb begin
-    close_valid  = 1'b0;
     close_pos    = POS_LAST;
     close_page   = PAGE_NEW;
-    close_record = {REASON_SEGMENTS, 3'd0, u_flow, 5'd16, 1'b0, sum[11:0]};
-    if (oos && cur_open) begin
-      close_valid  = 1'b1;
+    close_record = {REASON_SEGMENTS, 3'd0, u_flow, 5'd16, 1'b0, sum_open[11:0]};
+    if (seq_close) begin
       close_pos    = POS_FIRST;
       close_page   = PAGE_CUR;
       close_record = {REASON_SEQUENCE, 3'd0, u_flow, cur_segments, 1'b0, cur_bytes};
-    end else if (full) begin
-      close_valid  = 1'b1;
+    end else if (cur_open && sum_open[12]) begin
       close_pos    = POS_MID;
       close_page   = PAGE_LO;
-      close_record = {REASON_FULL, 3'd0, u_flow, segments_after, 13'h1000};
-    end else if (close_segments) begin
-      close_valid  = 1'b1;
-    end
-    if (!beat_active) begin
-      close_valid = 1'b0;
+      close_record = {REASON_FULL, 3'd0, u_flow, cur_segments + 5'(u_lead), 13'h1000};
     end
   end
 
@@ -508,15 +546,17 @@ module rxc_flow_ctx (
 
   always_ff @(posedge clk) begin
     if (beat_active) begin
-      seg_flow     <= u_flow;
-      run_bytes    <= sum[11:0];
-      run_open     <= open_new;
-      run_page     <= page_new;
-      run_segments <= segments_new;
-      run_rot      <= rot;
-      run_expected <= u_last ? u_end_seq : cur_expected;
-      run_synced   <= u_last ? 1'b1 : cur_synced;
-      run_stamp    <= u_last ? tick : cur_stamp;
+      seg_flow      <= u_flow;
+      run_bytes     <= sum[11:0];
+      run_open      <= open_new;
+      run_page_cur  <= cur_page;
+      run_page_next <= next_page;
+      run_turn      <= turn;
+      run_segments  <= segments_new;
+      run_rot       <= rot;
+      run_expected  <= u_last ? u_end_seq : cur_expected;
+      run_synced    <= u_last ? 1'b1 : cur_synced;
+      run_stamp     <= u_last ? tick : cur_stamp;
     end
   end
 
@@ -545,10 +585,21 @@ module rxc_flow_ctx (
   logic        init_close;
   logic        op_write;
 
+  // The open and idle tests are made on both banks' words, and a copy of
+  // the bank bit picks the results, so the wide word select stays off the
+  // sweep's decision.
+  logic bank_open [2];
+  logic bank_idle [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_op_test
+    assign bank_open[bank] = u_ctx_read[bank][CTX_OPEN];
+    assign bank_idle[bank] = (16'(tick - u_ctx_read[bank][59:44]) >= idle_timeout);
+  end
+
   assign op_ctx    = u_op_flow[7] ? u_ctx_read[1] : u_ctx_read[0];
   assign op_pfd    = u_op_flow[7] ? u_pfd_read[1][56:0] : u_pfd_read[0][56:0];
-  assign op_open   = op_ctx[CTX_OPEN];
-  assign op_idle   = (16'(tick - op_ctx[59:44]) >= idle_timeout);
+  assign op_open   = u_op_bank ? bank_open[1] : bank_open[0];
+  assign op_idle   = u_op_bank ? bank_idle[1] : bank_idle[0];
   assign port_free = u_clear && !(beat_active && u_last);
 
   assign sweep_close = u_sweep && port_free && op_open && op_idle && sweep_on && side_spare;
@@ -587,7 +638,8 @@ module rxc_flow_ctx (
 
   logic        wb_valid;
   logic [63:0] wb_ctx;
-  logic [63:0] wb_pfd;
+  logic [4:0]  wb_segments;
+  logic [51:0] wb_page;
 
   // The write-back source is chosen by the beat alone; the sweep's late
   // decision only gates the write.
@@ -595,13 +647,19 @@ module rxc_flow_ctx (
 
   always_comb begin
     if (u_valid && u_state && u_last) begin
-      wb_ctx = {2'b00, open_new, 1'b1, tick, sum[11:0], u_end_seq};
-      wb_pfd = {7'd0, segments_new, page_new};
+      wb_ctx      = {2'b00, open_new, 1'b1, tick, sum[11:0], u_end_seq};
+      wb_segments = segments_new;
+      wb_page     = cur_page;
     end else begin
-      wb_ctx = {2'b00, 1'b0, op_ctx[CTX_SYNCED] && !u_init, op_ctx[59:44], 12'd0, op_ctx[31:0]};
-      wb_pfd = {7'd0, 5'd0, op_pfd[51:0]};
+      wb_ctx      = {2'b00, 1'b0, op_ctx[CTX_SYNCED] && !u_init, op_ctx[59:44], 12'd0, op_ctx[31:0]};
+      wb_segments = 5'd0;
+      wb_page     = op_pfd[51:0];
     end
   end
+
+  // W1 holds the page as both candidates and the turn, like the running
+  // state, and the descriptor word is formed after the flip-flops.
+  assign w1_pfd = {7'd0, w1_segments, w1_turn ? w1_page_next : w1_page_cur};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -617,19 +675,27 @@ module rxc_flow_ctx (
     end
   end
 
+  // W1's flow is held twice: w1_flow addresses the macros, and w1_key
+  // feeds the bypass and sweep compares in D.
   always_ff @(posedge clk) begin
     if (init_active) begin
       w1_flow <= init_count;
+      w1_key  <= init_count;
     end else if (beat_active && u_last) begin
       w1_flow <= u_flow;
+      w1_key  <= u_flow;
     end else begin
       w1_flow <= u_op_flow;
+      w1_key  <= u_op_flow;
     end
-    w1_ctx  <= init_active ? 64'd0 : wb_ctx;
-    w1_pfd  <= init_active ? 64'd0 : wb_pfd;
-    w2_flow <= w1_flow;
-    w2_ctx  <= w1_ctx;
-    w2_pfd  <= w1_pfd[56:0];
+    w1_ctx       <= init_active ? 64'd0 : wb_ctx;
+    w1_segments  <= init_active ? 5'd0 : wb_segments;
+    w1_page_cur  <= init_active ? 52'd0 : wb_page;
+    w1_page_next <= next_page;
+    w1_turn      <= !init_active && beat_active && u_last && turn;
+    w2_flow      <= w1_flow;
+    w2_ctx       <= w1_ctx;
+    w2_pfd       <= w1_pfd[56:0];
   end
 
   // ==========================================================================
@@ -640,7 +706,7 @@ module rxc_flow_ctx (
 
   logic unused_flags;
 
-  assign unused_flags = &{1'b0, cur_ctx[63:62], op_ctx[63:62]};
+  assign unused_flags = &{1'b0, cur_ctx[63:60], cur_ctx[43:32], cur_pfd[56:52], op_ctx[63:61]};
 
   assign op_record = {u_init ? REASON_INIT : REASON_IDLE, 3'd0, u_op_flow, op_pfd[56:52],
                       1'b0, op_ctx[43:32], op_pfd[51:0]};

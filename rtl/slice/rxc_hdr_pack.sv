@@ -83,7 +83,7 @@ module rxc_hdr_pack (
   logic         landed_q;
   logic         read_q [2];
   logic [1:0]   read_ptr_q [2];
-  logic         read_swap_q;
+  logic         read_swap_q [2];
   logic [255:0] buffer_word [LINES][2];
   logic         buffer_room;
 
@@ -265,13 +265,24 @@ module rxc_hdr_pack (
     end
   end
 
+  // Each half of the line buffers has its own copy of the pointer and the
+  // swap bit, which select its macro and its entry.
+  logic         half_load [2];
+  logic [255:0] half_data [2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    assign half_load[half] = read_swap_q[half] ? read_q[half ^ 1] : read_q[half];
+    assign half_data[half] = read_swap_q[half] ? macro_read[half ^ 1] : macro_read[half];
+  end
+
   always_ff @(posedge clk) begin
-    read_ptr_q[0] <= assemble_ptr;
-    read_ptr_q[1] <= assemble_ptr;
-    read_swap_q   <= cur_swap;
-    for (int m = 0; m < 2; m++) begin
-      if (read_q[m]) begin
-        buffer_word[read_ptr_q[m]][1'(m) ^ read_swap_q] <= macro_read[m];
+    read_ptr_q[0]  <= assemble_ptr;
+    read_ptr_q[1]  <= assemble_ptr;
+    read_swap_q[0] <= cur_swap;
+    read_swap_q[1] <= cur_swap;
+    for (int h = 0; h < 2; h++) begin
+      if (half_load[h]) begin
+        buffer_word[read_ptr_q[h]][h] <= half_data[h];
       end
     end
   end

@@ -40,6 +40,7 @@ module rxc_ingress #(
   output logic         a_valid,
   output logic         a_first,
   output logic         a_lead,
+  output logic         a_lead_valid,
   output logic         a_state,
   output logic         a_last,
   output logic [7:0]   a_flow,
@@ -83,6 +84,7 @@ module rxc_ingress #(
   logic         skid_last [2];
   logic         skid_write_ptr;
   logic         skid_read_ptr;
+  logic         skid_pick;
   logic [1:0]   skid_count;
   logic         ready_q;
   logic         ready_port;
@@ -99,6 +101,7 @@ module rxc_ingress #(
     if (!rst_n) begin
       skid_write_ptr <= 1'b0;
       skid_read_ptr  <= 1'b0;
+      skid_pick      <= 1'b0;
       skid_count     <= '0;
     end else begin
       if (push) begin
@@ -106,6 +109,7 @@ module rxc_ingress #(
       end
       if (frame_load) begin
         skid_read_ptr <= !skid_read_ptr;
+        skid_pick     <= !skid_pick;
       end
       skid_count <= skid_count_next;
     end
@@ -181,8 +185,11 @@ module rxc_ingress #(
     end
   end
 
+  // The entry at the write pointer is free whenever ready_q is high, so it
+  // is written on ready_q alone. An entry written without in_tvalid is never
+  // counted, and in_tvalid reaches only the pointers and counts.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (ready_q) begin
       skid_data[skid_write_ptr]     <= in_tdata;
       skid_end[skid_write_ptr]      <= push_end;
       skid_flow[skid_write_ptr]     <= push_flow;
@@ -223,15 +230,17 @@ module rxc_ingress #(
   logic [5:0]  pay_bytes;
   logic        hdr_write;
 
+  // The read pointer is held twice: skid_read_ptr picks the data, flow and
+  // sequence, and skid_pick the fields that the framing works on.
   assign beat_data  = skid_data[skid_read_ptr];
-  assign beat_last  = skid_last[skid_read_ptr];
-  assign first      = skid_first[skid_read_ptr];
+  assign beat_last  = skid_last[skid_pick];
+  assign first      = skid_first[skid_pick];
   assign flow       = skid_flow[skid_read_ptr];
-  assign hdr_len    = skid_hdr_len[skid_read_ptr];
+  assign hdr_len    = skid_hdr_len[skid_pick];
   assign seq        = skid_seq[skid_read_ptr];
-  assign too_long   = skid_too_long[skid_read_ptr];
-  assign beat_index = skid_index[skid_read_ptr];
-  assign pay_end    = skid_end[skid_read_ptr];
+  assign too_long   = skid_too_long[skid_pick];
+  assign beat_index = skid_index[skid_pick];
+  assign pay_end    = skid_end[skid_pick];
 
   // Header bytes left at the start of this beat; beats past the fourth hold
   // no header because a longer header drops the segment.
@@ -450,11 +459,13 @@ module rxc_ingress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_valid         <= 1'b0;
+      a_lead_valid    <= 1'b0;
       a_hdr_write     <= 1'b0;
       segment_taken   <= 1'b0;
       segment_dropped <= 1'b0;
     end else begin
       a_valid         <= move && !f_too_long;
+      a_lead_valid    <= move && !f_too_long && f_lead;
       a_hdr_write     <= move && f_hdr_write;
       segment_taken   <= move && f_first;
       segment_dropped <= move && ((f_first && f_too_long) || f_short_drop);

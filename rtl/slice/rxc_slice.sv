@@ -89,7 +89,9 @@ module rxc_slice #(
   // ==========================================================================
 
   // The settings pass two registers, so the first can sit by the pins and
-  // the second by the logic that reads them.
+  // the second by the logic that reads them. The sweep enable is decoded
+  // from the first, so it changes in the same cycle as idle_timeout_q. A
+  // sweep that runs with a zero timeout finds every open page idle.
   logic         enable_q;
   logic [63:11] hdr_base_pin_q;
   logic [4:0]   hdr_bits_pin_q;
@@ -97,6 +99,7 @@ module rxc_slice #(
   logic [63:11] hdr_base_q;
   logic [4:0]   hdr_bits_q;
   logic [15:0]  idle_timeout_q;
+  logic         sweep_enable_q;
 
   always_ff @(posedge core_clk) begin
     enable_q           <= ctl_enable;
@@ -106,6 +109,7 @@ module rxc_slice #(
     hdr_base_q         <= hdr_base_pin_q;
     hdr_bits_q         <= hdr_bits_pin_q;
     idle_timeout_q     <= idle_timeout_pin_q;
+    sweep_enable_q     <= (idle_timeout_pin_q != 16'd0);
   end
 
   // ==========================================================================
@@ -130,6 +134,7 @@ module rxc_slice #(
   logic         a_valid;
   logic         a_first;
   logic         a_lead;
+  logic         a_lead_valid;
   logic         a_state;
   logic         a_last;
   logic [7:0]   a_flow;
@@ -181,6 +186,7 @@ module rxc_slice #(
     .a_valid         (a_valid),
     .a_first         (a_first),
     .a_lead          (a_lead),
+    .a_lead_valid    (a_lead_valid),
     .a_state         (a_state),
     .a_last          (a_last),
     .a_flow          (a_flow),
@@ -249,6 +255,7 @@ module rxc_slice #(
     .a_valid         (a_valid),
     .a_first         (a_first),
     .a_lead          (a_lead),
+    .a_lead_valid    (a_lead_valid),
     .a_state         (a_state),
     .a_last          (a_last),
     .a_flow          (a_flow),
@@ -264,6 +271,7 @@ module rxc_slice #(
     .second_page     (second_page),
     .page_pop        (page_pop),
     .idle_timeout    (idle_timeout_q),
+    .sweep_enable    (sweep_enable_q),
     .init_request    (init_request),
     .init_clear      (init_clear),
     .init_flow       (init_flow),
