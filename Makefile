@@ -12,6 +12,7 @@ include tools/tools.mk
 -include model/model.mk
 -include murphi/model.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off checks run in CI
@@ -38,10 +39,12 @@ early-top:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS = model-test signoff-function-slice signoff-function-top \
-           slice-place check-flow-slice early-slice \
-           top-place check-flow-top early-top \
-           check-floorplan check-floorplan-bad
+CI_STEPS = model-test check-xprop check-xprop-bad \
+           signoff-function-slice signoff-function-top \
+           slice-place check-flow-slice early-slice check-xprop-netlist \
+           check-scan-slice check-scan-slice-bad \
+           top-place check-flow-top early-top check-scan-top check-scan-top-bad \
+           check-floorplan check-floorplan-bad check-vt check-vt-bad
 
 test:
 	scripts/run_checks.sh $(CI_STEPS)
