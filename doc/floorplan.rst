@@ -52,21 +52,21 @@ from the synthesized area with the growth items below.
 =============================  ==============  ===============================
 Item                           Area (um2)      Basis
 =============================  ==============  ===============================
-Synthesized standard cells     9,440.3         Netlist, 62,753 cells
-Scan swap                      1,266.9         17,378 flops, SDFH over DFFHQN
-Taps                           122.0           Two end caps and 1.6 taps a row
-Repair at placement            321.2           3% of cells with scan
-Clock tree                     214.1           2% of cells with scan
+Synthesized standard cells     9,252.6         Netlist, 60,614 cells
+Scan swap                      1,252.3         17,178 flops, SDFH over DFFHQN
+Taps                           120.0           Two end caps and 1.6 taps a row
+Repair at placement            315.1           3% of cells with scan
+Clock tree                     210.1           2% of cells with scan
 Hold buffers                   369.6           1,690 macro inputs x 3 x BUFx2
-Placed cells, planned          11,734.1        Sum
-Free core area needed          18,925.9        11,734.1 / 0.62
+Placed cells, planned          11,519.8        Sum
+Free core area needed          18,580.3        11,519.8 / 0.62
 Macros with keep-out           6,076.0         Section 2.2
-Outline                        80.352 x 313.2  (18,925.9 + 6,076.0) / 80.352
+Outline                        79.92 x 308.88  (18,580.3 + 6,076.0) / 79.920
 =============================  ==============  ===============================
 
 The scan growth is counted exactly, flop by flop, from the LEF sizes of each
 flop and its scan twin (1.08 against 1.35 um wide for the single-drive flop). Scan
-adds 13.4% to the synthesized area. The hold allowance assumes three buffers
+adds 13.5% to the synthesized area. The hold allowance assumes three buffers
 of 0.0729 um2 on each macro input on average, out of the five that each pin
 edge has room for (section 2.3).
 
@@ -139,13 +139,13 @@ given below.
 =======  ======================================  =====  ======  ==============
 Edge     Ports                                   Pins   Places  Layers
 =======  ======================================  =====  ======  ==============
-North    ``in_*``                                355    1,450   M3 214, M5 141
-South    ``wr_*``, ``cpl_*``, ``page_*``,        1,011  1,950   M3 604, M5 407
+North    ``in_*``                                355    1,440   M3 218, M5 137
+South    ``wr_*``, ``cpl_*``, ``page_*``,        1,019  1,940   M3 613, M5 406
          ``ctl_*``, clock, reset, test ports
 =======  ======================================  =====  ======  ==============
 
 The places are the edge's length over 0.072 um (M3) and 0.096 um (M5). About
-50 places on M5 are lost next to the supply straps. The south edge is then 52%
+50 places on M5 are lost next to the supply straps. The south edge is then 53%
 full, and at the smallest width of 72.144 um it would be 58% full. No signal routes above M5.
 
 2.5 Power grid
@@ -172,6 +172,44 @@ Taps are placed every 25 um in a checkerboard, with a tap cell as end cap at
 each end of every row piece. Since the wells are shared by neighbouring rows,
 no cell is more than 12.5 um from a tap along either well, against the kit's
 30 um. Every row piece beside a macro is over 14 um long and gets taps.
+
+2.7 Port-bound cells
+--------------------
+
+Some registers meet a south pin with little of the period left, and are
+kept in the egress band along the south edge by one inclusive region, which
+lets other cells share the band. They are listed below with the budget of
+the pins that they meet.
+
+========================  ==============================  ===============
+Instances                 Pins                            Slice's share
+========================  ==============================  ===============
+``u_regs.*``              ``ctl_req``, ``ctl_write``,     292 ps
+                          ``ctl_addr``, ``ctl_wdata``,
+                          ``ctl_ack``, ``ctl_rdata``
+``enable_q``,             ``ctl_enable``,                 292 ps
+``hdr_base_pin_q``,       ``ctl_hdr_base``,
+``hdr_bits_pin_q``,       ``ctl_hdr_bits``,
+``idle_timeout_pin_q``    ``ctl_idle_timeout``
+========================  ==============================  ===============
+
+Each setting passes a second register before the logic that reads it, and
+that register is left free, so the whole period is spent on the way from
+the band to its readers.
+
+2.8 Placement repair
+--------------------
+
+Setup is repaired once on the placement estimate, after detailed placement
+and before the placed views are written, while the constraints' derates are
+still set. The placed slack is then the one that the clock tree starts
+from. The clock tree stage follows the same order once the tree is built:
+the constraints are read again, so that the port delays count from the mean
+clock arrival, and setup and hold are repaired with 20 ps of hold margin.
+The macros' clock pins are taken off the clock net before the tree is
+built, and each macro is then clocked from the leaf net of its nearest
+flip-flop through a BUFx4 of its own, because each pin loads 25 fF. The
+tree is estimated on M5 and built with at most 30 ps of skew.
 
 3 Top
 =====
@@ -203,27 +241,56 @@ so the slices' pins meet the top's tracks.
 -------------------
 
 Slice N stands at the Nth place from the west, by the number in its instance
-name, so slice 0 is at the west end. The slices are not turned. The band
-holds the top's units in inclusive regions, which keep a unit's cells inside
-and let others in. The regions are listed below, with the centre as a share
-of the die's width.
+name, so slice 0 is at the west end. The slices are not turned. The channels
+and side margins beside the slices hold no rows, and global placement is
+also kept out of them by blockages, so the top's logic stays in the band and
+the stream pins' buffers in the north margin. Those buffers take about a
+tenth of the margin, so global placement is held to 25% there, and the
+detailed placer then keeps the margin for them alone and moves any other
+cell down into the band. The keep-out around a slice is the rows' halo of
+2.0 um.
 
-=======================  ======  =========  ==================================
-Instances                Centre  Width      Place
-=======================  ======  =========  ==================================
-``u_page_dist0*``        0.12    40 um      Under group 0
-``u_group_merge0*``      0.25    70 um      Under the middle of group 0
-``u_tx_pipe.stage_a*``   0.333   24 um      First transmit stage
-``u_cpl_merge*``         0.50    50 um      Centre
-``u_tx_pipe.stage_b*``   0.667   24 um      Second transmit stage
-``u_group_merge1*``      0.75    70 um      Under the middle of group 1
-``u_page_dist1*``        0.88    40 um      Under group 1
-``u_csr*``               0.955   40 um      East end, beside the register port
-=======================  ======  =========  ==================================
+Global placement holds each unit of the band in a region, listed below with
+the centre as a share of the die's width. Synthesis names only the
+registers by their unit, so a region also takes the logic in front of its
+registers, up to eight levels deep through nets of at most 16 pins. The
+regions end 8 um under the slices and are released after global placement,
+because the detailed placer keeps every other cell out of a region, and the
+repair buffers of a unit's own nets must stand beside it.
 
-Each region ends 2 um under the slices. The merges' buses from the slices
-come down the slices' south edges into the band, and may run over the slices
-on M6 and M7, since the slices route only to M5.
+================================================  ======  ======  ==========================
+Instances                                         Centre  Width   Place
+================================================  ======  ======  ==========================
+``u_page_dist0*``                                 0.13    24 um   Beside group 0's merge
+``u_group_merge0*``, ``u_group0_reset_sync*``     0.25    140 um  Under the middle of group 0
+``u_tx_pipe.stage_a*``                            0.36    16 um   First transmit stage
+``u_ctl_relay0*``                                 0.44    20 um   Between group 0 and the
+                                                                  register block
+``u_cpl_merge*``, ``u_cpl_reset_sync*``,          0.50    50 um   Centre
+``u_core_reset_sync*``
+``u_ctl_relay1*``                                 0.58    20 um   Between group 1 and the
+                                                                  register block
+``u_tx_pipe.stage_b*``                            0.64    16 um   Second transmit stage
+``u_group_merge1*``, ``u_group1_reset_sync*``     0.75    140 um  Under the middle of group 1
+``u_page_dist1*``                                 0.87    24 um   Beside group 1's merge
+``u_csr*``, ``u_reg_reset_sync*``                 0.955   40 um   East end, beside the
+                                                                  register port
+================================================  ======  ======  ==========================
+
+Each slice has a link (``u_linkN``) that holds its reset copy, a one-entry
+completion stage and a register of its page count. The link's region is a
+strip 6 um deep along the top of the band, right under its slice, so each
+long wire to the completion merge and the page distributors starts at a
+register. With the relays between the groups and the register block, no
+path of the band crosses more than about 330 um between registers, except
+the transmit bus from its pins to its stages (about 260 um).
+
+The merges' buses from the slices come down the slices' south edges into
+the band, and may run over the slices on M6 and M7, since the slices route
+only to M5. The placement's wire estimate takes the resistance and
+capacitance of M6 and M7 for every signal net of the top, because its nets
+are mostly such long buses (12 ohm/um against the platform's 32 ohm/um).
+Global routing must confirm that those nets are put on M6 and M7.
 
 3.3 Pins
 --------
@@ -238,17 +305,32 @@ Edge     Ports                                           Pins   Layers
 North    ``rx0_*`` to ``rx7_*``, above their slices      2,840  M3, M5
 South    ``host*``, ``cpl_*``, ``page*``, ``core_clk``,  2,988  M3, M5
          ``core_rst_n``, test ports
-East     ``csr_*``, ``reg_clk``, ``reg_rst_n``,          658    M4, M6
-         ``tx_out``
+East     ``tx_out``, within the band's 45.36 um;         658    M4, M6
+         ``csr_*``, ``reg_clk``, ``reg_rst_n`` in the
+         40 um above it
 West     ``tx_in``, within the band's 45.36 um           576    M4, M6
 =======  ==============================================  =====  ==============
 
-``core_clk`` is at the centre of the south edge. Signal routing stops at M7.
+The south pins stand under the unit that drives or takes them, as the table
+below gives, with the stretch's centre as a share of the die's width. The
+test ports and ``core_rst_n`` take the rest of the edge. ``core_clk`` is at
+the centre of the south edge. Signal routing stops at M7.
+
+=========================  ======  ======
+Ports                      Centre  Width
+=========================  ======  ======
+``host0_*``, ``host1_*``   0.25    140 um
+``host2_*``, ``host3_*``   0.75    140 um
+``page0_*``                0.115   40 um
+``page1_*``                0.885   40 um
+``cpl_*``                  0.46    40 um
+=========================  ======  ======
 
 3.4 Power grid
 --------------
 
-The top has M1 rails and M5 straps for the band and channels, an M6 and M7
+The top has M1 rails and M5 straps for the band and channels (the channels
+hold no rows, so their rails are left out), an M6 and M7
 mesh over the whole die that lands on the slices' M5 pins, and an M8 and M9
 mesh for the bumps, in which each rail has its own 50 um pitch. Its supply
 pins are on M9.
@@ -280,9 +362,15 @@ take ``SDFHx4`` with an inverter behind it. Flops with an asynchronous reset
 have no scan twin, and the floorplan check fails on any that is not a
 synchronizer stage.
 
-The chains are stitched after the first global placement. The flops of one
-clock domain are ordered in a snake over bands of ten rows and cut into runs
-of equal length, so that each chain keeps to one stretch of the die. Each
+The chains are stitched after the first global placement. At the top, the
+flops of one clock domain are ordered in a snake over bands of ten rows and
+cut into runs of equal length, so that each chain keeps to one stretch of
+the die. The slice's scan pins are all on its south edge, so its flops are
+cut by their x position into columns of equal count instead. Each chain
+rises along the west half of its column and returns along the east half,
+and starts and ends next to its pins. Ordered in rows, the chains of the
+north rows ended 300 um from their scan outputs and missed the output
+budget by up to 120 ps. Each
 flop's QN drives the next flop's SI, so every stage inverts the shifted bit,
 and the order file gives each flop's count of inversions from its chain's
 input. The last QN drives the chain's scan output through a buffer of its
@@ -291,18 +379,16 @@ own. The chains of each level are given below.
 =========  =========  ==========  =========  ============  ===================
 Level      Clock      Chains      Flops      Per chain     Limit
 =========  =========  ==========  =========  ============  ===================
-Slice      core_clk   0 to 15     17,378     1,087         1,000
-Top        core_clk   16 to 23    8,267      1,034         1,100
-Top        reg_clk    24          115        115           1,100
+Slice      core_clk   0 to 19     17,178     859           1,000
+Top        core_clk   20 to 29    9,661      967           1,000
+Top        reg_clk    30          115        115           1,000
 =========  =========  ==========  =========  ============  ===================
 
-At 17,378 flops the slice's sixteen chains are 1,087 long, over their limit
-of 1,000, and the floorplan check fails on them. Either the slice's flops
-must come down by 1,378 or the slice needs a seventeenth chain, which its
-ports don't have. Chains 0 to 15 pass through the slices in series in the
-RTL. The top's chain
-count is fixed by its ports, and the 1,000-flop bound is the slice's, so the
-top's chains are allowed 10% more. No chain holds a synchronizer, so none
+The slice's twenty chains are at most 859 long, under their limit of 1,000,
+which leaves room for 2,800 more flops. Chains 0 to 19 pass through the
+slices in series in the RTL. The top's chain
+count is fixed by its ports, and its chains are held to the same 1,000
+flops, which leaves room for about 340 more core flops. No chain holds a synchronizer, so none
 ends on a synchronizer's first stage. The order is written to
 ``build/<level>/place/scan_order.tsv``. ``scan_en`` reaches the flops through
 the buffer tree that repair builds at placement.
@@ -349,27 +435,32 @@ spread, and a wider one would let the outline drift from its target.
 6 Placed figures
 ================
 
-The figures below were read from the placed layouts of the first synthesized
-netlists, at the slow corner with 5% on-chip variation and ideal clocks,
+The figures below were read from the placed layouts, at the slow corner with 5% on-chip variation and ideal clocks,
 before the clock tree and hold repair. The top's figures rest on the slice's
 abstract.
 
 =========================  ==================  ==================
 Figure                     Slice               Top
 =========================  ==================  ==================
-Outline                    80.352 x 313.2 um   725.76 x 365.04 um
-Utilization, placed        59.1%               --
-Utilization, planned       62.1%               --
-Standard cells             69,120              72,567
-SLVT share of cells        4.9%                32.8%
-Worst setup slack          -159.4 ps           -969.6 ps
-Total negative slack       -4.1 ns             -2,386.6 ns
-Longest scan chain         1,087               1,034
+Outline                    79.92 x 308.88 um   725.76 x 365.04 um
+Utilization, placed        59.2%               --
+Utilization, planned       62.3%               --
+Standard cells             70,381              49,552
+SLVT share of cells        3.9%                20.4%
+Worst setup slack          +34.2 ps            -31.5 ps
+Total negative slack       0                   -1.0 ns
+Longest scan chain         864                 967
 =========================  ==================  ==================
 
-The slice misses on paths from ``core_rst_n`` straight to ``in_tready`` and
-``ctl_ack``, which the ports' budgets leave no room for, and on port paths of
-the page queue. The top misses on the group merges' grant registers, each of
-which drives the select of a whole 650-bit bank, and on the wires between the
-slices and the completion merge, the page distributors and the register
-block at the east end.
+The slice's figures are those of the pipelined netlist (60,431 cells, 17,280
+flip-flops) with the port budgets of the Senigallia-RXC Timing Budgets,
+section 4, after the setup repair of section 2.8. Its worst paths run from
+the egress's write register to a scan output and through the header
+packer's read pointer, and all meet. The top's figures are those of its netlist with the band's
+register stages (section 3.2), placed against the slice's abstract, with the
+wire estimate of M6 and M7. With the platform's estimate of the lower layers
+the same layout reads -282.6 ps and -42.1 ns. The top's worst paths run from
+each link's reset copy to its stream's ``tready`` pin on the north edge,
+across the slice (-31.5 ps), from the links' page counts to the page
+distributors, and from the group merges' write registers to the host
+pins.

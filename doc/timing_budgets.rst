@@ -33,27 +33,37 @@ Item                                                     Delay
 =======================================================  =========
 Flip-flop clock to output, DFFHQN with its inverter      85 ps
 One gate level                                           25 ps
-Port or pin buffer with its 5 fF load                    40 ps
+Port or pin driver with its 5 fF load                    40 ps
 Flip-flop setup                                          30 ps
-Buffer tree to 128 loads (3 levels)                      75 ps
-Buffer tree to 578 loads (4 levels)                      100 ps
+Buffer tree to 32 to 64 loads (2 levels)                 50 ps
 Repeated wire on M6 and M7, per 100 um                   50 ps
 =======================================================  =========
 
-The distances come from the floorplan: an outline of 660 x 310 um, slices of
-72 x 250 um on a pitch of 82 um in one row across the north, and the band
-under them. The table gives the longest wire from a slice's pins to each
-unit of the band.
+The distances come from the floorplan: an outline of about 722 x 361 um,
+slices of 79.920 x 308.880 um on a pitch of 87.696 um in one row across the
+north, and the band of 45.36 um under them. Slice k spans 14.256 + 87.696k
+to 94.176 + 87.696k um, and its south pins may lie anywhere along that
+edge. The table gives the longest wire from a slice's pins to each unit
+that it meets, as the horizontal distance from the far end of the farthest
+slice of the group plus 25 um down into the band.
 
-============================================  ================  ============
-Unit                                          Position          Longest wire
-============================================  ================  ============
-Top pins of the parser streams                above each slice  10 um
-Group merge and page distributor of a group   middle of group   150 um
-Completion merge                              centre            320 um
-Register block                                east end          610 um
-Reset copy of each slice and band unit        beside the unit   30 um
-============================================  ================  ============
+=======================================  =========================  ============
+Unit                                     Position                   Longest wire
+=======================================  =========================  ============
+Top pins of the parser streams           above each slice           10 um
+Link of each slice (reset copy,          under its own slice        50 um
+completion stage, page count)
+Group merge                              0.25 and 0.75 of the       200 um
+                                         width
+Page distributor                         0.12 and 0.88 of the       300 um
+                                         width
+Control relay                            between the register       370 um
+                                         block and its group
+=======================================  =========================  ============
+
+The control relay may stand anywhere from the middle of its group to the
+group's end nearer the register block. The figure is taken at that end,
+343 um from the west end of slice 0 for group 0, and alike for group 1.
 
 3 Top-level ports
 =================
@@ -64,15 +74,17 @@ the share that the top keeps for its own path to or from its registers.
 =====================  ======  ========  =====================================
 Ports                  Clock   Budget    Top's own path
 =====================  ======  ========  =====================================
-``rx*``                core    40%       Straight to the slice's pins (7%)
+``rx*``                core    40%       Straight to the slice's pins (7%),
+                                         ``tready`` through the link's reset
+                                         gate
 ``host*``              core    55%       Master register to the pin (22%);
                                          ready to the write register's
                                          enable (31%)
 ``cpl_*``, ``page*``   core    45%       Output register to the pin; pin to
                                          the input queue
-``tx_*``               core    50%       220 um of wire to or from the
-                                         stage at one or two thirds of the
-                                         width (24 to 34%)
+``tx_*``               core    50%       About 260 um of wire to or from
+                                         the stage at 0.36 or 0.64 of the
+                                         width (25 to 35%)
 ``csr_*``              reg     40%       Register port block at the east end
 other ports            core    40%       Test ports and scan chains
 =====================  ======  ========  =====================================
@@ -82,51 +94,83 @@ resets are asynchronous in function and are bounded to one core period from
 their pins to the synchronizers. In scan shift every clock runs at 5000 ps
 and every port of the top has 40%.
 
+Inside the top, every path between registers of the band crosses at most
+about 340 um, measured along the band between the near edge of one region
+and the far edge of the other. The completion and page count of each slice
+are registered in its link, right under the slice, before they cross to
+the completion merge and the page distributor. The control port reaches
+each group through a relay between the group and the register block, which
+holds the broadcast registers, answers the block one cycle after the
+slice's acknowledge and forwards the slice's read data with it. The group
+merges give each 64-bit bank its own copy of the grant registers. The table
+below gives the longest hop of each of these paths.
+
+=========================================  ==========  =======================
+Path                                       Hop         Registers at the ends
+=========================================  ==========  =======================
+Link of slice 0 to completion merge        324 um      Link stage, merge input
+Link of slice 3 to page distributor 0      251 um      Link count, distributor
+Register block to relay of group 0         340 um      Block fields, relay
+Relay of group 0 to slice 0                295 um      Relay, slice pins
+Relay of group 1 to slice 7                297 um      Relay, slice pins
+Slice 3 to group merge 0                   106 um      Slice, merge banks
+=========================================  ==========  =======================
+
 4 Slice port budgets
 ====================
 
 4.1 Derivation
 --------------
 
-For a slice output, the top's path runs from the slice's pin to a register
-of the top, and the output delay is that path's estimate plus a margin of
-about 10% of P for wire detours and repair. For a slice input, the path runs
-from a register or pin of the top to the slice's pin, and the input delay is
-its estimate plus the same margin. The slice keeps the rest of the period,
-less its uncertainty. No path of the top starts at a slice's output and
-ends at a slice's input in the same cycle.
+Every port of the slice meets a register of the top within one period. For
+a slice input, the top's path runs from that register, or from the top's
+pin, to the slice's pin and ends in the driver of the pin. For a slice
+output, it runs from the slice's pin to the top's register and ends with the
+register's setup. The budget is the estimate of that path plus a margin for
+wire detours, placement and repair, which is about 10% of P wherever the
+period allows it. The slice keeps the rest of the period, less its 3% of
+uncertainty. The top registers every signal that it passes between a slice
+and a unit of the band, so no path of the top runs from a slice's output to
+a slice's input in one cycle.
 
-The top's paths and their estimates are listed below.
+The top's paths, their estimates and the budgets are listed below. The
+estimate and the budget are shares of P, and the last column gives what
+the slice keeps for its own path between the pin and its register.
 
-=============================  =====================================================  ========  ========
-Slice ports                    Top's path                                             Estimate  Budget
-=============================  =====================================================  ========  ========
-``in_*`` (in)                  Top pin at 40%, pin buffer, 10 um                      47%       50%
-``in_tready`` (out)            10 um, pin buffer, top pin at 40%                      47%       50%
-``wr_valid`` (out)             150 um, two-grant allocator for each state of the      44%       55%
-                               masters, grant register
-``wr_ready``, ``wr_master``    Grant registers, tree to the 636-bit selects, 150 um   37%       45%
+=============================  =============================================  ========  ========  ========
+Slice ports                    Top's path                                     Estimate  Budget    Slice
+=============================  =============================================  ========  ========  ========
+``in_*`` (in)                  Top pin at 40%, input buffer, 10 um            46.5%     50%       327 ps
+``in_tready`` (out)            10 um, reset gate of the link, output          50.1%     55%       292 ps
+                               buffer, top pin at 40%
+``core_rst_n`` (in)            Reset copy in the link, 50 um                  21.6%     30%       465 ps
+``wr_ready``, ``wr_master``    Ready or grant register of the merge, 200 um   32.4%     40%       396 ps
 (in)
-``wr_addr``, ``wr_data``,      150 um, select by a grant register, second-entry OR,   26%       35%
-``wr_strb`` (out)              write register
-``wr_ack``, ``wr_err`` (in)    Response register, 150 um                              23%       35%
-``cpl_valid``, ``cpl_data``    320 um, holding register                               31%       45%
-(out)
-``cpl_ready`` (in)             Holding register's empty flag, tree to the load        50%       60%
-                               enables, reset copy, 320 um
-``page_valid``, ``page_addr``  Offer and entry registers, two-way select, 150 um      37%       45%
-(in)
-``page_ready`` (out)           150 um, take, move, enable tree, queue registers       43%       55%
-``page_count`` (out)           150 um, count and compare, target, move, enable        64%       75%
-                               tree, queue registers
-``ctl_*`` (in)                 Register block's registers, 610 um                     56%       65%
-``ctl_ack``, ``ctl_rdata``     610 um, eight-way read select, read register           65%       75%
-(out)
-``core_rst_n`` (in)            One-stage reset copy beside the slice, 30 um           20%       30%
-``test_mode``, ``scan_en``,    Adjacent slice's chain or top pin, 20 um               --        50%
+``wr_valid`` (out)             200 um, allocator of six gate levels, grant    40.3%     50%       326 ps
+                               register
+``wr_addr``, ``wr_data``,      200 um, AND-OR by a grant copy, OR with the    29.5%     40%       396 ps
+``wr_strb`` (out)              second entry, bank register
+``wr_ack``, ``wr_err`` (in)    Response register of the merge, 200 um         32.4%     40%       396 ps
+``cpl_valid``, ``cpl_data``,   50 um, next-state select, completion stage or  11.5%     25%       500 ps
+``page_count`` (out)           count register of the link
+``cpl_ready`` (in)             Empty flag of the link's stage, reset gate,    25.2%     35%       431 ps
+                               50 um
+``page_valid`` (in)            Offer register of the distributor, 300 um      39.6%     50%       326 ps
+``page_addr`` (in)             Read select register, tree to the 52 selects,  50.4%     60%       257 ps
+                               AND-OR, 300 um
+``page_ready`` (out)           300 um, take AND-OR, ready compare, select,    47.5%     55%       292 ps
+                               ready register
+``ctl_*`` (in)                 Relay register, 370 um                         44.6%     55%       292 ps
+``ctl_ack``, ``ctl_rdata``     370 um, answer AND-OR, tree to the 32 read     49.0%     55%       292 ps
+(out)                          enables, enable select, relay register
+``test_mode``, ``scan_en``,    Adjacent slice's chain or top pin, 20 um       --        50%       --
 ``scan_in`` (in)
-``scan_out`` (out)             20 um to the next slice's chain or top pin             --        60%
-=============================  =====================================================  ========  ========
+``scan_out`` (out)             20 um to the next slice's chain or top pin     --        60%       --
+=============================  =============================================  ========  ========  ========
+
+The parser stream and ``in_tready`` keep margins of 3.5% and 4.9% only.
+Their top path is pinned, since the top's stream pins stand right above the
+slice's, and the specification fixes the 40% at the top's pins.
 
 4.2 Write handshake
 -------------------
@@ -139,39 +183,35 @@ shows how the period is shared on both paths.
 ==============================================================  ========  =====
 Part                                                            Estimate  Share
 ==============================================================  ========  =====
-Slice register to ``wr_valid`` (clock to output, pin buffer)    125 ps    45%
-Top: 150 um, allocator (200 ps), grant register setup           305 ps    55%
-Top: grant register, tree to the selects, 150 um to the slice   260 ps    45%
-Slice: ``wr_ready`` pin to its registers                        204 ps    55%
+Slice register to ``wr_valid`` (clock to output, pin driver)    125 ps    50%
+Top: 200 um, allocator (150 ps), grant register setup           280 ps    50%
+Top: ready register, 200 um to the slice                        225 ps    40%
+Slice: ``wr_ready`` pin to its registers                        204 ps    60%
 ==============================================================  ========  =====
 
 On each path the capturing side's share includes its 3% of setup
 uncertainty, and the two shares add up to the period. The first synthesis
 of the slice takes 204 ps from ``wr_ready`` to the hold of its 640-bit write
-register without wires, which its share of 55% (361 ps after the
-uncertainty) covers.
+register without wires, which its 396 ps cover only if the register stands
+near the south pins.
 
 4.3 Rules for the slice
 -----------------------
 
-The budgets above hold only if the slice drives ``page_count``, ``ctl_ack``
-and ``ctl_rdata`` straight from registers, drives ``wr_valid`` from a
-register through little logic, and takes ``ctl_*``, ``cpl_ready`` and
-``wr_ready`` into registers or into their enables with little logic. ``ctl_enable`` in particular must be registered before it
-reaches the acceptance of ``in_tready``, since the two budgets add up to
-115% of the period.
+The budgets above hold only if the slice keeps to the following rules.
 
-``core_rst_n`` comes from a one-stage copy of the synchronized reset beside
-each slice, so it arrives at about 20% of the period, with a budget of 30%.
-The slice may gate an output with it through one or two gates only where
-the output's budget is 55% or less (``wr_valid``, ``cpl_*``, ``page_ready``,
-``in_tready``). ``page_count``, ``ctl_ack`` and ``ctl_rdata`` must come from
-registers alone, since their budgets and the reset's add up to 105%.
-
-``wr_ready`` should reach few registers, such as the select of a two-entry
-output stage. The synthesis estimate of the first slice netlist, which uses
-it to hold the 640-bit write register, takes about 390 ps from the pin with
-wires, against the slice's 361 ps.
+* ``in_tready``, ``page_ready``, ``ctl_ack`` and ``ctl_rdata`` come from
+  registers through one or two gates, since the slice keeps 292 ps for them.
+* ``ctl_*`` inputs go into registers by the south pins before any decode,
+  and ``page_addr`` into one register stage or straight into the page
+  queue's entries with no more than a select in front of them.
+* ``wr_ready`` reaches few registers, such as the select of a two-entry
+  output stage by the south pins.
+* No output is gated with the ``core_rst_n`` pin. The reset arrives at 30%,
+  and with an output budget of 55% that leaves 83 ps for the gate and the
+  wires across the slice. The top already gates the stream's ready with the
+  same reset copy, and its link holds ``cpl_ready`` low while that copy is
+  asserted.
 
 4.4 Scan shift
 --------------

@@ -97,8 +97,12 @@ foreach root [dict keys $flops] {
 # ----------------------------------------------------------------------------
 
 # Flops are ordered in a snake over bands of ten rows and cut into equal
-# runs, so that each chain keeps to one stretch of the die.
+# runs, so that each chain keeps to one stretch of the die. A level whose
+# scan pins are all on one edge orders them in columns instead: each chain
+# takes a column of equal count, rises along its west half and returns
+# along its east half, so that it starts and ends next to its pins.
 set band [expr {10 * 0.27 * $units}]
+set order_style [expr {[info exists ::env(SCAN_ORDER_STYLE)] ? $::env(SCAN_ORDER_STYLE) : "rows"}]
 set order_file [open $::env(SCAN_ORDER_FILE) w]
 puts $order_file "chain\tposition\tinstance\tclock\tx_um\ty_um\tinversions"
 
@@ -108,17 +112,38 @@ dict for {root setting} $domains {
     utl::warn FLW 123 "No scan flops on $root, chains $first to [expr {$first + $count - 1}] stay empty."
     continue
   }
-  set keyed {}
-  foreach inst [dict get $flops $root] {
-    lassign [$inst getLocation] x y
-    set row [expr {int($y / $band)}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
-  }
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $keyed]
-  set total [llength $keyed]
+  set total [llength [dict get $flops $root]]
   set length [expr {int(ceil(double($total) / $count))}]
+
+  if {$order_style eq "columns"} {
+    set by_x {}
+    foreach inst [dict get $flops $root] {
+      lassign [$inst getLocation] x y
+      lappend by_x [list $x $y $inst]
+    }
+    set by_x [lsort -integer -index 1 $by_x]
+    set by_x [lsort -integer -index 0 $by_x]
+    set keyed {}
+    for {set start 0} {$start < $total} {incr start $length} {
+      set column [lrange $by_x $start [expr {$start + $length - 1}]]
+      set half [expr {([llength $column] + 1) / 2}]
+      set rising [lsort -integer -increasing -index 1 [lrange $column 0 [expr {$half - 1}]]]
+      set falling [lsort -integer -decreasing -index 1 [lrange $column $half end]]
+      foreach entry [concat $rising $falling] {
+        lappend keyed [list 0 0 [lindex $entry 2]]
+      }
+    }
+  } else {
+    set keyed {}
+    foreach inst [dict get $flops $root] {
+      lassign [$inst getLocation] x y
+      set row [expr {int($y / $band)}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $row $key $inst]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+  }
 
   # Chains over the limit are still stitched, so that the layout goes on and
   # the floorplan check reports them

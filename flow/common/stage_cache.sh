@@ -23,7 +23,7 @@ if [ "$level" = rxc_top ]; then
   inputs_synth="$inputs_synth $slice/rxc_slice.lef $slice/rxc_slice_slow.lib $slice/rxc_slice_fast.lib"
 fi
 inputs_floorplan="$flow/$part/geometry.tcl $flow/$part/floorplan.tcl $flow/$part/pdn.tcl $flow/common/tapcell.tcl $flow/common/scan_swap.tcl"
-inputs_place="$flow/$part/regions.tcl $flow/common/scan_stitch.tcl $flow/common/release_bands.tcl $flow/common/placed_views.tcl"
+inputs_place="$flow/$part/regions.tcl $flow/common/scan_stitch.tcl $flow/common/release_bands.tcl $flow/common/place_repair.tcl $flow/common/placed_views.tcl"
 
 outputs_synth="1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc"
 outputs_floorplan="2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc"

@@ -49,6 +49,10 @@ export MACRO_ROWS_HALO_X  = 2.0
 export MACRO_ROWS_HALO_Y  = 2.0
 export TAP_DISTANCE       = 25
 
+# The slices' keep-out is the rows' halo. The platform's 10 um would cover
+# the link strips along the top of the band.
+export MACRO_PLACE_HALO   = 2 2
+
 export IO_PLACER_H        = M4 M6
 export IO_PLACER_V        = M3 M5
 export PLACE_PINS_ARGS    = -corner_avoidance 2.0
@@ -58,10 +62,12 @@ export PLACE_PINS_ARGS    = -corner_avoidance 2.0
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY                 = 0.60
+export LAYER_PARASITICS_FILE         = $(FLOW_PART_DIR)/parasitics.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_PART_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_COMMON_DIR)/release_bands.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON_DIR)/placed_views.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_PART_DIR)/release_regions.tcl
+export POST_RESIZE_TCL               = $(FLOW_PART_DIR)/timing_repair.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_PART_DIR)/placed_views.tcl
 export SCAN_DOMAINS                  = core_clk {20 10} reg_clk {30 1}
 
 # The ports fix the top's chains at ten on core_clk and one on reg_clk,

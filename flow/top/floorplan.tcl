@@ -42,6 +42,37 @@ foreach entry $slices {
   puts [format "Slice %-10s %8.3f %8.3f" [$inst getName] $x $band]
 }
 
+# The channels and side margins beside the slices hold no rows, so the
+# top's logic stays in the band and the stream pins' buffers in the north
+# margin. Global placement spreads cells over every free area, rows or not,
+# so the same stretches are also blocked for it. The blockages go with the
+# hold buffer bands after global placement, when the rows alone suffice.
+set slice_bottom [expr {round($band * $units)}]
+set slice_top [expr {round(($band + double([$slice_master getHeight]) / $units) * $units)}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $slice_bottom && [$box yMax] <= $slice_top} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "Rows removed beside the slices: $removed"
+
+set gap_left 0
+foreach entry $slices {
+  set box [[lindex $entry 1] getBBox]
+  odb::dbBlockage_create $block $gap_left $slice_bottom [$box xMin] $slice_top
+  set gap_left [$box xMax]
+}
+odb::dbBlockage_create $block $gap_left $slice_bottom [$die xMax] $slice_top
+
+# The north margin is only for the stream pins' buffers, about a tenth of
+# its area. Global placement is held to a quarter there, so that it does
+# not spread band logic over the slices into it.
+set margin [odb::dbBlockage_create $block 0 $slice_top [$die xMax] [$die yMax]]
+$margin setMaxDensity $geometry(north_margin_density)
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -66,10 +97,20 @@ foreach bterm [$block getBTerms] {
   }
   if {[regexp {^rx(\d)_} $name -> number]} {
     dict lappend edges "rx$number" $name
-  } elseif {[regexp {^(csr_|reg_clk|reg_rst_n|tx_out)} $name]} {
+  } elseif {[string match tx_out* $name]} {
+    dict lappend edges tx_out $name
+  } elseif {[regexp {^(csr_|reg_clk|reg_rst_n)} $name]} {
     dict lappend edges east $name
   } elseif {[string match tx_in* $name]} {
     dict lappend edges west $name
+  } elseif {[regexp {^host[01]_} $name]} {
+    dict lappend edges host_group0 $name
+  } elseif {[regexp {^host[23]_} $name]} {
+    dict lappend edges host_group1 $name
+  } elseif {[regexp {^(page\d)_} $name -> link]} {
+    dict lappend edges $link $name
+  } elseif {[string match cpl_* $name]} {
+    dict lappend edges cpl $name
   } elseif {$name ne "core_clk"} {
     dict lappend edges south $name
   }
@@ -80,8 +121,23 @@ for {set number 0} {$number < $geometry(slices)} {incr number} {
   set_io_pin_constraint -pin_names [dict get $edges "rx$number"] \
     -region [format "top:%.3f-%.3f" [expr {$x + $stream_left}] [expr {$x + $stream_right}]]
 }
+
+# South pins stand under the unit that drives or takes them: the host
+# masters under their group merge, each page link beside its distributor
+# and the completion link beside the completion merge, west of core_clk.
+# The test ports and the reset take the rest of the edge.
+proc south_stretch {centre width} {
+  upvar die_width die_width
+  return [format "bottom:%.3f-%.3f" [expr {$centre * $die_width - $width / 2}] [expr {$centre * $die_width + $width / 2}]]
+}
+set_io_pin_constraint -pin_names [dict get $edges host_group0] -region [south_stretch 0.25 140.0]
+set_io_pin_constraint -pin_names [dict get $edges host_group1] -region [south_stretch 0.75 140.0]
+set_io_pin_constraint -pin_names [dict get $edges page0] -region [south_stretch 0.115 40.0]
+set_io_pin_constraint -pin_names [dict get $edges page1] -region [south_stretch 0.885 40.0]
+set_io_pin_constraint -pin_names [dict get $edges cpl] -region [south_stretch 0.46 40.0]
 set_io_pin_constraint -pin_names [dict get $edges south] -region bottom:*
 set_io_pin_constraint -pin_names [dict get $edges west] -region [format "left:0-%.3f" $band]
-set_io_pin_constraint -pin_names [dict get $edges east] -region right:*
+set_io_pin_constraint -pin_names [dict get $edges tx_out] -region [format "right:0-%.3f" $band]
+set_io_pin_constraint -pin_names [dict get $edges east] -region [format "right:%.3f-%.3f" $band [expr {$band + 40.0}]]
 set centre [expr {$die_width / 2}]
 set_io_pin_constraint -pin_names core_clk -region [format "bottom:%.3f-%.3f" [expr {$centre - 1}] [expr {$centre + 1}]]

@@ -10,6 +10,7 @@ set geometry(row_height)         0.270
 set geometry(height_step)        2.160
 set geometry(side_margin)        14.256
 set geometry(north_margin)       4.86
+set geometry(north_margin_density) 25
 set geometry(channel)            7.776
 set geometry(slices)             8
 
@@ -17,22 +18,35 @@ set geometry(slices)             8
 set geometry(band_height)        45.36
 set geometry(halo)               2.0
 
-# Band regions: instance pattern, centre as a share of the die width, width,
-# and the instances of the unit that are left free. The completion merge's
-# holding registers take one slice each and are left to stand between their
-# slice and the merge, so that the 300 um from slice 0 or 7 to the centre is
-# split over two register stages.
+# Band regions: instance patterns, centre as a share of the die width,
+# width, and the instances of the unit that are left free. Each group's
+# control relay stands between its group and the register block, so that
+# neither hop of the control port is over about 340 um.
 set geometry(regions) {
-  {u_group_merge0*     0.25   70.0  {}}
-  {u_group_merge1*     0.75   70.0  {}}
-  {u_cpl_merge*        0.50   50.0  {u_cpl_merge.held_*}}
-  {u_page_dist0*       0.12   40.0  {}}
-  {u_page_dist1*       0.88   40.0  {}}
-  {u_csr*              0.955  40.0  {}}
+  {{u_page_dist0*}                                        0.13   24.0  {}}
+  {{u_group_merge0* u_group0_reset_sync*}                 0.25  140.0  {}}
+  {{u_ctl_relay0*}                                        0.44   20.0  {}}
+  {{u_cpl_merge* u_cpl_reset_sync* u_core_reset_sync*}    0.50   50.0  {}}
+  {{u_ctl_relay1*}                                        0.58   20.0  {}}
+  {{u_group_merge1* u_group1_reset_sync*}                 0.75  140.0  {}}
+  {{u_page_dist1*}                                        0.87   24.0  {}}
+  {{u_csr* u_reg_reset_sync*}                             0.955  40.0  {}}
 }
 
-# Transmit stages, at a third and two thirds of the width
+# Transmit stages, at about a third and two thirds of the width, between
+# the group merges and the relays
 set geometry(tx_stages) {
-  {u_tx_pipe.stage_a*  0.333  24.0  {}}
-  {u_tx_pipe.stage_b*  0.667  24.0  {}}
+  {{u_tx_pipe.stage_a*}                                   0.36   16.0  {}}
+  {{u_tx_pipe.stage_b*}                                   0.64   16.0  {}}
 }
+
+# Each slice's link (reset copy, completion stage and page count) stands
+# in a strip along the top of the band, right under its slice. The units'
+# regions keep below the strip.
+set geometry(link_depth)         6.0
+set geometry(link_pattern)       u_link
+
+# Levels of logic in front of a unit's registers that join its region,
+# through nets of at most this many pins
+set geometry(fanin_depth)        8
+set geometry(fanin_loads)        16

@@ -11,7 +11,7 @@ module rxc_cpl_merge (
   // Slices
   input  logic [7:0]        slice_cpl_valid,
   output logic [7:0]        slice_cpl_ready,
-  input  logic [7:0][127:0] slice_cpl_data,
+  input  logic [7:0][124:0] slice_cpl_data,
 
   // Completion link
   output logic              cpl_valid,
@@ -25,11 +25,11 @@ module rxc_cpl_merge (
   // Input registers
   // --------------------------------------------------------------------------
 
-  // Each slice's completion is registered beside the merge first, so the
-  // long wires from the slices end in a register and the arbiter works on
-  // local state only. The register loads whenever it is empty and its ready
-  // is that state alone, which takes at most one completion every two
-  // cycles from a slice. Bits 80 to 78 are left out and filled in later.
+  // Each slice's completion arrives from the stage beside its slice and is
+  // registered here again, so the arbiter works on local state only. The
+  // register loads whenever it is empty and its ready is that state alone,
+  // which takes at most one completion every two cycles from a slice. The
+  // slice field (bits 80 to 78) does not travel and is filled in later.
   // held_ready and held_empty are copies of ~held_valid for the slice's
   // ready and the register's clock gate, so the arbiter's inputs and the
   // ready carry light loads.
@@ -45,16 +45,6 @@ module rxc_cpl_merge (
     end
   end
 
-  // The slice field is zero from every slice
-  logic unused_slice_field;
-
-  always_comb begin
-    unused_slice_field = 1'b0;
-    for (int k = 0; k < SLICES; k++) begin
-      unused_slice_field = unused_slice_field ^ (^slice_cpl_data[k][80:78]);
-    end
-  end
-
   for (genvar k = 0; k < SLICES; k++) begin : gen_held
 
     logic held_clk;
@@ -67,7 +57,7 @@ module rxc_cpl_merge (
     );
 
     always_ff @(posedge held_clk) begin
-      held_data[k] <= {slice_cpl_data[k][127:81], slice_cpl_data[k][77:0]};
+      held_data[k] <= slice_cpl_data[k];
     end
 
     always_ff @(posedge clk) begin

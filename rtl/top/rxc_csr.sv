@@ -32,8 +32,8 @@ module rxc_csr (
   output logic             ctl_write,
   output logic [3:0]       ctl_addr,
   output logic [31:0]      ctl_wdata,
-  input  logic [7:0]       ctl_ack,
-  input  logic [7:0][31:0] ctl_rdata
+  input  logic [1:0]       ctl_ack,
+  input  logic [1:0][31:0] ctl_rdata
 );
 
   logic        core_alive;

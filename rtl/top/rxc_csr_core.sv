@@ -30,8 +30,8 @@ module rxc_csr_core (
   output logic             ctl_write,
   output logic [3:0]       ctl_addr,
   output logic [31:0]      ctl_wdata,
-  input  logic [7:0]       ctl_ack,
-  input  logic [7:0][31:0] ctl_rdata
+  input  logic [1:0]       ctl_ack,
+  input  logic [1:0][31:0] ctl_rdata
 );
 
   // --------------------------------------------------------------------------
@@ -53,7 +53,8 @@ module rxc_csr_core (
   // reset, so a toggle left over from before a register reset is never
   // served.
   assign accept     = reg_alive & ~slice_busy & ~slice_start & ~core_access & ~core_written & (req_toggle_sync != req_seen);
-  assign slice_done = slice_busy & (|(ctl_req & ctl_ack));
+  // Each group's relay answers only its own slices' requests
+  assign slice_done = slice_busy & (|ctl_ack);
 
   // A core register is written one cycle after the request is taken, and
   // the broadcast stages beside the groups copy it in the next. The
@@ -202,10 +203,11 @@ module rxc_csr_core (
     end
   end
 
-  // The read data of the slices comes from across the block, so it is
-  // registered on every cycle and used one cycle after the acknowledge.
+  // The read data of the slices comes from the relay of each group across
+  // the block, so it is registered on every cycle and used one cycle after
+  // the acknowledge.
   always_ff @(posedge clk) begin
-    slice_rdata <= ctl_rdata[slice_number];
+    slice_rdata <= ctl_rdata[slice_number[2]];
   end
 
   // --------------------------------------------------------------------------

@@ -136,6 +136,23 @@ module rxc_group_merge #(
     end
   end
 
+  // Each bank of 64 bits has its own copy of the grants, so that no
+  // flip-flop drives more than 64 selects. The keep stops synthesis from
+  // merging the copies back into one register.
+  (* keep *) logic [1:0][GATES-1:0][SLICES-1:0] grant_copy;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      for (int g = 0; g < GATES; g++) begin
+        if (!rst_n) begin
+          grant_copy[m][g] <= '0;
+        end else begin
+          grant_copy[m][g] <= grant_next[m];
+        end
+      end
+    end
+  end
+
   assign slice_wr_ready  = ready_q;
   assign slice_wr_master = grant[1];
 
@@ -161,16 +178,26 @@ module rxc_group_merge #(
   logic [1:0][WRITE_BITS-1:0] skid_write;
   logic [1:0]                 aw_pending;
   logic [1:0]                 w_pending;
-  logic [1:0]                 skid_full;
+  (* keep *) logic [1:0][GATES-1:0] skid_full;
 
-  // One AND-OR level from the slices' write registers to each master. A
-  // grant is never made while the second entry is full, so the two terms
-  // never meet.
+  // One AND-OR level from the slices' write registers to each master, each
+  // bank selected by its own grant copy. A grant is never made while the
+  // second entry is full, so the two terms never meet.
+  logic [SLICES-1:0][WRITE_BITS-1:0] offered;
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      offered[k] = {k[1:0], slice_wr_addr[k], slice_wr_strb[k], slice_wr_data[k]};
+    end
+  end
+
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      selected[m] = '0;
-      for (int k = 0; k < SLICES; k++) begin
-        selected[m] = selected[m] | ({WRITE_BITS{grant[m][k]}} & {k[1:0], slice_wr_addr[k], slice_wr_strb[k], slice_wr_data[k]});
+      for (int b = 0; b < WRITE_BITS; b++) begin
+        selected[m][b] = 1'b0;
+        for (int k = 0; k < SLICES; k++) begin
+          selected[m][b] = selected[m][b] | (grant_copy[m][b / GATE_BITS][k] & offered[k][b]);
+        end
       end
       out_free[m] = (!aw_pending[m] || m_awready[m]) && (!w_pending[m] || m_wready[m]);
     end
@@ -181,16 +208,15 @@ module rxc_group_merge #(
     // Write on the ports, replaced once both channels are taken. The host's
     // ready arrives late in the cycle, so it enables clock gates, each over
     // 64 bits, instead of a multiplexer in front of every flip-flop.
-    logic [WRITE_BITS-1:0] out_next;
-
-    assign out_next = selected[m] | ({WRITE_BITS{skid_full[m]}} & skid_write[m]);
-
     for (genvar g = 0; g < GATES; g++) begin : gen_bank
       localparam int LOW  = g * GATE_BITS;
       localparam int HIGH = (LOW + GATE_BITS > WRITE_BITS) ? WRITE_BITS - 1 : LOW + GATE_BITS - 1;
 
       logic            bank_clk;
       logic [HIGH:LOW] bank;
+      logic [HIGH:LOW] out_next;
+
+      assign out_next = selected[m][HIGH:LOW] | ({(HIGH - LOW + 1){skid_full[m][g]}} & skid_write[m][HIGH:LOW]);
 
       rxc_clock_gate u_gate (
         .clk         (clk),
@@ -200,7 +226,7 @@ module rxc_group_merge #(
       );
 
       always_ff @(posedge bank_clk) begin
-        bank <= out_next[HIGH:LOW];
+        bank <= out_next;
       end
 
       assign out_write[m][HIGH:LOW] = bank;
@@ -230,7 +256,7 @@ module rxc_group_merge #(
 
       rxc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (~skid_full[m]),
+        .enable      (~skid_full[m][g]),
         .test_enable (test_mode),
         .gclk        (bank_clk)
       );
@@ -242,15 +268,15 @@ module rxc_group_merge #(
       assign skid_write[m][HIGH:LOW] = bank;
     end
 
-    // skid_full is a copy of skid_valid for the 636 bits and the gates, so
+    // skid_full holds a copy of skid_valid for each bank and its gate, so
     // the allocator reads a lightly loaded flip-flop
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         skid_valid[m] <= 1'b0;
-        skid_full[m]  <= 1'b0;
+        skid_full[m]  <= '0;
       end else begin
         skid_valid[m] <= ~out_free[m] & (skid_valid[m] | taken[m]);
-        skid_full[m]  <= ~out_free[m] & (skid_valid[m] | taken[m]);
+        skid_full[m]  <= {GATES{~out_free[m] & (skid_valid[m] | taken[m])}};
       end
     end
 

@@ -26,14 +26,15 @@ module rxc_page_dist (
   // Target slice
   // --------------------------------------------------------------------------
 
-  // The slices' counts come from across the group, so they are registered
-  // here first. A page is offered only while no other is on offer and none
-  // was taken in the cycle before, so the registered counts already show
-  // every page that a slice has taken whenever a target is chosen. This
-  // gives at most one page every three cycles.
+  // The slices' counts come from registers beside each slice and are
+  // registered here again, so each count is two cycles old. A page is
+  // offered only while no other is on offer and none was taken in the two
+  // cycles before, so the registered counts already show every page that a
+  // slice has taken whenever a target is chosen. This gives at most one
+  // page every four cycles.
   logic [SLICES-1:0]      offer_valid;
   logic [SLICES-1:0][3:0] count_q;
-  logic                   taken_q;
+  logic [1:0]             taken_q;
   logic [SLICES-1:0]      open;
   logic [SLICES-1:0]      target;
 
@@ -77,7 +78,7 @@ module rxc_page_dist (
 
   assign head_valid  = entry_valid[read_pointer];
   assign offer_taken = |(offer_valid & slice_page_ready);
-  assign move        = head_valid & ~(|offer_valid) & ~taken_q & (|open);
+  assign move        = head_valid & ~(|offer_valid) & ~(|taken_q) & (|open);
 
   // The page on offer stays at the head of the queue until a slice takes
   // it, and the address goes to the slices straight from that entry
@@ -93,9 +94,9 @@ module rxc_page_dist (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken_q <= 1'b0;
+      taken_q <= '0;
     end else begin
-      taken_q <= offer_taken;
+      taken_q <= {taken_q[0], offer_taken};
     end
   end
 
@@ -177,9 +178,9 @@ module rxc_page_dist (
   // counting the one that may be taken in this cycle. The link then stops
   // when all four slices hold eight pages, and no page waits here without
   // a place. The page on offer is still in the queue, and a page taken in
-  // the cycle before is in no registered count yet, so both count against
-  // the limit. A slice that opens a page shows it a cycle late, which only
-  // holds the link back.
+  // either of the two cycles before is in no registered count yet, so all
+  // of them count against the limit. A slice that opens a page shows it
+  // late, which only holds the link back.
   logic [5:0] count_sum;
   logic [5:0] counted;
   logic [5:0] limit;
@@ -196,7 +197,7 @@ module rxc_page_dist (
     counted <= count_sum;
   end
 
-  assign limit = 6'd31 - {4'd0, queue_count} - {5'd0, taken_q};
+  assign limit = 6'd31 - {4'd0, queue_count} - {5'd0, taken_q[0]} - {5'd0, taken_q[1]};
 
   // The link's valid arrives late, so it only chooses between the results
   // for a page taken and for none

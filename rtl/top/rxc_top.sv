@@ -102,21 +102,18 @@ module rxc_top (
   // reset net across the block has to settle within a cycle. Each port is
   // gated by the copy of the logic behind it. The stages are named like
   // synchronizers, so that synthesis keeps them and scan leaves them out.
-  for (genvar k = 0; k < 8; k++) begin : gen_slice_reset
-    rxc_reset_stage u_reset_sync (
-      .clk    (core_clk),
-      .arst_n (core_rst_sync_n),
-      .rst_n  (slice_rst_n[k])
-    );
-  end
+  // The slices' copies stand in their links.
+  rxc_reset_stage u_group0_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_sync_n),
+    .rst_n  (group_rst_n[0])
+  );
 
-  for (genvar g = 0; g < 2; g++) begin : gen_group_reset
-    rxc_reset_stage u_reset_sync (
-      .clk    (core_clk),
-      .arst_n (core_rst_sync_n),
-      .rst_n  (group_rst_n[g])
-    );
-  end
+  rxc_reset_stage u_group1_reset_sync (
+    .clk    (core_clk),
+    .arst_n (core_rst_sync_n),
+    .rst_n  (group_rst_n[1])
+  );
 
   rxc_reset_stage u_cpl_reset_sync (
     .clk    (core_clk),
@@ -162,20 +159,19 @@ module rxc_top (
   logic              ctl_write;
   logic [3:0]        ctl_addr;
   logic [31:0]       ctl_wdata;
-  logic [7:0]        ctl_ack;
-  logic [7:0][31:0]  ctl_rdata;
+  logic [1:0]        ctl_ack;
+  logic [1:0][31:0]  ctl_rdata;
+  logic [7:0]        slice_ctl_req;
+  logic [1:0]        group_ctl_write;
+  logic [1:0][3:0]   group_ctl_addr;
+  logic [1:0][31:0]  group_ctl_wdata;
+  logic [7:0]        slice_ctl_ack;
+  logic [7:0][31:0]  slice_ctl_rdata;
+  logic [7:0]        link_cpl_valid;
+  logic [7:0]        link_cpl_ready;
+  logic [7:0][124:0] link_cpl_data;
+  logic [7:0][3:0]   link_page_count;
   logic [8:0][19:0]  scan_chain;
-
-  // Control registers, copied once beside each group. The register block
-  // answers a write only after this copy has taken it.
-  for (genvar g = 0; g < 2; g++) begin : gen_group_control
-    always_ff @(posedge core_clk) begin
-      group_enable[g]       <= ctl_enable;
-      group_hdr_base[g]     <= ctl_hdr_base;
-      group_hdr_bits[g]     <= ctl_hdr_bits;
-      group_idle_timeout[g] <= ctl_idle_timeout;
-    end
-  end
 
   // Chains 0 to 19 run through the slices in order
   assign scan_chain[0] = scan_in[19:0];
@@ -208,12 +204,12 @@ module rxc_top (
     .ctl_hdr_base     (group_hdr_base[0]),
     .ctl_hdr_bits     (group_hdr_bits[0]),
     .ctl_idle_timeout (group_idle_timeout[0]),
-    .ctl_req          (ctl_req[0]),
-    .ctl_write        (ctl_write),
-    .ctl_addr         (ctl_addr),
-    .ctl_wdata        (ctl_wdata),
-    .ctl_ack          (ctl_ack[0]),
-    .ctl_rdata        (ctl_rdata[0]),
+    .ctl_req          (slice_ctl_req[0]),
+    .ctl_write        (group_ctl_write[0]),
+    .ctl_addr         (group_ctl_addr[0]),
+    .ctl_wdata        (group_ctl_wdata[0]),
+    .ctl_ack          (slice_ctl_ack[0]),
+    .ctl_rdata        (slice_ctl_rdata[0]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[0]),
@@ -248,12 +244,12 @@ module rxc_top (
     .ctl_hdr_base     (group_hdr_base[0]),
     .ctl_hdr_bits     (group_hdr_bits[0]),
     .ctl_idle_timeout (group_idle_timeout[0]),
-    .ctl_req          (ctl_req[1]),
-    .ctl_write        (ctl_write),
-    .ctl_addr         (ctl_addr),
-    .ctl_wdata        (ctl_wdata),
-    .ctl_ack          (ctl_ack[1]),
-    .ctl_rdata        (ctl_rdata[1]),
+    .ctl_req          (slice_ctl_req[1]),
+    .ctl_write        (group_ctl_write[0]),
+    .ctl_addr         (group_ctl_addr[0]),
+    .ctl_wdata        (group_ctl_wdata[0]),
+    .ctl_ack          (slice_ctl_ack[1]),
+    .ctl_rdata        (slice_ctl_rdata[1]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[1]),
@@ -288,12 +284,12 @@ module rxc_top (
     .ctl_hdr_base     (group_hdr_base[0]),
     .ctl_hdr_bits     (group_hdr_bits[0]),
     .ctl_idle_timeout (group_idle_timeout[0]),
-    .ctl_req          (ctl_req[2]),
-    .ctl_write        (ctl_write),
-    .ctl_addr         (ctl_addr),
-    .ctl_wdata        (ctl_wdata),
-    .ctl_ack          (ctl_ack[2]),
-    .ctl_rdata        (ctl_rdata[2]),
+    .ctl_req          (slice_ctl_req[2]),
+    .ctl_write        (group_ctl_write[0]),
+    .ctl_addr         (group_ctl_addr[0]),
+    .ctl_wdata        (group_ctl_wdata[0]),
+    .ctl_ack          (slice_ctl_ack[2]),
+    .ctl_rdata        (slice_ctl_rdata[2]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[2]),
@@ -328,12 +324,12 @@ module rxc_top (
     .ctl_hdr_base     (group_hdr_base[0]),
     .ctl_hdr_bits     (group_hdr_bits[0]),
     .ctl_idle_timeout (group_idle_timeout[0]),
-    .ctl_req          (ctl_req[3]),
-    .ctl_write        (ctl_write),
-    .ctl_addr         (ctl_addr),
-    .ctl_wdata        (ctl_wdata),
-    .ctl_ack          (ctl_ack[3]),
-    .ctl_rdata        (ctl_rdata[3]),
+    .ctl_req          (slice_ctl_req[3]),
+    .ctl_write        (group_ctl_write[0]),
+    .ctl_addr         (group_ctl_addr[0]),
+    .ctl_wdata        (group_ctl_wdata[0]),
+    .ctl_ack          (slice_ctl_ack[3]),
+    .ctl_rdata        (slice_ctl_rdata[3]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[3]),
@@ -368,12 +364,12 @@ module rxc_top (
     .ctl_hdr_base     (group_hdr_base[1]),
     .ctl_hdr_bits     (group_hdr_bits[1]),
     .ctl_idle_timeout (group_idle_timeout[1]),
-    .ctl_req          (ctl_req[4]),
-    .ctl_write        (ctl_write),
-    .ctl_addr         (ctl_addr),
-    .ctl_wdata        (ctl_wdata),
-    .ctl_ack          (ctl_ack[4]),
-    .ctl_rdata        (ctl_rdata[4]),
+    .ctl_req          (slice_ctl_req[4]),
+    .ctl_write        (group_ctl_write[1]),
+    .ctl_addr         (group_ctl_addr[1]),
+    .ctl_wdata        (group_ctl_wdata[1]),
+    .ctl_ack          (slice_ctl_ack[4]),
+    .ctl_rdata        (slice_ctl_rdata[4]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[4]),
@@ -408,12 +404,12 @@ module rxc_top (
     .ctl_hdr_base     (group_hdr_base[1]),
     .ctl_hdr_bits     (group_hdr_bits[1]),
     .ctl_idle_timeout (group_idle_timeout[1]),
-    .ctl_req          (ctl_req[5]),
-    .ctl_write        (ctl_write),
-    .ctl_addr         (ctl_addr),
-    .ctl_wdata        (ctl_wdata),
-    .ctl_ack          (ctl_ack[5]),
-    .ctl_rdata        (ctl_rdata[5]),
+    .ctl_req          (slice_ctl_req[5]),
+    .ctl_write        (group_ctl_write[1]),
+    .ctl_addr         (group_ctl_addr[1]),
+    .ctl_wdata        (group_ctl_wdata[1]),
+    .ctl_ack          (slice_ctl_ack[5]),
+    .ctl_rdata        (slice_ctl_rdata[5]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[5]),
@@ -448,12 +444,12 @@ module rxc_top (
     .ctl_hdr_base     (group_hdr_base[1]),
     .ctl_hdr_bits     (group_hdr_bits[1]),
     .ctl_idle_timeout (group_idle_timeout[1]),
-    .ctl_req          (ctl_req[6]),
-    .ctl_write        (ctl_write),
-    .ctl_addr         (ctl_addr),
-    .ctl_wdata        (ctl_wdata),
-    .ctl_ack          (ctl_ack[6]),
-    .ctl_rdata        (ctl_rdata[6]),
+    .ctl_req          (slice_ctl_req[6]),
+    .ctl_write        (group_ctl_write[1]),
+    .ctl_addr         (group_ctl_addr[1]),
+    .ctl_wdata        (group_ctl_wdata[1]),
+    .ctl_ack          (slice_ctl_ack[6]),
+    .ctl_rdata        (slice_ctl_rdata[6]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[6]),
@@ -488,12 +484,12 @@ module rxc_top (
     .ctl_hdr_base     (group_hdr_base[1]),
     .ctl_hdr_bits     (group_hdr_bits[1]),
     .ctl_idle_timeout (group_idle_timeout[1]),
-    .ctl_req          (ctl_req[7]),
-    .ctl_write        (ctl_write),
-    .ctl_addr         (ctl_addr),
-    .ctl_wdata        (ctl_wdata),
-    .ctl_ack          (ctl_ack[7]),
-    .ctl_rdata        (ctl_rdata[7]),
+    .ctl_req          (slice_ctl_req[7]),
+    .ctl_write        (group_ctl_write[1]),
+    .ctl_addr         (group_ctl_addr[1]),
+    .ctl_wdata        (group_ctl_wdata[1]),
+    .ctl_ack          (slice_ctl_ack[7]),
+    .ctl_rdata        (slice_ctl_rdata[7]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .scan_in          (scan_chain[7]),
@@ -508,15 +504,174 @@ module rxc_top (
   assign scan_out[30:20] = 11'd0;
   assign unused_scan_in  = ^scan_in[30:20];
 
-  // Streams are not taken while the core domain is in reset
-  assign rx0_tready = slice_in_tready[0] & slice_rst_n[0];
-  assign rx1_tready = slice_in_tready[1] & slice_rst_n[1];
-  assign rx2_tready = slice_in_tready[2] & slice_rst_n[2];
-  assign rx3_tready = slice_in_tready[3] & slice_rst_n[3];
-  assign rx4_tready = slice_in_tready[4] & slice_rst_n[4];
-  assign rx5_tready = slice_in_tready[5] & slice_rst_n[5];
-  assign rx6_tready = slice_in_tready[6] & slice_rst_n[6];
-  assign rx7_tready = slice_in_tready[7] & slice_rst_n[7];
+  // --------------------------------------------------------------------------
+  // Links beside the slices
+  // --------------------------------------------------------------------------
+
+  // Each link holds the slice's reset copy, gates its stream's ready with
+  // it, and registers the completions and the page count on their way to
+  // the shared units in the band.
+  logic [7:0]        rx_tready;
+  logic [7:0][124:0] slice_cpl_record;
+
+  for (genvar k = 0; k < 8; k++) begin : gen_cpl_record
+    assign slice_cpl_record[k] = {slice_cpl_data[k][127:81], slice_cpl_data[k][77:0]};
+  end
+
+  // The slice field is zero from every slice and is filled in by the merge
+  logic unused_slice_field;
+
+  always_comb begin
+    unused_slice_field = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      unused_slice_field = unused_slice_field ^ (^slice_cpl_data[k][80:78]);
+    end
+  end
+
+  rxc_slice_link u_link0 (
+    .clk              (core_clk),
+    .core_rst_n       (core_rst_sync_n),
+    .test_mode        (test_mode),
+    .slice_rst_n      (slice_rst_n[0]),
+    .slice_in_tready  (slice_in_tready[0]),
+    .in_tready        (rx_tready[0]),
+    .slice_cpl_valid  (slice_cpl_valid[0]),
+    .slice_cpl_ready  (slice_cpl_ready[0]),
+    .slice_cpl_data   (slice_cpl_record[0]),
+    .slice_page_count (slice_page_count[0]),
+    .cpl_valid        (link_cpl_valid[0]),
+    .cpl_ready        (link_cpl_ready[0]),
+    .cpl_data         (link_cpl_data[0]),
+    .page_count       (link_page_count[0])
+  );
+
+  rxc_slice_link u_link1 (
+    .clk              (core_clk),
+    .core_rst_n       (core_rst_sync_n),
+    .test_mode        (test_mode),
+    .slice_rst_n      (slice_rst_n[1]),
+    .slice_in_tready  (slice_in_tready[1]),
+    .in_tready        (rx_tready[1]),
+    .slice_cpl_valid  (slice_cpl_valid[1]),
+    .slice_cpl_ready  (slice_cpl_ready[1]),
+    .slice_cpl_data   (slice_cpl_record[1]),
+    .slice_page_count (slice_page_count[1]),
+    .cpl_valid        (link_cpl_valid[1]),
+    .cpl_ready        (link_cpl_ready[1]),
+    .cpl_data         (link_cpl_data[1]),
+    .page_count       (link_page_count[1])
+  );
+
+  rxc_slice_link u_link2 (
+    .clk              (core_clk),
+    .core_rst_n       (core_rst_sync_n),
+    .test_mode        (test_mode),
+    .slice_rst_n      (slice_rst_n[2]),
+    .slice_in_tready  (slice_in_tready[2]),
+    .in_tready        (rx_tready[2]),
+    .slice_cpl_valid  (slice_cpl_valid[2]),
+    .slice_cpl_ready  (slice_cpl_ready[2]),
+    .slice_cpl_data   (slice_cpl_record[2]),
+    .slice_page_count (slice_page_count[2]),
+    .cpl_valid        (link_cpl_valid[2]),
+    .cpl_ready        (link_cpl_ready[2]),
+    .cpl_data         (link_cpl_data[2]),
+    .page_count       (link_page_count[2])
+  );
+
+  rxc_slice_link u_link3 (
+    .clk              (core_clk),
+    .core_rst_n       (core_rst_sync_n),
+    .test_mode        (test_mode),
+    .slice_rst_n      (slice_rst_n[3]),
+    .slice_in_tready  (slice_in_tready[3]),
+    .in_tready        (rx_tready[3]),
+    .slice_cpl_valid  (slice_cpl_valid[3]),
+    .slice_cpl_ready  (slice_cpl_ready[3]),
+    .slice_cpl_data   (slice_cpl_record[3]),
+    .slice_page_count (slice_page_count[3]),
+    .cpl_valid        (link_cpl_valid[3]),
+    .cpl_ready        (link_cpl_ready[3]),
+    .cpl_data         (link_cpl_data[3]),
+    .page_count       (link_page_count[3])
+  );
+
+  rxc_slice_link u_link4 (
+    .clk              (core_clk),
+    .core_rst_n       (core_rst_sync_n),
+    .test_mode        (test_mode),
+    .slice_rst_n      (slice_rst_n[4]),
+    .slice_in_tready  (slice_in_tready[4]),
+    .in_tready        (rx_tready[4]),
+    .slice_cpl_valid  (slice_cpl_valid[4]),
+    .slice_cpl_ready  (slice_cpl_ready[4]),
+    .slice_cpl_data   (slice_cpl_record[4]),
+    .slice_page_count (slice_page_count[4]),
+    .cpl_valid        (link_cpl_valid[4]),
+    .cpl_ready        (link_cpl_ready[4]),
+    .cpl_data         (link_cpl_data[4]),
+    .page_count       (link_page_count[4])
+  );
+
+  rxc_slice_link u_link5 (
+    .clk              (core_clk),
+    .core_rst_n       (core_rst_sync_n),
+    .test_mode        (test_mode),
+    .slice_rst_n      (slice_rst_n[5]),
+    .slice_in_tready  (slice_in_tready[5]),
+    .in_tready        (rx_tready[5]),
+    .slice_cpl_valid  (slice_cpl_valid[5]),
+    .slice_cpl_ready  (slice_cpl_ready[5]),
+    .slice_cpl_data   (slice_cpl_record[5]),
+    .slice_page_count (slice_page_count[5]),
+    .cpl_valid        (link_cpl_valid[5]),
+    .cpl_ready        (link_cpl_ready[5]),
+    .cpl_data         (link_cpl_data[5]),
+    .page_count       (link_page_count[5])
+  );
+
+  rxc_slice_link u_link6 (
+    .clk              (core_clk),
+    .core_rst_n       (core_rst_sync_n),
+    .test_mode        (test_mode),
+    .slice_rst_n      (slice_rst_n[6]),
+    .slice_in_tready  (slice_in_tready[6]),
+    .in_tready        (rx_tready[6]),
+    .slice_cpl_valid  (slice_cpl_valid[6]),
+    .slice_cpl_ready  (slice_cpl_ready[6]),
+    .slice_cpl_data   (slice_cpl_record[6]),
+    .slice_page_count (slice_page_count[6]),
+    .cpl_valid        (link_cpl_valid[6]),
+    .cpl_ready        (link_cpl_ready[6]),
+    .cpl_data         (link_cpl_data[6]),
+    .page_count       (link_page_count[6])
+  );
+
+  rxc_slice_link u_link7 (
+    .clk              (core_clk),
+    .core_rst_n       (core_rst_sync_n),
+    .test_mode        (test_mode),
+    .slice_rst_n      (slice_rst_n[7]),
+    .slice_in_tready  (slice_in_tready[7]),
+    .in_tready        (rx_tready[7]),
+    .slice_cpl_valid  (slice_cpl_valid[7]),
+    .slice_cpl_ready  (slice_cpl_ready[7]),
+    .slice_cpl_data   (slice_cpl_record[7]),
+    .slice_page_count (slice_page_count[7]),
+    .cpl_valid        (link_cpl_valid[7]),
+    .cpl_ready        (link_cpl_ready[7]),
+    .cpl_data         (link_cpl_data[7]),
+    .page_count       (link_page_count[7])
+  );
+
+  assign rx0_tready = rx_tready[0];
+  assign rx1_tready = rx_tready[1];
+  assign rx2_tready = rx_tready[2];
+  assign rx3_tready = rx_tready[3];
+  assign rx4_tready = rx_tready[4];
+  assign rx5_tready = rx_tready[5];
+  assign rx6_tready = rx_tready[6];
+  assign rx7_tready = rx_tready[7];
 
   // --------------------------------------------------------------------------
   // Host write masters
@@ -696,9 +851,9 @@ module rxc_top (
     .clk             (core_clk),
     .rst_n           (cpl_rst_n),
     .test_mode       (test_mode),
-    .slice_cpl_valid (slice_cpl_valid),
-    .slice_cpl_ready (slice_cpl_ready),
-    .slice_cpl_data  (slice_cpl_data),
+    .slice_cpl_valid (link_cpl_valid),
+    .slice_cpl_ready (link_cpl_ready),
+    .slice_cpl_data  (link_cpl_data),
     .cpl_valid       (cpl_valid),
     .cpl_ready       (cpl_ready),
     .cpl_data        (cpl_data)
@@ -718,7 +873,7 @@ module rxc_top (
     .slice_page_valid (slice_page_valid[3:0]),
     .slice_page_ready (slice_page_ready[3:0]),
     .slice_page_addr  (group_page_addr[0]),
-    .slice_page_count (slice_page_count[3:0])
+    .slice_page_count (link_page_count[3:0])
   );
 
   rxc_page_dist u_page_dist1 (
@@ -731,7 +886,7 @@ module rxc_top (
     .slice_page_valid (slice_page_valid[7:4]),
     .slice_page_ready (slice_page_ready[7:4]),
     .slice_page_addr  (group_page_addr[1]),
-    .slice_page_count (slice_page_count[7:4])
+    .slice_page_count (link_page_count[7:4])
   );
 
   // --------------------------------------------------------------------------
@@ -763,6 +918,63 @@ module rxc_top (
     .ctl_wdata        (ctl_wdata),
     .ctl_ack          (ctl_ack),
     .ctl_rdata        (ctl_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Control relays
+  // --------------------------------------------------------------------------
+
+  // The register block stands at the east end, up to 640 um from slice 0,
+  // so its control port reaches each group through a relay that stands
+  // between the two.
+  rxc_ctl_relay u_ctl_relay0 (
+    .clk                (core_clk),
+    .rst_n              (group_rst_n[0]),
+    .ctl_enable         (ctl_enable),
+    .ctl_hdr_base       (ctl_hdr_base),
+    .ctl_hdr_bits       (ctl_hdr_bits),
+    .ctl_idle_timeout   (ctl_idle_timeout),
+    .ctl_req            (ctl_req[3:0]),
+    .ctl_write          (ctl_write),
+    .ctl_addr           (ctl_addr),
+    .ctl_wdata          (ctl_wdata),
+    .ctl_ack            (ctl_ack[0]),
+    .ctl_rdata          (ctl_rdata[0]),
+    .slice_enable       (group_enable[0]),
+    .slice_hdr_base     (group_hdr_base[0]),
+    .slice_hdr_bits     (group_hdr_bits[0]),
+    .slice_idle_timeout (group_idle_timeout[0]),
+    .slice_req          (slice_ctl_req[3:0]),
+    .slice_write        (group_ctl_write[0]),
+    .slice_addr         (group_ctl_addr[0]),
+    .slice_wdata        (group_ctl_wdata[0]),
+    .slice_ack          (slice_ctl_ack[3:0]),
+    .slice_rdata        (slice_ctl_rdata[3:0])
+  );
+
+  rxc_ctl_relay u_ctl_relay1 (
+    .clk                (core_clk),
+    .rst_n              (group_rst_n[1]),
+    .ctl_enable         (ctl_enable),
+    .ctl_hdr_base       (ctl_hdr_base),
+    .ctl_hdr_bits       (ctl_hdr_bits),
+    .ctl_idle_timeout   (ctl_idle_timeout),
+    .ctl_req            (ctl_req[7:4]),
+    .ctl_write          (ctl_write),
+    .ctl_addr           (ctl_addr),
+    .ctl_wdata          (ctl_wdata),
+    .ctl_ack            (ctl_ack[1]),
+    .ctl_rdata          (ctl_rdata[1]),
+    .slice_enable       (group_enable[1]),
+    .slice_hdr_base     (group_hdr_base[1]),
+    .slice_hdr_bits     (group_hdr_bits[1]),
+    .slice_idle_timeout (group_idle_timeout[1]),
+    .slice_req          (slice_ctl_req[7:4]),
+    .slice_write        (group_ctl_write[1]),
+    .slice_addr         (group_ctl_addr[1]),
+    .slice_wdata        (group_ctl_wdata[1]),
+    .slice_ack          (slice_ctl_ack[7:4]),
+    .slice_rdata        (slice_ctl_rdata[7:4])
   );
 
   // --------------------------------------------------------------------------

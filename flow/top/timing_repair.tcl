@@ -1,0 +1,11 @@
+# ============================================================================
+# timing_repair.tcl
+# Setup repair of the top after placement buffering
+# ============================================================================
+
+# The long buses of the band leave the placement with chains of small
+# buffers from the design repair. A setup repair right after it sizes and
+# rebuilds them before detailed placement, so that the placed timing shows
+# the buses rather than the buffering.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
