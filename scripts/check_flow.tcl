@@ -15,6 +15,13 @@ set sdc     $::env(RESULTS_DIR)/$::env(CHECK_SDC)
 
 load_design [file tail $odb] [file tail $sdc]
 
+# Wires are estimated from the placement until the stage has routes
+if {$stage eq "route"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
 set block [ord::get_db_block]
 set failures 0
 
