@@ -17,3 +17,6 @@ SIGNOFF      ?= signoff
 
 # Synthesis rules
 include tools/synth.mk
+
+# Equivalence rules
+include tools/eqcheck.mk
