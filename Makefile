@@ -42,8 +42,9 @@ early-top:
 CI_STEPS = model-test check-xprop check-xprop-bad \
            signoff-function-slice signoff-function-top \
            slice-place check-flow-slice early-slice check-xprop-netlist \
-           check-scan-slice check-scan-slice-bad \
+           check-scan-slice check-scan-slice-bad eq-slice-synth eq-slice \
            top-place check-flow-top early-top check-scan-top check-scan-top-bad \
+           eq-top-synth eq-top \
            check-floorplan check-floorplan-bad check-vt check-vt-bad
 
 test:
