@@ -48,43 +48,44 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeregfile_128x64 *
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Parser stream, straight from the top's north pins
+# Parser stream, straight from the top's north pins. The top gates tready
+# with the slice's reset copy on its way out.
 set_input_delay  {*}$outside -min 0 [get_ports {in_tdata* in_tkeep* in_tuser* in_tlast in_tvalid}]
 set_input_delay  {*}$outside -max [expr {0.50 * $::core_period}] [get_ports {in_tdata* in_tkeep* in_tuser* in_tlast in_tvalid}]
 set_output_delay {*}$outside -min 0 [get_ports in_tready]
-set_output_delay {*}$outside -max [expr {0.50 * $::core_period}] [get_ports in_tready]
+set_output_delay {*}$outside -max [expr {0.55 * $::core_period}] [get_ports in_tready]
 
-# Host writes, to the group merge's allocator and write register
+# Host writes, to and from the group merge under the middle of its group
 set_output_delay {*}$outside -min 0 [get_ports wr_valid]
 set_output_delay {*}$outside -max [expr {0.55 * $::core_period}] [get_ports wr_valid]
 set_output_delay {*}$outside -min 0 [get_ports {wr_addr* wr_data* wr_strb*}]
-set_output_delay {*}$outside -max [expr {0.35 * $::core_period}] [get_ports {wr_addr* wr_data* wr_strb*}]
+set_output_delay {*}$outside -max [expr {0.45 * $::core_period}] [get_ports {wr_addr* wr_data* wr_strb*}]
 set_input_delay  {*}$outside -min 0 [get_ports {wr_ready wr_master}]
 set_input_delay  {*}$outside -max [expr {0.45 * $::core_period}] [get_ports {wr_ready wr_master}]
 set_input_delay  {*}$outside -min 0 [get_ports {wr_ack* wr_err*}]
-set_input_delay  {*}$outside -max [expr {0.35 * $::core_period}] [get_ports {wr_ack* wr_err*}]
+set_input_delay  {*}$outside -max [expr {0.45 * $::core_period}] [get_ports {wr_ack* wr_err*}]
 
-# Completions, to the completion merge at the centre of the band
-set_output_delay {*}$outside -min 0 [get_ports {cpl_valid cpl_data*}]
-set_output_delay {*}$outside -max [expr {0.45 * $::core_period}] [get_ports {cpl_valid cpl_data*}]
+# Completions and page count, to and from the link registers beside the slice
+set_output_delay {*}$outside -min 0 [get_ports {cpl_valid cpl_data* page_count*}]
+set_output_delay {*}$outside -max [expr {0.25 * $::core_period}] [get_ports {cpl_valid cpl_data* page_count*}]
 set_input_delay  {*}$outside -min 0 [get_ports cpl_ready]
-set_input_delay  {*}$outside -max [expr {0.60 * $::core_period}] [get_ports cpl_ready]
+set_input_delay  {*}$outside -max [expr {0.35 * $::core_period}] [get_ports cpl_ready]
 
 # Free pages, from the group's page distributor
-set_input_delay  {*}$outside -min 0 [get_ports {page_valid page_addr*}]
-set_input_delay  {*}$outside -max [expr {0.45 * $::core_period}] [get_ports {page_valid page_addr*}]
+set_input_delay  {*}$outside -min 0 [get_ports page_valid]
+set_input_delay  {*}$outside -max [expr {0.50 * $::core_period}] [get_ports page_valid]
+set_input_delay  {*}$outside -min 0 [get_ports page_addr*]
+set_input_delay  {*}$outside -max [expr {0.60 * $::core_period}] [get_ports page_addr*]
 set_output_delay {*}$outside -min 0 [get_ports page_ready]
 set_output_delay {*}$outside -max [expr {0.55 * $::core_period}] [get_ports page_ready]
-set_output_delay {*}$outside -min 0 [get_ports page_count*]
-set_output_delay {*}$outside -max [expr {0.75 * $::core_period}] [get_ports page_count*]
 
-# Control port, from the register block at the east end
+# Control port, to and from the group's control relay
 set_input_delay  {*}$outside -min 0 [get_ports {ctl_enable ctl_hdr_base* ctl_hdr_bits* ctl_idle_timeout* ctl_req ctl_write ctl_addr* ctl_wdata*}]
-set_input_delay  {*}$outside -max [expr {0.65 * $::core_period}] [get_ports {ctl_enable ctl_hdr_base* ctl_hdr_bits* ctl_idle_timeout* ctl_req ctl_write ctl_addr* ctl_wdata*}]
+set_input_delay  {*}$outside -max [expr {0.55 * $::core_period}] [get_ports {ctl_enable ctl_hdr_base* ctl_hdr_bits* ctl_idle_timeout* ctl_req ctl_write ctl_addr* ctl_wdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {ctl_ack ctl_rdata*}]
-set_output_delay {*}$outside -max [expr {0.75 * $::core_period}] [get_ports {ctl_ack ctl_rdata*}]
+set_output_delay {*}$outside -max [expr {0.55 * $::core_period}] [get_ports {ctl_ack ctl_rdata*}]
 
-# Reset, from the top's copy beside the slice
+# Reset, from the copy in the link beside the slice
 set_input_delay  {*}$outside -min 0 [get_ports core_rst_n]
 set_input_delay  {*}$outside -max [expr {0.30 * $::core_period}] [get_ports core_rst_n]
 

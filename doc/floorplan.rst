@@ -209,7 +209,7 @@ clock arrival, and setup and hold are repaired with 20 ps of hold margin.
 The macros' clock pins are taken off the clock net before the tree is
 built, and each macro is then clocked from the leaf net of its nearest
 flip-flop through a BUFx4 of its own, because each pin loads 25 fF. The
-tree is estimated on M5 and built with at most 30 ps of skew.
+tree is estimated on M5 and built under a skew limit of 30 ps.
 
 3 Top
 =====
@@ -443,20 +443,25 @@ abstract.
 Figure                     Slice               Top
 =========================  ==================  ==================
 Outline                    79.92 x 308.88 um   725.76 x 365.04 um
-Utilization, placed        59.2%               --
-Utilization, planned       62.3%               --
-Standard cells             70,381              49,552
-SLVT share of cells        3.9%                20.4%
-Worst setup slack          +34.2 ps            -31.5 ps
+Utilization, placed        59.4%               --
+Utilization, planned       62.5%               --
+Standard cells             70,614              49,552
+SLVT share of cells        6.6%                20.4%
+Worst setup slack          +32.8 ps            -31.5 ps
 Total negative slack       0                   -1.0 ns
 Longest scan chain         864                 967
 =========================  ==================  ==================
 
-The slice's figures are those of the pipelined netlist (60,431 cells, 17,280
+The slice's figures are those of the pipelined netlist (60,148 cells, 17,280
 flip-flops) with the port budgets of the Senigallia-RXC Timing Budgets,
-section 4, after the setup repair of section 2.8. Its worst paths run from
-the egress's write register to a scan output and through the header
-packer's read pointer, and all meet. The top's figures are those of its netlist with the band's
+section 4, after the setup repair of section 2.8, which takes the worst
+slack from -49.3 ps to +32.8 ps. Its worst paths run through the
+completion release's error flags and from ``wr_ready`` into the egress's
+output stage. After the clock tree and its repair the slice holds 75,310
+cells (61.9% of the free area, 4.9% SLVT), with a worst setup slack of
++2.2 ps at the slow corner and a worst hold slack of +19.6 ps at the fast
+corner. The tree has 446 buffers, and hold repair adds 4,120 buffers, most
+of them on the macros' inputs. The top's figures are those of its netlist with the band's
 register stages (section 3.2), placed against the slice's abstract, with the
 wire estimate of M6 and M7. With the platform's estimate of the lower layers
 the same layout reads -282.6 ps and -42.1 ns. The top's worst paths run from

@@ -45,7 +45,8 @@ north, and the band of 45.36 um under them. Slice k spans 14.256 + 87.696k
 to 94.176 + 87.696k um, and its south pins may lie anywhere along that
 edge. The table gives the longest wire from a slice's pins to each unit
 that it meets, as the horizontal distance from the far end of the farthest
-slice of the group plus 25 um down into the band.
+slice of the group to the far edge of the unit's region, plus 25 um down
+into the band.
 
 =======================================  =========================  ============
 Unit                                     Position                   Longest wire
@@ -53,17 +54,21 @@ Unit                                     Position                   Longest wire
 Top pins of the parser streams           above each slice           10 um
 Link of each slice (reset copy,          under its own slice        50 um
 completion stage, page count)
-Group merge                              0.25 and 0.75 of the       200 um
-                                         width
-Page distributor                         0.12 and 0.88 of the       300 um
-                                         width
-Control relay                            between the register       370 um
-                                         block and its group
+Group merge                              0.25 and 0.75 of the       270 um
+                                         width, 140 um wide
+Page distributor                         0.13 and 0.87 of the       300 um
+                                         width, 24 um wide
+Control relay                            0.44 and 0.58 of the       340 um
+                                         width, 20 um wide
 =======================================  =========================  ============
 
-The control relay may stand anywhere from the middle of its group to the
-group's end nearer the register block. The figure is taken at that end,
-343 um from the west end of slice 0 for group 0, and alike for group 1.
+The group merge's region is wide enough for a bank register to stand
+above either end of the group, so its figure is taken from slice 0's west
+end to the region's east edge. The control relays stand between their group
+and the register block, so that neither hop of the control port is over
+about 340 um. These figures are longer than the hops of section 3, which
+are measured along the band between regions, because they run to the far
+end of a slice's edge and down into the band.
 
 3 Top-level ports
 =================
@@ -144,13 +149,13 @@ Slice ports                    Top's path                                     Es
 ``in_tready`` (out)            10 um, reset gate of the link, output          50.1%     55%       292 ps
                                buffer, top pin at 40%
 ``core_rst_n`` (in)            Reset copy in the link, 50 um                  21.6%     30%       465 ps
-``wr_ready``, ``wr_master``    Ready or grant register of the merge, 200 um   32.4%     40%       396 ps
+``wr_ready``, ``wr_master``    Ready or grant register of the merge, 270 um   37.4%     45%       361 ps
 (in)
-``wr_valid`` (out)             200 um, allocator of six gate levels, grant    40.3%     50%       326 ps
+``wr_valid`` (out)             270 um, allocator of six gate levels, grant    45.4%     55%       292 ps
                                register
-``wr_addr``, ``wr_data``,      200 um, AND-OR by a grant copy, OR with the    29.5%     40%       396 ps
+``wr_addr``, ``wr_data``,      270 um, AND-OR by a grant copy, OR with the    34.6%     45%       361 ps
 ``wr_strb`` (out)              second entry, bank register
-``wr_ack``, ``wr_err`` (in)    Response register of the merge, 200 um         32.4%     40%       396 ps
+``wr_ack``, ``wr_err`` (in)    Response register of the merge, 270 um         37.4%     45%       361 ps
 ``cpl_valid``, ``cpl_data``,   50 um, next-state select, completion stage or  11.5%     25%       500 ps
 ``page_count`` (out)           count register of the link
 ``cpl_ready`` (in)             Empty flag of the link's stage, reset gate,    25.2%     35%       431 ps
@@ -160,8 +165,8 @@ Slice ports                    Top's path                                     Es
                                AND-OR, 300 um
 ``page_ready`` (out)           300 um, take AND-OR, ready compare, select,    47.5%     55%       292 ps
                                ready register
-``ctl_*`` (in)                 Relay register, 370 um                         44.6%     55%       292 ps
-``ctl_ack``, ``ctl_rdata``     370 um, answer AND-OR, tree to the 32 read     49.0%     55%       292 ps
+``ctl_*`` (in)                 Relay register, 340 um                         42.5%     55%       292 ps
+``ctl_ack``, ``ctl_rdata``     340 um, answer AND-OR, tree to the 32 read     46.8%     55%       292 ps
 (out)                          enables, enable select, relay register
 ``test_mode``, ``scan_en``,    Adjacent slice's chain or top pin, 20 um       --        50%       --
 ``scan_in`` (in)
@@ -183,16 +188,16 @@ shows how the period is shared on both paths.
 ==============================================================  ========  =====
 Part                                                            Estimate  Share
 ==============================================================  ========  =====
-Slice register to ``wr_valid`` (clock to output, pin driver)    125 ps    50%
-Top: 200 um, allocator (150 ps), grant register setup           280 ps    50%
-Top: ready register, 200 um to the slice                        225 ps    40%
-Slice: ``wr_ready`` pin to its registers                        204 ps    60%
+Slice register to ``wr_valid`` (clock to output, pin driver)    125 ps    45%
+Top: 270 um, allocator (150 ps), grant register setup           315 ps    55%
+Top: ready register, 270 um to the slice                        260 ps    45%
+Slice: ``wr_ready`` pin to its registers                        204 ps    55%
 ==============================================================  ========  =====
 
 On each path the capturing side's share includes its 3% of setup
 uncertainty, and the two shares add up to the period. The first synthesis
 of the slice takes 204 ps from ``wr_ready`` to the hold of its 640-bit write
-register without wires, which its 396 ps cover only if the register stands
+register without wires, which its 361 ps cover only if the register stands
 near the south pins.
 
 4.3 Rules for the slice
@@ -200,8 +205,9 @@ near the south pins.
 
 The budgets above hold only if the slice keeps to the following rules.
 
-* ``in_tready``, ``page_ready``, ``ctl_ack`` and ``ctl_rdata`` come from
-  registers through one or two gates, since the slice keeps 292 ps for them.
+* ``in_tready``, ``wr_valid``, ``page_ready``, ``ctl_ack`` and ``ctl_rdata``
+  come from registers through one or two gates, since the slice keeps
+  292 ps for them.
 * ``ctl_*`` inputs go into registers by the south pins before any decode,
   and ``page_addr`` into one register stage or straight into the page
   queue's entries with no more than a select in front of them.

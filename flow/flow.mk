@@ -4,6 +4,7 @@
 # ============================================================================
 
 -include tools/flow.mk
+-include flow/slice/cts.mk
 
 .PHONY: slice-place top-place slice-abstract check-floorplan check-floorplan-bad
 

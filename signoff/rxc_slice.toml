@@ -31,7 +31,7 @@ sdc  = ["constraints/rxc_slice_shift.sdc"]
 name       = ["in_*"]
 modes      = ["func"]
 input_pct  = [0, 50]
-output_pct = [0, 50]
+output_pct = [0, 55]
 
 [[timing.port]]
 name       = ["wr_valid"]
@@ -41,40 +41,39 @@ output_pct = [0, 55]
 [[timing.port]]
 name       = ["wr_addr*", "wr_data*", "wr_strb*"]
 modes      = ["func"]
-output_pct = [0, 35]
-
-[[timing.port]]
-name       = ["wr_ready", "wr_master"]
-modes      = ["func"]
-input_pct  = [0, 45]
-
-[[timing.port]]
-name       = ["wr_ack*", "wr_err*"]
-modes      = ["func"]
-input_pct  = [0, 35]
-
-[[timing.port]]
-name       = ["cpl_*"]
-modes      = ["func"]
-input_pct  = [0, 60]
 output_pct = [0, 45]
 
 [[timing.port]]
-name       = ["page_count*"]
-modes      = ["func"]
-output_pct = [0, 75]
-
-[[timing.port]]
-name       = ["page_*"]
+name       = ["wr_ready", "wr_master", "wr_ack*", "wr_err*"]
 modes      = ["func"]
 input_pct  = [0, 45]
+
+[[timing.port]]
+name       = ["cpl_*", "page_count*"]
+modes      = ["func"]
+input_pct  = [0, 35]
+output_pct = [0, 25]
+
+[[timing.port]]
+name       = ["page_valid"]
+modes      = ["func"]
+input_pct  = [0, 50]
+
+[[timing.port]]
+name       = ["page_addr*"]
+modes      = ["func"]
+input_pct  = [0, 60]
+
+[[timing.port]]
+name       = ["page_ready"]
+modes      = ["func"]
 output_pct = [0, 55]
 
 [[timing.port]]
 name       = ["ctl_*"]
 modes      = ["func"]
-input_pct  = [0, 65]
-output_pct = [0, 75]
+input_pct  = [0, 55]
+output_pct = [0, 55]
 
 [[timing.port]]
 name       = ["core_rst_n"]

@@ -64,11 +64,31 @@ export PLACE_DENSITY                 = 0.68
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_PART_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_COMMON_DIR)/release_bands.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON_DIR)/placed_views.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON_DIR)/place_repair.tcl
 export SCAN_DOMAINS                  = core_clk {0 20}
 export SCAN_CHAIN_MAX                = 1000
 export SCAN_SYNC_PATTERNS            = *sync*.stage*
+export SCAN_ORDER_STYLE              = columns
 export SCAN_ORDER_FILE               = $(FLOW_BUILD)/rxc_slice/place/scan_order.tsv
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree's own repair is skipped, because the port budgets count from the
+# mean clock arrival, which the constraints can only take once the tree is
+# built. The post-tree hook reads them again and repairs setup and hold.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_PART_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_PART_DIR)/cts_post.tcl
+
+# The tree builder spends skew on setup unless a limit bounds it, and
+# sign-off holds the registers on port paths to 30 ps of the mean arrival.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 20
+export TNS_END_PERCENT        = 100
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -44,7 +44,13 @@ set geometry(columns) {
   {egress      east south fakeregfile_64x64  {*u_queue* *queue* *egress*}}
 }
 
-# Units whose ports on the south edge leave them little of the period
+# Units and registers whose ports on the south edge leave them little of
+# the period. The first stage of each setting stands by the pins, and its
+# second stage by the logic that reads it.
 set geometry(south_units) {
   u_regs.*
+  enable_q*
+  hdr_base_pin_q*
+  hdr_bits_pin_q*
+  idle_timeout_pin_q*
 }
