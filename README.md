@@ -17,7 +17,7 @@ the band of the top's logic along the south edge.
 
 ## Targets and results
 
-The figures below come from the runs named in `runs/` at commit COMMIT.
+The figures below come from the runs named in `runs/`, made at commit ab3fa65 for the slice and ff182dd for the top.
 Every figure is from a placed design at the slow corner with ideal clocks
 unless the table says otherwise; nothing is routed or signed off yet.
 
