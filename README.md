@@ -110,6 +110,7 @@ off.
 |---|---|
 | `doc/specification.rst` | Design specification: units, pipeline, clocks, resets, scan, power, ECO |
 | `doc/interface.rst` | Ports, registers, processing rules, resets and ordering |
+| `doc/integration.rst` | What chip integration provides and can rely on, and the hand-off views |
 | `doc/timing_budgets.rst` | Port budgets of both levels |
 | `doc/floorplan.rst` | Floorplan, macros, pins, power grid and scan plan |
 | `doc/model_check.rst` | Murphi models and their findings |
