@@ -268,3 +268,25 @@ standard cells. It touches at most 5% of the instances of each level and adds
 at most 1%, keeps A0's clock-tree cells, their sizes and places, and leaves
 function, floorplan, macros, pins, power grid and scan order as they are. One
 slice ECO serves all eight placements.
+
+9 Throughput
+============
+
+The rates below were measured by the testbenches at commit 2ed2973 and
+later, with the write port or the masters always ready.
+
+=================================================  ==========================
+Case                                               Rate
+=================================================  ==========================
+Sustained workload, one slice                      1000 beats per 1,000 cycles
+Short segments of interleaved flows, one slice     807 beats per 1,000 cycles
+One busy group, four slices                        1992 writes per 1,000 cycles
+Every slice busy with the sustained workload       939 beats per 1,000 cycles
+                                                   per slice
+=================================================  ==========================
+
+The short segments have 66-byte headers and 30-byte payloads, and
+consecutive segments belong to different flows. They need more
+writes than beats, so the slice's single write port sets their rate. With
+every slice busy the two masters of each group carry at most two writes a
+cycle, which is less than four slices of the sustained workload need.
