@@ -44,7 +44,7 @@ The first review found the ten faults listed below.
      - ``wr_master`` on the write handshake, ``wr_ack`` and ``wr_err`` per
        master, per-master issue counts recorded at each completion, error
        flag and counter.
-     - ``slice:responses``, ``top:bresp``, message model.
+     - ``slice:responses``, ``top:bresp``, page-protocol model (``make model``).
    * - 3
      - Sixteen slots a flow wrap inside one page. Flow 7 with 66-byte headers
        and 200-byte payloads fits 20 segments in a page, and segment 17
@@ -52,7 +52,7 @@ The first review found the ten faults listed below.
      - high
      - A page closes at its sixteenth segment, with a 5-bit segment count.
        Header blocks are per page (finding 11).
-     - ``slice:slots``, message model.
+     - ``slice:slots``, page-protocol model (``make model``).
    * - 4
      - A flow's last page never completes when the flow goes quiet, and every
        idle flow holds a page.
@@ -110,7 +110,7 @@ The first review found the ten faults listed below.
      - Each rail has its own 50 um bump grid, each bump modelled as several
        feed points. The drop is shared as 0.5% in the slice and 2.0% in the
        top.
-     - Sign-off ``ir`` at both levels.
+     - Sign-off ``ir`` at both levels, not run yet.
 
 3 Findings of the second reading
 ================================
@@ -136,7 +136,7 @@ specification before the RTL was written.
      - Each page has its own block of 16 slots, chosen by the low
        ``HDR_BITS`` bits of its page number, so a block is reused only
        after the host has returned its page.
-     - ``slice:slots``, message model.
+     - ``slice:slots``, page-protocol model (``make model``).
    * - 12
      - The sweep reads flow 7 one cycle after a segment of flow 7 started,
        sees the old time stamp and closes the page that the segment goes on
@@ -144,7 +144,7 @@ specification before the RTL was written.
      - high
      - The sweep skips any flow in the pipeline or in write-back, and a
        segment start sees the sweep's write-back through the bypass.
-     - ``slice:idle``, pipeline model.
+     - ``slice:idle`` with the pipeline model's cases, pipeline model (``make model``) (``make model``).
    * - 13
      - The residue of a page closed at its sixteenth segment, or by the
        sweep, is lost when it is carried into the next segment.
@@ -157,7 +157,7 @@ specification before the RTL was written.
      - high
      - Each master keeps an in-order queue of the page of every outstanding
        write, and an error marks that page's completion only.
-     - ``slice:responses``, ``top:bresp``, message model.
+     - ``slice:responses``, ``top:bresp``, page-protocol model (``make model``).
    * - 15
      - After a core reset in mid-traffic, old responses held at the host
        side are counted against new writes and release new completions
