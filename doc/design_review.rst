@@ -144,7 +144,7 @@ specification before the RTL was written.
      - high
      - The sweep skips any flow in the pipeline or in write-back, and a
        segment start sees the sweep's write-back through the bypass.
-     - ``slice:idle`` with the pipeline model's cases, pipeline model (``make model``) (``make model``).
+     - ``slice:idle`` with the pipeline model's cases, pipeline model (``make model``).
    * - 13
      - The residue of a page closed at its sixteenth segment, or by the
        sweep, is lost when it is carried into the next segment.
