@@ -329,6 +329,7 @@ module rxc_top_tb;
   int  b_latency_max  [4];
   bit  b_pulse;
   int  fail_permille;
+  int  first_fail_pct;
   int  exokay_pct;
   int  cpl_ready_pct;
   int  page_mode      [2];
@@ -527,6 +528,7 @@ module rxc_top_tb;
   int          flow_offset     [8];
   int          flow_limit      [8];
   longint      beats_taken     [8];
+  bit          stream_hold     [8];
   int          oos_permille;
   int          drop_pct;
   int          small_pct;
@@ -671,6 +673,11 @@ module rxc_top_tb;
           current_segment[s] = null;
         end
       end else if (rx_tvalid[s]) begin
+        continue;
+      end
+
+      if (stream_hold[s] && current_segment[s] != null && current_beat[s] > 0) begin
+        rx_tvalid[s] <= 1'b0;
         continue;
       end
 
@@ -880,6 +887,13 @@ module rxc_top_tb;
           page.payload_state[start + i] = 1;
         end
       end
+    end
+
+    // A failed response to the first header slot or the first payload line
+    // belongs to this page, not to the page that the flow closed before it
+    if ((header_region ? start < SLOT_BYTES : start == 0) && chance(first_fail_pct)) begin
+      write.fail     = 1;
+      write.response = chance(50) ? 2'd2 : 2'd3;
     end
     page.outstanding++;
     write.page          = page;
@@ -1481,9 +1495,23 @@ module rxc_top_tb;
     end
   endtask
 
+  // Each bit of HDR_BITS is set in some runs and clear in others, with both
+  // groups busy. The base has no constant bits, which could hide a wrong
+  // width.
+  localparam int HDR_BITS_WALK [6] = '{12, 13, 14, 16, 20, 25};
+
+  int hdr_bits_turn;
+
+  function automatic int next_hdr_bits();
+    int bits;
+    bits = HDR_BITS_WALK[(seed + hdr_bits_turn) % 6];
+    hdr_bits_turn++;
+    return bits;
+  endfunction
+
   task automatic configure(int bits);
     logic [63:0] base;
-    base = {16'h0000, 16'h7f3c, 8'h00, 8'(rand32()), 5'(rand32()), 11'h0};
+    base = {16'h0000, 16'(rand32()), 21'(rand32()), 11'h0};
     write_core_register(ADDR_HDR_BASE_LO, base[31:0] | 32'(rand32() & 32'h7ff));
     write_core_register(ADDR_HDR_BASE_HI, base[63:32]);
     write_core_register(ADDR_HDR_BITS, 32'(bits));
@@ -1534,12 +1562,20 @@ module rxc_top_tb;
   // Every open page is closed by the idle sweep once traffic has stopped
   task automatic drain();
     int waited;
+    int ready_pct;
     set_traffic(0);
     wait_streams_idle(20000);
     wait_quiet(100, 20000);
     if (open_page_count() != 0) begin
       idle_allowed = 1;
+
+      // The link holds back completions while the sweep closes the pages,
+      // so that several wait in each slice's release queue
+      ready_pct     = cpl_ready_pct;
+      cpl_ready_pct = 0;
       write_core_register(ADDR_IDLE_TIMEOUT, 32'h1);
+      wait_core(600);
+      cpl_ready_pct = ready_pct;
       waited = 0;
       while (open_page_count() != 0 && waited < 5000 && !run_over) begin
         @(posedge core_clk);
@@ -1674,6 +1710,7 @@ module rxc_top_tb;
     small_pct      = 30;
     b_pulse        = 0;
     fail_permille  = 0;
+    first_fail_pct = 25;
     exokay_pct     = 10;
     cpl_ready_pct  = 70;
     page_gap_max   = 4;
@@ -1782,6 +1819,8 @@ module rxc_top_tb;
     settings_default();
     b_pulse        = 1;
     fail_permille  = 30;
+    first_fail_pct = 40;
+    oos_permille   = 60;
 
     // Mostly short payloads, so that pages also close at their sixteenth
     // segment and every close reason meets the failed responses
@@ -1907,7 +1946,7 @@ module rxc_top_tb;
     csr_expect(ADDR_HDR_BITS, 32'h0, "csr_core_in_reset");
     reg_idle_timeout = expected;
     write_core_register(ADDR_IDLE_TIMEOUT, 32'h0);
-    configure(rand_range(12, 20));
+    configure(next_hdr_bits());
   endtask
 
   task automatic run_core_reset();
@@ -1990,10 +2029,83 @@ module rxc_top_tb;
       csr_expect(ADDR_IDLE_TIMEOUT, 32'h0000_d000 + 32'(round), "reset_write_once");
       csr_expect(ADDR_CTRL, 32'h1, "reg_reset_core_kept");
     end
+    init_cut_by_reg_reset();
     write_core_register(ADDR_IDLE_TIMEOUT, 32'h0);
     wait_core(500);
     drain();
     final_checks(3);
+  endtask
+
+  // A FLOW_INIT that a stopped parser holds up outlives a register reset in
+  // the core domain, so the next access waits there for several register
+  // cycles before it is served
+  task automatic init_cut_by_reg_reset();
+    logic [31:0] rdata;
+    bit          error;
+    bit          acked;
+    int          slice;
+    int          flow;
+    int          first;
+    int          waited;
+    slice  = rand_range(0, 7);
+    waited = 0;
+    while (waited < 5000 && !(current_segment[slice] != null && current_beat[slice] > 0 &&
+                              current_segment[slice].beats() - current_beat[slice] >= 3)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    stream_hold[slice] = 1;
+    traffic_on[slice]  = 0;
+    if (current_segment[slice] == null) begin
+      fail("bench_stimulus", $sformatf("slice %0d offered no segment of three beats or more", slice));
+    end
+
+    // A flow without state, which the init leaves as it is
+    flow  = -1;
+    first = rand_range(0, 255);
+    for (int i = 0; i < 256 && flow < 0; i++) begin
+      if (!flow_synced[slice][(first + i) % 256] && flow_page[slice][(first + i) % 256] == null) begin
+        flow = (first + i) % 256;
+      end
+    end
+    init_pending[slice][flow] = 1;
+
+    reg_edge();
+    csr_abort = 0;
+    fork
+      begin
+        csr_access(1, slice_address(slice, COUNTER_FLOW_INIT), 32'(flow), rdata, error, acked);
+        if (acked) begin
+          fail("init_waits_segment", $sformatf("FLOW_INIT of slice %0d acknowledged inside a stopped segment", slice));
+        end
+      end
+      begin
+        #(reg_period * 4.0 + inside_cycle(reg_period));
+        pulse_reg_reset();
+      end
+    join
+
+    // Odd register index, which a stuck index bit would turn into the
+    // counter below it
+    reg_edge();
+    csr_abort = 0;
+    fork
+      begin
+        csr_access(0, slice_address(slice, COUNTER_DROPPED), 0, rdata, error, acked);
+      end
+      begin
+        #(reg_period * 12.0);
+        stream_hold[slice] = 0;
+      end
+    join
+    $display("NOTE slice %0d DROPPED read behind the cut FLOW_INIT took %0d register cycles", slice, csr_ack_cycles);
+    if (!acked || error || rdata !== 32'(expect_dropped[slice])) begin
+      fail("access_after_init", $sformatf("slice %0d DROPPED reads %h (acked %0d error %0d), expected %h",
+                                          slice, rdata, acked, error, expect_dropped[slice]));
+    end
+    csr_idle(1);
+    init_pending[slice][flow] = 0;
+    traffic_on[slice]         = 1;
   endtask
 
   task automatic run_reset_cycles();
@@ -2113,7 +2225,7 @@ module rxc_top_tb;
     wait_core_ready();
     csr_expect(ADDR_IDLE_TIMEOUT, 32'h0, "reset_write_once");
     csr_expect(ADDR_ID, BLOCK_ID, "both_resets");
-    configure(rand_range(12, 20));
+    configure(next_hdr_bits());
     wait_core(2000);
     drain();
     final_checks(3);
@@ -2194,7 +2306,7 @@ module rxc_top_tb;
     small_pct     = 50;
     page_mode[0]  = PAGES_FREE;
     page_mode[1]  = PAGES_FREE;
-    configure(rand_range(12, 20));
+    configure(next_hdr_bits());
     set_traffic(1);
     wait_core(800);
 
@@ -2374,6 +2486,7 @@ module rxc_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    hdr_bits_turn = 0;
     rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
     for (int i = 0; i < test_name.len(); i++) begin
       rng_state = rng_state ^ (64'(test_name[i]) << (8 * (i % 8)));
@@ -2417,6 +2530,7 @@ module rxc_top_tb;
       run_left[s]             = 0;
       segment_number[s]       = 0;
       beats_taken[s]          = 0;
+      stream_hold[s]          = 0;
       traffic_on[s]           = 0;
       completions_seen[s]     = 0;
       window_beats[s]         = 0;
@@ -2485,7 +2599,7 @@ module rxc_top_tb;
     reg_edge();
     wait_core_ready();
     if (test_name != "csr" && test_name != "reset_cycles") begin
-      configure(rand_range(12, 20));
+      configure(next_hdr_bits());
       csr_expect(ADDR_ID, BLOCK_ID, "csr_map");
     end
 
