@@ -34,7 +34,7 @@ unless the table says otherwise; nothing is routed or signed off yet.
 | SLVT share | at most 35% a level | slice 7.0%, top 21.8% | `make check-vt` on the placed designs |
 | Scan chains | at most 1,000 flops (slice) | slice 20 x 864, top 10 chains of at most 967 and 1 of 115 | `make check-scan-slice`, `check-scan-top` |
 | Size | 34,000 cells a slice, 30,000 at the top | slice 60,356, top 24,975 synthesized | first synthesis, later synthesis runs |
-| Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 23 and 16 | `signoff ... --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 25 and 15 | `signoff ... --only mutants` |
 | Coverage | 90% of lines and branches | slice 99.6% and 99.3% | `signoff ... --only coverage` |
 | Equivalence | proved | slice and top, synthesized and placed netlists | `make eq` |
 | Static IR drop | 0.5% slice, 2.0% top | not run | -- |
@@ -63,7 +63,7 @@ Open (each listed in `signoff/pending` where it has a key):
 - The top misses setup by 31.5 ps after placement, and that figure rests on
   an estimate of its long wires on M6 and M7 (-282.6 ps on the platform's
   own estimate). No global routing has confirmed it.
-- The top's mutation check catches 23 of 30 mutants, below its bar of 26.
+- The top's mutation check catches 25 of 30 mutants, below its bar of 26; three of the survivors change no output and one shows only in test mode.
 - The slice is 60,356 cells against its estimate of 34,000. `LANES` = 4
   only slows the ingress, so it saves no area, and `LANES` stays at 8.
 - Clock tree at the top, routing, extraction, GDS, power, IR drop, DRC and
