@@ -19,3 +19,6 @@ slice-cts: slice-place
 	  -o $(FLOW_BUILD)/rxc_slice/results/asap7/rxc_slice/base/1_2_yosys.sdc \
 	  cts > $(SLICE_CTS_DIR)/cts.log 2>&1 || { tail -20 $(SLICE_CTS_DIR)/cts.log; exit 1; }
 	grep -E "^(setup|hold) slack|^tns" $(SLICE_CTS_DIR)/timing.rpt
+
+# Routing and finishing
+include flow/slice/route.mk

@@ -75,7 +75,7 @@ foreach column $geometry(columns) {
     set x [format %.3f $x]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set position [expr {$position + $height}]
+    set position [expr {$position + $height + $geometry(macro_gap)}]
     lappend placed $inst
     puts [format "Macro %-44s %-7s %8.3f %8.3f %s" [$inst getName] $name $x $y $orientation]
   }

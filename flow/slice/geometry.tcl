@@ -15,6 +15,7 @@ set geometry(site_width)         0.054
 set geometry(row_height)         0.270
 set geometry(height_step)        2.160
 set geometry(macro_step)         0.048
+set geometry(macro_gap)          0.096
 
 # Growth from the synthesized netlist to the placed and routed slice
 set geometry(repair_share)       0.03
@@ -34,14 +35,22 @@ set geometry(hold_band_density)  50
 # and the pins of the south edge
 set geometry(egress_band)        16.32
 
+# Stacked macros are kept apart by at least the 72 nm that M4 wants beside
+# their full-size obstructions. A macro height that is not a multiple of
+# the step (28.0 um) otherwise leaves a 32 nm gap, which the router flags.
+#
 # Macro columns: name, edge, end, master, instance patterns in stacking order
 # from the end. The west columns are mirrored so that their pins, which the
 # macros have on their own west edge, face the logic.
+#
+# The header staging stands in the north half, on the east edge. With it in
+# the south beside the egress queue, the 36 um channel between the two
+# columns had to carry the egress datapath and about 1,500 header macro pins,
+# and global routing overflowed by 22,000 tracks at the channel's mouth.
 set geometry(columns) {
-  {context     west north fakeregfile_128x64 {*u_ctx* *ctx*}}
-  {fill        east north fakeregfile_128x64 {*u_pfd* *u_fill* *fill*}}
-  {header      west south fakeram7_64x256    {*u_hdr* *stage* *hdr*}}
-  {egress      east south fakeregfile_64x64  {*u_queue* *queue* *egress*}}
+  {flow        west north fakeregfile_128x64 {*u_ctx* *ctx* *u_pfd* *u_fill* *fill*}}
+  {header      east north fakeram7_64x256    {*u_hdr* *stage* *hdr*}}
+  {egress      west south fakeregfile_64x64  {*u_queue* *queue* *egress*}}
 }
 
 # Units and registers whose ports on the south edge leave them little of

@@ -1,0 +1,42 @@
+# ============================================================================
+# drt_post.tcl
+# Violation and open-net count after detailed routing
+# ============================================================================
+
+set out_dir $::env(FLOW_LEVEL_BUILD)/route
+file mkdir $out_dir
+
+# Router markers
+set violations 0
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  while {[gets $stream line] >= 0} {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $stream
+}
+
+# Signal nets with pins but no wire
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+
+set summary [open $out_dir/drt_summary.rpt w]
+puts $summary "violations [format %d $violations]"
+puts $summary "unrouted [llength $unrouted]"
+foreach name [lrange $unrouted 0 19] {
+  puts $summary "  $name"
+}
+close $summary
