@@ -166,3 +166,30 @@ specification before the RTL was written.
      - ``core_rst_n`` also resets the host's write slaves and the link
        partners (Interface Specification, section 7.1).
      - ``top:core_reset`` with responses pending at assertion.
+
+4 Changes after the reviews
+===========================
+
+The floorplan change below was made after the reviews, from the slice's
+first global routing. It has not been through a review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - With the header staging in the slice's south-west and the egress
+       queue in its south-east, as the plan placed them, the 36 um channel
+       between the columns carries the egress datapath and about 1,500
+       header macro pins, and global routing overflows by 19,154 to 22,372
+       tracks.
+     - high
+     - The header staging stands on the east edge in the north half, and
+       the context and page-fill macros share one west column.
+     - ``make slice-route`` (no overflow left but 17 tracks in 1 to 2-track
+       spots, no router violation), the floorplan check.

@@ -73,32 +73,33 @@ edge has room for (section 2.3).
 2.2 Macros
 ----------
 
-The ten macros stand in four columns, each flush with a side edge of the
+The ten macros stand in three columns, each flush with a side edge of the
 slice. Their signal pins lie on the macro's own west edge on M4, so the
-columns on the west edge are mirrored (``MY``) and those on the east edge are
-not turned (``R0``). Every pin edge then faces the logic in the middle of the
-slice. Macro origins lie on the 0.048 um pitch of M4, so their pins are on
-track. The columns are listed below, from the north.
+columns on the west edge are mirrored (``MY``) and the column on the east
+edge is not turned (``R0``). Every pin edge then faces the logic in the
+middle of the slice. Macro origins lie on the 0.048 um pitch of M4, so their
+pins are on track, and stacked macros stand 0.096 um apart, which M4 needs
+beside their full-size obstructions. The columns are listed below.
 
-==========  =====================  =====  =====  =====  ====  ===============
+==========  =====================  =====  =====  =====  ====  =====================
 Column      Master                 Count  Edge   End    Turn  Instances
-==========  =====================  =====  =====  =====  ====  ===============
-Context     fakeregfile_128x64     2      West   North  MY    ``*u_ctx*``
-Fill        fakeregfile_128x64     2      East   North  R0    ``*u_fill*``
-Header      fakeram7_64x256        2      West   South  MY    ``*u_hdr*``
-Egress      fakeregfile_64x64      4      East   South  R0    ``*u_queue*``
-==========  =====================  =====  =====  =====  ====  ===============
+==========  =====================  =====  =====  =====  ====  =====================
+Flow        fakeregfile_128x64     4      West   North  MY    ``*u_ctx*``, ``*u_pfd*``
+Header      fakeram7_64x256        2      East   North  R0    ``*u_hdr*``
+Egress      fakeregfile_64x64      4      West   South  MY    ``*u_queue*``
+==========  =====================  =====  =====  =====  ====  =====================
 
-A column takes the macros of its master whose names match its patterns first,
-in name order, and the two context and fill columns share the four
-``fakeregfile_128x64`` macros evenly when no name matches. The north columns
-reach the north edge and stack downwards, 67.2 um tall. The south columns
-start 16.32 um above the south edge, which leaves a band of logic along the
-whole south edge for the egress and for the south pins. The header column is
-93.6 um tall and the egress column 112.1 um, since each 28 um macro is raised
-to the next step of 0.048 um. The core between the columns stays 59.6 um wide
-in the north and 34.7 um wide in the south, both well over the 14 um below
-which a row gets no tap.
+A column takes the macros of its master whose names match its patterns, in
+name order. The north columns reach the north edge and stack downwards. The
+egress column starts 16.32 um above the south edge, which leaves a band of
+logic along the whole south edge for the egress and for the south pins.
+
+The header staging stood first in the south-west, beside the egress queue in
+the south-east. Global routing then overflowed by 19,154 to 22,372 tracks,
+because the 36 um channel between the two columns had to carry the egress
+datapath to the south pins and about 1,500 header macro pins (run record of
+the slice's routing). With the header staging in the north-east, its pins
+face the open core beside the context pipeline, and the channel is gone.
 
 The keep-out around every macro is 2.0 um, the same as the rows' halo that
 the tap step cuts, so no cell can stand in it. The area that macros and
