@@ -43,6 +43,7 @@ CI_STEPS = model-test check-xprop check-xprop-bad \
            signoff-function-slice signoff-function-top \
            slice-place check-flow-slice early-slice check-xprop-netlist \
            check-scan-slice check-scan-slice-bad eq-slice-synth eq-slice \
+           slice-route slice-final check-flow-slice-route \
            top-place check-flow-top early-top check-scan-top check-scan-top-bad \
            eq-top-synth eq-top \
            check-floorplan check-floorplan-bad check-vt check-vt-bad

@@ -150,13 +150,26 @@ check-flow-top: FLOW_LEVEL = rxc_top
 check-flow-top:
 	$(call run_gate,rxc_top,$(TOP_NETLIST),$(TOP_SDC))
 
+# The routed slice is judged on its final database, whose supplies the
+# final report connects, with the router's marker count
+.PHONY: check-flow-slice-route
+
+check-flow-slice-route: FLOW_LEVEL = rxc_slice
+check-flow-slice-route: FLOW_GATE_STAGE = route
+check-flow-slice-route: FLOW_GATE_DB = 6_final
+check-flow-slice-route:
+	$(call run_gate,rxc_slice,$(SLICE_NETLIST),$(SLICE_SDC))
+
+FLOW_GATE_DB ?= 3_place
+
 define run_gate
 	cd $(FLOW_BUILD)/$(1) && CHECK_LEVEL=$(1) CHECK_STAGE=$(FLOW_GATE_STAGE) \
-	  CHECK_PENDING=$(FLOW_ROOT)/signoff/pending CHECK_ODB=3_place.odb CHECK_SDC=3_place.sdc \
+	  CHECK_DRC_COUNT=$$(awk '/^violations/ {print $$2}' $(FLOW_BUILD)/$(1)/route/drt_summary.rpt 2>/dev/null) \
+	  CHECK_PENDING=$(FLOW_ROOT)/signoff/pending CHECK_ODB=$(FLOW_GATE_DB).odb CHECK_SDC=$(FLOW_GATE_DB).sdc \
 	  timeout 30m taskset -c $(FLOW_CPUS) \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(subst rxc_,,$(1))/config.mk \
 	  NUM_CORES=$(FLOW_THREADS) FLOW_NETLIST=$(2) FLOW_SDC=$(3) WORK_HOME=$(FLOW_BUILD)/$(1) \
-	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_flow.tcl run > $(FLOW_BUILD)/$(1)/place/check_flow.log 2>&1; \
-	status=$$?; grep -E "^(PASS|OPEN|FAIL|FLOW CHECK)" $(FLOW_BUILD)/$(1)/place/check_flow.log; \
-	grep -q "^FLOW CHECK PASS" $(FLOW_BUILD)/$(1)/place/check_flow.log && [ $$status -eq 0 ]
+	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_flow.tcl run > $(FLOW_BUILD)/$(1)/check_flow_$(FLOW_GATE_STAGE).log 2>&1; \
+	status=$$?; grep -E "^(PASS|OPEN|FAIL|FLOW CHECK)" $(FLOW_BUILD)/$(1)/check_flow_$(FLOW_GATE_STAGE).log; \
+	grep -q "^FLOW CHECK PASS" $(FLOW_BUILD)/$(1)/check_flow_$(FLOW_GATE_STAGE).log && [ $$status -eq 0 ]
 endef

@@ -15,8 +15,12 @@ set sdc     $::env(RESULTS_DIR)/$::env(CHECK_SDC)
 
 load_design [file tail $odb] [file tail $sdc]
 
-# Wires are estimated from the placement until the stage has routes
-if {$stage eq "route"} {
+# Wires are estimated from the placement until the stage has routes, and
+# read from the extraction once the final report has written it
+set spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage eq "route" && [file exists $spef]} {
+  read_spef $spef
+} elseif {$stage eq "route"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -101,8 +105,12 @@ if {$stage eq "route"} {
     }
   }
   judge routed [expr {$unrouted == 0}] "$unrouted signal nets without wires"
-  set markers [expr {[info exists ::env(CHECK_DRC_COUNT)] ? $::env(CHECK_DRC_COUNT) : -1}]
-  judge router_drc [expr {$markers == 0}] "$markers router violations"
+  # A missing count is a failure, never a zero
+  set markers -1
+  if {[info exists ::env(CHECK_DRC_COUNT)] && [string is integer -strict $::env(CHECK_DRC_COUNT)]} {
+    set markers $::env(CHECK_DRC_COUNT)
+  }
+  judge router_drc [expr {$markers == 0}] [expr {$markers < 0 ? "no router marker count" : "$markers router violations"}]
 }
 
 # ----------------------------------------------------------------------------
