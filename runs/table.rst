@@ -132,3 +132,48 @@ Area is the standard-cell area.
      -
      -
      - 6,881
+   * - slice_routing
+     - slice
+     - placement, header staging moved north-east
+     - +36.2
+     - 0
+     - --
+     -
+     -
+     - 11,088
+   * - slice_routing
+     - slice
+     - clock tree
+     - -1.1
+     - -0.001
+     - +24.1 (FF +19.8)
+     -
+     -
+     - --
+   * - slice_routing
+     - slice
+     - global route
+     - -4.0
+     - -0.010
+     - +21.8 (FF +7.8)
+     - 17
+     -
+     - --
+   * - slice_routing
+     - slice
+     - detailed route, final report, extracted
+     - +19.3
+     - 0
+     - +11.0 (FF +5.2)
+     - --
+     - 0
+     - 11,605
+   * - slice_routing
+     - slice
+     - sign-off (FAIL on structure, ir, electrical, record)
+     - +24.6
+     - --
+     - +4.7
+     - --
+     - 0
+     - 11,605
