@@ -25,6 +25,14 @@ fi
 inputs_floorplan="$flow/$part/geometry.tcl $flow/$part/floorplan.tcl $flow/$part/pdn.tcl $flow/common/tapcell.tcl $flow/common/scan_swap.tcl"
 inputs_place="$flow/$part/regions.tcl $flow/common/scan_stitch.tcl $flow/common/release_bands.tcl $flow/common/place_repair.tcl $flow/common/placed_views.tcl"
 
+# Every other hook of the level counts for placement too
+for hook in "$flow/$part"/*.tcl; do
+  case " $inputs_floorplan $inputs_place " in
+    *" $hook "*) ;;
+    *) inputs_place="$inputs_place $hook" ;;
+  esac
+done
+
 outputs_synth="1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc"
 outputs_floorplan="2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc"
 outputs_place="3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc"

@@ -1,6 +1,6 @@
 # ============================================================================
 # release_regions.tcl
-# Release band regions and fence the north margin
+# Release band regions, fence the margin, move stray cells
 # ============================================================================
 
 source $::env(FLOW_COMMON_DIR)/release_bands.tcl
@@ -22,15 +22,36 @@ foreach region [$block getRegions] {
 }
 puts "Band regions released: $released"
 
-# The north margin is fenced for the stream pins' buffers alone, so that
-# the detailed placer moves any band cell that global placement left there
-# down into the band.
+# ----------------------------------------------------------------------------
+# North margin fence
+# ----------------------------------------------------------------------------
+
+# The fence starts at the slices' top edge, not at the planned margin under
+# the die's top. The outline is raised to a step of 2.16 um, so the margin
+# is deeper than planned, and the rows left outside the fence took band
+# cells that the legalizer snapped north from over the slices.
 set die [$block getDieArea]
-set margin_bottom [expr {[$die yMax] - round($geometry(north_margin) * [$block getDbUnitsPerMicron])}]
+set slice_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
+  }
+}
 set region [odb::dbRegion_create $block north_margin]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region 0 $margin_bottom [$die xMax] [$die yMax]
+odb::dbBox_create $region 0 $slice_top [$die xMax] [$die yMax]
 set group [odb::dbGroup_create $region north_margin]
+
+# Stream pin buffers, and the gates in front of the output buffers, whose
+# other inputs come from the slices' north edge
+proc fence_inst {group inst} {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+    return 0
+  }
+  $group addInst $inst
+  return 1
+}
+
 set fenced 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^rx\d_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
@@ -38,10 +59,44 @@ foreach bterm [$block getBTerms] {
   }
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-      incr fenced
+    incr fenced [fence_inst $group $inst]
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$input getNet] getITerms] {
+        set source [$driver getInst]
+        if {[$driver isOutputSignal] && ![[$source getMaster] isSequential]} {
+          incr fenced [fence_inst $group $source]
+        }
+      }
     }
   }
 }
-puts "Stream pin buffers fenced in the north margin: $fenced"
+puts "Cells fenced in the north margin: $fenced"
+
+# ----------------------------------------------------------------------------
+# Stray cells
+# ----------------------------------------------------------------------------
+
+# Global placement ends with some cells still over the slices, where no
+# row lies. Each is moved straight down into the band at its own x before
+# legalization, because the legalizer would otherwise snap the upper ones
+# to the margin, 300 um from the band logic that they serve.
+set units [$block getDbUnitsPerMicron]
+set band_top [expr {round(($geometry(band_height) - $geometry(halo)) * $units) - round($geometry(row_height) * $units)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y > $band_top} {
+    $inst setLocation $x $band_top
+    incr moved
+  }
+}
+puts "Cells moved down into the band: $moved"
