@@ -225,14 +225,14 @@ slices and a north margin for the stream pins.
 =====================  ===========================  ==========================
 Item                   Value                        Basis
 =====================  ===========================  ==========================
-Slice                  80.352 x 313.2 um            Section 2.1
+Slice                  79.92 x 308.88 um            Section 2.1
 Channel                7.776 um                     18 x 0.432 um, under 10 um
 Side margin            14.256 um                    Cells beside the end slices
-Width                  725.76 um                    2 x 14.256 + 8 x 80.352 + 7 x 7.776
+Width                  722.304 um                   2 x 14.256 + 8 x 79.92 + 7 x 7.776
 Band                   45.36 um                     21 x 2.16 um
-North margin           4.86 um                      Stream pins over the slices
-Height                 365.04 um                    363.42, raised to 2.16 um
-Aspect                 1.99                         --
+North margin           6.48 um                      4.86 um for the stream pins, raised by the height step
+Height                 360.72 um                    359.10, raised to 2.16 um
+Aspect                 2.00                         --
 =====================  ===========================  ==========================
 
 Every slice origin falls on a multiple of 0.432 um in x and of 2.16 um in y,
@@ -248,8 +248,11 @@ also kept out of them by blockages, so the top's logic stays in the band and
 the stream pins' buffers in the north margin. Those buffers take about a
 tenth of the margin, so global placement is held to 25% there, and the
 detailed placer then keeps the margin for them alone and moves any other
-cell down into the band. The keep-out around a slice is the rows' halo of
-2.0 um.
+cell down into the band. The fence that does so starts at the slices' top
+edge and covers the whole margin, which the height step makes 6.48 um deep.
+Cells that global placement leaves over the slices are moved straight down
+into the band before legalization, and setup is repaired once more after it.
+The keep-out around a slice is the rows' halo of 2.0 um.
 
 Global placement holds each unit of the band in a region, listed below with
 the centre as a share of the die's width. Synthesis names only the
@@ -443,7 +446,7 @@ abstract.
 =========================  ==================  ==================
 Figure                     Slice               Top
 =========================  ==================  ==================
-Outline                    79.92 x 308.88 um   725.76 x 365.04 um
+Outline                    79.92 x 308.88 um   722.304 x 360.72 um
 Utilization, placed        59.4%               --
 Utilization, planned       62.5%               --
 Standard cells             70,614              49,552

@@ -56,7 +56,32 @@ Bank register to ``host0_wdata``                   -26.8
 Second transmit stage to ``tx_out``                -23.4
 =================================================  ==========
 
-3 Not checked
+3 Placement against the routed slice's floorplan
+================================================
+
+When the slice's header staging moved to the north-east, the top was placed
+again against the new slice abstract and read -192.8 ps (TNS -4.41 ns). The
+fence over the north margin covered only 4.86 um of the margin's 6.48 um,
+which the top's height step of 2.16 um makes. Global placement leaves some
+repair and output buffers over the slices, and the legalizer snapped 19 of
+them into the unfenced strip above the slices, 310 um from the band logic
+they serve. Every failing path ran through them, for example a bank register
+of ``u_group_merge1`` to ``host2_wdata[358]`` at -192.8 ps.
+
+=====  ==============================================  ==========  ===========
+Run    Change                                          WNS (ps)    TNS (ns)
+=====  ==============================================  ==========  ===========
+9      New slice abstract, settings of run 7           -192.8      -4.410
+10     Fence from the slices' top edge, stray cells    -75.5       -0.665
+       moved down into the band
+11     Setup repaired again after legalization         -3.1        -0.003
+12     Run 11 repeated                                 -3.1        -0.003
+=====  ==============================================  ==========  ===========
+
+The worst path of run 12 runs from link 4's page count to the page
+distributor (-3.1 ps, the only failing endpoint).
+
+4 Not checked
 =============
 
 The M6 and M7 wire estimate (12 ohm/um against the platform's 32) is an

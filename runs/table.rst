@@ -177,3 +177,21 @@ Area is the standard-cell area.
      - --
      - 0
      - 11,605
+   * - top_placement
+     - top
+     - placement 9, routed slice's floorplan
+     - -192.8
+     - -4.410
+     - --
+     -
+     -
+     - --
+   * - top_placement
+     - top
+     - placement 11, whole north margin fenced, repair after legalization
+     - -3.1
+     - -0.003
+     - --
+     -
+     -
+     - --
