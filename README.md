@@ -17,19 +17,21 @@ the band of the top's logic along the south edge.
 
 ## Targets and results
 
-The figures below come from the runs named in `runs/`, made at commit ab3fa65 for the slice and ff182dd for the top.
-Every figure is from a placed design at the slow corner with ideal clocks
-unless the table says otherwise; nothing is routed or signed off yet.
+The figures below come from the runs named in `runs/`, made at commit 9de90dd for
+the slice and e61910e for the top. Timing is at the slow corner (SS, 0.63 V,
+100 C) with scan, 5% OCV and the specification's uncertainty. The slice is
+routed and extracted; the top is placed with ideal clocks. Nothing is signed
+off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk`, A0 | 1.44 GHz (694.44 ps) | slice +32.8 ps placed, +2.2 ps after its clock tree; top -31.5 ps placed | slice placement 4 and clock tree, top placement 7 |
+| `core_clk`, A0 | 1.44 GHz (694.44 ps) | slice routed +19.3 ps (sign-off +24.6 ps); top placed -3.1 ps | slice routing, top placement 11 |
 | `core_clk`, B0 | 1.5 GHz by ECO | not run | -- |
-| Hold, slow and fast corner | 8 ps uncertainty | slice after its clock tree: +34.2 ps slow, +19.6 ps fast; top not run | slice clock tree |
+| Hold, slow and fast corner | 8 ps uncertainty | slice routed +11.0 ps slow, +5.2 ps fast (sign-off +4.7 ps); top not run | slice routing |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | slice bench `workload` |
 | Short segments | measured | 807 beats per 1,000 cycles | slice bench `short` |
 | Group rate | 2 writes a cycle | 1992 writes per 1,000 cycles | top bench `group` |
-| Slice utilization | 62% | 62.5% with the clock-tree and hold allowance (59.4% placed), 61.9% after the tree | slice placement 4 |
+| Slice utilization | 62% | 62.5% planned with the clock-tree and hold allowance (59.4% placed) | slice routing |
 | Channels between slices | at most 10 um | 7.776 um | top placement 7 |
 | SLVT share | at most 35% a level | slice 7.0%, top 21.8% | `make check-vt` on the placed designs |
 | Scan chains | at most 1,000 flops (slice) | slice 20 x 864, top 10 chains of at most 967 and 1 of 115 | `make check-scan-slice`, `check-scan-top` |
@@ -37,38 +39,47 @@ unless the table says otherwise; nothing is routed or signed off yet.
 | Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 25 and 15 | `signoff ... --only mutants` |
 | Coverage | 90% of lines and branches | slice 99.6% and 99.3% | `signoff ... --only coverage` |
 | Equivalence | proved | slice and top, synthesized and placed netlists | `make eq` |
-| Static IR drop | 0.5% slice, 2.0% top | not run | -- |
-| Sign-off | SIGNOFF PASS at every level | not run | -- |
+| Static IR drop | 0.5% slice, 2.0% top | slice 0.95% VDD, 0.87% VSS; top not run | slice sign-off |
+| Sign-off | SIGNOFF PASS at every level | slice: FAIL on structure, ir, electrical and record, 25 checks passed; top not run | slice sign-off |
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size at
-1.44 GHz from committed files, and the slice also has its clock tree.
+The design is **not signed off**. The slice is routed at 1.44 GHz with GDS
+and its abstract from the routed layout; the top is placed at full size
+against the slice's placed abstract.
 
 Closed:
-- Specification, interface and register map, design review table, Murphi
-  models of the page protocol and the context pipeline, Python reference
-  model.
+- Specification, interface and register map, integration notes, design
+  review table, Murphi models of the page protocol and the context pipeline,
+  Python reference model.
 - RTL of both levels at full size; both testbenches pass every run, in
   two-state and four-state simulation.
 - Constraints by mode, synthesis, floorplan, macro and pin placement, power
-  grid, scan swap and stitching, placement at both levels; the slice's clock
-  tree.
-- The slice meets setup within the period after placement and after its
-  clock tree; the top is within 5% of the period after placement.
+  grid, scan swap and stitching, placement at both levels, and the slice's
+  clock tree, routing, GDS and abstract.
+- The slice meets setup and hold after routing and extraction; the top is
+  within 5% of the period after placement.
 - The project's own checks in CI: flow gate, floorplan check, scan shift,
-  four-state reset, SLVT share, equivalence.
+  four-state reset, SLVT share, equivalence of synthesized and placed
+  netlists.
 
-Open (each listed in `signoff/pending` where it has a key):
-- The top misses setup by 31.5 ps after placement, and that figure rests on
-  an estimate of its long wires on M6 and M7 (-282.6 ps on the platform's
-  own estimate). No global routing has confirmed it.
-- The top's mutation check catches 25 of 30 mutants, below its bar of 26; three of the survivors change no output and one shows only in test mode.
-- The slice is 60,356 cells against its estimate of 34,000. `LANES` = 4
-  only slows the ingress, so it saves no area, and `LANES` stays at 8.
-- Clock tree at the top, routing, extraction, GDS, power, IR drop, DRC and
-  LVS, the whole sign-off run, the slice's views from a routed layout, flat
-  timing across the levels, and the 1.5 GHz ECO.
+Open (each listed in `signoff/pending` with its figure):
+- The top misses setup by 3.1 ps at one endpoint after placement, on an
+  estimate of its long wires on M6 and M7 that no global routing has
+  confirmed yet.
+- The slice's sign-off run fails on 41 unread inputs not yet listed, IR drop
+  (0.95% against 0.5%), 46 slew misses on the `scan_en` tree that the layout
+  tool's timer does not see, a port without an input buffer, and its missing
+  record row.
+- The top's mutation check catches 25 of 30 mutants, below its bar of 26;
+  three of the survivors change no output and one shows only in test mode.
+- The slice is 60,356 cells against its estimate of 34,000. `LANES` = 4 only
+  slows the ingress, so it saves no area, and `LANES` stays at 8.
+- The slice's header staging stands in its north-east rather than beside the
+  egress as planned, because the planned place overflowed global routing
+  (design review, finding 16).
+- Not done: the top's clock tree and routing, its sign-off, flat timing
+  across the levels, the top's hand-off views, RTL freeze and the 1.5 GHz ECO.
 - CI takes about an hour, over the 30 minutes aimed at, mostly in the top's
   mutation check.
 
