@@ -92,7 +92,9 @@ The test command, which CI runs, is
 It runs the reference model's tests, the function checks of the sign-off
 command on both levels (lock, design, bench and mutants), synthesis and
 placement of both levels with the flow gate and the early sign-off on each
-placed design, and the floorplan check with its bad case. Other targets:
+placed design, the slice's routing with the flow gate on its final database,
+the scan shift, four-state reset, SLVT and equivalence checks, and the
+floorplan check, each of the project's checks with its bad case. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -100,6 +102,7 @@ placed design, and the floorplan check with its bad case. Other targets:
 | `make model` | The Murphi models (outside CI) |
 | `make synth` | Synthesis of both levels |
 | `make slice-place`, `make top-place` | Floorplan, scan, placement of each level |
+| `make slice-cts`, `make slice-route`, `make slice-final` | The slice's clock tree, routing, GDS and routed abstract |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
 | `make eq` | Equivalence of the synthesized and placed netlists with the RTL |
 
