@@ -80,8 +80,8 @@ Open (each listed in `signoff/pending` with its figure):
   (design review, finding 16).
 - Not done: the top's clock tree and routing, its sign-off, flat timing
   across the levels, the top's hand-off views, RTL freeze and the 1.5 GHz ECO.
-- CI takes about an hour, over the 30 minutes aimed at, mostly in the top's
-  mutation check.
+- CI took about 40 minutes on a clean checkout, over the 30 minutes aimed
+  at, 15 of them in the top's mutation check.
 
 ## Building and testing
 
