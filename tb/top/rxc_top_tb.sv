@@ -402,8 +402,9 @@ module rxc_top_tb;
   function automatic void close_page(int slice, int flow, int reason);
     Page page;
     page = flow_page[slice][flow];
-    page.closed = 1;
-    page.reason = reason;
+    page.closed    = 1;
+    page.reason    = reason;
+    page.idle_race = idle_allowed && reason == REASON_SEQUENCE;
     flow_page[slice][flow] = null;
     if (reason == REASON_FULL || reason == REASON_SEGMENTS || reason == REASON_SEQUENCE) begin
       close_queue[slice].push_back(page);
@@ -529,6 +530,10 @@ module rxc_top_tb;
   int          flow_limit      [8];
   longint      beats_taken     [8];
   bit          stream_hold     [8];
+  bit          planned_on      [8];
+  Segment      planned         [8][$];
+  int          planned_wait    [8];
+  longint      planned_stalls  [8];
   int          oos_permille;
   int          drop_pct;
   int          small_pct;
@@ -663,6 +668,7 @@ module rxc_top_tb;
       if (rx_tvalid[s] && rx_tready[s] === 1'b1) begin
         if (current_beat[s] == 0) begin
           process_segment(current_segment[s]);
+          current_segment[s].stalls_before = planned_stalls[s];
         end
         beats_taken[s]++;
         if (window_on) begin
@@ -673,6 +679,26 @@ module rxc_top_tb;
           current_segment[s] = null;
         end
       end else if (rx_tvalid[s]) begin
+        if (planned_on[s]) begin
+          planned_stalls[s]++;
+        end
+        continue;
+      end
+
+      // Planned segments, each followed by a fixed number of idle cycles
+      if (planned_on[s]) begin
+        if (current_segment[s] == null && planned_wait[s] > 0) begin
+          planned_wait[s]--;
+        end else if (current_segment[s] == null && planned[s].size() > 0) begin
+          current_segment[s] = planned[s].pop_front();
+          current_beat[s]    = 0;
+          planned_wait[s]    = current_segment[s].idle_after;
+        end
+        if (current_segment[s] != null) begin
+          drive_beat(s);
+        end else begin
+          rx_tvalid[s] <= 1'b0;
+        end
         continue;
       end
 
@@ -695,7 +721,7 @@ module rxc_top_tb;
 
   function automatic bit streams_idle();
     for (int s = 0; s < 8; s++) begin
-      if (current_segment[s] != null) begin
+      if (current_segment[s] != null || planned[s].size() != 0) begin
         return 0;
       end
     end
@@ -1112,6 +1138,18 @@ module rxc_top_tb;
         fail("cpl_open_page", $sformatf("completion of page %0d (reason %0d) while the page is open",
                                         ring, reason));
         return;
+      end
+    end
+
+    // The sweep may close an idle page just before an out-of-sequence
+    // segment of its flow, which then finds no page to close
+    if (page.idle_race && page.reason == REASON_SEQUENCE && reason == REASON_IDLE) begin
+      page.reason = REASON_IDLE;
+      for (int j = 0; j < close_queue[page.slice].size(); j++) begin
+        if (close_queue[page.slice][j] == page) begin
+          close_queue[page.slice].delete(j);
+          break;
+        end
       end
     end
     deterministic = page.reason == REASON_FULL || page.reason == REASON_SEGMENTS ||
@@ -1974,6 +2012,124 @@ module rxc_top_tb;
     wait_core(1200);
     drain();
     final_checks(3);
+
+    // Sweep rounds, one slice of each group at a time
+    for (int m = 0; m < 4; m++) begin
+      aw_ready_pct[m]  = 100;
+      w_ready_pct[m]   = 100;
+      b_latency_min[m] = 2;
+      b_latency_max[m] = 6;
+    end
+    cpl_ready_pct = 100;
+    page_gap_max  = 0;
+    for (int round = 0; round < 4 && !run_over; round++) begin
+      sweep_round((2 + round) % 4, 4 + (round + seed) % 4);
+    end
+  endtask
+
+  // ==========================================================================
+  // Idle sweep against a train of segments
+  // ==========================================================================
+
+  // Single-beat segment of 32 bytes
+  function automatic Segment plan_segment(int slice, int flow, int header, bit in_sequence, int idle_after);
+    Segment      segment;
+    logic [31:0] sequence_number;
+    sequence_number = next_sequence[slice][flow];
+    if (!in_sequence) begin
+      sequence_number += 32'(rand_range(1, 1 << 20));
+    end
+    next_sequence[slice][flow] = sequence_number + 32'(32 - header);
+    segment = new(slice, flow, header, 32, sequence_number, segment_number[slice]);
+    segment.idle_after = idle_after;
+    segment_number[slice]++;
+    planned[slice].push_back(segment);
+    return segment;
+  endfunction
+
+  localparam int SWEEP_FLOWS   = 48;
+  localparam int SWEEP_FILLER  = 252;
+  localparam int SWEEP_TIMEOUT = 8;
+
+  // A core reset leaves every sweep at flow 0, where it waits while
+  // IDLE_TIMEOUT is zero, so the sweep starts behind a train of segments that
+  // is already running when the timeout is set. Each out-of-sequence train
+  // segment is followed by a filler segment and two idle cycles, in which the
+  // sweep reads two flows. It gains one flow a segment, and so reads one train
+  // flow in exactly the cycle before that flow's lead beat enters the context
+  // pipeline.
+  task automatic sweep_round(int first, int second);
+    int     slices [2];
+    int     met;
+    int     idle;
+    Page    page;
+    Segment train [2][SWEEP_FLOWS];
+    slices = '{first, second};
+
+    wait_quiet(20, 5000);
+    reg_edge();
+    #(inside_cycle(reg_period));
+    pulse_core_reset();
+    reg_edge();
+    wait_core_ready();
+    configure(next_hdr_bits());
+
+    // One open page on each train and filler flow
+    foreach (slices[i]) begin
+      planned_on[slices[i]] = 1;
+      for (int f = 0; f < SWEEP_FLOWS; f++) begin
+        void'(plan_segment(slices[i], f, rand_range(0, 30), 1, 0));
+      end
+      for (int k = 0; k < 4; k++) begin
+        void'(plan_segment(slices[i], SWEEP_FILLER + k, 0, 1, 0));
+      end
+    end
+    wait_streams_idle(20000);
+    wait_quiet(50, 20000);
+    wait_core(16 * SWEEP_TIMEOUT + 32);
+
+    // Train. Every train segment takes a page, as fast as the group's page
+    // link refills the queue, and the filler flows' pages stay open, so no
+    // page is missing before the sweep meets the train.
+    idle_allowed = 1;
+    foreach (slices[i]) begin
+      planned_stalls[slices[i]] = 0;
+      for (int f = 0; f < SWEEP_FLOWS; f++) begin
+        train[i][f] = plan_segment(slices[i], f, rand_range(0, 30), 0, 0);
+        void'(plan_segment(slices[i], SWEEP_FILLER + f % 4, 0, 1, 2));
+      end
+    end
+    wait_core(rand_range(0, 8));
+    write_core_register(ADDR_IDLE_TIMEOUT, 32'(SWEEP_TIMEOUT));
+    wait_streams_idle(20000);
+    foreach (slices[i]) begin
+      planned_on[slices[i]] = 0;
+    end
+    drain();
+    final_checks(0);
+
+    // The train's first pages close by their segments up to the meeting and
+    // by the sweep after it
+    foreach (slices[i]) begin
+      check_counters(slices[i]);
+      met  = 0;
+      idle = 0;
+      for (int f = 0; f < SWEEP_FLOWS; f++) begin
+        page = slice_pages[slices[i]][f];
+        if (page.reason == REASON_IDLE) begin
+          idle++;
+        end else if (idle == 0) begin
+          met++;
+        end
+      end
+      $display("NOTE slice %0d: the sweep met the train at flow %0d, %0d first pages closed idle, %0d stalled cycles",
+               slices[i], met - 1, idle, planned_stalls[slices[i]]);
+      if (met == 0 || idle == 0) begin
+        fail("sweep_meets_train", $sformatf("slice %0d: the sweep never met the train", slices[i]));
+      end else if (train[i][met - 1].stalls_before != 0) begin
+        fail("sweep_meets_train", $sformatf("slice %0d: the train stalled before it met the sweep", slices[i]));
+      end
+    end
   endtask
 
   task automatic run_reg_reset();
@@ -2531,6 +2687,9 @@ module rxc_top_tb;
       segment_number[s]       = 0;
       beats_taken[s]          = 0;
       stream_hold[s]          = 0;
+      planned_on[s]           = 0;
+      planned_wait[s]         = 0;
+      planned_stalls[s]       = 0;
       traffic_on[s]           = 0;
       completions_seen[s]     = 0;
       window_beats[s]         = 0;

@@ -57,6 +57,8 @@ package rxc_top_tb_pkg;
     logic [31:0]     sequence_number;
     int              id;
     int              slice;
+    int              idle_after;
+    longint          stalls_before;
 
     function new(int slice_number, int flow_number, int header_length,
                  int total_length, logic [31:0] first_sequence, int number);
@@ -66,6 +68,8 @@ package rxc_top_tb_pkg;
       length   = total_length;
       sequence_number = first_sequence;
       id       = number;
+      idle_after    = 0;
+      stalls_before = 0;
     endfunction
 
     function int beats();
@@ -94,6 +98,7 @@ package rxc_top_tb_pkg;
     bit              closed;
     bit              reported;
     int              reason;
+    bit              idle_race;
     bit              have_sequence;
     logic [31:0]     first_sequence;
     int              bytes;
@@ -115,6 +120,7 @@ package rxc_top_tb_pkg;
       closed        = 0;
       reported      = 0;
       reason        = -1;
+      idle_race     = 0;
       have_sequence = 0;
       bytes         = 0;
       segments      = 0;
