@@ -121,6 +121,35 @@ stage  = "layout"
 reason = "the layout flow swaps the flip-flops for scan flip-flops and stitches the chains after synthesis"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "in_tuser[48]", "in_tuser[49]", "in_tuser[50]", "in_tuser[51]", "in_tuser[52]", "in_tuser[53]",
+  "in_tuser[54]", "in_tuser[55]", "in_tuser[56]", "in_tuser[57]", "in_tuser[58]", "in_tuser[59]",
+  "in_tuser[60]", "in_tuser[61]", "in_tuser[62]", "in_tuser[63]"
+]
+reason = "descriptor bits 63 to 48 must be zero (interface specification, section 2.2) and are not read"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "ctl_wdata[8]", "ctl_wdata[9]", "ctl_wdata[10]", "ctl_wdata[11]", "ctl_wdata[12]",
+  "ctl_wdata[13]", "ctl_wdata[14]", "ctl_wdata[15]", "ctl_wdata[16]", "ctl_wdata[17]",
+  "ctl_wdata[18]", "ctl_wdata[19]", "ctl_wdata[20]", "ctl_wdata[21]", "ctl_wdata[22]",
+  "ctl_wdata[23]", "ctl_wdata[24]", "ctl_wdata[25]", "ctl_wdata[26]", "ctl_wdata[27]",
+  "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]"
+]
+reason = "the only writable slice register, FLOW_INIT, takes its flow index from bits 7 to 0, and the register block forwards the whole word"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice has no test-mode logic of its own: its reset comes through the top's reset stage, which holds the bypass, and its scan flip-flops take scan_en"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # cts_post.tcl
-# Macro clock pins, port budgets and repair after CTS
+# Macro clock pins onto the register tree after CTS
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -72,6 +72,12 @@ dict for {macro iterms} $pins_by_macro {
   foreach iterm $iterms {
     $iterm connect $net
   }
+
+  # The rails of the edge rows have no vias to the straps, so the buffer
+  # keeps four rows inside the die
+  set edge [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set die [$block getDieArea]
+  set pin_y [expr {min(max($pin_y, [$die yMin] + $edge), [$die yMax] - $edge)}]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "Macro clock %s on %s through %s, %.1f um from the flip-flop" $macro [$source getName] \
@@ -79,46 +85,4 @@ dict for {macro iterms} $pins_by_macro {
 }
 detailed_placement
 
-# ----------------------------------------------------------------------------
-# Port budgets against the built tree
-# ----------------------------------------------------------------------------
-
-# The constraints count port delays from the mean clock arrival, which they
-# can measure only once the tree is built.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Setup and hold repair
-# ----------------------------------------------------------------------------
-
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -repair_tns $::env(TNS_END_PERCENT)
-detailed_placement
-utl::info FLW 160 "Placement violations after repair [check_placement -verbose]."
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Views
-# ----------------------------------------------------------------------------
-
-set out_dir $::env(FLOW_LEVEL_BUILD)/cts
-file mkdir $out_dir
-write_def $out_dir/$::env(DESIGN_NAME).def
-
-set report $out_dir/timing.rpt
-report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $report
-sta::redirect_file_append_begin $report
-report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1
-report_clock_skew -digits 1
-report_clock_latency -digits 1
-report_tns -max -digits 1
-foreach corner {slow fast} {
-  puts [format "setup slack %s %.1f" $corner [worst_slack -max -corner $corner]]
-  puts [format "hold slack %s %.1f" $corner [worst_slack -min -corner $corner]]
-}
-sta::redirect_file_end
+source $::env(FLOW_COMMON_DIR)/cts_repair.tcl

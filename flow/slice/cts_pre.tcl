@@ -7,6 +7,8 @@
 # average that the clock estimate takes otherwise.
 set_wire_rc -clock -layer M5
 
+source $::env(FLOW_COMMON_DIR)/port_buffers.tcl
+
 # The tree builder gives macros a tree of their own and balances it apart
 # from the flip-flops, which costs hold buffers on every macro input. The
 # macro clock pins are taken off the net here and joined to the register
