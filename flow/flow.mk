@@ -4,9 +4,8 @@
 # ============================================================================
 
 -include tools/flow.mk
--include flow/slice/cts.mk
 
-.PHONY: slice-place top-place slice-abstract check-floorplan check-floorplan-bad
+.PHONY: slice-place top-place check-floorplan check-floorplan-bad
 
 FLOW_ROOT     := $(abspath .)
 FLOW_BUILD    := $(FLOW_ROOT)/build
@@ -68,38 +67,11 @@ slice-place: $(SLICE_SYNTH)
 	$(call run_level,rxc_slice,$(SLICE_NETLIST),$(SLICE_SDC))
 
 top-place: FLOW_LEVEL = rxc_top
-top-place: slice-abstract $(TOP_SYNTH)
+top-place: slice-final $(TOP_SYNTH)
 	$(call run_level,rxc_top,$(TOP_NETLIST),$(TOP_SDC))
 
-# ----------------------------------------------------------------------------
-# Slice abstract
-# ----------------------------------------------------------------------------
-
-# The top is placed against views of the placed slice. Each corner's timing
-# view is written in a session of its own, because with both corners loaded
-# the fast view takes the slow clock-to-output.
-SLICE_RESULTS = $(FLOW_BUILD)/rxc_slice/results/asap7/rxc_slice/base
-
-SLICE_VIEWS = $(SLICE_RESULTS)/rxc_slice.lef $(SLICE_RESULTS)/rxc_slice_slow.lib $(SLICE_RESULTS)/rxc_slice_fast.lib
-
-slice-abstract: $(SLICE_VIEWS)
-
-# The views are written from the placed slice and a copy of its SDC without
-# the driving cells, which name the slow library and would count the clock
-# port's driver into every arc.
-$(SLICE_VIEWS) &: $(SLICE_RESULTS)/3_place.odb
-	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_views.odb
-	sed '/^set_driving_cell/d' $(SLICE_RESULTS)/3_place.sdc > $(SLICE_RESULTS)/3_views.sdc
-	for corner in slow fast; do \
-	  cd $(FLOW_BUILD)/rxc_slice && timeout 30m taskset -c $(FLOW_CPUS) \
-	    $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/slice/config.mk \
-	    NUM_CORES=$(FLOW_THREADS) FLOW_NETLIST=$(SLICE_NETLIST) FLOW_SDC=$(SLICE_SDC) WORK_HOME=$(FLOW_BUILD)/rxc_slice \
-	    ABSTRACT_SOURCE=3_views CORNERS=$$corner do-generate_abstract || exit 1; \
-	done
-	rm -f $(SLICE_RESULTS)/3_views.odb $(SLICE_RESULTS)/3_views.sdc
-
-$(SLICE_RESULTS)/3_place.odb:
-	$(MAKE) slice-place
+# Clock tree, routing and finishing of both levels
+include flow/common/stages.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -152,13 +124,19 @@ check-flow-top:
 
 # The routed slice is judged on its final database, whose supplies the
 # final report connects, with the router's marker count
-.PHONY: check-flow-slice-route
+.PHONY: check-flow-slice-route check-flow-top-route
 
 check-flow-slice-route: FLOW_LEVEL = rxc_slice
 check-flow-slice-route: FLOW_GATE_STAGE = route
 check-flow-slice-route: FLOW_GATE_DB = 6_final
 check-flow-slice-route:
 	$(call run_gate,rxc_slice,$(SLICE_NETLIST),$(SLICE_SDC))
+
+check-flow-top-route: FLOW_LEVEL = rxc_top
+check-flow-top-route: FLOW_GATE_STAGE = route
+check-flow-top-route: FLOW_GATE_DB = 6_final
+check-flow-top-route:
+	$(call run_gate,rxc_top,$(TOP_NETLIST),$(TOP_SDC))
 
 FLOW_GATE_DB ?= 3_place
 

@@ -48,7 +48,7 @@ SCAN_CELL_MODELS := $(CHECKS_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
                     $(CHECKS_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SCAN_MACRO_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeregfile_128x64.sv \
                      tb/models/fakeregfile_64x64.sv
-SCAN_SLICE_LEF    ?= build/rxc_slice/results/asap7/rxc_slice/base/rxc_slice.lef
+SCAN_SLICE_LEF    ?= build/rxc_slice/final/rxc_slice.lef
 
 # Connections damaged in the bad copies, counted in the netlist's order
 SCAN_SWAP_FIRST  ?= 3000

@@ -36,7 +36,7 @@ foreach file [glob $platform/lef/fake*.lef] {
   read_lef_sizes $file
 }
 if {$level eq "rxc_top"} {
-  read_lef_sizes $env(FLOW_BUILD)/rxc_slice/results/asap7/rxc_slice/base/rxc_slice.lef
+  read_lef_sizes $env(FLOW_BUILD)/rxc_slice/final/rxc_slice.lef
 }
 
 proc area_of {master} {

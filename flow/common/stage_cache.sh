@@ -19,14 +19,26 @@ stages=(synth floorplan place)
 
 inputs_synth="$netlist $sdc $flow/$part/config.mk $FLOW_BUILD/$level/outline.mk $FLOW_ROOT/tools/flow.mk"
 if [ "$level" = rxc_top ]; then
-  slice=$FLOW_BUILD/rxc_slice/results/asap7/rxc_slice/base
-  inputs_synth="$inputs_synth $slice/rxc_slice.lef $slice/rxc_slice_slow.lib $slice/rxc_slice_fast.lib"
+  slice=$FLOW_BUILD/rxc_slice/final
+  inputs_synth="$inputs_synth $slice/rxc_slice.lef $slice/rxc_slice_SS.lib $slice/rxc_slice_FF.lib $slice/rxc_slice.gds"
 fi
 inputs_floorplan="$flow/$part/geometry.tcl $flow/$part/floorplan.tcl $flow/$part/pdn.tcl $flow/common/tapcell.tcl $flow/common/scan_swap.tcl"
 inputs_place="$flow/$part/regions.tcl $flow/common/scan_stitch.tcl $flow/common/release_bands.tcl $flow/common/place_repair.tcl $flow/common/placed_views.tcl"
 
-# Every other hook of the level counts for placement too
-for hook in "$flow/$part"/*.tcl; do
+# Every other hook of the level, and each shared hook that the level's
+# files or the later stages name, count for placement too, so that a change
+# to a later stage's hook runs the level again
+named=("$flow/$part"/*.tcl "$flow/$part/config.mk" "$flow/common/stages.mk")
+shared=()
+for pass in 1 2; do
+  for hook in "$flow"/common/*.tcl; do
+    case " ${shared[*]} " in *" $hook "*) continue ;; esac
+    if grep -qw "$(basename "$hook")" "${named[@]}" "${shared[@]}" 2>/dev/null; then
+      shared+=("$hook")
+    fi
+  done
+done
+for hook in "$flow/$part"/*.tcl "${shared[@]}" "$flow/common/stages.mk"; do
   case " $inputs_floorplan $inputs_place " in
     *" $hook "*) ;;
     *) inputs_place="$inputs_place $hook" ;;
@@ -88,6 +100,20 @@ case $action in
         echo "stage $stage of $level: inputs changed, rerun"
       fi
     done
+    # With placement unchanged, the later stages, whose hooks the placement
+    # hash holds, stay valid too and are made newer in their order
+    if [ $changed = 0 ]; then
+      for file in 4_1_cts.odb 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc 5_2_route.odb 5_3_fillcell.odb \
+                  5_route.odb 5_route.sdc 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.def \
+                  6_final.v 6_final.spef 6_final.gds; do
+        if [ -e "$results/$file" ]; then touch "$results/$file"; sleep 0.01; fi
+      done
+      final=$FLOW_BUILD/$level/final
+      for file in "$final/$level.gds" "$final/$level.def" "$final/${level}_SS.lib" "$final/${level}_TT.lib" \
+                  "$final/${level}_FF.lib" "$final/$level.lef"; do
+        if [ -e "$file" ]; then touch "$file"; sleep 0.01; fi
+      done
+    fi
     if [ ! -s "$results/1_2_yosys.v" ]; then
       cp "$netlist" "$results/1_2_yosys.v"
       cp "$sdc" "$results/1_2_yosys.sdc"

@@ -1,6 +1,6 @@
 # ============================================================================
 # abstract.tcl
-# Slice LEF and one corner's timing view
+# Abstract LEF and one corner's timing view
 # ============================================================================
 
 # Only the corner named in CORNERS is loaded, so that its view takes its

@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+# ============================================================================
+# abstract_pins.py
+# Pin access openings in a block's abstract
+# ============================================================================
+"""Open the obstructions of an abstract LEF around its signal pins.
+
+The abstract covers every occupied layer with one obstruction over the
+whole block, pins included, so that the parent cannot reach a pin from
+outside. Each pin's shape, widened by the layer's spacing, is cut out of
+the obstruction on its own layer, and the obstructions of the routing
+layers are held to the block's outline.
+"""
+
+import re
+import sys
+
+# Clearance around a pin, in um, on every side
+CLEARANCE = 0.036
+
+
+def rect_minus(rect, holes):
+    """Split rect into rectangles that avoid every hole."""
+    x1, y1, x2, y2 = rect
+    inside = [(max(a, x1), max(b, y1), min(c, x2), min(d, y2)) for a, b, c, d in holes]
+    inside = [h for h in inside if h[0] < h[2] and h[1] < h[3]]
+    if not inside:
+        return [rect]
+    xs = sorted({x1, x2, *[h[0] for h in inside], *[h[2] for h in inside]})
+    ys = sorted({y1, y2, *[h[1] for h in inside], *[h[3] for h in inside]})
+    rows = []
+    for bottom, top in zip(ys, ys[1:]):
+        row = []
+        for left, right in zip(xs, xs[1:]):
+            covered = any(h[0] <= left and right <= h[2] and h[1] <= bottom and top <= h[3] for h in inside)
+            if covered:
+                continue
+            if row and abs(row[-1][2] - left) < 1e-9:
+                row[-1] = (row[-1][0], bottom, right, top)
+            else:
+                row.append((left, bottom, right, top))
+        rows.append(row)
+    # Rows with the same pieces are joined upward
+    pieces = []
+    open_pieces = {}
+    for row in rows:
+        current = {}
+        for left, bottom, right, top in row:
+            key = (left, right)
+            if key in open_pieces and abs(open_pieces[key][3] - bottom) < 1e-9:
+                start = open_pieces.pop(key)
+                current[key] = (left, start[1], right, top)
+            else:
+                current[key] = (left, bottom, right, top)
+        pieces.extend(open_pieces.values())
+        open_pieces = current
+    pieces.extend(open_pieces.values())
+    return pieces
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: abstract_pins.py BLOCK.lef")
+    path = sys.argv[1]
+    text = open(path).read()
+
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    if not size:
+        sys.exit(f"{path}: no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
+
+    # Signal pin shapes by layer
+    holes = {}
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        body = pin.group(2)
+        if re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        layer = None
+        for line in body.splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)", line)
+            if found:
+                layer = found.group(1)
+            box = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
+            if box and layer:
+                x1, y1, x2, y2 = (float(v) for v in box.groups())
+                holes.setdefault(layer, []).append(
+                    (x1 - CLEARANCE, y1 - CLEARANCE, x2 + CLEARANCE, y2 + CLEARANCE))
+
+    obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.M | re.S)
+    if not obs:
+        sys.exit(f"{path}: no OBS")
+    lines = []
+    layer = None
+    for line in obs.group(2).splitlines():
+        found = re.match(r"\s*LAYER\s+(\S+)", line)
+        if found:
+            layer = found.group(1)
+            lines.append(line)
+            continue
+        box = re.match(r"(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+        if box and (layer in holes or re.fullmatch(r"M[3-9]", layer or "")):
+            indent = box.group(1)
+            x1, y1, x2, y2 = (float(v) for v in box.groups()[1:])
+            rect = (max(x1, 0.0), max(y1, 0.0), min(x2, width), min(y2, height))
+            pieces = rect_minus(rect, holes.get(layer, []))
+            for a, b, c, d in pieces:
+                lines.append(f"{indent}RECT  {a:.3f} {b:.3f} {c:.3f} {d:.3f} ;")
+            continue
+        lines.append(line)
+
+    result = text[:obs.start(2)] + "\n".join(lines) + "\n" + text[obs.end(2):]
+    with open(path, "w") as stream:
+        stream.write(result)
+    counts = ", ".join(f"{name} {len(shapes)}" for name, shapes in sorted(holes.items()))
+    print(f"abstract_pins: {path}: openings by layer: {counts}")
+
+
+if __name__ == "__main__":
+    main()
