@@ -3,9 +3,9 @@
 # Equivalence of each level's netlists against the RTL
 # ============================================================================
 
-.PHONY: eq eq-slice-synth eq-slice eq-top-synth eq-top
+.PHONY: eq eq-slice-synth eq-slice eq-slice-final eq-top-synth eq-top eq-top-final
 
-eq: eq-slice-synth eq-slice eq-top-synth eq-top
+eq: eq-slice-synth eq-slice eq-slice-final eq-top-synth eq-top eq-top-final
 
 # ----------------------------------------------------------------------------
 # Run settings
@@ -23,20 +23,20 @@ EQ_LEF_DIR    = $(FLOW_HOME)/platforms/asap7/lef
 EQ_CELL_LEFS  = $(EQ_LEF_DIR)/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(EQ_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 EQ_SRAM_LEFS  = $(foreach macro,fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256,$(EQ_LEF_DIR)/$(macro).lef)
-EQ_SLICE_LEF ?= build/rxc_slice/results/asap7/rxc_slice/base/rxc_slice.lef
+EQ_SLICE_LEF ?= build/rxc_slice/final/rxc_slice.lef
 
 EQ_CHECK = EQ_CPUS=$(EQ_CPUS) EQ_THREADS=$(EQ_THREADS) EQ_BUDGET=$(EQ_BUDGET) \
            SYNTH="$(SYNTH)" EQCHECK="$(EQCHECK)" bash tools/eqcheck/check.sh
 
-# Netlist of a placed DEF, with a copy that lacks the scan outputs.
-# $(1) check name, $(2) level, $(3) LEF files, $(4) RTL files
-define placed_netlist
-	@test -s build/$(2)/place/$(2).def || { echo "FAIL eq-$(1): no placed DEF in build/$(2)/place"; exit 1; }
+# Netlist of a layout's DEF, with a copy that lacks the scan outputs.
+# $(1) check name, $(2) level, $(3) LEF files, $(4) RTL files, $(5) DEF
+define layout_netlist
+	@test -s $(5) || { echo "FAIL eq-$(1): no DEF $(5)"; exit 1; }
 	@for file in $(4); do \
-	  if [ $$file -nt build/$(2)/place/$(2).def ]; then echo "note: $$file is newer than the placed DEF"; break; fi; \
+	  if [ $$file -nt $(5) ]; then echo "note: $$file is newer than $(5)"; break; fi; \
 	done
 	@mkdir -p build/eq/$(1)
-	@EQ_LEFS="$(3)" EQ_DEF=build/$(2)/place/$(2).def EQ_NETLIST=build/eq/$(1)/$(2).placed.v \
+	@EQ_LEFS="$(3)" EQ_DEF=$(5) EQ_NETLIST=build/eq/$(1)/$(2).placed.v \
 	EQ_NETLIST_COMPARED=build/eq/$(1)/$(2).v EQ_REMOVE_PORTS=scan_out \
 	timeout 600 taskset -c $(EQ_CPUS) $(PNR) -exit -no_init tools/eqcheck/placed_netlist.tcl \
 	  > build/eq/$(1)/netlist.log 2>&1 || { tail -20 build/eq/$(1)/netlist.log; exit 1; }
@@ -84,8 +84,14 @@ eq-slice-synth: build/rxc_slice/synth/rxc_slice.v build/eq/stages/rxc_slice/stag
 # The placed slice has scan flip-flops and stitched chains, so scan is held
 # off and the chain outputs are left out of both sides.
 eq-slice: build/eq/stages/rxc_slice/stages/hints.lec
-	$(call placed_netlist,slice,rxc_slice,$(EQ_CELL_LEFS) $(EQ_SRAM_LEFS),$(SLICE_RTL))
+	$(call layout_netlist,slice,rxc_slice,$(EQ_CELL_LEFS) $(EQ_SRAM_LEFS),$(SLICE_RTL),build/rxc_slice/place/rxc_slice.def)
 	@$(EQ_SLICE_SETUP) EQ_NAME=slice EQ_NETLIST=build/eq/slice/rxc_slice.v EQ_REMOVE_PORTS=scan_out \
+	  EQ_CONSTANTS="scan_en: 0, test_mode: 0" $(EQ_CHECK)
+
+# The routed slice, the last netlist of its flow
+eq-slice-final: build/eq/stages/rxc_slice/stages/hints.lec
+	$(call layout_netlist,slice-final,rxc_slice,$(EQ_CELL_LEFS) $(EQ_SRAM_LEFS),$(SLICE_RTL),build/rxc_slice/final/rxc_slice.def)
+	@$(EQ_SLICE_SETUP) EQ_NAME=slice-final EQ_NETLIST=build/eq/slice-final/rxc_slice.v EQ_REMOVE_PORTS=scan_out \
 	  EQ_CONSTANTS="scan_en: 0, test_mode: 0" $(EQ_CHECK)
 
 # ----------------------------------------------------------------------------
@@ -104,6 +110,13 @@ eq-top-synth: build/rxc_top/synth/rxc_top.v build/eq/stages/rxc_top/stages/hints
 
 eq-top: build/eq/stages/rxc_top/stages/hints.lec
 	@test -s $(EQ_SLICE_LEF) || { echo "FAIL eq-top: no slice LEF at $(EQ_SLICE_LEF)"; exit 1; }
-	$(call placed_netlist,top,rxc_top,$(EQ_CELL_LEFS) $(EQ_SLICE_LEF),$(TOP_RTL))
+	$(call layout_netlist,top,rxc_top,$(EQ_CELL_LEFS) $(EQ_SLICE_LEF),$(TOP_RTL),build/rxc_top/place/rxc_top.def)
 	@$(EQ_TOP_SETUP) EQ_NAME=top EQ_NETLIST=build/eq/top/rxc_top.v EQ_REMOVE_PORTS=scan_out \
+	  EQ_CONSTANTS="scan_en: 0, test_mode: 0" $(EQ_CHECK)
+
+# The routed top, the last netlist of its flow
+eq-top-final: build/eq/stages/rxc_top/stages/hints.lec
+	@test -s $(EQ_SLICE_LEF) || { echo "FAIL eq-top-final: no slice LEF at $(EQ_SLICE_LEF)"; exit 1; }
+	$(call layout_netlist,top-final,rxc_top,$(EQ_CELL_LEFS) $(EQ_SLICE_LEF),$(TOP_RTL),build/rxc_top/final/rxc_top.def)
+	@$(EQ_TOP_SETUP) EQ_NAME=top-final EQ_NETLIST=build/eq/top-final/rxc_top.v EQ_REMOVE_PORTS=scan_out \
 	  EQ_CONSTANTS="scan_en: 0, test_mode: 0" $(EQ_CHECK)
