@@ -22,13 +22,15 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER       = WC
 export CORNERS      = slow fast
 
-# The slices are placed as the abstract of the placed slice
-SLICE_VIEWS = $(FLOW_BUILD)/rxc_slice/results/asap7/rxc_slice/base
+# The slices are placed as the abstract and timing views of the routed
+# slice, one view a corner
+SLICE_VIEWS = $(FLOW_BUILD)/rxc_slice/final
 
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rxc_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rxc_slice_slow.lib
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rxc_slice_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rxc_slice_fast.lib
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rxc_slice_$(or $(VIEW_NAME),SS).lib
+export ADDITIONAL_GDS  = $(SLICE_VIEWS)/rxc_slice.gds
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rxc_slice_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rxc_slice_FF.lib
 
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -75,6 +77,23 @@ export SCAN_DOMAINS                  = core_clk {20 10} reg_clk {30 1}
 export SCAN_CHAIN_MAX                = 1000
 export SCAN_SYNC_PATTERNS            = *sync*.stage*
 export SCAN_ORDER_FILE               = $(FLOW_BUILD)/rxc_top/place/scan_order.tsv
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# As in the slice, the tree's own repair is skipped, and the post-tree hook
+# reads the port budgets against the built tree and repairs setup and hold.
+# The slices' clock pins are sinks with the insertion delay of their
+# Liberty, which the tree builder balances against the top's flip-flops.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_PART_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_PART_DIR)/cts_post.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 20
+export TNS_END_PERCENT        = 100
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -59,6 +59,18 @@ foreach row [$block getRows] {
 }
 puts "Rows removed beside the slices: $removed"
 
+set breakout_top [expr {$slice_bottom - round($geometry(halo) * $units)}]
+set breakout_bottom [expr {$breakout_top - round($geometry(pin_breakout) * $units)}]
+set cleared 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $breakout_bottom && [$box yMax] <= $breakout_top} {
+    odb::dbRow_destroy $row
+    incr cleared
+  }
+}
+puts "Rows removed under the slices' south pins: $cleared"
+
 set gap_left 0
 foreach entry $slices {
   set box [[lindex $entry 1] getBBox]

@@ -14,9 +14,16 @@ set geometry(north_margin_density) 25
 set geometry(channel)            7.776
 set geometry(slices)             8
 
-# Logic band along the south edge, under the slices
-set geometry(band_height)        45.36
+# Logic band along the south edge, under the slices. At 45.36 um, global
+# routing could not pass the group merges' write buses out of the band
+# under slices 1, 2, 5 and 6 (5,262 nets against 4,413 tracks).
+set geometry(band_height)        64.80
 set geometry(halo)               2.0
+
+# Strip under the halo below the slices that holds no rows, so that the
+# slices' south pins, about 1,000 on 82 um, can turn into the band. Global
+# routing found 279% of the routable tracks asked for right under them.
+set geometry(pin_breakout)       4.32
 
 # Band regions: instance patterns, centre as a share of the die width,
 # width, and the instances of the unit that are left free. Each group's

@@ -15,8 +15,8 @@ set band $geometry(band_height)
 # slices, by an inclusive region: its cells stay inside, others may enter.
 # The regions are made after the scan swap, because a swapped flop is a new
 # instance and would leave its group.
-set band_top [expr {round(($band - $geometry(halo)) * $units)}]
-set link_bottom [expr {round(($band - $geometry(halo) - $geometry(link_depth)) * $units)}]
+set band_top [expr {round(($band - $geometry(halo) - $geometry(pin_breakout)) * $units)}]
+set link_bottom [expr {round(($band - $geometry(halo) - $geometry(pin_breakout) - $geometry(link_depth)) * $units)}]
 set region_index 0
 set ::fanin_depth $geometry(fanin_depth)
 set ::fanin_loads $geometry(fanin_loads)

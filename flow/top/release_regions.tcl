@@ -78,6 +78,38 @@ foreach bterm [$block getBTerms] {
 }
 puts "Cells fenced in the north margin: $fenced"
 
+# Timing repair would otherwise rebuild the fenced gates into new cells,
+# which belong to no group and were legalized into the band, 300 um from
+# the stream pins. The fenced cells are held and moved up into the margin
+# at their own x, so that repair sees their wires as they will be. Their
+# nets to the stream pins and to the slices are held too, because repair
+# otherwise buffered them through rows in the band.
+set held_nets 0
+foreach inst [$group getInsts] {
+  set_dont_touch [get_cells [$inst getName]]
+  lassign [$inst getLocation] x y
+  if {$y < $slice_top} {
+    $inst setLocation $x $slice_top
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set edge [expr {[llength [$net getBTerms]] > 0}]
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        set edge 1
+      }
+    }
+    if {$edge && ![$net isDoNotTouch]} {
+      set_dont_touch [get_nets [$net getName]]
+      incr held_nets
+    }
+  }
+}
+puts "Nets held between the fence, the stream pins and the slices: $held_nets"
+
 # ----------------------------------------------------------------------------
 # Stray cells
 # ----------------------------------------------------------------------------
@@ -87,7 +119,7 @@ puts "Cells fenced in the north margin: $fenced"
 # legalization, because the legalizer would otherwise snap the upper ones
 # to the margin, 300 um from the band logic that they serve.
 set units [$block getDbUnitsPerMicron]
-set band_top [expr {round(($geometry(band_height) - $geometry(halo)) * $units) - round($geometry(row_height) * $units)}]
+set band_top [expr {round(($geometry(band_height) - $geometry(halo) - $geometry(pin_breakout)) * $units) - round($geometry(row_height) * $units)}]
 set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {

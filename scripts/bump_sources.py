@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+# ============================================================================
+# bump_sources.py
+# Bump feed points of the top's supply mesh
+# ============================================================================
+"""Print the power.sources table of the top's sign-off configuration.
+
+Each rail has its own bump grid, one bump wherever the rail's M9 and M8
+straps cross. A bump feeds the M9 strap under its pad at several points.
+"""
+
+import re
+import sys
+
+PAD_UM = 16.0
+POINTS = 5
+
+
+def straps(def_path):
+    units = 1000
+    height = None
+    found = {}
+    net = None
+    inside = False
+    with open(def_path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            die = re.match(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if die:
+                height = int(die.group(4)) / units
+            if line.startswith("SPECIALNETS"):
+                inside = True
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            if not inside:
+                continue
+            start = re.match(r"\s*-\s+(\S+)", line)
+            if start:
+                net = start.group(1)
+                found.setdefault(net, {"M8": set(), "M9": set()})
+            shape = re.search(r"\b(M8|M9)\s+\d+\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", line)
+            if shape and net:
+                layer = shape.group(1)
+                x1, y1 = int(shape.group(2)), int(shape.group(3))
+                x2 = x1 if shape.group(4) == "*" else int(shape.group(4))
+                y2 = y1 if shape.group(5) == "*" else int(shape.group(5))
+                if layer == "M9" and x1 == x2:
+                    found[net]["M9"].add(x1 / units)
+                if layer == "M8" and y1 == y2:
+                    found[net]["M8"].add(y1 / units)
+    return found, height
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: bump_sources.py TOP.def")
+    found, height = straps(sys.argv[1])
+    if height is None:
+        sys.exit("no DIEAREA in the DEF")
+    status = 0
+    for net in ("VDD", "VSS"):
+        layers = found.get(net)
+        if not layers or not layers["M9"] or not layers["M8"]:
+            print(f"# no M8 and M9 straps of {net}", file=sys.stderr)
+            status = 1
+            continue
+        step = PAD_UM / (POINTS - 1) * 0.8
+        points = []
+        for x in sorted(layers["M9"]):
+            for y in sorted(layers["M8"]):
+                for k in range(POINTS):
+                    point = y + (k - (POINTS - 1) / 2) * step
+                    if 0.8 <= point <= height - 0.8:
+                        points.append((x, point))
+        print(f"# {net}: {len(layers['M9'])} x {len(layers['M8'])} bumps, {POINTS} points each")
+        print(f"sources.{net} = [")
+        for first in range(0, len(points), POINTS):
+            row = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[first:first + POINTS])
+            print(f"  {row},")
+        print("]")
+    sys.exit(status)
+
+
+if __name__ == "__main__":
+    main()
