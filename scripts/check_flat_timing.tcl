@@ -1,0 +1,96 @@
+# ============================================================================
+# check_flat_timing.tcl
+# Setup and hold of the top timed flat
+# ============================================================================
+
+set mode    $::env(FLAT_MODE)
+set corner  $::env(FLAT_CORNER)
+set label   "flat $mode $corner"
+
+proc fail {message} {
+  puts "FAIL $::label: $message"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Estimate of the placed top
+# ----------------------------------------------------------------------------
+
+# Until the top is routed, its netlist and wires are taken from the placed
+# database. Before the top's own tree is built, one unbuffered clock net to
+# every sink would swamp the result, so a trial tree is built here first. It
+# is balanced against the slices' insertion delay as their view gives it.
+if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "estimate"} {
+  foreach library $::env(FLAT_LIBS) {
+    read_liberty $library
+  }
+  read_db $::env(FLAT_TOP_DB)
+  source $::env(FLAT_WIRE_RC)
+  read_sdc $::env(FLAT_SDC)
+  if {$::env(FLAT_TRIAL_TREE)} {
+    clock_tree_synthesis -max_skew 30
+  }
+  estimate_parasitics -placement -spef_file $::env(FLAT_TOP_SPEF)
+  write_verilog $::env(FLAT_TOP_NETLIST)
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Flat design
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns  [total_negative_slack -min]
+
+set status PASS
+if {$setup < 0 || $hold < 0} {
+  set status FAIL
+}
+set source [expr {$::env(FLAT_ESTIMATE) ? " (top on placement estimate)" : ""}]
+puts [format "%s %s setup %+.1f ps hold %+.1f ps tns %.1f / %.1f ps%s" $status $label \
+  $setup $hold $setup_tns $hold_tns $source]
+
+foreach {side slack} [list max $setup min $hold] {
+  if {$slack >= 0} {
+    continue
+  }
+  set paths [find_timing_paths -path_delay $side -group_path_count 1]
+  set path [lindex [lsort -real -index 0 [lmap end $paths { list [get_property $end slack] $end }]] 0 1]
+  puts [format "  worst %s path %s -> %s" [expr {$side eq "max" ? "setup" : "hold"}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# Worst slack of the slices' own endpoints, to set beside each slice's
+# figures when it is timed alone
+set inside {}
+foreach pin [all_registers -data_pins] {
+  if {[string match u_slice* [get_full_name $pin]]} {
+    lappend inside $pin
+  }
+}
+set figures {}
+foreach side {max min} {
+  set worst inf
+  foreach path [find_timing_paths -to $inside -path_delay $side -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  lappend figures $worst
+}
+puts [format "  inside the slices: setup %+.1f ps hold %+.1f ps" {*}$figures]
+
+if {[info exists ::env(FLAT_REPORT)] && $::env(FLAT_REPORT) ne ""} {
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(FLAT_REPORT)
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $::env(FLAT_REPORT)
+}
+
+if {$status ne "PASS"} {
+  exit 1
+}

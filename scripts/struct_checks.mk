@@ -1,0 +1,100 @@
+# ============================================================================
+# struct_checks.mk
+# Transmit bus stages and summed IR drop checks
+# ============================================================================
+
+.PHONY: check-tx-stages check-tx-stages-bad check-ir-sum check-ir-sum-bad
+
+STRUCT_BUILD    := build/struct_checks
+STRUCT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+STRUCT_OPENROAD ?= openroad
+STRUCT_CPUS     ?= 12-13
+STRUCT_TIMEOUT  ?= 180
+
+# ----------------------------------------------------------------------------
+# Transmit bus stages
+# ----------------------------------------------------------------------------
+
+# The netlist is written from the top's layout database unless a netlist is
+# named, such as the routed top's 6_final.v.
+TX_LAYOUT    ?= build/rxc_top/results/asap7/rxc_top/base/3_place.odb
+TX_WRITTEN   := $(STRUCT_BUILD)/tx/rxc_top.v
+TX_NETLIST   ?= $(TX_WRITTEN)
+TX_SLICE_LEF ?= build/rxc_slice/final/rxc_slice.lef
+TX_BAD_BIT   ?= 300
+
+TX_ENV = PLATFORM_DIR=$(STRUCT_PLATFORM) TX_EXTRA_LEFS="$(TX_SLICE_LEF)" TX_TOP=rxc_top \
+	TX_WIDTH=576 TX_CLOCK=core_clk TX_SCAN_ENABLE=scan_en
+
+# Netlist of the layout, written afresh on each run
+define tx_netlist
+	@mkdir -p $(STRUCT_BUILD)/tx
+	@if [ "$(TX_NETLIST)" = "$(TX_WRITTEN)" ]; then \
+	  test -s $(TX_LAYOUT) || { echo "FAIL tx_stages: no layout $(TX_LAYOUT)"; exit 1; }; \
+	  TX_LAYOUT=$(TX_LAYOUT) TX_NETLIST=$(TX_WRITTEN) timeout $(STRUCT_TIMEOUT) taskset -c $(STRUCT_CPUS) \
+	    $(PNR) -exit -no_init scripts/check_tx_stages.tcl > $(STRUCT_BUILD)/tx/netlist.log 2>&1 || \
+	    { tail -20 $(STRUCT_BUILD)/tx/netlist.log; echo "FAIL tx_stages: netlist of $(TX_LAYOUT) not written"; exit 1; }; \
+	fi
+endef
+
+# Check of one netlist: $(1) netlist, $(2) log
+tx_check = $(TX_ENV) TX_NETLIST=$(1) timeout $(STRUCT_TIMEOUT) taskset -c $(STRUCT_CPUS) \
+	$(STRUCT_OPENROAD) -exit -no_init -threads 1 scripts/check_tx_stages.tcl > $(2) 2>&1
+
+check-tx-stages:
+	$(call tx_netlist)
+	@$(call tx_check,$(TX_NETLIST),$(STRUCT_BUILD)/tx/check.log); status=$$?; \
+	grep -E "^(PASS|FAIL|INFO|TX STAGES)" $(STRUCT_BUILD)/tx/check.log; \
+	if [ $$status -eq 0 ] && grep -q "^TX STAGES PASS" $(STRUCT_BUILD)/tx/check.log; then exit 0; fi; \
+	tail -5 $(STRUCT_BUILD)/tx/check.log; echo "FAIL check-tx-stages"; exit 1
+
+# A copy of the netlist in which one bit's second stage is bypassed must
+# fail on that bit alone
+check-tx-stages-bad:
+	$(call tx_netlist)
+	@dir=$(STRUCT_BUILD)/tx; \
+	$(TX_ENV) TX_NETLIST=$(TX_NETLIST) TX_BYPASS_BIT=$(TX_BAD_BIT) TX_BYPASS_NETLIST=$$dir/rxc_top_bypass.v \
+	  timeout $(STRUCT_TIMEOUT) taskset -c $(STRUCT_CPUS) $(STRUCT_OPENROAD) -exit -no_init -threads 1 \
+	  scripts/check_tx_stages.tcl > $$dir/bypass.log 2>&1 || \
+	  { tail -20 $$dir/bypass.log; echo "FAIL check-tx-stages-bad: bypassed copy not written"; exit 1; }; \
+	grep "^INFO tx_bypass" $$dir/bypass.log; \
+	$(call tx_check,$$dir/rxc_top_bypass.v,$$dir/bad.log); status=$$?; \
+	grep -E "^(PASS|FAIL|TX STAGES)" $$dir/bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL tx_stages: bit $(TX_BAD_BIT): 1 register stage$$" $$dir/bad.log && \
+	   grep -q "^FAIL tx_stages: 575 of 576 bits" $$dir/bad.log; then \
+	  echo "PASS check-tx-stages-bad: the bypassed bit $(TX_BAD_BIT) fails alone"; else \
+	  echo "FAIL check-tx-stages-bad: the bypassed bit $(TX_BAD_BIT) was not caught alone"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# IR drop of both levels added
+# ----------------------------------------------------------------------------
+
+IR_SLICE_REPORT ?= build/signoff/rxc_slice/report.json
+IR_TOP_REPORT   ?= build/signoff/rxc_top/report.json
+IR_SUM_LIMIT    ?= 2.5
+
+ir_sum = python3 scripts/check_ir_sum.py --limit $(IR_SUM_LIMIT) $(1) $(2)
+
+check-ir-sum:
+	@$(call ir_sum,$(IR_SLICE_REPORT),$(IR_TOP_REPORT))
+
+# The control pair must pass. A pair over the limit, a top without its
+# figure and a top whose ir check did not run must each fail.
+check-ir-sum-bad:
+	@mkdir -p $(STRUCT_BUILD)/ir
+	@status=0; cases=tests/cases; log=$(STRUCT_BUILD)/ir; \
+	$(call ir_sum,$$cases/ir_ok_slice.json,$$cases/ir_ok_top.json) > $$log/ok.log 2>&1; \
+	if [ $$? -eq 0 ] && grep -q "^IR SUM PASS" $$log/ok.log; then echo "PASS check-ir-sum-bad: the control pair passes"; \
+	else cat $$log/ok.log; echo "FAIL check-ir-sum-bad: the control pair does not pass"; status=1; fi; \
+	$(call ir_sum,$$cases/ir_over_slice.json,$$cases/ir_over_top.json) > $$log/over.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "^FAIL VDD .* 2.74971 " $$log/over.log; then echo "PASS check-ir-sum-bad: VDD over the limit caught"; \
+	else cat $$log/over.log; echo "FAIL check-ir-sum-bad: VDD over the limit not caught"; status=1; fi; \
+	$(call ir_sum,$$cases/ir_ok_slice.json,$$cases/ir_missing_top.json) > $$log/missing.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "^FAIL VSS .*no figure at the top" $$log/missing.log && \
+	   grep -q "^FAIL ir_sum: top: figure ir_drop_pct" $$log/missing.log; then echo "PASS check-ir-sum-bad: missing top figure caught"; \
+	else cat $$log/missing.log; echo "FAIL check-ir-sum-bad: missing top figure not caught"; status=1; fi; \
+	$(call ir_sum,$$cases/ir_ok_slice.json,$$cases/ir_not_run_top.json) > $$log/not_run.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "^FAIL ir_sum: top: the ir check was not run" $$log/not_run.log; then \
+	  echo "PASS check-ir-sum-bad: top without an ir run caught"; \
+	else cat $$log/not_run.log; echo "FAIL check-ir-sum-bad: top without an ir run not caught"; status=1; fi; \
+	exit $$status

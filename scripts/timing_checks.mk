@@ -1,0 +1,200 @@
+# ============================================================================
+# timing_checks.mk
+# Flat timing and port register clocks across the levels
+# ============================================================================
+
+.PHONY: check-flat-timing check-flat-timing-bad check-port-clock check-port-clock-bad
+
+TIMING_BUILD   := build/timing_checks
+TIMING_EXE     ?= $(OPENROAD_EXE)
+TIMING_THREADS ?= 4
+TIMING_TIMEOUT ?= 300
+CHECKS_CPUS    ?= 0-3
+TIMING_RUN      = timeout $(TIMING_TIMEOUT) taskset -c $(CHECKS_CPUS) $(TIMING_EXE) -exit -no_init -threads $(TIMING_THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries by corner
+# ----------------------------------------------------------------------------
+
+TIMING_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+TIMING_LIB_DIR  ?= $(TIMING_PLATFORM)/lib/NLDM
+TIMING_MACROS   := fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256
+
+# The memories have a typical view only and are read at every corner; the
+# constraints derate them.
+timing_cells = $(foreach vt,RVT LVT SLVT, \
+  $(TIMING_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(TIMING_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(TIMING_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(TIMING_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(TIMING_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+timing_macros = $(foreach macro,$(TIMING_MACROS),$(TIMING_LIB_DIR)/$(macro).lib)
+
+# Slice level: cells and memories. Top level: cells and the slice's view.
+timing_slice_libs = $(call timing_cells,$(1)) $(timing_macros)
+timing_top_libs   = $(call timing_cells,$(1)) $(TIMING_SLICE_VIEWS)/rxc_slice_$(1).lib
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+TIMING_SLICE_BASE    ?= build/rxc_slice/results/asap7/rxc_slice/base
+TIMING_SLICE_NETLIST ?= $(TIMING_SLICE_BASE)/6_final.v
+TIMING_SLICE_SPEF    ?= $(TIMING_SLICE_BASE)/6_final.spef
+TIMING_SLICE_DB      ?= $(TIMING_SLICE_BASE)/6_final.odb
+TIMING_SLICE_VIEWS   ?= build/rxc_slice/final
+
+TIMING_TOP_BASE      ?= build/rxc_top/results/asap7/rxc_top/base
+TIMING_TOP_NETLIST   ?= $(TIMING_TOP_BASE)/6_final.v
+TIMING_TOP_SPEF      ?= $(TIMING_TOP_BASE)/6_final.spef
+TIMING_TOP_DB        ?= $(TIMING_TOP_BASE)/6_final.odb
+TIMING_TOP_PLACED    ?= $(TIMING_TOP_BASE)/3_place.odb
+
+TIMING_SLICE_SDC     ?= constraints/rxc_slice_func.sdc
+TIMING_TOP_SDC_func  ?= constraints/rxc_top_func.sdc
+TIMING_TOP_SDC_shift ?= constraints/rxc_top_shift.sdc
+
+# Fails on the first input that is missing: $(1) list of files
+timing_inputs = for file in $(1); do \
+	  test -s $$file || { echo "FAIL $@: missing input $$file"; exit 1; }; done
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+# routed reads the top's final netlist and parasitics. placed estimates the
+# wires of the top's placed database, for use until the top is routed, and
+# builds a trial clock tree on it unless FLAT_TRIAL_TREE is 0 (a database
+# after the tree, such as 4_cts.odb). Its figures are estimates.
+FLAT_TOP        ?= routed
+FLAT_TRIAL_TREE ?= 1
+FLAT_MODES      ?= func shift
+FLAT_CORNERS    ?= SS FF
+FLAT_DIR         = $(TIMING_BUILD)/flat_$(FLAT_TOP)
+
+ifeq ($(FLAT_TOP),placed)
+FLAT_TOP_NETLIST = $(FLAT_DIR)/rxc_top.v
+FLAT_TOP_SPEF    = $(FLAT_DIR)/rxc_top.spef
+FLAT_ESTIMATE    = 1
+else
+FLAT_TOP_NETLIST = $(TIMING_TOP_NETLIST)
+FLAT_TOP_SPEF    = $(TIMING_TOP_SPEF)
+FLAT_ESTIMATE    = 0
+endif
+
+# Netlist and wire estimate of the placed top. A missing input reaches the
+# recipe, which fails on it.
+$(TIMING_BUILD)/flat_placed/rxc_top.v: $(wildcard $(TIMING_TOP_PLACED) $(TIMING_SLICE_VIEWS)/rxc_slice_SS.lib)
+	@$(call timing_inputs,$(TIMING_TOP_PLACED) $(TIMING_SLICE_VIEWS)/rxc_slice_SS.lib $(TIMING_TOP_SDC_func))
+	@mkdir -p $(dir $@)
+	@FLAT_STEP=estimate FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_DB=$(TIMING_TOP_PLACED) \
+	  FLAT_LIBS="$(call timing_top_libs,SS)" FLAT_SDC=$(TIMING_TOP_SDC_func) \
+	  FLAT_WIRE_RC=flow/top/parasitics.tcl PLATFORM_DIR=$(TIMING_PLATFORM) FLAT_TRIAL_TREE=$(FLAT_TRIAL_TREE) \
+	  FLAT_TOP_NETLIST=$@ FLAT_TOP_SPEF=$(@:.v=.spef) \
+	  $(TIMING_RUN) scripts/check_flat_timing.tcl > $(dir $@)/estimate.log 2>&1 || \
+	  { tail -20 $(dir $@)/estimate.log; echo "FAIL flat: no estimate of the placed top"; rm -f $@; exit 1; }
+
+# One session: $(1) mode, $(2) corner, $(3) slice SPEF, $(4) log
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call timing_slice_libs,$(2))" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_NETLIST=$(TIMING_SLICE_NETLIST) FLAT_SLICE_SPEF=$(3) \
+	  FLAT_SDC=$(TIMING_TOP_SDC_$(1)) FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_REPORT=$(4:.log=.rpt) \
+	  $(TIMING_RUN) scripts/check_flat_timing.tcl > $(4) 2>&1
+
+# One mode and corner of the check, as a shell step: $(1) mode, $(2) corner
+flat_step = $(call flat_session,$(1),$(2),$(TIMING_SLICE_SPEF),$(FLAT_DIR)/$(1)_$(2).log) || status=1; \
+	  grep -E "^(PASS|FAIL)|^  (worst|inside)" $(FLAT_DIR)/$(1)_$(2).log || \
+	  { tail -5 $(FLAT_DIR)/$(1)_$(2).log; echo "FAIL flat $(1) $(2): no result"; status=1; };
+
+check-flat-timing: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+	@$(call timing_inputs,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF) \
+	  $(TIMING_TOP_SDC_func) $(TIMING_TOP_SDC_shift))
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_step,$(mode),$(corner)))) \
+	exit $$status
+
+# A net that the router took the long way round: one header staging read
+# bit of every slice with its capacitance scaled far up. Func at SS must fail,
+# with the worst setup path starting at that memory.
+FLAT_BAD_DRIVER ?= u_hdr_pack.g_bank[0].u_stage.u_macro/rd_out[31]
+FLAT_BAD_SCALE  ?= 20
+
+check-flat-timing-bad: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+	@$(call timing_inputs,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF) $(TIMING_TOP_SDC_func))
+	@mkdir -p $(FLAT_DIR)/bad
+	@awk -v driver='$(FLAT_BAD_DRIVER)' -v scale=$(FLAT_BAD_SCALE) -f tests/cases/timing_flat_scaled_net.awk \
+	  $(TIMING_SLICE_SPEF) > $(FLAT_DIR)/bad/rxc_slice.spef 2> $(FLAT_DIR)/bad/scaled.txt; cat $(FLAT_DIR)/bad/scaled.txt
+	@grep -q "^1 nets scaled" $(FLAT_DIR)/bad/scaled.txt || { echo "FAIL check-flat-timing-bad: the damaged net was not found"; exit 1; }
+	@log=$(FLAT_DIR)/bad/func_SS.log; \
+	if $(call flat_session,func,SS,$(FLAT_DIR)/bad/rxc_slice.spef,$(FLAT_DIR)/bad/func_SS.log); then \
+	  grep -E "^(PASS|FAIL)" $$log; echo "FAIL check-flat-timing-bad: the scaled net was not caught"; exit 1; fi; \
+	grep -E "^(PASS|FAIL)|^  (worst|inside)" $$log; \
+	if grep "^  worst setup path u_slice" $$log | grep -qF "/$(firstword $(subst /, ,$(FLAT_BAD_DRIVER)))/"; then \
+	  echo "PASS check-flat-timing-bad: the scaled net fails setup"; \
+	else echo "FAIL check-flat-timing-bad: the run failed, but not on the scaled net"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Port register clocks across the hierarchy
+# ----------------------------------------------------------------------------
+
+# Every register on a timed path from an input or to an output of the top,
+# in the slices or in the top, is held to the mean clock arrival of all
+# registers of the flat design, in function mode. The specification's limit
+# for ASAP7 is 5% of the period or 30 ps, of which the tighter binds.
+PORT_SKEW_PCT ?= 5
+PORT_SKEW_PS  ?= 30
+PORT_CORNERS  ?= SS TT FF
+PORT_DIR       = $(TIMING_BUILD)/port_clock_$(FLAT_TOP)
+
+# One session: $(1) corner, $(2) slice netlist, $(3) log
+port_session = FLAT_CORNER=$(1) FLAT_LIBS="$(call timing_slice_libs,$(1))" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_NETLIST=$(2) FLAT_SLICE_SPEF=$(TIMING_SLICE_SPEF) \
+	  FLAT_SDC=$(TIMING_TOP_SDC_func) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
+	  PORT_SKEW_PCT=$(PORT_SKEW_PCT) PORT_SKEW_PS=$(PORT_SKEW_PS) PORT_REPORT=$(3:.log=.rpt) \
+	  $(TIMING_RUN) scripts/check_port_clock.tcl > $(3) 2>&1
+
+port_result = grep -E "^(PASS|FAIL)|^  (top|slice|over) " $(1)
+
+# One corner of the check, as a shell step: $(1) corner
+port_step = $(call port_session,$(1),$(TIMING_SLICE_NETLIST),$(PORT_DIR)/$(1).log) || status=1; \
+	  $(call port_result,$(PORT_DIR)/$(1).log) || \
+	  { tail -5 $(PORT_DIR)/$(1).log; echo "FAIL port_clock flat $(1): no result"; status=1; };
+
+port_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF) $(TIMING_TOP_SDC_func)
+
+check-port-clock: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+	@$(call timing_inputs,$(port_inputs))
+	@mkdir -p $(PORT_DIR)
+	@status=0; \
+	$(foreach corner,$(PORT_CORNERS),$(call port_step,$(corner))) \
+	exit $$status
+
+# One port register of the routed slice clocked behind a delay cell, in a
+# copy of the slice's netlist. All eight instances then carry it, and each
+# must be over the limit at every corner.
+PORT_BAD_PORT ?= in_tvalid
+PORT_BAD_CELL ?= HB4xp67_ASAP7_75t_R
+PORT_BAD_DIR   = $(PORT_DIR)/bad
+
+# One corner of the bad case, as a shell step: $(1) corner
+port_bad_step = log=$(PORT_BAD_DIR)/$(1).log; \
+	if $(call port_session,$(1),$(PORT_BAD_DIR)/rxc_slice.v,$(PORT_BAD_DIR)/$(1).log); then \
+	    $(call port_result,$$log); echo "FAIL check-port-clock-bad: the delayed register passed at $(1)"; status=1; \
+	  elif [ "$$(grep -scF "/$$delayed " $(PORT_BAD_DIR)/$(1).rpt)" = 8 ]; then \
+	    $(call port_result,$$log); \
+	  else tail -5 $$log; echo "FAIL check-port-clock-bad: the delayed register of every slice is not over the limit at $(1)"; status=1; fi;
+
+check-port-clock-bad: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+	@$(call timing_inputs,$(TIMING_SLICE_DB) $(port_inputs))
+	@mkdir -p $(PORT_BAD_DIR)
+	@BAD_SOURCE_DB=$(TIMING_SLICE_DB) BAD_NETLIST=$(PORT_BAD_DIR)/rxc_slice.v \
+	  BAD_PORT=$(PORT_BAD_PORT) BAD_DELAY_CELL=$(PORT_BAD_CELL) \
+	  $(TIMING_RUN) tests/cases/timing_port_clock_bad.tcl > $(PORT_BAD_DIR)/edit.log 2>&1 || \
+	  { tail -5 $(PORT_BAD_DIR)/edit.log; echo "FAIL check-port-clock-bad: the copy was not made"; exit 1; }
+	@grep "^Delay cell" $(PORT_BAD_DIR)/edit.log
+	@status=0; \
+	delayed=$$(sed -n 's/^Delay cell .* put before //p' $(PORT_BAD_DIR)/edit.log | tr -d '\\'); \
+	$(foreach corner,$(PORT_CORNERS),$(call port_bad_step,$(corner))) \
+	if [ $$status -eq 0 ]; then echo "PASS check-port-clock-bad: the delayed register fails in every slice at every corner"; fi; exit $$status
