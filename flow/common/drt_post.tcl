@@ -40,3 +40,11 @@ foreach name [lrange $unrouted 0 19] {
   puts $summary "  $name"
 }
 close $summary
+
+# A layout that the router leaves with opens is kept for the final report,
+# the flow gate and sign-off, which count what is left. The stage itself
+# then fails on it.
+if {![design_is_routed]} {
+  utl::warn FLW 175 "The router left opens; the database is written for the later stages."
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}

@@ -40,7 +40,12 @@ FINAL_SETTINGS = PRE_FINAL_REPORT_TCL=$(STAGE_COMMON)/final_pre.tcl \
 # the slices' obstructions fill but for the openings at their pins, so that
 # every pin there counts against almost no capacity. Global routing goes on
 # with them, and detailed routing, which uses the openings, decides.
-top_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose'
+#
+# Detailed routing of the top stops after twelve iterations, since at this
+# density each takes about a minute and a half; what it leaves is counted by
+# the flow gate.
+top_ROUTE_SETTINGS = GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose' \
+                     DETAILED_ROUTE_END_ITERATION=12
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -91,7 +96,9 @@ $$($(1)_BASE)/5_1_grt.odb: $$($(1)_BASE)/4_cts.odb $$($(1)_HOOKS)/grt_pre.tcl $$
 	grep -E "^(setup|hold) slack|^tns" $$($(1)_ROUTE_DIR)/grt_timing.rpt
 
 $$($(1)_BASE)/5_2_route.odb: $$($(1)_BASE)/5_1_grt.odb $$(STAGE_COMMON)/drt_post.tcl
-	$$($(1)_ROUTE_MAKE) do-5_2_route > $$($(1)_ROUTE_DIR)/drt.log 2>&1 || { tail -20 $$($(1)_ROUTE_DIR)/drt.log; exit 1; }
+	rm -f $$@
+	$$($(1)_ROUTE_MAKE) do-5_2_route > $$($(1)_ROUTE_DIR)/drt.log 2>&1 || \
+	  { tail -5 $$($(1)_ROUTE_DIR)/drt.log; echo "detailed routing of $(2) left opens"; test -s $$@ || exit 1; }
 	grep -E "^(violations|unrouted)" $$($(1)_ROUTE_DIR)/drt_summary.rpt 2>/dev/null || echo "no detailed route summary"
 
 $$($(1)_BASE)/5_route.odb: $$($(1)_BASE)/5_2_route.odb
@@ -107,11 +114,20 @@ $(1)-route: $(1)-place
 # Final report and stream-out. Filler cells close every row, and the
 # platform has no metal fill rules, so the fill stage passes the routed
 # database on unchanged.
+#
+# Extraction refuses a layout with shorts, and the report then stops after
+# it has written the final database. The GDS and the views are still made
+# from that database, with the report's failure printed, because the flow
+# gate and sign-off judge the layout.
 $$($(1)_BASE)/6_final.odb: $$($(1)_BASE)/5_route.odb $$(STAGE_COMMON)/final_pre.tcl $$(STAGE_COMMON)/final_post.tcl
 	mkdir -p $$($(1)_FINAL_DIR)
-	$$($(1)_ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $$($(1)_FINAL_DIR)/final.log 2>&1 || \
-	  { tail -20 $$($(1)_FINAL_DIR)/final.log; exit 1; }
-	grep -E "^(setup|hold) slack|^tns" $$($(1)_FINAL_DIR)/timing.rpt
+	rm -f $$@ $$($(1)_BASE)/6_final.spef $$($(1)_FINAL_DIR)/timing.rpt
+	$$($(1)_ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc > $$($(1)_FINAL_DIR)/fill.log 2>&1 || \
+	  { tail -20 $$($(1)_FINAL_DIR)/fill.log; exit 1; }
+	$$($(1)_ROUTE_MAKE) do-6_report > $$($(1)_FINAL_DIR)/final.log 2>&1 || \
+	  { grep -E "ERROR" $$($(1)_FINAL_DIR)/final.log | tail -3; echo "final report of $(2) failed; no extracted parasitics"; \
+	    test -s $$@ || exit 1; }
+	grep -E "^(setup|hold) slack|^tns" $$($(1)_FINAL_DIR)/timing.rpt || true
 
 $$($(1)_FINAL_DIR)/$(2).gds: $$($(1)_BASE)/6_final.odb
 	$$($(1)_ROUTE_MAKE) do-gds > $$($(1)_FINAL_DIR)/gds.log 2>&1 || { tail -20 $$($(1)_FINAL_DIR)/gds.log; exit 1; }

@@ -63,7 +63,10 @@ export PLACE_PINS_ARGS    = -corner_avoidance 2.0
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY                 = 0.60
+# The band's logic is spread thin, because the group merges' write buses
+# need the tracks more than their cells need the rows. At 0.60 detailed
+# routing left 110,532 violations under the merges.
+export PLACE_DENSITY                 = 0.35
 export LAYER_PARASITICS_FILE         = $(FLOW_PART_DIR)/parasitics.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_PART_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
