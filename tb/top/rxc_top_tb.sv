@@ -1377,12 +1377,13 @@ module rxc_top_tb;
   endtask
 
   // The port is checked in mid-cycle, where requests driven at the rising
-  // edge and the block's answers are both settled
+  // edge and the block's answers are both settled. Nothing is checked before
+  // the power-on reset, because a netlist starts from any state.
   always @(negedge reg_clk) begin
     if (reg_cycle > 0 && reg_rst_n === 1'b1 && $isunknown(csr_ack)) begin
       fail("csr_protocol", "csr_ack unknown out of reset");
     end
-    if (csr_ack === 1'b1) begin
+    if (reg_cycle > 0 && csr_ack === 1'b1) begin
       if (!csr_req) begin
         fail("csr_protocol", "csr_ack without a request");
       end
