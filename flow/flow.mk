@@ -73,6 +73,18 @@ top-place: slice-final $(TOP_SYNTH)
 # Clock tree, routing and finishing of both levels
 include flow/common/stages.mk
 
+# Pictures of the routed levels, drawn from their final DEF
+.PHONY: pictures
+
+pictures:
+	for level in rxc_slice rxc_top; do \
+	  test -s $(FLOW_BUILD)/$$level/final/$$level.def || { echo "no final DEF of $$level"; exit 1; }; \
+	  cd $(FLOW_BUILD)/$$level && FLOW_LEVEL=$$level PICTURE_DEF=$(FLOW_BUILD)/$$level/final/$$level.def \
+	    PICTURE_PNG=$(FLOW_BUILD)/$$level/final/$$level.png QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) \
+	    $(LAYOUT_VIEWER) -exit -no_init $(FLOW_ROOT)/flow/common/picture.tcl > $(FLOW_BUILD)/$$level/final/picture.log 2>&1 || \
+	    { tail -20 $(FLOW_BUILD)/$$level/final/picture.log; exit 1; }; \
+	done
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
@@ -148,6 +160,6 @@ define run_gate
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(subst rxc_,,$(1))/config.mk \
 	  NUM_CORES=$(FLOW_THREADS) FLOW_NETLIST=$(2) FLOW_SDC=$(3) WORK_HOME=$(FLOW_BUILD)/$(1) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_flow.tcl run > $(FLOW_BUILD)/$(1)/check_flow_$(FLOW_GATE_STAGE).log 2>&1; \
-	status=$$?; grep -E "^(PASS|OPEN|FAIL|FLOW CHECK)" $(FLOW_BUILD)/$(1)/check_flow_$(FLOW_GATE_STAGE).log; \
+	status=$$?; grep -E "^(PASS|OPEN|FAIL|INFO|FLOW CHECK)" $(FLOW_BUILD)/$(1)/check_flow_$(FLOW_GATE_STAGE).log; \
 	grep -q "^FLOW CHECK PASS" $(FLOW_BUILD)/$(1)/check_flow_$(FLOW_GATE_STAGE).log && [ $$status -eq 0 ]
 endef

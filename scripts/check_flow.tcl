@@ -130,9 +130,49 @@ if {$stage ne "place"} {
 # check_setup prints one line for each kind of fault it finds; the
 # timing update above has already read every library
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_text [string trim [sta::redirect_string_end]]
-judge constrained [expr {$setup_text eq ""}] [expr {$setup_text eq "" ? "clean" : [join [split $setup_text "\n"] "; "]}]
+
+# An input port that reads nothing has no path to constrain. Such ports are
+# left out and counted; every other endpoint, and every other fault, stays.
+set block [ord::get_db_block]
+set faults {}
+set unread 0
+set section ""
+foreach line [split $setup_text "\n"] {
+  if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} {
+    lappend faults [list $section {}]
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  if {$section eq "unconstrained endpoints" && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+      [llength [[$bterm getNet] getITerms]] == 0} {
+    incr unread
+    continue
+  }
+  if {[llength $faults] == 0} {
+    lappend faults [list $line {}]
+    continue
+  }
+  set last [lindex $faults end]
+  lset faults end [list [lindex $last 0] [concat [lindex $last 1] [list $name]]]
+}
+set remaining {}
+foreach fault $faults {
+  lassign $fault kind names
+  if {[llength $names] > 0 || $kind ne "unconstrained endpoints"} {
+    lappend remaining "[llength $names] $kind [lrange $names 0 4]"
+  }
+}
+if {$unread > 0} {
+  puts "INFO constrained: $unread input ports that read nothing are left out"
+}
+judge constrained [expr {[llength $remaining] == 0}] \
+  [expr {[llength $remaining] == 0 ? "clean" : [join $remaining "; "]}]
 
 
 if {$failures > 0} {
