@@ -73,6 +73,18 @@ from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "in test mode each reset pin bypasses its synchronizer and drives its own domain's resets directly, under the tester's control"
 
+# The reset synchronizers' test bypass is built with a consensus term for
+# unknown values, which keeps a path from the raw pin through it with
+# test_mode at 0. The term passes the raw reset only while it clears the
+# synchronizer's own stages, so the release is still the second stage's.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "reg_rst_n"]
+to     = ["u_cpl_reset_sync.stage", "u_csr_reset_sync.stage", "u_group0_reset_sync.stage",
+          "u_group1_reset_sync.stage", "u_link*.u_reset_sync.stage", "u_csr.u_reg.*"]
+modes  = ["func"]
+reason = "the local reset stages and the register block's reg_clk registers take the synchronized reset, which the raw pin reaches only through the synchronizer's test bypass while it also clears the synchronizer, so their release is the synchronizer's"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "reg_rst_n"]
@@ -108,6 +120,58 @@ reason = "the request is held in reg_clk registers from the toggle's launch unti
 scheme = "qualified"
 from   = ["u_csr.u_core.core_rdata"]
 reason = "the read data is held in core_clk registers from before the acknowledge toggle changes, and the register side loads it only after the synchronized toggle changes"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "host0_awaddr[0]", "host0_awaddr[1]", "host0_awaddr[2]", "host0_awaddr[3]", "host0_awaddr[4]",
+  "host0_awaddr[5]", "host0_awlen[0]", "host0_awlen[1]", "host0_awlen[2]", "host0_awlen[3]",
+  "host0_awlen[4]", "host0_awlen[5]", "host0_awlen[6]", "host0_awlen[7]", "host0_awsize[0]",
+  "host0_awsize[1]", "host0_awsize[2]", "host0_awburst[0]", "host0_awburst[1]", "host0_awid[2]",
+  "host0_wlast", "host1_awaddr[0]", "host1_awaddr[1]", "host1_awaddr[2]", "host1_awaddr[3]",
+  "host1_awaddr[4]", "host1_awaddr[5]", "host1_awlen[0]", "host1_awlen[1]", "host1_awlen[2]",
+  "host1_awlen[3]", "host1_awlen[4]", "host1_awlen[5]", "host1_awlen[6]", "host1_awlen[7]",
+  "host1_awsize[0]", "host1_awsize[1]", "host1_awsize[2]", "host1_awburst[0]", "host1_awburst[1]",
+  "host1_awid[2]", "host1_wlast", "host2_awaddr[0]", "host2_awaddr[1]", "host2_awaddr[2]",
+  "host2_awaddr[3]", "host2_awaddr[4]", "host2_awaddr[5]", "host2_awlen[0]", "host2_awlen[1]",
+  "host2_awlen[2]", "host2_awlen[3]", "host2_awlen[4]", "host2_awlen[5]", "host2_awlen[6]",
+  "host2_awlen[7]", "host2_awsize[0]", "host2_awsize[1]", "host2_awsize[2]", "host2_awburst[0]",
+  "host2_awburst[1]", "host2_awid[2]", "host2_wlast", "host3_awaddr[0]", "host3_awaddr[1]",
+  "host3_awaddr[2]", "host3_awaddr[3]", "host3_awaddr[4]", "host3_awaddr[5]", "host3_awlen[0]",
+  "host3_awlen[1]", "host3_awlen[2]", "host3_awlen[3]", "host3_awlen[4]", "host3_awlen[5]",
+  "host3_awlen[6]", "host3_awlen[7]", "host3_awsize[0]", "host3_awsize[1]", "host3_awsize[2]",
+  "host3_awburst[0]", "host3_awburst[1]", "host3_awid[2]", "host3_wlast"
+]
+reason = "every write is one 64-byte beat of an INCR burst (interface specification, section 2.3): the line offset, awlen, awsize, awburst and wlast are fixed, and awid's top bit is the master's group"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "host0_bid[2]", "host1_bid[2]", "host2_bid[2]", "host3_bid[2]"
+]
+reason = "bid's top bit is the group of the master that answers, which is known"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "host0_bresp[0]", "host1_bresp[0]", "host2_bresp[0]", "host3_bresp[0]"
+]
+reason = "OKAY and EXOKAY both pass, so a response fails on bresp[1] alone (interface specification, section 2.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "page0_addr[0]", "page0_addr[1]", "page0_addr[2]", "page0_addr[3]", "page0_addr[4]",
+  "page0_addr[5]", "page0_addr[6]", "page0_addr[7]", "page0_addr[8]", "page0_addr[9]",
+  "page0_addr[10]", "page0_addr[11]", "page1_addr[0]", "page1_addr[1]", "page1_addr[2]",
+  "page1_addr[3]", "page1_addr[4]", "page1_addr[5]", "page1_addr[6]", "page1_addr[7]",
+  "page1_addr[8]", "page1_addr[9]", "page1_addr[10]", "page1_addr[11]"
+]
+reason = "a page is 4 KB aligned and bits 11 to 0 of its address are ignored (interface specification, section 2.5)"
 
 # ----------------------------------------------------------------------------
 # Power
