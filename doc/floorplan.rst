@@ -40,7 +40,7 @@ the top, and its height a multiple of 2.16 um, the smallest step on which the
 rows (0.27 um) and the M4 pin pitch of the macros (0.048 um) meet. The free
 core area follows from the cell area. The width is then chosen so that the
 top is twice as wide as tall: with A the slice's area, the top is
-2 x 14.256 + 8w + 7 x 7.776 um wide and 45.36 + A/w + 4.86 um tall, and the
+2 x 14.256 + 8w + 7 x 7.776 um wide and 64.80 + A/w + 4.86 um tall, and the
 width w that gives an aspect of 2 is raised to the next step of 0.432 um. It
 is never below 72.144 um, which the south pins need (section 2.4).
 
@@ -52,16 +52,16 @@ from the synthesized area with the growth items below.
 =============================  ==============  ===============================
 Item                           Area (um2)      Basis
 =============================  ==============  ===============================
-Synthesized standard cells     9,252.6         Netlist, 60,614 cells
-Scan swap                      1,252.3         17,178 flops, SDFH over DFFHQN
-Taps                           120.0           Two end caps and 1.6 taps a row
-Repair at placement            315.1           3% of cells with scan
-Clock tree                     210.1           2% of cells with scan
+Synthesized standard cells     9,274.3         Netlist, 60,138 cells
+Scan swap                      1,259.7         17,280 flops, SDFH over DFFHQN
+Taps                           118.1           Two end caps and 1.6 taps a row
+Repair at placement            316.0           3% of cells with scan
+Clock tree                     210.7           2% of cells with scan
 Hold buffers                   369.6           1,690 macro inputs x 3 x BUFx2
-Placed cells, planned          11,519.8        Sum
-Free core area needed          18,580.3        11,519.8 / 0.62
-Macros with keep-out           6,076.0         Section 2.2
-Outline                        79.92 x 308.88  (18,580.3 + 6,076.0) / 79.920
+Placed cells, planned          11,548.3        Sum
+Free core area needed          18,626.4        11,548.3 / 0.62
+Macros with keep-out           5,984.8         Section 2.2
+Outline                        82.08 x 300.24  (18,626.4 + 5,984.8) / 82.080, raised to 2.16 um
 =============================  ==============  ===============================
 
 The scan growth is counted exactly, flop by flop, from the LEF sizes of each
@@ -166,6 +166,15 @@ M4     --         --            --         Macro supply bars, joined to M5
 M5     0.120 um   0.072 um      5.4 um     Straps and supply pins
 =====  =========  ============  =========  ===================================
 
+Four more M5 pairs are added at offsets of 1.6, 2.9 and 4.2 um from the west
+edge and 1.12 um inside the east edge. The west macro column draws its
+current through M4 bars that the regular pitch crosses only twice, and the
+cells east of the last regular pair were fed along their rails alone. With
+the regular pitch alone the static drop was 0.95% at the egress queue's
+macros, against the 0.5% share of the slice (section 7 of the Senigallia-RXC
+Design Specification). The macros' clock buffers are held four rows inside
+the die, because the rails of the edge rows have no vias to the straps.
+
 2.6 Taps
 --------
 
@@ -225,18 +234,28 @@ slices and a north margin for the stream pins.
 =====================  ===========================  ==========================
 Item                   Value                        Basis
 =====================  ===========================  ==========================
-Slice                  79.92 x 308.88 um            Section 2.1
+Slice                  82.08 x 300.24 um            Section 2.1
 Channel                7.776 um                     18 x 0.432 um, under 10 um
 Side margin            14.256 um                    Cells beside the end slices
-Width                  722.304 um                   2 x 14.256 + 8 x 79.92 + 7 x 7.776
-Band                   45.36 um                     21 x 2.16 um
+Width                  739.584 um                   2 x 14.256 + 8 x 82.08 + 7 x 7.776
+Band                   64.80 um                     30 x 2.16 um
 North margin           6.48 um                      4.86 um for the stream pins, raised by the height step
-Height                 360.72 um                    359.10, raised to 2.16 um
-Aspect                 2.00                         --
+Height                 371.52 um                    369.90, raised to 2.16 um
+Aspect                 1.99                         --
+Die area               0.2748 mm2                   739.584 x 371.52 um
 =====================  ===========================  ==========================
 
 Every slice origin falls on a multiple of 0.432 um in x and of 2.16 um in y,
 so the slices' pins meet the top's tracks.
+
+The band was first 45.36 um deep. Global routing then had to pass 5,262
+nets out of the band under slices 1 and 2 across an edge of 4,413 tracks,
+because the group merges' write buses, the transmit bus and the links all
+run along it. At 64.80 um the nets fit, and a strip of 4.32 um under the
+slices' halo holds no rows, so that the slices' south pins, about 1,000 on
+82 um, can turn into the band (global routing had asked for 279% of the
+routable tracks right under them). The slice's outline follows the top's
+aspect, so the deeper band made the slice 82.08 x 300.24 um.
 
 3.2 Slices and band
 -------------------
@@ -250,9 +269,20 @@ tenth of the margin, so global placement is held to 25% there, and the
 detailed placer then keeps the margin for them alone and moves any other
 cell down into the band. The fence that does so starts at the slices' top
 edge and covers the whole margin, which the height step makes 6.48 um deep.
+The fenced cells, which include the gates of the ``tready`` outputs, are
+moved into the margin before repair and held, and so are their nets to the
+stream pins and the slices. Otherwise repair rebuilt the gates into new
+cells outside the fence, or buffered their nets through the band, and the
+paths from a slice's ``in_tready`` to its ``rxN_tready`` pin crossed the
+slice twice.
 Cells that global placement leaves over the slices are moved straight down
 into the band before legalization, and setup is repaired once more after it.
 The keep-out around a slice is the rows' halo of 2.0 um.
+
+Global placement spreads the band's cells to a density of 0.35, because the
+group merges' write buses need the tracks more than their cells need the
+rows. At 0.60 the merges were packed into the middle of their regions, and
+detailed routing left 110,532 violations under them.
 
 Global placement holds each unit of the band in a region, listed below with
 the centre as a share of the die's width. Synthesis names only the
@@ -309,10 +339,10 @@ Edge     Ports                                           Pins   Layers
 North    ``rx0_*`` to ``rx7_*``, above their slices      2,840  M3, M5
 South    ``host*``, ``cpl_*``, ``page*``, ``core_clk``,  2,988  M3, M5
          ``core_rst_n``, test ports
-East     ``tx_out``, within the band's 45.36 um;         658    M4, M6
+East     ``tx_out``, within the band's 64.80 um;         658    M4, M6
          ``csr_*``, ``reg_clk``, ``reg_rst_n`` in the
          40 um above it
-West     ``tx_in``, within the band's 45.36 um           576    M4, M6
+West     ``tx_in``, within the band's 64.80 um           576    M4, M6
 =======  ==============================================  =====  ==============
 
 The south pins stand under the unit that drives or takes them, as the table
@@ -436,40 +466,22 @@ outline's height (0.6 points each) and covers the spread of the clock tree
 and hold repair that follow placement. A closer band would fail on that
 spread, and a wider one would let the outline drift from its target.
 
-6 Placed figures
-================
+6 Figures
+=========
 
-The figures below were read from the placed layouts, at the slow corner with 5% on-chip variation and ideal clocks,
-before the clock tree and hold repair. The top's figures rest on the slice's
-abstract.
+The figures of the routed levels, with the runs that gave them, stand in
+the run table and the run record of the first full pass in ``runs/``. The
+placed figures below are those of the first full pass, at the slow corner
+with 5% on-chip variation and ideal clocks, before the clock tree and hold
+repair.
 
-=========================  ==================  ==================
+=========================  ==================  ====================
 Figure                     Slice               Top
-=========================  ==================  ==================
-Outline                    79.92 x 308.88 um   722.304 x 360.72 um
-Utilization, placed        59.4%               --
-Utilization, planned       62.5%               --
-Standard cells             70,614              49,552
-SLVT share of cells        6.6%                20.4%
-Worst setup slack          +32.8 ps            -31.5 ps
-Total negative slack       0                   -1.0 ns
+=========================  ==================  ====================
+Outline                    82.08 x 300.24 um   739.584 x 371.52 um
+Utilization, placed        59.5%               --
+Utilization, planned       62.6%               --
+SLVT share of cells        3.1%                7.3%
+Worst setup slack          +30.0 ps            +3.2 ps
 Longest scan chain         864                 967
-=========================  ==================  ==================
-
-The slice's figures are those of the pipelined netlist (60,148 cells, 17,280
-flip-flops) with the port budgets of the Senigallia-RXC Timing Budgets,
-section 4, after the setup repair of section 2.8, which takes the worst
-slack from -49.3 ps to +32.8 ps. Its worst paths run through the
-completion release's error flags and from ``wr_ready`` into the egress's
-output stage. After the clock tree and its repair the slice holds 75,310
-cells (61.9% of the free area, 4.9% SLVT), with a worst setup slack of
-+2.2 ps at the slow corner and a worst hold slack of +19.6 ps at the fast
-corner. The tree has 446 buffers, and hold repair adds 4,120 buffers, most
-of them on the macros' inputs. The top's figures are those of its netlist with the band's
-register stages (section 3.2), placed against the slice's abstract, with the
-wire estimate of M6 and M7. With the platform's estimate of the lower layers
-the same layout reads -282.6 ps and -42.1 ns. The top's worst paths run from
-each link's reset copy to its stream's ``tready`` pin on the north edge,
-across the slice (-31.5 ps), from the links' page counts to the page
-distributors, and from the group merges' write registers to the host
-pins.
+=========================  ==================  ====================

@@ -44,17 +44,17 @@ registers, with the input and output delays below as a share of the period of
 the port's clock. The block was built for a driver of ``BUFx4_ASAP7_75t_R``
 and a load of 5 fF on every port.
 
-=========================  ======  ===========  ==================================
-Interface                  Edge    Clock        Budget outside the block
-=========================  ======  ===========  ==================================
-Parser streams ``rx*``     North   core         40% in and out
-Host masters ``host*``     South   core         55% in and out
-Completions ``cpl_*``      South   core         45% in and out
-Page links ``page*``       South   core         45% in and out
-Transmit ``tx_*``          West in, east out    50% in and out
-Register port ``csr_*``    East    reg          40% in and out
-Test ports                 South   core, reg    40% in and out
-=========================  ======  ===========  ==================================
+=========================  =================  ===========  ==================================
+Interface                  Edge               Clock        Budget outside the block
+=========================  =================  ===========  ==================================
+Parser streams ``rx*``     North              core         40% in and out
+Host masters ``host*``     South              core         55% in and out
+Completions ``cpl_*``      South              core         45% in and out
+Page links ``page*``       South              core         45% in and out
+Transmit ``tx_*``          West in, east out  core         50% in and out
+Register port ``csr_*``    East               reg          40% in and out
+Test ports                 South              core, reg    40% in and out
+=========================  =================  ===========  ==================================
 
 ``tx_out`` carries ``tx_in`` of exactly two ``core_clk`` cycles earlier.
 The transmit schedule may rely on that latency.
@@ -66,23 +66,29 @@ The block's static IR-drop share is 2.5% a rail, split as 0.5% inside each
 slice and 2.0% in the top's grid. The top's grid ends in an M8 and M9 mesh
 meant to be fed from bumps on a 50 um grid for each rail. The macros are
 counted at 1.2 mW for each of the 64 two-port register files and 2 mW for
-each of the 16 single-port SRAMs, 108.8 mW in all. The drop has not been
-measured yet.
+each of the 16 single-port SRAMs, 108.8 mW in all. Sign-off feeds each
+rail at five points on the M9 strap under each bump pad. The measured drops
+are given in the README with the run that made them.
 
 5 Hand-off views
 ================
 
-The views below are built by ``make`` from the committed files into
-``build/``. Those marked "not built" are not produced yet.
+``make handoff`` builds both levels and collects their views into
+``build/handoff/<level>/``, with a list of checksums (``SHA256SUMS``). The
+files are listed below. None of them is signed off yet.
 
-================================  ================================  ===========
-View                              Path                              State
-================================  ================================  ===========
-Slice abstract from placement     ``build/rxc_slice/results/...``   built
-Slice LEF and timing views        ``build/rxc_slice/final/``        not built
-Netlists of both levels           ``build/<level>/synth/``          built
-Placed DEF of both levels         ``build/<level>/place/``          built
-SDC by mode                       ``constraints/``                  committed
-SPEF, GDS of both levels          ``build/<level>/final/``          not built
-Register map                      Interface Specification, 6        committed
-================================  ================================  ===========
+=================================  ============================  =====================================
+View                               File                          Source
+=================================  ============================  =====================================
+GDS                                ``<level>.gds``               Merged, the slices' and cells' GDS in
+                                                                 the top's; the memories are empty
+Abstract                           ``<level>.lef``               Routed layout, with pin openings
+Timing views                       ``<level>_SS/TT/FF.lib``      Routed and extracted, one corner a
+                                                                 session, no driving cells
+Netlist                            ``<level>.v``                 Routed, with fill and taps
+Parasitics                         ``<level>.spef``              The flow's extraction
+DEF                                ``<level>.def``               Routed layout
+Constraints                        ``<level>_func.sdc``,         Committed, by mode
+                                   ``<level>_shift.sdc``
+Register map                       Interface Specification, 6    Committed
+=================================  ============================  =====================================

@@ -290,3 +290,11 @@ consecutive segments belong to different flows. They need more
 writes than beats, so the slice's single write port sets their rate. With
 every slice busy the two masters of each group carry at most two writes a
 cycle, which is less than four slices of the sustained workload need.
+
+10 RTL freeze
+=============
+
+The RTL of both levels is frozen at commit ff182dd, the state that the first
+full layout pass of both levels (clock trees, routing, GDS and sign-off runs)
+was built from. Every later change to ``rtl/`` names, in its commit message,
+the sign-off report line, review finding or failing test that needs it.

@@ -11,16 +11,16 @@ outline derived from that netlist's area for 62% utilization (79.92 x
 and 20 chains stitched after global placement. The runs that decided
 something are listed below, with ideal clocks.
 
-=====  ==================================================  ========  =========
-Run    Change                                              WNS (ps)  TNS (ns)
-=====  ==================================================  ========  =========
-1      First real netlist                                  -245.4    -12.9
-2      Register block held in the south band by its pins  -159.4    -4.1
-3      Outputs from flip-flops, inputs registered (RTL)   -54.4     -0.523
-4      Budgets for the top's links and relays, chains in   +32.8     0
+=====  ======================================================  ========  =========
+Run    Change                                                  WNS (ps)  TNS (ns)
+=====  ======================================================  ========  =========
+1      First real netlist                                      -245.4    -12.9
+2      Register block held in the south band by its pins       -159.4    -4.1
+3      Outputs from flip-flops, inputs registered (RTL)        -54.4     -0.523
+4      Budgets for the top's links and relays, chains in       +32.8     0
        columns ending at the south pins, setup repair
        after detailed placement, late selects split (RTL)
-=====  ==================================================  ========  =========
+=====  ======================================================  ========  =========
 
 Two changes were tried and reverted: a maximum fan-out of 24 before repair
 (-159.2 ps, TNS -39.0 ns) and chains in vertical strips (-209.3 ps). A

@@ -10,21 +10,21 @@ placed slice. Figures are at the slow corner with scan, 5% OCV and the
 specification's uncertainty, with ideal clocks. Runs 2 to 8 estimate the
 top's signal wires on M6 and M7.
 
-=====  ==============================================  ==========  ===========
-Run    Change                                          WNS (ps)    TNS (ns)
-=====  ==============================================  ==========  ===========
-0      First netlist, stock wire estimate              -969.6      -2,386.6
-1      Registered grants, local reset stages           -1,134.6    -2,251.8
-2      Links and relays, regions, pins by unit,        -995.6      -1,014.5
+=====  ==================================================  ==========  ===========
+Run    Change                                              WNS (ps)    TNS (ns)
+=====  ==================================================  ==========  ===========
+0      First netlist, stock wire estimate                  -969.6      -2,386.6
+1      Registered grants, local reset stages               -1,134.6    -2,251.8
+2      Links and relays, regions, pins by unit,            -995.6      -1,014.5
        M6 and M7 wire estimate, repair after placement
-3      Logic in front of each register joins its       -1,185.1    -415.0
+3      Logic in front of each register joins its           -1,185.1    -415.0
        region; channel blockages
-4      No rows beside the slices; regions re-laid      -1,221.8    -2,950.2
-5      Regions released after global placement        -567.3      -64.4
-7      North margin held to 25% in global placement    -31.5       -0.965
+4      No rows beside the slices; regions re-laid          -1,221.8    -2,950.2
+5      Regions released after global placement             -567.3      -64.4
+7      North margin held to 25% in global placement        -31.5       -0.965
        and fenced in detailed placement
-8      Run 7 repeated after tidy-ups                   -31.5       -0.965
-=====  ==============================================  ==========  ===========
+8      Run 7 repeated after tidy-ups                       -31.5       -0.965
+=====  ==================================================  ==========  ===========
 
 Run 6 used a netlist with two grant outputs left undriven by an editing
 error and is left out.
@@ -68,15 +68,15 @@ them into the unfenced strip above the slices, 310 um from the band logic
 they serve. Every failing path ran through them, for example a bank register
 of ``u_group_merge1`` to ``host2_wdata[358]`` at -192.8 ps.
 
-=====  ==============================================  ==========  ===========
-Run    Change                                          WNS (ps)    TNS (ns)
-=====  ==============================================  ==========  ===========
-9      New slice abstract, settings of run 7           -192.8      -4.410
-10     Fence from the slices' top edge, stray cells    -75.5       -0.665
+=====  ==================================================  ==========  ===========
+Run    Change                                              WNS (ps)    TNS (ns)
+=====  ==================================================  ==========  ===========
+9      New slice abstract, settings of run 7               -192.8      -4.410
+10     Fence from the slices' top edge, stray cells        -75.5       -0.665
        moved down into the band
-11     Setup repaired again after legalization         -3.1        -0.003
-12     Run 11 repeated                                 -3.1        -0.003
-=====  ==============================================  ==========  ===========
+11     Setup repaired again after legalization             -3.1        -0.003
+12     Run 11 repeated                                     -3.1        -0.003
+=====  ==================================================  ==========  ===========
 
 The worst path of run 12 runs from link 4's page count to the page
 distributor (-3.1 ps, the only failing endpoint).

@@ -195,3 +195,120 @@ Area is the standard-cell area.
      -
      -
      - --
+   * - first_full_pass
+     - slice
+     - sign-off 2: extra straps, scan_en repair at 20%, input buffers
+     - +16.1
+     - --
+     - +2.7
+     - --
+     - 0
+     - 11,601
+   * - first_full_pass
+     - slice
+     - routing on the 82.08 x 300.24 um outline, scan_en repair at 35%
+     - +15.1
+     - 0
+     - +20.3 (FF +7.7)
+     - --
+     - 0
+     - --
+   * - first_full_pass
+     - slice
+     - sign-off 3 (27 passed; FAIL on ir 0.513%/0.534%)
+     - +18.9
+     - --
+     - +8.9
+     - --
+     - 0
+     - 11,624
+   * - first_full_pass
+     - top
+     - clock tree, band 45.36 um, output bank clock gates
+     - -38.6
+     - -4.258
+     - +15.2 (FF +0.9)
+     -
+     -
+     - --
+   * - first_full_pass
+     - top
+     - clock tree, RTL trial: enable at every bank flip-flop (reverted)
+     - -79.6
+     - -160.994
+     - +7.5 (FF +0.8)
+     -
+     -
+     - --
+   * - first_full_pass
+     - top
+     - global route, band 45.36 um (GRT-1285, 5,262 nets over 4,413 tracks)
+     - --
+     - --
+     - --
+     - failed
+     -
+     - --
+   * - first_full_pass
+     - top
+     - band 64.80 um, density 0.60, global route with hot spots allowed
+     - -297.3
+     - -499.802
+     - -63.2
+     - 111,254
+     -
+     -
+   * - first_full_pass
+     - top
+     - as above, twelve iterations of detailed routing
+     - --
+     - --
+     - --
+     - --
+     - 110,532
+     - --
+   * - first_full_pass
+     - top
+     - density 0.35: placement
+     - +3.2
+     - 0
+     - --
+     -
+     -
+     - --
+   * - first_full_pass
+     - top
+     - density 0.35: clock tree
+     - -41.1
+     - -2.060
+     - +16.2 (FF +1.0)
+     -
+     -
+     - --
+   * - first_full_pass
+     - top
+     - density 0.35: global route
+     - -236.7
+     - -341.076
+     - +26.6 (FF -8.7)
+     - 1,650
+     -
+     - --
+   * - first_full_pass
+     - top
+     - density 0.35: detailed route and final, global-route estimate (extraction refused)
+     - -235.9
+     - -353.260
+     - -6.6 (FF)
+     - --
+     - 2,496
+     - --
+   * - first_full_pass
+     - top
+     - sign-off (FAIL; DRC unfinished when recorded)
+     - -206.3
+     - --
+     - +9.4
+     - --
+     - 2,496
+     - --

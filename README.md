@@ -10,78 +10,101 @@ out free pages from two host rings, holds the register port and carries the
 576-bit transmit bus through two register stages. The slice is hardened once
 (ten SRAM macros) and placed eight times under the top.
 
-![Top level after placement](runs/pictures/rxc_top_place.png)
+![Routed top level](runs/pictures/rxc_top_final.png)
 
-The picture shows the top after placement: the eight slices in one row and
-the band of the top's logic along the south edge.
+The picture shows the routed top: the eight slices in one row, the band of
+the top's logic along the south edge, and the top's wires on M6 and M7.
+`runs/pictures/rxc_slice_final.png` shows the routed slice.
 
 ## Targets and results
 
-The figures below come from the runs named in `runs/`, made at commit 9de90dd for
-the slice and e61910e for the top. Timing is at the slow corner (SS, 0.63 V,
-100 C) with scan, 5% OCV and the specification's uncertainty. The slice is
-routed and extracted; the top is placed with ideal clocks. Nothing is signed
-off.
+The figures below come from the runs recorded in `runs/`, on the layouts
+that commit 0a6592f builds: a CI run on a clean checkout of that commit gave
+both levels' routed DEF byte for byte. The slice's figures are from its last
+sign-off run, the top's from its first.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with scan, 5% OCV and the
+specification's uncertainty, on extracted parasitics unless marked. Figures
+that rest on the memories' typical-only views are estimates. Nothing is
+signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk`, A0 | 1.44 GHz (694.44 ps) | slice routed +19.3 ps (sign-off +24.6 ps); top placed -3.1 ps | slice routing, top placement 11 |
+| `core_clk`, A0 | 1.44 GHz (694.44 ps) | slice +18.9 ps (sign-off); top -206.3 ps (sign-off, 1,776 of 23,731 endpoints; outputs -134.1 ps) | first full pass |
 | `core_clk`, B0 | 1.5 GHz by ECO | not run | -- |
-| Hold, slow and fast corner | 8 ps uncertainty | slice routed +11.0 ps slow, +5.2 ps fast (sign-off +4.7 ps); top not run | slice routing |
+| Hold, slow and fast corner | 8 ps uncertainty | slice +8.9 ps (sign-off); top +9.4 ps (sign-off), removal -2.0 ps in scan shift at FF | first full pass |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | slice bench `workload` |
 | Short segments | measured | 807 beats per 1,000 cycles | slice bench `short` |
 | Group rate | 2 writes a cycle | 1992 writes per 1,000 cycles | top bench `group` |
-| Slice utilization | 62% | 62.5% planned with the clock-tree and hold allowance (59.4% placed) | slice routing |
-| Channels between slices | at most 10 um | 7.776 um | top placement 7 |
-| SLVT share | at most 35% a level | slice 7.0%, top 21.8% | `make check-vt` on the placed designs |
+| Slice utilization | 62% | 62.6% planned with the clock-tree and hold allowance (59.5% placed) | `make check-floorplan` |
+| Channels between slices | at most 10 um | 7.776 um | `make check-floorplan` |
+| SLVT share | at most 35% a level | slice 3.1%, top 7.3% | `make check-vt` on the placed designs |
 | Scan chains | at most 1,000 flops (slice) | slice 20 x 864, top 10 chains of at most 967 and 1 of 115 | `make check-scan-slice`, `check-scan-top` |
-| Size | 34,000 cells a slice, 30,000 at the top | slice 60,356, top 24,975 synthesized | first synthesis, later synthesis runs |
-| Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 25 and 15 | `signoff ... --only mutants` |
-| Coverage | 90% of lines and branches | slice 99.6% and 99.3% | `signoff ... --only coverage` |
-| Equivalence | proved | slice and top, synthesized and placed netlists | `make eq` |
-| Static IR drop | 0.5% slice, 2.0% top | slice 0.95% VDD, 0.87% VSS; top not run | slice sign-off |
-| Sign-off | SIGNOFF PASS at every level | slice: FAIL on structure, ir, electrical and record, 25 checks passed; top not run | slice sign-off |
+| Size | 34,000 cells a slice, 30,000 at the top | slice 60,138, top 27,984 synthesized | synthesis |
+| Outline | about twice as wide as tall | slice 82.08 x 300.24 um; top 739.584 x 371.52 um (0.2748 mm2) | floorplan |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 26 and 15 | sign-off, `mutants` |
+| Coverage | 90% of lines and branches | slice 99.8% and 99.5%; top 99.7% and 99.1%, no exclusions | sign-off, `coverage` |
+| Equivalence | proved | slice and top, synthesized and routed netlists | `make eq` |
+| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.513% VDD, 0.534% VSS; top 36.6% VDD and 31.6% VSS at the slices' pin nodes, 3.85% and 2.86% at its own cells | first full pass |
+| Router violations | none | slice 0; top 2,496 (router), 376 shorts and one open (sign-off) | first full pass |
+| Sign-off | SIGNOFF PASS at every level | slice: 27 passed, FAIL on ir (and record, on a stale row); top: 16 passed, FAIL on slack, electrical, parasitics, lvs, ir, routing and placement (a tool fault), and on structure, crossings and gatesim, which pass since; its DRC had not finished when recorded | first full pass |
 
 ## Status
 
-The design is **not signed off**. The slice is routed at 1.44 GHz with GDS
-and its abstract from the routed layout; the top is placed at full size
-against the slice's placed abstract.
+The design is **not signed off**. Both levels are routed at 1.44 GHz to GDS
+with their abstract and timing views, and the sign-off command has run
+whole on each. The RTL is frozen at commit ff182dd (Design Specification,
+section 10).
 
 Closed:
 - Specification, interface and register map, integration notes, design
   review table, Murphi models of the page protocol and the context pipeline,
   Python reference model.
 - RTL of both levels at full size; both testbenches pass every run, in
-  two-state and four-state simulation.
+  two-state and four-state simulation; mutants and coverage over their bars
+  at both levels.
 - Constraints by mode, synthesis, floorplan, macro and pin placement, power
-  grid, scan swap and stitching, placement at both levels, and the slice's
-  clock tree, routing, GDS and abstract.
-- The slice meets setup and hold after routing and extraction; the top is
-  within 5% of the period after placement.
-- The project's own checks in CI: flow gate, floorplan check, scan shift,
-  four-state reset, SLVT share, equivalence of synthesized and placed
-  netlists.
+  grid, scan swap and stitching, placement, clock trees, routing, GDS and
+  views at both levels.
+- The slice meets setup, hold, slew and every other sign-off check but its
+  IR drop.
+- The project's own checks, each with a bad case that fails: flow gate,
+  floorplan and channel check, scan shift, four-state reset, SLVT share,
+  equivalence of the synthesized and routed netlists, the transmit bus's two
+  register stages, flat timing across the levels, port register clocks
+  across the levels, and the IR drop of the two levels added.
 
 Open (each listed in `signoff/pending` with its figure):
-- The top misses setup by 3.1 ps at one endpoint after placement, on an
-  estimate of its long wires on M6 and M7 that no global routing has
-  confirmed yet.
-- The slice's sign-off run fails on 41 unread inputs not yet listed, IR drop
-  (0.95% against 0.5%), 46 slew misses on the `scan_en` tree that the layout
-  tool's timer does not see, a port without an input buffer, and its missing
-  record row.
-- The top's mutation check catches 25 of 30 mutants, below its bar of 26;
-  three of the survivors change no output and one shows only in test mode.
-- The slice is 60,356 cells against its estimate of 34,000. `LANES` = 4 only
+- The slice's static IR drop is 0.513% and 0.534% against 0.5%, at strong
+  clock buffers between strap pairs and near the top edge.
+- The top's detailed routing stops at 2,496 violations under the group
+  merges, where global routing finds 7.4% of the die over 100%.
+- The top misses setup at its ports: each port delay counts from a register
+  near the mean clock arrival and shares no clock path with the port's
+  register, so 10% of the roughly 600 ps insertion is lost to OCV, and the
+  clock gates of the group merges' output banks sit about 100 ps early.
+- The top's sign-off run fails on slack, electrical (slew on 144 pins at
+  SS), parasitics, LVS (376 shorts, one open) and routing, all from the
+  congested band; on IR drop (its own cells 3.85% and 2.86%, and 36.6% at
+  the slices, whose power the check lets in at mid-height of their pins);
+  on placement, whose legality check stops on a tool error (listed as
+  such); and on levels and record, since nothing below it is signed off.
+  Its structure, crossings and gate-level simulation failed in that run and
+  pass since, with the reasons now listed and a bench fix.
+- The project's flat timing and port register checks cannot read the
+  routed top's parasitics, since extraction refuses its router faults; on
+  the global-route estimate flat setup is -233.3 ps and the top's port
+  registers lie up to 62 ps early against the flat mean.
+- The slice is 60,138 cells against its estimate of 34,000. `LANES` = 4 only
   slows the ingress, so it saves no area, and `LANES` stays at 8.
 - The slice's header staging stands in its north-east rather than beside the
   egress as planned, because the planned place overflowed global routing
   (design review, finding 16).
-- Not done: the top's clock tree and routing, its sign-off, flat timing
-  across the levels, the top's hand-off views, RTL freeze and the 1.5 GHz ECO.
-- CI took about 40 minutes on a clean checkout, over the 30 minutes aimed
-  at, 15 of them in the top's mutation check.
+- Not done: the 1.5 GHz ECO.
+- CI took 78 minutes on a clean checkout, over the 30 minutes aimed at:
+  the top's detailed routing takes 25 of them and the two levels' mutation
+  checks 21. In that run 30 of 31 steps passed; the flow gate's failure on
+  the routed top's unread inputs was then fixed, and the steps that the
+  fix and a bench change touch were rerun in the same checkout and passed.
 
 ## Building and testing
 
@@ -90,11 +113,12 @@ The test command, which CI runs, is
     make test
 
 It runs the reference model's tests, the function checks of the sign-off
-command on both levels (lock, design, bench and mutants), synthesis and
-placement of both levels with the flow gate and the early sign-off on each
-placed design, the slice's routing with the flow gate on its final database,
-the scan shift, four-state reset, SLVT and equivalence checks, and the
-floorplan check, each of the project's checks with its bad case. Other targets:
+command on both levels (lock, design, bench, mutants and coverage), both
+levels through placement with the flow gate and the early sign-off, and
+through detailed routing and GDS with the flow gate on the final database,
+the equivalence of the synthesized and routed netlists, and the project's
+scan shift, four-state reset, floorplan, SLVT and transmit stage checks,
+each with its bad case. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -102,9 +126,12 @@ floorplan check, each of the project's checks with its bad case. Other targets:
 | `make model` | The Murphi models (outside CI) |
 | `make synth` | Synthesis of both levels |
 | `make slice-place`, `make top-place` | Floorplan, scan, placement of each level |
-| `make slice-cts`, `make slice-route`, `make slice-final` | The slice's clock tree, routing, GDS and routed abstract |
+| `make slice-final`, `make top-final` | Clock tree, routing, GDS, abstract and timing views of each level |
+| `make handoff` | The hand-off views of both levels in `build/handoff/` |
+| `make signoff` | Every level from a clean checkout, the sign-off command on each, and the project's own checks |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
-| `make eq` | Equivalence of the synthesized and placed netlists with the RTL |
+| `make eq` | Equivalence of the synthesized, placed and routed netlists with the RTL |
+| `make pictures` | Pictures of both routed levels |
 
 Results go to `build/`, which is never committed. Each layout stage restarts
 from a hash of its inputs.
