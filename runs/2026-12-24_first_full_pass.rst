@@ -19,9 +19,9 @@ Standard cells, synthesis   60,138                27,984
 Setup, sign-off (SS)        +18.9 ps              -206.3 ps
 Hold, sign-off              +8.9 ps               +9.4 ps
 Router violations           0                     2,496
-Power, bench workload       142.9 mW              --
+Power, bench workload       142.9 mW              1,222.5 mW (slices in)
 Static IR drop              0.513% / 0.534%       36.6% / 31.6%
-Checks passed               27                    16, DRC unfinished
+Checks passed               27                    16
 ==========================  ====================  ======================
 
 2 Slice
@@ -130,9 +130,8 @@ apart.
 The run was started whole on the routed top at 06:14. Sixteen checks
 passed (lock, size, design, equivalence, grid, RTL match, bench, coverage,
 macros, corners, power, clocks, exceptions, constrained, SDC and mutants,
-26 of 30 and 15 of 20). The DRC deck had run 254 of its 563 windows after
-90 minutes and had not finished when this record was written. The failing
-checks read:
+26 of 30 and 15 of 20). The DRC deck took 8,255 s, most of the run. The
+failing checks read:
 
 ::
 
@@ -162,6 +161,12 @@ checks read:
     FAIL  routing      2 of 40 items passed
     FAIL  gatesim      0 of 20 items passed
           fail synth/test=workload,seed=1: ... [csr_protocol] csr_ack without a request
+    FAIL  drc          3 of 12 items passed, 8255 s
+          fail M2.S.6 corner spacing, e.g. at (588.81, 20.38) and (653.50, 19.23)
+          fail M3.S.6 corner spacing, e.g. at (167.39, 22.55)
+    SIGNOFF FAIL rxc_top: 16 passed; failed: gatesim, structure, crossings,
+          placement, routing, ir, drc, lvs, parasitics, slack, electrical,
+          levels, record
 
 Structure failed on the top's fixed burst fields and unused response and
 page offset bits, which are now listed with their reasons. Crossings failed
@@ -174,8 +179,12 @@ Run alone, structure, crossings and gate-level simulation (20 of 20) pass.
 The placement check is a fault of the check: OpenROAD's check_placement
 stops with a vector range error on the top's rows, which stop beside the
 slices. The rest is the congested band: the one open net, 376 shorts, 38
-failing rule items, the slew misses on its repair buffers and the setup
-misses of section 3.2.
+failing rule items, the DRC deck's corner spacing markers on M2 and M3 (the three places
+that the report excerpt gives lie in the band, 19 to 23 um above the south
+edge), the slew misses on
+its repair buffers and the setup misses of section 3.2. The run reads the
+top's power as 1,222.5 mW at the bench workload, with each slice's own
+142.9 mW in it.
 
 The IR drop is read from the check's own node voltages. Each slice's
 142.9 mW enters at mid-height of each of its M5 pins, 8 um from the nearest
@@ -196,5 +205,5 @@ Run on the global-route estimate of the routed top, flat timing reads
 30 ps from the flat mean clock arrival (worst -62.4 ps, the group merges'
 output banks). The IR drop of the two levels added fails on the top's own
 figure. The hand-off views of the top lack the SPEF for the same reason as
-flat timing. The top's power figure was not read, since the run had not
-written its figures when this record was made.
+flat timing. The IR drop of the two levels added was not run in that session; it ran
+on the next rebuild (run record of the second pass).

@@ -305,7 +305,7 @@ Area is the standard-cell area.
      - --
    * - first_full_pass
      - top
-     - sign-off (FAIL; DRC unfinished when recorded)
+     - sign-off (FAIL; 16 passed, DRC 9 of 12 items fail)
      - -206.3
      - --
      - +9.4

@@ -46,7 +46,7 @@ signed off.
 | Equivalence | proved | slice and top, synthesized and routed netlists | `make eq` |
 | Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.513% VDD, 0.534% VSS; top 36.6% VDD and 31.6% VSS at the slices' pin nodes, 3.85% and 2.86% at its own cells | first full pass |
 | Router violations | none | slice 0; top 2,496 (router), 376 shorts and one open (sign-off) | first full pass |
-| Sign-off | SIGNOFF PASS at every level | slice: 27 passed, FAIL on ir (and record, on a stale row); top: 16 passed, FAIL on slack, electrical, parasitics, lvs, ir, routing and placement (a tool fault), and on structure, crossings and gatesim, which pass since; its DRC had not finished when recorded | first full pass |
+| Sign-off | SIGNOFF PASS at every level | slice: 27 passed, FAIL on ir (and record, on a stale row); top: 16 passed, FAIL on slack, electrical, parasitics, lvs, ir, routing, drc and placement (a tool fault), and on structure, crossings and gatesim, which pass since | first full pass |
 
 ## Status
 
@@ -83,8 +83,8 @@ Open (each listed in `signoff/pending` with its figure):
   register, so 10% of the roughly 600 ps insertion is lost to OCV, and the
   clock gates of the group merges' output banks sit about 100 ps early.
 - The top's sign-off run fails on slack, electrical (slew on 144 pins at
-  SS), parasitics, LVS (376 shorts, one open) and routing, all from the
-  congested band; on IR drop (its own cells 3.85% and 2.86%, and 36.6% at
+  SS), parasitics, LVS (376 shorts, one open), routing and DRC (corner
+  spacing on M2 and M3, 9 of 12 items), all from the congested band; on IR drop (its own cells 3.85% and 2.86%, and 36.6% at
   the slices, whose power the check lets in at mid-height of their pins);
   on placement, whose legality check stops on a tool error (listed as
   such); and on levels and record, since nothing below it is signed off.
