@@ -6,3 +6,6 @@
 # Layout stages
 export OPENROAD_EXE ?= $(PNR)
 
+
+# Timing repair after detailed routing, for the levels that set ROUTE_REPAIR
+export ROUTE_REPAIR_TCL ?= $(abspath tools/hooks/route_repair.tcl)
