@@ -40,7 +40,7 @@ the top, and its height a multiple of 2.16 um, the smallest step on which the
 rows (0.27 um) and the M4 pin pitch of the macros (0.048 um) meet. The free
 core area follows from the cell area. The width is then chosen so that the
 top is twice as wide as tall: with A the slice's area, the top is
-2 x 14.256 + 8w + 7 x 7.776 um wide and 64.80 + A/w + 4.86 um tall, and the
+2 x 14.256 + 8w + 7 x 7.776 um wide and 90.72 + A/w + 4.86 um tall, and the
 width w that gives an aspect of 2 is raised to the next step of 0.432 um. It
 is never below 72.144 um, which the south pins need (section 2.4).
 
@@ -49,20 +49,20 @@ buffers and hold buffers but without fill, over the core area that the macros
 and their keep-out leave free. It must be 62%. The placed area is planned
 from the synthesized area with the growth items below.
 
-=============================  ==============  ===============================
-Item                           Area (um2)      Basis
-=============================  ==============  ===============================
-Synthesized standard cells     9,274.3         Netlist, 60,138 cells
-Scan swap                      1,259.7         17,280 flops, SDFH over DFFHQN
-Taps                           118.1           Two end caps and 1.6 taps a row
-Repair at placement            316.0           3% of cells with scan
-Clock tree                     210.7           2% of cells with scan
-Hold buffers                   369.6           1,690 macro inputs x 3 x BUFx2
-Placed cells, planned          11,548.3        Sum
-Free core area needed          18,626.4        11,548.3 / 0.62
-Macros with keep-out           5,984.8         Section 2.2
-Outline                        82.08 x 300.24  (18,626.4 + 5,984.8) / 82.080, raised to 2.16 um
-=============================  ==============  ===============================
+=============================  ================  ===============================
+Item                           Area (um2)        Basis
+=============================  ================  ===============================
+Synthesized standard cells     9,274.3           Netlist, 60,138 cells
+Scan swap                      1,259.7           17,280 flops, SDFH over DFFHQN
+Taps                           116.0             Two end caps and 1.6 taps a row
+Repair at placement            316.0             3% of cells with scan
+Clock tree                     210.7             2% of cells with scan
+Hold buffers                   369.6             1,690 macro inputs x 3 x BUFx2
+Placed cells, planned          11,546.3          Sum
+Free core area needed          18,623.0          11,546.3 / 0.62
+Macros with keep-out           5,984.8           Section 2.2
+Outline                        85.536 x 289.44   (18,623.0 + 5,984.8) / 85.536, raised to 2.16 um
+=============================  ================  ===============================
 
 The scan growth is counted exactly, flop by flop, from the LEF sizes of each
 flop and its scan twin (1.08 against 1.35 um wide for the single-drive flop). Scan
@@ -135,19 +135,27 @@ The parser stream enters on the north edge between the two north columns,
 above the ingress. Every other port leaves on the south edge, with
 ``core_clk`` at its centre. The pins use the two vertical layers M3 and M5,
 on every second track. The pin counts and the places that each edge holds are
-given below.
+given below; the split by layer is that of the layout of the second pass.
 
 =======  ======================================  =====  ======  ==============
 Edge     Ports                                   Pins   Places  Layers
 =======  ======================================  =====  ======  ==============
-North    ``in_*``                                355    1,440   M3 218, M5 137
-South    ``wr_*``, ``cpl_*``, ``page_*``,        1,019  1,940   M3 613, M5 406
+North    ``in_*``                                355    1,440   M3 208, M5 147
+South    ``wr_*``, ``cpl_*``, ``page_*``,        1,019  2,030   M3 601, M5 418
          ``ctl_*``, clock, reset, test ports
 =======  ======================================  =====  ======  ==============
 
 The places are the edge's length over 0.072 um (M3) and 0.096 um (M5). About
-50 places on M5 are lost next to the supply straps. The south edge is then 53%
+50 places on M5 are lost next to the supply straps. The south edge is then 50%
 full, and at the smallest width of 72.144 um it would be 58% full. No signal routes above M5.
+
+Each pin is 0.3 um long, into the slice. The top reaches an M3 pin only
+along M3, since the slice's obstruction covers M2 and M4 over the whole
+slice, and an M5 pin along M5 or by a via up to M6. At the shortest length
+that the layers allow (0.037 um on M3 and 0.084 um on M5) one M6 track
+crossed each M5 pin, the vias of neighbouring pins met on it, and the top's
+router left about 1,100 shorts and spacing markers on M6 along the slices'
+edges. At 0.3 um four M6 tracks cross each M5 pin.
 
 2.5 Power grid
 --------------
@@ -234,15 +242,15 @@ slices and a north margin for the stream pins.
 =====================  ===========================  ==========================
 Item                   Value                        Basis
 =====================  ===========================  ==========================
-Slice                  82.08 x 300.24 um            Section 2.1
+Slice                  85.536 x 289.44 um           Section 2.1
 Channel                7.776 um                     18 x 0.432 um, under 10 um
 Side margin            14.256 um                    Cells beside the end slices
-Width                  739.584 um                   2 x 14.256 + 8 x 82.08 + 7 x 7.776
-Band                   64.80 um                     30 x 2.16 um
+Width                  767.232 um                   2 x 14.256 + 8 x 85.536 + 7 x 7.776
+Band                   90.72 um                     42 x 2.16 um
 North margin           6.48 um                      4.86 um for the stream pins, raised by the height step
-Height                 371.52 um                    369.90, raised to 2.16 um
-Aspect                 1.99                         --
-Die area               0.2748 mm2                   739.584 x 371.52 um
+Height                 386.64 um                    385.02, raised to 2.16 um
+Aspect                 1.98                         --
+Die area               0.2966 mm2                   767.232 x 386.64 um
 =====================  ===========================  ==========================
 
 Every slice origin falls on a multiple of 0.432 um in x and of 2.16 um in y,
@@ -253,9 +261,17 @@ nets out of the band under slices 1 and 2 across an edge of 4,413 tracks,
 because the group merges' write buses, the transmit bus and the links all
 run along it. At 64.80 um the nets fit, and a strip of 4.32 um under the
 slices' halo holds no rows, so that the slices' south pins, about 1,000 on
-82 um, can turn into the band (global routing had asked for 279% of the
-routable tracks right under them). The slice's outline follows the top's
-aspect, so the deeper band made the slice 82.08 x 300.24 um.
+85 um, can turn into the band (global routing had asked for 279% of the
+routable tracks right under them). At 64.80 um the group merges still
+asked for more horizontal tracks on M4 and M6 than their stretch of the
+band holds, over its whole depth (1,650 tracks over after global routing,
+7.4% of the die above 100%), and detailed routing stopped at about 2,500
+markers there. At 90.72 um global routing left 73 tracks over and
+detailed routing finished clean (run record of the second pass). A band
+of 86.40 um was tried first: there the router found no access point for
+2,280 of the slices' pins, whose tracks then fall differently. The
+slice's outline follows the top's aspect, so the deeper band made the
+slice 85.536 x 289.44 um.
 
 3.2 Slices and band
 -------------------
@@ -274,7 +290,13 @@ moved into the margin before repair and held, and so are their nets to the
 stream pins and the slices. Otherwise repair rebuilt the gates into new
 cells outside the fence, or buffered their nets through the band, and the
 paths from a slice's ``in_tready`` to its ``rxN_tready`` pin crossed the
-slice twice.
+slice twice. The gates of a ``tready`` output are found by following the
+output back through up to four levels of logic, along the inputs that lead
+to a slice's pin only: timing-driven global placement may already have put
+buffers in that path, and one level then missed the gate behind them
+(``rx0_tready`` -334 ps after the tree), while following every input also
+took in the buffers of the link's reset copy, which comes from the band,
+and left 300 um across the slice without repeaters (``rx7_tready`` -343 ps).
 Cells that global placement leaves over the slices are moved straight down
 into the band before legalization, and setup is repaired once more after it.
 The keep-out around a slice is the rows' halo of 2.0 um.
@@ -339,10 +361,10 @@ Edge     Ports                                           Pins   Layers
 North    ``rx0_*`` to ``rx7_*``, above their slices      2,840  M3, M5
 South    ``host*``, ``cpl_*``, ``page*``, ``core_clk``,  2,988  M3, M5
          ``core_rst_n``, test ports
-East     ``tx_out``, within the band's 64.80 um;         658    M4, M6
+East     ``tx_out``, within the band's 90.72 um;         658    M4, M6
          ``csr_*``, ``reg_clk``, ``reg_rst_n`` in the
          40 um above it
-West     ``tx_in``, within the band's 64.80 um           576    M4, M6
+West     ``tx_in``, within the band's 90.72 um           576    M4, M6
 =======  ==============================================  =====  ==============
 
 The south pins stand under the unit that drives or takes them, as the table
@@ -366,8 +388,12 @@ Ports                      Centre  Width
 The top has M1 rails and M5 straps for the band and channels (the channels
 hold no rows, so their rails are left out), an M6 and M7
 mesh over the whole die that lands on the slices' M5 pins, and an M8 and M9
-mesh for the bumps, in which each rail has its own 50 um pitch. Its supply
-pins are on M9.
+mesh for the bumps. The bumps of each rail stand on its own 50 um grid,
+where its M9 straps cross every second of its M8 straps; M8 carries no
+signal, so its straps run at 25 um for each rail. At 50 um on M8 the band's
+cells under the group merges dropped 3.84% (VDD) and 2.85% (VSS) against
+the top's 2.0%, at 25 um 1.92% and 1.76% (run record of the second pass).
+Its supply pins are on M9.
 
 =====  =========  ============  =========  ===================================
 Layer  Width      Spacing       Pitch      Use
@@ -376,7 +402,7 @@ M1/M2  0.018 um   --            0.54 um    Rails of the band and channels
 M5     0.120 um   0.072 um      5.4 um     Band and channel straps
 M6     0.288 um   0.096 um      10.8 um    Mesh, joined to the slices' M5
 M7     0.544 um   0.128 um      10.8 um    Mesh
-M8     1.6 um     23.4 um       50 um      Mesh, each rail on its own pitch
+M8     1.6 um     10.9 um       25 um      Mesh, each rail on its own pitch
 M9     1.6 um     23.4 um       50 um      Mesh and supply pins
 =====  =========  ============  =========  ===================================
 

@@ -5,8 +5,9 @@
 # ============================================================================
 """Print the power.sources table of the top's sign-off configuration.
 
-Each rail has its own bump grid, one bump wherever the rail's M9 and M8
-straps cross. A bump feeds the M9 strap under its pad at several points.
+Each rail has its own bump grid on a 50 um pitch: one bump wherever the
+rail's M9 straps cross every second of its M8 straps, which run on a 25 um
+pitch. A bump feeds the M9 strap under its pad at several points.
 """
 
 import re
@@ -14,6 +15,7 @@ import sys
 
 PAD_UM = 16.0
 POINTS = 5
+BUMP_PITCH_UM = 50.0
 
 
 def straps(def_path):
@@ -53,6 +55,19 @@ def straps(def_path):
     return found, height
 
 
+def bump_rows(positions):
+    """The straps that lie on the bump pitch from the first one."""
+    if not positions:
+        return []
+    first = positions[0]
+    kept = []
+    for position in positions:
+        steps = (position - first) / BUMP_PITCH_UM
+        if abs(steps - round(steps)) < 1e-6:
+            kept.append(position)
+    return kept
+
+
 def main():
     if len(sys.argv) != 2:
         sys.exit("usage: bump_sources.py TOP.def")
@@ -67,14 +82,20 @@ def main():
             status = 1
             continue
         step = PAD_UM / (POINTS - 1) * 0.8
+        rows = bump_rows(sorted(layers["M8"]))
+        columns = bump_rows(sorted(layers["M9"]))
+        if len(rows) < 2 or len(columns) < 2:
+            print(f"# {net}: fewer than two bump rows or columns", file=sys.stderr)
+            status = 1
+            continue
         points = []
-        for x in sorted(layers["M9"]):
-            for y in sorted(layers["M8"]):
+        for x in columns:
+            for y in rows:
                 for k in range(POINTS):
                     point = y + (k - (POINTS - 1) / 2) * step
                     if 0.8 <= point <= height - 0.8:
                         points.append((x, point))
-        print(f"# {net}: {len(layers['M9'])} x {len(layers['M8'])} bumps, {POINTS} points each")
+        print(f"# {net}: {len(columns)} x {len(rows)} bumps, {POINTS} points each")
         print(f"sources.{net} = [")
         for first in range(0, len(points), POINTS):
             row = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[first:first + POINTS])

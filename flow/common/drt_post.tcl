@@ -6,6 +6,15 @@
 set out_dir $::env(FLOW_LEVEL_BUILD)/route
 file mkdir $out_dir
 
+# Timing repair on the routed layout, where the level asks for it. The
+# repair script stands with the router's other settings.
+if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) == 1} {
+  if {![info exists ::env(ROUTE_REPAIR_TCL)] || ![file exists $::env(ROUTE_REPAIR_TCL)]} {
+    utl::error FLW 176 "The level asks for repair after routing, but no repair script is named."
+  }
+  source $::env(ROUTE_REPAIR_TCL)
+}
+
 # Router markers
 set violations 0
 set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt

@@ -40,6 +40,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 include $(FLOW_BUILD)/rxc_slice/outline.mk
 
 export FOOTPRINT_TCL      = $(FLOW_PART_DIR)/floorplan.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_PART_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
 export TAPCELL_TCL        = $(FLOW_COMMON_DIR)/tapcell.tcl
 export PDN_TCL            = $(FLOW_PART_DIR)/pdn.tcl

@@ -98,6 +98,10 @@ export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 20
 export TNS_END_PERCENT        = 100
 
+# The top's long buses, port paths and reset nets are repaired once more on
+# the extracted parasitics after detailed routing.
+export ROUTE_REPAIR           = 1
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

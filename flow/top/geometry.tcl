@@ -16,8 +16,13 @@ set geometry(slices)             8
 
 # Logic band along the south edge, under the slices. At 45.36 um, global
 # routing could not pass the group merges' write buses out of the band
-# under slices 1, 2, 5 and 6 (5,262 nets against 4,413 tracks).
-set geometry(band_height)        64.80
+# under slices 1, 2, 5 and 6 (5,262 nets against 4,413 tracks). At 64.80 um
+# the merges still asked for more of M4 and M6 than their width of the band
+# holds (1,650 tracks over, 7.4% of the die above 100%), and detailed
+# routing stopped at about 2,500 markers. At 90.72 um 73 tracks were over.
+# The slices' pins reach the top's tracks at 64.80 and 90.72 um; at 86.40
+# um global routing found no access to 2,280 of them.
+set geometry(band_height)        90.72
 set geometry(halo)               2.0
 
 # Strip under the halo below the slices that holds no rows, so that the

@@ -43,13 +43,75 @@ odb::dbBox_create $region 0 $slice_top [$die xMax] [$die yMax]
 set group [odb::dbGroup_create $region north_margin]
 
 # Stream pin buffers, and the gates in front of the output buffers, whose
-# other inputs come from the slices' north edge
+# other inputs come from the slices' north edge. Timing-driven global
+# placement may already have put buffers between such a gate and its
+# output pin, or between the slice and the gate, so the logic in front of
+# each output is followed back through up to four levels of gates, but
+# only along inputs that lead to a slice's pin. With one level only, a run
+# fenced the buffer and left the gate behind it, whose net from the slice
+# was then buffered through the band (rx0_tready -334 ps after the clock
+# tree). Following every input instead pulled the buffers of the link's
+# reset copy, which comes from the band, into the margin as well, and the
+# 300 um across the slice was left without repeaters (rx7_tready -343 ps).
 proc fence_inst {group inst} {
   if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
     return 0
   }
   $group addInst $inst
   return 1
+}
+
+# Drivers of an instance's inputs that are gates, not registers or blocks,
+# and whether any input comes straight from a block
+proc input_drivers {inst} {
+  set gates {}
+  set from_block 0
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$input getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set master [[$driver getInst] getMaster]
+      if {[$master isBlock]} {
+        set from_block 1
+      } elseif {![$master isSequential]} {
+        lappend gates [$driver getInst]
+      }
+    }
+  }
+  return [list $gates $from_block]
+}
+
+proc reaches_block {inst depth} {
+  lassign [input_drivers $inst] gates from_block
+  if {$from_block} {
+    return 1
+  }
+  if {$depth > 0} {
+    foreach gate $gates {
+      if {[reaches_block $gate [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc fence_back {group inst depth} {
+  set count [fence_inst $group $inst]
+  if {$depth == 0} {
+    return $count
+  }
+  lassign [input_drivers $inst] gates from_block
+  foreach gate $gates {
+    if {[$gate getGroup] eq "NULL" && [reaches_block $gate [expr {$depth - 1}]]} {
+      incr count [fence_back $group $gate [expr {$depth - 1}]]
+    }
+  }
+  return $count
 }
 
 set fenced 0
@@ -59,20 +121,10 @@ foreach bterm [$block getBTerms] {
   }
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    incr fenced [fence_inst $group $inst]
-    if {[$bterm getIoType] ne "OUTPUT"} {
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-        continue
-      }
-      foreach driver [[$input getNet] getITerms] {
-        set source [$driver getInst]
-        if {[$driver isOutputSignal] && ![[$source getMaster] isSequential]} {
-          incr fenced [fence_inst $group $source]
-        }
-      }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr fenced [fence_back $group $inst 4]
+    } else {
+      incr fenced [fence_inst $group $inst]
     }
   }
 }
