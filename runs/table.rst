@@ -312,3 +312,75 @@ Area is the standard-cell area.
      - --
      - 2,496
      - --
+   * - second_pass
+     - top
+     - global route, band 90.72 um, slice as before (scratch)
+     - --
+     - --
+     - --
+     - 28
+     -
+     -
+   * - second_pass
+     - top
+     - band 90.72 um, re-derived slice: detailed route (scratch)
+     - --
+     - --
+     - --
+     - 73
+     - 1,128
+     - --
+   * - second_pass
+     - top
+     - slice pins 0.3 um: clock tree, rx0_tready fence miss (scratch)
+     - -334.3
+     - -11.472
+     - +29.0 (FF +1.2)
+     - 220
+     - 3
+     - --
+   * - second_pass
+     - slice
+     - outline 85.536 x 289.44 um, pins 0.3 um: final
+     - +5.2
+     - 0
+     - +23.1 (FF +8.5)
+     - 10
+     - 0
+     - --
+   * - second_pass
+     - top
+     - placement, fence along slice inputs
+     - -31.1
+     - -0.047
+     - --
+     -
+     -
+     -
+   * - second_pass
+     - top
+     - clock tree
+     - -78.0
+     - -9.244
+     - +22.2 (FF +1.2)
+     -
+     -
+     -
+   * - second_pass
+     - top
+     - global route
+     - -101.7
+     - -158.029
+     - +26.9 (FF +1.2)
+     - 23
+     -
+     -
+   * - second_pass
+     - top
+     - detailed route, repair on extracted parasitics, final
+     - -78.6
+     - -53.794
+     - +33.8 (FF +4.3)
+     - --
+     - 0
+     - --

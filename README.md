@@ -18,10 +18,12 @@ the top's logic along the south edge, and the top's wires on M6 and M7.
 
 ## Targets and results
 
-The figures below come from the runs recorded in `runs/`, on the layouts
-that commit 0a6592f builds: a CI run on a clean checkout of that commit gave
-both levels' routed DEF byte for byte. The slice's figures are from its last
-sign-off run, the top's from its first.
+The figures below come from the runs recorded in `runs/`. Rows marked
+"second pass" are from the layouts that commit 2bf43bc builds (a deeper
+band, longer slice pins, a clean route of the top and repair after
+routing), read from the flow's own final report; the sign-off command has
+not yet been run whole on those layouts. Rows marked "first full pass" are
+the sign-off runs of the layouts of commit 0a6592f.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with scan, 5% OCV and the
 specification's uncertainty, on extracted parasitics unless marked. Figures
 that rest on the memories' typical-only views are estimates. Nothing is
@@ -29,31 +31,35 @@ signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| `core_clk`, A0 | 1.44 GHz (694.44 ps) | slice +18.9 ps (sign-off); top -206.3 ps (sign-off, 1,776 of 23,731 endpoints; outputs -134.1 ps) | first full pass |
+| `core_clk`, A0 | 1.44 GHz (694.44 ps) | slice +5.2 ps; top -78.6 ps (TNS -53.8 ns), host ready inputs into the group merges | second pass (flow) |
+| `core_clk`, A0, sign-off | 1.44 GHz | slice +18.9 ps; top -206.3 ps (1,776 of 23,731 endpoints; outputs -134.1 ps) | first full pass |
 | `core_clk`, B0 | 1.5 GHz by ECO | not run | -- |
-| Hold, slow and fast corner | 8 ps uncertainty | slice +8.9 ps (sign-off); top +9.4 ps (sign-off), removal -2.0 ps in scan shift at FF | first full pass |
+| Hold, slow and fast corner | 8 ps uncertainty | slice +23.1 ps slow, +8.5 ps fast; top +33.8 ps and +4.3 ps (flow); sign-off of the first full pass: slice +8.9 ps, top +9.4 ps, removal -2.0 ps in scan shift at FF | second pass, first full pass |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | slice bench `workload` |
 | Short segments | measured | 807 beats per 1,000 cycles | slice bench `short` |
 | Group rate | 2 writes a cycle | 1992 writes per 1,000 cycles | top bench `group` |
-| Slice utilization | 62% | 62.6% planned with the clock-tree and hold allowance (59.5% placed) | `make check-floorplan` |
+| Slice utilization | 62% | 62.4% planned with the clock-tree and hold allowance (59.3% placed) | `make check-floorplan`, second pass |
 | Channels between slices | at most 10 um | 7.776 um | `make check-floorplan` |
 | SLVT share | at most 35% a level | slice 3.1%, top 7.3% | `make check-vt` on the placed designs |
 | Scan chains | at most 1,000 flops (slice) | slice 20 x 864, top 10 chains of at most 967 and 1 of 115 | `make check-scan-slice`, `check-scan-top` |
 | Size | 34,000 cells a slice, 30,000 at the top | slice 60,138, top 27,984 synthesized | synthesis |
-| Outline | about twice as wide as tall | slice 82.08 x 300.24 um; top 739.584 x 371.52 um (0.2748 mm2) | floorplan |
+| Outline | about twice as wide as tall | slice 85.536 x 289.44 um; top 767.232 x 386.64 um (0.2966 mm2, aspect 1.98) | floorplan, second pass |
 | Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 26 and 15 | sign-off, `mutants` |
 | Coverage | 90% of lines and branches | slice 99.8% and 99.5%; top 99.7% and 99.1%, no exclusions | sign-off, `coverage` |
 | Equivalence | proved | slice and top, synthesized and routed netlists | `make eq` |
-| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.513% VDD, 0.534% VSS; top 36.6% VDD and 31.6% VSS at the slices' pin nodes, 3.85% and 2.86% at its own cells | first full pass |
-| Router violations | none | slice 0; top 2,496 (router), 376 shorts and one open (sign-off) | first full pass |
-| Sign-off | SIGNOFF PASS at every level | slice: 27 passed, FAIL on ir (and record, on a stale row); top: 16 passed, FAIL on slack, electrical, parasitics, lvs, ir, routing, drc and placement (a tool fault), and on structure, crossings and gatesim, which pass since | first full pass |
+| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.417% VDD, 0.443% VSS on the new outline; top 1.92% VDD, 1.76% VSS with M8 straps at 25 um; both from scratch builds with the same outline and grid as commit 2bf43bc but not its cells (first full pass: slice 0.513% and 0.534%, top 3.84% and 2.85%) | second pass, `signoff run --only ir` |
+| Router violations | none | slice 0; top 0 (first full pass: 2,496) | second pass |
+| Sign-off | SIGNOFF PASS at every level | slice: 27 passed, FAIL on ir (and record, on a stale row); top: 16 passed, FAIL on slack, electrical, parasitics, lvs, ir, routing, drc and placement (a tool fault), and on structure, crossings and gatesim, which pass since; second pass: not yet run whole | first full pass |
 
 ## Status
 
 The design is **not signed off**. Both levels are routed at 1.44 GHz to GDS
-with their abstract and timing views, and the sign-off command has run
-whole on each. The RTL is frozen at commit ff182dd (Design Specification,
-section 10).
+with their abstract and timing views. The sign-off command has run whole on
+each level of the first full pass; the layouts of the second pass (commit
+2bf43bc) have had the flow gate, the floorplan check, equivalence, the
+transmit stage check and the IR drop of scratch builds with the same grid,
+but no whole sign-off run yet. The RTL is frozen at commit ff182dd (Design
+Specification, section 10).
 
 Closed:
 - Specification, interface and register map, integration notes, design
@@ -65,8 +71,11 @@ Closed:
 - Constraints by mode, synthesis, floorplan, macro and pin placement, power
   grid, scan swap and stitching, placement, clock trees, routing, GDS and
   views at both levels.
-- The slice meets setup, hold, slew and every other sign-off check but its
-  IR drop.
+- Both levels route with no router violation; the top extracts and is
+  repaired on its extracted parasitics.
+- The slice meets setup and hold in the flow's final report (+5.2 ps,
+  +8.5 ps fast); in its last sign-off run (first full pass) it met every
+  check but its IR drop, which passes on the new outline in a scratch build.
 - The project's own checks, each with a bad case that fails: flow gate,
   floorplan and channel check, scan shift, four-state reset, SLVT share,
   equivalence of the synthesized and routed netlists, the transmit bus's two
@@ -74,37 +83,30 @@ Closed:
   across the levels, and the IR drop of the two levels added.
 
 Open (each listed in `signoff/pending` with its figure):
-- The slice's static IR drop is 0.513% and 0.534% against 0.5%, at strong
-  clock buffers between strap pairs and near the top edge.
-- The top's detailed routing stops at 2,496 violations under the group
-  merges, where global routing finds 7.4% of the die over 100%.
-- The top misses setup at its ports: each port delay counts from a register
-  near the mean clock arrival and shares no clock path with the port's
-  register, so 10% of the roughly 600 ps insertion is lost to OCV, and the
-  clock gates of the group merges' output banks sit about 100 ps early.
-- The top's sign-off run fails on slack, electrical (slew on 144 pins at
-  SS), parasitics, LVS (376 shorts, one open), routing and DRC (corner
-  spacing on M2 and M3, 9 of 12 items), all from the congested band; on IR drop (its own cells 3.85% and 2.86%, and 36.6% at
-  the slices, whose power the check lets in at mid-height of their pins);
-  on placement, whose legality check stops on a tool error (listed as
-  such); and on levels and record, since nothing below it is signed off.
-  Its structure, crossings and gate-level simulation failed in that run and
-  pass since, with the reasons now listed and a bench fix.
-- The project's flat timing and port register checks cannot read the
-  routed top's parasitics, since extraction refuses its router faults; on
-  the global-route estimate flat setup is -233.3 ps and the top's port
-  registers lie up to 62 ps early against the flat mean.
+- The top misses setup by 78.6 ps (TNS -53.8 ns) at the slow corner, on
+  the host ready inputs into the group merges' skid flags and output bank
+  clock gates: each port delay counts from the mean clock arrival (about
+  545 ps) and shares no clock path with the capturing register, so OCV
+  takes about 80 ps; the inputs carry hold buffers, and the clock gates
+  clock about 150 ps before the mean with 70 ps of setup.
+- The second pass's layouts have not been through a whole sign-off run, so
+  the rows of the top's first sign-off run (slack, electrical, parasitics,
+  LVS, routing, DRC, IR) still stand in `signoff/pending` with their old
+  figures, and the slice's IR row with its old outline's.
+- The top's placement legality check stops on a tool error in OpenROAD's
+  check_placement (listed as such; tried again at sign-off version 1.6d).
+- The project's flat timing and port register checks have not been run on
+  the second pass's layouts, whose top now extracts.
 - The slice is 60,138 cells against its estimate of 34,000. `LANES` = 4 only
   slows the ingress, so it saves no area, and `LANES` stays at 8.
 - The slice's header staging stands in its north-east rather than beside the
   egress as planned, because the planned place overflowed global routing
   (design review, finding 16).
 - Not done: the 1.5 GHz ECO.
-- CI took 78 minutes on a clean checkout, over the 30 minutes aimed at:
-  the top's detailed routing takes 25 of them and the two levels' mutation
-  checks 21. In that run 30 of 31 steps passed; the flow gate's failure on
-  the routed top's unread inputs was then fixed, and the steps that the
-  fix and a bench change touch were rerun in the same checkout and passed.
+- CI took 78 minutes on a clean checkout of the first full pass, over the
+  30 minutes aimed at. The layout steps have been much faster on this
+  machine since (both levels to GDS in about 30 minutes with the top's
+  repair after routing); no clean-checkout run of the second pass was made.
 
 ## Building and testing
 
