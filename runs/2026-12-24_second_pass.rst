@@ -121,7 +121,13 @@ from its DEF) read::
     PASS drop/VDD 1.9206 % (at most 2), 13.4 mV at clkbuf_leaf_1__16410_ (159.138, 41.85)
     PASS drop/VSS 1.7567 % (at most 2), 12.3 mV at clkbuf_leaf_2__16449_ (170.694, 39.42)
 
-Added to the slice's 0.443% that is 2.36%, under the 2.5% of both levels.
+``make check-ir-sum`` on the two levels' reports reads::
+
+    first full pass (sign-off 1.6d)        second pass, scratch builds
+    FAIL VDD 0.51343 + 3.84000 = 4.35343   PASS VDD 0.41686 + 1.92060 = 2.33746
+    FAIL VSS 0.53414 + 2.85090 = 3.38504   PASS VSS 0.44329 + 1.75670 = 2.19999
+
+against 2.5%.
 The routed top of commit 2bf43bc has the same grid but other cells; its own
 sign-off run had not been made when this record was written.
 
