@@ -136,8 +136,11 @@ sign-off run had not been made when this record was written.
 
 The floorplan check passes at both levels (slice utilization 59.3% placed,
 62.4% with the planned clock and hold buffers; widest channel 7.776 um).
-The flow gate passes on both routed levels; the top's gate lists setup
--77.0 ps and hold -2.4 ps as open. ``signoff run --only placement``, tried
+The flow gate passes on both placed and routed levels; the top's gate
+lists setup -31.1 ps after placement, and -77.0 ps setup and -2.4 ps hold
+after routing, as open. The early sign-off, the scan shift simulation and
+the SLVT share pass on both placed levels, and equivalence of both routed
+netlists and the transmit stage check (576 of 576 bits) on the routed ones. ``signoff run --only placement``, tried
 again at sign-off version 1.6d on the routed top of the first full pass,
 still stops in OpenROAD's ``check_placement`` with the same vector range
 error.
