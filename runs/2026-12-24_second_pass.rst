@@ -144,3 +144,23 @@ netlists and the transmit stage check (576 of 576 bits) on the routed ones. ``si
 again at sign-off version 1.6d on the routed top of the first full pass,
 still stops in OpenROAD's ``check_placement`` with the same vector range
 error.
+
+8 Sign-off of the slice of the second pass
+==========================================
+
+``signoff run`` on the slice of commit 2bf43bc was started whole
+and had not ended when this record was written. Of the checks that had
+ended, lock, placement, size, structure, grid, design, crossings, LVS,
+equivalence, parasitics, slack, corners, routing, macros, RTL match,
+bench, power and coverage passed, and two failed::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 41 pins over; worst rebuffer1828/A 0.3707 ns (at most 0.32)
+          fail slew/shift/SS: 41 pins over; worst rebuffer1828/A 0.3707 ns (at most 0.32)
+    FAIL  ir           2 of 3 items passed
+          fail pending/*: nothing fails under the pending row rxc_slice:ir: remove the row
+
+The static drop now passes on the committed slice; the check's own node
+voltages give 0.469% on VDD (clkbuf_6_9__f_core_clk) and 0.448% on VSS
+(clkbuf_6_10__f_core_clk) against 0.5%, and the row was removed. The slew
+misses are new and are listed.

@@ -47,9 +47,9 @@ signed off.
 | Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 26 and 15 | sign-off, `mutants` |
 | Coverage | 90% of lines and branches | slice 99.8% and 99.5%; top 99.7% and 99.1%, no exclusions | sign-off, `coverage` |
 | Equivalence | proved | slice and top, synthesized and routed netlists | `make eq` |
-| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.417% VDD, 0.443% VSS on the new outline; top 1.92% VDD, 1.76% VSS with M8 straps at 25 um; both from scratch builds with the same outline and grid as commit 2bf43bc but not its cells (first full pass: slice 0.513% and 0.534%, top 3.84% and 2.85%) | second pass, `signoff run --only ir` |
+| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.469% VDD, 0.448% VSS (passes, sign-off run of the second pass); top 1.92% VDD, 1.76% VSS with M8 straps at 25 um, from a scratch build with the same grid as commit 2bf43bc but not its cells; sum 2.34% and 2.20% with that build's slice (first full pass: slice 0.513% and 0.534%, top 3.84% and 2.85%) | second pass |
 | Router violations | none | slice 0; top 0 (first full pass: 2,496) | second pass |
-| Sign-off | SIGNOFF PASS at every level | slice: 27 passed, FAIL on ir (and record, on a stale row); top: 16 passed, FAIL on slack, electrical, parasitics, lvs, ir, routing, drc and placement (a tool fault), and on structure, crossings and gatesim, which pass since; second pass: not yet run whole | first full pass |
+| Sign-off | SIGNOFF PASS at every level | slice: 27 passed, FAIL on ir (and record, on a stale row); top: 16 passed, FAIL on slack, electrical, parasitics, lvs, ir, routing, drc and placement (a tool fault), and on structure, crossings and gatesim, which pass since; second pass: slice run started whole, unfinished when recorded, with electrical (41 slew pins at SS) failing and ir passing; top not run | first full pass, second pass |
 
 ## Status
 
@@ -74,8 +74,9 @@ Closed:
 - Both levels route with no router violation; the top extracts and is
   repaired on its extracted parasitics.
 - The slice meets setup and hold in the flow's final report (+5.2 ps,
-  +8.5 ps fast); in its last sign-off run (first full pass) it met every
-  check but its IR drop, which passes on the new outline in a scratch build.
+  +8.5 ps fast). In its sign-off run of the second pass, unfinished when
+  recorded, slack, IR drop, LVS, routing, equivalence, crossings, bench,
+  coverage and the other checks that had ended passed, but electrical.
 - The project's own checks, each with a bad case that fails: flow gate,
   floorplan and channel check, scan shift, four-state reset, SLVT share,
   equivalence of the synthesized and routed netlists, the transmit bus's two
@@ -92,7 +93,9 @@ Open (each listed in `signoff/pending` with its figure):
 - The second pass's layouts have not been through a whole sign-off run, so
   the rows of the top's first sign-off run (slack, electrical, parasitics,
   LVS, routing, DRC, IR) still stand in `signoff/pending` with their old
-  figures, and the slice's IR row with its old outline's.
+  figures. The slice's sign-off run of the second pass fails electrical:
+  41 pins over the 0.32 ns slew limit at SS (worst 0.3707 ns, on repair
+  buffers).
 - The top's placement legality check stops on a tool error in OpenROAD's
   check_placement (listed as such; tried again at sign-off version 1.6d).
 - The project's flat timing and port register checks have not been run on
