@@ -148,19 +148,18 @@ error.
 8 Sign-off of the slice of the second pass
 ==========================================
 
-``signoff run`` on the slice of commit 2bf43bc was started whole
-and had not ended when this record was written. Of the checks that had
-ended, lock, placement, size, structure, grid, design, crossings, LVS,
-equivalence, parasitics, slack, corners, routing, macros, RTL match,
-bench, power and coverage passed, and two failed::
+``signoff run`` on the slice of commit 2bf43bc, whole::
 
     FAIL  electrical   11 of 13 items passed
           fail slew/func/SS: 41 pins over; worst rebuffer1828/A 0.3707 ns (at most 0.32)
           fail slew/shift/SS: 41 pins over; worst rebuffer1828/A 0.3707 ns (at most 0.32)
     FAIL  ir           2 of 3 items passed
           fail pending/*: nothing fails under the pending row rxc_slice:ir: remove the row
+    SIGNOFF FAIL rxc_slice (not signed off): 27 passed; failed: ir, electrical;
+          not applicable: frozen, antenna, rebuilt, levels, faults
 
-The static drop now passes on the committed slice; the check's own node
-voltages give 0.469% on VDD (clkbuf_6_9__f_core_clk) and 0.448% on VSS
-(clkbuf_6_10__f_core_clk) against 0.5%, and the row was removed. The slew
-misses are new and are listed.
+Every other check passed, DRC, gate-level simulation and mutants among
+them. Setup +9.1 ps, hold +9.8 ps, power 142.8 mW, die 24,758 um2. The
+static drop passes: 0.469% on VDD (clkbuf_6_9__f_core_clk) and 0.448% on
+VSS (clkbuf_6_10__f_core_clk) against 0.5%, and the stale row was removed
+after the run. The slew misses are new and are listed.

@@ -49,7 +49,7 @@ signed off.
 | Equivalence | proved | slice and top, synthesized and routed netlists | `make eq` |
 | Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.469% VDD, 0.448% VSS (passes, sign-off run of the second pass); top 1.92% VDD, 1.76% VSS with M8 straps at 25 um, from a scratch build with the same grid as commit 2bf43bc but not its cells; sum 2.34% and 2.20% with that build's slice (first full pass: slice 0.513% and 0.534%, top 3.84% and 2.85%) | second pass |
 | Router violations | none | slice 0; top 0 (first full pass: 2,496) | second pass |
-| Sign-off | SIGNOFF PASS at every level | slice: 27 passed, FAIL on ir (and record, on a stale row); top: 16 passed, FAIL on slack, electrical, parasitics, lvs, ir, routing, drc and placement (a tool fault), and on structure, crossings and gatesim, which pass since; second pass: slice run started whole, unfinished when recorded, with electrical (41 slew pins at SS) failing and ir passing; top not run | first full pass, second pass |
+| Sign-off | SIGNOFF PASS at every level | slice: 27 passed, FAIL on ir (and record, on a stale row); top: 16 passed, FAIL on slack, electrical, parasitics, lvs, ir, routing, drc and placement (a tool fault), and on structure, crossings and gatesim, which pass since; second pass: slice 27 passed, FAIL on electrical (41 slew pins at SS) and ir (only on its stale pending row, since removed), setup +9.1 ps, hold +9.8 ps; top not run | first full pass, second pass |
 
 ## Status
 
@@ -73,10 +73,9 @@ Closed:
   views at both levels.
 - Both levels route with no router violation; the top extracts and is
   repaired on its extracted parasitics.
-- The slice meets setup and hold in the flow's final report (+5.2 ps,
-  +8.5 ps fast). In its sign-off run of the second pass, unfinished when
-  recorded, slack, IR drop, LVS, routing, equivalence, crossings, bench,
-  coverage and the other checks that had ended passed, but electrical.
+- The slice of the second pass passes every sign-off check but electrical
+  (setup +9.1 ps, hold +9.8 ps, IR drop 0.469%, DRC, LVS, mutants and
+  gate-level simulation among them).
 - The project's own checks, each with a bad case that fails: flow gate,
   floorplan and channel check, scan shift, four-state reset, SLVT share,
   equivalence of the synthesized and routed netlists, the transmit bus's two
