@@ -29,6 +29,14 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT)
+
+# Limits after timing repair
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# A level with fences adds the cells that repair made to them
+if {[info exists ::env(LEVEL_FENCE_TCL)]} {
+  source $::env(LEVEL_FENCE_TCL)
+}
 detailed_placement
 utl::info FLW 160 "Placement violations after repair [check_placement -verbose]."
 source_parasitics

@@ -12,6 +12,17 @@ if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) == 1} {
   if {![info exists ::env(ROUTE_REPAIR_TCL)] || ![file exists $::env(ROUTE_REPAIR_TCL)]} {
     utl::error FLW 176 "The level asks for repair after routing, but no repair script is named."
   }
+
+  # The port delays count from the mean clock arrival of the built tree.
+  # Scan enable is left free, with its paths false, because its case value
+  # would hide the slew of its nets from the repair, while sign-off limits
+  # them in every mode.
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+
   source $::env(ROUTE_REPAIR_TCL)
 }
 

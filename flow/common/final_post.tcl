@@ -33,6 +33,8 @@ report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_c
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+source $::env(FLOW_COMMON_DIR)/clock_report.tcl
 foreach corner {slow fast} {
   puts [format "setup slack %s %.1f" $corner [worst_slack -max -corner $corner]]
   puts [format "hold slack %s %.1f" $corner [worst_slack -min -corner $corner]]

@@ -10,6 +10,7 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Legalize again
 detailed_placement

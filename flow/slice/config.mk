@@ -85,11 +85,30 @@ export POST_CTS_TCL           = $(FLOW_PART_DIR)/cts_post.tcl
 
 # The tree builder spends skew on setup unless a limit bounds it, and
 # sign-off holds the registers on port paths to 30 ps of the mean arrival.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
+# The tree is built of SLVT buffers to keep within the insertion budget
+# (Timing Budgets, section 5): RVT ones gave 325 ps at SS, SLVT ones 234 ps.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+                                -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+                                -root_buf BUFx24_ASAP7_75t_SL
 
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 20
 export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------------------
+# Limits and repair after routing
+# ----------------------------------------------------------------------------
+
+# Every design repair keeps 15% of the slew limit and 10% of the load
+# limit in hand for the wires and buffers that later steps add.
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 10
+
+# Setup, hold and limits are repaired once more on the extracted routes.
+# Hold keeps 10 ps, because the slice's hold reads 4 to 6 ps worse in the
+# flat timing of the top than alone.
+export ROUTE_REPAIR           = 1
+export ROUTE_HOLD_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
   lappend leaves [list $x $y [$clock getNet]]
 }
 
-set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set pins_by_macro [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry iterm root
