@@ -22,7 +22,7 @@ if [ "$level" = rxc_top ]; then
   slice=$FLOW_BUILD/rxc_slice/final
   inputs_synth="$inputs_synth $slice/rxc_slice.lef $slice/rxc_slice_SS.lib $slice/rxc_slice_FF.lib $slice/rxc_slice.gds"
 fi
-inputs_floorplan="$flow/$part/geometry.tcl $flow/$part/floorplan.tcl $flow/$part/pdn.tcl $flow/common/tapcell.tcl $flow/common/scan_swap.tcl"
+inputs_floorplan="$flow/$part/geometry.tcl $flow/$part/floorplan.tcl $flow/$part/pdn.tcl $flow/$part/tapcell.tcl $flow/common/tapcell.tcl $flow/common/scan_swap.tcl"
 inputs_place="$flow/$part/regions.tcl $flow/common/scan_stitch.tcl $flow/common/release_bands.tcl $flow/common/place_repair.tcl $flow/common/placed_views.tcl"
 
 # Every other hook of the level, and each shared hook that the level's

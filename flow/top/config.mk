@@ -42,7 +42,7 @@ include $(FLOW_BUILD)/rxc_top/outline.mk
 
 export FOOTPRINT_TCL      = $(FLOW_PART_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
-export TAPCELL_TCL        = $(FLOW_COMMON_DIR)/tapcell.tcl
+export TAPCELL_TCL        = $(FLOW_PART_DIR)/tapcell.tcl
 export PDN_TCL            = $(FLOW_PART_DIR)/pdn.tcl
 
 export MIN_ROUTING_LAYER  = M2
@@ -73,6 +73,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_PART_DIR)/release_regions.tcl
 export POST_RESIZE_TCL               = $(FLOW_PART_DIR)/timing_repair.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_PART_DIR)/placed_views.tcl
+export LEVEL_FENCE_TCL               = $(FLOW_PART_DIR)/north_fence.tcl
 export SCAN_DOMAINS                  = core_clk {20 10} reg_clk {30 1}
 
 # The ports fix the top's chains at ten on core_clk and one on reg_clk,
@@ -92,7 +93,10 @@ export SCAN_ORDER_FILE               = $(FLOW_BUILD)/rxc_top/place/scan_order.ts
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_PART_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_PART_DIR)/cts_post.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30
+# SLVT buffers, as in the slice, for the insertion budget
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+                                -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+                                -root_buf BUFx24_ASAP7_75t_SL
 
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 20
@@ -101,6 +105,11 @@ export TNS_END_PERCENT        = 100
 # The top's long buses, port paths and reset nets are repaired once more on
 # the extracted parasitics after detailed routing.
 export ROUTE_REPAIR           = 1
+export ROUTE_HOLD_MARGIN      = 10
+
+# As in the slice, every design repair keeps part of the limits in hand
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 10
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -42,34 +42,14 @@ foreach entry $slices {
   puts [format "Slice %-10s %8.3f %8.3f" [$inst getName] $x $band]
 }
 
-# The channels and side margins beside the slices hold no rows, so the
-# top's logic stays in the band and the stream pins' buffers in the north
-# margin. Global placement spreads cells over every free area, rows or not,
-# so the same stretches are also blocked for it. The blockages go with the
-# hold buffer bands after global placement, when the rows alone suffice.
+# Global placement spreads cells over every free area, so the channels and
+# side margins beside the slices and the strip under their south pins are
+# blocked for it. The tap stage cuts the rows there back to the west margin.
 set slice_bottom [expr {round($band * $units)}]
 set slice_top [expr {round(($band + double([$slice_master getHeight]) / $units) * $units)}]
-set removed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $slice_bottom && [$box yMax] <= $slice_top} {
-    odb::dbRow_destroy $row
-    incr removed
-  }
-}
-puts "Rows removed beside the slices: $removed"
-
 set breakout_top [expr {$slice_bottom - round($geometry(halo) * $units)}]
 set breakout_bottom [expr {$breakout_top - round($geometry(pin_breakout) * $units)}]
-set cleared 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $breakout_bottom && [$box yMax] <= $breakout_top} {
-    odb::dbRow_destroy $row
-    incr cleared
-  }
-}
-puts "Rows removed under the slices' south pins: $cleared"
+odb::dbBlockage_create $block 0 $breakout_bottom [$die xMax] $slice_bottom
 
 set gap_left 0
 foreach entry $slices {

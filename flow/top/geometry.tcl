@@ -33,16 +33,19 @@ set geometry(pin_breakout)       4.32
 # Band regions: instance patterns, centre as a share of the die width,
 # width, and the instances of the unit that are left free. Each group's
 # control relay stands between its group and the register block, so that
-# neither hop of the control port is over about 340 um.
+# neither hop of the control port is over about 340 um. The register
+# block's copy of the core reset stands in the second group's region, on
+# the way from the core synchronizer to the block, because the 350 um
+# from the centre missed recovery by 35.4 ps.
 set geometry(regions) {
-  {{u_page_dist0*}                                        0.13   24.0  {}}
-  {{u_group_merge0* u_group0_reset_sync*}                 0.25  140.0  {}}
-  {{u_ctl_relay0*}                                        0.44   20.0  {}}
-  {{u_cpl_merge* u_cpl_reset_sync* u_core_reset_sync*}    0.50   50.0  {}}
-  {{u_ctl_relay1*}                                        0.58   20.0  {}}
-  {{u_group_merge1* u_group1_reset_sync*}                 0.75  140.0  {}}
-  {{u_page_dist1*}                                        0.87   24.0  {}}
-  {{u_csr* u_reg_reset_sync*}                             0.955  40.0  {}}
+  {{u_page_dist0*}                                            0.13   24.0  {}}
+  {{u_group_merge0* u_group0_reset_sync*}                     0.25  140.0  {}}
+  {{u_ctl_relay0*}                                            0.44   20.0  {}}
+  {{u_cpl_merge* u_cpl_reset_sync* u_core_reset_sync*}        0.50   50.0  {}}
+  {{u_ctl_relay1*}                                            0.58   20.0  {}}
+  {{u_group_merge1* u_group1_reset_sync* u_csr_reset_sync*}   0.75  140.0  {}}
+  {{u_page_dist1*}                                            0.87   24.0  {}}
+  {{u_csr* u_reg_reset_sync*}                                0.955   40.0  {u_csr_reset_sync*}}
 }
 
 # Transmit stages, at about a third and two thirds of the width, between

@@ -15,6 +15,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
+source $::env(FLOW_PART_DIR)/north_fence.tcl
 
 detailed_placement
 optimize_mirroring

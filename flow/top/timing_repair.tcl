@@ -9,3 +9,4 @@
 # the buses rather than the buffering.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
+source $::env(FLOW_PART_DIR)/north_fence.tcl
