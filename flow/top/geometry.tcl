@@ -61,7 +61,10 @@ set geometry(tx_stages) {
 set geometry(link_depth)         6.0
 set geometry(link_pattern)       u_link
 
-# Levels of logic in front of a unit's registers that join its region,
-# through nets of at most this many pins
+# Levels of logic in front of a unit's registers, and between them and
+# its output pins, that join its region, through nets of at most this many
+# pins
 set geometry(fanin_depth)        8
 set geometry(fanin_loads)        16
+set geometry(fanout_depth)       3
+set geometry(fanout_loads)       64

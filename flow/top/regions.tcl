@@ -20,6 +20,8 @@ set link_bottom [expr {round(($band - $geometry(halo) - $geometry(pin_breakout) 
 set region_index 0
 set ::fanin_depth $geometry(fanin_depth)
 set ::fanin_loads $geometry(fanin_loads)
+set ::fanout_depth $geometry(fanout_depth)
+set ::fanout_loads $geometry(fanout_loads)
 
 # Synthesis names only the registers by their unit, so each group also
 # takes the logic that feeds its registers, back to the next register, pin
@@ -55,6 +57,59 @@ proc add_fanin {group inst depth} {
   }
 }
 
+# The gates between a unit's registers and its output pins, such as the
+# group merges' port multiplexers, join the unit's group too. Left free,
+# global placement put them 30 to 100 um west of the merge, and the host
+# buses then overflowed global routing along the south edge by 3,463.
+proc drives_port {inst depth} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    if {$depth == 0 || [llength [$net getITerms]] > $::fanout_loads} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      set next [$sink getInst]
+      if {[$sink isInputSignal] && ![[$next getMaster] isSequential] && ![[$next getMaster] isBlock] \
+          && [drives_port $next [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc add_fanout {group inst depth} {
+  if {$depth == 0} {
+    return
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] > $::fanout_loads} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      set next [$sink getInst]
+      set master [$next getMaster]
+      if {![$sink isInputSignal] || [$master isSequential] || [$master isBlock] || [$next getGroup] ne "NULL"} {
+        continue
+      }
+      if {[drives_port $next [expr {$depth - 1}]]} {
+        $group addInst $next
+        add_fanout $group $next [expr {$depth - 1}]
+      }
+    }
+  }
+}
+
 proc make_region {block name x1 y1 x2 y2 members} {
   set region [odb::dbRegion_create $block "band_region_$name"]
   $region setRegionType INCLUSIVE
@@ -66,6 +121,7 @@ proc make_region {block name x1 y1 x2 y2 members} {
   foreach inst $members {
     if {[[$inst getMaster] isSequential]} {
       add_fanin $group $inst $::fanin_depth
+      add_fanout $group $inst $::fanout_depth
     }
   }
   return [llength [$group getInsts]]
