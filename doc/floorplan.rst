@@ -278,25 +278,34 @@ slice 85.536 x 289.44 um.
 
 Slice N stands at the Nth place from the west, by the number in its instance
 name, so slice 0 is at the west end. The slices are not turned. The channels
-and side margins beside the slices hold no rows, and global placement is
-also kept out of them by blockages, so the top's logic stays in the band and
-the stream pins' buffers in the north margin. Those buffers take about a
+and the east margin beside the slices, and the strip under their south
+pins, hold no rows, and global placement is also kept out of them by
+blockages, so the top's logic stays in the band and the stream pins'
+buffers in the north margin. Every row position keeps one row in the west
+margin, 12.3 um long, so that the rows have no gap from the die's foot to
+its head. OpenROAD's placement check stopped on the gap (row index 1361 of
+252), and rows across the whole core, cut only at the slices' keep-out,
+gave their rails and cells the tracks that the slices' pins need: global
+routing then overflowed by 8,470 (run record of the third pass). Those buffers take about a
 tenth of the margin, so global placement is held to 25% there, and the
 detailed placer then keeps the margin for them alone and moves any other
 cell down into the band. The fence that does so starts at the slices' top
 edge and covers the whole margin, which the height step makes 6.48 um deep.
 The fenced cells, which include the gates of the ``tready`` outputs, are
-moved into the margin before repair and held, and so are their nets to the
-stream pins and the slices. Otherwise repair rebuilt the gates into new
-cells outside the fence, or buffered their nets through the band, and the
-paths from a slice's ``in_tready`` to its ``rxN_tready`` pin crossed the
-slice twice. The gates of a ``tready`` output are found by following the
-output back through up to four levels of logic, along the inputs that lead
-to a slice's pin only: timing-driven global placement may already have put
-buffers in that path, and one level then missed the gate behind them
+moved into the margin before repair and held, and so is every net that
+joins only fenced cells, stream pins and slices. Otherwise repair rebuilt
+the gates into new cells outside the fence, or buffered their nets through
+the band, and the paths from a slice's ``in_tready`` to its ``rxN_tready``
+pin crossed the slice twice. The gates of a ``tready`` output are found by
+following the output back through up to four levels of logic, buffers not
+counted, along the inputs that lead to a slice's pin only: one level
+missed the gate behind the buffers of timing-driven global placement
 (``rx0_tready`` -334 ps after the tree), while following every input also
 took in the buffers of the link's reset copy, which comes from the band,
 and left 300 um across the slice without repeaters (``rx7_tready`` -343 ps).
+The fence is filled again after every repair that is followed by
+legalization, because the repairs' new cells belong to no group and were
+legalized into the band (``rx1_tready`` -427.9 ps after the tree).
 Cells that global placement leaves over the slices are moved straight down
 into the band before legalization, and setup is repaired once more after it.
 The keep-out around a slice is the rows' halo of 2.0 um.
@@ -309,7 +318,11 @@ detailed routing left 110,532 violations under them.
 Global placement holds each unit of the band in a region, listed below with
 the centre as a share of the die's width. Synthesis names only the
 registers by their unit, so a region also takes the logic in front of its
-registers, up to eight levels deep through nets of at most 16 pins. The
+registers, up to eight levels deep through nets of at most 16 pins, and
+the gates between its registers and its output pins, up to three levels
+deep through nets of at most 64 pins. Left out, the group merges' port
+multiplexers were placed 30 to 100 um west of their merge, and global
+routing overflowed by 3,463 along the south edge. The
 regions end 8 um under the slices and are released after global placement,
 because the detailed placer keeps every other cell out of a region, and the
 repair buffers of a unit's own nets must stand beside it.
@@ -327,7 +340,8 @@ Instances                                         Centre  Width   Place
 ``u_ctl_relay1*``                                 0.58    20 um   Between group 1 and the
                                                                   register block
 ``u_tx_pipe.stage_b*``                            0.64    16 um   Second transmit stage
-``u_group_merge1*``, ``u_group1_reset_sync*``     0.75    140 um  Under the middle of group 1
+``u_group_merge1*``, ``u_group1_reset_sync*``,    0.75    140 um  Under the middle of group 1
+``u_csr_reset_sync*``
 ``u_page_dist1*``                                 0.87    24 um   Beside group 1's merge
 ``u_csr*``, ``u_reg_reset_sync*``                 0.955   40 um   East end, beside the
                                                                   register port

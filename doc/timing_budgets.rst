@@ -227,3 +227,77 @@ and its outputs 60%, so a chain leaves one slice by 40% of the period and
 reaches the next by 50%, with 10% for the top's wire between them. A top pin
 at 40% reaches a slice at 50%, and a slice output at 40% reaches a top pin
 with 20% to spare.
+
+5 Clock insertion
+=================
+
+5.1 Budget
+----------
+
+Port delays count from the mean clock arrival of the level's registers, and
+the constraints apply their 5% of on-chip variation to the clock paths as
+well. An input's external delay rides on the late arrival of the reference
+register while the capturing register is clocked early, and an output's
+launch is late while its external delay rides on the early arrival, with no
+common path credited between them. Every port path therefore loses about
+10% of the insertion delay L in setup, and the same in hold, where the
+inputs make it up with hold buffers whose delay the same paths then carry
+in setup.
+
+The port budgets of sections 3 and 4.1 leave about 10% of the period
+beyond their estimates for wire detours, placement and repair (69 ps at
+1.44 GHz, 67 ps at 1.5 GHz). The clock may take up to two thirds of that,
+which bounds the insertion at SS as the table below gives. The top's
+insertion counts from ``core_clk`` to its registers and includes the
+slices' own trees, since the top's registers are balanced against the
+slices' registers. The tree is frozen for the ECO to 1.5 GHz, so the
+budget holds for both periods.
+
+==================  ===========  =============  ==============================
+Level               Insertion    Loss (10%)     Share
+==================  ===========  =============  ==============================
+Slice               250 ps       25 ps          The slice's own tree
+Top                 450 ps       45 ps          200 ps from ``core_clk`` to
+                                                the slices' clock pins, and
+                                                the slice's tree
+==================  ===========  =============  ==============================
+
+At FF the trees are about 0.65 times as long. The registers of each level
+stay within 30 ps of its mean, which the tree builder's skew limit and the
+sign-off's check of the port registers hold.
+
+5.2 Trees
+---------
+
+Both trees are built of SLVT buffers (``BUFx12f``, ``BUFx16f`` and
+``BUFx24``), and the clock wires are estimated on the layers they are
+routed on, M5 in the slice and M6 and M7 at the top. Each macro of the
+slice takes its clock from an SLVT ``BUFx12f`` of its own, hung one level
+above the leaf of the nearest flip-flop. The tree builder clusters the
+sinks and sizes the buffers by their load, within its skew limit of 30 ps.
+
+5.3 Figures
+-----------
+
+The table below gives the registers' insertion (midway between early and
+late), its spread and the worst port slack in the flow's final report of
+each level, on extracted parasitics. The figures before the change are
+those of commit 2bf43bc, whose trees were of RVT buffers, and those after
+it come from the layouts of the third pass (run record of the third pass).
+
+=================================  ==================  ==================
+Figure                             Before              After
+=================================  ==================  ==================
+Slice insertion, SS (spread)       325.3 ps (34.6)     234.2 ps (22.2)
+Slice insertion, FF (spread)       186.2 ps (27.7)     154.5 ps (16.7)
+Slice input setup slack, SS        +5.2 ps             +30.2 ps
+Slice input hold slack, FF         +8.5 ps             +18.3 ps
+Top insertion, SS (spread)         505.3 ps (43.7)     409.3 ps (38.9)
+Top insertion, FF (spread)         317.8 ps (27.4)     271.1 ps (22.7)
+Top input setup slack, SS          -78.6 ps            -35.4 ps
+Top output setup slack, SS         -63.6 ps            -37.0 ps
+Top input hold slack, FF           +4.3 ps             +0.6 ps
+=================================  ==================  ==================
+
+The top's spread of 38.9 ps at SS is over the 30 ps that the tree builder
+aims at, as before the change.
