@@ -43,24 +43,25 @@ module rxc_group_merge #(
   localparam int WRITE_BITS = 2 + 58 + 64 + 512;
   localparam int GATE_BITS  = 64;
   localparam int GATES      = (WRITE_BITS + GATE_BITS - 1) / GATE_BITS;
+  localparam int PART_BITS  = 32;
+  localparam int PARTS      = (WRITE_BITS + PART_BITS - 1) / PART_BITS;
+  localparam int AW_LOW     = 512 + 64;
 
   // --------------------------------------------------------------------------
   // Allocator
   // --------------------------------------------------------------------------
 
-  // The grants are formed one cycle ahead and registered, so wr_ready,
-  // wr_master and the selects of the 636-bit multiplexers come from
-  // flip-flops. A grant goes to a slice that requested in the cycle before,
-  // on the expectation that it still holds a write. When it does not, that
-  // master stays idle for the cycle.
+  // The grants are formed one cycle ahead and registered, so wr_master and
+  // the selects of the 636-bit multiplexers come from flip-flops. A grant
+  // goes to a slice that requested in the cycle before, on the expectation
+  // that it still holds a write. When it does not, that master stays idle
+  // for the cycle.
   logic [SLICES-1:0]      pointer;
   logic [SLICES-1:0]      first;
   logic [SLICES-1:0]      second;
   logic [1:0][SLICES-1:0] grant;
   logic [SLICES-1:0]      last;
-  logic [1:0]             taken;
-  logic [1:0]             skid_valid;
-  logic [1:0]             out_free;
+  logic [1:0]             room;
 
   // Requests ahead of slice k when the round starts at slice start
   function automatic logic [1:0] ahead(logic [SLICES-1:0] request, int start, int k);
@@ -90,49 +91,25 @@ module rxc_group_merge #(
     end
   end
 
-  // A master is free in the next cycle unless its second entry will be
-  // full. A master that holds a grant counts as taking a write, whether or
-  // not the slice has one, which keeps the slices' valid out of this loop
-  // and costs a cycle only when the host also stalls.
-  logic [1:0] early_free;
-  logic [1:0] free_next;
-
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      taken[m]      = |(grant[m] & slice_wr_valid);
-      early_free[m] = ~skid_valid[m] & ~(|grant[m]);
-      free_next[m]  = out_free[m] | early_free[m];
-    end
-  end
-
   // Each master has its own candidate, the first or the second requester,
   // and the two swap every cycle, so a slice alone uses both masters. The
-  // host's ready then gates one candidate each and meets no other logic on
-  // its way to the flip-flops. A candidate whose master is not free waits
-  // for the next cycle.
+  // candidate is granted whatever its master's queue holds, since the queue
+  // sees a handshake only one cycle after it. wr_ready gates the grant with
+  // the queue's room, so a grant that meets a full queue is withdrawn and
+  // the slice keeps its write.
   logic                   lead;
-  logic [1:0][SLICES-1:0] candidate;
   logic [1:0][SLICES-1:0] grant_next;
-  logic [SLICES-1:0]      ready_q;
 
-  assign candidate[0] = lead ? second : first;
-  assign candidate[1] = lead ? first : second;
-
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      grant_next[m] = candidate[m] & {SLICES{free_next[m]}};
-    end
-  end
+  assign grant_next[0] = lead ? second : first;
+  assign grant_next[1] = lead ? first : second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lead    <= 1'b0;
-      grant   <= '0;
-      ready_q <= '0;
+      lead  <= 1'b0;
+      grant <= '0;
     end else begin
-      lead    <= ~lead;
-      grant   <= grant_next;
-      ready_q <= grant_next[0] | grant_next[1];
+      lead  <= ~lead;
+      grant <= grant_next;
     end
   end
 
@@ -153,12 +130,17 @@ module rxc_group_merge #(
     end
   end
 
-  assign slice_wr_ready  = ready_q;
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      slice_wr_ready[k] = (grant[0][k] & room[0]) | (grant[1][k] & room[1]);
+    end
+  end
+
   assign slice_wr_master = grant[1];
 
   // The round continues after the last slice granted. The pointer follows
-  // the registered grants, one cycle behind, to keep the host's ready out
-  // of it, so a slice can be granted in two cycles in a row.
+  // the registered grants, one cycle behind, so a slice can be granted in
+  // two cycles in a row.
   assign last = (|grant[1]) ? grant[1] : grant[0];
 
   always_ff @(posedge clk) begin
@@ -170,20 +152,13 @@ module rxc_group_merge #(
   end
 
   // --------------------------------------------------------------------------
-  // Master output stages
+  // Master queues
   // --------------------------------------------------------------------------
 
-  logic [1:0][WRITE_BITS-1:0] selected;
-  logic [1:0][WRITE_BITS-1:0] out_write;
-  logic [1:0][WRITE_BITS-1:0] skid_write;
-  logic [1:0]                 aw_pending;
-  logic [1:0]                 w_pending;
-  (* keep *) logic [1:0][GATES-1:0] skid_full;
-
   // One AND-OR level from the slices' write registers to each master, each
-  // bank selected by its own grant copy. A grant is never made while the
-  // second entry is full, so the two terms never meet.
+  // bank selected by its own grant copy
   logic [SLICES-1:0][WRITE_BITS-1:0] offered;
+  logic [1:0][WRITE_BITS-1:0]        selected;
 
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
@@ -199,93 +174,151 @@ module rxc_group_merge #(
           selected[m][b] = selected[m][b] | (grant_copy[m][b / GATE_BITS][k] & offered[k][b]);
         end
       end
-      out_free[m] = (!aw_pending[m] || m_awready[m]) && (!w_pending[m] || m_wready[m]);
     end
   end
 
   for (genvar m = 0; m < 2; m++) begin : gen_master
 
-    // Write on the ports, replaced once both channels are taken. The host's
-    // ready arrives late in the cycle, so it enables clock gates, each over
-    // 64 bits, instead of a multiplexer in front of every flip-flop.
-    for (genvar g = 0; g < GATES; g++) begin : gen_bank
-      localparam int LOW  = g * GATE_BITS;
-      localparam int HIGH = (LOW + GATE_BITS > WRITE_BITS) ? WRITE_BITS - 1 : LOW + GATE_BITS - 1;
+    // Each host ready lands in the selects of its channel's multiplexers
+    // between the two entries, with one multiplexer in front: a copy for
+    // every 32 bits of the port, which takes both polarities of its select,
+    // and one for the queue's state. A select moves on to the next entry in
+    // the cycle after a handshake. The rest of the queue reads the handshake
+    // from registers: a channel still waits while its select keeps the value
+    // that it takes without a handshake, which aw_hold and w_hold record.
+    (* keep *) logic [PARTS-1:0] select;
+    (* keep *) logic             aw_select;
+    (* keep *) logic             w_select;
+    logic [1:0] aw_hold;
+    logic [1:0] w_hold;
+    logic [1:0] aw_full;
+    logic [1:0] w_full;
+    logic       shown;
+    logic       present;
+    logic       head;
+    logic       write_pointer;
+    logic [1:0] entry_load;
 
-      logic            bank_clk;
-      logic [HIGH:LOW] bank;
-      logic [HIGH:LOW] out_next;
+    logic aw_wait;
+    logic w_wait;
+    logic aw_valid;
+    logic w_valid;
+    logic target;
+    logic head_now;
+    logic target_next;
+    logic aw_stay;
+    logic w_stay;
+    logic aw_select_next;
+    logic w_select_next;
+    logic taken;
+    logic present_next;
+    logic write_pointer_next;
 
-      assign out_next = selected[m][HIGH:LOW] | ({(HIGH - LOW + 1){skid_full[m][g]}} & skid_write[m][HIGH:LOW]);
+    // A channel waits when its write was offered and not taken. The next
+    // write is offered on both channels once neither waits, from the entry
+    // after the one last offered.
+    assign aw_wait  = (aw_hold[1] & aw_select) | (aw_hold[0] & ~aw_select);
+    assign w_wait   = (w_hold[1] & w_select) | (w_hold[0] & ~w_select);
+    assign aw_valid = aw_wait | (~w_wait & present);
+    assign w_valid  = w_wait | (~aw_wait & present);
+    assign target   = head ^ shown;
+    assign head_now = (aw_wait | w_wait) ? head : target;
 
-      rxc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (out_free[m]),
-        .test_enable (test_mode),
-        .gclk        (bank_clk)
-      );
+    // Both entries are held while a write waits and the next one is present
+    assign room[m] = ~((aw_full[1] & aw_select) | (aw_full[0] & ~aw_select) |
+                       (w_full[1] & w_select) | (w_full[0] & ~w_select));
 
-      always_ff @(posedge bank_clk) begin
-        bank <= out_next;
+    assign taken              = (|(grant[m] & slice_wr_valid)) & room[m];
+    assign present_next       = (present & (aw_wait | w_wait)) | taken;
+    assign write_pointer_next = write_pointer ^ taken;
+
+    // Select for the next cycle: the entry after the one offered once the
+    // channel's write is taken, the same entry while it waits
+    assign target_next = head_now ^ (aw_valid | w_valid);
+    assign aw_stay     = aw_valid ? head_now : target_next;
+    assign w_stay      = w_valid ? head_now : target_next;
+
+    // The ready pins meet this multiplexer and no other logic. The selects
+    // need no reset, since the cleared state reads neither of their values
+    // and sets them to entry 0 in the next cycle.
+    assign aw_select_next = m_awready[m] ? target_next : aw_stay;
+    assign w_select_next  = m_wready[m] ? target_next : w_stay;
+
+    always_ff @(posedge clk) begin
+      aw_select <= aw_select_next;
+      w_select  <= w_select_next;
+      for (int p = 0; p < PARTS; p++) begin
+        select[p] <= (p * PART_BITS >= AW_LOW) ? aw_select_next : w_select_next;
       end
-
-      assign out_write[m][HIGH:LOW] = bank;
     end
 
-    // A channel still waiting for its ready keeps the write, and otherwise
-    // the next write is offered once the other channel is done too
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        aw_pending[m] <= 1'b0;
-        w_pending[m]  <= 1'b0;
+        aw_hold       <= '0;
+        w_hold        <= '0;
+        aw_full       <= '0;
+        w_full        <= '0;
+        shown         <= 1'b0;
+        present       <= 1'b0;
+        head          <= 1'b0;
+        write_pointer <= 1'b0;
+        entry_load    <= '0;
       end else begin
-        aw_pending[m] <= (aw_pending[m] & ~m_awready[m]) | ((~w_pending[m] | m_wready[m]) & (skid_valid[m] | taken[m]));
-        w_pending[m]  <= (w_pending[m] & ~m_wready[m]) | ((~aw_pending[m] | m_awready[m]) & (skid_valid[m] | taken[m]));
+        aw_hold       <= {aw_valid & aw_stay, aw_valid & ~aw_stay};
+        w_hold        <= {w_valid & w_stay, w_valid & ~w_stay};
+        aw_full       <= {present_next & aw_valid & aw_stay, present_next & aw_valid & ~aw_stay};
+        w_full        <= {present_next & w_valid & w_stay, present_next & w_valid & ~w_stay};
+        shown         <= aw_valid | w_valid;
+        present       <= present_next;
+        head          <= head_now;
+        write_pointer <= write_pointer_next;
+        entry_load[0] <= ~write_pointer_next & (|grant_next[m]);
+        entry_load[1] <= write_pointer_next & (|grant_next[m]);
       end
     end
 
-    // Second entry, filled when a write is taken while the ports still
-    // hold the last one. It loads on every cycle in which it is empty, so
-    // its gates depend on registered state alone.
-    for (genvar g = 0; g < GATES; g++) begin : gen_skid_bank
-      localparam int LOW  = g * GATE_BITS;
-      localparam int HIGH = (LOW + GATE_BITS > WRITE_BITS) ? WRITE_BITS - 1 : LOW + GATE_BITS - 1;
+    // Entries, each bank loaded through its own clock gate at the write
+    // pointer while a grant is held and the queue has room
+    logic [1:0][WRITE_BITS-1:0] entry;
+    logic [WRITE_BITS-1:0]      out_write;
 
-      logic            bank_clk;
-      logic [HIGH:LOW] bank;
+    for (genvar e = 0; e < 2; e++) begin : gen_entry
+      for (genvar g = 0; g < GATES; g++) begin : gen_bank
+        localparam int LOW  = g * GATE_BITS;
+        localparam int HIGH = (LOW + GATE_BITS > WRITE_BITS) ? WRITE_BITS - 1 : LOW + GATE_BITS - 1;
 
-      rxc_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (~skid_full[m][g]),
-        .test_enable (test_mode),
-        .gclk        (bank_clk)
-      );
+        logic            bank_clk;
+        logic [HIGH:LOW] bank;
 
-      always_ff @(posedge bank_clk) begin
-        bank <= selected[m][HIGH:LOW];
-      end
+        rxc_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (entry_load[e] & room[m]),
+          .test_enable (test_mode),
+          .gclk        (bank_clk)
+        );
 
-      assign skid_write[m][HIGH:LOW] = bank;
-    end
+        always_ff @(posedge bank_clk) begin
+          bank <= selected[m][HIGH:LOW];
+        end
 
-    // skid_full holds a copy of skid_valid for each bank and its gate, so
-    // the allocator reads a lightly loaded flip-flop
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        skid_valid[m] <= 1'b0;
-        skid_full[m]  <= '0;
-      end else begin
-        skid_valid[m] <= ~out_free[m] & (skid_valid[m] | taken[m]);
-        skid_full[m]  <= {GATES{~out_free[m] & (skid_valid[m] | taken[m])}};
+        assign entry[e][HIGH:LOW] = bank;
       end
     end
 
-    assign m_awvalid[m] = aw_pending[m] & rst_n;
-    assign m_wvalid[m]  = w_pending[m] & rst_n;
-    assign m_awid[m]    = {GROUP, out_write[m][WRITE_BITS-1 -: 2]};
-    assign m_awaddr[m]  = {out_write[m][WRITE_BITS-3 -: 58], 6'b0};
-    assign m_wstrb[m]   = out_write[m][575:512];
-    assign m_wdata[m]   = out_write[m][511:0];
+    // Port multiplexers, AW in the top 60 bits
+    for (genvar p = 0; p < PARTS; p++) begin : gen_port
+      localparam int LOW  = p * PART_BITS;
+      localparam int HIGH = (LOW + PART_BITS > WRITE_BITS) ? WRITE_BITS - 1 : LOW + PART_BITS - 1;
+
+      assign out_write[HIGH:LOW] = select[p] ? entry[1][HIGH:LOW] : entry[0][HIGH:LOW];
+    end
+
+    assign m_awvalid[m] = aw_valid & rst_n;
+    assign m_wvalid[m]  = w_valid & rst_n;
+    assign m_awid[m]    = {GROUP, out_write[WRITE_BITS-1 -: 2]};
+    assign m_awaddr[m]  = {out_write[WRITE_BITS-3 -: 58], 6'b0};
+    assign m_wstrb[m]   = out_write[575:512];
+    assign m_wdata[m]   = out_write[511:0];
     assign m_awlen[m]   = 8'd0;
     assign m_awsize[m]  = 3'd6;
     assign m_awburst[m] = 2'd1;
