@@ -183,6 +183,27 @@ Unit                   Job
 ``rxc_reset_sync``     Reset synchronizers
 =====================  =======================================================
 
+The group merge grants one candidate slice to each master a cycle ahead,
+from the requests of the cycle before, and registers the grants. Each
+master keeps the writes that it has taken in a queue of two 636-bit
+entries, loaded through one clock gate for each 64-bit bank, and drives its
+AW and W ports from the entries through one 2:1 multiplexer a bit. Each
+host ready passes one multiplexer and lands in the selects of these
+multiplexers, one register for every 32 bits of the port and one for the
+queue's state. A select moves to the next entry in the cycle after its
+channel's handshake and keeps its entry while the channel waits. Every
+other use of the handshake, such as the queue's state, the clock gate
+enables and the slices' ``wr_ready``, reads these registers, so no clock
+gate enable and no register but the selects takes a host ready.
+
+A write taken from a slice is offered on its master in the next cycle when
+the queue is empty, and a master offers a new write in every cycle while
+the host holds both readies high. A grant is made whatever its master's
+queue holds, because the queue learns of a handshake only one cycle after
+it. A slice's ``wr_ready`` is its grant gated by the room of the queue, so a
+grant that meets two held entries is withdrawn in its own cycle and the
+slice keeps its write.
+
 The register block crosses a request to ``core_clk`` by a toggle handshake
 through two-stage synchronizers and answers it after the core side has
 applied it. Each reset is also synchronized into the other domain, and while
@@ -298,3 +319,9 @@ The RTL of both levels is frozen at commit ff182dd, the state that the first
 full layout pass of both levels (clock trees, routing, GDS and sign-off runs)
 was built from. Every later change to ``rtl/`` names, in its commit message,
 the sign-off report line, review finding or failing test that needs it.
+
+The group merge was changed after the freeze, at commit 00f323f. The routed
+top missed setup by 78.6 ps from ``host2_wready`` to
+``u_group_merge1.skid_full[9]`` at the slow corner, since each host ready
+ran through five gates into the merge's flags and clock gate enables. The
+readies now land in the port selects of section 3.
