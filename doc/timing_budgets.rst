@@ -82,9 +82,11 @@ Ports                  Clock   Budget    Top's own path
 ``rx*``                core    40%       Straight to the slice's pins (7%),
                                          ``tready`` through the link's reset
                                          gate
-``host*``              core    55%       Master register to the pin (22%);
-                                         ready to the write register's
-                                         enable (31%)
+``host*``              core    55%       Port select register, tree of 64
+                                         loads, 2:1 multiplexer and pin
+                                         (29%); ready through one
+                                         multiplexer to the select
+                                         registers (17%)
 ``cpl_*``, ``page*``   core    45%       Output register to the pin; pin to
                                          the input queue
 ``tx_*``               core    50%       About 260 um of wire to or from
@@ -107,8 +109,9 @@ the completion merge and the page distributor. The control port reaches
 each group through a relay between the group and the register block, which
 holds the broadcast registers, answers the block one cycle after the
 slice's acknowledge and forwards the slice's read data with it. The group
-merges give each 64-bit bank its own copy of the grant registers. The table
-below gives the longest hop of each of these paths.
+merges give each 64-bit bank its own copy of the grant registers, and each
+32 bits of a host port its own copy of the port select. The table below
+gives the longest hop of each of these paths.
 
 =========================================  ==========  =======================
 Path                                       Hop         Registers at the ends
@@ -149,12 +152,12 @@ Slice ports                    Top's path                                     Es
 ``in_tready`` (out)            10 um, reset gate of the link, output          50.1%     55%       292 ps
                                buffer, top pin at 40%
 ``core_rst_n`` (in)            Reset copy in the link, 50 um                  21.6%     30%       465 ps
-``wr_ready``, ``wr_master``    Ready or grant register of the merge, 270 um   37.4%     45%       361 ps
-(in)
+``wr_ready``, ``wr_master``    Grant register of the merge, two gates with    44.6%     45%       361 ps
+(in)                           the queue's room for ``wr_ready``, 270 um
 ``wr_valid`` (out)             270 um, allocator of six gate levels, grant    45.4%     55%       292 ps
                                register
-``wr_addr``, ``wr_data``,      270 um, AND-OR by a grant copy, OR with the    34.6%     45%       361 ps
-``wr_strb`` (out)              second entry, bank register
+``wr_addr``, ``wr_data``,      270 um, AND-OR by a grant copy, entry          31.0%     45%       361 ps
+``wr_strb`` (out)              register
 ``wr_ack``, ``wr_err`` (in)    Response register of the merge, 270 um         37.4%     45%       361 ps
 ``cpl_valid``, ``cpl_data``,   50 um, next-state select, completion stage or  11.5%     25%       500 ps
 ``page_count`` (out)           count register of the link
@@ -176,21 +179,27 @@ Slice ports                    Top's path                                     Es
 The parser stream and ``in_tready`` keep margins of 3.5% and 4.9% only.
 Their top path is pinned, since the top's stream pins stand right above the
 slice's, and the specification fixes the 40% at the top's pins.
+``wr_ready`` keeps 0.4% only, since the room of the merge's queue gates it
+with the registered host ready. The slice's own path from the pin is
+shorter than its budget allows for: in top synthesis at commit 00f323f
+(``make synth-top``) the path arrives at 308 ps, and the slice's timing
+view requires it by 409.5 ps.
 
 4.2 Write handshake
 -------------------
 
-The group merge registers its grants and its ready outputs, so no path runs
-from one slice's ``wr_valid`` back to a slice's ``wr_ready`` in the same
-cycle, and each side of the handshake is budgeted on its own. The table
-shows how the period is shared on both paths.
+The group merge registers its grants, and a slice's ``wr_ready`` is its
+grant gated by the room of the master's queue, which is read from
+registers. No path runs from one slice's ``wr_valid`` back to a slice's
+``wr_ready`` in the same cycle, and each side of the handshake is budgeted
+on its own. The table shows how the period is shared on both paths.
 
 ==============================================================  ========  =====
 Part                                                            Estimate  Share
 ==============================================================  ========  =====
 Slice register to ``wr_valid`` (clock to output, pin driver)    125 ps    45%
 Top: 270 um, allocator (150 ps), grant register setup           315 ps    55%
-Top: ready register, 270 um to the slice                        260 ps    45%
+Top: grant register, two gates, 270 um to the slice             310 ps    45%
 Slice: ``wr_ready`` pin to its registers                        204 ps    55%
 ==============================================================  ========  =====
 
