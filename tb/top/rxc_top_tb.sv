@@ -752,6 +752,8 @@ module rxc_top_tb;
   longint      double_response_cycles [2];
   bit          out_of_reset  [4];
   int          core_awake;
+  longint      aw_handshakes [4];
+  longint      w_handshakes  [4];
 
   function automatic int image_check(Page page, bit header_region, int start,
                                      logic [63:0] strobe, logic [511:0] data);
@@ -812,6 +814,7 @@ module rxc_top_tb;
     int           ring;
     int           start;
     int           bad;
+    int           position;
     bit           header_region;
     longint       page_number;
     Page          page;
@@ -915,6 +918,20 @@ module rxc_top_tb;
       end
     end
 
+    // A slice writes a page's payload and header slots upwards, and a master
+    // keeps the order of one slice's writes, since the slice matches their
+    // responses in that order
+    position = start;
+    while (!strobe[position - start]) begin
+      position++;
+    end
+    if (position <= page.last_position[master % 2][header_region]) begin
+      fail("write_order", $sformatf("master %0d: slice %0d writes page %0d %s byte %0d after byte %0d",
+                                    master, slice, ring, region_name(header_region), position,
+                                    page.last_position[master % 2][header_region]));
+    end
+    page.last_position[master % 2][header_region] = position;
+
     // A failed response to the first header slot or the first payload line
     // belongs to this page, not to the page that the flow closed before it
     if ((header_region ? start < SLOT_BYTES : start == 0) && chance(first_fail_pct)) begin
@@ -972,14 +989,17 @@ module rxc_top_tb;
 
   always @(posedge core_clk) begin
     bit response_taken [4];
+    bit strobed_unknown;
     for (int m = 0; m < 4; m++) begin
       response_taken[m] = 0;
       if (!core_rst_n) begin
-        aw_taken[m]     = 0;
-        w_taken[m]      = 0;
-        aw_waiting[m]   = 0;
-        w_waiting[m]    = 0;
-        out_of_reset[m] = 0;
+        aw_taken[m]      = 0;
+        w_taken[m]       = 0;
+        aw_waiting[m]    = 0;
+        w_waiting[m]     = 0;
+        aw_handshakes[m] = 0;
+        w_handshakes[m]  = 0;
+        out_of_reset[m]  = 0;
         for (int i = 0; i < 8; i++) begin
           responses[m][i].delete();
         end
@@ -1000,6 +1020,19 @@ module rxc_top_tb;
       if (w_waiting[m] && (host_wvalid[m] !== 1'b1 || host_wdata[m] !== w_held_data[m] ||
           {host_wstrb[m], host_wlast[m]} !== w_held_ctrl[m])) begin
         fail("handshake_w", $sformatf("master %0d changed W before wready", m));
+      end
+      if (host_awvalid[m] === 1'b1 &&
+          $isunknown({host_awaddr[m], host_awlen[m], host_awsize[m], host_awburst[m], host_awid[m]})) begin
+        fail("handshake_aw", $sformatf("master %0d offers AW with unknown bits", m));
+      end
+      strobed_unknown = $isunknown({host_wstrb[m], host_wlast[m]});
+      for (int i = 0; i < 64; i++) begin
+        if (host_wstrb[m][i] === 1'b1 && $isunknown(host_wdata[m][i*8 +: 8])) begin
+          strobed_unknown = 1;
+        end
+      end
+      if (host_wvalid[m] === 1'b1 && strobed_unknown) begin
+        fail("handshake_w", $sformatf("master %0d offers W with unknown strobes or strobed bytes", m));
       end
       if (core_awake > 8 && ($isunknown(host_awvalid[m]) || $isunknown(host_wvalid[m]) ||
           host_bready[m] !== 1'b1)) begin
@@ -1026,6 +1059,14 @@ module rxc_top_tb;
       w_waiting[m] = (host_wvalid[m] === 1'b1) && !host_wready[m];
       w_held_data[m] = host_wdata[m];
       w_held_ctrl[m] = {host_wstrb[m], host_wlast[m]};
+
+      // Handshakes
+      if (host_awvalid[m] === 1'b1 && host_awready[m]) begin
+        aw_handshakes[m]++;
+      end
+      if (host_wvalid[m] === 1'b1 && host_wready[m]) begin
+        w_handshakes[m]++;
+      end
       if (host_awvalid[m] === 1'b1 && host_awready[m] && !aw_taken[m]) begin
         if (host_awlen[m] !== 8'd0 || host_awsize[m] !== 3'd6 || host_awburst[m] !== 2'd1) begin
           fail("aw_fields", $sformatf("master %0d awlen %0d awsize %0d awburst %0d",
@@ -1660,6 +1701,12 @@ module rxc_top_tb;
 
   task automatic final_checks(int counter_slices);
     int first;
+    for (int m = 0; m < 4; m++) begin
+      if (aw_taken[m] || w_taken[m] || aw_handshakes[m] != w_handshakes[m]) begin
+        fail("channel_drain", $sformatf("master %0d: %0d AW and %0d W taken since the core reset, AW %0d W %0d of a write pending",
+                                        m, aw_handshakes[m], w_handshakes[m], aw_taken[m], w_taken[m]));
+      end
+    end
     for (int s = 0; s < 8; s++) begin
       for (int j = 0; j < slice_pages[s].size(); j++) begin
         if (!slice_pages[s][j].reported) begin
@@ -2710,6 +2757,8 @@ module rxc_top_tb;
       w_taken[m]        = 0;
       aw_waiting[m]     = 0;
       w_waiting[m]      = 0;
+      aw_handshakes[m]  = 0;
+      w_handshakes[m]   = 0;
       response_now[m]   = null;
       master_writes[m]  = 0;
       host_awready[m]   = 1'b0;

@@ -111,6 +111,7 @@ package rxc_top_tb_pkg;
     int              answered;
     int              outstanding;
     bit              error;
+    int              last_position [2][2];
 
     function new(int slice_number, int flow_number, int order, int reset_epoch);
       slice         = slice_number;
@@ -133,6 +134,9 @@ package rxc_top_tb_pkg;
       foreach (slot_segment[k]) begin
         slot_segment[k] = 0;
         slot_length[k]  = 0;
+      end
+      foreach (last_position[i, j]) begin
+        last_position[i][j] = -1;
       end
     endfunction
 
