@@ -35,7 +35,9 @@
       "+test=reset_cycles +seed=7",
       "+test=both_resets +seed=8",
       "+test=csr +seed=9",
-      "+test=pages +seed=10"
+      "+test=pages +seed=10",
+      "+test=ready_toggle+ready_late +seed=11",
+      "+test=ready_stall +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

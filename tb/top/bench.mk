@@ -22,6 +22,8 @@ TOP_TB_SOURCES := $(wildcard rtl/common/*.sv) \
                   tb/top/rxc_top_tb_pkg.sv \
                   tb/top/rxc_top_tb.sv
 
+# The sign-off bench takes at most twelve runs, so ready_toggle and
+# ready_late share one, joined by '+'
 TOP_TB_RUNS := test=workload,seed=1 \
                test=one_slice,seed=2 \
                test=group,seed=3 \
@@ -31,7 +33,9 @@ TOP_TB_RUNS := test=workload,seed=1 \
                test=reset_cycles,seed=7 \
                test=both_resets,seed=8 \
                test=csr,seed=9 \
-               test=pages,seed=10
+               test=pages,seed=10 \
+               test=ready_toggle+ready_late,seed=11 \
+               test=ready_stall,seed=12
 
 TOP_TB_PERIOD  := +period_ns=0.69444
 TOP_TB_BINARY  := $(TOP_TB_DIR)/obj/Vrxc_top_tb
@@ -74,7 +78,7 @@ top_tb_run: $(TOP_TB_BINARY)
 	  timeout $(TOP_TB_TIMEOUT) $(TOP_TB_BINARY) $$args $(TOP_TB_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  printf '%-28s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
+	  printf '%-36s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status

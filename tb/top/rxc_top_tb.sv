@@ -21,6 +21,10 @@ module rxc_top_tb;
   localparam int PROFILE_WORKLOAD = 0;
   localparam int PROFILE_MIXED    = 1;
 
+  localparam int READY_RANDOM = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_LATE   = 2;
+
   localparam int PAGES_FREE    = 0;
   localparam int PAGES_OFF     = 1;
   localparam int PAGES_COUNTED = 2;
@@ -44,6 +48,8 @@ module rxc_top_tb;
   localparam int COUNTER_FLOW_INIT = 6;
 
   string       test_name;
+  string       tests [$];
+  int          name_start;
   int          seed;
   real         core_period;
   real         reg_period;
@@ -325,6 +331,12 @@ module rxc_top_tb;
   bit  traffic_on     [8];
   int  aw_ready_pct   [4];
   int  w_ready_pct    [4];
+  int  aw_ready_mode  [4];
+  int  w_ready_mode   [4];
+  bit  aw_toggle_phase [4];
+  bit  w_toggle_phase  [4];
+  bit  aw_hold        [4];
+  bit  w_hold         [4];
   int  b_latency_min  [4];
   int  b_latency_max  [4];
   bit  b_pulse;
@@ -752,8 +764,33 @@ module rxc_top_tb;
   longint      double_response_cycles [2];
   bit          out_of_reset  [4];
   int          core_awake;
+  bit          toggle_bit;
+  longint      aw_take_cycle [4];
+  longint      w_take_cycle  [4];
   longint      aw_handshakes [4];
   longint      w_handshakes  [4];
+  longint      joint_writes  [4];
+  longint      split_writes  [4];
+  longint      late_handshakes [4][2];
+  int          aw_wait       [4];
+  int          w_wait        [4];
+  bit          aw_ready_late [4];
+  bit          w_ready_late  [4];
+  int          longest_wait  [4][2];
+
+  // Ready for the next cycle. A late ready rises only after valid was seen
+  // without it, so it is never high before the offer.
+  function automatic bit next_ready(int mode, int percent, bit hold, bit toggle_phase,
+                                    logic valid, logic ready);
+    if (hold) begin
+      return 0;
+    end
+    case (mode)
+      READY_TOGGLE: return toggle_bit ^ toggle_phase;
+      READY_LATE:   return valid === 1'b1 && ready !== 1'b1;
+      default:      return chance(percent);
+    endcase
+  endfunction
 
   function automatic int image_check(Page page, bit header_region, int start,
                                      logic [63:0] strobe, logic [511:0] data);
@@ -990,6 +1027,7 @@ module rxc_top_tb;
   always @(posedge core_clk) begin
     bit response_taken [4];
     bit strobed_unknown;
+    toggle_bit = !toggle_bit;
     for (int m = 0; m < 4; m++) begin
       response_taken[m] = 0;
       if (!core_rst_n) begin
@@ -997,6 +1035,10 @@ module rxc_top_tb;
         w_taken[m]       = 0;
         aw_waiting[m]    = 0;
         w_waiting[m]     = 0;
+        aw_wait[m]       = 0;
+        w_wait[m]        = 0;
+        aw_ready_late[m] = 0;
+        w_ready_late[m]  = 0;
         aw_handshakes[m] = 0;
         w_handshakes[m]  = 0;
         out_of_reset[m]  = 0;
@@ -1060,12 +1102,32 @@ module rxc_top_tb;
       w_held_data[m] = host_wdata[m];
       w_held_ctrl[m] = {host_wstrb[m], host_wlast[m]};
 
-      // Handshakes
+      // Handshakes, and the waits before them
       if (host_awvalid[m] === 1'b1 && host_awready[m]) begin
         aw_handshakes[m]++;
+        if (aw_ready_late[m]) begin
+          late_handshakes[m][0]++;
+          if (aw_wait[m] == 0) begin
+            fail("ready_late_rule", $sformatf("master %0d: late awready was high before awvalid", m));
+          end
+        end
       end
       if (host_wvalid[m] === 1'b1 && host_wready[m]) begin
         w_handshakes[m]++;
+        if (w_ready_late[m]) begin
+          late_handshakes[m][1]++;
+          if (w_wait[m] == 0) begin
+            fail("ready_late_rule", $sformatf("master %0d: late wready was high before wvalid", m));
+          end
+        end
+      end
+      aw_wait[m] = aw_waiting[m] ? aw_wait[m] + 1 : 0;
+      w_wait[m]  = w_waiting[m] ? w_wait[m] + 1 : 0;
+      if (aw_wait[m] > longest_wait[m][0]) begin
+        longest_wait[m][0] = aw_wait[m];
+      end
+      if (w_wait[m] > longest_wait[m][1]) begin
+        longest_wait[m][1] = w_wait[m];
       end
       if (host_awvalid[m] === 1'b1 && host_awready[m] && !aw_taken[m]) begin
         if (host_awlen[m] !== 8'd0 || host_awsize[m] !== 3'd6 || host_awburst[m] !== 2'd1) begin
@@ -1075,17 +1137,24 @@ module rxc_top_tb;
         aw_taken[m]      = 1;
         aw_address[m]    = host_awaddr[m];
         aw_identifier[m] = host_awid[m];
+        aw_take_cycle[m] = core_cycle;
       end
       if (host_wvalid[m] === 1'b1 && host_wready[m] && !w_taken[m]) begin
         if (host_wlast[m] !== 1'b1) begin
           fail("wlast", $sformatf("master %0d wlast low", m));
         end
-        w_taken[m]  = 1;
-        w_data[m]   = host_wdata[m];
-        w_strobe[m] = host_wstrb[m];
+        w_taken[m]       = 1;
+        w_data[m]        = host_wdata[m];
+        w_strobe[m]      = host_wstrb[m];
+        w_take_cycle[m]  = core_cycle;
       end
       if (aw_taken[m] && w_taken[m]) begin
         take_write(m);
+        if (aw_take_cycle[m] == w_take_cycle[m]) begin
+          joint_writes[m]++;
+        end else begin
+          split_writes[m]++;
+        end
         aw_taken[m] = 0;
         w_taken[m]  = 0;
       end
@@ -1109,8 +1178,12 @@ module rxc_top_tb;
         host_bresp[m]  <= 2'(rand32());
       end
 
-      host_awready[m] <= chance(aw_ready_pct[m]);
-      host_wready[m]  <= chance(w_ready_pct[m]);
+      host_awready[m] <= next_ready(aw_ready_mode[m], aw_ready_pct[m], aw_hold[m], aw_toggle_phase[m],
+                                    host_awvalid[m], host_awready[m]);
+      host_wready[m]  <= next_ready(w_ready_mode[m], w_ready_pct[m], w_hold[m], w_toggle_phase[m],
+                                    host_wvalid[m], host_wready[m]);
+      aw_ready_late[m] = aw_ready_mode[m] == READY_LATE && !aw_hold[m];
+      w_ready_late[m]  = w_ready_mode[m] == READY_LATE && !w_hold[m];
     end
     for (int g = 0; g < 2; g++) begin
       if (response_taken[2*g] && response_taken[2*g+1]) begin
@@ -1801,10 +1874,16 @@ module rxc_top_tb;
     cpl_ready_pct  = 70;
     page_gap_max   = 4;
     for (int m = 0; m < 4; m++) begin
-      aw_ready_pct[m]  = 75;
-      w_ready_pct[m]   = 75;
-      b_latency_min[m] = 2;
-      b_latency_max[m] = 12;
+      aw_ready_pct[m]    = 75;
+      w_ready_pct[m]     = 75;
+      aw_ready_mode[m]   = READY_RANDOM;
+      w_ready_mode[m]    = READY_RANDOM;
+      aw_toggle_phase[m] = 0;
+      w_toggle_phase[m]  = 0;
+      aw_hold[m]         = 0;
+      w_hold[m]          = 0;
+      b_latency_min[m]   = 2;
+      b_latency_max[m]   = 12;
     end
     for (int g = 0; g < 2; g++) begin
       page_mode[g]   = PAGES_FREE;
@@ -2669,6 +2748,201 @@ module rxc_top_tb;
   endtask
 
   // ==========================================================================
+  // Host ready patterns
+  // ==========================================================================
+
+  localparam int READY_MIN_WRITES = 100;
+  localparam int STALL_SETTLE     = 100;
+
+  task automatic ready_settings();
+    settings_default();
+    for (int m = 0; m < 4; m++) begin
+      joint_writes[m] = 0;
+      split_writes[m] = 0;
+      for (int c = 0; c < 2; c++) begin
+        late_handshakes[m][c] = 0;
+        longest_wait[m][c]    = 0;
+      end
+    end
+
+    // A run that follows another starts without the idle sweep, which the
+    // last drain left on with a timeout of one tick
+    if (reg_idle_timeout != 0) begin
+      write_core_register(ADDR_IDLE_TIMEOUT, 32'h0);
+      idle_allowed = 0;
+    end
+  endtask
+
+  function automatic void report_masters(string run);
+    for (int m = 0; m < 4; m++) begin
+      $display("NOTE %s master %0d: %0d writes, %0d with AW and W in one cycle, %0d apart, late AW %0d late W %0d, longest wait AW %0d W %0d",
+               run, m, joint_writes[m] + split_writes[m], joint_writes[m], split_writes[m], late_handshakes[m][0],
+               late_handshakes[m][1], longest_wait[m][0], longest_wait[m][1]);
+    end
+  endfunction
+
+  // Both readies flip every cycle. A master's AW and W are in phase in one
+  // half of the run and out of phase in the other, so that its writes are
+  // taken both in one cycle and in two.
+  task automatic run_ready_toggle();
+    ready_settings();
+    for (int m = 0; m < 4; m++) begin
+      aw_ready_mode[m]   = READY_TOGGLE;
+      w_ready_mode[m]    = READY_TOGGLE;
+      aw_toggle_phase[m] = 1'(m / 2);
+    end
+    set_traffic(1);
+    for (int half = 0; half < 2; half++) begin
+      for (int m = 0; m < 4; m++) begin
+        w_toggle_phase[m] = aw_toggle_phase[m] ^ 1'((m + half) % 2);
+      end
+      wait_core(1000);
+    end
+    drain();
+    final_checks(2);
+    report_masters("ready_toggle");
+    for (int m = 0; m < 4; m++) begin
+      if (joint_writes[m] < READY_MIN_WRITES || split_writes[m] < READY_MIN_WRITES) begin
+        fail("ready_toggle_cover", $sformatf("master %0d: %0d writes taken in one cycle and %0d in two",
+                                            m, joint_writes[m], split_writes[m]));
+      end
+    end
+  endtask
+
+  // Each ready rises only in the cycle after its valid was seen. Every
+  // master meets each pairing of a late channel with a late, always ready
+  // or random other channel.
+  task automatic run_ready_late();
+    int pairing;
+    ready_settings();
+    set_traffic(1);
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int m = 0; m < 4; m++) begin
+        pairing = (m + phase) % 5;
+        aw_ready_mode[m] = (pairing == 1 || pairing == 4) ? READY_RANDOM : READY_LATE;
+        w_ready_mode[m]  = (pairing == 0 || pairing == 3) ? READY_RANDOM : READY_LATE;
+        aw_ready_pct[m]  = (pairing == 1) ? 100 : 50;
+        w_ready_pct[m]   = (pairing == 0) ? 100 : 50;
+      end
+      wait_core(450);
+    end
+    drain();
+    final_checks(2);
+    report_masters("ready_late");
+    for (int m = 0; m < 4; m++) begin
+      if (late_handshakes[m][0] < READY_MIN_WRITES || late_handshakes[m][1] < READY_MIN_WRITES) begin
+        fail("ready_late_cover", $sformatf("master %0d: %0d AW and %0d W taken with a late ready",
+                                          m, late_handshakes[m][0], late_handshakes[m][1]));
+      end
+    end
+  endtask
+
+  // One master's AW, W or both held back while the slices keep writing.
+  // The other master of the group must go on carrying the group's writes.
+  task automatic stall_master(int master, bit hold_aw, bit hold_w, int cycles);
+    longint partner_before;
+    partner_before  = master_writes[master ^ 1];
+    aw_hold[master] = hold_aw;
+    w_hold[master]  = hold_w;
+    wait_core(cycles);
+    if (!(hold_aw && host_awvalid[master] === 1'b1) && !(hold_w && host_wvalid[master] === 1'b1)) begin
+      fail("bench_stimulus", $sformatf("master %0d had no write waiting at the end of its stall", master));
+    end
+    $display("NOTE master %0d stalled AW %0d W %0d for %0d cycles, master %0d carried %0d writes",
+             master, hold_aw, hold_w, cycles, master ^ 1, master_writes[master ^ 1] - partner_before);
+    if (master_writes[master ^ 1] - partner_before < longint'(cycles / 4)) begin
+      fail("stall_partner", $sformatf("master %0d carried %0d writes in %0d cycles while master %0d stalled",
+                                      master ^ 1, master_writes[master ^ 1] - partner_before, cycles, master));
+    end
+    aw_hold[master] = 0;
+    w_hold[master]  = 0;
+  endtask
+
+  // All four masters held back. Once the slices' buffers are full no beat
+  // may be taken, and the release may come one master at a time.
+  task automatic stall_all(int cycles, bit staggered);
+    longint beats_before [8];
+    longint beats_start;
+    int     last_beat;
+    for (int m = 0; m < 4; m++) begin
+      aw_hold[m] = 1;
+      w_hold[m]  = 1;
+    end
+    beats_start = 0;
+    for (int s = 0; s < 8; s++) begin
+      beats_before[s] = beats_taken[s];
+      beats_start    += beats_taken[s];
+    end
+    last_beat = -1;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge core_clk);
+      for (int s = 0; s < 8; s++) begin
+        if (beats_taken[s] != beats_before[s]) begin
+          beats_before[s] = beats_taken[s];
+          last_beat       = cycle;
+          if (cycle >= STALL_SETTLE) begin
+            fail("backpressure", $sformatf("slice %0d took a beat %0d cycles into a stall of every master",
+                                           s, cycle));
+          end
+        end
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      beats_start -= beats_taken[s];
+    end
+    $display("NOTE stall of every master for %0d cycles: %0d beats taken, the last %0d cycles in",
+             cycles, -beats_start, last_beat);
+    for (int s = 0; s < 8; s++) begin
+      if (rx_tvalid[s] !== 1'b1) begin
+        fail("bench_stimulus", $sformatf("rx%0d offered no beat at the end of the stall", s));
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (host_awvalid[m] !== 1'b1 && host_wvalid[m] !== 1'b1) begin
+        fail("bench_stimulus", $sformatf("master %0d had no write waiting at the end of the stall", m));
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      aw_hold[m] = 0;
+      w_hold[m]  = 0;
+      if (staggered) begin
+        wait_core(rand_range(10, 60));
+      end
+    end
+  endtask
+
+  task automatic run_ready_stall();
+    int first;
+    int second;
+    ready_settings();
+    stream_gap_pct = 0;
+    drop_pct       = 0;
+    cpl_ready_pct  = 100;
+    page_gap_max   = 0;
+    for (int m = 0; m < 4; m++) begin
+      aw_ready_pct[m] = 85;
+      w_ready_pct[m]  = 85;
+    end
+    set_traffic(1);
+    wait_core(300);
+    first  = rand_range(0, 3);
+    second = (first + rand_range(1, 3)) % 4;
+    stall_master(first, 1, 1, rand_range(300, 500));
+    wait_core(150);
+    stall_master(second, 0, 1, rand_range(300, 400));
+    wait_core(150);
+    stall_master(first ^ 2, 1, 0, rand_range(300, 400));
+    wait_core(150);
+    stall_all(rand_range(500, 600), 0);
+    wait_core(300);
+    stall_all(rand_range(500, 600), 1);
+    wait_core(300);
+    drain();
+    final_checks(2);
+    report_masters("ready_stall");
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -2690,6 +2964,16 @@ module rxc_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+
+    // Tests joined by '+' run one after the other in one run
+    name_start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        tests.push_back(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
+
     hdr_bits_turn = 0;
     rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
     for (int i = 0; i < test_name.len(); i++) begin
@@ -2752,13 +3036,24 @@ module rxc_top_tb;
       rx_tuser[s]  = '0;
       rx_tlast[s]  = 1'b0;
     end
+    toggle_bit             = 0;
     for (int m = 0; m < 4; m++) begin
       aw_taken[m]       = 0;
       w_taken[m]        = 0;
       aw_waiting[m]     = 0;
       w_waiting[m]      = 0;
+      aw_wait[m]        = 0;
+      w_wait[m]         = 0;
+      aw_ready_late[m]  = 0;
+      w_ready_late[m]   = 0;
       aw_handshakes[m]  = 0;
       w_handshakes[m]   = 0;
+      joint_writes[m]   = 0;
+      split_writes[m]   = 0;
+      for (int c = 0; c < 2; c++) begin
+        late_handshakes[m][c] = 0;
+        longest_wait[m][c]    = 0;
+      end
       response_now[m]   = null;
       master_writes[m]  = 0;
       host_awready[m]   = 1'b0;
@@ -2788,7 +3083,7 @@ module rxc_top_tb;
     scan_in     = '0;
     reset_model();
     settings_default();
-    if (test_name == "pages" || test_name == "csr") begin
+    if (tests[0] == "pages" || tests[0] == "csr") begin
       page_mode[0] = PAGES_OFF;
       page_mode[1] = PAGES_OFF;
     end
@@ -2807,24 +3102,32 @@ module rxc_top_tb;
     core_rst_n = 1'b1;
     reg_edge();
     wait_core_ready();
-    if (test_name != "csr" && test_name != "reset_cycles") begin
+    if (tests[0] != "csr" && tests[0] != "reset_cycles") begin
       configure(next_hdr_bits());
       csr_expect(ADDR_ID, BLOCK_ID, "csr_map");
     end
 
-    case (test_name)
-      "workload":     run_workload();
-      "one_slice":    run_one_slice();
-      "group":        run_group();
-      "bresp":        run_bresp();
-      "core_reset":   run_core_reset();
-      "reg_reset":    run_reg_reset();
-      "reset_cycles": run_reset_cycles();
-      "both_resets":  run_both_resets();
-      "csr":          run_csr();
-      "pages":        run_pages();
-      default:        fail("bench", $sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      if (run_over) begin
+        break;
+      end
+      case (tests[i])
+        "workload":     run_workload();
+        "one_slice":    run_one_slice();
+        "group":        run_group();
+        "bresp":        run_bresp();
+        "core_reset":   run_core_reset();
+        "reg_reset":    run_reg_reset();
+        "reset_cycles": run_reset_cycles();
+        "both_resets":  run_both_resets();
+        "csr":          run_csr();
+        "pages":        run_pages();
+        "ready_toggle": run_ready_toggle();
+        "ready_late":   run_ready_late();
+        "ready_stall":  run_ready_stall();
+        default:        fail("bench", $sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     if (tx_checked == 0) begin
       fail("tx_two_cycles", "transmit bus never checked");
     end
