@@ -91,18 +91,53 @@ handoff: slice-final top-final
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_STEPS = model-test check-xprop check-xprop-bad \
-           signoff-function-slice signoff-function-top \
-           slice-place check-flow-slice early-slice check-xprop-netlist \
-           check-scan-slice check-scan-slice-bad eq-slice-synth \
-           slice-final check-flow-slice-route eq-slice-final \
-           top-place check-flow-top early-top check-scan-top check-scan-top-bad \
-           eq-top-synth top-final check-flow-top-route eq-top-final \
-           check-floorplan check-floorplan-bad check-vt check-vt-bad \
-           check-tx-stages-final check-tx-stages-bad check-ir-sum-bad
+# Three lanes run side by side, each pinned to a CPU list of its own with
+# fixed thread counts: the layout of both levels, the function checks of
+# the sign-off command, and the checks of each placed or routed level. A
+# step written STEP:NEEDED waits for the result of the step that it needs,
+# in whichever lane that runs, and fails without running when that step
+# failed. The check lanes never start a layout step themselves.
+CI_LAYOUT_CPUS    ?= 0-7
+CI_FUNCTION_CPUS  ?= 8-11
+CI_LEVEL_CPUS     ?= 12-14
+
+CI_FLOW_THREADS   ?= 4
+CI_ROUTE_THREADS  ?= 8
+CI_FUNCTION_JOBS  ?= 4
+CI_LEVEL_THREADS  ?= 3
+
+# The stage run of the equivalence check must give the synthesized netlist
+# byte for byte, so both keep one thread count.
+CI_SYNTH_THREADS  ?= 4
+
+# Lane head: $(1) name, $(2) CPU list
+ci_lane = --lane $(1) $(2) FLOW_CPUS=$(2) ROUTE_CPUS=$(2) SYNTH_CPUS=$(2) \
+          EQ_CPUS=$(2) CHECKS_CPUS=$(2) STRUCT_CPUS=$(2) \
+          SYNTH_THREADS=$(CI_SYNTH_THREADS) EQ_THREADS=$(CI_SYNTH_THREADS)
+
+# The top is synthesized again inside top-final, which brings the slice's
+# views up to date first, so its equivalence waits for that step.
+CI_LANE_LAYOUT   = $(call ci_lane,layout,$(CI_LAYOUT_CPUS)) \
+                   FLOW_THREADS=$(CI_FLOW_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
+                   slice-place slice-final:slice-place top-place:slice-final top-final:top-place \
+                   eq-top-synth:top-place eq-top-final:top-final
+
+CI_LANE_FUNCTION = $(call ci_lane,function,$(CI_FUNCTION_CPUS)) SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) \
+                   signoff-function-top signoff-function-slice
+
+CI_LANE_LEVEL    = $(call ci_lane,level,$(CI_LEVEL_CPUS)) \
+                   FLOW_THREADS=$(CI_LEVEL_THREADS) SIGNOFF_JOBS=$(CI_LEVEL_THREADS) \
+                   model-test check-xprop check-xprop-bad check-floorplan-bad check-vt-bad check-ir-sum-bad \
+                   check-flow-slice:slice-place early-slice:slice-place check-xprop-netlist:slice-place \
+                   check-scan-slice:slice-place check-scan-slice-bad:slice-place eq-slice-synth:slice-place \
+                   check-flow-slice-route:slice-final eq-slice-final:slice-final \
+                   check-flow-top:top-place early-top:top-place \
+                   check-scan-top:top-place check-scan-top-bad:top-place \
+                   check-floorplan:top-place check-vt:top-place check-tx-stages-bad:top-place \
+                   check-flow-top-route:top-final check-tx-stages-final:top-final
 
 test:
-	scripts/run_checks.sh $(CI_STEPS)
+	scripts/run_checks.sh $(CI_LANE_LAYOUT) $(CI_LANE_FUNCTION) $(CI_LANE_LEVEL)
 
 clean:
 	rm -rf build/*
