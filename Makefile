@@ -54,16 +54,28 @@ check-tx-stages-final:
 
 # Every level is built to its views, then signed off one level at a time,
 # and the project's own checks run on the final layouts. Each step counts
-# on its own, so a failing sign-off still leaves the other results.
-SIGNOFF_STEPS = slice-final top-final handoff signoff-slice signoff-top \
-                check-scan-slice check-scan-slice-bad check-scan-top check-scan-top-bad \
-                check-xprop check-xprop-bad check-xprop-netlist \
-                check-flat-timing check-flat-timing-bad check-port-clock check-port-clock-bad \
-                check-vt check-vt-bad check-floorplan check-floorplan-bad \
-                check-tx-stages-final check-tx-stages-bad check-ir-sum check-ir-sum-bad
+# on its own, so a failing sign-off still leaves the other results. The
+# sign-off runs stay in the layout lane, one after the other, because two
+# at once may not fit in memory; the project's checks run beside them.
+CI_SIGNOFF_CPUS ?= 0-11
+
+SIGNOFF_LANE_LAYOUT = $(call ci_lane,layout,$(CI_SIGNOFF_CPUS)) \
+                      FLOW_THREADS=$(CI_FLOW_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
+                      slice-final top-final:slice-final handoff:top-final \
+                      signoff-slice:slice-final signoff-top:top-final check-ir-sum
+
+SIGNOFF_LANE_CHECKS = $(call ci_lane,checks,$(CI_LEVEL_CPUS)) TIMING_THREADS=$(CI_LEVEL_THREADS) \
+                      check-xprop check-xprop-bad check-vt-bad check-floorplan-bad check-ir-sum-bad \
+                      check-scan-slice:slice-final check-scan-slice-bad:slice-final \
+                      check-xprop-netlist:slice-final \
+                      check-scan-top:top-final check-scan-top-bad:top-final \
+                      check-flat-timing:top-final check-flat-timing-bad:top-final \
+                      check-port-clock:top-final check-port-clock-bad:top-final \
+                      check-vt:top-final check-floorplan:top-final \
+                      check-tx-stages-final:top-final check-tx-stages-bad:top-final
 
 signoff:
-	scripts/run_checks.sh $(SIGNOFF_STEPS)
+	scripts/run_checks.sh $(SIGNOFF_LANE_LAYOUT) $(SIGNOFF_LANE_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
