@@ -15,6 +15,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/struct_checks.mk
 include scripts/timing_checks.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off checks run in CI
