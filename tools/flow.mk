@@ -9,3 +9,6 @@ export OPENROAD_EXE ?= $(PNR)
 
 # Timing repair after detailed routing, for the levels that set ROUTE_REPAIR
 export ROUTE_REPAIR_TCL ?= $(abspath tools/hooks/route_repair.tcl)
+
+# Setup and hold repair of the B0 ECO rounds
+export ECO_REPAIR_TCL ?= $(abspath tools/hooks/eco_repair.tcl)
