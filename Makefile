@@ -54,9 +54,11 @@ check-tx-stages-final:
 	$(MAKE) check-tx-stages TX_NETLIST=build/rxc_top/results/asap7/rxc_top/base/6_final.v
 
 # Every level is built to its views, then signed off one level at a time,
-# and the project's own checks run on the final layouts. Each step counts
+# the B0 ECO runs on the routed A0 levels and is signed off in turn, and
+# the project's own checks run on the final layouts. Each step counts
 # on its own, so a failing sign-off still leaves the other results.
 SIGNOFF_STEPS = slice-final top-final handoff signoff-slice signoff-top \
+                eco-slice eco-top check-eco-counts check-eco-counts-bad signoff-slice-b0 signoff-top-b0 \
                 check-scan-slice check-scan-slice-bad check-scan-top check-scan-top-bad \
                 check-xprop check-xprop-bad check-xprop-netlist \
                 check-flat-timing check-flat-timing-bad check-port-clock check-port-clock-bad \

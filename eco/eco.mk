@@ -18,11 +18,13 @@ ECO_PERIOD   ?= 666.67
 
 # A0_SNAPSHOT names a copy of both routed levels, each with its flow
 # results in base/ and its views in final/, in place of the build folder.
+# Without it the A0 build's own stages make them, so that the ECO follows
+# whichever routed A0 is current.
 A0_SNAPSHOT    ?=
-A0_SLICE_BASE  ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_slice/base,build/rxc_slice/results/asap7/rxc_slice/base)
-A0_SLICE_FINAL ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_slice/final,build/rxc_slice/final)
-A0_TOP_BASE    ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_top/base,build/rxc_top/results/asap7/rxc_top/base)
-A0_TOP_FINAL   ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_top/final,build/rxc_top/final)
+A0_SLICE_BASE  ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_slice/base,$(slice_BASE))
+A0_SLICE_FINAL ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_slice/final,$(slice_FINAL_DIR))
+A0_TOP_BASE    ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_top/base,$(top_BASE))
+A0_TOP_FINAL   ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_top/final,$(top_FINAL_DIR))
 
 # ----------------------------------------------------------------------------
 # Margin of A0 at the B0 period
@@ -53,3 +55,154 @@ b0-margin:
 	$(foreach mode,$(MARGIN_MODES),$(call margin_step,rxc_slice,$(A0_SLICE_BASE),$(mode))) \
 	$(foreach mode,$(MARGIN_MODES),$(call margin_step,rxc_top,$(A0_TOP_BASE),$(mode))) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# ECO settings by step
+# ----------------------------------------------------------------------------
+
+# Each round may touch 5% of the level's instances and add 1%.
+ECO_ROUNDS        ?= 3
+ECO_TOUCH_PCT     ?= 5
+ECO_ADD_PCT       ?= 1
+ECO_SLVT_PCT      ?= 35
+
+# Setup is repaired with 5 ps in hand on the round's extracted wires, and
+# hold with the 5 ps that sign-off's own extraction took from the flow's at
+# A0. A cell keeps its flavour where its hold slack at the fast corner is
+# under 10 ps, about what a faster flavour takes from a buffer there.
+ECO_SETUP_MARGIN  ?= 5
+ECO_HOLD_MARGIN   ?= 5
+ECO_VT_HOLD_GUARD ?= 10
+ECO_SLEW_MARGIN   ?= 10
+ECO_CAP_MARGIN    ?= 10
+
+export ECO_PERIOD ECO_TOUCH_PCT ECO_ADD_PCT ECO_SLVT_PCT ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+       ECO_VT_HOLD_GUARD ECO_SLEW_MARGIN ECO_CAP_MARGIN
+
+# ----------------------------------------------------------------------------
+# B0 levels
+# ----------------------------------------------------------------------------
+
+# B0 builds under its own flow folder, so that the level's settings find
+# the B0 slice's views and the finishing hooks write into the B0 levels.
+B0_BUILD := $(abspath build/b0)
+
+.PHONY: eco eco-slice eco-top
+
+# $(1) part, $(2) level, $(3) A0 base folder
+define eco_level
+
+$(1)_B0_DIR   = $$(B0_BUILD)/$(2)
+$(1)_B0_BASE  = $$($(1)_B0_DIR)/results/asap7/$(2)/base
+$(1)_B0_FINAL = $$($(1)_B0_DIR)/final
+$(1)_B0_ECO   = $$($(1)_B0_DIR)/eco
+
+$(1)_B0_MAKE = cd $$($(1)_B0_DIR) && timeout $$(ECO_TIMEOUT) taskset -c $$(ECO_CPUS) \
+  $$(MAKE) -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(FLOW_ROOT)/flow/$(1)/config.mk \
+  FLOW_BUILD=$$(B0_BUILD) FLOW_NETLIST=$$(abspath $(3))/6_final.v \
+  FLOW_SDC=$$(FLOW_ROOT)/constraints/$(2)_func.sdc WORK_HOME=$$($(1)_B0_DIR) FLOW_LEVEL=$(2) \
+  NUM_CORES=$$(ECO_THREADS) $$(FINAL_SETTINGS) $$($(1)_ROUTE_SETTINGS)
+
+# Start: the routed A0 database, its outline, and constraints that set the
+# B0 period before the level's own are read
+$$($(1)_B0_BASE)/eco_0.odb: $(3)/6_final.odb
+	test -s $(3)/6_final.def || { echo "missing A0 DEF $(3)/6_final.def"; exit 1; }
+	mkdir -p $$($(1)_B0_BASE) $$($(1)_B0_FINAL) $$($(1)_B0_ECO)
+	awk '/^DIEAREA/ {printf "export DIE_AREA  = %g %g %g %g\nexport CORE_AREA = %g %g %g %g\n", \
+	  $$$$3/1000, $$$$4/1000, $$$$7/1000, $$$$8/1000, $$$$3/1000, $$$$4/1000, $$$$7/1000, $$$$8/1000; exit}' \
+	  $(3)/6_final.def > $$($(1)_B0_DIR)/outline.mk
+	printf 'set ::core_period %s\nsource %s\n' $$(ECO_PERIOD) $$(FLOW_ROOT)/constraints/$(2)_func.sdc \
+	  > $$($(1)_B0_BASE)/eco_0.sdc
+	ln -sfn $$(abspath $(3))/6_final.odb $$@
+
+# Rounds, until setup and hold are met or the rounds run out. Each round
+# writes its counts, and one over the limits stops the ECO.
+$$($(1)_B0_BASE)/6_1_fill.odb: $$($(1)_B0_BASE)/eco_0.odb eco/eco_round.tcl
+	rm -f $$($(1)_B0_ECO)/round_*.counts.tsv $$($(1)_B0_BASE)/eco_[1-9]*.odb
+	last=0; for round in $$$$(seq 1 $$(ECO_ROUNDS)); do \
+	  test $$$$round -eq 1 || cp $$($(1)_B0_BASE)/eco_0.sdc $$($(1)_B0_BASE)/eco_$$$$((round - 1)).sdc; \
+	  ($$($(1)_B0_MAKE) ECO_ROUND=$$$$round ECO_INPUT=eco_$$$$((round - 1)) ECO_OUTPUT=eco_$$$$round \
+	    ECO_DIR=$$($(1)_B0_ECO) RUN_SCRIPT=$$(FLOW_ROOT)/eco/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$$$$round run) \
+	    > $$($(1)_B0_ECO)/round_$$$$round.log 2>&1; \
+	  counts=$$($(1)_B0_ECO)/round_$$$$round.counts.tsv; \
+	  if [ ! -s $$$$counts ] || [ ! -s $$($(1)_B0_BASE)/eco_$$$$round.odb ]; then \
+	    grep -E "ERROR|Error" $$($(1)_B0_ECO)/round_$$$$round.log | tail -5; echo "ECO round $$$$round of $(2) failed"; exit 1; fi; \
+	  python3 $$(FLOW_ROOT)/scripts/check_eco_counts.py $$$$counts || exit 1; \
+	  last=$$$$round; \
+	  awk -F'\t' '$$$$1 == "after_setup_wns_ps" {setup = $$$$2} $$$$1 == "after_hold_wns_ps" {hold = $$$$2} \
+	    END {exit !(setup >= 0 && hold >= 0)}' $$$$counts && break; \
+	done; \
+	cp $$($(1)_B0_BASE)/eco_0.sdc $$($(1)_B0_BASE)/6_1_fill.sdc; \
+	cp $$($(1)_B0_BASE)/eco_$$$$last.full.sdc $$($(1)_B0_BASE)/6_final.sdc; \
+	cp $$($(1)_B0_BASE)/eco_$$$$last.odb $$@
+
+# Final report, parasitics and stream-out, as in the A0 flow
+$$($(1)_B0_BASE)/6_final.odb: $$($(1)_B0_BASE)/6_1_fill.odb
+	rm -f $$@ $$($(1)_B0_BASE)/6_final.spef
+	$$($(1)_B0_MAKE) do-6_report > $$($(1)_B0_FINAL)/final.log 2>&1 || \
+	  { grep -E "ERROR" $$($(1)_B0_FINAL)/final.log | tail -3; echo "final report of B0 $(2) failed"; test -s $$@ || exit 1; }
+	grep -E "^(setup|hold) slack|^tns" $$($(1)_B0_FINAL)/timing.rpt || true
+
+$$($(1)_B0_FINAL)/$(2).gds: $$($(1)_B0_BASE)/6_final.odb
+	$$($(1)_B0_MAKE) do-gds > $$($(1)_B0_FINAL)/gds.log 2>&1 || { tail -20 $$($(1)_B0_FINAL)/gds.log; exit 1; }
+	cp $$($(1)_B0_BASE)/6_final.def $$($(1)_B0_FINAL)/$(2).def
+	cp $$($(1)_B0_BASE)/6_final.gds $$@
+
+# Abstract and timing views, one session a corner, from the final SDC
+# without the driving cells, as for A0
+$$($(1)_B0_FINAL)/$(2).lef: $$($(1)_B0_FINAL)/$(2).gds
+	sed '/^set_driving_cell/d' $$($(1)_B0_BASE)/6_final.sdc > $$($(1)_B0_BASE)/6_views.sdc
+	for view in $$(VIEW_CORNERS); do \
+	  name=$$$${view%%:*}; rest=$$$${view#*:}; corner=$$$${rest%%:*}; libs=$$$${rest#*:}; \
+	  $$($(1)_B0_MAKE) CORNERS=$$$$corner VIEW_NAME=$$$$name \
+	    "$$$$(echo $$$$corner | tr a-z A-Z)_LIB_FILES=\$$$$($$$${libs}_NLDM_LIB_FILES) \$$$$(ADDITIONAL_LIBS)" \
+	    RUN_SCRIPT=$$(STAGE_COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$name run \
+	    > $$($(1)_B0_FINAL)/abstract_$$$$name.log 2>&1 || { tail -20 $$($(1)_B0_FINAL)/abstract_$$$$name.log; exit 1; }; \
+	  test -s $$($(1)_B0_FINAL)/$(2)_$$$$name.lib || { tail -20 $$($(1)_B0_FINAL)/abstract_$$$$name.log; exit 1; }; \
+	done
+	rm -f $$($(1)_B0_BASE)/6_views.sdc
+	python3 $$(STAGE_COMMON)/abstract_pins.py $$@
+
+endef
+
+$(eval $(call eco_level,slice,rxc_slice,$(A0_SLICE_BASE)))
+$(eval $(call eco_level,top,rxc_top,$(A0_TOP_BASE)))
+
+eco-slice: $(slice_B0_FINAL)/rxc_slice.lef
+
+eco-top: eco-slice $(top_B0_FINAL)/rxc_top.lef
+
+eco: eco-slice eco-top
+
+# ----------------------------------------------------------------------------
+# Sign-off of the B0 levels
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-slice-b0 signoff-top-b0
+
+signoff-slice-b0:
+	$(SIGNOFF) run signoff/rxc_slice_b0.toml --out build/signoff/rxc_slice_b0 -j $(SIGNOFF_JOBS)
+
+signoff-top-b0:
+	$(SIGNOFF) run signoff/rxc_top_b0.toml --out build/signoff/rxc_top_b0 -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Change counts of the rounds
+# ----------------------------------------------------------------------------
+
+.PHONY: check-eco-counts check-eco-counts-bad
+
+# Every round record of both B0 levels; none at all fails
+check-eco-counts:
+	@records="$(wildcard $(slice_B0_ECO)/round_*.counts.tsv $(top_B0_ECO)/round_*.counts.tsv)"; \
+	python3 scripts/check_eco_counts.py $$records
+
+# A round over both limits must fail on each of them
+check-eco-counts-bad:
+	@mkdir -p $(ECO_BUILD)
+	@python3 scripts/check_eco_counts.py tests/cases/eco_counts_over.tsv > $(ECO_BUILD)/eco_counts_bad.log 2>&1; \
+	status=$$?; cat $(ECO_BUILD)/eco_counts_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL eco_counts round 1: touched 4000 over 3635" $(ECO_BUILD)/eco_counts_bad.log && \
+	   grep -q "^FAIL eco_counts round 1: added 800 over 727" $(ECO_BUILD)/eco_counts_bad.log; then \
+	  echo "PASS check-eco-counts-bad: the round over its limits fails on both"; \
+	else echo "FAIL check-eco-counts-bad: the round over its limits was not caught"; exit 1; fi
