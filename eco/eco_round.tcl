@@ -223,7 +223,15 @@ utl::info ECO 2 "Threshold swap: $swapped of [llength $candidates] cells on fail
 # Slew and load first, then setup and hold. Logic keeps its pins and
 # gates, and no buffer is taken out, so only sizes and new buffers change
 # the netlist.
+#
+# The scan enable tree is constant in both modes, so the timer gives its
+# nets no slew, while sign-off measures them (41 pins over 320 ps at A0).
+# Its case analysis is lifted for the slew repair and set again with the
+# constraints after it.
+unset_case_analysis [get_ports -quiet {scan_en test_mode}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # Hold is repaired only where it misses its margin, so that ends which
 # meet it are not padded at the cost of touched cells.
