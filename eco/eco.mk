@@ -168,6 +168,9 @@ endef
 $(eval $(call eco_level,slice,rxc_slice,$(A0_SLICE_BASE)))
 $(eval $(call eco_level,top,rxc_top,$(A0_TOP_BASE)))
 
+# The top's rounds time the slices by the B0 slice's views
+$(top_B0_BASE)/6_1_fill.odb: $(slice_B0_FINAL)/rxc_slice.lef
+
 eco-slice: $(slice_B0_FINAL)/rxc_slice.lef
 
 eco-top: eco-slice $(top_B0_FINAL)/rxc_top.lef
