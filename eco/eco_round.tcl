@@ -69,8 +69,10 @@ proc is_physical {inst} {
     || [string match {TAPCELL*} [$master getName]]}]
 }
 
+# Clock tree cells drive clock nets; clock gates count too, although their
+# latch makes them sequential
 proc is_clock_cell {inst} {
-  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     return 0
   }
   foreach iterm [$inst getITerms] {

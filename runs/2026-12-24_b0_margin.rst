@@ -36,10 +36,10 @@ Failing endpoints                  75              4,645
   missing by over 50 ps            0               614
 Instances of the level             72,713          67,370
 Instances on failing data paths    440             17,691
-  of which clock tree cells        0               296
+  of which clock tree cells        0               342
   of which fixed (slices)          0               8
-Clock cells of their clock paths   25              507
-Distinct instances in all          465             17,902
+Clock cells of their clock paths   25              586
+Distinct instances in all          465             17,935
 ECO limit per round, touched (5%)  3,635           3,368
 ECO limit per round, added (1%)    727             673
 =================================  ==============  ===============
@@ -48,8 +48,9 @@ Instances are counted without fill, tap and decap cells. An instance lies
 on a failing data path where one of its pins has negative setup slack, so
 every failing path counts and not only the worst one of each endpoint. The
 clock cells that launch and capture those paths are counted apart, walked
-up the clock nets from each register on them. The clock tree cells that the
-top's data paths pass are clock gates, whose enables are endpoints.
+up the clock nets from each register and clock gate on them. A clock tree
+cell also counts on a failing data path where one of its pins has negative
+slack, as a clock gate whose enable fails does.
 
 Scan shift passes at both levels (+1,541.6 ps slice, +587.2 ps top), since
 its period does not follow ``core_period``.
@@ -97,7 +98,7 @@ register port, inside                    69         -87.5
 slices and control relays, both ways     139        -95.3
 =======================================  =========  ==========
 
-Its failing cells (17,902) are 5.3 times the number that
+Its failing cells (17,935) are 5.3 times the number that
 one round may touch, so B0 needs either a better A0 top or several rounds.
 The top's failing endpoints at 694.44 ps, for comparison, are 2,304, with
 9,309 cells on their paths.

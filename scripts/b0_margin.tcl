@@ -106,9 +106,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A clock tree cell drives a clock net and is no register
+# A clock tree cell drives a clock net: buffers, inverters and clock gates,
+# whose latch makes them sequential
 proc is_clock_cell {inst} {
-  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
