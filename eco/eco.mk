@@ -66,17 +66,21 @@ ECO_TOUCH_PCT     ?= 5
 ECO_ADD_PCT       ?= 1
 ECO_SLVT_PCT      ?= 35
 
-# Setup is repaired with 5 ps in hand on the round's extracted wires, and
-# hold with the 5 ps that sign-off's own extraction took from the flow's at
-# A0. A cell keeps its flavour where its hold slack at the fast corner is
-# under 10 ps, about what a faster flavour takes from a buffer there.
-ECO_SETUP_MARGIN  ?= 5
-ECO_HOLD_MARGIN   ?= 5
+# Setup is repaired with 5 ps in hand on the round's extracted wires. Hold
+# is repaired below 5 ps in the slice and below 0 in the top, whose hold at
+# the fast corner read +4.3 ps in the flow and +9.4 ps at sign-off at A0;
+# with 5 ps there, each round's hold buffers took back setup on the
+# transmit inputs. A cell keeps its flavour where its hold slack at the
+# fast corner is under 10 ps, about what a faster flavour takes from a
+# buffer there.
+ECO_SETUP_MARGIN      ?= 5
+ECO_HOLD_MARGIN_slice ?= 5
+ECO_HOLD_MARGIN_top   ?= 0
 ECO_VT_HOLD_GUARD ?= 10
 ECO_SLEW_MARGIN   ?= 10
 ECO_CAP_MARGIN    ?= 10
 
-export ECO_PERIOD ECO_TOUCH_PCT ECO_ADD_PCT ECO_SLVT_PCT ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+export ECO_PERIOD ECO_TOUCH_PCT ECO_ADD_PCT ECO_SLVT_PCT ECO_SETUP_MARGIN \
        ECO_VT_HOLD_GUARD ECO_SLEW_MARGIN ECO_CAP_MARGIN
 
 # ----------------------------------------------------------------------------
@@ -101,7 +105,7 @@ $(1)_B0_MAKE = cd $$($(1)_B0_DIR) && timeout $$(ECO_TIMEOUT) taskset -c $$(ECO_C
   $$(MAKE) -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(FLOW_ROOT)/flow/$(1)/config.mk \
   FLOW_BUILD=$$(B0_BUILD) FLOW_NETLIST=$$(abspath $(3))/6_final.v \
   FLOW_SDC=$$(FLOW_ROOT)/constraints/$(2)_func.sdc WORK_HOME=$$($(1)_B0_DIR) FLOW_LEVEL=$(2) \
-  NUM_CORES=$$(ECO_THREADS) $$(FINAL_SETTINGS) $$($(1)_ROUTE_SETTINGS)
+  NUM_CORES=$$(ECO_THREADS) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(1)) $$(FINAL_SETTINGS) $$($(1)_ROUTE_SETTINGS)
 
 # Start: the routed A0 database, its outline, and constraints that set the
 # B0 period before the level's own are read
