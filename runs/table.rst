@@ -7,9 +7,10 @@ Senigallia-RXC Run Table
 
 The table lists every run that decided something, in order, with the record
 that describes it. Slacks are at the slow corner (SS, 0.63 V, 100 C) with
-5% OCV and the specification's uncertainty, at 1.44 GHz. Placed slacks use
-ideal clocks. Overflow and DRC count are blank for stages before routing.
-Area is the standard-cell area.
+5% OCV and the specification's uncertainty, at 1.44 GHz, and in the rows of
+the B0 records (b0_*) at 1.5 GHz. Placed slacks use ideal clocks. Overflow
+and DRC count are blank for stages before routing. Area is the
+standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -381,6 +382,42 @@ Area is the standard-cell area.
      - -78.6
      - -53.794
      - +33.8 (FF +4.3)
+     - --
+     - 0
+     - --
+   * - b0_margin
+     - slice
+     - A0 of 2bf43bc timed at 666.67 ps
+     - -9.4
+     - -0.194
+     - --
+     -
+     -
+     - --
+   * - b0_margin
+     - top
+     - A0 of 2bf43bc timed at 666.67 ps
+     - -95.3
+     - -108.395
+     - --
+     -
+     -
+     - --
+   * - b0_eco_trial
+     - slice
+     - ECO round 1 on 2bf43bc, final
+     - +5.1
+     - 0
+     - +23.1 (FF +8.5)
+     - --
+     - 0
+     - --
+   * - b0_eco_trial
+     - top
+     - ECO rounds 1 to 3 on 2bf43bc, final
+     - -87.0
+     - -41.916
+     - +20.1 (FF +3.5)
      - --
      - 0
      - --

@@ -33,7 +33,7 @@ signed off.
 |---|---|---|---|
 | `core_clk`, A0 | 1.44 GHz (694.44 ps) | slice +5.2 ps; top -78.6 ps (TNS -53.8 ns), host ready inputs into the group merges | second pass (flow) |
 | `core_clk`, A0, sign-off | 1.44 GHz | slice +18.9 ps; top -206.3 ps (1,776 of 23,731 endpoints; outputs -134.1 ps) | first full pass |
-| `core_clk`, B0 | 1.5 GHz by ECO | not run | -- |
+| `core_clk`, B0 | 1.5 GHz by ECO | slice +5.1 ps after one round (565 cells touched), +6.5 ps at sign-off; top -87.0 ps (TNS -41.9 ns) after three rounds, transmit and host ready inputs; both on the routed A0 of commit 2bf43bc | B0 ECO trial (flow) |
 | Hold, slow and fast corner | 8 ps uncertainty | slice +23.1 ps slow, +8.5 ps fast; top +33.8 ps and +4.3 ps (flow); sign-off of the first full pass: slice +8.9 ps, top +9.4 ps, removal -2.0 ps in scan shift at FF | second pass, first full pass |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | slice bench `workload` |
 | Short segments | measured | 807 beats per 1,000 cycles | slice bench `short` |
@@ -104,7 +104,9 @@ Open (each listed in `signoff/pending` with its figure):
 - The slice's header staging stands in its north-east rather than beside the
   egress as planned, because the planned place overflowed global routing
   (design review, finding 16).
-- Not done: the 1.5 GHz ECO.
+- The 1.5 GHz ECO (`make eco`) has been tried only on the routed A0 of
+  commit 2bf43bc, and the B0 levels have not been through a whole sign-off
+  run.
 - CI took 78 minutes on a clean checkout of the first full pass, over the
   30 minutes aimed at. The layout steps have been much faster on this
   machine since (both levels to GDS in about 30 minutes with the top's
@@ -131,6 +133,7 @@ each with its bad case. Other targets:
 | `make synth` | Synthesis of both levels |
 | `make slice-place`, `make top-place` | Floorplan, scan, placement of each level |
 | `make slice-final`, `make top-final` | Clock tree, routing, GDS, abstract and timing views of each level |
+| `make eco` | The B0 timing ECO on both routed A0 levels, with its counts and views, in `build/b0/` |
 | `make handoff` | The hand-off views of both levels in `build/handoff/` |
 | `make signoff` | Every level from a clean checkout, the sign-off command on each, and the project's own checks |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
