@@ -15,6 +15,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/struct_checks.mk
 include scripts/timing_checks.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off checks run in CI
@@ -53,7 +54,8 @@ check-tx-stages-final:
 	$(MAKE) check-tx-stages TX_NETLIST=build/rxc_top/results/asap7/rxc_top/base/6_final.v
 
 # Every level is built to its views, then signed off one level at a time,
-# and the project's own checks run on the final layouts. Each step counts
+# the B0 ECO runs on the routed A0 levels and is signed off in turn, and
+# the project's own checks run on the final layouts. Each step counts
 # on its own, so a failing sign-off still leaves the other results. The
 # sign-off runs stay in the layout lane, one after the other, because two
 # at once may not fit in memory; the project's checks run beside them.
@@ -62,10 +64,12 @@ CI_SIGNOFF_CPUS ?= 0-11
 SIGNOFF_LANE_LAYOUT = $(call ci_lane,layout,$(CI_SIGNOFF_CPUS)) \
                       FLOW_THREADS=$(CI_FLOW_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
                       slice-final top-final:slice-final handoff:top-final \
-                      signoff-slice:slice-final signoff-top:top-final check-ir-sum
+                      signoff-slice:slice-final signoff-top:top-final check-ir-sum \
+                      eco-slice:slice-final eco-top:eco-slice check-eco-counts:eco-top \
+                      signoff-slice-b0:eco-slice signoff-top-b0:eco-top
 
 SIGNOFF_LANE_CHECKS = $(call ci_lane,checks,$(CI_LEVEL_CPUS)) TIMING_THREADS=$(CI_LEVEL_THREADS) \
-                      check-xprop check-xprop-bad check-vt-bad check-floorplan-bad check-ir-sum-bad \
+                      check-xprop check-xprop-bad check-vt-bad check-floorplan-bad check-ir-sum-bad check-eco-counts-bad \
                       check-scan-slice:slice-final check-scan-slice-bad:slice-final \
                       check-xprop-netlist:slice-final \
                       check-scan-top:top-final check-scan-top-bad:top-final \

@@ -14,8 +14,9 @@ if {![info exists ::core_period]} {
 
 create_clock -name core_clk -period $::core_period [get_ports core_clk]
 
-# Setup uncertainty is 3% of the period, rounded up to 0.1 ps.
-set_clock_uncertainty -setup [expr {ceil(0.3 * $::core_period) / 10.0}] [get_clocks core_clk]
+# Setup uncertainty is 3% of the period, rounded up to 0.1 ps from the
+# nearest 0.01 ps, which gives 20.9 ps at 1.44 GHz and 20.0 ps at 1.5 GHz.
+set_clock_uncertainty -setup [expr {ceil(round(3.0 * $::core_period) / 10.0) / 10.0}] [get_clocks core_clk]
 set_clock_uncertainty -hold  8.0                                      [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------

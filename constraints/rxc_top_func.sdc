@@ -16,8 +16,9 @@ set reg_period 4000.0
 create_clock -name core_clk -period $::core_period [get_ports core_clk]
 create_clock -name reg_clk  -period $reg_period    [get_ports reg_clk]
 
-# Setup uncertainty is 3% of each period, rounded up to 0.1 ps.
-set_clock_uncertainty -setup [expr {ceil(0.3 * $::core_period) / 10.0}] [get_clocks core_clk]
+# Setup uncertainty is 3% of each period, rounded up to 0.1 ps from the
+# nearest 0.01 ps, which gives 20.9 ps at 1.44 GHz and 20.0 ps at 1.5 GHz.
+set_clock_uncertainty -setup [expr {ceil(round(3.0 * $::core_period) / 10.0) / 10.0}] [get_clocks core_clk]
 set_clock_uncertainty -setup [expr {ceil(0.3 * $reg_period) / 10.0}]    [get_clocks reg_clk]
 set_clock_uncertainty -hold  8.0 [get_clocks {core_clk reg_clk}]
 
