@@ -740,6 +740,15 @@ module rxc_top_tb;
     return 1;
   endfunction
 
+  function automatic bit traffic_running();
+    for (int s = 0; s < 8; s++) begin
+      if (traffic_on[s]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // ==========================================================================
   // Host write slaves
   // ==========================================================================
@@ -2708,15 +2717,21 @@ module rxc_top_tb;
     for (int s = 0; s < 8; s++) begin
       traffic_on[s] = target[s] > 0;
     end
-    for (int i = 0; i < 6000; i++) begin
+    // The streams are also idle in a gap between two segments, so the loop
+    // ends only once every slice has reached its target and stopped
+    for (int i = 0; i < 6000 && (traffic_running() || !streams_idle()); i++) begin
       @(posedge core_clk);
       for (int s = 0; s < 8; s++) begin
         if (pages_opened[s] >= target[s]) begin
           traffic_on[s] = 0;
         end
       end
-      if (streams_idle() && i > 50) begin
-        break;
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (traffic_on[s]) begin
+        fail("streams_stall", $sformatf("slice %0d opened %0d of its %0d pages in 6,000 cycles",
+                                        s, pages_opened[s], target[s]));
+        traffic_on[s] = 0;
       end
     end
     wait_streams_idle(20000);
