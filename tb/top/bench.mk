@@ -22,11 +22,11 @@ TOP_TB_SOURCES := $(wildcard rtl/common/*.sv) \
                   tb/top/rxc_top_tb_pkg.sv \
                   tb/top/rxc_top_tb.sv
 
-# The sign-off bench takes at most twelve runs, so ready_toggle and
-# ready_late share one, joined by '+'
+# The sign-off bench takes at most twelve runs, so later tests join a run
+# of their own kind, by '+'
 TOP_TB_RUNS := test=workload,seed=1 \
-               test=one_slice,seed=2 \
-               test=group,seed=3 \
+               test=one_slice+lone_slice,seed=2 \
+               test=group+ready_rate,seed=3 \
                test=bresp,seed=4 \
                test=core_reset,seed=5 \
                test=reg_reset,seed=6 \
@@ -34,8 +34,8 @@ TOP_TB_RUNS := test=workload,seed=1 \
                test=both_resets,seed=8 \
                test=csr,seed=9 \
                test=pages,seed=10 \
-               test=ready_toggle+ready_late,seed=11 \
-               test=ready_stall,seed=12
+               test=ready_toggle+ready_late+ready_split,seed=11 \
+               test=ready_stall+fair_share,seed=12
 
 TOP_TB_PERIOD  := +period_ns=0.69444
 TOP_TB_BINARY  := $(TOP_TB_DIR)/obj/Vrxc_top_tb
@@ -78,7 +78,7 @@ top_tb_run: $(TOP_TB_BINARY)
 	  timeout $(TOP_TB_TIMEOUT) $(TOP_TB_BINARY) $$args $(TOP_TB_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  printf '%-36s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
+	  printf '%-48s %6.1f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status

@@ -20,6 +20,7 @@ module rxc_top_tb;
 
   localparam int PROFILE_WORKLOAD = 0;
   localparam int PROFILE_MIXED    = 1;
+  localparam int PROFILE_SHORT    = 2;
 
   localparam int READY_RANDOM = 0;
   localparam int READY_TOGGLE = 1;
@@ -354,6 +355,9 @@ module rxc_top_tb;
   longint window_cycles;
   longint window_beats  [8];
   longint window_writes [2];
+  longint window_slice_writes [8];
+  longint window_last_write   [8];
+  longint window_longest_gap  [8];
 
   // ==========================================================================
   // Reference model of segment processing
@@ -563,6 +567,9 @@ module rxc_top_tb;
       if (profile == PROFILE_WORKLOAD) begin
         run_flow[slice] = (rand_range(0, 63) * 4 + flow_offset[slice]) % 256;
         run_left[slice] = rand_range(1, 6);
+      end else if (profile == PROFILE_SHORT) begin
+        run_flow[slice] = (run_flow[slice] + rand_range(1, 63) * 4) % 256;
+        run_left[slice] = 1;
       end else begin
         run_flow[slice] = (rand_range(0, flow_limit[slice] - 1) * 16 + flow_offset[slice]) % 256;
         run_left[slice] = rand_range(1, 20);
@@ -574,6 +581,9 @@ module rxc_top_tb;
     if (profile == PROFILE_WORKLOAD) begin
       header  = rand_range(54, 128);
       payload = rand_range(512, 1460);
+    end else if (profile == PROFILE_SHORT) begin
+      header  = 66;
+      payload = 30;
     end else begin
       pick = rand_range(0, 99);
       if (pick < 5) begin
@@ -786,6 +796,12 @@ module rxc_top_tb;
   bit          aw_ready_late [4];
   bit          w_ready_late  [4];
   int          longest_wait  [4][2];
+  bit          rate_check    [4];
+  longint      rate_cycles   [4];
+  longint      rate_missed   [4];
+  longint      rate_first_miss [4];
+  longint      split_done_cycle [4];
+  longint      split_pressed [4];
 
   // Ready for the next cycle. A late ready rises only after valid was seen
   // without it, so it is never high before the offer.
@@ -873,6 +889,11 @@ module rxc_top_tb;
     master_writes[master]++;
     if (window_on) begin
       window_writes[master / 2]++;
+      window_slice_writes[slice]++;
+      if (core_cycle - window_last_write[slice] > window_longest_gap[slice]) begin
+        window_longest_gap[slice] = core_cycle - window_last_write[slice];
+      end
+      window_last_write[slice] = core_cycle;
     end
 
     write          = new();
@@ -1103,6 +1124,22 @@ module rxc_top_tb;
         fail("next_write", $sformatf("master %0d offers its next W before the last AW was taken", m));
       end
 
+      // A write on every cycle in which both readies are high
+      if (rate_check[m] && host_awready[m] && host_wready[m] && !aw_taken[m] && !w_taken[m]) begin
+        rate_cycles[m]++;
+        if (host_awvalid[m] !== 1'b1 || host_wvalid[m] !== 1'b1) begin
+          if (rate_missed[m] == 0) begin
+            rate_first_miss[m] = core_cycle;
+          end
+          rate_missed[m]++;
+        end
+      end
+
+      // Next write offered right after a write whose channels were taken apart
+      if (split_done_cycle[m] == core_cycle - 1 && host_awvalid[m] === 1'b1) begin
+        split_pressed[m]++;
+      end
+
       // Address and data channels
       aw_waiting[m] = (host_awvalid[m] === 1'b1) && !host_awready[m];
       aw_held_addr[m] = host_awaddr[m];
@@ -1163,6 +1200,7 @@ module rxc_top_tb;
           joint_writes[m]++;
         end else begin
           split_writes[m]++;
+          split_done_cycle[m] = core_cycle;
         end
         aw_taken[m] = 0;
         w_taken[m]  = 0;
@@ -1812,7 +1850,10 @@ module rxc_top_tb;
     window_on    = 1;
     window_start = core_cycle;
     for (int s = 0; s < 8; s++) begin
-      window_beats[s] = 0;
+      window_beats[s]        = 0;
+      window_slice_writes[s] = 0;
+      window_last_write[s]   = core_cycle;
+      window_longest_gap[s]  = 0;
     end
     window_writes[0] = 0;
     window_writes[1] = 0;
@@ -1821,6 +1862,11 @@ module rxc_top_tb;
   task automatic stop_window();
     window_on     = 0;
     window_cycles = core_cycle - window_start;
+    for (int s = 0; s < 8; s++) begin
+      if (core_cycle - window_last_write[s] > window_longest_gap[s]) begin
+        window_longest_gap[s] = core_cycle - window_last_write[s];
+      end
+    end
   endtask
 
   function automatic longint per_kcycle(longint count);
@@ -2772,8 +2818,10 @@ module rxc_top_tb;
   task automatic ready_settings();
     settings_default();
     for (int m = 0; m < 4; m++) begin
-      joint_writes[m] = 0;
-      split_writes[m] = 0;
+      joint_writes[m]  = 0;
+      split_writes[m]  = 0;
+      split_pressed[m] = 0;
+      rate_check[m]    = 0;
       for (int c = 0; c < 2; c++) begin
         late_handshakes[m][c] = 0;
         longest_wait[m][c]    = 0;
@@ -2958,6 +3006,246 @@ module rxc_top_tb;
   endtask
 
   // ==========================================================================
+  // Group merge under uneven host readiness
+  // ==========================================================================
+
+  localparam int FAIR_WAIT_LIMIT  = 16;
+  localparam int RELEASE_CHECKED  = 32;
+  localparam int RELEASE_ROUNDS   = 8;
+
+  // Slices 0 to 3 write more than the group can carry, while master 0 takes
+  // a write only on every other cycle and master 1 on every cycle. The bench
+  // sees no slice's own wr_valid, so a slice's wait is the gap between two
+  // of its writes at the masters. In each of four windows every slice must
+  // get a write within the limit and a quarter of the group's writes within
+  // 25%. The allocator settles into a pattern that depends on how its turns
+  // meet master 0's ready, so each window starts from another alignment.
+  localparam int FAIR_WINDOWS = 4;
+  localparam int FAIR_CYCLES  = 500;
+
+  task automatic run_fair_share();
+    longint total;
+    longint share;
+    longint earlier     [4][2];
+    longint least_share [4];
+    longint most_share  [4];
+    longint longest     [4];
+    ready_settings();
+    settings_workload();
+    aw_ready_mode[0]   = READY_TOGGLE;
+    w_ready_mode[0]    = READY_TOGGLE;
+    aw_toggle_phase[0] = 1;
+    w_toggle_phase[0]  = 1;
+    for (int s = 0; s < 4; s++) begin
+      traffic_on[s]  = 1;
+      least_share[s] = 1000;
+      most_share[s]  = 0;
+      longest[s]     = 0;
+    end
+    wait_core(300);
+    for (int window = 0; window < FAIR_WINDOWS && !run_over; window++) begin
+      aw_toggle_phase[0] = 1'(window);
+      w_toggle_phase[0]  = 1'(window);
+      wait_core(20 + rand_range(0, 3));
+      for (int s = 0; s < 4; s++) begin
+        earlier[s][0] = slice_master_writes[s][0];
+        earlier[s][1] = slice_master_writes[s][1];
+      end
+      start_window();
+      wait_core(FAIR_CYCLES);
+      stop_window();
+      total = 0;
+      for (int s = 0; s < 4; s++) begin
+        total += window_slice_writes[s];
+      end
+      for (int s = 0; s < 4; s++) begin
+        share = (total == 0) ? 0 : (window_slice_writes[s] * 1000 + total / 2) / total;
+        least_share[s] = (share < least_share[s]) ? share : least_share[s];
+        most_share[s]  = (share > most_share[s]) ? share : most_share[s];
+        longest[s]     = (window_longest_gap[s] > longest[s]) ? window_longest_gap[s] : longest[s];
+        $display("NOTE fair_share window %0d slice %0d: %0d writes (%0d per 1,000 of the group, %0d on master 0 and %0d on master 1), longest wait %0d cycles",
+                 window, s, window_slice_writes[s], share, slice_master_writes[s][0] - earlier[s][0],
+                 slice_master_writes[s][1] - earlier[s][1], window_longest_gap[s]);
+        if (window_longest_gap[s] > FAIR_WAIT_LIMIT) begin
+          fail("fair_wait", $sformatf("window %0d: slice %0d waited %0d cycles between two writes, over %0d",
+                                      window, s, window_longest_gap[s], FAIR_WAIT_LIMIT));
+        end
+        if (share < 188 || share > 313) begin
+          fail("fair_share", $sformatf("window %0d: slice %0d got %0d of the group's %0d writes",
+                                       window, s, window_slice_writes[s], total));
+        end
+      end
+
+      // The masters can take 1,500 writes per 1,000 cycles, and only slices
+      // that offer more keep them busy
+      if (per_kcycle(total) < 1450) begin
+        fail("bench_stimulus", $sformatf("window %0d: group 0 carried %0d writes per 1,000 cycles, so the slices did not wait",
+                                         window, per_kcycle(total)));
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      $display("NOTE fair_share slice %0d: %0d to %0d per 1,000 of the group's writes, longest wait %0d cycles",
+               s, least_share[s], most_share[s], longest[s]);
+    end
+    drain();
+    final_checks(1);
+  endtask
+
+  // Slice 0 alone writes short segments, which need a write a cycle, while
+  // one channel of master 0 is held low and master 1 is always ready. The
+  // specification sets no rate for this case, so the rates are reported and
+  // not judged.
+  task automatic lone_phase(string name, bit hold_aw, bit hold_w, int cycles);
+    longint earlier [2];
+    aw_hold[0] = hold_aw;
+    w_hold[0]  = hold_w;
+    earlier[0] = slice_master_writes[0][0];
+    earlier[1] = slice_master_writes[0][1];
+    start_window();
+    wait_core(cycles);
+    stop_window();
+    if ((hold_aw || hold_w) && ((host_awvalid[0] !== 1'b1 && host_wvalid[0] !== 1'b1) ||
+                                slice_master_writes[0][0] - earlier[0] > 1)) begin
+      fail("bench_stimulus", $sformatf("master 0 was not held full in the %s phase", name));
+    end
+    aw_hold[0] = 0;
+    w_hold[0]  = 0;
+    $display("NOTE lone_slice %s: slice 0 wrote %0d lines per 1,000 cycles, %0d on master 0 and %0d on master 1, %0d beats per 1,000 cycles",
+             name, per_kcycle(window_slice_writes[0]), per_kcycle(slice_master_writes[0][0] - earlier[0]),
+             per_kcycle(slice_master_writes[0][1] - earlier[1]), per_kcycle(window_beats[0]));
+  endtask
+
+  task automatic run_lone_slice();
+    ready_settings();
+    settings_workload();
+    profile = PROFILE_SHORT;
+    traffic_on[0] = 1;
+    wait_core(300);
+    lone_phase("both ready", 0, 0, 1000);
+    wait_core(100);
+    lone_phase("awready0 low", 1, 0, 1000);
+    wait_core(100);
+    lone_phase("wready0 low", 0, 1, 1000);
+    drain();
+    final_checks(1);
+  endtask
+
+  // awready is high on every other cycle and wready on the cycles between,
+  // so no write is taken in one cycle. The rules that a master offers AW and
+  // W together and its next write only after both channels of the last were
+  // taken are checked on every cycle of every test; here each master must
+  // also have offered its next write right after such a split write at
+  // least 100 times.
+  task automatic run_ready_split();
+    ready_settings();
+    settings_workload();
+    for (int m = 0; m < 4; m++) begin
+      aw_ready_mode[m]   = READY_TOGGLE;
+      w_ready_mode[m]    = READY_TOGGLE;
+      aw_toggle_phase[m] = 0;
+      w_toggle_phase[m]  = 1;
+    end
+    set_traffic(1);
+    wait_core(300);
+    start_window();
+    wait_core(1500);
+    stop_window();
+    drain();
+    final_checks(1);
+    report_masters("ready_split");
+    for (int m = 0; m < 4; m++) begin
+      $display("NOTE ready_split master %0d: %0d next writes offered right after a split write, group %0d carried %0d writes per 1,000 cycles a master",
+               m, split_pressed[m], m / 2, per_kcycle(window_writes[m / 2]) / 2);
+      if (split_pressed[m] < READY_MIN_WRITES || joint_writes[m] != 0) begin
+        fail("ready_split_cover", $sformatf("master %0d: %0d next writes right after a split write, %0d writes taken in one cycle",
+                                            m, split_pressed[m], joint_writes[m]));
+      end
+    end
+  endtask
+
+  // Every slice writes more than the masters carry. With both readies
+  // flipping every cycle in phase, a write must be taken on every cycle in
+  // which they are high. After every master was held for 100 cycles and
+  // released, a write must be taken on each of the first 32 cycles, in
+  // each of eight rounds.
+  task automatic rate_start();
+    for (int m = 0; m < 4; m++) begin
+      rate_check[m]  = 1;
+      rate_cycles[m] = 0;
+      rate_missed[m] = 0;
+    end
+  endtask
+
+  task automatic rate_judge(string name, string check);
+    for (int m = 0; m < 4; m++) begin
+      rate_check[m] = 0;
+      $display("NOTE ready_rate %s master %0d: %0d cycles with both readies high, %0d without a write",
+               name, m, rate_cycles[m], rate_missed[m]);
+      if (rate_cycles[m] == 0) begin
+        fail("bench_stimulus", $sformatf("master %0d never had both readies high in the %s part", m, name));
+      end else if (rate_missed[m] != 0) begin
+        fail(check, $sformatf("master %0d offered no write on %0d of %0d cycles with both readies high, the first at cycle %0d",
+                              m, rate_missed[m], rate_cycles[m], rate_first_miss[m]));
+      end
+    end
+  endtask
+
+  task automatic run_ready_rate();
+    longint held_writes [4];
+    ready_settings();
+    settings_workload();
+    for (int m = 0; m < 4; m++) begin
+      aw_ready_mode[m]   = READY_TOGGLE;
+      w_ready_mode[m]    = READY_TOGGLE;
+      aw_toggle_phase[m] = 1'(m);
+      w_toggle_phase[m]  = 1'(m);
+    end
+    set_traffic(1);
+    wait_core(300);
+    rate_start();
+    wait_core(1000);
+    rate_judge("toggle", "ready_rate");
+
+    for (int m = 0; m < 4; m++) begin
+      aw_ready_mode[m] = READY_RANDOM;
+      w_ready_mode[m]  = READY_RANDOM;
+    end
+    wait_core(100);
+    for (int round = 0; round < RELEASE_ROUNDS && !run_over; round++) begin
+      for (int m = 0; m < 4; m++) begin
+        aw_hold[m] = 1;
+        w_hold[m]  = 1;
+      end
+      wait_core(2);
+      for (int m = 0; m < 4; m++) begin
+        held_writes[m] = master_writes[m];
+      end
+      wait_core(98);
+      for (int m = 0; m < 4; m++) begin
+        if (host_awvalid[m] !== 1'b1 || host_wvalid[m] !== 1'b1 || master_writes[m] != held_writes[m]) begin
+          fail("bench_stimulus", $sformatf("master %0d was not held with a write waiting", m));
+        end
+      end
+      if (round == 0) begin
+        rate_start();
+      end
+      for (int m = 0; m < 4; m++) begin
+        rate_check[m] = 1;
+        aw_hold[m]    = 0;
+        w_hold[m]     = 0;
+      end
+      wait_core(RELEASE_CHECKED + 1);
+      for (int m = 0; m < 4; m++) begin
+        rate_check[m] = 0;
+      end
+      wait_core(rand_range(50, 150));
+    end
+    rate_judge("release", "release_bubble");
+    drain();
+    final_checks(1);
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -3040,6 +3328,9 @@ module rxc_top_tb;
       traffic_on[s]           = 0;
       completions_seen[s]     = 0;
       window_beats[s]         = 0;
+      window_slice_writes[s]  = 0;
+      window_last_write[s]    = 0;
+      window_longest_gap[s]   = 0;
       slice_master_writes[s][0] = 0;
       slice_master_writes[s][1] = 0;
       for (int f = 0; f < 256; f++) begin
@@ -3065,6 +3356,12 @@ module rxc_top_tb;
       w_handshakes[m]   = 0;
       joint_writes[m]   = 0;
       split_writes[m]   = 0;
+      split_pressed[m]  = 0;
+      split_done_cycle[m] = -1;
+      rate_check[m]     = 0;
+      rate_cycles[m]    = 0;
+      rate_missed[m]    = 0;
+      rate_first_miss[m] = 0;
       for (int c = 0; c < 2; c++) begin
         late_handshakes[m][c] = 0;
         longest_wait[m][c]    = 0;
@@ -3140,6 +3437,10 @@ module rxc_top_tb;
         "ready_toggle": run_ready_toggle();
         "ready_late":   run_ready_late();
         "ready_stall":  run_ready_stall();
+        "fair_share":   run_fair_share();
+        "lone_slice":   run_lone_slice();
+        "ready_split":  run_ready_split();
+        "ready_rate":   run_ready_rate();
         default:        fail("bench", $sformatf("unknown test %s", tests[i]));
       endcase
     end
