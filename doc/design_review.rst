@@ -171,7 +171,7 @@ specification before the RTL was written.
 ===========================
 
 The floorplan change below was made after the reviews, from the slice's
-first global routing. It has not been through a review of its own.
+first global routing. Section 5 gives its own review.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +193,177 @@ first global routing. It has not been through a review of its own.
        the context and page-fill macros share one west column.
      - ``make slice-route`` (no overflow left but 17 tracks in 1 to 2-track
        spots, no router violation), the floorplan check.
+
+5 Reviews of the later changes
+==============================
+
+Three changes were each given to one reviewer who read only the
+requirements, the original plan and the changed plan, and worked failing
+cases through them: the slice's header staging in the north-east (finding
+16), the group merges' host ports with the ready inputs taken into
+registers (Design Specification, section 3), and the clock insertion
+budget (Timing Budgets, section 5). The tables give each fault as the
+reviewer put it, and the run or test that answers it. A fault marked open
+stands in the README's open items.
+
+5.1 Header staging in the north-east
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - 17
+     - The 39.9 um gap between the west flow column and the east header
+       column carries the header's pins and the ingress datapath over
+       93.7 um, so the channel that overflowed moves north rather than
+       going away.
+     - high
+     - Not a fault of the layout: the slice's global routing leaves 5
+       tracks over, and detailed routing no violation. The floorplan's
+       sentence that the channel is gone was wrong and now gives the gap.
+     - ``make slice-final`` of the third pass (run record of the third
+       pass)
+   * - 18
+     - The floorplan's text puts the egress queue in the south-east while
+       its macro table puts it on the west edge, mirrored.
+     - medium
+     - The table is what the flow places. The text now says that the
+       egress moved to the west edge's south end with the header's move.
+       The slice's static drop at that column is measured at sign-off.
+     - Floorplan, section 2.2; slice sign-off ``ir``
+   * - 19
+     - The north pin places (1,440), the area of macros and keep-out, and
+       the scan figures of the floorplan come from earlier outlines.
+     - low
+     - Open: the figures are not yet recomputed for the current outline.
+     - --
+
+5.2 Host ports with registered ready
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - 20
+     - The slice's ``wr_ready`` is the grant ANDed with the queue's room,
+       whose register feeds about 45 loads; with its tree and 5% OCV the
+       path misses the 45% budget by up to 68 ps at 1.44 GHz.
+     - high
+     - Confirmed by the routed top: ``u_slice5/wr_ready`` misses by
+       12.4 ps at SS. Open.
+     - Flow's final report of the top, third pass
+   * - 21
+     - The host output estimate of 29% leaves out wire and OCV, and
+       nothing keeps the port multiplexers near their pins.
+     - medium
+     - Confirmed: left free, the multiplexers were placed 30 to 100 um
+       west of their merge. The regions now take the gates in front of the
+       output pins. Host outputs still miss by up to 16.5 ps on the routed
+       top. Open.
+     - Flow's final report of the top, third pass
+   * - 22
+     - A withdrawn grant can starve a slice when one master's ready is
+       high on odd cycles only and the round moves past the withdrawn
+       slice.
+     - medium
+     - Bench case written from the plan.
+     - Top bench, run ``ready_stall`` chain
+   * - 23
+     - A lone request can be granted to a full master while the other has
+       room.
+     - medium
+     - Bench case written from the plan, with the rate measured.
+     - Top bench, run ``ready_stall`` chain
+   * - 24
+     - Nothing states that a channel offers no new write until the other
+       channel has taken the last one (interface, host ports).
+     - low
+     - Bench assertion of the rule with AW and W ready on alternate cycles.
+     - Top bench, run ``ready_toggle`` chain
+   * - 25
+     - The throughput figures were measured before the change.
+     - low
+     - Measured again on the changed merge: 1993 writes per 1,000 cycles
+       for the busy group, 940 beats per 1,000 cycles per slice with every
+       slice busy.
+     - Top bench, runs ``group`` and ``workload``
+
+5.3 Clock insertion budget
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - 26
+     - The top misses its port budgets at 1.44 GHz inside its insertion
+       budget, and 1.5 GHz takes another 12 to 16 ps from each port path
+       with the tree frozen.
+     - high
+     - Confirmed: the routed top misses by 21.7 ps on port paths. Open.
+     - Flow's final report of the top; B0 margin record
+   * - 27
+     - The budget's arithmetic leaves out the skew of port registers from
+       the mean (up to 30 ps) and the setup that hold buffers take, and
+       the tightest margins (3.5% and 4.9% on the parser stream) are under
+       the 10% it counts on.
+     - high
+     - Accepted: the budget bounds the on-chip variation only, and the
+       port paths' own figures decide. Open.
+     - --
+   * - 28
+     - The top's registers spread over 38.9 ps at SS, over the 30 ps that
+       the plan claims.
+     - medium
+     - Confirmed: the east half of the band is clocked about 30 ps after
+       the west half on the routed top. A tighter skew limit for the tree
+       builder, and a repair of the routed tree, changed nothing. Open.
+     - Run record of the third pass
+   * - 29
+     - Top input hold at FF is +0.6 ps, which any Vt swap of the ECO can
+       break.
+     - medium
+     - The top's final hold at FF is +9.2 ps with the changed merge.
+     - Flow's final report of the top, third pass
+   * - 30
+     - The slice's timing view is said to come from the placed slice,
+       which has no clock tree.
+     - medium
+     - Not a fault: the views are written from the routed slice, one corner
+       a session (floorplan, section 1, is out of date on this).
+     - ``make slice-final``
+   * - 31
+     - The budget and the floorplan describe different macro clock
+       buffers.
+     - medium
+     - The floorplan's text predates the change to SLVT buffers and is
+       corrected.
+     - Floorplan, section 2
+   * - 32
+     - The planning figures use an older outline, and the 200 ps share of
+       the top's distribution is not derived from the current one.
+     - low
+     - Open: the measured share is 175 ps at SS.
+     - --
+   * - 33
+     - The clock gates' Vt and level are not stated.
+     - low
+     - Open.
+     - --

@@ -20,9 +20,8 @@ synthesized netlist, with the margins set in ``flow/slice/geometry.tcl`` and
 ``build/<level>/outline.mk``.
 
 The top is placed against the slice's abstract (LEF and a timing view for
-each corner), written from the placed slice. Every figure of the top
-therefore rests on that abstract, and its timing on the slice's placed
-estimate rather than on a routed and extracted slice.
+each corner), written from the routed and extracted slice, one corner a
+session. Every figure of the top therefore rests on that abstract.
 
 The figures below are those of the first synthesized netlists of both
 levels, with the top's slices as black boxes. They change with the RTL, and
@@ -98,8 +97,11 @@ The header staging stood first in the south-west, beside the egress queue in
 the south-east. Global routing then overflowed by 19,154 to 22,372 tracks,
 because the 36 um channel between the two columns had to carry the egress
 datapath to the south pins and about 1,500 header macro pins (run record of
-the slice's routing). With the header staging in the north-east, its pins
-face the open core beside the context pipeline, and the channel is gone.
+the slice's routing). The header staging then moved to the north-east and
+the egress queue to the west edge's south end, under the flow column. The
+header's pins face the context pipeline across a gap of 39.9 um in the
+north, which global routing passes with 5 tracks over and detailed routing
+with no violation (run record of the third pass).
 
 The keep-out around every macro is 2.0 um, the same as the rows' halo that
 the tap step cuts, so no cell can stand in it. The area that macros and
@@ -225,9 +227,10 @@ from. The clock tree stage follows the same order once the tree is built:
 the constraints are read again, so that the port delays count from the mean
 clock arrival, and setup and hold are repaired with 20 ps of hold margin.
 The macros' clock pins are taken off the clock net before the tree is
-built, and each macro is then clocked from the leaf net of its nearest
-flip-flop through a BUFx4 of its own, because each pin loads 25 fF. The
-tree is estimated on M5 and built under a skew limit of 30 ps.
+built, and each macro is then clocked through a ``BUFx12f`` of its own,
+hung on the net one level above the leaf of its nearest flip-flop, because
+each pin loads 25 fF. The tree is estimated on M5 and built of SLVT
+buffers under a skew limit of 30 ps (Timing Budgets, section 5).
 
 3 Top
 =====

@@ -255,12 +255,13 @@ in setup.
 
 The port budgets of sections 3 and 4.1 leave about 10% of the period
 beyond their estimates for wire detours, placement and repair (69 ps at
-1.44 GHz, 67 ps at 1.5 GHz). The clock may take up to two thirds of that,
-which bounds the insertion at SS as the table below gives. The top's
+1.44 GHz, 67 ps at 1.5 GHz). The budget below keeps the loss within about
+two thirds of that at the top and under half of it in the slice. The top's
 insertion counts from ``core_clk`` to its registers and includes the
 slices' own trees, since the top's registers are balanced against the
 slices' registers. The tree is frozen for the ECO to 1.5 GHz, so the
-budget holds for both periods.
+budget holds for both periods, and the ports' skew from the mean (up to
+30 ps) comes on top of it.
 
 ==================  ===========  =============  ==============================
 Level               Insertion    Loss (10%)     Share
@@ -272,8 +273,8 @@ Top                 450 ps       45 ps          200 ps from ``core_clk`` to
 ==================  ===========  =============  ==============================
 
 At FF the trees are about 0.65 times as long. The registers of each level
-stay within 30 ps of its mean, which the tree builder's skew limit and the
-sign-off's check of the port registers hold.
+are to stay within 30 ps of its mean, which the tree builder's skew limit
+aims at and the sign-off's check of the port registers holds.
 
 5.2 Trees
 ---------
@@ -284,6 +285,13 @@ routed on, M5 in the slice and M6 and M7 at the top. Each macro of the
 slice takes its clock from an SLVT ``BUFx12f`` of its own, hung one level
 above the leaf of the nearest flip-flop. The tree builder clusters the
 sinks and sizes the buffers by their load, within its skew limit of 30 ps.
+The clock gates are the library's RVT ``ICGx1``.
+
+The SLVT tree costs the slice its share of static drop by a hair (0.510%
+on VSS against 0.5%). An LVT tree passes the drop (0.470%) at 286.5 ps of
+insertion, over the budget, and with its timing views the top's global
+routing overflowed by 973 to 2,039 tracks against 23 (run record of the
+third pass), so the SLVT tree stands and the drop is open.
 
 5.3 Figures
 -----------
@@ -292,7 +300,8 @@ The table below gives the registers' insertion (midway between early and
 late), its spread and the worst port slack in the flow's final report of
 each level, on extracted parasitics. The figures before the change are
 those of commit 2bf43bc, whose trees were of RVT buffers, and those after
-it come from the layouts of the third pass (run record of the third pass).
+it come from the layouts of the third pass (run record of the third pass),
+whose top has the changed group merge.
 
 =================================  ==================  ==================
 Figure                             Before              After
@@ -301,12 +310,15 @@ Slice insertion, SS (spread)       325.3 ps (34.6)     234.2 ps (22.2)
 Slice insertion, FF (spread)       186.2 ps (27.7)     154.5 ps (16.7)
 Slice input setup slack, SS        +5.2 ps             +30.2 ps
 Slice input hold slack, FF         +8.5 ps             +18.3 ps
-Top insertion, SS (spread)         505.3 ps (43.7)     409.3 ps (38.9)
-Top insertion, FF (spread)         317.8 ps (27.4)     271.1 ps (22.7)
-Top input setup slack, SS          -78.6 ps            -35.4 ps
-Top output setup slack, SS         -63.6 ps            -37.0 ps
-Top input hold slack, FF           +4.3 ps             +0.6 ps
+Top insertion, SS (spread)         505.3 ps (43.7)     434.1 ps (45.5)
+Top insertion, FF (spread)         317.8 ps (27.4)     296.5 ps (44.6)
+Top input setup slack, SS          -78.6 ps            -21.7 ps
+Top output setup slack, SS         -63.6 ps            -16.6 ps
+Top input hold slack, FF           +4.3 ps             +9.2 ps
 =================================  ==================  ==================
 
-The top's spread of 38.9 ps at SS is over the 30 ps that the tree builder
-aims at, as before the change.
+The top's spread of 45.5 ps at SS is over the 30 ps that the tree builder
+aims at. The tree is balanced at its stage, and the routed clock wires put
+the east half of the band about 30 ps after the west half (run record of
+the third pass). This is open, and it is the larger part of the top's
+remaining setup misses.

@@ -421,3 +421,129 @@ standard-cell area.
      - --
      - 0
      - --
+   * - third_pass
+     - slice
+     - SLVT tree, limits with margins, repair after routing: placement
+     - +30.4
+     - 0.000
+     -
+     -
+     -
+     -
+   * - third_pass
+     - slice
+     - clock tree
+     - +11.5
+     - 0.000
+     - +34.4 (FF +20.0)
+     -
+     -
+     -
+   * - third_pass
+     - slice
+     - global route
+     - +24.7
+     - 0.000
+     - +50.0 (FF +20.0)
+     - 5
+     -
+     -
+   * - third_pass
+     - slice
+     - detailed route, repair, final
+     - +30.2
+     - 0.000
+     - +49.9 (FF +18.3)
+     - --
+     - 0
+     - --
+   * - third_pass
+     - slice
+     - LVT tree (trial, not kept): final
+     - +24.2
+     - 0.000
+     - +50.1 (FF +17.3)
+     - --
+     - 0
+     - --
+   * - third_pass
+     - top
+     - old merge, rows cut back, fence refill, SLVT tree: final
+     - -37.0
+     - -4.394
+     - +41.4 (FF +0.6)
+     - 14
+     - 0
+     - --
+   * - third_pass
+     - top
+     - new merge, port multiplexers free: global route
+     - -140.8
+     - -158.503
+     - +13.6 (FF -8.3)
+     - 3,463
+     -
+     -
+   * - third_pass
+     - top
+     - new merge, output logic in regions: placement
+     - +5.3
+     - 0.000
+     -
+     -
+     -
+     -
+   * - third_pass
+     - top
+     - clock tree
+     - -7.4
+     - -0.061
+     - +36.8 (FF -3.3)
+     -
+     -
+     -
+   * - third_pass
+     - top
+     - global route
+     - -45.8
+     - -32.736
+     - +38.2 (FF +2.1)
+     - 23
+     -
+     -
+   * - third_pass
+     - top
+     - detailed route, repair, final
+     - -21.7
+     - -3.944
+     - +35.4 (FF +9.2)
+     - --
+     - 0
+     - 206,350
+   * - third_pass
+     - top
+     - clock routes on M6 and M7 (trial): final
+     - -63.5
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - third_pass
+     - top
+     - LVT slice views (trial): global route
+     - -88.1
+     - -72.276
+     - +34.2 (FF -2.6)
+     - 973
+     -
+     -
+   * - third_pass
+     - top
+     - host pins spread evenly (trial): global route
+     - -230.1
+     - -157.455
+     - +15.9 (FF +0.8)
+     - 3,923
+     -
+     -
