@@ -87,3 +87,14 @@ check-port-clock         fail    389 port registers over 30 ps at SS (+34.1)
 check-ir-sum             pass    VDD 2.02%, VSS 2.09% added (at most 2.5%)
 make handoff             pass    11 files a level, top SPEF included
 =======================  ======  ==============================================
+
+5 Gate-level run after the testbench fix
+========================================
+
+The testbench's wait loop of ``reg_reset`` tested a segment handle and
+called its method in one condition, and the gate-level build evaluated the
+method on a null handle. With the test in a function of its own, ``signoff
+run --only gatesim`` on the same layouts passed ``reg_reset`` on both
+netlists (20 of 26 items); the four failures left are the two bench misses
+of the new merge on each netlist. Their pending rows stay, and the
+``reg_reset`` rows are removed.

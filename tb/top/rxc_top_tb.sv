@@ -2374,6 +2374,17 @@ module rxc_top_tb;
     final_checks(3);
   endtask
 
+  // Whether the slice's stream is inside a segment with at least this many
+  // beats still to send. The handle is tested on its own, because the
+  // gate-level build evaluated the method on a null handle when both stood
+  // in one condition.
+  function automatic bit segment_left(int slice, int beats);
+    if (current_segment[slice] == null || current_beat[slice] == 0) begin
+      return 0;
+    end
+    return current_segment[slice].beats() - current_beat[slice] >= beats;
+  endfunction
+
   // A FLOW_INIT that a stopped parser holds up outlives a register reset in
   // the core domain, so the next access waits there for several register
   // cycles before it is served
@@ -2387,8 +2398,7 @@ module rxc_top_tb;
     int          waited;
     slice  = rand_range(0, 7);
     waited = 0;
-    while (waited < 5000 && !(current_segment[slice] != null && current_beat[slice] > 0 &&
-                              current_segment[slice].beats() - current_beat[slice] >= 3)) begin
+    while (waited < 5000 && !segment_left(slice, 3)) begin
       @(posedge core_clk);
       waited++;
     end

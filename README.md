@@ -99,8 +99,6 @@ Open (each listed in `signoff/pending` with its figure):
   clock tree (section "Clock insertion" of the third pass's record).
 - Scan shift: `reg_rst_n` into its synchronizer misses removal by 11.5 ps
   at FF in flat timing, since the flow repairs hold in function only.
-- The gate-level run `reg_reset` fails on a null handle in the testbench's
-  wait loop; it passes on the RTL.
 - The B0 ECO (`make eco`) has been tried only on the routed A0 of commit
   2bf43bc; its uncertainty items stay listed because the locked limits
   hold every clock to 3% of the A0 period.
