@@ -5,6 +5,47 @@
 
 set out_dir $::env(FLOW_LEVEL_BUILD)/route
 file mkdir $out_dir
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Nets left in violation
+# ----------------------------------------------------------------------------
+
+# A short that outlasts the router's iterations, such as one between two
+# neighbouring macro pins, is taken out with its nets' wires, and the nets
+# are routed again from their guides.
+proc violation_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+
+set block [ord::get_db_block]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set names [violation_nets $drc_report]
+  if {[llength $names] == 0} {
+    break
+  }
+  utl::info FLW 182 "Routing again, pass $pass: [llength $names] nets in violation, [lrange $names 0 9]"
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$::all_args
+}
 
 # Timing repair on the routed layout, where the level asks for it. The
 # repair script stands with the router's other settings.

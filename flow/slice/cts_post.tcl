@@ -83,6 +83,97 @@ dict for {macro iterms} $pins_by_macro {
   puts [format "Macro clock %s on %s through %s, %.1f um from the flip-flop" $macro [$source getName] \
     $name [expr {$best_distance / $units}]]
 }
+
+# ----------------------------------------------------------------------------
+# Tree buffers under the straps
+# ----------------------------------------------------------------------------
+
+# The tree's upper buffers draw the largest currents of the slice. Halfway
+# between two strap pairs their rails alone carried it, which gave the
+# worst static drop (3.57 mV on VSS beside clkbuf_5_7__f). Each is centred
+# under the nearest strap pair, where the via stacks take its current
+# straight up, and held there while the other cells are legalized.
+set pairs {}
+set vdd_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+      lappend vdd_straps [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    foreach strap $vdd_straps {
+      lassign $strap low high
+      if {abs([$box xMin] - $high) < $units / 2} {
+        lappend pairs [expr {($low + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+set pairs [lsort -integer -unique $pairs]
+
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    lappend fixed [list {*}[[$inst getBBox] getBox] $inst]
+  }
+}
+
+proc overlaps_fixed {fixed x_low y_low x_high y_high} {
+  foreach entry $fixed {
+    lassign $entry fx_low fy_low fx_high fy_high
+    if {$fx_low < $x_high && $fx_high > $x_low && $fy_low < $y_high && $fy_high > $y_low} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [$inst getLocation] x y
+  set centre [expr {$x + $width / 2}]
+  set order [lsort -integer -index 0 [lmap pair $pairs {list [expr {abs($pair - $centre)}] $pair}]]
+  set placed 0
+  foreach candidate [lrange $order 0 3] {
+    set pair [lindex $candidate 1]
+    foreach shift {0 -2 2 -4 4 -6 6} {
+      set new_x [expr {$pair - $width / 2 + $shift * $site_width}]
+      set new_x [expr {$row_origin + (($new_x - $row_origin) / $site_width) * $site_width}]
+      if {$new_x > $pair - $units / 10 || $new_x + $width < $pair + $units / 10} {
+        continue
+      }
+      if {[overlaps_fixed $fixed $new_x $y [expr {$new_x + $width}] [expr {$y + $height}]]} {
+        continue
+      }
+      $inst setLocation $new_x $y
+      $inst setPlacementStatus FIRM
+      lappend fixed [list $new_x $y [expr {$new_x + $width}] [expr {$y + $height}] $inst]
+      set placed 1
+      incr moved
+      break
+    }
+    if {$placed} {
+      break
+    }
+  }
+  if {!$placed} {
+    utl::warn FLW 181 "[$inst getName] found no place under a strap pair"
+  }
+}
+puts "Tree buffers under strap pairs: $moved"
 detailed_placement
 
 source $::env(FLOW_COMMON_DIR)/cts_repair.tcl
