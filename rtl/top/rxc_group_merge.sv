@@ -53,43 +53,65 @@ module rxc_group_merge #(
 
   // The grants are formed one cycle ahead and registered, so wr_master and
   // the selects of the 636-bit multiplexers come from flip-flops. A grant
-  // goes to a slice that requested in the cycle before, on the expectation
-  // that it still holds a write. When it does not, that master stays idle
-  // for the cycle.
-  logic [SLICES-1:0]      pointer;
-  logic [SLICES-1:0]      first;
-  logic [SLICES-1:0]      second;
-  logic [1:0][SLICES-1:0] grant;
-  logic [SLICES-1:0]      last;
-  logic [1:0]             room;
+  // goes to a slice that requests in the cycle before, on the expectation
+  // that it still holds a write in the cycle of the grant.
+  logic [SLICES-1:0]             pointer;
+  logic [1:0][SLICES-1:0]        grant;
+  logic [1:0]                    room;
+  logic [1:0]                    room_copy;
+  logic [SLICES-1:0][SLICES-1:0] in_round;
+  logic [SLICES-1:0]             first;
+  logic [SLICES-1:0]             second;
 
-  // Requests ahead of slice k when the round starts at slice start
-  function automatic logic [1:0] ahead(logic [SLICES-1:0] request, int start, int k);
-    logic none;
-    logic one;
-    none = 1'b1;
-    one  = 1'b0;
-    for (int step = 0; step < SLICES - 1; step++) begin
-      if (step < ((k - start + SLICES) % SLICES)) begin
-        one  = (one & ~request[(start + step) % SLICES]) | (none & request[(start + step) % SLICES]);
-        none = none & ~request[(start + step) % SLICES];
+  // Slice j ahead of slice k in the round from the pointer
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      for (int j = 0; j < SLICES; j++) begin
+        in_round[k][j] = 1'b0;
+        for (int from = 0; from < SLICES; from++) begin
+          if (((j - from + SLICES) % SLICES) < ((k - from + SLICES) % SLICES)) begin
+            in_round[k][j] = in_round[k][j] | pointer[from];
+          end
+        end
       end
     end
-    return {one, none};
-  endfunction
+  end
+
+  // A slice whose write is taken in this cycle may hold no other, so it
+  // goes after every slice that is not taken, and both sets keep the
+  // round's order. Two requests that are not taken then get the grants
+  // ahead of it, which avoids an idle master. A grant without room leaves
+  // its slice among those not taken, so a withdrawn write keeps its turn.
+  logic [SLICES-1:0]             taken_now;
+  logic [SLICES-1:0][SLICES-1:0] precedes;
+
+  assign taken_now = (grant[0] & {SLICES{room_copy[0]}}) | (grant[1] & {SLICES{room_copy[1]}});
 
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
-      first[k]  = 1'b0;
-      second[k] = 1'b0;
-      for (int start = 0; start < SLICES; start++) begin
-        first[k]  = first[k] | (pointer[start] & ahead(slice_wr_valid, start, k)[0]);
-        second[k] = second[k] | (pointer[start] & ahead(slice_wr_valid, start, k)[1]);
+      for (int j = 0; j < SLICES; j++) begin
+        precedes[k][j] = (taken_now[k] & ~taken_now[j]) | (~(taken_now[k] ^ taken_now[j]) & in_round[k][j]);
       end
-      first[k]  = first[k] & slice_wr_valid[k];
-      second[k] = second[k] & slice_wr_valid[k];
     end
   end
+
+  // First and second request in that order
+  logic [SLICES-1:0] ahead_any;
+  logic [SLICES-1:0] ahead_two;
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      logic [SLICES-2:0] ahead;
+      for (int i = 0; i < SLICES - 1; i++) begin
+        ahead[i] = precedes[k][(k + 1 + i) % SLICES] & slice_wr_valid[(k + 1 + i) % SLICES];
+      end
+      ahead_any[k] = |ahead;
+      ahead_two[k] = (ahead[0] & ahead[1]) | (ahead[0] & ahead[2]) | (ahead[1] & ahead[2]);
+    end
+  end
+
+  assign first  = slice_wr_valid & ~ahead_any;
+  assign second = slice_wr_valid & ahead_any & ~ahead_two;
 
   // Each master has its own candidate, the first or the second requester,
   // and the two swap every cycle, so a slice alone uses both masters. The
@@ -99,9 +121,21 @@ module rxc_group_merge #(
   // the slice keeps its write.
   logic                   lead;
   logic [1:0][SLICES-1:0] grant_next;
+  logic                   any_request;
+  logic                   two_requests;
+  logic [1:0]             grant_any;
 
   assign grant_next[0] = lead ? second : first;
   assign grant_next[1] = lead ? first : second;
+
+  // Whether each master gets a grant. The count of requests gives it with
+  // less depth than the grants, for the entry load enables.
+  assign any_request  = |slice_wr_valid;
+  assign two_requests = (slice_wr_valid[0] & (|slice_wr_valid[3:1])) |
+                        (slice_wr_valid[1] & (|slice_wr_valid[3:2])) |
+                        (slice_wr_valid[2] & slice_wr_valid[3]);
+  assign grant_any[0] = lead ? two_requests : any_request;
+  assign grant_any[1] = lead ? any_request : two_requests;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,16 +172,41 @@ module rxc_group_merge #(
 
   assign slice_wr_master = grant[1];
 
-  // The round continues after the last slice granted. The pointer follows
-  // the registered grants, one cycle behind, so a slice can be granted in
-  // two cycles in a row.
-  assign last = (|grant[1]) ? grant[1] : grant[0];
+  // Grants in round order, registered apart from lead's multiplexers
+  logic [SLICES-1:0] first_grant;
+  logic [SLICES-1:0] second_grant;
+  logic              first_room;
+  logic              second_room;
+  logic              first_offered;
+  logic              second_offered;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      first_grant  <= '0;
+      second_grant <= '0;
+    end else begin
+      first_grant  <= first;
+      second_grant <= second;
+    end
+  end
+
+  assign first_room     = lead ? room_copy[0] : room_copy[1];
+  assign second_room    = lead ? room_copy[1] : room_copy[0];
+  assign first_offered  = |(first_grant & slice_wr_valid);
+  assign second_offered = |(second_grant & slice_wr_valid);
+
+  // The pointer moves only on writes taken. It moves to a first grant
+  // that met a full queue, so that slice keeps its turn, and else past the
+  // last write taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       pointer <= 4'b0001;
-    end else if (|last) begin
-      pointer <= {last[SLICES-2:0], last[SLICES-1]};
+    end else if (first_offered && !first_room) begin
+      pointer <= first_grant;
+    end else if (second_offered && second_room) begin
+      pointer <= {second_grant[SLICES-2:0], second_grant[SLICES-1]};
+    end else if (first_offered) begin
+      pointer <= {first_grant[SLICES-2:0], first_grant[SLICES-1]};
     end
   end
 
@@ -193,6 +252,13 @@ module rxc_group_merge #(
     logic [1:0] w_hold;
     logic [1:0] aw_full;
     logic [1:0] w_full;
+
+    // The allocator reads its own copy of the room, built from copies of
+    // the full flags, so that it adds no load to the room that drives
+    // wr_ready and the clock gate enables. The keep holds the copies apart.
+    (* keep *) logic [1:0] aw_full_copy;
+    (* keep *) logic [1:0] w_full_copy;
+
     logic       shown;
     logic       present;
     logic       head;
@@ -225,8 +291,10 @@ module rxc_group_merge #(
     assign head_now = (aw_wait | w_wait) ? head : target;
 
     // Both entries are held while a write waits and the next one is present
-    assign room[m] = ~((aw_full[1] & aw_select) | (aw_full[0] & ~aw_select) |
-                       (w_full[1] & w_select) | (w_full[0] & ~w_select));
+    assign room[m]      = ~((aw_full[1] & aw_select) | (aw_full[0] & ~aw_select) |
+                            (w_full[1] & w_select) | (w_full[0] & ~w_select));
+    assign room_copy[m] = ~((aw_full_copy[1] & aw_select) | (aw_full_copy[0] & ~aw_select) |
+                            (w_full_copy[1] & w_select) | (w_full_copy[0] & ~w_select));
 
     assign taken              = (|(grant[m] & slice_wr_valid)) & room[m];
     assign present_next       = (present & (aw_wait | w_wait)) | taken;
@@ -259,6 +327,8 @@ module rxc_group_merge #(
         w_hold        <= '0;
         aw_full       <= '0;
         w_full        <= '0;
+        aw_full_copy  <= '0;
+        w_full_copy   <= '0;
         shown         <= 1'b0;
         present       <= 1'b0;
         head          <= 1'b0;
@@ -269,12 +339,14 @@ module rxc_group_merge #(
         w_hold        <= {w_valid & w_stay, w_valid & ~w_stay};
         aw_full       <= {present_next & aw_valid & aw_stay, present_next & aw_valid & ~aw_stay};
         w_full        <= {present_next & w_valid & w_stay, present_next & w_valid & ~w_stay};
+        aw_full_copy  <= {present_next & aw_valid & aw_stay, present_next & aw_valid & ~aw_stay};
+        w_full_copy   <= {present_next & w_valid & w_stay, present_next & w_valid & ~w_stay};
         shown         <= aw_valid | w_valid;
         present       <= present_next;
         head          <= head_now;
         write_pointer <= write_pointer_next;
-        entry_load[0] <= ~write_pointer_next & (|grant_next[m]);
-        entry_load[1] <= write_pointer_next & (|grant_next[m]);
+        entry_load[0] <= ~write_pointer_next & grant_any[m];
+        entry_load[1] <= write_pointer_next & grant_any[m];
       end
     end
 
