@@ -278,8 +278,11 @@ stands in the README's open items.
        high on odd cycles only and the round moves past the withdrawn
        slice.
      - medium
-     - Bench case written from the plan.
-     - Top bench, run ``ready_stall`` chain
+     - Confirmed by the bench case written from the plan (1/3 and 1/6 of
+       the group's writes). Fixed: the round's pointer moves only on
+       writes taken and stays at a withdrawn grant (Design Specification,
+       section 3). Each slice now gets 248 to 252 of every 1,000 writes.
+     - Top bench, run ``ready_stall+fair_share``
    * - 23
      - A lone request can be granted to a full master while the other has
        room.
@@ -297,8 +300,34 @@ stands in the README's open items.
      - low
      - Measured again on the changed merge: 1993 writes per 1,000 cycles
        for the busy group, 940 beats per 1,000 cycles per slice with every
-       slice busy.
+       slice busy. With the allocator changed for finding 22, 2000 writes
+       and 942 beats in the sign-off runs.
      - Top bench, runs ``group`` and ``workload``
+
+The top bench found two faults of the changed merge's allocator, which
+the table below gives with their fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 34 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - After every master is held for 100 cycles and released, a master
+       offers no write on 1 of 256 cycles with both readies high. The
+       grants come from a pointer one cycle behind, so a slice whose last
+       write is taken can be granted again.
+     - medium
+     - Slices whose write is being taken go after the other requests when
+       the next grants are formed. Fixed: no cycle without a write.
+     - Top bench, run ``group+ready_rate`` (``release_bubble``)
+   * - With master 0 ready on every other cycle, two busy slices get 1/3
+       of the group's writes and two get 1/6 (finding 22).
+     - medium
+     - As for finding 22. Fixed.
+     - Top bench, run ``ready_stall+fair_share`` (``fair_share``)
 
 5.3 Clock insertion budget
 --------------------------

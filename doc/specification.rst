@@ -204,6 +204,24 @@ it. A slice's ``wr_ready`` is its grant gated by the room of the queue, so a
 grant that meets two held entries is withdrawn in its own cycle and the
 slice keeps its write.
 
+The grants follow a round that starts at a pointer. The first and the
+second request in the round are granted, and they change masters every
+cycle, so a slice alone uses both. The pointer moves only when a write is
+taken. It moves past the last slice whose write was taken, or to the first
+granted slice when that grant was withdrawn, so a withdrawn write keeps its
+turn. A slice whose write is being taken may hold no other, so the next
+grants place it after every requesting slice that is not being taken, and
+two such requests get both grants. Only when fewer than two other slices
+request is a slice granted again in the cycle after its write was taken. If
+it then holds no write, its master takes none in that cycle. The allocator
+reads the room through its own copy of the queue's full flags, which adds
+no load to ``wr_ready`` and the clock gate enables.
+
+With master 0 ready on every other cycle and master 1 always ready, each of
+four busy slices gets 248 to 252 of every 1,000 writes of the group, and
+waits at most 5 cycles between two writes (top bench, run
+``ready_stall+fair_share``).
+
 The register block crosses a request to ``core_clk`` by a toggle handshake
 through two-stage synchronizers and answers it after the core side has
 applied it. Each reset is also synchronized into the other domain, and while
@@ -293,16 +311,18 @@ slice ECO serves all eight placements.
 9 Throughput
 ============
 
-The rates below were measured by the testbenches at commit 2ed2973 and
-later, with the write port or the masters always ready.
+The rates below were measured by the testbenches with the write port or the
+masters always ready, the slice's at commit 2ed2973 and the top's in the
+sign-off runs ``group+ready_rate`` and ``workload`` with the allocator of
+section 3.
 
 =================================================  ==========================
 Case                                               Rate
 =================================================  ==========================
 Sustained workload, one slice                      1000 beats per 1,000 cycles
 Short segments of interleaved flows, one slice     807 beats per 1,000 cycles
-One busy group, four slices                        1992 writes per 1,000 cycles
-Every slice busy with the sustained workload       939 beats per 1,000 cycles
+One busy group, four slices                        2000 writes per 1,000 cycles
+Every slice busy with the sustained workload       942 beats per 1,000 cycles
                                                    per slice
 =================================================  ==========================
 
@@ -325,3 +345,12 @@ top missed setup by 78.6 ps from ``host2_wready`` to
 ``u_group_merge1.skid_full[9]`` at the slow corner, since each host ready
 ran through five gates into the merge's flags and clock gate enables. The
 readies now land in the port selects of section 3.
+
+Its allocator was changed after two top bench runs failed on it. In run
+``group+ready_rate`` a master offered no write on 1 of 256 cycles with both
+readies high after a release (``release_bubble``), since the grants were
+formed from a pointer one cycle behind and could go again to a slice whose
+last write was being taken. In run ``ready_stall+fair_share`` two busy
+slices got 1/3 of the group's writes and two got 1/6 (``fair_share``), since
+the pointer moved past grants that were withdrawn. Both runs pass with the
+allocator of section 3.
