@@ -9,7 +9,16 @@
 # round that makes timing worse is undone. Nets under case analysis, such
 # as scan enable, are repaired for their limits too.
 set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 5}]
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin \
+set setup_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] ? $::env(ROUTE_SETUP_MARGIN) : 0}]
+set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 3}]
+
+# Where a level asks for it, a narrow miss at the end of the rounds also
+# shortens late nets that go round and moves the clocks of late registers.
+set gains {}
+if {[info exists ::env(ROUTE_REPAIR_ALL_GAINS)] && $::env(ROUTE_REPAIR_ALL_GAINS) == 1} {
+  set gains -all_gains
+}
+repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin {*}$gains \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -case_ports]
 
