@@ -333,19 +333,21 @@ repair buffers of a unit's own nets must stand beside it.
 ================================================  ======  ======  ==========================
 Instances                                         Centre  Width   Place
 ================================================  ======  ======  ==========================
+``u_tx_pipe.stage_a*``                            0.09    16 um   First transmit stage, near
+                                                                  ``tx_in``
 ``u_page_dist0*``                                 0.13    24 um   Beside group 0's merge
 ``u_group_merge0*``, ``u_group0_reset_sync*``     0.25    140 um  Under the middle of group 0
-``u_tx_pipe.stage_a*``                            0.36    16 um   First transmit stage
 ``u_ctl_relay0*``                                 0.44    20 um   Between group 0 and the
                                                                   register block
 ``u_cpl_merge*``, ``u_cpl_reset_sync*``,          0.50    50 um   Centre
 ``u_core_reset_sync*``
 ``u_ctl_relay1*``                                 0.58    20 um   Between group 1 and the
                                                                   register block
-``u_tx_pipe.stage_b*``                            0.64    16 um   Second transmit stage
 ``u_group_merge1*``, ``u_group1_reset_sync*``,    0.75    140 um  Under the middle of group 1
 ``u_csr_reset_sync*``
 ``u_page_dist1*``                                 0.87    24 um   Beside group 1's merge
+``u_tx_pipe.stage_b*``                            0.91    16 um   Second transmit stage, near
+                                                                  ``tx_out``
 ``u_csr*``, ``u_reg_reset_sync*``                 0.955   40 um   East end, beside the
                                                                   register port
 ================================================  ======  ======  ==========================
@@ -356,7 +358,11 @@ strip 6 um deep along the top of the band, right under its slice, so each
 long wire to the completion merge and the page distributors starts at a
 register. With the relays between the groups and the register block, no
 path of the band crosses more than about 330 um between registers, except
-the transmit bus from its pins to its stages (about 260 um).
+the transmit bus between its two stages (about 630 um, a whole period). The
+stages stand about 69 um from the transmit pins, because each hop from or to
+a pin has half a period. The plan put them at a third and two thirds of the
+width; there the 276 um hop from ``tx_in`` missed setup by 21.7 ps in the
+third pass, while the 215 um hop between the stages kept 178 ps.
 
 The merges' buses from the slices come down the slices' south edges into
 the band, and may run over the slices on M6 and M7, since the slices route

@@ -44,7 +44,7 @@ define run_level
 	bash $(FLOW_ROOT)/flow/common/stage_cache.sh check $(1) $(2) $(3)
 	cd $(FLOW_BUILD)/$(1) && timeout $(FLOW_TIMEOUT) taskset -c $(FLOW_CPUS) \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(subst rxc_,,$(1))/config.mk \
-	  NUM_CORES=$(FLOW_THREADS) FLOW_NETLIST=$(2) FLOW_SDC=$(3) WORK_HOME=$(FLOW_BUILD)/$(1) \
+	  NUM_CORES=$(FLOW_THREADS) FLOW_NETLIST=$(2) FLOW_SDC=$(3) WORK_HOME=$(FLOW_BUILD)/$(1) $(TOOL_SETTINGS_$(1)) \
 	  -o $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
 	  -o $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc \
 	  place

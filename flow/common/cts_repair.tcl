@@ -18,6 +18,9 @@ proc source_parasitics {} {
 
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+if {[info exists ::env(REPAIR_SDC_TCL)]} {
+  source $::env(REPAIR_SDC_TCL)
+}
 set_propagated_clock [all_clocks]
 source_parasitics
 estimate_parasitics -placement
@@ -27,6 +30,10 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 set_dont_use $::env(DONT_USE_CELLS)
+# Repair settings that the place-and-route tool keeps in the design
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT)
 

@@ -60,10 +60,17 @@ if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) == 1} {
   # them in every mode.
   set ::clock_tree_built 1
   source $::env(FLOW_SDC)
+  if {[info exists ::env(REPAIR_SDC_TCL)]} {
+    source $::env(REPAIR_SDC_TCL)
+  }
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
 
+  # Repair settings that the place-and-route tool keeps in the design
+  if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+    source $::env(REPAIR_SETTINGS_TCL)
+  }
   source $::env(ROUTE_REPAIR_TCL)
 }
 

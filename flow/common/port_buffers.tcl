@@ -17,7 +17,9 @@ set_case_analysis 0 $test_ports
 
 # Input buffers
 # Every input but the clocks must meet a buffer first. Setup repair can
-# remove such a buffer where the port drives one load, so each one is held.
+# remove such a buffer where the port drives one load, so each one is held,
+# unless the level's repairs keep port buffers by a setting of their own and
+# may size them (PORT_BUFFERS_SIZED).
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -55,6 +57,8 @@ foreach bterm [$block getBTerms] {
     set buffer [$block findInst [get_full_name $buffer]]
     incr added
   }
-  $buffer setDoNotTouch 1
+  if {![info exists ::env(PORT_BUFFERS_SIZED)]} {
+    $buffer setDoNotTouch 1
+  }
 }
 utl::info FLW 170 "Input buffers added: $added"

@@ -63,7 +63,7 @@ $(1)_ROUTE_DIR = $$(FLOW_BUILD)/$(2)/route
 $(1)_FINAL_DIR = $$(FLOW_BUILD)/$(2)/final
 
 $(1)_FLOW_MAKE = $$(MAKE) -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$($(1)_HOOKS)/config.mk \
-  FLOW_NETLIST=$(3) FLOW_SDC=$(4) WORK_HOME=$$(FLOW_BUILD)/$(2) FLOW_LEVEL=$(2) \
+  FLOW_NETLIST=$(3) FLOW_SDC=$(4) WORK_HOME=$$(FLOW_BUILD)/$(2) FLOW_LEVEL=$(2) $$(TOOL_SETTINGS_$(2)) \
   -o $$($(1)_BASE)/1_2_yosys.v -o $$($(1)_BASE)/1_2_yosys.sdc
 
 $(1)_ROUTE_MAKE = cd $$(FLOW_BUILD)/$(2) && timeout $$(ROUTE_TIMEOUT) taskset -c $$(ROUTE_CPUS) \

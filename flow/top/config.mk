@@ -103,9 +103,22 @@ export HOLD_SLACK_MARGIN      = 20
 export TNS_END_PERCENT        = 100
 
 # The top's long buses, port paths and reset nets are repaired once more on
-# the extracted parasitics after detailed routing.
+# the extracted parasitics after detailed routing. A round that takes hold
+# under the margin is undone, so the margin is 5 ps: at 10 ps the repair
+# undid a round that brought setup from -42.5 to -16.5 ps because hold at
+# the fast corner came to 8.4 ps.
 export ROUTE_REPAIR           = 1
-export ROUTE_HOLD_MARGIN      = 10
+export ROUTE_HOLD_MARGIN      = 5
+
+# Three rounds left the top 13.8 ps short, still gaining 2.7 ps a round
+export ROUTE_REPAIR_ROUNDS    = 6
+
+# The repair prices most nets quickly, with couplings to ground, and read
+# -2.8 ps where the final extraction read -15.6 ps, so it aims 15 ps higher
+export ROUTE_SETUP_MARGIN     = 15
+
+# Repairs time the release of the resets as scan shift does
+export REPAIR_SDC_TCL         = $(FLOW_PART_DIR)/repair_constraints.tcl
 
 # As in the slice, every design repair keeps part of the limits in hand
 export SLEW_MARGIN            = 15

@@ -48,11 +48,14 @@ set geometry(regions) {
   {{u_csr* u_reg_reset_sync*}                                0.955   40.0  {u_csr_reset_sync*}}
 }
 
-# Transmit stages, at about a third and two thirds of the width, between
-# the group merges and the relays
+# Transmit stages near the west and east edges. The hops from tx_in and
+# to tx_out have half a period each and the hop between the stages a whole
+# one, so the stages stand about 69 um from the pins. At a third and two
+# thirds of the width, the 276 um hop from tx_in missed setup by 21.7 ps
+# while the 215 um between the stages kept 178 ps.
 set geometry(tx_stages) {
-  {{u_tx_pipe.stage_a*}                                   0.36   16.0  {}}
-  {{u_tx_pipe.stage_b*}                                   0.64   16.0  {}}
+  {{u_tx_pipe.stage_a*}                                   0.09   16.0  {}}
+  {{u_tx_pipe.stage_b*}                                   0.91   16.0  {}}
 }
 
 # Each slice's link (reset copy, completion stage and page count) stands

@@ -3,6 +3,11 @@
 # Routing layers and capacity of the top
 # ============================================================================
 
+# Repair settings that the place-and-route tool keeps in the design
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 # The slices block M1 to M5 over their area, so the band and the channels
 # carry the lower layers, and the long links run on M6 and M7.
 set_global_routing_layer_adjustment M2 0.10

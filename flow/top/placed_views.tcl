@@ -14,6 +14,12 @@ source $::env(LAYER_PARASITICS_FILE)
 # not to be used, so they are set again here.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+
+# Repair settings that the place-and-route tool keeps in the design
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 repair_timing -setup -setup_margin 0 -repair_tns 100
 source $::env(FLOW_PART_DIR)/north_fence.tcl
 

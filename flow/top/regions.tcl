@@ -5,6 +5,11 @@
 
 source $::env(FLOW_PART_DIR)/geometry.tcl
 
+# Repair settings that the place-and-route tool keeps in the design
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

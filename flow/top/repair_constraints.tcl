@@ -1,0 +1,14 @@
+# ============================================================================
+# repair_constraints.tcl
+# Reset release as scan shift times it
+# ============================================================================
+
+# In scan shift the reset synchronizers are bypassed and each reset pin is
+# an input of its clock, whose release is timed at every clear pin that it
+# reaches. The function constraints leave the reset pins unclocked and
+# their hold false, and the flow repairs in function only, so the release
+# is timed here as scan shift times it. Without it the release of reg_rst_n
+# missed removal by 11.9 ps at the fast corner.
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$reg_outside  -min 0 [get_ports reg_rst_n]
+unset_path_exceptions -hold -from [get_ports {core_rst_n reg_rst_n}]
