@@ -63,10 +63,10 @@ CI_SIGNOFF_CPUS ?= 0-11
 
 SIGNOFF_LANE_LAYOUT = $(call ci_lane,layout,$(CI_SIGNOFF_CPUS)) \
                       FLOW_THREADS=$(CI_FLOW_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
-                      slice-final top-final:slice-final handoff:top-final \
+                      slice-final top-final:slice-final handoff-a0:top-final \
                       signoff-slice:slice-final signoff-top:top-final check-ir-sum \
                       eco-slice:slice-final eco-top:eco-slice check-eco-counts:eco-top \
-                      signoff-slice-b0:eco-slice signoff-top-b0:eco-top
+                      signoff-slice-b0:eco-slice signoff-top-b0:eco-top handoff-b0:eco-top
 
 SIGNOFF_LANE_CHECKS = $(call ci_lane,checks,$(CI_LEVEL_CPUS)) TIMING_THREADS=$(CI_LEVEL_THREADS) \
                       check-xprop check-xprop-bad check-vt-bad check-floorplan-bad check-ir-sum-bad check-eco-counts-bad \
@@ -86,22 +86,21 @@ signoff:
 # ----------------------------------------------------------------------------
 
 # GDS, abstract, timing views by corner, netlist, parasitics and the
-# constraints of both modes for each level, with a list of their checksums
+# constraints of both modes for each level of each stepping, with a list of
+# their checksums. A0 comes from the flow's final stages, B0 from the ECO.
 HANDOFF_DIR = build/handoff
 
-handoff: slice-final top-final
-	@for level in rxc_slice rxc_top; do \
-	  base=build/$$level/results/asap7/$$level/base; final=build/$$level/final; out=$(HANDOFF_DIR)/$$level; \
-	  rm -rf $$out; mkdir -p $$out; \
-	  for file in $$final/$$level.gds $$final/$$level.lef $$final/$$level.def $$final/$${level}_SS.lib \
-	              $$final/$${level}_TT.lib $$final/$${level}_FF.lib constraints/$${level}_func.sdc constraints/$${level}_shift.sdc; do \
-	    test -s $$file || { echo "FAIL handoff: missing $$file"; exit 1; }; cp $$file $$out/; \
-	  done; \
-	  test -s $$base/6_final.v && cp $$base/6_final.v $$out/$$level.v || { echo "FAIL handoff: no netlist of $$level"; exit 1; }; \
-	  test -s $$base/6_final.spef && cp $$base/6_final.spef $$out/$$level.spef || { echo "FAIL handoff: no parasitics of $$level"; exit 1; }; \
-	  (cd $$out && sha256sum * > SHA256SUMS); \
-	  echo "handoff $$level: $$(ls $$out | wc -l) files in $$out"; \
-	done
+.PHONY: handoff-a0 handoff-b0
+
+handoff: handoff-a0 handoff-b0
+
+handoff-a0: slice-final top-final
+	scripts/handoff.sh A0 rxc_slice $(slice_BASE) $(slice_FINAL_DIR) 694.44 $(HANDOFF_DIR)/a0/rxc_slice
+	scripts/handoff.sh A0 rxc_top $(top_BASE) $(top_FINAL_DIR) 694.44 $(HANDOFF_DIR)/a0/rxc_top
+
+handoff-b0: eco
+	scripts/handoff.sh B0 rxc_slice $(slice_B0_BASE) $(slice_B0_FINAL) $(ECO_PERIOD) $(HANDOFF_DIR)/b0/rxc_slice
+	scripts/handoff.sh B0 rxc_top $(top_B0_BASE) $(top_B0_FINAL) $(ECO_PERIOD) $(HANDOFF_DIR)/b0/rxc_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -9,8 +9,8 @@ Senigallia-RXC (``rxc_top``) is delivered as one hard block in ASAP7 that
 holds eight placements of the hardened slice (``rxc_slice``). Its ports,
 registers and behaviour are given in the Senigallia-RXC Interface
 Specification. This document lists what chip integration must provide and
-what it can rely on. The block is not signed off yet, and the views listed in
-section 5 are not all built.
+what it can rely on. Which checks the block has passed is stated in the
+project's README with the run that gave each figure.
 
 2 Clocks and resets
 ===================
@@ -59,7 +59,62 @@ Test ports                 South              core, reg    40% in and out
 ``tx_out`` carries ``tx_in`` of exactly two ``core_clk`` cycles earlier.
 The transmit schedule may rely on that latency.
 
-4 Power
+4 Pins by edge
+==============
+
+The pins follow the data flow. The top's outline is 767.232 x 386.64 um,
+with the eight slices in one row along the north and the top's logic in a
+band along the south edge.
+
+=====================================  =====  ============================================
+Pins                                   Edge   Place
+=====================================  =====  ============================================
+``rxN_*`` (parser streams)             North  Right above slice N
+``host0_*``, ``host1_*``               South  Under group 0's merge, each master in 70 um,
+                                              in the order of its write word, the
+                                              handshake and response pins in the middle
+``host2_*``, ``host3_*``               South  Under group 1's merge, likewise
+``page0_*``, ``page1_*``               South  Beside each group's page distributor
+``cpl_*``                              South  West of the centre
+``core_clk``                           South  Centre
+``core_rst_n`` and the test ports      South  The rest of the south edge
+``tx_in``                              West   Band height (0 to 90.72 um)
+``tx_out``                             East   Band height
+``csr_*``, ``reg_clk``, ``reg_rst_n``  East   Above ``tx_out``
+=====================================  =====  ============================================
+
+Pins lie on M3 and M5 on the north and south edges and on M4 and M6 on the
+west and east edges. The block routes up to M7; M8 and M9 carry only its
+power mesh.
+
+5 Slice
+=======
+
+The slice (``rxc_slice``) is placed eight times in the top and is not an
+integration unit of its own. Its abstract and timing views are handed over
+with the top's for timing the top in hierarchy. Its ports were closed to the
+budgets below, counted like the top's from the mean clock arrival at its
+registers, as a share of the ``core_clk`` period.
+
+======================================================  ========  =======
+Ports                                                   Input     Output
+======================================================  ========  =======
+``in_*`` stream from the parser                         50%       55%
+``wr_valid``                                            \         55%
+``wr_addr``, ``wr_data``, ``wr_strb``                   \         45%
+``wr_ready``, ``wr_master``, ``wr_ack``, ``wr_err``     45%       \
+``cpl_valid``, ``cpl_data``, ``page_count``             \         25%
+``cpl_ready``                                           35%       \
+``page_valid``                                          50%       \
+``page_addr``                                           60%       \
+``page_ready``                                          \         55%
+``ctl_*``                                               55%       55%
+``core_rst_n``                                          30%       \
+``test_mode``, ``scan_en``, ``scan_in``                 50%       \
+``scan_out``                                            \         60%
+======================================================  ========  =======
+
+6 Power
 =======
 
 The block's static IR-drop share is 2.5% a rail, split as 0.5% inside each
@@ -70,12 +125,26 @@ each of the 16 single-port SRAMs, 108.8 mW in all. Sign-off feeds each
 rail at five points on the M9 strap under each bump pad. The measured drops
 are given in the README with the run that made them.
 
-5 Hand-off views
+7 B0 stepping
+=============
+
+B0 raises ``core_clk`` to 1.5 GHz (666.67 ps, 20.0 ps of setup
+uncertainty) by a timing ECO on A0's routed databases. It resizes cells,
+swaps their threshold voltage, adds buffers and moves standard cells, at
+most 5% of each level's instances touched and 1% added in each round. It
+keeps A0's function, floorplan and outline, macros, pins and pin order,
+power grid, clock tree (cells, sizes and places) and scan order, so the
+integration of A0 serves B0 unchanged except for the clock and the port
+budgets, which stay the same shares of the shorter period. One slice ECO
+serves all eight placements. The change counts of each round are given in
+the project's run records.
+
+8 Hand-off views
 ================
 
-``make handoff`` builds both levels and collects their views into
-``build/handoff/<level>/``, with a list of checksums (``SHA256SUMS``). The
-files are listed below. None of them is signed off yet.
+``make handoff`` builds both levels of both steppings and collects their
+views into ``build/handoff/<stepping>/<level>/`` (``a0`` and ``b0``), with a
+list of checksums (``SHA256SUMS``). The files are listed below.
 
 =================================  ============================  =====================================
 View                               File                          Source
@@ -88,7 +157,11 @@ Timing views                       ``<level>_SS/TT/FF.lib``      Routed and extr
 Netlist                            ``<level>.v``                 Routed, with fill and taps
 Parasitics                         ``<level>.spef``              The flow's extraction
 DEF                                ``<level>.def``               Routed layout
-Constraints                        ``<level>_func.sdc``,         Committed, by mode
-                                   ``<level>_shift.sdc``
+Constraints                        ``<level>_func.sdc``,         Committed, by mode, with the
+                                   ``<level>_shift.sdc``         stepping's period set ahead
 Register map                       Interface Specification, 6    Committed
 =================================  ============================  =====================================
+
+The constraints count port delays from the mean clock arrival with a
+helper of the sign-off tool (``at_mean_arrival``), which a timer outside
+the project must provide or replace by a fixed latency.
