@@ -396,3 +396,118 @@ the table below gives with their fix.
      - low
      - Open.
      - --
+
+5.4 Group merge allocator and transmit stages near their pins
+-------------------------------------------------------------
+
+Two later changes were reviewed in the same way: the group merge's
+allocator, whose grants are formed one cycle ahead with slices being taken
+ordered last and a pointer that moves only on writes taken (Design
+Specification, section 3), and the transmit stages moved to about 69 um
+from ``tx_in`` and ``tx_out`` (Floorplan, section 3.2). The allocator was
+driven alone by a scratch harness with a scoreboard of every write, over
+every periodic host ready pattern of period 1 to 5 on master 0 and 1 to 3
+on master 1 (AW and W in phase or split), with one to four busy slices, 600
+cycles each, and over 1,104 more runs with uneven slice gaps and random
+readiness. The failing cases were then repeated in a scratch copy of the top
+bench with the real slices. Neither harness is committed. The faults found
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - 34
+     - Master 0 held (``awready`` and ``wready`` low), master 1 ready on
+       alternate cycles, slices 0 to 3 busy. In the cycles where master 1
+       has room, slice 0 is the first request and the lead puts it on
+       master 0, where it is withdrawn; the pointer stays at slice 0, so
+       slice 1 is always the second request and goes to master 1. In the
+       other cycles master 1 has no room. Slice 1 then takes every write of
+       the group and slices 0, 2 and 3 none. Top bench copy, master 0 held
+       for 500 cycles: 250 of 250 writes to one slice, the others waiting
+       500 cycles, in the two windows of one alignment of master 1's
+       toggle.
+     - high
+     - Open. The candidates swap masters every cycle whatever withdrew the
+       last grant, so a ready pattern of period 2 can meet the same
+       withdrawn request on a full master every time. The pointer change
+       for finding 22 keeps the turn but not the master.
+     - Scratch top bench case (master 0 held, master 1 toggling, each
+       alignment), to be added to the ``fair_share`` run
+   * - 35
+     - Master 0 ready on odd cycles and master 1 on even cycles (in phase
+       per master, AW with W), slices 0 to 3 busy: two slices take 250
+       writes each in 500 cycles and two none. With two busy slices one
+       gets 2 of 601 writes. The unit sweep found a slice under 1% of the
+       writes for 600 cycles in 79 of 1,364 patterns with two busy slices,
+       24 with three and 61 with four, and none with one. Run
+       ``ready_rate`` already drives group 0's masters in anti-phase but
+       judges only the rate.
+     - high
+     - Open, same cause as finding 34.
+     - Scratch top bench case (anti-phase toggle, each alignment)
+   * - 36
+     - Slices 0 to 2 idle for one cycle after each write, slice 3 always
+       busy, master 0 ready one cycle in three, master 1 always ready.
+       Slice 1's write is taken on master 1 while slice 3's grant on
+       master 0 is withdrawn; slice 3 is then the first request and goes
+       to master 0 again, and slice 1, granted again as the only other
+       request, holds no write, so master 1 has room and takes nothing
+       while slice 3 waits. This happens on 96 of 600 cycles, and the
+       group carries 704 writes where its readiness allows 800.
+     - medium
+     - Open. The specification accepts a lost cycle only for a slice
+       granted again with no write (and a lone request on a full master,
+       finding 23). A fix for finding 34 that chooses the master by room
+       would also remove this case.
+     - Scratch harness; no top bench case
+   * - 37
+     - No fault found on lost, duplicated or mispaired writes, or two
+       grants to one slice: the scoreboard saw none in 6,560 harness runs,
+       and a write taken by ``wr_ready`` was always offered on its master
+       with its own ``awid``. No fault found on reset: the grants, lead
+       and pointer clear at the first edge, and ``slice_wr_ready`` is not
+       gated by the reset, but the slices' reset copies assert with the
+       group's, so a write handshaken in the assertion cycle is dropped on
+       both sides.
+     - --
+     - --
+     - Top bench, all 12 runs pass (``core_reset``, ``reset_cycles``,
+       ``ready_stall+fair_share`` among them); the harness did not reset
+       in mid-traffic.
+   * - 38
+     - The hop between the transmit stages is now about 630 um in one
+       period, which the Timing Budgets (section 3) still bound to about
+       340 um for every path of the band, with the stages at 0.36 and
+       0.64. Its slack is not derived or recorded. At the rate measured on
+       the 276 um hop from ``tx_in`` (about 348 ps) it needs about 795 ps,
+       and at the rate of the 215 um hop between the stages (495 ps) far
+       more, against 673.5 ps in A0 and 646.7 ps in B0, where the tree is
+       frozen and the wire gains nothing from Vt swaps.
+     - medium
+     - Open until the routed top gives the ``stage_a`` to ``stage_b``
+       slack at SS in A0 and B0. If it misses, placing the stages by time
+       share (about a fifth of the width from each pin) leaves every hop
+       shorter than the 276 um one that missed by 21.7 ps. The budget
+       table needs the new positions.
+     - Not run: no routed top of the moved stages was in this review's
+       build folder
+   * - 39
+     - No fault found on the exact two-stage latency (the RTL keeps its two
+       registers and placement adds only buffers), the transmit schedule,
+       or the port budgets (hops of 69 um for 50%). Hold at the short hops
+       is helped by the skew: ``stage_a`` is at the west end of the band,
+       whose clock arrives before the mean, and ``stage_b`` launches late
+       into ``tx_out``. The comment in the transmit pipe still places each
+       stage at a third of the width.
+     - low
+     - Comment to be corrected. Hold at FF on the routed top, skew at port
+       registers and the scan shift through the moved stages were not
+       checked.
+     - Top bench ``tx_two_cycles`` check in every run (passes)
