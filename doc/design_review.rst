@@ -197,12 +197,13 @@ first global routing. Section 5 gives its own review.
 5 Reviews of the later changes
 ==============================
 
-Three changes were each given to one reviewer who read only the
+Four changes were each given to one reviewer who read only the
 requirements, the original plan and the changed plan, and worked failing
 cases through them: the slice's header staging in the north-east (finding
 16), the group merges' host ports with the ready inputs taken into
-registers (Design Specification, section 3), and the clock insertion
-budget (Timing Budgets, section 5). The tables give each fault as the
+registers (Design Specification, section 3), the clock insertion budget
+(Timing Budgets, section 5), and the group merges' new allocator together
+with the transmit stages near their pins (section 5.4). The tables give each fault as the
 reviewer put it, and the run or test that answers it. A fault marked open
 stands in the README's open items.
 
@@ -491,11 +492,10 @@ are listed below.
        more, against 673.5 ps in A0 and 646.7 ps in B0, where the tree is
        frozen and the wire gains nothing from Vt swaps.
      - medium
-     - Open until the routed top gives the ``stage_a`` to ``stage_b``
-       slack at SS in A0 and B0. If it misses, placing the stages by time
-       share (about a fifth of the width from each pin) leaves every hop
-       shorter than the 276 um one that missed by 21.7 ps. The budget
-       table needs the new positions.
+     - Answered: the routed top of commit 71646e0 gives +16.7 ps from
+       ``stage_a`` to ``stage_b`` at SS in A0 and +5.1 ps after the B0
+       ECO (run record of the fourth pass); the Timing Budgets give the
+       new positions and the hop.
      - Not run: no routed top of the moved stages was in this review's
        build folder
    * - 39

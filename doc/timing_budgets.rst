@@ -89,9 +89,9 @@ Ports                  Clock   Budget    Top's own path
                                          registers (17%)
 ``cpl_*``, ``page*``   core    45%       Output register to the pin; pin to
                                          the input queue
-``tx_*``               core    50%       About 260 um of wire to or from
-                                         the stage at 0.36 or 0.64 of the
-                                         width (25 to 35%)
+``tx_*``               core    50%       About 70 um of wire to or from
+                                         the stage at 0.09 or 0.91 of the
+                                         width (10 to 15%)
 ``csr_*``              reg     40%       Register port block at the east end
 other ports            core    40%       Test ports and scan chains
 =====================  ======  ========  =====================================
@@ -102,7 +102,9 @@ their pins to the synchronizers. In scan shift every clock runs at 5000 ps
 and every port of the top has 40%.
 
 Inside the top, every path between registers of the band crosses at most
-about 340 um, measured along the band between the near edge of one region
+about 340 um, except the transmit bus between its two stages (about 630 um,
+a whole period, +16.7 ps at SS in the fourth pass's routed top at A0 and
++5.1 ps after the B0 ECO), measured along the band between the near edge of one region
 and the far edge of the other. The completion and page count of each slice
 are registered in its link, right under the slice, before they cross to
 the completion merge and the page distributor. The control port reaches
@@ -122,6 +124,7 @@ Register block to relay of group 0         340 um      Block fields, relay
 Relay of group 0 to slice 0                295 um      Relay, slice pins
 Relay of group 1 to slice 7                297 um      Relay, slice pins
 Slice 3 to group merge 0                   106 um      Slice, merge banks
+First to second transmit stage             630 um      Stage registers
 =========================================  ==========  =======================
 
 4 Slice port budgets

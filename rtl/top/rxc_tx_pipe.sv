@@ -15,7 +15,7 @@ module rxc_tx_pipe #(
   logic [WIDTH-1:0] stage_b;
 
   // The stages have no reset and stay two separate groups, so the floorplan
-  // can place each at its own third of the width.
+  // can place each near its own pins.
   always_ff @(posedge clk) begin
     stage_a <= tx_in;
   end
