@@ -28,7 +28,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=one_slice+lone_slice +seed=2",
-      "+test=group+ready_rate +seed=3",
+      "+test=group+ready_rate+fair_anti +seed=3",
       "+test=bresp +seed=4",
       "+test=core_reset +seed=5",
       "+test=reg_reset +seed=6",
@@ -37,7 +37,7 @@
       "+test=csr +seed=9",
       "+test=pages +seed=10",
       "+test=ready_toggle+ready_late+ready_split +seed=11",
-      "+test=ready_stall+fair_share +seed=12"
+      "+test=ready_stall+fair_share+fair_held +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

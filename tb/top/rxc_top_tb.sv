@@ -3030,8 +3030,10 @@ module rxc_top_tb;
   // get a write within the limit and a quarter of the group's writes within
   // 25%. The allocator settles into a pattern that depends on how its turns
   // meet master 0's ready, so each window starts from another alignment.
-  localparam int FAIR_WINDOWS = 4;
-  localparam int FAIR_CYCLES  = 500;
+  localparam int FAIR_WINDOWS     = 4;
+  localparam int FAIR_CYCLES      = 500;
+  localparam int FAIR_SHARE_LEAST = 188;
+  localparam int FAIR_SHARE_MOST  = 313;
 
   task automatic run_fair_share();
     longint total;
@@ -3080,7 +3082,7 @@ module rxc_top_tb;
           fail("fair_wait", $sformatf("window %0d: slice %0d waited %0d cycles between two writes, over %0d",
                                       window, s, window_longest_gap[s], FAIR_WAIT_LIMIT));
         end
-        if (share < 188 || share > 313) begin
+        if (share < FAIR_SHARE_LEAST || share > FAIR_SHARE_MOST) begin
           fail("fair_share", $sformatf("window %0d: slice %0d got %0d of the group's %0d writes",
                                        window, s, window_slice_writes[s], total));
         end
@@ -3097,6 +3099,93 @@ module rxc_top_tb;
       $display("NOTE fair_share slice %0d: %0d to %0d per 1,000 of the group's writes, longest wait %0d cycles",
                s, least_share[s], most_share[s], longest[s]);
     end
+    drain();
+    final_checks(1);
+  endtask
+
+  // Slices 0 to 3 busy while master 0 is held and master 1 is ready on every
+  // other cycle (held), or while the two masters are ready on alternate
+  // cycles (anti-phase). The group can then carry 500 or 1,000 writes per
+  // 1,000 cycles, and each slice must still get a quarter of them within
+  // 25% and a write within the wait limit, in every window. Each window
+  // moves master 1's toggle by one cycle against the allocator's pattern.
+  task automatic run_fair_uneven(bit held);
+    string  name;
+    longint total;
+    longint share;
+    longint capacity;
+    longint held_before;
+    longint least_share [4];
+    longint most_share  [4];
+    longint longest     [4];
+    name     = held ? "fair_held" : "fair_anti";
+    capacity = held ? 500 : 1000;
+    ready_settings();
+    settings_workload();
+    aw_ready_mode[1] = READY_TOGGLE;
+    w_ready_mode[1]  = READY_TOGGLE;
+    if (held) begin
+      aw_hold[0] = 1;
+      w_hold[0]  = 1;
+    end else begin
+      aw_ready_mode[0] = READY_TOGGLE;
+      w_ready_mode[0]  = READY_TOGGLE;
+    end
+    for (int s = 0; s < 4; s++) begin
+      traffic_on[s]  = 1;
+      least_share[s] = 1000;
+      most_share[s]  = 0;
+      longest[s]     = 0;
+    end
+    wait_core(300);
+    for (int window = 0; window < FAIR_WINDOWS && !run_over; window++) begin
+      aw_toggle_phase[1] = 1'(window);
+      w_toggle_phase[1]  = 1'(window);
+      aw_toggle_phase[0] = ~1'(window);
+      w_toggle_phase[0]  = ~1'(window);
+      wait_core(20 + rand_range(0, 3));
+      held_before = master_writes[0];
+      start_window();
+      wait_core(FAIR_CYCLES);
+      stop_window();
+      total = 0;
+      for (int s = 0; s < 4; s++) begin
+        total += window_slice_writes[s];
+      end
+      for (int s = 0; s < 4; s++) begin
+        share = (total == 0) ? 0 : (window_slice_writes[s] * 1000 + total / 2) / total;
+        least_share[s] = (share < least_share[s]) ? share : least_share[s];
+        most_share[s]  = (share > most_share[s]) ? share : most_share[s];
+        longest[s]     = (window_longest_gap[s] > longest[s]) ? window_longest_gap[s] : longest[s];
+        $display("NOTE %s window %0d slice %0d: %0d writes (%0d per 1,000 of the group), longest wait %0d cycles",
+                 name, window, s, window_slice_writes[s], share, window_longest_gap[s]);
+      end
+
+      // The slices must offer more than the masters take
+      if (per_kcycle(total) < capacity * 95 / 100) begin
+        fail("bench_stimulus", $sformatf("%s window %0d: group 0 carried %0d writes per 1,000 cycles, so the slices did not wait",
+                                         name, window, per_kcycle(total)));
+      end
+      if (held && (master_writes[0] != held_before || (host_awvalid[0] !== 1'b1 && host_wvalid[0] !== 1'b1))) begin
+        fail("bench_stimulus", $sformatf("%s window %0d: master 0 was not held full", name, window));
+      end
+    end
+
+    // Judged over all windows, so that a starved slice gives one error a check
+    for (int s = 0; s < 4; s++) begin
+      $display("NOTE %s slice %0d: %0d to %0d per 1,000 of the group's writes, longest wait %0d cycles",
+               name, s, least_share[s], most_share[s], longest[s]);
+      if (longest[s] > FAIR_WAIT_LIMIT) begin
+        fail({name, "_wait"}, $sformatf("slice %0d waited %0d cycles between two writes, over %0d",
+                                        s, longest[s], FAIR_WAIT_LIMIT));
+      end
+      if (least_share[s] < FAIR_SHARE_LEAST || most_share[s] > FAIR_SHARE_MOST) begin
+        fail({name, "_share"}, $sformatf("slice %0d got %0d to %0d per 1,000 of the group's writes, outside %0d to %0d",
+                                         s, least_share[s], most_share[s], FAIR_SHARE_LEAST, FAIR_SHARE_MOST));
+      end
+    end
+    aw_hold[0] = 0;
+    w_hold[0]  = 0;
     drain();
     final_checks(1);
   endtask
@@ -3448,6 +3537,8 @@ module rxc_top_tb;
         "ready_late":   run_ready_late();
         "ready_stall":  run_ready_stall();
         "fair_share":   run_fair_share();
+        "fair_held":    run_fair_uneven(1);
+        "fair_anti":    run_fair_uneven(0);
         "lone_slice":   run_lone_slice();
         "ready_split":  run_ready_split();
         "ready_rate":   run_ready_rate();
