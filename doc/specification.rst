@@ -205,8 +205,19 @@ grant that meets two held entries is withdrawn in its own cycle and the
 slice keeps its write.
 
 The grants follow a round that starts at a pointer. The first and the
-second request in the round are granted, and they change masters every
-cycle, so a slice alone uses both. The pointer moves only when a write is
+second request in the round are granted. The first goes to the master that
+is expected to have room when the grant arrives, and the second to the
+other. That room follows the host readies of the current cycle, which the
+allocator does not read, so it is taken from the allocator's copies of the
+room in the current and the previous cycle:
+
+- a master with room in both cycles, when the other has not, gets the first;
+- else a master with room in the previous cycle alone gets it, which is
+  right for a master that is held, always ready, or ready on alternate
+  cycles;
+- else the first changes masters every cycle, so a slice alone uses both.
+
+The pointer moves only when a write is
 taken. It moves past the last slice whose write was taken, or to the first
 granted slice when that grant was withdrawn, so a withdrawn write keeps its
 turn. A slice whose write is being taken may hold no other, so the next
@@ -218,8 +229,8 @@ reads the room through its own copy of the queue's full flags, which adds
 no load to ``wr_ready`` and the clock gate enables.
 
 With master 0 ready on every other cycle and master 1 always ready, each of
-four busy slices gets 248 to 252 of every 1,000 writes of the group, and
-waits at most 5 cycles between two writes (top bench, run
+four busy slices gets 249 to 251 of every 1,000 writes of the group, and
+waits at most 4 cycles between two writes (top bench, run
 ``ready_stall+fair_share``).
 
 The register block crosses a request to ``core_clk`` by a toggle handshake
@@ -354,3 +365,12 @@ last write was being taken. In run ``ready_stall+fair_share`` two busy
 slices got 1/3 of the group's writes and two got 1/6 (``fair_share``), since
 the pointer moved past grants that were withdrawn. Both runs pass with the
 allocator of section 3.
+
+The assignment of the first and second request to the masters was changed
+later. It swapped the masters every cycle, so with master 0 held and master
+1 ready on alternate cycles, or with the two masters ready on alternate
+cycles in opposite phase, a withdrawn first request met a full master on
+every retry and one or two slices took all writes of the group. A master
+with room could also hold a grant for a slice with no write while the
+waiting write was granted to the full master. The first request now goes
+to the master expected to have room, as section 3 describes.

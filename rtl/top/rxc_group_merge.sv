@@ -113,20 +113,36 @@ module rxc_group_merge #(
   assign first  = slice_wr_valid & ~ahead_any;
   assign second = slice_wr_valid & ahead_any & ~ahead_two;
 
-  // Each master has its own candidate, the first or the second requester,
-  // and the two swap every cycle, so a slice alone uses both masters. The
-  // candidate is granted whatever its master's queue holds, since the queue
-  // sees a handshake only one cycle after it. wr_ready gates the grant with
-  // the queue's room, so a grant that meets a full queue is withdrawn and
-  // the slice keeps its write.
+  // Each master has its own candidate, the first or the second requester.
+  // The first goes to the master that is expected to have room when the
+  // grant arrives, and the second to the other. The room of the next cycle
+  // follows the ready pins, which the allocator must not read, so it is
+  // guessed from registers: a master with room now and one cycle before is
+  // taken to keep it, and else the room of one cycle before is taken to
+  // repeat, which holds for a master that is held, always ready or ready
+  // on alternate cycles. Where the guess does not tell the masters apart,
+  // the first alternates between them every cycle, so a slice alone uses
+  // both. The candidate is granted whatever its master's queue holds, since
+  // the queue sees a handshake only one cycle after it. wr_ready gates the
+  // grant with the queue's room, so a grant that meets a full queue is
+  // withdrawn and the slice keeps its write.
   logic                   lead;
+  logic [1:0]             room_before;
+  logic [1:0]             room_kept;
+  logic                   first_to_one;
+  logic                   first_master;
   logic [1:0][SLICES-1:0] grant_next;
   logic                   any_request;
   logic                   two_requests;
   logic [1:0]             grant_any;
 
-  assign grant_next[0] = lead ? second : first;
-  assign grant_next[1] = lead ? first : second;
+  assign room_kept    = room_copy & room_before;
+  assign first_to_one = (room_kept[0] ^ room_kept[1])     ? room_kept[1]   :
+                        (room_before[0] ^ room_before[1]) ? room_before[1] :
+                                                            lead;
+
+  assign grant_next[0] = first_to_one ? second : first;
+  assign grant_next[1] = first_to_one ? first : second;
 
   // Whether each master gets a grant. The count of requests gives it with
   // less depth than the grants, for the entry load enables.
@@ -134,16 +150,20 @@ module rxc_group_merge #(
   assign two_requests = (slice_wr_valid[0] & (|slice_wr_valid[3:1])) |
                         (slice_wr_valid[1] & (|slice_wr_valid[3:2])) |
                         (slice_wr_valid[2] & slice_wr_valid[3]);
-  assign grant_any[0] = lead ? two_requests : any_request;
-  assign grant_any[1] = lead ? any_request : two_requests;
+  assign grant_any[0] = first_to_one ? two_requests : any_request;
+  assign grant_any[1] = first_to_one ? any_request : two_requests;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lead  <= 1'b0;
-      grant <= '0;
+      lead         <= 1'b0;
+      room_before  <= '0;
+      first_master <= 1'b0;
+      grant        <= '0;
     end else begin
-      lead  <= ~lead;
-      grant <= grant_next;
+      lead         <= ~lead;
+      room_before  <= room_copy;
+      first_master <= first_to_one;
+      grant        <= grant_next;
     end
   end
 
@@ -172,7 +192,7 @@ module rxc_group_merge #(
 
   assign slice_wr_master = grant[1];
 
-  // Grants in round order, registered apart from lead's multiplexers
+  // Grants in round order, registered apart from the masters' multiplexers
   logic [SLICES-1:0] first_grant;
   logic [SLICES-1:0] second_grant;
   logic              first_room;
@@ -190,8 +210,8 @@ module rxc_group_merge #(
     end
   end
 
-  assign first_room     = lead ? room_copy[0] : room_copy[1];
-  assign second_room    = lead ? room_copy[1] : room_copy[0];
+  assign first_room     = first_master ? room_copy[1] : room_copy[0];
+  assign second_room    = first_master ? room_copy[0] : room_copy[1];
   assign first_offered  = |(first_grant & slice_wr_valid);
   assign second_offered = |(second_grant & slice_wr_valid);
 
