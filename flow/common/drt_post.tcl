@@ -55,17 +55,18 @@ if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) == 1} {
   }
 
   # The port delays count from the mean clock arrival of the built tree.
-  # Scan enable is left free, with its paths false, because its case value
-  # would hide the slew of its nets from the repair, while sign-off limits
-  # them in every mode.
+  # Scan enable, and test mode where the level names it, are left free,
+  # with their paths false, because their case values would hide the slew
+  # of their nets from the repair, while sign-off limits them in every mode.
   set ::clock_tree_built 1
   source $::env(FLOW_SDC)
   if {[info exists ::env(REPAIR_SDC_TCL)]} {
     source $::env(REPAIR_SDC_TCL)
   }
   set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set free_ports [expr {[info exists ::env(ROUTE_FREE_PORTS)] ? $::env(ROUTE_FREE_PORTS) : "scan_en"}]
+  unset_case_analysis [get_ports $free_ports]
+  set_false_path -from [get_ports $free_ports]
 
   # Repair settings that the place-and-route tool keeps in the design
   if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {

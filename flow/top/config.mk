@@ -117,6 +117,11 @@ export ROUTE_REPAIR_ROUNDS    = 6
 # -2.8 ps where the final extraction read -15.6 ps, so it aims 15 ps higher
 export ROUTE_SETUP_MARGIN     = 15
 
+# The test mode net reaches every clock gate's SE pin, and a repeater on
+# it read 0.513 ns at sign-off where the repair, under the constant,
+# saw no slew; it is repaired free of its case as scan enable is
+export ROUTE_FREE_PORTS       = scan_en test_mode
+
 # Repairs time the release of the resets as scan shift does
 export REPAIR_SDC_TCL         = $(FLOW_PART_DIR)/repair_constraints.tcl
 
