@@ -283,7 +283,7 @@ stands in the README's open items.
        the group's writes). Fixed: the round's pointer moves only on
        writes taken and stays at a withdrawn grant (Design Specification,
        section 3). Each slice now gets 248 to 252 of every 1,000 writes.
-     - Top bench, run ``ready_stall+fair_share``
+     - Top bench, run ``ready_stall+fair_share+fair_held``
    * - 23
      - A lone request can be granted to a full master while the other has
        room.
@@ -323,12 +323,12 @@ the table below gives with their fix.
      - medium
      - Slices whose write is being taken go after the other requests when
        the next grants are formed. Fixed: no cycle without a write.
-     - Top bench, run ``group+ready_rate`` (``release_bubble``)
+     - Top bench, run ``group+ready_rate+fair_anti`` (``release_bubble``)
    * - With master 0 ready on every other cycle, two busy slices get 1/3
        of the group's writes and two get 1/6 (finding 22).
      - medium
      - As for finding 22. Fixed.
-     - Top bench, run ``ready_stall+fair_share`` (``fair_share``)
+     - Top bench, run ``ready_stall+fair_share+fair_held`` (``fair_share``)
 
 5.3 Clock insertion budget
 --------------------------
@@ -435,12 +435,13 @@ are listed below.
        500 cycles, in the two windows of one alignment of master 1's
        toggle.
      - high
-     - Open. The candidates swap masters every cycle whatever withdrew the
-       last grant, so a ready pattern of period 2 can meet the same
-       withdrawn request on a full master every time. The pointer change
-       for finding 22 keeps the turn but not the master.
-     - Scratch top bench case (master 0 held, master 1 toggling, each
-       alignment), to be added to the ``fair_share`` run
+     - Fixed. The candidates swapped masters every cycle whatever
+       withdrew the last grant. The first request now goes to the master
+       expected to have room, from the room registers of this and the
+       last cycle (Design Specification, section 3); the case gives 248 to
+       252 writes per 1,000 to each slice, longest wait 8 cycles.
+     - Top bench case ``fair_held`` (run
+       ``ready_stall+fair_share+fair_held``), each alignment
    * - 35
      - Master 0 ready on odd cycles and master 1 on even cycles (in phase
        per master, AW with W), slices 0 to 3 busy: two slices take 250
@@ -451,8 +452,11 @@ are listed below.
        ``ready_rate`` already drives group 0's masters in anti-phase but
        judges only the rate.
      - high
-     - Open, same cause as finding 34.
-     - Scratch top bench case (anti-phase toggle, each alignment)
+     - Fixed with finding 34: 250 per 1,000 to each slice, longest wait
+       4 cycles. The unit sweep's patterns with a slice under 1% of the
+       writes fell from 63 to none; 46 patterns that repeat every 3 or 4
+       cycles still give a slice under half its share.
+     - Top bench case ``fair_anti`` (run ``group+ready_rate+fair_anti``)
    * - 36
      - Slices 0 to 2 idle for one cycle after each write, slice 3 always
        busy, master 0 ready one cycle in three, master 1 always ready.
@@ -463,11 +467,12 @@ are listed below.
        while slice 3 waits. This happens on 96 of 600 cycles, and the
        group carries 704 writes where its readiness allows 800.
      - medium
-     - Open. The specification accepts a lost cycle only for a slice
-       granted again with no write (and a lone request on a full master,
-       finding 23). A fix for finding 34 that chooses the master by room
-       would also remove this case.
-     - Scratch harness; no top bench case
+     - Fixed with finding 34 for this case (800 writes, the full
+       readiness). Idle cycles with a write waiting remain under other
+       patterns (the unit sweep's count fell by a quarter; random
+       readiness rose by 6%).
+     - Unit harness only: the top bench does not see the slices'
+       ``wr_valid``, so it cannot tell a waiting write from none
    * - 37
      - No fault found on lost, duplicated or mispaired writes, or two
        grants to one slice: the scoreboard saw none in 6,560 harness runs,
@@ -480,7 +485,7 @@ are listed below.
      - --
      - --
      - Top bench, all 12 runs pass (``core_reset``, ``reset_cycles``,
-       ``ready_stall+fair_share`` among them); the harness did not reset
+       ``ready_stall+fair_share+fair_held`` among them); the harness did not reset
        in mid-traffic.
    * - 38
      - The hop between the transmit stages is now about 630 um in one

@@ -231,7 +231,7 @@ no load to ``wr_ready`` and the clock gate enables.
 With master 0 ready on every other cycle and master 1 always ready, each of
 four busy slices gets 249 to 251 of every 1,000 writes of the group, and
 waits at most 4 cycles between two writes (top bench, run
-``ready_stall+fair_share``).
+``ready_stall+fair_share+fair_held``).
 
 The register block crosses a request to ``core_clk`` by a toggle handshake
 through two-stage synchronizers and answers it after the core side has
@@ -324,7 +324,7 @@ slice ECO serves all eight placements.
 
 The rates below were measured by the testbenches with the write port or the
 masters always ready, the slice's at commit 2ed2973 and the top's in the
-sign-off runs ``group+ready_rate`` and ``workload`` with the allocator of
+sign-off runs ``group+ready_rate+fair_anti`` and ``workload`` with the allocator of
 section 3.
 
 =================================================  ==========================
@@ -358,10 +358,10 @@ ran through five gates into the merge's flags and clock gate enables. The
 readies now land in the port selects of section 3.
 
 Its allocator was changed after two top bench runs failed on it. In run
-``group+ready_rate`` a master offered no write on 1 of 256 cycles with both
+``group+ready_rate+fair_anti`` a master offered no write on 1 of 256 cycles with both
 readies high after a release (``release_bubble``), since the grants were
 formed from a pointer one cycle behind and could go again to a slice whose
-last write was being taken. In run ``ready_stall+fair_share`` two busy
+last write was being taken. In run ``ready_stall+fair_share+fair_held`` two busy
 slices got 1/3 of the group's writes and two got 1/6 (``fair_share``), since
 the pointer moved past grants that were withdrawn. Both runs pass with the
 allocator of section 3.
