@@ -2,6 +2,8 @@
 Senigallia-RXC Design Specification
 ======================================
 
+Release 1.0. Steppings A0 (1.44 GHz) and B0 (1.5 GHz by ECO).
+
 1 Design
 ========
 

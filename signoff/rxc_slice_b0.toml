@@ -183,4 +183,4 @@ reason = "the slice has no test-mode logic of its own: its reset comes through t
 mode = "func"
 
 # The workload runs at the B0 period, which the mode signs off
-workload = "test=workload +period_ns=0.66667"
+workload = "+test=workload +seed=1 +period_ns=0.66667"
