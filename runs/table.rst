@@ -547,3 +547,102 @@ standard-cell area.
      - 3,923
      -
      -
+   * - fourth_pass
+     - slice
+     - strap-centred tree buffers: final
+     - +25.4
+     - 0.000
+     - +48.1 (FF +12.4)
+     - 5
+     - 0
+     - -
+   * - fourth_pass
+     - top
+     - A: transmit stages near pins, host inputs centred: final
+     - -27.7
+     - -7.804
+     - +31.3
+     - 24
+     - 0
+     - -
+   * - fourth_pass
+     - top
+     - B: host pins in 32-bit blocks: final
+     - -105.2
+     - -76.488
+     - -
+     - 303
+     - 0
+     - -
+   * - fourth_pass
+     - top
+     - C: transmit stages, reset release timed: final
+     - -18.6
+     - -2.457
+     - +31.6 (FF -11.4)
+     - 64
+     - 0
+     - -
+   * - fourth_pass
+     - top
+     - D: C with the first allocator change: final
+     - -42.6
+     - -7.210
+     - +23.8 (FF +10.7)
+     - -
+     - 0
+     - -
+   * - fourth_pass
+     - top
+     - E: route repair hold margin 5 ps: final
+     - -13.9
+     - -0.297
+     - (FF +8.6)
+     - -
+     - 0
+     - -
+   * - fourth_pass
+     - top
+     - F: input buffers sized: final
+     - -15.6
+     - -0.667
+     - +21.0 (FF +6.3)
+     - -
+     - 0
+     - -
+   * - fourth_pass
+     - top
+     - G: route repair aims 15 ps higher: final
+     - -11.6
+     - -0.187
+     - +21.1 (FF +6.3)
+     - 83
+     - 0
+     - -
+   * - fourth_pass
+     - top
+     - H: second allocator change, test mode repaired free (5c3fe73): final
+     - -14.0
+     - -0.747
+     - +27.4 (FF +10.3)
+     - 16
+     - 0
+     - -
+   * - fourth_pass
+     - top
+     - B0 ECO, three rounds on H
+     - -25.6
+     - -3.028
+     - (FF +6.4)
+     - -
+     - 0
+     - -
+   * - fourth_pass_signoff
+     - top
+     - sign-off of H
+     - -31.3
+     - -0.302
+     - +9.2
+     - -
+     - 29 shorts
+     - -
