@@ -104,10 +104,9 @@ levels through placement with the flow gate and the early sign-off, and
 through detailed routing and GDS with the flow gate on the final database,
 the equivalence of the synthesized and routed netlists, and the project's
 scan shift, four-state reset, floorplan, SLVT and transmit stage checks,
-each with its bad case. A clean clone of commit 07046bd ran it in 13
-minutes (31 steps, on the machine's 15 cores in three lanes) and
-reproduced both layouts' figures; its one failure, the placed top's setup,
-is now listed in `signoff/pending`. Other targets:
+each with its bad case. A clean clone of commit 2ff7f1e ran it in 14
+minutes (31 steps passed, on the machine's 15 cores in three lanes), and
+reproduced both layouts' figures. Other targets:
 
 | Target | What it does |
 |---|---|
