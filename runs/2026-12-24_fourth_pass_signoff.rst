@@ -26,7 +26,11 @@ below are the sign-off's own, with the seconds and notes left out.
    ir: drop/VDD 0.40171 %, drop/VSS 0.43186 % (at most 0.5)
 
 The run was made with ``--record`` and its row stands in
-``runs/signoff.csv``.
+``runs/signoff.csv``. After the rebuild of commit 5c3fe73 streamed the
+slice's GDS again, ``signoff run --release`` ran on it whole and gave
+SIGNOFF PASS (29 passed, the record check among them, against the row
+above), so the top's ``levels`` item, open in the top's run below, now has
+a passing slice run on its GDS.
 
 3 Top, A0
 =========
@@ -96,4 +100,4 @@ Check                         Result   Figure
 =========
 
 The top's DRC deck; the B0 top's function, power, IR, clocks and SDC
-groups; a sign-off of the slice on the GDS that the last rebuild wrote.
+groups; the top's sign-off again after the slice's release run.

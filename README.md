@@ -31,7 +31,7 @@ Figures that rest on the memories' typical-only views are estimates.
 
 | Target | Specification | A0 (1.44 GHz) | B0 (1.5 GHz) | Run |
 |---|---|---|---|---|
-| Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS** | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off |
+| Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off |
 | Slice hold, sign-off | met, 8 ps uncertainty | +10.7 ps | +10.7 ps | same |
 | Top setup, flow | met | -14.0 ps (TNS -0.75 ns), host data outputs of group 0 | -25.6 ps (TNS -3.03 ns) after three ECO rounds | fourth pass (flow); B0 ECO |
 | Top setup, sign-off | met | -31.3 ps (55 endpoints, TNS -0.30 ns), `aw_full` into slice 7's `wr_ready` | -26.4 ps (75 endpoints), page link into slice 4 | top sign-off; B0 top sign-off (partial) |
@@ -54,7 +54,8 @@ Figures that rest on the memories' typical-only views are estimates.
 ## Status
 
 **Signed off:** the slice at 1.44 GHz (SIGNOFF PASS, recorded in
-`runs/signoff.csv`).
+`runs/signoff.csv`, and released by `signoff run --release` on the GDS of
+commit 5c3fe73).
 
 **Not signed off:** the top at 1.44 GHz, and both levels at 1.5 GHz. Each
 open item stands in `signoff/pending` with its figure and cause:
@@ -73,9 +74,6 @@ open item stands in `signoff/pending` with its figure and cause:
 - One top repeater misses the slew limit (`wire41024/Y`, 0.513 ns against
   0.32 ns). Sign-off's timing at the top reads -31.3 ps, worse than the
   flow's -14.0 ps, and flat timing of both levels -40.7 ps.
-- The top's `levels` check is open because the slice's GDS was streamed
-  again by the last rebuild, so its passing sign-off judged an earlier
-  file of the same layout.
 - B0: the locked limits hold `core_clk`'s setup uncertainty to 20.9 ps,
   3% of the A0 period, where the specification gives 20.0 ps for B0; that
   limit misstates the requirement for B0 and stands as a pending row. The
