@@ -154,7 +154,7 @@ $$($(1)_B0_FINAL)/$(2).gds: $$($(1)_B0_BASE)/6_final.odb
 
 # Abstract and timing views, one session a corner, from the final SDC
 # without the driving cells, as for A0
-$$($(1)_B0_FINAL)/$(2).lef: $$($(1)_B0_FINAL)/$(2).gds
+$$($(1)_B0_FINAL)/$(2).lef: $$($(1)_B0_FINAL)/$(2).gds $$(STAGE_COMMON)/abstract.tcl $$(STAGE_COMMON)/abstract_pins.py
 	sed '/^set_driving_cell/d' $$($(1)_B0_BASE)/6_final.sdc > $$($(1)_B0_BASE)/6_views.sdc
 	for view in $$(VIEW_CORNERS); do \
 	  name=$$$${view%%:*}; rest=$$$${view#*:}; corner=$$$${rest%%:*}; libs=$$$${rest#*:}; \

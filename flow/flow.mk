@@ -16,6 +16,11 @@ LAYOUT_VIEWER ?= openroad
 
 export FLOW_ROOT FLOW_BUILD
 
+# Technology LEF whose minimum spacings size the pin openings of a block's
+# abstract (flow/common/abstract_pins.py)
+ABSTRACT_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+export ABSTRACT_TECH_LEF
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------

@@ -7,16 +7,42 @@
 
 The abstract covers every occupied layer with one obstruction over the
 whole block, pins included, so that the parent cannot reach a pin from
-outside. Each pin's shape, widened by the layer's spacing, is cut out of
-the obstruction on its own layer, and the obstructions of the routing
-layers are held to the block's outline.
+outside. Each pin's shape, widened by its layer's minimum spacing from
+the technology LEF, is cut out of the obstruction on its own layer, and
+the obstructions of the routing layers are held to the block's outline.
+
+The opening is no wider than that spacing: the block's own wires of
+other nets keep at least the spacing from its pins, so an opening that
+wide shows the parent no metal that the abstract does not hold. A wider
+one let two openings join between pins at the minimum pitch, and the
+parent's router ran wires there over the block's vias.
 """
 
+import os
 import re
 import sys
 
-# Clearance around a pin, in um, on every side
-CLEARANCE = 0.036
+
+def layer_spacing(tech_lef):
+    """Minimum spacing of each routing layer, in um, from a technology LEF."""
+    spacing = {}
+    layer = None
+    routing = False
+    for line in open(tech_lef):
+        found = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
+        if found:
+            layer, routing = found.group(1), False
+            continue
+        if layer is None:
+            continue
+        if re.match(r"\s*TYPE\s+ROUTING\s*;", line):
+            routing = True
+        value = re.match(r"\s*SPACING\s+([\d.]+)\s*;", line)
+        if value and routing and layer not in spacing:
+            spacing[layer] = float(value.group(1))
+        if re.match(rf"\s*END\s+{re.escape(layer)}\s*$", line):
+            layer = None
+    return spacing
 
 
 def rect_minus(rect, holes):
@@ -59,10 +85,18 @@ def rect_minus(rect, holes):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: abstract_pins.py BLOCK.lef")
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: abstract_pins.py BLOCK.lef [TECH.lef]")
     path = sys.argv[1]
     text = open(path).read()
+    # The technology LEF comes as the second argument or from the
+    # environment that the layout's make file exports
+    tech = sys.argv[2] if len(sys.argv) == 3 else os.environ.get("ABSTRACT_TECH_LEF", "")
+    if not tech or not os.path.isfile(tech):
+        sys.exit(f"{path}: no technology LEF (argument or ABSTRACT_TECH_LEF): '{tech}'")
+    spacing = layer_spacing(tech)
+    if not spacing:
+        sys.exit(f"{tech}: no routing layer with a minimum spacing")
 
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
     if not size:
@@ -82,9 +116,12 @@ def main():
                 layer = found.group(1)
             box = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
             if box and layer:
+                if layer not in spacing:
+                    sys.exit(f"{path}: pin {pin.group(1)} on {layer}, which has no minimum spacing")
+                clearance = spacing[layer]
                 x1, y1, x2, y2 = (float(v) for v in box.groups())
                 holes.setdefault(layer, []).append(
-                    (x1 - CLEARANCE, y1 - CLEARANCE, x2 + CLEARANCE, y2 + CLEARANCE))
+                    (x1 - clearance, y1 - clearance, x2 + clearance, y2 + clearance))
 
     obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.M | re.S)
     if not obs:
