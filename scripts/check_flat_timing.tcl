@@ -36,6 +36,37 @@ if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "estimate"} {
 }
 
 # ----------------------------------------------------------------------------
+# Port budgets of the top, resolved on the top alone
+# ----------------------------------------------------------------------------
+
+# The top's port budgets count from the mean clock arrival of its own
+# registers, with each slice seen through its timing view, as sign-off times
+# the top. Read flat, the same constraints would take the mean over the
+# slices' registers as well, eight times as many, and move every port's
+# reference by some 50 ps. The constraints are therefore read once on the
+# top with the slices' views, and written out with the reference register
+# that they chose, for the flat session to read.
+if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "constraints"} {
+  foreach library $::env(FLAT_LIBS) {
+    read_liberty $library
+  }
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design rxc_top
+  read_spef $::env(FLAT_TOP_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(FLAT_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc $::env(FLAT_RESOLVED_SDC)
+  set stream [open $::env(FLAT_RESOLVED_SDC)]
+  set text [read $stream]
+  close $stream
+  if {![regexp -- {-reference_pin} $text]} {
+    fail "the top's constraints name no reference register for its ports"
+  }
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Flat design
 # ----------------------------------------------------------------------------
 

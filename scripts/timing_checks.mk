@@ -94,11 +94,18 @@ $(TIMING_BUILD)/flat_placed/rxc_top.v: $(wildcard $(TIMING_TOP_PLACED) $(TIMING_
 	  $(TIMING_RUN) scripts/check_flat_timing.tcl > $(dir $@)/estimate.log 2>&1 || \
 	  { tail -20 $(dir $@)/estimate.log; echo "FAIL flat: no estimate of the placed top"; rm -f $@; exit 1; }
 
-# One session: $(1) mode, $(2) corner, $(3) slice SPEF, $(4) log
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call timing_slice_libs,$(2))" \
+# One session: $(1) mode, $(2) corner, $(3) slice SPEF, $(4) log. The top's
+# constraints are first resolved on the top alone with the slice's views
+# (their port budgets count from the top's own registers), and the flat
+# session reads what that wrote.
+flat_session = FLAT_STEP=constraints FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call timing_top_libs,$(2))" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SDC=$(TIMING_TOP_SDC_$(1)) FLAT_RESOLVED_SDC=$(4:.log=.sdc) \
+	  $(TIMING_RUN) scripts/check_flat_timing.tcl > $(4:.log=_sdc.log) 2>&1 && \
+	  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call timing_slice_libs,$(2))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SLICE_NETLIST=$(TIMING_SLICE_NETLIST) FLAT_SLICE_SPEF=$(3) \
-	  FLAT_SDC=$(TIMING_TOP_SDC_$(1)) FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_REPORT=$(4:.log=.rpt) \
+	  FLAT_SDC=$(4:.log=.sdc) FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_REPORT=$(4:.log=.rpt) \
 	  $(TIMING_RUN) scripts/check_flat_timing.tcl > $(4) 2>&1
 
 # One mode and corner of the check, as a shell step: $(1) mode, $(2) corner
