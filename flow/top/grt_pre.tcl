@@ -39,6 +39,9 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 }
 utl::info FLW 187 "Cut layer resistances set for extraction: V1 to V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8 and V9 6.3 ohm."
 
+# Constant output ports get a tie cell each (flow/top/tie_split.tcl)
+source [file join [file dirname [info script]] tie_split.tcl]
+
 # The M7 supply straps are cut across the slices' pin edges before any signal
 # is routed (flow/top/pdn_post.tcl). Done here rather than after the grid
 # is built, so that placement and the clock tree stay as they were: with
