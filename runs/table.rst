@@ -646,3 +646,57 @@ standard-cell area.
      - -
      - 29 shorts
      - -
+   * - fifth_pass
+     - top
+     - I: pin openings at the spacing, vias priced, M7 cut at the slice edges (5defcd2): final
+     - -16.4
+     - -0.280
+     - +30.0 (FF +10.2)
+     - 9
+     - 0
+     - -
+   * - fifth_pass_signoff
+     - top
+     - sign-off of I
+     - -16.8
+     - -0.129
+     - +9.0
+     - -
+     - 0
+     - -
+   * - fifth_pass
+     - top
+     - J: I with a tie cell for each constant output (5144d2e): final
+     - -10.4
+     - -0.013
+     - +24.9 (FF +6.3)
+     - 3
+     - 0
+     - -
+   * - fifth_pass_signoff
+     - top
+     - sign-off of J
+     - +7.6
+     - 0.000
+     - +6.3
+     - -
+     - 0
+     - -
+   * - fifth_pass
+     - top
+     - B0 ECO, three rounds on J
+     - -2.8
+     - -0.005
+     - (FF +4.8)
+     - -
+     - 0
+     - -
+   * - fifth_pass_signoff
+     - top
+     - B0 sign-off of J (timing, routing, LVS, frozen)
+     - -11.7
+     - -0.022
+     - +3.5
+     - -
+     - 0
+     - -
