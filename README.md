@@ -116,9 +116,10 @@ levels through placement with the flow gate and the early sign-off, and
 through detailed routing and GDS with the flow gate on the final database,
 the equivalence of the synthesized and routed netlists, and the project's
 scan shift, four-state reset, floorplan, SLVT and transmit stage checks,
-each with its bad case. A clean clone of commit 2ff7f1e ran it in 14
+each with its bad case. A clean clone of commit 7dc10cc ran it in 13
 minutes (31 steps passed, on the machine's 15 cores in three lanes), and
-reproduced both layouts' figures. Other targets:
+reproduced the top's layout of run J (the same DEF, final setup -10.4 ps).
+Other targets:
 
 | Target | What it does |
 |---|---|
