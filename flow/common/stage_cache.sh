@@ -55,7 +55,9 @@ hash_of() {
   {
     echo "$previous"
     for file in "$@"; do
-      if [ -f "$file" ]; then sha256sum < "$file"; else echo "absent $file"; fi
+      # An absent input counts by its path in the checkout, so that the
+      # same checkout laid at another place keeps its hashes
+      if [ -f "$file" ]; then sha256sum < "$file"; else echo "absent ${file#"$FLOW_ROOT"/}"; fi
     done
   } | sha256sum | cut -d' ' -f1
 }
@@ -69,6 +71,10 @@ for stage in "${stages[@]}"; do
   previous=${current[$stage]}
 done
 
+# The level's abstract and timing views come from the routed layout and
+# their own scripts, so they are kept only while those scripts are too
+views=$(hash_of "$previous" "$flow/common/abstract.tcl" "$flow/common/abstract_pins.py")
+
 # The hashes are taken when the run starts and kept only once it has ended,
 # so a file edited during a run counts as changed at the next one.
 case $action in
@@ -76,6 +82,7 @@ case $action in
     for stage in "${stages[@]}"; do
       echo "${current[$stage]}" > "$results/.pending_$stage"
     done
+    echo "$views" > "$results/.pending_views"
     changed=0
     for stage in "${stages[@]}"; do
       list=outputs_$stage
@@ -109,10 +116,17 @@ case $action in
         if [ -e "$results/$file" ]; then touch "$results/$file"; sleep 0.01; fi
       done
       final=$FLOW_BUILD/$level/final
-      for file in "$final/$level.gds" "$final/$level.def" "$final/${level}_SS.lib" "$final/${level}_TT.lib" \
-                  "$final/${level}_FF.lib" "$final/$level.lef"; do
+      for file in "$final/$level.gds" "$final/$level.def"; do
         if [ -e "$file" ]; then touch "$file"; sleep 0.01; fi
       done
+      if [ "$(cat "$results/.hash_views" 2>/dev/null || echo none)" = "$views" ]; then
+        for file in "$final/${level}_SS.lib" "$final/${level}_TT.lib" "$final/${level}_FF.lib" "$final/$level.lef"; do
+          if [ -e "$file" ]; then touch "$file"; sleep 0.01; fi
+        done
+      else
+        rm -f "$final/$level.lef"
+        echo "views of $level: their scripts changed, made again"
+      fi
     fi
     if [ ! -s "$results/1_2_yosys.v" ]; then
       cp "$netlist" "$results/1_2_yosys.v"
@@ -123,6 +137,7 @@ case $action in
     for stage in "${stages[@]}"; do
       mv "$results/.pending_$stage" "$results/.hash_$stage"
     done
+    mv "$results/.pending_views" "$results/.hash_views"
     ;;
   *)
     echo "usage: stage_cache.sh check|store LEVEL NETLIST SDC" >&2
