@@ -16,6 +16,17 @@ other nets keep at least the spacing from its pins, so an opening that
 wide shows the parent no metal that the abstract does not hold. A wider
 one let two openings join between pins at the minimum pitch, and the
 parent's router ran wires there over the block's vias.
+
+The supply straps on the block's top layer are written as one rectangle
+for each of the net's rails that they cross, from halfway to the rail
+below to halfway to the rail above: the same metal, described where the
+block draws its current. The static-drop analysis of the parent takes a
+block's current at the center of each shape of its supply pins. A strap
+written as one rectangle of the block's whole height would take the
+current of all the rails along it at one point at mid-height, which no
+rail does; one rectangle a rail takes it where each rail meets the strap.
+The rails' pitch and place come from the net's own M1 pin shapes at the
+block's edges.
 """
 
 import os
@@ -84,6 +95,81 @@ def rect_minus(rect, holes):
     return pieces
 
 
+def rail_pitch(body):
+    """Pitch and one center of a supply net's rails, from its M1 pin shapes."""
+    centers = set()
+    layer = None
+    for line in body.splitlines():
+        found = re.match(r"\s*LAYER\s+(\S+)", line)
+        if found:
+            layer = found.group(1)
+        box = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
+        if box and layer == "M1":
+            y1, y2 = float(box.group(2)), float(box.group(4))
+            centers.add(round((y1 + y2) / 2, 4))
+    centers = sorted(centers)
+    steps = {}
+    for low, high in zip(centers, centers[1:]):
+        step = round(high - low, 4)
+        if step > 0:
+            steps[step] = steps.get(step, 0) + 1
+    if not steps:
+        return None, None
+    return min(steps.items(), key=lambda item: (-item[1], item[0]))[0], centers[0]
+
+
+def split_supply_straps(text, path):
+    """One rectangle per rail for each supply strap on the pin's top layer."""
+    pieces = []
+    last = 0
+    total = 0
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        body = pin.group(2)
+        if not re.search(r"USE\s+(POWER|GROUND)", body):
+            continue
+        layers = [int(m) for m in re.findall(r"^\s*LAYER\s+M(\d+)\s*;", body, re.M)]
+        if not layers:
+            continue
+        top = f"M{max(layers)}"
+        pitch, phase = rail_pitch(body)
+        if pitch is None:
+            sys.exit(f"{path}: supply pin {pin.group(1)} has no M1 shapes that show its rails")
+        lines = []
+        layer = None
+        for line in body.splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)", line)
+            if found:
+                layer = found.group(1)
+            box = re.match(r"(\s*)RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+            if not box or layer != top:
+                lines.append(line)
+                continue
+            indent = box.group(1)
+            x1, y1, x2, y2 = (float(v) for v in box.groups()[1:])
+            if y2 - y1 <= 2 * pitch or y2 - y1 <= x2 - x1:
+                lines.append(line)
+                continue
+            # Boundaries halfway between the net's rails
+            first = phase + pitch / 2
+            k = int((y1 - first) // pitch) + 1
+            cuts = []
+            while first + k * pitch < y2:
+                cut = round(first + k * pitch, 3)
+                # No sliver at either end of the strap
+                if y1 + pitch / 4 < cut < y2 - pitch / 4:
+                    cuts.append(cut)
+                k += 1
+            edges = [y1] + cuts + [y2]
+            for low, high in zip(edges, edges[1:]):
+                lines.append(f"{indent}RECT  {x1:.3f} {low:.3f} {x2:.3f} {high:.3f} ;")
+                total += 1
+        pieces.append(text[last:pin.start(2)])
+        pieces.append("\n".join(lines) + "\n")
+        last = pin.end(2)
+    pieces.append(text[last:])
+    return "".join(pieces), total
+
+
 def main():
     if len(sys.argv) not in (2, 3):
         sys.exit("usage: abstract_pins.py BLOCK.lef [TECH.lef]")
@@ -146,10 +232,12 @@ def main():
         lines.append(line)
 
     result = text[:obs.start(2)] + "\n".join(lines) + "\n" + text[obs.end(2):]
+    result, straps = split_supply_straps(result, path)
     with open(path, "w") as stream:
         stream.write(result)
     counts = ", ".join(f"{name} {len(shapes)}" for name, shapes in sorted(holes.items()))
-    print(f"abstract_pins: {path}: openings by layer: {counts}")
+    print(f"abstract_pins: {path}: openings by layer: {counts}; "
+          f"supply strap rectangles: {straps}")
 
 
 if __name__ == "__main__":
