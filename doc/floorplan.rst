@@ -409,14 +409,15 @@ Ports                      Centre  Width
 --------------
 
 The top has M1 rails and M5 straps for the band and channels (the channels
-hold no rows, so their rails are left out), an M6 and M7
-mesh over the whole die that lands on the slices' M5 pins, and an M8 and M9
-mesh for the bumps. The bumps of each rail stand on its own 50 um grid,
-where its M9 straps cross every second of its M8 straps; M8 carries no
-signal, so its straps run at 25 um for each rail. At 50 um on M8 the band's
-cells under the group merges dropped 3.84% (VDD) and 2.85% (VSS) against
-the top's 2.0%, at 25 um 1.92% and 1.76% (run record of the second pass).
-Its supply pins are on M9.
+hold no rows, so their rails are left out), an M6 and M7 mesh over the
+whole die that lands on the slices' M5 pins, and an M8 and M9 mesh for the
+bumps. The slices draw about 1.14 W of the top's 1.21 W through their M5
+pins, so the upper layers are sized for them: M8 and M9 carry no signal
+and are laid at the layer's widest strap, 2.0 um, alternating between the
+rails every 5 um, each rail on a 10 um pitch. The
+bumps of each rail stand on its own 50 um grid, on every fifth of its M9
+and M8 straps; the VDD grid stands 25 um east and 15 um north of the VSS
+grid, so that no two 16 um pads overlap. Its supply pins are on M9.
 
 =====  =========  ============  =========  ===================================
 Layer  Width      Spacing       Pitch      Use
@@ -425,13 +426,27 @@ M1/M2  0.018 um   --            0.54 um    Rails of the band and channels
 M5     0.120 um   0.072 um      5.4 um     Band and channel straps
 M6     0.288 um   0.096 um      10.8 um    Mesh, joined to the slices' M5
 M7     0.544 um   0.128 um      10.8 um    Mesh
-M8     1.6 um     10.9 um       25 um      Mesh, each rail on its own pitch
-M9     1.6 um     23.4 um       50 um      Mesh and supply pins
+M8     2.0 um     3.0 um        10 um      Mesh, each rail on its own pitch
+M9     2.0 um     3.0 um        10 um      Mesh and supply pins
 =====  =========  ============  =========  ===================================
 
-The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
-and M9 one of 0.114 um, because the default via arrays there break the cut
+The M8 and M9 straps are as wide as the rule deck allows (2.0 um), so
+the top mesh gains its conductance from the number of straps. The vias
+between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9
+one of 0.114 um, because the default via arrays there break the cut
 spacing rules.
+
+Each M7 strap is cut across the slices' south edges, where the band's
+nets reach the slices' pins from M6 (``flow/top/pdn_post.tcl``); the
+north edges keep their straps whole, so that the strip of rows along the
+die's north edge is fed from above.
+
+The slice's abstract describes each M5 supply strap as one rectangle for
+each of its rails, 0.54 um long: the same metal, described where the
+slice draws its current. The static-drop analysis of the top takes a
+block's current at the center of each shape of its supply pins; with one
+rectangle of the slice's full height, it took all of a strap's current at
+one point at mid-height.
 
 4 Scan
 ======

@@ -119,11 +119,19 @@ Ports                                                   Input     Output
 
 The block's static IR-drop share is 2.5% a rail, split as 0.5% inside each
 slice and 2.0% in the top's grid. The top's grid ends in an M8 and M9 mesh
-meant to be fed from bumps on a 50 um grid for each rail. The macros are
-counted at 1.2 mW for each of the 64 two-port register files and 2 mW for
-each of the 16 single-port SRAMs, 108.8 mW in all. Sign-off feeds each
-rail at five points on the M9 strap under each bump pad. The measured drops
-are given in the README with the run that made them.
+of 2.0 um straps, the rails alternating every 5 um, meant to be fed from
+bumps of 16 um on a 50 um grid for each rail: VSS bumps at x = 5 + 50i,
+y = 5 + 50j um and VDD bumps at x = 30 + 50i, y = 20 + 50j um from the
+die's origin (120 VDD and 128 VSS bumps on the die of 767.232 by
+386.640 um). The slices draw about 1.14 W of the block's 1.21 W at the
+workload. The macros are counted at 1.2 mW for each of the 64 two-port
+register files and 2 mW for each of the 16 single-port SRAMs, 108.8 mW in
+all. Sign-off feeds each rail at five points on the M9 strap under each
+bump pad. The slice's abstract describes each of its M5 supply straps as
+one rectangle for each rail that it crosses (0.54 um), so that a parent's
+static-drop analysis takes the slice's current along the strap rather
+than at its middle. The measured drops are given in the README with the
+run that made them.
 
 7 B0 stepping
 =============

@@ -5,9 +5,13 @@
 # ============================================================================
 """Print the power.sources table of the top's sign-off configuration.
 
-Each rail has its own bump grid on a 50 um pitch: one bump wherever the
-rail's M9 straps cross every second of its M8 straps, which run on a 25 um
-pitch. A bump feeds the M9 strap under its pad at several points.
+Each rail has its own bump grid on a 50 um pitch. The straps of M8 and M9
+alternate between the rails every 5 um, each rail's on a 10 um pitch, so
+a bump stands on every fifth strap of its rail in each direction: VSS's
+from the first VSS strap of each layer, VDD's 25 um east and 15 um north
+of them, so that no two pads of 16 um overlap and the top row of VDD
+bumps stays inside the die. A bump feeds the M9 strap under its pad at
+several points.
 """
 
 import re
@@ -16,6 +20,8 @@ import sys
 PAD_UM = 16.0
 POINTS = 5
 BUMP_PITCH_UM = 50.0
+# Offset of the VDD bump grid from the VSS one (east, north)
+VDD_OFFSET_UM = (25.0, 15.0)
 
 
 def straps(def_path):
@@ -55,15 +61,12 @@ def straps(def_path):
     return found, height
 
 
-def bump_rows(positions):
-    """The straps that lie on the bump pitch from the first one."""
-    if not positions:
-        return []
-    first = positions[0]
+def bump_rows(positions, first):
+    """The straps that lie on the bump pitch from the given first one."""
     kept = []
     for position in positions:
         steps = (position - first) / BUMP_PITCH_UM
-        if abs(steps - round(steps)) < 1e-6:
+        if position >= first - 1e-6 and abs(steps - round(steps)) < 1e-6:
             kept.append(position)
     return kept
 
@@ -75,6 +78,13 @@ def main():
     if height is None:
         sys.exit("no DIEAREA in the DEF")
     status = 0
+    ground = found.get("VSS")
+    if not ground or not ground["M9"] or not ground["M8"]:
+        sys.exit("# no M8 and M9 straps of VSS")
+    origin = {
+        "VSS": (min(ground["M9"]), min(ground["M8"])),
+        "VDD": (min(ground["M9"]) + VDD_OFFSET_UM[0], min(ground["M8"]) + VDD_OFFSET_UM[1]),
+    }
     for net in ("VDD", "VSS"):
         layers = found.get(net)
         if not layers or not layers["M9"] or not layers["M8"]:
@@ -82,8 +92,13 @@ def main():
             status = 1
             continue
         step = PAD_UM / (POINTS - 1) * 0.8
-        rows = bump_rows(sorted(layers["M8"]))
-        columns = bump_rows(sorted(layers["M9"]))
+        first_x, first_y = origin[net]
+        if first_x not in layers["M9"] or first_y not in layers["M8"]:
+            print(f"# {net}: no strap at the bump grid's origin ({first_x}, {first_y})", file=sys.stderr)
+            status = 1
+            continue
+        rows = bump_rows(sorted(layers["M8"]), first_y)
+        columns = bump_rows(sorted(layers["M9"]), first_x)
         if len(rows) < 2 or len(columns) < 2:
             print(f"# {net}: fewer than two bump rows or columns", file=sys.stderr)
             status = 1

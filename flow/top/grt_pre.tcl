@@ -42,7 +42,7 @@ utl::info FLW 187 "Cut layer resistances set for extraction: V1 to V3 17.2, V4 a
 # Constant output ports get a tie cell each (flow/top/tie_split.tcl)
 source [file join [file dirname [info script]] tie_split.tcl]
 
-# The M7 supply straps are cut across the slices' pin edges before any signal
+# The M7 supply straps are cut across the slices' south pin edges before any signal
 # is routed (flow/top/pdn_post.tcl). Done here rather than after the grid
 # is built, so that placement and the clock tree stay as they were: with
 # the cut grid in place from the floorplan on, placement went another way

@@ -11,20 +11,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, band straps and meshes
 # M5 serves the band and the channels only, since the slices take M1 to M5.
-# The M6 and M7 mesh runs over the slices, and the M8 and M9 mesh carries
-# the bumps, which stand on each rail's own 50 um grid where its M9 straps
-# cross every second of its M8 straps. M8 carries no signal, so its straps
-# run at 25 um for each rail: at 50 um the band's own cells under the group
-# merges dropped 3.84% on VDD and 2.85% on VSS against 2.0%, most of it on
-# the way down from the nearest M8 strap; at 25 um they drop 1.92% and 1.76%.
+# The M6 and M7 mesh runs over the whole die, and the M8 and M9 mesh
+# carries the bumps, which stand on each rail's own 50 um grid on every
+# fifth of its M9 and M8 straps (scripts/bump_sources.py).
+#
+# The slices draw 1.14 W of the top's 1.21 W, through their M5 pins. M8
+# and M9 carry no signal, so each is laid at the layer's widest strap,
+# 2.0 um, alternating between the rails every 5 um, each rail on a 10 um
+# pitch (20% of the layer a rail). The former 1.6 um straps at 25 um (M8)
+# and 50 um (M9) for each rail dropped 31.2% on VDD under the slices'
+# power, 21.6% of it above M7.
+#
+# M6 at twice the density over the slices, where it carries little signal,
+# took the drop a further 0.13% lower, but placement went another way with
+# it (-26.3 ps placed, -102 ps routed), so M6 keeps the mesh's pitch there.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -pitch 5.4   -offset 0.3   -spacing 0.072
 add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 10.8  -offset 1.0   -spacing 0.096
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8  -offset 1.0   -spacing 0.128
-add_pdn_stripe -grid top -layer M8 -width 1.6   -pitch 25.0  -offset 5.0   -spacing 10.9
-add_pdn_stripe -grid top -layer M9 -width 1.6   -pitch 50.0  -offset 5.0   -spacing 23.4
+add_pdn_stripe -grid top -layer M8 -width 2.0   -pitch 10.0  -offset 5.0   -spacing 3.0
+add_pdn_stripe -grid top -layer M9 -width 2.0   -pitch 10.0  -offset 5.0   -spacing 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

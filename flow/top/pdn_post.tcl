@@ -1,6 +1,6 @@
 # ============================================================================
 # pdn_post.tcl
-# M7 supply straps cut across the slices' pin edges
+# M7 supply straps cut across the slices' south pin edges
 # ============================================================================
 
 # The M7 straps of the mesh (0.544 um, 10.8 um apart) cross the slices'
@@ -8,8 +8,15 @@
 # from above cannot go on up to M7, and at one VSS strap over slice 4's
 # wr_data pins the router, left with the pin band's few M6 tracks, kept a
 # short there through every pass (more nets than tracks). Each M7 strap is
-# therefore cut across every slice edge, from 1 um outside the edge to 1 um
-# inside it. Sourced by grt_pre.tcl, before global routing.
+# therefore cut across each slice's south edge, the one that faces the
+# band, from 1 um outside the edge to 1 um inside it. Sourced by
+# grt_pre.tcl, before global routing.
+#
+# The north edges keep their straps whole. Their pins face the strip of
+# rows along the die's north edge, which has fewer nets, and were routed
+# clean under whole straps in every pass. Cut there too, the straps left
+# the strip's cells fed only through the channels between the slices:
+# they dropped 3.2% against the 1.6% of the rest of the die.
 #
 # Holding the band's M5 straps 8 um back from the slices as well was tried
 # and dropped: the rows under the cut ends would reach a strap only in the
@@ -34,9 +41,8 @@ set bands {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    foreach edge [list [$box yMin] [$box yMax]] {
-      lappend bands [list [$box xMin] [expr {$edge - $band}] [$box xMax] [expr {$edge + $band}]]
-    }
+    set edge [$box yMin]
+    lappend bands [list [$box xMin] [expr {$edge - $band}] [$box xMax] [expr {$edge + $band}]]
   }
 }
 if {[llength $bands] == 0} {
@@ -137,4 +143,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-utl::info FLW 191 "M7 straps cut across the slices' pin edges: $split straps, $removed_m7_vias vias there removed, $dropped_pieces parts without a via dropped."
+utl::info FLW 191 "M7 straps cut across the slices' south edges: $split straps, $removed_m7_vias vias there removed, $dropped_pieces parts without a via dropped."
