@@ -114,9 +114,9 @@ eq-top: build/eq/stages/rxc_top/stages/hints.lec
 	@$(EQ_TOP_SETUP) EQ_NAME=top EQ_NETLIST=build/eq/top/rxc_top.v EQ_REMOVE_PORTS=scan_out \
 	  EQ_CONSTANTS="scan_en: 0, test_mode: 0" $(EQ_CHECK)
 
-# The routed top, the last netlist of its flow
+# The routed top after its closing ECO, the last netlist of A0
 eq-top-final: build/eq/stages/rxc_top/stages/hints.lec
 	@test -s $(EQ_SLICE_LEF) || { echo "FAIL eq-top-final: no slice LEF at $(EQ_SLICE_LEF)"; exit 1; }
-	$(call layout_netlist,top-final,rxc_top,$(EQ_CELL_LEFS) $(EQ_SLICE_LEF),$(TOP_RTL),build/rxc_top/final/rxc_top.def)
+	$(call layout_netlist,top-final,rxc_top,$(EQ_CELL_LEFS) $(EQ_SLICE_LEF),$(TOP_RTL),build/a0/rxc_top/final/rxc_top.def)
 	@$(EQ_TOP_SETUP) EQ_NAME=top-final EQ_NETLIST=build/eq/top-final/rxc_top.v EQ_REMOVE_PORTS=scan_out \
 	  EQ_CONSTANTS="scan_en: 0, test_mode: 0" $(EQ_CHECK)
