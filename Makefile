@@ -51,7 +51,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/rxc_top.toml --out build/signoff/rxc_top -j $(SIGNOFF_JOBS)
 
 check-tx-stages-final:
-	$(MAKE) check-tx-stages TX_NETLIST=build/rxc_top/results/asap7/rxc_top/base/6_final.v
+	$(MAKE) check-tx-stages TX_NETLIST=build/a0/rxc_top/results/asap7/rxc_top/base/6_final.v
 
 # Every level is built to its views, then signed off one level at a time,
 # the B0 ECO runs on the routed A0 levels and is signed off in turn, and
@@ -63,9 +63,9 @@ CI_SIGNOFF_CPUS ?= 0-11
 
 SIGNOFF_LANE_LAYOUT = $(call ci_lane,layout,$(CI_SIGNOFF_CPUS)) \
                       FLOW_THREADS=$(CI_FLOW_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
-                      slice-final top-final:slice-final handoff-a0:top-final \
-                      signoff-slice:slice-final signoff-top:top-final check-ir-sum \
-                      eco-slice:slice-final eco-top:eco-slice check-eco-counts:eco-top \
+                      slice-final top-final:slice-final close-top:top-final handoff-a0:close-top \
+                      signoff-slice:slice-final signoff-top:close-top check-ir-sum \
+                      eco-slice:slice-final eco-top:eco-slice,close-top check-eco-counts:eco-top \
                       signoff-slice-b0:eco-slice signoff-top-b0:eco-top handoff-b0:eco-top
 
 SIGNOFF_LANE_CHECKS = $(call ci_lane,checks,$(CI_LEVEL_CPUS)) TIMING_THREADS=$(CI_LEVEL_THREADS) \
@@ -73,10 +73,10 @@ SIGNOFF_LANE_CHECKS = $(call ci_lane,checks,$(CI_LEVEL_CPUS)) TIMING_THREADS=$(C
                       check-scan-slice:slice-final check-scan-slice-bad:slice-final \
                       check-xprop-netlist:slice-final \
                       check-scan-top:top-final check-scan-top-bad:top-final \
-                      check-flat-timing:top-final check-flat-timing-bad:top-final \
-                      check-port-clock:top-final check-port-clock-bad:top-final \
+                      check-flat-timing:close-top check-flat-timing-bad:close-top \
+                      check-port-clock:close-top check-port-clock-bad:close-top \
                       check-vt:top-final check-floorplan:top-final \
-                      check-tx-stages-final:top-final check-tx-stages-bad:top-final
+                      check-tx-stages-final:close-top check-tx-stages-bad:top-final
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_LANE_LAYOUT) $(SIGNOFF_LANE_CHECKS)
@@ -87,20 +87,21 @@ signoff:
 
 # GDS, abstract, timing views by corner, netlist, parasitics and the
 # constraints of both modes for each level of each stepping, with a list of
-# their checksums. A0 comes from the flow's final stages, B0 from the ECO.
+# their checksums. The A0 slice comes from the flow's final stages, the A0
+# top from its closing ECO, B0 from the B0 ECO.
 HANDOFF_DIR = build/handoff
 
 .PHONY: handoff-a0 handoff-b0
 
 handoff: handoff-a0 handoff-b0
 
-handoff-a0: slice-final top-final
-	scripts/handoff.sh A0 rxc_slice $(slice_BASE) $(slice_FINAL_DIR) 694.44 $(HANDOFF_DIR)/a0/rxc_slice
-	scripts/handoff.sh A0 rxc_top $(top_BASE) $(top_FINAL_DIR) 694.44 $(HANDOFF_DIR)/a0/rxc_top
+handoff-a0: slice-final close-top
+	scripts/handoff.sh A0 rxc_slice $(slice_BASE) $(slice_FINAL_DIR) $(A0_PERIOD) $(HANDOFF_DIR)/a0/rxc_slice
+	scripts/handoff.sh A0 rxc_top $(close_ECO_BASE) $(close_ECO_FINAL) $(A0_PERIOD) $(HANDOFF_DIR)/a0/rxc_top
 
 handoff-b0: eco
-	scripts/handoff.sh B0 rxc_slice $(slice_B0_BASE) $(slice_B0_FINAL) $(ECO_PERIOD) $(HANDOFF_DIR)/b0/rxc_slice
-	scripts/handoff.sh B0 rxc_top $(top_B0_BASE) $(top_B0_FINAL) $(ECO_PERIOD) $(HANDOFF_DIR)/b0/rxc_top
+	scripts/handoff.sh B0 rxc_slice $(slice_ECO_BASE) $(slice_ECO_FINAL) $(ECO_PERIOD) $(HANDOFF_DIR)/b0/rxc_slice
+	scripts/handoff.sh B0 rxc_top $(top_ECO_BASE) $(top_ECO_FINAL) $(ECO_PERIOD) $(HANDOFF_DIR)/b0/rxc_top
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -127,7 +128,7 @@ CI_SYNTH_THREADS  ?= 4
 
 # Lane head: $(1) name, $(2) CPU list
 ci_lane = --lane $(1) $(2) FLOW_CPUS=$(2) ROUTE_CPUS=$(2) SYNTH_CPUS=$(2) \
-          EQ_CPUS=$(2) CHECKS_CPUS=$(2) STRUCT_CPUS=$(2) \
+          EQ_CPUS=$(2) CHECKS_CPUS=$(2) STRUCT_CPUS=$(2) ECO_CPUS=$(2) \
           SYNTH_THREADS=$(CI_SYNTH_THREADS) EQ_THREADS=$(CI_SYNTH_THREADS)
 
 # The top is synthesized again inside top-final, which brings the slice's
@@ -135,7 +136,7 @@ ci_lane = --lane $(1) $(2) FLOW_CPUS=$(2) ROUTE_CPUS=$(2) SYNTH_CPUS=$(2) \
 CI_LANE_LAYOUT   = $(call ci_lane,layout,$(CI_LAYOUT_CPUS)) \
                    FLOW_THREADS=$(CI_FLOW_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
                    slice-place slice-final:slice-place top-place:slice-final top-final:top-place \
-                   eq-top-synth:top-place eq-top-final:top-final
+                   close-top:top-final eq-top-synth:top-place eq-top-final:close-top
 
 CI_LANE_FUNCTION = $(call ci_lane,function,$(CI_FUNCTION_CPUS)) SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) \
                    signoff-function-top signoff-function-slice
@@ -149,7 +150,7 @@ CI_LANE_LEVEL    = $(call ci_lane,level,$(CI_LEVEL_CPUS)) \
                    check-flow-top:top-place early-top:top-place \
                    check-scan-top:top-place check-scan-top-bad:top-place \
                    check-floorplan:top-place check-vt:top-place check-tx-stages-bad:top-place \
-                   check-flow-top-route:top-final check-tx-stages-final:top-final
+                   check-flow-top-route:top-final check-tx-stages-final:close-top
 
 test:
 	scripts/run_checks.sh $(CI_LANE_LAYOUT) $(CI_LANE_FUNCTION) $(CI_LANE_LEVEL)

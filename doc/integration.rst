@@ -133,11 +133,18 @@ static-drop analysis takes the slice's current along the strap rather
 than at its middle. The measured drops are given in the README with the
 run that made them.
 
-7 B0 stepping
-=============
+7 A0 closing and B0 stepping
+============================
+
+The A0 top is the layout flow's routed top after a closing ECO at A0's
+own period (694.44 ps): the same rounds as B0's below, which time the
+extracted wires afresh and fix what the flow's repairs, pricing the wires
+apart from the final extraction, left a few ps short at sign-off. Its
+views come from ``build/a0/rxc_top``. The slice needs none.
 
 B0 raises ``core_clk`` to 1.5 GHz (666.67 ps, 20.0 ps of setup
-uncertainty) by a timing ECO on A0's routed databases. It resizes cells,
+uncertainty) by a timing ECO on A0's routed databases (the slice's and the
+closed top's). It resizes cells,
 swaps their threshold voltage, adds buffers and moves standard cells, at
 most 5% of each level's instances touched and 1% added in each round. It
 keeps A0's function, floorplan and outline, macros, pins and pin order,

@@ -23,8 +23,8 @@ ECO_PERIOD   ?= 666.67
 A0_SNAPSHOT    ?=
 A0_SLICE_BASE  ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_slice/base,$(slice_BASE))
 A0_SLICE_FINAL ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_slice/final,$(slice_FINAL_DIR))
-A0_TOP_BASE    ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_top/base,$(top_BASE))
-A0_TOP_FINAL   ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_top/final,$(top_FINAL_DIR))
+A0_TOP_BASE    ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_top/base,$(close_ECO_BASE))
+A0_TOP_FINAL   ?= $(if $(A0_SNAPSHOT),$(A0_SNAPSHOT)/rxc_top/final,$(close_ECO_FINAL))
 
 # ----------------------------------------------------------------------------
 # Margin of A0 at the B0 period
@@ -84,100 +84,124 @@ export ECO_PERIOD ECO_TOUCH_PCT ECO_ADD_PCT ECO_SLVT_PCT ECO_SETUP_MARGIN \
        ECO_VT_HOLD_GUARD ECO_SLEW_MARGIN ECO_CAP_MARGIN
 
 # ----------------------------------------------------------------------------
-# B0 levels
+# ECO levels
 # ----------------------------------------------------------------------------
 
-# B0 builds under its own flow folder, so that the level's settings find
-# the B0 slice's views and the finishing hooks write into the B0 levels.
-B0_BUILD := $(abspath build/b0)
+# Each ECO level builds under a flow folder of its own, so that the level's
+# settings find the slice views that it is timed with and the finishing
+# hooks write into that folder's levels.
+B0_BUILD       := $(abspath build/b0)
+A0_CLOSE_BUILD := $(abspath build/a0)
 
-.PHONY: eco eco-slice eco-top
+.PHONY: eco eco-slice eco-top close-top
 
-# $(1) part, $(2) level, $(3) A0 base folder
+# $(1) name of the run, $(2) part, $(3) level, $(4) routed base folder it
+# starts from, $(5) flow folder, $(6) clock period in ps
 define eco_level
 
-$(1)_B0_DIR   = $$(B0_BUILD)/$(2)
-$(1)_B0_BASE  = $$($(1)_B0_DIR)/results/asap7/$(2)/base
-$(1)_B0_FINAL = $$($(1)_B0_DIR)/final
-$(1)_B0_ECO   = $$($(1)_B0_DIR)/eco
+$(1)_ECO_DIR   = $(5)/$(3)
+$(1)_ECO_BASE  = $$($(1)_ECO_DIR)/results/asap7/$(3)/base
+$(1)_ECO_FINAL = $$($(1)_ECO_DIR)/final
+$(1)_ECO_LOGS  = $$($(1)_ECO_DIR)/eco
 
-$(1)_B0_MAKE = cd $$($(1)_B0_DIR) && timeout $$(ECO_TIMEOUT) taskset -c $$(ECO_CPUS) \
-  $$(MAKE) -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(FLOW_ROOT)/flow/$(1)/config.mk \
-  FLOW_BUILD=$$(B0_BUILD) FLOW_NETLIST=$$(abspath $(3))/6_final.v \
-  FLOW_SDC=$$(FLOW_ROOT)/constraints/$(2)_func.sdc WORK_HOME=$$($(1)_B0_DIR) FLOW_LEVEL=$(2) \
-  NUM_CORES=$$(ECO_THREADS) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(1)) $$(FINAL_SETTINGS) $$($(1)_ROUTE_SETTINGS)
+$(1)_ECO_MAKE = cd $$($(1)_ECO_DIR) && timeout $$(ECO_TIMEOUT) taskset -c $$(ECO_CPUS) \
+  $$(MAKE) -f $$(FLOW_HOME)/Makefile DESIGN_CONFIG=$$(FLOW_ROOT)/flow/$(2)/config.mk \
+  FLOW_BUILD=$(5) FLOW_NETLIST=$$(abspath $(4))/6_final.v \
+  FLOW_SDC=$$(FLOW_ROOT)/constraints/$(3)_func.sdc WORK_HOME=$$($(1)_ECO_DIR) FLOW_LEVEL=$(3) \
+  NUM_CORES=$$(ECO_THREADS) ECO_PERIOD=$(6) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(2)) \
+  $$(FINAL_SETTINGS) $$($(2)_ROUTE_SETTINGS)
 
-# Start: the routed A0 database, its outline, and constraints that set the
-# B0 period before the level's own are read
-$$($(1)_B0_BASE)/eco_0.odb: $(3)/6_final.odb
-	test -s $(3)/6_final.def || { echo "missing A0 DEF $(3)/6_final.def"; exit 1; }
-	mkdir -p $$($(1)_B0_BASE) $$($(1)_B0_FINAL) $$($(1)_B0_ECO)
+# Start: the routed database, its outline, and constraints that set the
+# period before the level's own are read
+$$($(1)_ECO_BASE)/eco_0.odb: $(4)/6_final.odb
+	test -s $(4)/6_final.def || { echo "missing routed DEF $(4)/6_final.def"; exit 1; }
+	mkdir -p $$($(1)_ECO_BASE) $$($(1)_ECO_FINAL) $$($(1)_ECO_LOGS)
 	awk '/^DIEAREA/ {printf "export DIE_AREA  = %g %g %g %g\nexport CORE_AREA = %g %g %g %g\n", \
 	  $$$$3/1000, $$$$4/1000, $$$$7/1000, $$$$8/1000, $$$$3/1000, $$$$4/1000, $$$$7/1000, $$$$8/1000; exit}' \
-	  $(3)/6_final.def > $$($(1)_B0_DIR)/outline.mk
-	printf 'set ::core_period %s\nsource %s\n' $$(ECO_PERIOD) $$(FLOW_ROOT)/constraints/$(2)_func.sdc \
-	  > $$($(1)_B0_BASE)/eco_0.sdc
-	ln -sfn $$(abspath $(3))/6_final.odb $$@
+	  $(4)/6_final.def > $$($(1)_ECO_DIR)/outline.mk
+	printf 'set ::core_period %s\nsource %s\n' $(6) $$(FLOW_ROOT)/constraints/$(3)_func.sdc \
+	  > $$($(1)_ECO_BASE)/eco_0.sdc
+	ln -sfn $$(abspath $(4))/6_final.odb $$@
 
 # Rounds, until setup and hold are met or the rounds run out. Each round
 # writes its counts, and one over the limits stops the ECO.
-$$($(1)_B0_BASE)/6_1_fill.odb: $$($(1)_B0_BASE)/eco_0.odb eco/eco_round.tcl
-	rm -f $$($(1)_B0_ECO)/round_*.counts.tsv $$($(1)_B0_BASE)/eco_[1-9]*.odb
+$$($(1)_ECO_BASE)/6_1_fill.odb: $$($(1)_ECO_BASE)/eco_0.odb eco/eco_round.tcl
+	rm -f $$($(1)_ECO_LOGS)/round_*.counts.tsv $$($(1)_ECO_BASE)/eco_[1-9]*.odb
 	last=0; for round in $$$$(seq 1 $$(ECO_ROUNDS)); do \
-	  test $$$$round -eq 1 || cp $$($(1)_B0_BASE)/eco_0.sdc $$($(1)_B0_BASE)/eco_$$$$((round - 1)).sdc; \
-	  ($$($(1)_B0_MAKE) ECO_ROUND=$$$$round ECO_INPUT=eco_$$$$((round - 1)) ECO_OUTPUT=eco_$$$$round \
-	    ECO_DIR=$$($(1)_B0_ECO) RUN_SCRIPT=$$(FLOW_ROOT)/eco/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$$$$round run) \
-	    > $$($(1)_B0_ECO)/round_$$$$round.log 2>&1; \
-	  counts=$$($(1)_B0_ECO)/round_$$$$round.counts.tsv; \
-	  if [ ! -s $$$$counts ] || [ ! -s $$($(1)_B0_BASE)/eco_$$$$round.odb ]; then \
-	    grep -E "ERROR|Error" $$($(1)_B0_ECO)/round_$$$$round.log | tail -5; echo "ECO round $$$$round of $(2) failed"; exit 1; fi; \
+	  test $$$$round -eq 1 || cp $$($(1)_ECO_BASE)/eco_0.sdc $$($(1)_ECO_BASE)/eco_$$$$((round - 1)).sdc; \
+	  ($$($(1)_ECO_MAKE) ECO_ROUND=$$$$round ECO_INPUT=eco_$$$$((round - 1)) ECO_OUTPUT=eco_$$$$round \
+	    ECO_DIR=$$($(1)_ECO_LOGS) RUN_SCRIPT=$$(FLOW_ROOT)/eco/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$$$$round run) \
+	    > $$($(1)_ECO_LOGS)/round_$$$$round.log 2>&1; \
+	  counts=$$($(1)_ECO_LOGS)/round_$$$$round.counts.tsv; \
+	  if [ ! -s $$$$counts ] || [ ! -s $$($(1)_ECO_BASE)/eco_$$$$round.odb ]; then \
+	    grep -E "ERROR|Error" $$($(1)_ECO_LOGS)/round_$$$$round.log | tail -5; echo "ECO round $$$$round of $(3) failed"; exit 1; fi; \
 	  python3 $$(FLOW_ROOT)/scripts/check_eco_counts.py $$$$counts || exit 1; \
 	  last=$$$$round; \
 	  awk -F'\t' '$$$$1 == "after_setup_wns_ps" {setup = $$$$2} $$$$1 == "after_hold_wns_ps" {hold = $$$$2} \
 	    END {exit !(setup >= 0 && hold >= 0)}' $$$$counts && break; \
 	done; \
-	cp $$($(1)_B0_BASE)/eco_0.sdc $$($(1)_B0_BASE)/6_1_fill.sdc; \
-	cp $$($(1)_B0_BASE)/eco_$$$$last.full.sdc $$($(1)_B0_BASE)/6_final.sdc; \
-	cp $$($(1)_B0_BASE)/eco_$$$$last.odb $$@
+	cp $$($(1)_ECO_BASE)/eco_0.sdc $$($(1)_ECO_BASE)/6_1_fill.sdc; \
+	cp $$($(1)_ECO_BASE)/eco_$$$$last.full.sdc $$($(1)_ECO_BASE)/6_final.sdc; \
+	cp $$($(1)_ECO_BASE)/eco_$$$$last.odb $$@
 
-# Final report, parasitics and stream-out, as in the A0 flow
-$$($(1)_B0_BASE)/6_final.odb: $$($(1)_B0_BASE)/6_1_fill.odb
-	rm -f $$@ $$($(1)_B0_BASE)/6_final.spef
-	$$($(1)_B0_MAKE) do-6_report > $$($(1)_B0_FINAL)/final.log 2>&1 || \
-	  { grep -E "ERROR" $$($(1)_B0_FINAL)/final.log | tail -3; echo "final report of B0 $(2) failed"; test -s $$@ || exit 1; }
-	grep -E "^(setup|hold) slack|^tns" $$($(1)_B0_FINAL)/timing.rpt || true
+# Final report, parasitics and stream-out, as in the layout flow
+$$($(1)_ECO_BASE)/6_final.odb: $$($(1)_ECO_BASE)/6_1_fill.odb
+	rm -f $$@ $$($(1)_ECO_BASE)/6_final.spef
+	$$($(1)_ECO_MAKE) do-6_report > $$($(1)_ECO_FINAL)/final.log 2>&1 || \
+	  { grep -E "ERROR" $$($(1)_ECO_FINAL)/final.log | tail -3; echo "final report of the ECO's $(3) failed"; test -s $$@ || exit 1; }
+	grep -E "^(setup|hold) slack|^tns" $$($(1)_ECO_FINAL)/timing.rpt || true
 
-$$($(1)_B0_FINAL)/$(2).gds: $$($(1)_B0_BASE)/6_final.odb
-	$$($(1)_B0_MAKE) do-gds > $$($(1)_B0_FINAL)/gds.log 2>&1 || { tail -20 $$($(1)_B0_FINAL)/gds.log; exit 1; }
-	cp $$($(1)_B0_BASE)/6_final.def $$($(1)_B0_FINAL)/$(2).def
-	cp $$($(1)_B0_BASE)/6_final.gds $$@
+$$($(1)_ECO_FINAL)/$(3).gds: $$($(1)_ECO_BASE)/6_final.odb
+	$$($(1)_ECO_MAKE) do-gds > $$($(1)_ECO_FINAL)/gds.log 2>&1 || { tail -20 $$($(1)_ECO_FINAL)/gds.log; exit 1; }
+	cp $$($(1)_ECO_BASE)/6_final.def $$($(1)_ECO_FINAL)/$(3).def
+	cp $$($(1)_ECO_BASE)/6_final.gds $$@
 
 # Abstract and timing views, one session a corner, from the final SDC
-# without the driving cells, as for A0
-$$($(1)_B0_FINAL)/$(2).lef: $$($(1)_B0_FINAL)/$(2).gds $$(STAGE_COMMON)/abstract.tcl $$(STAGE_COMMON)/abstract_pins.py
-	sed '/^set_driving_cell/d' $$($(1)_B0_BASE)/6_final.sdc > $$($(1)_B0_BASE)/6_views.sdc
+# without the driving cells, as in the layout flow
+$$($(1)_ECO_FINAL)/$(3).lef: $$($(1)_ECO_FINAL)/$(3).gds $$(STAGE_COMMON)/abstract.tcl $$(STAGE_COMMON)/abstract_pins.py
+	sed '/^set_driving_cell/d' $$($(1)_ECO_BASE)/6_final.sdc > $$($(1)_ECO_BASE)/6_views.sdc
 	for view in $$(VIEW_CORNERS); do \
 	  name=$$$${view%%:*}; rest=$$$${view#*:}; corner=$$$${rest%%:*}; libs=$$$${rest#*:}; \
-	  $$($(1)_B0_MAKE) CORNERS=$$$$corner VIEW_NAME=$$$$name \
+	  $$($(1)_ECO_MAKE) CORNERS=$$$$corner VIEW_NAME=$$$$name \
 	    "$$$$(echo $$$$corner | tr a-z A-Z)_LIB_FILES=\$$$$($$$${libs}_NLDM_LIB_FILES) \$$$$(ADDITIONAL_LIBS)" \
 	    RUN_SCRIPT=$$(STAGE_COMMON)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$name run \
-	    > $$($(1)_B0_FINAL)/abstract_$$$$name.log 2>&1 || { tail -20 $$($(1)_B0_FINAL)/abstract_$$$$name.log; exit 1; }; \
-	  test -s $$($(1)_B0_FINAL)/$(2)_$$$$name.lib || { tail -20 $$($(1)_B0_FINAL)/abstract_$$$$name.log; exit 1; }; \
+	    > $$($(1)_ECO_FINAL)/abstract_$$$$name.log 2>&1 || { tail -20 $$($(1)_ECO_FINAL)/abstract_$$$$name.log; exit 1; }; \
+	  test -s $$($(1)_ECO_FINAL)/$(3)_$$$$name.lib || { tail -20 $$($(1)_ECO_FINAL)/abstract_$$$$name.log; exit 1; }; \
 	done
-	rm -f $$($(1)_B0_BASE)/6_views.sdc
+	rm -f $$($(1)_ECO_BASE)/6_views.sdc
 	python3 $$(STAGE_COMMON)/abstract_pins.py $$@
 
 endef
 
-$(eval $(call eco_level,slice,rxc_slice,$(A0_SLICE_BASE)))
-$(eval $(call eco_level,top,rxc_top,$(A0_TOP_BASE)))
+# A0 closing: the top's last misses at sign-off are fixed by the same
+# rounds on its routed database at A0's own period. The flow's repairs price
+# the top's wires apart from its final extraction and left it a few ps
+# short at sign-off (the fifth pass's -10.4 ps in the flow and one transmit
+# hop at -1.6 ps at sign-off in the sixth); each round here times the
+# extracted wires afresh. The rounds are timed with the A0 slice's views,
+# which the folder takes by a link.
+A0_PERIOD ?= 694.44
+$(eval $(call eco_level,close,top,rxc_top,$(top_BASE),$(A0_CLOSE_BUILD),$(A0_PERIOD)))
+
+$(A0_CLOSE_BUILD)/rxc_slice/final: | $(slice_FINAL_DIR)/rxc_slice.lef
+	mkdir -p $(A0_CLOSE_BUILD)/rxc_slice
+	ln -sfn $(abspath $(slice_FINAL_DIR)) $@
+
+$(close_ECO_BASE)/6_1_fill.odb: | $(A0_CLOSE_BUILD)/rxc_slice/final
+
+close-top: $(close_ECO_FINAL)/rxc_top.lef
+
+# B0: both levels at the B0 period, the slice from its routed A0 database
+# and the top from the closed A0 top
+$(eval $(call eco_level,slice,slice,rxc_slice,$(A0_SLICE_BASE),$(B0_BUILD),$(ECO_PERIOD)))
+$(eval $(call eco_level,top,top,rxc_top,$(A0_TOP_BASE),$(B0_BUILD),$(ECO_PERIOD)))
 
 # The top's rounds time the slices by the B0 slice's views
-$(top_B0_BASE)/6_1_fill.odb: $(slice_B0_FINAL)/rxc_slice.lef
+$(top_ECO_BASE)/6_1_fill.odb: $(slice_ECO_FINAL)/rxc_slice.lef
 
-eco-slice: $(slice_B0_FINAL)/rxc_slice.lef
+eco-slice: $(slice_ECO_FINAL)/rxc_slice.lef
 
-eco-top: eco-slice $(top_B0_FINAL)/rxc_top.lef
+eco-top: eco-slice $(top_ECO_FINAL)/rxc_top.lef
 
 eco: eco-slice eco-top
 
@@ -201,7 +225,7 @@ signoff-top-b0:
 
 # Every round record of both B0 levels; none at all fails
 check-eco-counts:
-	@records="$(wildcard $(slice_B0_ECO)/round_*.counts.tsv $(top_B0_ECO)/round_*.counts.tsv)"; \
+	@records="$(wildcard $(slice_ECO_LOGS)/round_*.counts.tsv $(top_ECO_LOGS)/round_*.counts.tsv)"; \
 	python3 scripts/check_eco_counts.py $$records
 
 # A round over both limits must fail on each of them

@@ -44,11 +44,13 @@ TIMING_SLICE_SPEF    ?= $(TIMING_SLICE_BASE)/6_final.spef
 TIMING_SLICE_DB      ?= $(TIMING_SLICE_BASE)/6_final.odb
 TIMING_SLICE_VIEWS   ?= build/rxc_slice/final
 
-TIMING_TOP_BASE      ?= build/rxc_top/results/asap7/rxc_top/base
+# The top's routed A0 is the one after its closing ECO (eco/eco.mk); its
+# placed database is the layout flow's
+TIMING_TOP_BASE      ?= build/a0/rxc_top/results/asap7/rxc_top/base
 TIMING_TOP_NETLIST   ?= $(TIMING_TOP_BASE)/6_final.v
 TIMING_TOP_SPEF      ?= $(TIMING_TOP_BASE)/6_final.spef
 TIMING_TOP_DB        ?= $(TIMING_TOP_BASE)/6_final.odb
-TIMING_TOP_PLACED    ?= $(TIMING_TOP_BASE)/3_place.odb
+TIMING_TOP_PLACED    ?= build/rxc_top/results/asap7/rxc_top/base/3_place.odb
 
 TIMING_SLICE_SDC     ?= constraints/rxc_slice_func.sdc
 TIMING_TOP_SDC_func  ?= constraints/rxc_top_func.sdc

@@ -7,10 +7,11 @@ include  = "signoff/rxc_top.limits.toml"
 design   = "designs/rxc_top.json"
 patience = 2
 
+# The routed top after its closing ECO at A0's period (eco/eco.mk)
 [files]
 synth = "build/rxc_top/synth/rxc_top.v"
-def   = "build/rxc_top/final/rxc_top.def"
-gds   = "build/rxc_top/final/rxc_top.gds"
+def   = "build/a0/rxc_top/final/rxc_top.def"
+gds   = "build/a0/rxc_top/final/rxc_top.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

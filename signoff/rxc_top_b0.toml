@@ -7,9 +7,10 @@ include  = "signoff/rxc_top.limits.toml"
 design   = "designs/rxc_top.json"
 patience = 2
 
-# The ECO starts from the routed A0 top, whose views lie in a0
+# The ECO starts from the routed A0 top after its closing ECO, whose views
+# lie in a0
 [vars]
-a0 = "build/rxc_top/final"
+a0 = "build/a0/rxc_top/final"
 
 [files]
 synth = "build/rxc_top/synth/rxc_top.v"
