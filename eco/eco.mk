@@ -223,9 +223,10 @@ signoff-top-b0:
 
 .PHONY: check-eco-counts check-eco-counts-bad
 
-# Every round record of both B0 levels; none at all fails
+# Every round record of both B0 levels and of the A0 top's closing; none
+# at all fails
 check-eco-counts:
-	@records="$(wildcard $(slice_ECO_LOGS)/round_*.counts.tsv $(top_ECO_LOGS)/round_*.counts.tsv)"; \
+	@records="$(wildcard $(slice_ECO_LOGS)/round_*.counts.tsv $(top_ECO_LOGS)/round_*.counts.tsv $(close_ECO_LOGS)/round_*.counts.tsv)"; \
 	python3 scripts/check_eco_counts.py $$records
 
 # A round over both limits must fail on each of them

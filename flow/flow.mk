@@ -81,13 +81,15 @@ include flow/common/stages.mk
 # Pictures of the routed levels, drawn from their final DEF
 .PHONY: pictures
 
+# The routed slice, and the routed top after its closing ECO (eco/eco.mk)
 pictures:
-	for level in rxc_slice rxc_top; do \
-	  test -s $(FLOW_BUILD)/$$level/final/$$level.def || { echo "no final DEF of $$level"; exit 1; }; \
-	  cd $(FLOW_BUILD)/$$level && FLOW_LEVEL=$$level PICTURE_DEF=$(FLOW_BUILD)/$$level/final/$$level.def \
-	    PICTURE_PNG=$(FLOW_BUILD)/$$level/final/$$level.png QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) \
-	    $(LAYOUT_VIEWER) -exit -no_init $(FLOW_ROOT)/flow/common/picture.tcl > $(FLOW_BUILD)/$$level/final/picture.log 2>&1 || \
-	    { tail -20 $(FLOW_BUILD)/$$level/final/picture.log; exit 1; }; \
+	for pair in rxc_slice:$(FLOW_BUILD)/rxc_slice/final rxc_top:$(A0_CLOSE_BUILD)/rxc_top/final; do \
+	  level=$${pair%%:*}; final=$${pair#*:}; \
+	  test -s $$final/$$level.def || { echo "no final DEF of $$level in $$final"; exit 1; }; \
+	  cd $(FLOW_BUILD)/$$level && FLOW_LEVEL=$$level PICTURE_DEF=$$final/$$level.def \
+	    PICTURE_PNG=$$final/$$level.png QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) \
+	    $(LAYOUT_VIEWER) -exit -no_init $(FLOW_ROOT)/flow/common/picture.tcl > $$final/picture.log 2>&1 || \
+	    { tail -20 $$final/picture.log; exit 1; }; \
 	done
 
 # ----------------------------------------------------------------------------
