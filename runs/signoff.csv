@@ -16,16 +16,16 @@ rxc_slice,wire_length_um,558178
 rxc_top,bench_beats_per_kcycle,942
 rxc_top,bench_cycles,5399
 rxc_top,bench_group_writes_per_kcycle,2000
-rxc_top,cell_area_um2,8585.36
+rxc_top,cell_area_um2,8702.04
 rxc_top,core_area_um2,296643
 rxc_top,die_area_um2,296643
 rxc_top,excepted_endpoints,1219
 rxc_top,exceptions,16
-rxc_top,hold_slack_ns,0.006275
+rxc_top,hold_slack_ns,0.001713
 rxc_top,max_delays_ns,5.69444
 rxc_top,period_ns,0.69444
-rxc_top,power_mw,1207.17
-rxc_top,setup_slack_ns,0.007633
+rxc_top,power_mw,1207.24
+rxc_top,setup_slack_ns,0.00115
 rxc_top,synth_cells,24028
 rxc_top,timed_endpoints,54652
-rxc_top,wire_length_um,2.21754e+06
+rxc_top,wire_length_um,2.17788e+06

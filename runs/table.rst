@@ -700,3 +700,66 @@ standard-cell area.
      - -
      - 0
      - -
+   * - sixth_pass
+     - top
+     - run K: M8 and M9 2.0 um at 10 um a rail, M6 doubled over the slices, placed
+     - -26.3
+     - -0.354
+     - --
+     -
+     -
+     - -
+   * - sixth_pass
+     - top
+     - run K routed (drop 1.18% / 1.10% at sign-off; not kept)
+     - -102.0
+     - -7.423
+     - +8.0
+     - 4
+     - 0
+     - -
+   * - sixth_pass
+     - top
+     - run L: the same without the doubled M6, placed
+     - -16.2
+     - -0.082
+     - --
+     -
+     -
+     - -
+   * - sixth_pass
+     - top
+     - run L routed (flow)
+     - -0.9
+     - -0.002
+     - -0.2
+     - 9
+     - 0
+     - -
+   * - sixth_pass
+     - top
+     - run L, sign-off timing before closing
+     - -1.6
+     - -0.002
+     - +0.4
+     - -
+     - 0
+     - -
+   * - sixth_pass
+     - top
+     - closing ECO at 694.44 ps, three rounds (flow)
+     - -0.9
+     - -0.002
+     - +1.0
+     - -
+     - 0
+     - -
+   * - sixth_pass
+     - top
+     - B0 ECO on the closed top, three rounds (flow)
+     - -12.3
+     - -0.328
+     - +1.1
+     - -
+     - 0
+     - -
