@@ -130,7 +130,8 @@ all. Sign-off feeds each rail at five points on the M9 strap under each
 bump pad. The slice's abstract describes each of its M5 supply straps as
 one rectangle for each rail that it crosses (0.54 um), so that a parent's
 static-drop analysis takes the slice's current along the strap rather
-than at its middle. The measured drops are given in the README with the
+than at its middle; the top's own abstract writes its M9 supply straps the
+same way, one rectangle for each 0.54 um of rail pitch. The measured drops are given in the README with the
 run that made them.
 
 7 A0 closing and B0 stepping

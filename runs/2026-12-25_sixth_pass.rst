@@ -248,3 +248,21 @@ registers (-12.3 ps), ``host3_bvalid`` into a response register
 the same rounds ended at -2.8 ps. Run L's tree is 32 ps later than run
 J's (445.4 against 413.0 ps at SS); whether that is what costs the port
 paths at B0 was not examined.
+
+Sign-off of the B0 top (frozen, timing, electrical, power, routing, LVS
+and drop groups; sign-off record of this pass) misses setup by 9.9 ps on
+the transmit hop (``stage_a[66]`` to ``stage_b[66]``, 16 endpoints,
+-79 ps in all; run J's B0 read -11.7 ps on the same hop), with hold
++1.3 ps and the frozen check passing. The host port paths on which the
+ECO's own timing ends pass at sign-off. The port budgets count from a
+reference register that the constraints' helper picks in each session as
+the one nearest the mean clock arrival, and the sessions pick different
+ones: ``u_group_merge0.gen_master[1].gen_entry[0].gen_bank[6].bank[405]``
+in the ECO's final report (both corners loaded, the flow's extraction),
+``u_group_merge1.gen_master[0].gen_entry[1].gen_bank[5].bank[351]`` at
+sign-off of B0, ``u_group_merge1.gen_master[0].gen_entry[1].gen_bank[6].bank[405]``
+at sign-off of A0, and ``bank[530]`` of group merge 1 in the flat
+check's step. A port path's clock reconvergence credit depends on how
+much of the tree it shares with that register; that this explains the
+flow's and the flat check's misses on ports that sign-off passes is a
+reading of the reports, not a measured split. The B0 top stays open.

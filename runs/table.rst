@@ -763,3 +763,21 @@ standard-cell area.
      - -
      - 0
      - -
+   * - sixth_pass_signoff
+     - top
+     - sign-off of the closed run L, whole (SIGNOFF PASS, released)
+     - +1.2
+     - 0.000
+     - +1.7
+     - -
+     - 0
+     - 8,702
+   * - sixth_pass_signoff
+     - top
+     - B0 sign-off of the closed run L (frozen, timing, power, routing, LVS, drop)
+     - -9.9
+     - -0.079
+     - +1.3
+     - -
+     - 0
+     - -

@@ -21,12 +21,13 @@ the top's logic along the south edge, and the top's wires on M6 and M7.
 
 ## Targets and results
 
-The top's figures come from the layout that commit 5144d2e builds (run J
-of the fifth pass; later commits touch documents and sign-off settings
-only), the slice's from the layout of commit 5c3fe73, which later commits
-leave unchanged but for its abstract's pin openings, and all from the runs
-recorded in `runs/` (run record of the fifth pass,
-`runs/2026-12-25_fifth_pass.rst`, and its sign-off record; the slice's in
+The top's figures come from the layout that commit 2336b8d builds (run L
+of the sixth pass, after its closing ECO at A0's period; later commits
+touch documents, records and checks only), the slice's from the layout of
+commit 5c3fe73, which later commits leave unchanged but for its
+abstract (pin openings; supply straps written one rectangle per rail),
+and all from the runs recorded in `runs/` (run record of the sixth pass,
+`runs/2026-12-25_sixth_pass.rst`, and its sign-off record; the slice's in
 the fourth pass's records). Timing is at the slow corner (SS, 0.63 V,
 100 C) with scan, 5% OCV and the specification's uncertainty, on extracted
 parasitics. Figures that rest on the memories' typical-only views are
@@ -36,73 +37,70 @@ estimates.
 |---|---|---|---|---|
 | Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off (fourth pass) |
 | Slice hold, sign-off | met, 8 ps uncertainty | +10.7 ps | +10.7 ps | same |
-| Top setup, sign-off | met | **+7.6 ps** (output ports +24.3 ps) | -11.7 ps (8 endpoints, TNS -22 ps), transmit hop | top sign-off of run J; B0 top sign-off of run J (partial) |
-| Top setup, flow | met | -10.4 ps (TNS -13 ps), three host3 data outputs, which sign-off passes | -2.8 ps (TNS -5.4 ps) after three ECO rounds | run J; B0 ECO |
-| Top hold | met | +6.3 ps at FF (flow and sign-off) | +3.5 ps (sign-off) | run J |
+| Top setup, sign-off | met | **+1.2 ps, SIGNOFF PASS** | -9.9 ps (16 endpoints, TNS -79 ps), transmit hop | top sign-off of run L, closed; B0 top sign-off |
+| Top setup, flow | met | -0.9 ps (TNS -1.6 ps) on host0 data outputs, which sign-off passes; the same after the closing ECO | -12.3 ps (TNS -0.33 ns) after three ECO rounds | run L; closing and B0 ECO |
+| Top hold | met | +1.7 ps (sign-off); +1.0 ps at FF (flow) | +1.3 ps (sign-off) | run L, closed |
 | Slew and load limits | 0.32 ns at SS | slice met; top met | top met | sign-off |
-| Clock insertion | slice 250 ps, top 450 ps at SS | slice 233.2 ps, top 413.0 ps (skew 20.0 ps) | frozen | fourth pass; run J |
-| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.402% VDD, 0.432% VSS; **top 31.2% VDD, 32.0% VSS** with the slices' 1.14 W (run I) | slice 0.418%, 0.450% | sign-off |
-| Power | measured | slice 142.2 mW; top 1,207 mW with its slices (69.6 mW its own cells) | slice 147.5 mW | sign-off, typical corner |
-| Router violations | none | slice 0, top 0 | top 0 | flow |
+| Clock insertion | slice 250 ps, top 450 ps at SS | slice 233.2 ps, top 445.4 ps (skew 15.1 ps) | frozen | fourth pass; run L |
+| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.402% VDD, 0.432% VSS; top 1.30% VDD, 1.25% VSS; added 1.70%, 1.68% | slice 0.418%, 0.450%; top 0.94%, 0.91% (an estimate: the B0 slice has no release run for the top to count its power from) | sign-off; `make check-ir-sum` |
+| Power | measured | slice 142.2 mW; top 1,207 mW with its slices | slice 147.5 mW | sign-off, typical corner |
+| Router violations | none | slice 0, top 0 | top 0 | flow, ECO |
 | LVS | clean | slice clean; top clean | top clean | sign-off |
 | DRC | clean | slice clean; top clean | not run | sign-off |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | same RTL | slice bench `workload` |
 | Group rate | 2 writes a cycle | 2000 writes per 1,000 cycles | same RTL | top bench `group` |
 | Fair share | each busy slice within 25% of its share | 248 to 252 per 1,000 in every case | same RTL | top bench `fair_share`, `fair_held`, `fair_anti` |
 | Outline | slice at most 25,000 um2, top at most 300,000 um2 | slice 24,758 um2; top 296,643 um2 | frozen | floorplan |
-| ECO size | at most 5% touched and 1% added a round | - | slice 0; top 892/20, 49/6, 4/2 (limits 2,882 / 576) | `make eco` on run J |
+| ECO size | at most 5% touched and 1% added a round | top closing: 660/313, 95/0, 11/3 (limits 2,875 / 575) | slice 0; top 1,464/1, 1,449/1, 709/1 (limits 2,891 / 578) | `make close-top`, `make eco` on run L |
 | Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 26 and 15 | same RTL | sign-off |
 | Coverage | 90% of lines and branches | slice 99.8% and 99.5%; top 99.6% and 99.0% | same RTL | sign-off |
 | Equivalence | proved | both levels, synthesized and routed netlists | - | sign-off `equiv`, `make eq` |
 
 ## Status
 
-**Signed off:** the slice at 1.44 GHz (SIGNOFF PASS, recorded in
-`runs/signoff.csv`, and released by `signoff run --release` on the GDS of
-commit 5c3fe73).
+**Signed off at 1.44 GHz:** both levels.
 
-**The top at 1.44 GHz:** its whole sign-off on run J gives SIGNOFF OPEN, 28
-checks passed (setup, hold, slew, LVS, DRC, routing among them) and one
-open, the static drop. Its figures stand in `runs/signoff.csv` as the
-record check's baseline; that is not a sign-off.
+- The slice: SIGNOFF PASS, recorded in `runs/signoff.csv`, released by
+  `signoff run --release` on the GDS of commit 5c3fe73.
+- The top: SIGNOFF PASS, 29 checks passed, in a whole run with
+  `--record` on the closed layout of run L (its figures stand in
+  `runs/signoff.csv`), and released by `signoff run --release` on the
+  same files (SIGNOFF PASS, 30 checks passed, the record check among
+  them).
 
-**Not signed off:** the top at 1.44 GHz, and both levels at 1.5 GHz. Each
-open item stands in `signoff/pending` with its figure and cause:
+**Not signed off:** both levels at 1.5 GHz. Each open item stands in
+`signoff/pending` with its figure and cause:
 
-- The top's static drop: 31.2% on VDD and 32.0% on VSS against 2% (runs I
-  and J). Sign-off
-  now counts each slice with the 142.2 mW of its own run, 1.14 W in all,
-  which the top's grid, sized for its own 70 mW (1.38% in the fourth
-  pass), carries from the bumps on 1.6 um straps of M8 and M9. The grid's
-  top layers are to be redesigned; the analysis is in the fifth pass's
-  record, section 7.
-- The flow's final report misses setup by 10.4 ps on three host3 data
-  outputs that sign-off passes with +24.3 ps; the flow's gate lists it, as
-  it does the placed top (-20.8 ps).
-- Flat timing of both levels (`make check-flat-timing`) reads -33.5 ps on
-  the same outputs: each session's constraints take another reference
-  register for the port budget. Paths inside the slices read +16.5 ps.
-- B0: the top misses setup by 11.7 ps at sign-off on the transmit hop (8
-  endpoints). The locked limits hold `core_clk`'s setup uncertainty to
+- B0: the top misses setup by 9.9 ps at sign-off on the transmit hop (16
+  endpoints, `stage_a` to `stage_b`, -79 ps in all) after three ECO
+  rounds on the closed A0 top; hold (+1.3 ps), the frozen, electrical,
+  power, routing and LVS checks pass, and its DRC was not run. The ECO's
+  own timing ends at -12.3 ps on host port paths that sign-off passes.
+  The locked limits hold `core_clk`'s setup uncertainty to
   20.9 ps, 3% of the A0 period, where the specification gives 20.0 ps for
   B0; that limit misstates the requirement for B0 and stands as a pending
   row. The slice's B0 frozen check cannot compare a layout with itself,
-  since the ECO changed nothing; tried again with signoff 1.6d, it stays a
-  tool row. The top's B0 sign-off ran the timing, electrical, routing, LVS
-  and frozen checks only.
-- The project's own checks: the port register check passes (worst +11.4 ps
-  from the flat mean at SS); the IR sum fails with the top's drop; flat
-  timing is listed above.
+  since the ECO changed nothing; it stays a tool row.
+- The flow's final report misses setup by 0.9 ps on host0 data outputs
+  that sign-off passes; the flow's gate lists it, as it does the placed
+  top (-16.2 ps).
+- Flat timing of both levels (`make check-flat-timing`) reads -29.3 ps on
+  host data outputs that sign-off passes: each session's constraints take
+  another reference register for the port budget. Paths inside the
+  slices read +6.1 ps.
+- The project's other checks pass on the closed top: port register clock
+  (worst +19.6 ps from the flat mean at SS), IR sum, transmit stages.
 
-Closed in the fifth pass: the top's 29 LVS shorts (the slice abstract's pin
-openings had joined between pins at the minimum pitch), the flow's
-extraction against sign-off's (vias had been priced at zero), a router
-short under an M7 strap in a slice's pin band (M7 cut across the slices'
-pin edges), the top's last slew pin (a tie cell for each constant output),
-the top's setup and hold at sign-off, and its DRC. Closed before: the
-slice's static drop, the group merge's fairness and release bubble, removal
-of `reg_rst_n` in scan shift, the transmit stages' hop from `tx_in`, and the
-hand-off views of both steppings (`make handoff`).
+Closed in the sixth pass: the top's static drop (the slice's abstract
+wrote each supply strap as one rectangle, so the analysis took each
+slice's current at 20 points at mid-height; the top's M8 and M9 now carry
+the slices' 1.14 W on 2.0 um straps at 10 um a rail; the M7 straps stay
+whole across the slices' north edges) and the top's last setup miss at
+sign-off (a closing ECO at A0's period, `make close-top`). Closed before:
+the top's LVS shorts, extraction against sign-off's, a router short in a
+pin band, the last slew pin, the slice's static drop, the group merge's
+fairness and release bubble, removal of `reg_rst_n` in scan shift, the
+transmit stages' hop, and the hand-off views of both steppings.
 
 ## Building and testing
 
@@ -113,12 +111,14 @@ The test command, which CI runs, is
 It runs the reference model's tests, the function checks of the sign-off
 command on both levels (lock, design, bench, mutants and coverage), both
 levels through placement with the flow gate and the early sign-off, and
-through detailed routing and GDS with the flow gate on the final database,
+through detailed routing and GDS with the flow gate on the final database
+and the top's closing ECO,
 the equivalence of the synthesized and routed netlists, and the project's
 scan shift, four-state reset, floorplan, SLVT and transmit stage checks,
-each with its bad case. A clean clone of commit 7dc10cc ran it in 13
-minutes (31 steps passed, on the machine's 15 cores in three lanes), and
-reproduced the top's layout of run J (the same DEF, final setup -10.4 ps).
+each with its bad case. A clean clone of commit 4347e98 ran it in 16
+minutes (32 steps passed, 947 s, on the machine's 15 cores in three
+lanes), and reproduced the top's routed layout of run L and its closed
+layout (the same DEFs).
 Other targets:
 
 | Target | What it does |
@@ -128,7 +128,8 @@ Other targets:
 | `make synth` | Synthesis of both levels |
 | `make slice-place`, `make top-place` | Floorplan, scan, placement of each level |
 | `make slice-final`, `make top-final` | Clock tree, routing, GDS, abstract and timing views of each level |
-| `make eco` | The B0 timing ECO on both routed A0 levels, with its counts and views, in `build/b0/` |
+| `make close-top` | The top's closing ECO at A0's period on its routed layout, with its counts and views, in `build/a0/`; this is the A0 top |
+| `make eco` | The B0 timing ECO on the routed A0 slice and the closed A0 top, with its counts and views, in `build/b0/` |
 | `make handoff` | The hand-off views of both levels and steppings in `build/handoff/` |
 | `make signoff` | Every level from a clean checkout, the sign-off command on each, and the project's own checks |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
