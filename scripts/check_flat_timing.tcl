@@ -46,12 +46,30 @@ if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "estimate"} {
 # reference by some 50 ps. The constraints are therefore read once on the
 # top with the slices' views, and written out with the reference register
 # that they chose, for the flat session to read.
+#
+# The routed top is read from its DEF, as sign-off reads it, by the open
+# OpenROAD that sign-off runs (timing_checks.mk). The helper that the
+# constraints source picks the register nearest the mean arrival, and the
+# layout tool, which lacks OpenSTA's inner commands, gets another version of
+# it: on the closed A0 top it picked group merge 1's select[5] from the
+# same netlist, parasitics and libraries where sign-off picked
+# gen_bank[6].bank[405]. The open OpenROAD reading the DEF picked
+# bank[405], as sign-off did.
 if {[info exists ::env(FLAT_STEP)] && $::env(FLAT_STEP) eq "constraints"} {
   foreach library $::env(FLAT_LIBS) {
     read_liberty $library
   }
-  read_verilog $::env(FLAT_TOP_NETLIST)
-  link_design rxc_top
+  if {[info exists ::env(FLAT_LEFS)] && $::env(FLAT_LEFS) ne ""} {
+    foreach lef $::env(FLAT_LEFS) {
+      read_lef $lef
+    }
+  }
+  if {[info exists ::env(FLAT_TOP_DEF)] && $::env(FLAT_TOP_DEF) ne ""} {
+    read_def $::env(FLAT_TOP_DEF)
+  } else {
+    read_verilog $::env(FLAT_TOP_NETLIST)
+    link_design rxc_top
+  }
   read_spef $::env(FLAT_TOP_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(FLAT_SDC)

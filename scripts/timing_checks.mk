@@ -40,7 +40,6 @@ timing_top_libs   = $(call timing_cells,$(1)) $(TIMING_SLICE_VIEWS)/rxc_slice_$(
 
 TIMING_SLICE_BASE    ?= build/rxc_slice/results/asap7/rxc_slice/base
 TIMING_SLICE_NETLIST ?= $(TIMING_SLICE_BASE)/6_final.v
-TIMING_SLICE_SPEF    ?= $(TIMING_SLICE_BASE)/6_final.spef
 TIMING_SLICE_DB      ?= $(TIMING_SLICE_BASE)/6_final.odb
 TIMING_SLICE_VIEWS   ?= build/rxc_slice/final
 
@@ -48,9 +47,39 @@ TIMING_SLICE_VIEWS   ?= build/rxc_slice/final
 # placed database is the layout flow's
 TIMING_TOP_BASE      ?= build/a0/rxc_top/results/asap7/rxc_top/base
 TIMING_TOP_NETLIST   ?= $(TIMING_TOP_BASE)/6_final.v
-TIMING_TOP_SPEF      ?= $(TIMING_TOP_BASE)/6_final.spef
 TIMING_TOP_DB        ?= $(TIMING_TOP_BASE)/6_final.odb
 TIMING_TOP_PLACED    ?= build/rxc_top/results/asap7/rxc_top/base/3_place.odb
+
+# Parasitics of the routed levels as sign-off extracts them: each level's
+# routed DEF, read by the open OpenROAD in a session of its own
+# (flow/common/extract_def.tcl). The layout flow's own extraction cuts long
+# wires into short pieces, and read the B0 top's transmit hop 19 ps apart
+# from sign-off; flat, the closed A0 top's host outputs read -29.3 ps from
+# the flow's files and -22.7 ps from these (seventh pass).
+EXTRACT_EXE        ?= openroad
+TIMING_SLICE_DEF   ?= build/rxc_slice/final/rxc_slice.def
+TIMING_TOP_DEF     ?= build/a0/rxc_top/final/rxc_top.def
+TIMING_SLICE_SPEF  ?= $(TIMING_BUILD)/parasitics/rxc_slice.spef
+TIMING_TOP_SPEF    ?= $(TIMING_BUILD)/parasitics/rxc_top.spef
+TIMING_CELL_LEFS    = $(TIMING_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL SRAM,$(TIMING_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(TIMING_MACROS),$(TIMING_PLATFORM)/lef/$(macro).lef)
+
+EXTRACT_RUN = timeout $(TIMING_TIMEOUT) taskset -c $(CHECKS_CPUS) $(EXTRACT_EXE) -exit -no_init -threads $(TIMING_THREADS)
+
+
+# Extracts $(1), a DEF, with the LEFs $(2) into $(3), unless $(3) is newer
+# than both the DEF and the extraction script
+timing_extract = if [ ! -s $(3) ] || [ $(1) -nt $(3) ] || [ flow/common/extract_def.tcl -nt $(3) ]; then \
+	  test -s $(1) || { echo "FAIL $@: missing input $(1)"; exit 1; }; \
+	  mkdir -p $(dir $(3)); rm -f $(3); \
+	  EXTRACT_LEFS="$(2)" EXTRACT_DEF=$(1) EXTRACT_RULES=$(TIMING_PLATFORM)/rcx_patterns.rules EXTRACT_SPEF=$(3).new \
+	    $(EXTRACT_RUN) flow/common/extract_def.tcl > $(3:.spef=_extract.log) 2>&1 && mv $(3).new $(3) || \
+	  { tail -5 $(3:.spef=_extract.log); echo "FAIL $@: no parasitics from $(1)"; exit 1; }; fi
+
+# Both levels' parasitics, as a shell step
+timing_parasitics = $(call timing_extract,$(TIMING_SLICE_DEF),$(TIMING_CELL_LEFS),$(TIMING_SLICE_SPEF)) && \
+	  $(if $(filter placed,$(FLAT_TOP)),true,$(call timing_extract,$(TIMING_TOP_DEF),$(TIMING_CELL_LEFS) $(TIMING_SLICE_VIEWS)/rxc_slice.lef,$(TIMING_TOP_SPEF)))
 
 TIMING_SLICE_SDC     ?= constraints/rxc_slice_func.sdc
 TIMING_TOP_SDC_func  ?= constraints/rxc_top_func.sdc
@@ -100,10 +129,25 @@ $(TIMING_BUILD)/flat_placed/rxc_top.v: $(wildcard $(TIMING_TOP_PLACED) $(TIMING_
 # constraints are first resolved on the top alone with the slice's views
 # (their port budgets count from the top's own registers), and the flat
 # session reads what that wrote.
+#
+# The constraints are resolved by the open OpenROAD that sign-off runs, on
+# the top's DEF, so that the ports count from the register that sign-off
+# picks. The flat session stays on the layout tool: the open OpenROAD
+# reaches a slice's parasitics only through a hierarchical link, which
+# left the nets across the slices' edges without wires (a slice output
+# into u_link4 read 0.5 fF and -11.1 ps of hold at FF; seventh pass). The
+# layout tool's timer takes an output's reference register at its early
+# clock arrival, with reconvergence credit, where sign-off's takes the late
+# arrival without: on the closed A0 top, with the same netlist,
+# parasitics, libraries and resolved constraints, host0_wdata[31] read
+# -24.8 ps in the one and +30.2 ps in the other. The flat check's host
+# outputs therefore read some 55 ps under sign-off's.
 flat_session = FLAT_STEP=constraints FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call timing_top_libs,$(2))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SDC=$(TIMING_TOP_SDC_$(1)) FLAT_RESOLVED_SDC=$(4:.log=.sdc) \
-	  $(TIMING_RUN) scripts/check_flat_timing.tcl > $(4:.log=_sdc.log) 2>&1 && \
+	  FLAT_LEFS="$(TIMING_CELL_LEFS) $(TIMING_SLICE_VIEWS)/rxc_slice.lef" \
+	  $(if $(filter placed,$(FLAT_TOP)),,FLAT_TOP_DEF=$(TIMING_TOP_DEF)) \
+	  $(EXTRACT_RUN) scripts/check_flat_timing.tcl > $(4:.log=_sdc.log) 2>&1 && \
 	  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call timing_slice_libs,$(2))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SLICE_NETLIST=$(TIMING_SLICE_NETLIST) FLAT_SLICE_SPEF=$(3) \
@@ -116,6 +160,7 @@ flat_step = $(call flat_session,$(1),$(2),$(TIMING_SLICE_SPEF),$(FLAT_DIR)/$(1)_
 	  { tail -5 $(FLAT_DIR)/$(1)_$(2).log; echo "FAIL flat $(1) $(2): no result"; status=1; };
 
 check-flat-timing: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+	@$(timing_parasitics)
 	@$(call timing_inputs,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF) \
 	  $(TIMING_TOP_SDC_func) $(TIMING_TOP_SDC_shift))
 	@mkdir -p $(FLAT_DIR)
@@ -130,6 +175,7 @@ FLAT_BAD_DRIVER ?= u_hdr_pack.g_bank[0].u_stage.u_macro/rd_out[31]
 FLAT_BAD_SCALE  ?= 20
 
 check-flat-timing-bad: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+	@$(timing_parasitics)
 	@$(call timing_inputs,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF) $(TIMING_TOP_SDC_func))
 	@mkdir -p $(FLAT_DIR)/bad
 	@awk -v driver='$(FLAT_BAD_DRIVER)' -v scale=$(FLAT_BAD_SCALE) -f tests/cases/timing_flat_scaled_net.awk \
@@ -174,6 +220,7 @@ port_step = $(call port_session,$(1),$(TIMING_SLICE_NETLIST),$(PORT_DIR)/$(1).lo
 port_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF) $(TIMING_TOP_SDC_func)
 
 check-port-clock: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+	@$(timing_parasitics)
 	@$(call timing_inputs,$(port_inputs))
 	@mkdir -p $(PORT_DIR)
 	@status=0; \
@@ -196,6 +243,7 @@ port_bad_step = log=$(PORT_BAD_DIR)/$(1).log; \
 	  else tail -5 $$log; echo "FAIL check-port-clock-bad: the delayed register of every slice is not over the limit at $(1)"; status=1; fi;
 
 check-port-clock-bad: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+	@$(timing_parasitics)
 	@$(call timing_inputs,$(TIMING_SLICE_DB) $(port_inputs))
 	@mkdir -p $(PORT_BAD_DIR)
 	@BAD_SOURCE_DB=$(TIMING_SLICE_DB) BAD_NETLIST=$(PORT_BAD_DIR)/rxc_slice.v \
