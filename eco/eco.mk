@@ -80,8 +80,12 @@ ECO_VT_HOLD_GUARD ?= 10
 ECO_SLEW_MARGIN   ?= 10
 ECO_CAP_MARGIN    ?= 10
 
+# B0's rounds extract their wires from the DEF with the open OpenROAD that
+# sign-off runs (flow/common/extract_def.tcl)
+EXTRACT_EXE ?= openroad
+
 export ECO_PERIOD ECO_TOUCH_PCT ECO_ADD_PCT ECO_SLVT_PCT ECO_SETUP_MARGIN \
-       ECO_VT_HOLD_GUARD ECO_SLEW_MARGIN ECO_CAP_MARGIN
+       ECO_VT_HOLD_GUARD ECO_SLEW_MARGIN ECO_CAP_MARGIN EXTRACT_EXE
 
 # ----------------------------------------------------------------------------
 # ECO levels
@@ -109,6 +113,7 @@ $(1)_ECO_MAKE = cd $$($(1)_ECO_DIR) && timeout $$(ECO_TIMEOUT) taskset -c $$(ECO
   FLOW_BUILD=$(5) FLOW_NETLIST=$$(abspath $(4))/6_final.v \
   FLOW_SDC=$$(FLOW_ROOT)/constraints/$(3)_func.sdc WORK_HOME=$$($(1)_ECO_DIR) FLOW_LEVEL=$(3) \
   NUM_CORES=$$(ECO_THREADS) ECO_PERIOD=$(6) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(2)) \
+  ECO_DEF_PARASITICS=$$(or $$($(1)_ECO_DEF_PARASITICS),0) \
   $$(FINAL_SETTINGS) $$($(2)_ROUTE_SETTINGS)
 
 # Start: the routed database, its outline, and constraints that set the
@@ -125,9 +130,10 @@ $$($(1)_ECO_BASE)/eco_0.odb: $(4)/6_final.odb
 
 # Rounds, until setup and hold are met or the rounds run out. Each round
 # writes its counts, and one over the limits stops the ECO.
-$$($(1)_ECO_BASE)/6_1_fill.odb: $$($(1)_ECO_BASE)/eco_0.odb eco/eco_round.tcl
-	rm -f $$($(1)_ECO_LOGS)/round_*.counts.tsv $$($(1)_ECO_BASE)/eco_[1-9]*.odb
-	last=0; for round in $$$$(seq 1 $$(ECO_ROUNDS)); do \
+$$($(1)_ECO_BASE)/6_1_fill.odb: $$($(1)_ECO_BASE)/eco_0.odb eco/eco_round.tcl eco/slack_view.tcl \
+  eco/round_figures.awk flow/common/extract_def.tcl
+	rm -f $$($(1)_ECO_LOGS)/round_*.counts.tsv $$($(1)_ECO_LOGS)/round_*.discarded.tsv $$($(1)_ECO_BASE)/eco_[1-9]*.odb
+	last=0; for round in $$$$(seq 1 $$(or $$($(1)_ECO_ROUNDS),$$(ECO_ROUNDS))); do \
 	  test $$$$round -eq 1 || cp $$($(1)_ECO_BASE)/eco_0.sdc $$($(1)_ECO_BASE)/eco_$$$$((round - 1)).sdc; \
 	  ($$($(1)_ECO_MAKE) ECO_ROUND=$$$$round ECO_INPUT=eco_$$$$((round - 1)) ECO_OUTPUT=eco_$$$$round \
 	    ECO_DIR=$$($(1)_ECO_LOGS) RUN_SCRIPT=$$(FLOW_ROOT)/eco/eco_round.tcl RUN_LOG_NAME_STEM=eco_round_$$$$round run) \
@@ -136,9 +142,15 @@ $$($(1)_ECO_BASE)/6_1_fill.odb: $$($(1)_ECO_BASE)/eco_0.odb eco/eco_round.tcl
 	  if [ ! -s $$$$counts ] || [ ! -s $$($(1)_ECO_BASE)/eco_$$$$round.odb ]; then \
 	    grep -E "ERROR|Error" $$($(1)_ECO_LOGS)/round_$$$$round.log | tail -5; echo "ECO round $$$$round of $(3) failed"; exit 1; fi; \
 	  python3 $$(FLOW_ROOT)/scripts/check_eco_counts.py $$$$counts || exit 1; \
+	  lost=0; awk -F'\t' -f $$(FLOW_ROOT)/eco/round_figures.awk -v test=lost $$$$counts; \
+	  case $$$$? in 0) lost=1 ;; 1) ;; *) echo "ECO round $$$$round of $(3): no figures in $$$$counts"; exit 1 ;; esac; \
+	  if [ "$$($(1)_ECO_KEEP_BEST)" = 1 ] && [ $$$$lost = 1 ]; then \
+	    mv $$$$counts $$($(1)_ECO_LOGS)/round_$$$$round.discarded.tsv; \
+	    echo "ECO round $$$$round of $(3) lost setup slack by its figures: not kept, and the rounds stop"; \
+	    test $$$$last -gt 0 || { echo "no ECO round of $(3) gained"; exit 1; }; break; fi; \
 	  last=$$$$round; \
-	  awk -F'\t' '$$$$1 == "after_setup_wns_ps" {setup = $$$$2} $$$$1 == "after_hold_wns_ps" {hold = $$$$2} \
-	    END {exit !(setup >= 0 && hold >= 0)}' $$$$counts && break; \
+	  awk -F'\t' -f $$(FLOW_ROOT)/eco/round_figures.awk -v test=met $$$$counts; \
+	  case $$$$? in 0) break ;; 1) ;; *) echo "ECO round $$$$round of $(3): no figures in $$$$counts"; exit 1 ;; esac; \
 	done; \
 	cp $$($(1)_ECO_BASE)/eco_0.sdc $$($(1)_ECO_BASE)/6_1_fill.sdc; \
 	cp $$($(1)_ECO_BASE)/eco_$$$$last.full.sdc $$($(1)_ECO_BASE)/6_final.sdc; \
@@ -172,6 +184,30 @@ $$($(1)_ECO_FINAL)/$(3).lef: $$($(1)_ECO_FINAL)/$(3).gds $$(STAGE_COMMON)/abstra
 	python3 $$(STAGE_COMMON)/abstract_pins.py $$@
 
 endef
+
+# Parasitics of a round: B0's rounds extract the wires from the routed DEF
+# as sign-off does (eco_round.tcl); the A0 closing keeps the database's
+# own extraction, with which the top was closed and released at A0.
+close_ECO_DEF_PARASITICS = 0
+slice_ECO_DEF_PARASITICS = 1
+top_ECO_DEF_PARASITICS   = 1
+
+# A B0 round that ends with less setup slack than it began with, by
+# sign-off's view of the round (eco/slack_view.tcl) or else by its own
+# timing, is not kept, and the rounds stop there: run M of the seventh
+# pass kept a third round that went from -12.6 to -37.1 ps by its own
+# timing, after its repair had taken the wires off 4,820 nets. The A0
+# closing keeps its rounds as it was closed and released: its first round
+# lost slack that the second won back.
+close_ECO_KEEP_BEST = 0
+slice_ECO_KEEP_BEST = 1
+top_ECO_KEEP_BEST   = 1
+
+# The B0 top takes up to eight rounds: each round stays within the limits,
+# and with sign-off's view among those choosing the cells, its first three
+# rounds gained 11.7, 4.2 and 2.4 ps in that view (seventh pass, run R).
+# A round that loses stops them; there the fourth lost 2.0 ps.
+top_ECO_ROUNDS = 8
 
 # A0 closing: the top's last misses at sign-off are fixed by the same
 # rounds on its routed database at A0's own period. The flow's repairs price
@@ -238,3 +274,17 @@ check-eco-counts-bad:
 	   grep -q "^FAIL eco_counts round 1: added 800 over 727" $(ECO_BUILD)/eco_counts_bad.log; then \
 	  echo "PASS check-eco-counts-bad: the round over its limits fails on both"; \
 	else echo "FAIL check-eco-counts-bad: the round over its limits was not caught"; exit 1; fi
+
+# The round tests: a round that lost slack in sign-off's view, although its
+# own timing gained, must read as lost; a record without figures must stop
+# both tests
+.PHONY: check-round-figures-bad
+
+check-round-figures-bad:
+	@status=0; \
+	awk -F'\t' -f eco/round_figures.awk -v test=lost tests/cases/eco_round_lost.tsv; lost=$$?; \
+	awk -F'\t' -f eco/round_figures.awk -v test=met tests/cases/eco_round_no_figures.tsv 2>/dev/null; met=$$?; \
+	awk -F'\t' -f eco/round_figures.awk -v test=lost tests/cases/eco_round_no_figures.tsv 2>/dev/null; nolost=$$?; \
+	if [ $$lost -eq 0 ] && [ $$met -eq 2 ] && [ $$nolost -eq 2 ]; then \
+	  echo "PASS check-round-figures-bad: the lost round is caught and a record without figures stops both tests"; \
+	else echo "FAIL check-round-figures-bad: lost $$lost, no figures $$met and $$nolost"; exit 1; fi

@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 
+set eco_dir  [file dirname [file normalize [info script]]]
 set round    $::env(ECO_ROUND)
 set out_dir  $::env(ECO_DIR)
 set stem     $out_dir/round_$round
@@ -19,15 +20,79 @@ file mkdir $out_dir
 
 # Each round starts from the routed wires, extracted afresh, and each corner
 # reads them, since one read annotates the first corner only.
+#
+# With ECO_DEF_PARASITICS set, the wires are extracted as sign-off extracts
+# them: from the routed DEF, in a session of its own of the open OpenROAD
+# (EXTRACT_EXE; flow/common/extract_def.tcl gives the reason).
 proc extract_and_read {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  if {[info exists ::env(ECO_DEF_PARASITICS)] && $::env(ECO_DEF_PARASITICS) eq "1"} {
+    extract_from_def $spef
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
+
+proc extract_from_def {spef} {
+  set stem [file rootname $spef]
+  file delete -force $spef
+  write_def $stem.def
+  set ::env(EXTRACT_LEFS)  [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set ::env(EXTRACT_DEF)   $stem.def
+  set ::env(EXTRACT_RULES) $::env(RCX_RULES)
+  set ::env(EXTRACT_SPEF)  $spef
+  set script [file join $::env(FLOW_COMMON_DIR) extract_def.tcl]
+  set command [list {*}$::env(EXTRACT_EXE) -exit -no_init -threads $::env(NUM_CORES) $script]
+  if {[catch {exec {*}$command > $stem.extract.log 2>@1} message]} {
+    utl::error ECO 5 "Extraction of $stem.def failed: $message (see $stem.extract.log)."
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    utl::error ECO 6 "Extraction of $stem.def wrote no parasitics (see $stem.extract.log)."
+  }
+  utl::info ECO 7 "Parasitics extracted from the routed DEF by $::env(EXTRACT_EXE): $spef."
+  slack_view $stem
+  file delete $stem.def
+}
+
+# With the DEF's parasitics, the same DEF is also timed at the slow corner
+# by sign-off's timer (eco/slack_view.tcl, which gives the reason). Its
+# setup slack of each cell chooses the cells whose flavour is swapped, and
+# its figures judge the round.
+set ::view [dict create]
+set ::view_figures {}
+proc slack_view {stem} {
+  set ::env(VIEW_LEFS)   $::env(EXTRACT_LEFS)
+  set ::env(VIEW_DEF)    $stem.def
+  set ::env(VIEW_SPEF)   $stem.spef
+  set ::env(VIEW_LIBS)   $::env(SLOW_LIB_FILES)
+  set ::env(VIEW_SDC)    $::env(FLOW_SDC)
+  set ::env(VIEW_PERIOD) $::env(ECO_PERIOD)
+  set ::env(VIEW_MARGIN) $::env(ECO_SETUP_MARGIN)
+  set ::env(VIEW_OUT)    $stem.view.txt
+  set script [file join $::eco_dir slack_view.tcl]
+  set command [list {*}$::env(EXTRACT_EXE) -exit -no_init -threads $::env(NUM_CORES) $script]
+  file delete -force $stem.view.txt
+  if {[catch {exec {*}$command > $stem.view.log 2>@1} message] || ![file exists $stem.view.txt]} {
+    utl::error ECO 8 "Sign-off's view of $stem.def failed: $message (see $stem.view.log)."
+  }
+  set stream [open $stem.view.txt]
+  lassign [split [gets $stream]] wns tns failing
+  set ::view [dict create]
+  while {[gets $stream line] >= 0} {
+    dict set ::view [lindex $line 0] [lindex $line 1]
+  }
+  close $stream
+  set ::view_figures [dict create view_setup_wns_ps $wns view_setup_tns_ps $tns view_setup_failing $failing]
+  utl::info ECO 9 "Sign-off's view: setup $wns ps, $tns ps in all, $failing endpoints; [dict size $::view] cells under the margin."
+}
+
 extract_and_read $stem.before.spef
+set view_before $::view_figures
+set view_cells  $::view
 
 # The B0 period is set ahead of the constraints, which derive the setup
 # uncertainty and the port budgets from it.
@@ -54,7 +119,7 @@ proc timing_figures {} {
     hold_failing [llength $hold_failing]]
 }
 
-set before [timing_figures]
+set before [dict merge [timing_figures] $view_before]
 puts "ECO round $round before: $before"
 
 # ----------------------------------------------------------------------------
@@ -187,6 +252,14 @@ foreach inst [$block getInsts] {
     if {[string is double -strict $hold]} {
       set worst_hold [expr {min($worst_hold, $hold)}]
     }
+  }
+  # Sign-off's view adds the cells that it finds under the margin; a cell
+  # that either view puts there is a candidate. Taken alone, sign-off's
+  # view left too few candidates: the B0 top's first round swapped 368
+  # cells and ended at -15.4 ps in that view, against -8.9 ps at sign-off
+  # with the layout tool's view alone (seventh pass).
+  if {[dict exists $view_cells [$inst getName]]} {
+    set worst_setup [expr {min($worst_setup, [dict get $view_cells [$inst getName]])}]
   }
   if {$worst_setup < $::env(ECO_SETUP_MARGIN) && $worst_hold > $hold_guard} {
     lappend candidates [list [$inst getName] $worst_setup]
@@ -410,7 +483,7 @@ foreach name [dict keys $frozen] {
 extract_and_read $stem.after.spef
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-set after [timing_figures]
+set after [dict merge [timing_figures] $::view_figures]
 puts "ECO round $round after: $after"
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
