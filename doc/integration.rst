@@ -155,6 +155,16 @@ budgets, which stay the same shares of the shorter period. One slice ECO
 serves all eight placements. The change counts of each round are given in
 the project's run records.
 
+Each B0 round extracts its layout from the DEF as sign-off does and reads
+its setup slack with sign-off's timer as well as with the layout flow's;
+a round that loses slack by sign-off's reading is not kept. The flow's
+own extraction and timer read the same layout otherwise: long wires up to
+19 ps earlier on one 150 um hop, and port budgets some 55 ps apart on the
+host data outputs, since they price the reference register's clock from
+its early rather than its late arrival. Timing of the hand-off views
+should therefore extract the DEF afresh and resolve the port budgets as
+sign-off does (section 3).
+
 8 Hand-off views
 ================
 
@@ -171,7 +181,7 @@ Abstract                           ``<level>.lef``               Routed layout, 
 Timing views                       ``<level>_SS/TT/FF.lib``      Routed and extracted, one corner a
                                                                  session, no driving cells
 Netlist                            ``<level>.v``                 Routed, with fill and taps
-Parasitics                         ``<level>.spef``              The flow's extraction
+Parasitics                         ``<level>.spef``              The flow's extraction (section 7)
 DEF                                ``<level>.def``               Routed layout
 Constraints                        ``<level>_func.sdc``,         Committed, by mode, with the
                                    ``<level>_shift.sdc``         stepping's period set ahead

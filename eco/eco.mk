@@ -156,7 +156,12 @@ $$($(1)_ECO_BASE)/6_1_fill.odb: $$($(1)_ECO_BASE)/eco_0.odb eco/eco_round.tcl ec
 	cp $$($(1)_ECO_BASE)/eco_$$$$last.full.sdc $$($(1)_ECO_BASE)/6_final.sdc; \
 	cp $$($(1)_ECO_BASE)/eco_$$$$last.odb $$@
 
-# Final report, parasitics and stream-out, as in the layout flow
+# Final report, parasitics and stream-out, as in the layout flow. A level
+# whose rounds changed nothing has the start's DEF, and takes the start's
+# GDS as well, which differs from a new stream-out only in its time stamps:
+# the level is then the same files as the one it started from, and a
+# parent's sign-off finds the run that judged them (the B0 slice, whose
+# rounds changed no cell, is the signed-off A0 slice).
 $$($(1)_ECO_BASE)/6_final.odb: $$($(1)_ECO_BASE)/6_1_fill.odb
 	rm -f $$@ $$($(1)_ECO_BASE)/6_final.spef
 	$$($(1)_ECO_MAKE) do-6_report > $$($(1)_ECO_FINAL)/final.log 2>&1 || \
@@ -166,7 +171,9 @@ $$($(1)_ECO_BASE)/6_final.odb: $$($(1)_ECO_BASE)/6_1_fill.odb
 $$($(1)_ECO_FINAL)/$(3).gds: $$($(1)_ECO_BASE)/6_final.odb
 	$$($(1)_ECO_MAKE) do-gds > $$($(1)_ECO_FINAL)/gds.log 2>&1 || { tail -20 $$($(1)_ECO_FINAL)/gds.log; exit 1; }
 	cp $$($(1)_ECO_BASE)/6_final.def $$($(1)_ECO_FINAL)/$(3).def
-	cp $$($(1)_ECO_BASE)/6_final.gds $$@
+	if cmp -s $$($(1)_ECO_BASE)/6_final.def $(4)/6_final.def; then \
+	  echo "$(3): the rounds left the layout as it was; its GDS is the start's"; cp $(4)/6_final.gds $$@; \
+	else cp $$($(1)_ECO_BASE)/6_final.gds $$@; fi
 
 # Abstract and timing views, one session a corner, from the final SDC
 # without the driving cells, as in the layout flow

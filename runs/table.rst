@@ -781,3 +781,39 @@ standard-cell area.
      - -
      - 0
      - -
+   * - seventh_pass
+     - top
+     - B0 ECO run N: sign-off's extraction, the flow's view, losing round dropped (sign-off)
+     - -8.9
+     - -0.082
+     - +1.8
+     - -
+     - -
+     - -
+   * - seventh_pass
+     - top
+     - B0 ECO run P: sign-off's extraction and view alone, one round kept (view)
+     - -15.4
+     - -0.165
+     - +1.5
+     - -
+     - 0
+     - -
+   * - seventh_pass
+     - top
+     - B0 ECO run R: either view, three rounds kept of four (view)
+     - -7.4
+     - -0.065
+     - +1.3
+     - -
+     - 0
+     - -
+   * - seventh_pass
+     - top
+     - B0 sign-off of run R, whole (27 passed; open on slack and the locked uncertainty)
+     - -7.4
+     - -0.065
+     - +1.1
+     - -
+     - 0
+     - 8,702

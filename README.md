@@ -28,7 +28,9 @@ commit 5c3fe73, which later commits leave unchanged but for its
 abstract (pin openings; supply straps written one rectangle per rail),
 and all from the runs recorded in `runs/` (run record of the sixth pass,
 `runs/2026-12-25_sixth_pass.rst`, and its sign-off record; the slice's in
-the fourth pass's records). Timing is at the slow corner (SS, 0.63 V,
+the fourth pass's records). The B0 top's figures come from the B0 ECO of
+commit 82fb01e on that closed top (run R of the seventh pass,
+`runs/2026-12-25_seventh_pass.rst`). Timing is at the slow corner (SS, 0.63 V,
 100 C) with scan, 5% OCV and the specification's uncertainty, on extracted
 parasitics. Figures that rest on the memories' typical-only views are
 estimates.
@@ -37,21 +39,21 @@ estimates.
 |---|---|---|---|---|
 | Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off (fourth pass) |
 | Slice hold, sign-off | met, 8 ps uncertainty | +10.7 ps | +10.7 ps | same |
-| Top setup, sign-off | met | **+1.2 ps, SIGNOFF PASS** | -9.9 ps (16 endpoints, TNS -79 ps), transmit hop | top sign-off of run L, closed; B0 top sign-off |
-| Top setup, flow | met | -0.9 ps (TNS -1.6 ps) on host0 data outputs, which sign-off passes; the same after the closing ECO | -12.3 ps (TNS -0.33 ns) after three ECO rounds | run L; closing and B0 ECO |
-| Top hold | met | +1.7 ps (sign-off); +1.0 ps at FF (flow) | +1.3 ps (sign-off) | run L, closed |
+| Top setup, sign-off | met | **+1.2 ps, SIGNOFF PASS** | -7.4 ps (18 endpoints, TNS -65 ps): `host3_wready` into group merge 1's select registers, transmit hops, slice 4's write data | top sign-off of run L, closed; B0 top sign-off of run R |
+| Top setup, flow | met | -0.9 ps (TNS -1.6 ps) on host0 data outputs, which sign-off passes; the same after the closing ECO | -37.5 ps (TNS -5.57 ns) on host data outputs, which the flow's timer prices otherwise than sign-off's; the rounds' own reading by sign-off's timer -7.4 ps | run L; closing and B0 ECO (run R) |
+| Top hold | met | +1.7 ps (sign-off); +1.0 ps at FF (flow) | +1.1 ps (sign-off) | run L, closed; B0 run R |
 | Slew and load limits | 0.32 ns at SS | slice met; top met | top met | sign-off |
 | Clock insertion | slice 250 ps, top 450 ps at SS | slice 233.2 ps, top 445.4 ps (skew 15.1 ps) | frozen | fourth pass; run L |
 | Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.402% VDD, 0.432% VSS; top 1.30% VDD, 1.25% VSS; added 1.70%, 1.68% | slice 0.418%, 0.450%; top 0.94%, 0.91% (an estimate: the B0 slice has no release run for the top to count its power from) | sign-off; `make check-ir-sum` |
 | Power | measured | slice 142.2 mW; top 1,207 mW with its slices | slice 147.5 mW | sign-off, typical corner |
 | Router violations | none | slice 0, top 0 | top 0 | flow, ECO |
 | LVS | clean | slice clean; top clean | top clean | sign-off |
-| DRC | clean | slice clean; top clean | not run | sign-off |
+| DRC | clean | slice clean; top clean | top clean | sign-off |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | same RTL | slice bench `workload` |
 | Group rate | 2 writes a cycle | 2000 writes per 1,000 cycles | same RTL | top bench `group` |
 | Fair share | each busy slice within 25% of its share | 248 to 252 per 1,000 in every case | same RTL | top bench `fair_share`, `fair_held`, `fair_anti` |
 | Outline | slice at most 25,000 um2, top at most 300,000 um2 | slice 24,758 um2; top 296,643 um2 | frozen | floorplan |
-| ECO size | at most 5% touched and 1% added a round | top closing: 660/313, 95/0, 11/3 (limits 2,875 / 575) | slice 0; top 1,464/1, 1,449/1, 709/1 (limits 2,891 / 578) | `make close-top`, `make eco` on run L |
+| ECO size | at most 5% touched and 1% added a round | top closing: 660/313, 95/0, 11/3 (limits 2,875 / 575) | slice 0; top 1,450/0, 936/2, 23/0, and a fourth round (0 touched) dropped (limits 2,891 / 578) | `make close-top`, `make eco` on run L (B0: run R) |
 | Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 26 and 15 | same RTL | sign-off |
 | Coverage | 90% of lines and branches | slice 99.8% and 99.5%; top 99.6% and 99.0% | same RTL | sign-off |
 | Equivalence | proved | both levels, synthesized and routed netlists | - | sign-off `equiv`, `make eq` |
@@ -71,25 +73,46 @@ estimates.
 **Not signed off:** both levels at 1.5 GHz. Each open item stands in
 `signoff/pending` with its figure and cause:
 
-- B0: the top misses setup by 9.9 ps at sign-off on the transmit hop (16
-  endpoints, `stage_a` to `stage_b`, -79 ps in all) after three ECO
-  rounds on the closed A0 top; hold (+1.3 ps), the frozen, electrical,
-  power, routing and LVS checks pass, and its DRC was not run. The ECO's
-  own timing ends at -12.3 ps on host port paths that sign-off passes.
+- B0: the top misses setup by 7.4 ps at sign-off (18 endpoints, -65 ps
+  in all) after three kept ECO rounds on the closed A0 top: `host3_wready`
+  and `host3_bvalid` into group merge 1's select and response registers,
+  whose paths are SLVT throughout and whose registers are clocked some
+  57 ps before the register that the port budgets count from (the tree is
+  frozen at B0), transmit hops, and slice 4's write data into group merge
+  1's banks. The ECO's rounds now read their wires and setup slack as
+  sign-off does (extraction from the DEF and sign-off's timer), which
+  took the miss from -9.9 ps (sixth pass) to -7.4 ps; a fourth round lost
+  slack and was dropped. Every other check of its whole sign-off run
+  passes or stands below: hold +1.1 ps, frozen, electrical, power, LVS,
+  routing, DRC, drop 0.94% / 0.91% (an estimate: the B0 slice has no release
+  run of its own); 27 checks passed in all. Its check of the levels
+  failed there, since the B0 slice's GDS, streamed again, differed from
+  the signed-off A0 slice's in its time stamps alone; a level whose rounds
+  change nothing now keeps its start's GDS, and the levels check then
+  passed.
   The locked limits hold `core_clk`'s setup uncertainty to
   20.9 ps, 3% of the A0 period, where the specification gives 20.0 ps for
   B0; that limit misstates the requirement for B0 and stands as a pending
   row. The slice's B0 frozen check cannot compare a layout with itself,
-  since the ECO changed nothing; it stays a tool row.
+  since the ECO changed nothing; it stays a tool row (tried again in the
+  seventh pass, the same message).
 - The flow's final report misses setup by 0.9 ps on host0 data outputs
   that sign-off passes; the flow's gate lists it, as it does the placed
-  top (-16.2 ps).
-- Flat timing of both levels (`make check-flat-timing`) reads -29.3 ps on
-  host data outputs that sign-off passes: each session's constraints take
-  another reference register for the port budget. Paths inside the
-  slices read +6.1 ps.
+  top (-16.2 ps). The layout flow's timer prices an output's budget from
+  the reference register's early clock arrival, with reconvergence
+  credit, and sign-off's from its late arrival without: 55 ps apart on
+  `host0_wdata[31]` with the same files (seventh pass).
+- Flat timing of both levels (`make check-flat-timing`) reads -24.8 ps on
+  host data outputs that sign-off passes, the layout flow's pricing of
+  their budget above. Both levels are now extracted as sign-off extracts
+  them and the top's constraints resolved by sign-off's timer, which
+  picks sign-off's reference register; the flat session stays on the
+  layout tool, since the open timer drops the parasitics of the nets
+  across the slices' edges. Paths inside the slices read +13.9 ps, hold
+  at FF +1.8 ps, scan shift passes.
 - The project's other checks pass on the closed top: port register clock
-  (worst +19.6 ps from the flat mean at SS), IR sum, transmit stages.
+  (worst +17.1 ps from the flat mean at SS, on sign-off's extraction), IR
+  sum, transmit stages.
 
 Closed in the sixth pass: the top's static drop (the slice's abstract
 wrote each supply strap as one rectangle, so the analysis took each
