@@ -138,10 +138,10 @@ through detailed routing and GDS with the flow gate on the final database
 and the top's closing ECO,
 the equivalence of the synthesized and routed netlists, and the project's
 scan shift, four-state reset, floorplan, SLVT and transmit stage checks,
-each with its bad case. A clean clone of commit 4347e98 ran it in 16
-minutes (32 steps passed, 947 s, on the machine's 15 cores in three
-lanes), and reproduced the top's routed layout of run L and its closed
-layout (the same DEFs).
+each with its bad case, and the ECO's round tests. A clean clone of
+commit 538c1ef ran it in 14 minutes (33 steps passed, 861 s, on the
+machine's 15 cores in three lanes), and reproduced the top's routed
+layout of run L and its closed layout (the same DEFs).
 Other targets:
 
 | Target | What it does |
