@@ -85,19 +85,22 @@ sign-off's (``u_group_merge1.gen_master[0].gen_entry[1].gen_bank[6].bank[405]``)
 the same netlist, sign-off's parasitics and the same libraries, the output
 ``host0_wdata[31]`` reads:
 
-::
-
-   layout tool:  ...bank[405]/CLK  1110.54   clock reconvergence pessimism  9.77
-                 output external delay -381.94   slack -24.77 (VIOLATED)
-   open timer:   ...bank[405]/CLK  1175.32   clock reconvergence pessimism  0.00
-                 output external delay -381.94   slack  30.18 (MET)
+=====================================  ============  ============
+Figure                                 Layout tool   Open timer
+=====================================  ============  ============
+Data arrival at the output             742.2 ps      742.3 ps
+Reference register's clock arrival     1110.5 ps     1175.3 ps
+Clock reconvergence credit             +9.8 ps       0.0 ps
+Output external delay                  -381.9 ps     -381.9 ps
+Slack                                  -24.8 ps      +30.2 ps
+=====================================  ============  ============
 
 The layout tool prices the reference register's clock path with the
 early derate (each stage about 10% faster than the open timer's, which
 uses the late one) and then credits reconvergence; sign-off reads the
 late arrival. Outputs therefore read some 55 ps worse in the layout flow,
-the ECO and the flat check than at sign-off, and inputs about the same:
-this explains the flow's -0.9 ps and the B0 ECO's -12.3 ps on host data
+the ECO and the flat check than at sign-off, while inputs read about the
+same in both (``host3_wready`` -9.5 and -8.9 ps on run N). This explains the flow's -0.9 ps and the B0 ECO's -12.3 ps on host data
 outputs that sign-off passed, which the sixth pass had put down to the
 reference register alone.
 
@@ -178,10 +181,12 @@ Round  Touched  Added  Resized  Vt swapped  Moved  Removed  Nets   Setup after (
 Before the rounds sign-off's view read -25.7 ps, -1.08 ns in all, 135
 endpoints, where the layout tool's read -21.6 ps, -3.80 ns, 830
 endpoints. Hold at FF by the layout tool stays +1.3 ps. The nets column
-counts the nets that the round found without wires and routed again,
-among them some 3,000 in every round whose cause was not examined; round
-4 changed no cell and lost 2.0 ps from rerouting alone (1,451 of its nets
-lost their wires to the timing repair, which then kept no change). The
+counts the nets that the round found without wires and routed again.
+Some 3,000 of them in every round are nets whose wires the layout tool's
+timing repair took off although it then took all its changes back (in
+round 3 it reported both, for 3,032 nets); the database of round 3 has no
+net without wires. Round 4 changed no cell and lost 2.0 ps from routing
+those nets again. The
 flow's final report of the kept top reads -37.5 ps, TNS -5.57 ns, on host
 data outputs (the layout tool's pricing, section 3).
 
