@@ -282,3 +282,9 @@ passes with +17.1 ps at SS.
 this pass (the same layout as A0's, since its ECO changed nothing):
 ``error run: frozen.start is the final layout itself``. The row stays a
 tool row.
+
+The whole B0 slice run, ``signoff run signoff/rxc_slice_b0.toml`` (14
+minutes at ``-j 10``), on the same layout: SIGNOFF OPEN, 27 checks
+passed (setup +16.0 ps, hold +10.7 ps, DRC, LVS, drop, power 147.6 mW);
+open: frozen (the tool row above), sdc (the locked uncertainty of
+20.9 ps against B0's 20.0 ps) and record.

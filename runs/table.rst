@@ -817,3 +817,12 @@ standard-cell area.
      - -
      - 0
      - 8,702
+   * - seventh_pass
+     - slice
+     - B0 sign-off, whole (27 passed; open on the frozen tool row and the locked uncertainty)
+     - +16.0
+     - 0.000
+     - +10.7
+     - -
+     - 0
+     - 11,456

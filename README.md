@@ -37,7 +37,7 @@ estimates.
 
 | Target | Specification | A0 (1.44 GHz) | B0 (1.5 GHz) | Run |
 |---|---|---|---|---|
-| Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off (fourth pass) |
+| Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off, whole (seventh pass: 27 passed, open on the frozen tool row and the locked uncertainty) |
 | Slice hold, sign-off | met, 8 ps uncertainty | +10.7 ps | +10.7 ps | same |
 | Top setup, sign-off | met | **+1.2 ps, SIGNOFF PASS** | -7.4 ps (18 endpoints, TNS -65 ps): `host3_wready` into group merge 1's select registers, transmit hops, slice 4's write data | top sign-off of run L, closed; B0 top sign-off of run R |
 | Top setup, flow | met | -0.9 ps (TNS -1.6 ps) on host0 data outputs, which sign-off passes; the same after the closing ECO | -37.5 ps (TNS -5.57 ns) on host data outputs, which the flow's timer prices otherwise than sign-off's; the rounds' own reading by sign-off's timer -7.4 ps | run L; closing and B0 ECO (run R) |
@@ -95,7 +95,8 @@ estimates.
   B0; that limit misstates the requirement for B0 and stands as a pending
   row. The slice's B0 frozen check cannot compare a layout with itself,
   since the ECO changed nothing; it stays a tool row (tried again in the
-  seventh pass, the same message).
+  seventh pass, the same message). The B0 slice's whole sign-off passes
+  its other 27 checks (setup +16.0 ps, hold +10.7 ps at 1.5 GHz).
 - The flow's final report misses setup by 0.9 ps on host0 data outputs
   that sign-off passes; the flow's gate lists it, as it does the placed
   top (-16.2 ps). The layout flow's timer prices an output's budget from
