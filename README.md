@@ -46,9 +46,9 @@ estimates.
 | Clock insertion | slice 250 ps, top 450 ps at SS | slice 233.2 ps, top 445.4 ps (skew 15.1 ps) | frozen | fourth pass; run L |
 | Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.402% VDD, 0.432% VSS; top 1.30% VDD, 1.25% VSS; added 1.70%, 1.68% | slice 0.418%, 0.450%; top 0.94%, 0.91% (an estimate: the B0 slice has no release run for the top to count its power from) | sign-off; `make check-ir-sum` |
 | Power | measured | slice 142.2 mW; top 1,207 mW with its slices | slice 147.5 mW | sign-off, typical corner |
-| Router violations | none | slice 0, top 0 | top 0 | flow, ECO |
-| LVS | clean | slice clean; top clean | top clean | sign-off |
-| DRC | clean | slice clean; top clean | top clean | sign-off |
+| Router violations | none | slice 0, top 0 | slice 0 (no change); top 0 | flow, ECO |
+| LVS | clean | slice clean; top clean | slice clean; top clean | sign-off |
+| DRC | clean | slice clean; top clean | slice clean; top clean | sign-off (B0: seventh pass) |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | same RTL | slice bench `workload` |
 | Group rate | 2 writes a cycle | 2000 writes per 1,000 cycles | same RTL | top bench `group` |
 | Fair share | each busy slice within 25% of its share | 248 to 252 per 1,000 in every case | same RTL | top bench `fair_share`, `fair_held`, `fair_anti` |
