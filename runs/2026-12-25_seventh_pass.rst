@@ -288,3 +288,15 @@ minutes at ``-j 10``), on the same layout: SIGNOFF OPEN, 27 checks
 passed (setup +16.0 ps, hold +10.7 ps, DRC, LVS, drop, power 147.6 mW);
 open: frozen (the tool row above), sdc (the locked uncertainty of
 20.9 ps against B0's 20.0 ps) and record.
+
+9 The slice's timing views
+==========================
+
+Sign-off's notes warn that a block's views written with several corners
+loaded all carry the slow clock-to-output, which hides hold at the top.
+The slice's views are written one corner a session, from constraints
+without driving cells (``flow/common/stages.mk``). Read from the three
+files of the A0 slice, the first values of the 1,646 rising-edge
+clock-to-output tables average 386.0 ps in the SS view, 282.8 ps in TT
+and 226.7 ps in FF (ranges 313.8 to 467.9, 236.5 to 338.0 and 194.0 to
+266.2 ps): each view has its own corner's delays.
