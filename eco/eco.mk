@@ -114,6 +114,7 @@ $(1)_ECO_MAKE = cd $$($(1)_ECO_DIR) && timeout $$(ECO_TIMEOUT) taskset -c $$(ECO
   FLOW_SDC=$$(FLOW_ROOT)/constraints/$(3)_func.sdc WORK_HOME=$$($(1)_ECO_DIR) FLOW_LEVEL=$(3) \
   NUM_CORES=$$(ECO_THREADS) ECO_PERIOD=$(6) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(2)) \
   ECO_DEF_PARASITICS=$$(or $$($(1)_ECO_DEF_PARASITICS),0) \
+  ECO_VIEW_PROPOSALS=$$(or $$($(1)_ECO_VIEW_PROPOSALS),0) \
   $$(FINAL_SETTINGS) $$($(2)_ROUTE_SETTINGS)
 
 # Start: the routed database, its outline, and constraints that set the
@@ -131,7 +132,7 @@ $$($(1)_ECO_BASE)/eco_0.odb: $(4)/6_final.odb
 # Rounds, until setup and hold are met or the rounds run out. Each round
 # writes its counts, and one over the limits stops the ECO.
 $$($(1)_ECO_BASE)/6_1_fill.odb: $$($(1)_ECO_BASE)/eco_0.odb eco/eco_round.tcl eco/slack_view.tcl \
-  eco/round_figures.awk flow/common/extract_def.tcl
+  eco/view_proposals.tcl eco/round_figures.awk flow/common/extract_def.tcl
 	rm -f $$($(1)_ECO_LOGS)/round_*.counts.tsv $$($(1)_ECO_LOGS)/round_*.discarded.tsv $$($(1)_ECO_BASE)/eco_[1-9]*.odb
 	last=0; for round in $$$$(seq 1 $$(or $$($(1)_ECO_ROUNDS),$$(ECO_ROUNDS))); do \
 	  test $$$$round -eq 1 || cp $$($(1)_ECO_BASE)/eco_0.sdc $$($(1)_ECO_BASE)/eco_$$$$((round - 1)).sdc; \
@@ -198,6 +199,16 @@ endef
 close_ECO_DEF_PARASITICS = 0
 slice_ECO_DEF_PARASITICS = 1
 top_ECO_DEF_PARASITICS   = 1
+
+# B0's rounds also take the moves and sizes that sign-off's view proposes
+# for the paths that it fails (eco/view_proposals.tcl gives the reason):
+# after run R of the seventh pass, host3_wready and host3_bvalid still
+# detoured 100 um west and back, and the transmit hops ran through BUFx3
+# repeaters on 20 to 30 fF, paths that the layout tool's repair did not
+# see fail.
+close_ECO_VIEW_PROPOSALS = 0
+slice_ECO_VIEW_PROPOSALS = 1
+top_ECO_VIEW_PROPOSALS   = 1
 
 # A B0 round that ends with less setup slack than it began with, by
 # sign-off's view of the round (eco/slack_view.tcl) or else by its own

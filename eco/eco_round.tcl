@@ -73,6 +73,21 @@ proc slack_view {stem} {
   set ::env(VIEW_PERIOD) $::env(ECO_PERIOD)
   set ::env(VIEW_MARGIN) $::env(ECO_SETUP_MARGIN)
   set ::env(VIEW_OUT)    $stem.view.txt
+  # The view of the round's start also proposes moves and sizes for the
+  # paths that it fails (eco/view_proposals.tcl), where the level asks
+  if {[info exists ::env(ECO_VIEW_PROPOSALS)] && $::env(ECO_VIEW_PROPOSALS) eq "1"
+      && [string match *.before $stem]} {
+    set ::env(VIEW_PROPOSALS) $stem.proposals.txt
+    # Cells move in the first round only: the detours are A0's, and the
+    # first round straightens them; in a trial that moved cells in every
+    # round, the third round's seven moves lost 9.4 ps in sign-off's view.
+    # Later rounds size.
+    set ::env(VIEW_MOVES) [expr {$::env(ECO_ROUND) == 1}]
+    set ::proposals_file $stem.proposals.txt
+    file delete -force $stem.proposals.txt
+  } else {
+    set ::env(VIEW_PROPOSALS) ""
+  }
   set script [file join $::eco_dir slack_view.tcl]
   set command [list {*}$::env(EXTRACT_EXE) -exit -no_init -threads $::env(NUM_CORES) $script]
   file delete -force $stem.view.txt
@@ -321,6 +336,49 @@ if {[info exists ::env(ECO_REPAIR_TCL)] && [file exists $::env(ECO_REPAIR_TCL)]}
 }
 
 # ----------------------------------------------------------------------------
+# Moves and sizes from sign-off's view
+# ----------------------------------------------------------------------------
+
+# After the repair, so that its own timing, which does not see these
+# paths fail, neither undoes nor builds on them. A move puts the cell at
+# the proposed place, and the legalisation below finds it a site; a size
+# stands where the cell still has the master that the view tried it with.
+# A cell that is frozen, fixed or gone is skipped and counted.
+set view_applied [dict create view_moves 0 view_sizes 0 view_skipped 0]
+if {[info exists ::proposals_file]} {
+  if {![file exists $::proposals_file]} {
+    utl::error ECO 10 "Sign-off's view wrote no proposals ($::proposals_file)."
+  }
+  set stream [open $::proposals_file]
+  while {[gets $stream line] >= 0} {
+    set kind [lindex $line 0]
+    set name [lindex $line 1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $frozen $name] || [$inst isDoNotTouch] || [is_physical $inst]
+        || [$inst getPlacementStatus] ne "PLACED"} {
+      dict incr view_applied view_skipped
+      continue
+    }
+    if {$kind eq "move"} {
+      $inst setLocation [lindex $line 2] [lindex $line 3]
+      dict incr view_applied view_moves
+    } elseif {$kind eq "size"} {
+      set master [$db findMaster [lindex $line 3]]
+      if {[[$inst getMaster] getName] ne [lindex $line 2] || $master eq "NULL"} {
+        dict incr view_applied view_skipped
+        continue
+      }
+      $inst swapMaster $master
+      dict incr view_applied view_sizes
+    } else {
+      utl::error ECO 11 "Unknown proposal in $::proposals_file: $line"
+    }
+  }
+  close $stream
+  utl::info ECO 12 "Sign-off's view: $view_applied."
+}
+
+# ----------------------------------------------------------------------------
 # Legal placement of the changed cells
 # ----------------------------------------------------------------------------
 
@@ -509,6 +567,9 @@ puts $record "add_limit\t$add_limit"
 puts $record "frozen_changed\t$frozen_changed"
 puts $record "router_violations\t$violations"
 puts $record "unrouted_nets\t$unrouted"
+dict for {key value} $view_applied {
+  puts $record "$key\t$value"
+}
 dict for {key value} $before {
   puts $record "before_$key\t$value"
 }

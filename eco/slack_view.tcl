@@ -15,7 +15,8 @@
 # round's cells as sign-off would.
 #
 # Environment: VIEW_LEFS, VIEW_DEF, VIEW_SPEF, VIEW_LIBS, VIEW_SDC,
-# VIEW_PERIOD (ps), VIEW_MARGIN (ps) and VIEW_OUT. Writes VIEW_OUT: a
+# VIEW_PERIOD (ps), VIEW_MARGIN (ps), VIEW_OUT and, optionally,
+# VIEW_PROPOSALS. Writes VIEW_OUT: a
 # header line "wns_ps tns_ps failing" and one line "cell slack_ps" for
 # each cell with an output pin on a path under the margin.
 
@@ -77,3 +78,8 @@ dict for {cell slack} $worst {
 close $stream
 file rename -force $::env(VIEW_OUT).new $::env(VIEW_OUT)
 puts "slack_view.tcl: setup [format %.1f $wns] ps, [format %.1f $tns] ps in all, $failing endpoints under 0, [dict size $worst] cells under $margin ps"
+
+# Moves and sizes for the round, where asked (eco/view_proposals.tcl)
+if {[info exists ::env(VIEW_PROPOSALS)] && $::env(VIEW_PROPOSALS) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] view_proposals.tcl]
+}
