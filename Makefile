@@ -59,10 +59,16 @@ check-tx-stages-final:
 # on its own, so a failing sign-off still leaves the other results. The
 # sign-off runs stay in the layout lane, one after the other, because two
 # at once may not fit in memory; the project's checks run beside them.
+#
+# The sign-off runs there take ten cores each: at two, the default of the
+# function checks, a clean checkout's A0 slice took 45 minutes and the A0
+# top over two hours (eighth pass), where a whole top run at ten took 65.
 CI_SIGNOFF_CPUS ?= 0-11
+CI_SIGNOFF_JOBS ?= 10
 
 SIGNOFF_LANE_LAYOUT = $(call ci_lane,layout,$(CI_SIGNOFF_CPUS)) \
                       FLOW_THREADS=$(CI_FLOW_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
+                      SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
                       slice-final top-final:slice-final close-top:top-final handoff-a0:close-top \
                       signoff-slice:slice-final signoff-top:close-top check-ir-sum \
                       eco-slice:slice-final eco-top:eco-slice,close-top check-eco-counts:eco-top \

@@ -157,7 +157,11 @@ the project's run records.
 
 Each B0 round extracts its layout from the DEF as sign-off does and reads
 its setup slack with sign-off's timer as well as with the layout flow's;
-a round that loses slack by sign-off's reading is not kept. The flow's
+a round that loses slack by sign-off's reading is not kept. Sign-off's
+reading also proposes the moves and sizes of cells on the paths that it
+fails (the top's first round moved 133 cells of detouring paths by up to
+100 um), so the B0 top's placement differs from A0's in those cells; its
+clock tree, pins and outline do not. The flow's
 own extraction and timer read the same layout otherwise: long wires up to
 19 ps earlier on one 150 um hop, and port budgets some 55 ps apart on the
 host data outputs, since they price the reference register's clock from
