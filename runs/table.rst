@@ -826,3 +826,66 @@ standard-cell area.
      - -
      - 0
      - 11,456
+   * - eighth_pass
+     - top
+     - B0 ECO trial S: moves by slack alone, round 1 dropped (view)
+     - -147.8
+     - -0.656
+     - +1.2
+     - -
+     - 0
+     - -
+   * - eighth_pass
+     - top
+     - B0 ECO trial T: moves held by their other connections, round 1 dropped (view)
+     - -85.2
+     - -0.855
+     - +1.4
+     - -
+     - 0
+     - -
+   * - eighth_pass
+     - top
+     - B0 ECO trial U: drive-costed moves, one round kept of two (view)
+     - -23.0
+     - -0.093
+     - +1.3
+     - -
+     - 0
+     - -
+   * - eighth_pass
+     - top
+     - B0 ECO trial V: block chains stay, two rounds kept of three (view)
+     - -7.2
+     - -0.011
+     - +1.5
+     - -
+     - 0
+     - -
+   * - eighth_pass
+     - top
+     - B0 ECO run W: moves in round 1 only, sizes in every round, four rounds (view)
+     - +1.0
+     - 0.000
+     - +1.5
+     - -
+     - 0
+     - -
+   * - eighth_pass
+     - top
+     - B0 sign-off of run W, whole (28 passed; open on the locked uncertainty, levels and record)
+     - +1.0
+     - 0.000
+     - +1.3
+     - -
+     - 0
+     - 8,707
+   * - eighth_pass
+     - slice
+     - A0 sign-off from a clean checkout of ea6a298, make signoff (28 passed)
+     - +29.0
+     - 0.000
+     - +10.7
+     - -
+     - 0
+     - 11,456

@@ -29,8 +29,9 @@ abstract (pin openings; supply straps written one rectangle per rail),
 and all from the runs recorded in `runs/` (run record of the sixth pass,
 `runs/2026-12-25_sixth_pass.rst`, and its sign-off record; the slice's in
 the fourth pass's records). The B0 top's figures come from the B0 ECO of
-commit 82fb01e on that closed top (run R of the seventh pass,
-`runs/2026-12-25_seventh_pass.rst`). Timing is at the slow corner (SS, 0.63 V,
+commit 4043e81 on that closed top (run W of the eighth pass,
+`runs/2026-12-25_eighth_pass.rst`; later commits touch comments,
+documents and records only). Timing is at the slow corner (SS, 0.63 V,
 100 C) with scan, 5% OCV and the specification's uncertainty, on extracted
 parasitics. Figures that rest on the memories' typical-only views are
 estimates.
@@ -39,21 +40,21 @@ estimates.
 |---|---|---|---|---|
 | Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off, whole (seventh pass: 27 passed, open on the frozen tool row and the locked uncertainty) |
 | Slice hold, sign-off | met, 8 ps uncertainty | +10.7 ps | +10.7 ps | same |
-| Top setup, sign-off | met | **+1.2 ps, SIGNOFF PASS** | -7.4 ps (18 endpoints, TNS -65 ps): `host3_wready` into group merge 1's select registers, transmit hops, slice 4's write data | top sign-off of run L, closed; B0 top sign-off of run R |
-| Top setup, flow | met | -0.9 ps (TNS -1.6 ps) on host0 data outputs, which sign-off passes; the same after the closing ECO | -37.5 ps (TNS -5.57 ns) on host data outputs, which the flow's timer prices otherwise than sign-off's; the rounds' own reading by sign-off's timer -7.4 ps | run L; closing and B0 ECO (run R) |
-| Top hold | met | +1.7 ps (sign-off); +1.0 ps at FF (flow) | +1.1 ps (sign-off) | run L, closed; B0 run R |
+| Top setup, sign-off | met | **+1.2 ps, SIGNOFF PASS** | **+1.0 ps**, met (no endpoint misses) | top sign-off of run L, closed; B0 top sign-off of run W, whole (eighth pass) |
+| Top setup, flow | met | -0.9 ps (TNS -1.6 ps) on host0 data outputs, which sign-off passes; the same after the closing ECO | -37.0 ps (TNS -5.27 ns) on host data outputs, which the flow's timer prices otherwise than sign-off's; the rounds' own reading by sign-off's timer +1.0 ps | run L; closing and B0 ECO (run W) |
+| Top hold | met | +1.7 ps (sign-off); +1.0 ps at FF (flow) | +1.3 ps (sign-off) | run L, closed; B0 run W |
 | Slew and load limits | 0.32 ns at SS | slice met; top met | top met | sign-off |
 | Clock insertion | slice 250 ps, top 450 ps at SS | slice 233.2 ps, top 445.4 ps (skew 15.1 ps) | frozen | fourth pass; run L |
-| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.402% VDD, 0.432% VSS; top 1.30% VDD, 1.25% VSS; added 1.70%, 1.68% | slice 0.418%, 0.450%; top 0.94%, 0.91% (an estimate: the B0 slice has no release run for the top to count its power from) | sign-off; `make check-ir-sum` |
-| Power | measured | slice 142.2 mW; top 1,207 mW with its slices | slice 147.5 mW | sign-off, typical corner |
+| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.402% VDD, 0.432% VSS; top 1.30% VDD, 1.25% VSS; added 1.70%, 1.68% | slice 0.418%, 0.450%; top 1.34%, 1.29% (each slice counted with its B0 run's 147.5 mW) | sign-off; `make check-ir-sum` (A0) |
+| Power | measured | slice 142.2 mW; top 1,207 mW with its slices | slice 147.5 mW; top 1,253 mW with its slices | sign-off, typical corner |
 | Router violations | none | slice 0, top 0 | slice 0 (no change); top 0 | flow, ECO |
 | LVS | clean | slice clean; top clean | slice clean; top clean | sign-off |
-| DRC | clean | slice clean; top clean | slice clean; top clean | sign-off (B0: seventh pass) |
+| DRC | clean | slice clean; top clean | slice clean; top clean | sign-off (B0: slice seventh pass, top eighth pass) |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | same RTL | slice bench `workload` |
 | Group rate | 2 writes a cycle | 2000 writes per 1,000 cycles | same RTL | top bench `group` |
 | Fair share | each busy slice within 25% of its share | 248 to 252 per 1,000 in every case | same RTL | top bench `fair_share`, `fair_held`, `fair_anti` |
 | Outline | slice at most 25,000 um2, top at most 300,000 um2 | slice 24,758 um2; top 296,643 um2 | frozen | floorplan |
-| ECO size | at most 5% touched and 1% added a round | top closing: 660/313, 95/0, 11/3 (limits 2,875 / 575) | slice 0; top 1,450/0, 936/2, 23/0, and a fourth round (0 touched) dropped (limits 2,891 / 578) | `make close-top`, `make eco` on run L (B0: run R) |
+| ECO size | at most 5% touched and 1% added a round | top closing: 660/313, 95/0, 11/3 (limits 2,875 / 575) | slice 0; top 1,633/0, 1,011/11, 31/0, 3/2 (limits 2,891 / 578, 2,892 / 578 from round 3) | `make close-top`, `make eco` on run L (B0: run W) |
 | Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 26 and 15 | same RTL | sign-off |
 | Coverage | 90% of lines and branches | slice 99.8% and 99.5%; top 99.6% and 99.0% | same RTL | sign-off |
 | Equivalence | proved | both levels, synthesized and routed netlists | - | sign-off `equiv`, `make eq` |
@@ -70,33 +71,39 @@ estimates.
   same files (SIGNOFF PASS, 30 checks passed, the record check among
   them).
 
-**Not signed off:** both levels at 1.5 GHz. Each open item stands in
-`signoff/pending` with its figure and cause:
+**Not signed off:** both levels at 1.5 GHz. Both meet timing there at
+sign-off; each open item stands in `signoff/pending` with its figure and
+cause:
 
-- B0: the top misses setup by 7.4 ps at sign-off (18 endpoints, -65 ps
-  in all) after three kept ECO rounds on the closed A0 top: `host3_wready`
-  and `host3_bvalid` into group merge 1's select and response registers,
-  whose paths are SLVT throughout and whose registers are clocked some
-  57 ps before the register that the port budgets count from (the tree is
-  frozen at B0), transmit hops, and slice 4's write data into group merge
-  1's banks. The ECO's rounds now read their wires and setup slack as
-  sign-off does (extraction from the DEF and sign-off's timer), which
-  took the miss from -9.9 ps (sixth pass) to -7.4 ps; a fourth round lost
-  slack and was dropped. Every other check of its whole sign-off run
-  passes or stands below: hold +1.1 ps, frozen, electrical, power, LVS,
-  routing, DRC, drop 0.94% / 0.91% (an estimate: the B0 slice has no release
-  run of its own); 27 checks passed in all. Its check of the levels
-  failed there, since the B0 slice's GDS, streamed again, differed from
-  the signed-off A0 slice's in its time stamps alone; a level whose rounds
-  change nothing now keeps its start's GDS, and the levels check then
-  passed.
-  The locked limits hold `core_clk`'s setup uncertainty to
-  20.9 ps, 3% of the A0 period, where the specification gives 20.0 ps for
-  B0; that limit misstates the requirement for B0 and stands as a pending
-  row. The slice's B0 frozen check cannot compare a layout with itself,
-  since the ECO changed nothing; it stays a tool row (tried again in the
-  seventh pass, the same message). The B0 slice's whole sign-off passes
-  its other 27 checks (setup +16.0 ps, hold +10.7 ps at 1.5 GHz).
+- B0 stands open at both levels on one locked limit: it holds
+  `core_clk`'s setup uncertainty to 20.9 ps, 3% of the A0 period, where
+  the specification gives 20.0 ps for B0. That limit misstates the
+  requirement for B0 and stands as a pending row at each level, with
+  the record rows that follow from it.
+- The B0 top meets setup (+1.0 ps at SS) and hold (+1.3 ps at FF) at
+  sign-off after four ECO rounds on the closed A0 top (eighth pass, run
+  W). Each round's own reading by sign-off's timer now proposes moves and
+  sizes for the paths that it fails, which the layout tool's repair does
+  not see fail: the first round straightened the detours of
+  `host3_wready`, `host3_bvalid` and sixteen further chains, register
+  paths of the register block among them,
+  and the later rounds' flavour swaps and sizes took the rest (from
+  -7.4 ps in the seventh pass). Its whole
+  sign-off run (`signoff run signoff/rxc_top_b0.toml`, -j 10): SIGNOFF
+  OPEN, 28 checks passed (frozen, LVS, DRC, routing, drop 1.34% / 1.29%,
+  power 1,253 mW with its slices among them); open only on the locked
+  uncertainty, on its check of the levels (the B0 slice's own run stands
+  open on its pending rows) and on the record.
+- The slice's B0 frozen check cannot compare a layout with itself, since
+  its ECO changes no cell; it stays a tool row (tried again in the eighth
+  pass, the same message). The B0 slice's whole sign-off (seventh pass,
+  the same files) passes its other 27 checks (setup +16.0 ps, hold
+  +10.7 ps at 1.5 GHz).
+- `make signoff` from a clean checkout has not run to its end: a run of
+  commit ea6a298 (eighth pass) rebuilt the three A0 layouts byte for
+  byte and signed off the A0 slice (SIGNOFF PASS), and was stopped in the
+  A0 top's DRC, since its sign-off runs took two cores each; the layout
+  lane now gives them ten.
 - The flow's final report misses setup by 0.9 ps on host0 data outputs
   that sign-off passes; the flow's gate lists it, as it does the placed
   top (-16.2 ps). The layout flow's timer prices an output's budget from
@@ -115,7 +122,9 @@ estimates.
   (worst +17.1 ps from the flat mean at SS, on sign-off's extraction), IR
   sum, transmit stages.
 
-Closed in the sixth pass: the top's static drop (the slice's abstract
+Closed in the eighth pass: the B0 top's setup at sign-off (moves and
+sizes proposed by sign-off's timer in the ECO's rounds). Closed in the
+sixth pass: the top's static drop (the slice's abstract
 wrote each supply strap as one rectangle, so the analysis took each
 slice's current at 20 points at mid-height; the top's M8 and M9 now carry
 the slices' 1.14 W on 2.0 um straps at 10 um a rail; the M7 straps stay
@@ -140,9 +149,10 @@ and the top's closing ECO,
 the equivalence of the synthesized and routed netlists, and the project's
 scan shift, four-state reset, floorplan, SLVT and transmit stage checks,
 each with its bad case, and the ECO's round tests. A clean clone of
-commit 538c1ef ran it in 14 minutes (33 steps passed, 861 s, on the
-machine's 15 cores in three lanes), and reproduced the top's routed
-layout of run L and its closed layout (the same DEFs).
+commit 8324b2a ran it in 19 minutes (33 steps passed, 1,129 s, on the
+machine's 15 cores in three lanes, beside a sign-off run), and
+reproduced the top's routed layout of run L and its closed layout (the
+same DEFs).
 Other targets:
 
 | Target | What it does |
