@@ -265,7 +265,18 @@ eco: eco-slice eco-top
 
 .PHONY: signoff-slice-b0 signoff-top-b0
 
-signoff-slice-b0:
+# The B0 slice's [frozen] start: the routed A0 slice as the open OpenROAD's
+# database (eco/write_start_db.tcl says why not its DEF)
+B0_SLICE_START := build/b0/rxc_slice/start/rxc_slice.odb
+
+$(B0_SLICE_START): $(A0_SLICE_FINAL)/rxc_slice.def eco/write_start_db.tcl
+	@mkdir -p $(dir $@); rm -f $@ $@.new
+	START_LEFS="$(TIMING_CELL_LEFS)" START_DEF=$< START_DB=$@.new \
+	  timeout 10m $(EXTRACT_EXE) -exit -no_init eco/write_start_db.tcl > $(@:.odb=.log) 2>&1 && \
+	  test -s $@.new && mv $@.new $@ || \
+	  { tail -5 $(@:.odb=.log); echo "FAIL $@: no start database from $<"; exit 1; }
+
+signoff-slice-b0: $(B0_SLICE_START)
 	$(SIGNOFF) run signoff/rxc_slice_b0.toml --out build/signoff/rxc_slice_b0 -j $(SIGNOFF_JOBS)
 
 signoff-top-b0:

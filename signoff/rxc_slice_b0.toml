@@ -6,10 +6,6 @@
 include = "signoff/rxc_slice.limits.toml"
 design  = "designs/rxc_slice.json"
 
-# The ECO starts from the routed A0 slice, whose views lie in a0
-[vars]
-a0 = "build/rxc_slice/final"
-
 [files]
 synth = "build/rxc_slice/synth/rxc_slice.v"
 def   = "build/b0/rxc_slice/final/rxc_slice.def"
@@ -36,8 +32,12 @@ sdc  = ["constraints/rxc_slice_shift.sdc"]
 
 # The ECO only resizes cells, swaps their flavour, adds buffers and moves
 # standard cells, so logic, pins, outline and the clock tree stay as A0's.
+# The start is the routed A0 slice (build/rxc_slice/final/rxc_slice.def),
+# written as a database by eco/write_start_db.tcl (make signoff-slice-b0):
+# where the ECO changes nothing, the A0 DEF equals the B0 DEF and the check
+# would stop on it.
 [frozen]
-start = "$a0/rxc_slice.def"
+start = "build/b0/rxc_slice/start/rxc_slice.odb"
 keep  = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # ----------------------------------------------------------------------------

@@ -38,7 +38,7 @@ estimates.
 
 | Target | Specification | A0 (1.44 GHz) | B0 (1.5 GHz) | Run |
 |---|---|---|---|---|
-| Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off, whole (seventh pass: 27 passed, open on the frozen tool row and the locked uncertainty) |
+| Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off, whole (seventh pass: 27 passed, open on the frozen tool row, since closed, and the locked uncertainty) |
 | Slice hold, sign-off | met, 8 ps uncertainty | +10.7 ps | +10.7 ps | same |
 | Top setup, sign-off | met | **+1.2 ps, SIGNOFF PASS** | **+1.0 ps**, met (no endpoint misses) | top sign-off of run L, closed; B0 top sign-off of run W, whole (eighth pass) |
 | Top setup, flow | met | -0.9 ps (TNS -1.6 ps) on host0 data outputs, which sign-off passes; the same after the closing ECO | -37.0 ps (TNS -5.27 ns) on host data outputs, which the flow's timer prices otherwise than sign-off's; the rounds' own reading by sign-off's timer +1.0 ps | run L; closing and B0 ECO (run W) |
@@ -94,11 +94,13 @@ cause:
   power 1,253 mW with its slices among them); open only on the locked
   uncertainty, on its check of the levels (the B0 slice's own run stands
   open on its pending rows) and on the record.
-- The slice's B0 frozen check cannot compare a layout with itself, since
-  its ECO changes no cell; it stays a tool row (tried again in the eighth
-  pass, the same message). The B0 slice's whole sign-off (seventh pass,
-  the same files) passes its other 27 checks (setup +16.0 ps, hold
-  +10.7 ps at 1.5 GHz).
+- The slice's B0 frozen check now compares the B0 slice with the routed
+  A0 slice written as the open OpenROAD's database
+  (`eco/write_start_db.tcl`): its ECO changes no cell, so the A0 DEF equals
+  the B0 DEF and the check had stopped on it as a tool row. Run alone
+  (`--only frozen`, ninth pass) it passes 6 of 6 items. The B0 slice's
+  whole sign-off (seventh pass, the same files) passed its other 27
+  checks (setup +16.0 ps, hold +10.7 ps at 1.5 GHz).
 - `make signoff` from a clean checkout has not run to its end: a run of
   commit ea6a298 (eighth pass) rebuilt the three A0 layouts byte for
   byte and signed off the A0 slice (SIGNOFF PASS), and was stopped in the
