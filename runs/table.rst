@@ -889,3 +889,39 @@ standard-cell area.
      - -
      - 0
      - 11,456
+   * - ninth_pass
+     - slice
+     - A0 sign-off from a clean checkout of f357804, make signoff (28 passed)
+     - +29.0
+     - 0.000
+     - +10.7
+     - -
+     - 0
+     - 11,456
+   * - ninth_pass
+     - top
+     - A0 sign-off from a clean checkout of f357804, make signoff (29 passed)
+     - +1.2
+     - 0.000
+     - +1.7
+     - -
+     - 0
+     - 8,702
+   * - ninth_pass
+     - slice
+     - B0 sign-off from a clean checkout of f357804, make signoff (27 passed, frozen among them; open on the locked uncertainty and record)
+     - +16.0
+     - 0.000
+     - +10.7
+     - -
+     - 0
+     - 11,456
+   * - ninth_pass
+     - top
+     - B0 sign-off from a clean checkout of f357804, make signoff (27 passed; open on the locked uncertainty, levels and record)
+     - +1.0
+     - 0.000
+     - +1.3
+     - -
+     - 0
+     - 8,707

@@ -38,9 +38,9 @@ estimates.
 
 | Target | Specification | A0 (1.44 GHz) | B0 (1.5 GHz) | Run |
 |---|---|---|---|---|
-| Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off, whole (seventh pass: 27 passed, open on the frozen tool row, since closed, and the locked uncertainty) |
+| Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off in `make signoff` from a clean checkout of f357804 (ninth pass: 27 passed, frozen among them; open only on the locked uncertainty and record) |
 | Slice hold, sign-off | met, 8 ps uncertainty | +10.7 ps | +10.7 ps | same |
-| Top setup, sign-off | met | **+1.2 ps, SIGNOFF PASS** | **+1.0 ps**, met (no endpoint misses) | top sign-off of run L, closed; B0 top sign-off of run W, whole (eighth pass) |
+| Top setup, sign-off | met | **+1.2 ps, SIGNOFF PASS** | **+1.0 ps**, met (no endpoint misses) | top sign-off of run L, closed; B0 top sign-off of run W, whole (eighth pass), and again in `make signoff` from a clean checkout of f357804 (ninth pass, same figures) |
 | Top setup, flow | met | -0.9 ps (TNS -1.6 ps) on host0 data outputs, which sign-off passes; the same after the closing ECO | -37.0 ps (TNS -5.27 ns) on host data outputs, which the flow's timer prices otherwise than sign-off's; the rounds' own reading by sign-off's timer +1.0 ps | run L; closing and B0 ECO (run W) |
 | Top hold | met | +1.7 ps (sign-off); +1.0 ps at FF (flow) | +1.3 ps (sign-off) | run L, closed; B0 run W |
 | Slew and load limits | 0.32 ns at SS | slice met; top met | top met | sign-off |
@@ -97,15 +97,18 @@ cause:
 - The slice's B0 frozen check now compares the B0 slice with the routed
   A0 slice written as the open OpenROAD's database
   (`eco/write_start_db.tcl`): its ECO changes no cell, so the A0 DEF equals
-  the B0 DEF and the check had stopped on it as a tool row. Run alone
-  (`--only frozen`, ninth pass) it passes 6 of 6 items. The B0 slice's
-  whole sign-off (seventh pass, the same files) passed its other 27
-  checks (setup +16.0 ps, hold +10.7 ps at 1.5 GHz).
-- `make signoff` from a clean checkout has not run to its end: a run of
-  commit ea6a298 (eighth pass) rebuilt the three A0 layouts byte for
-  byte and signed off the A0 slice (SIGNOFF PASS), and was stopped in the
-  A0 top's DRC, since its sign-off runs took two cores each; the layout
-  lane now gives them ten.
+  the B0 DEF and the check had stopped on it as a tool row. It passes 6
+  of 6 items (ninth pass).
+- `make signoff` from a clean checkout of commit f357804 ran to its end
+  in 2 h 54 min (ninth pass, `runs/2026-12-25_ninth_pass.rst`): every
+  layout came out byte for byte as in the working build, and its steps
+  ended 32 passed, 1 failed (flat timing, below). Sign-off verdicts: A0
+  slice SIGNOFF PASS (28 passed), A0 top SIGNOFF PASS (29 passed), B0
+  slice SIGNOFF OPEN (27 passed; open only on the locked uncertainty and
+  the record), B0 top SIGNOFF OPEN (27 passed; open only on the locked
+  uncertainty, levels and the record). The lock check has nothing to
+  compare in a clone that stands alone (N/A); in the working build it
+  passes.
 - The flow's final report misses setup by 0.9 ps on host0 data outputs
   that sign-off passes; the flow's gate lists it, as it does the placed
   top (-16.2 ps). The layout flow's timer prices an output's budget from
@@ -124,7 +127,7 @@ cause:
   (worst +17.1 ps from the flat mean at SS, on sign-off's extraction), IR
   sum, transmit stages.
 
-Closed in the eighth pass: the B0 top's setup at sign-off (moves and
+Closed in the ninth pass: the B0 slice's frozen check, and `make signoff` from a clean checkout run to its end. Closed in the eighth pass: the B0 top's setup at sign-off (moves and
 sizes proposed by sign-off's timer in the ECO's rounds). Closed in the
 sixth pass: the top's static drop (the slice's abstract
 wrote each supply strap as one rectangle, so the analysis took each
