@@ -154,8 +154,8 @@ and the top's closing ECO,
 the equivalence of the synthesized and routed netlists, and the project's
 scan shift, four-state reset, floorplan, SLVT and transmit stage checks,
 each with its bad case, and the ECO's round tests. A clean clone of
-commit 8324b2a ran it in 19 minutes (33 steps passed, 1,129 s, on the
-machine's 15 cores in three lanes, beside a sign-off run), and
+commit f5de382 ran it in 15 minutes (33 steps passed, 913 s, on the
+machine's 15 cores in three lanes, with an empty HOME), and
 reproduced the top's routed layout of run L and its closed layout (the
 same DEFs).
 Other targets:
