@@ -81,8 +81,8 @@ those records are zeroed; compared for the A0 slice and both tops).
 3 The B0 slice's frozen check
 =============================
 
-Sign-off's corrected closing notes ask for every ``tool:`` row to be tried
-again. ``signoff run signoff/rxc_slice_b0.toml --only frozen`` stopped as
+The project's one ``tool:`` row was tried again with sign-off 1.6d:
+``signoff run signoff/rxc_slice_b0.toml --only frozen`` stopped as
 before: ``frozen.start is the final layout itself``. The slice's B0
 rounds change no cell, so the B0 DEF equals the A0 DEF content for
 content, and the check, given the A0 DEF as its start, takes it for the
