@@ -3,7 +3,7 @@
 # Sign-off configuration of the B0 receive slice
 # ============================================================================
 
-include = "signoff/rxc_slice.limits.toml"
+include = "signoff/rxc_slice_b0.limits.toml"
 design  = "designs/rxc_slice.json"
 
 [files]

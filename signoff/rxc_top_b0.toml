@@ -3,7 +3,7 @@
 # Sign-off configuration of the B0 top level
 # ============================================================================
 
-include  = "signoff/rxc_top.limits.toml"
+include  = "signoff/rxc_top_b0.limits.toml"
 design   = "designs/rxc_top.json"
 patience = 2
 
