@@ -235,6 +235,10 @@ host must give out pages whose low B bits differ while they are in use, or
 their header blocks overlap. Header byte ``b`` lies at offset ``b`` of its
 slot, so a header of over 64 bytes uses two lines of its slot.
 
+The header address is formed as each header line leaves the slice.
+``HDR_BASE`` and ``HDR_BITS`` are therefore written only while ``ENABLE`` is
+clear and no page is open.
+
 3.4 Host writes
 ---------------
 
@@ -248,12 +252,16 @@ the order in which the host applies them is free.
 ----------------
 
 Each slice counts ticks of 16 cycles. A flow's time stamp is the tick of its
-last segment. When ``IDLE_TIMEOUT`` is not zero, a sweep visits the flows in
-turn in cycles in which no segment starts, and closes the open page of a flow
-that has been idle for at least ``IDLE_TIMEOUT`` ticks, with reason ``IDLE``.
-The flow stays synced. The sweep leaves alone any flow that has a segment or
-a state update in flight, and visits it again in its next round. With
-segments of at least two beats, every flow is visited within 512 cycles.
+last segment. A dropped segment leaves the time stamp unchanged. When
+``IDLE_TIMEOUT`` is not zero, a sweep visits the flows in turn in cycles in
+which no segment starts, and closes the open page of a flow that has been
+idle for at least ``IDLE_TIMEOUT`` ticks, with reason ``IDLE``. A flow that
+has been idle for 65,536 ticks or more counts as idle for every value, however
+long the sweep was kept away. The flow stays synced. The sweep leaves alone
+any flow that has a segment or a state update in flight, beats taken and
+still waiting in the slice included, and visits it again in its next round.
+With segments of at least two beats, every flow is visited within 512
+cycles.
 
 3.6 Flow initialization
 -----------------------
@@ -264,21 +272,27 @@ after it has taken effect. A segment of F whose first beat was taken before
 ``csr_req`` rose is processed with the old state. One taken after
 ``csr_ack`` is processed with the new state. For one taken in between, either
 outcome is allowed. The init waits for the end of every segment already
-taken, so a parser that stops in mid-segment delays the acknowledge.
+taken, so a parser that stops in mid-segment, or an ``ENABLE`` cleared in
+mid-segment, delays the acknowledge until the segment ends. Section 7.2 gives
+how a register reset ends that wait at the register port.
 
 3.7 Enable
 ----------
 
-A slice takes beats only while ``CTRL.ENABLE`` is set. Clearing it stops the
-stream at a beat boundary, also inside a segment, and setting it resumes the
-stream where it stopped. Pages are taken from the page links whatever its
-value.
+A slice takes beats only while ``CTRL.ENABLE`` is set. Its ``in_tready``
+falls at the first clock edge at which ``ctl_enable`` is low, so at most the
+beat of that edge is taken. Clearing ``ENABLE`` stops the stream at a beat
+boundary, also inside a segment, and setting it resumes the stream where it
+stopped. Beats taken before ``ENABLE`` was cleared are processed while it is
+clear. Pages are taken from the page links whatever its value.
 
 4 Pages and flow control
 ========================
 
-Each slice holds up to 8 free pages in a queue. It takes a beat only while it
-holds at least 4 pages, so a page is always there when a segment needs one.
+Each slice holds up to 8 free pages in a queue. A beat is taken only in a
+cycle in which ``page_count``, less the pages that the beats already taken
+may still need, is at least 4, so a page is always there when a segment
+needs one. A beat once taken never waits for a page.
 A group's page link hands each page to exactly one slice of the group: the
 one that holds the fewest pages, and of those the lowest numbered, among the
 slices whose queue is not full. Pages are taken in the order of the ring.
@@ -336,7 +350,7 @@ Address          Name                Access  Reset     Content
 0x004            SCRATCH             RW      0         Free for software
 0x008            STATUS              RO      --        Bit 0: core domain in reset
 0x100            CTRL                RW      0         Bit 0: ENABLE
-0x104            HDR_BASE_LO         RW      0         Bits 31 to 11 of HDR_BASE
+0x104            HDR_BASE_LO         RW      0         HDR_BASE bits 31 to 11
 0x108            HDR_BASE_HI         RW      0         Bits 63 to 32 of HDR_BASE
 0x10C            HDR_BITS            RW      0         Bits 4 to 0
 0x110            IDLE_TIMEOUT        RW      0         Bits 15 to 0, ticks; 0 is off
@@ -344,14 +358,20 @@ Address          Name                Access  Reset     Content
 0x204 + 0x40*S   DROPPED             RO      0         Segments dropped
 0x208 + 0x40*S   OUT_OF_SEQUENCE     RO      0         Segments out of sequence
 0x20C + 0x40*S   WRITE_ERRORS        RO      0         Failed write responses
-0x210 + 0x40*S   COMPLETIONS         RO      0         Completions sent
+0x210 + 0x40*S   COMPLETIONS         RO      0         Completions passed on
 0x214 + 0x40*S   PAGES               RO      0         Bits 3 to 0: pages held
 0x218 + 0x40*S   FLOW_INIT           WO      --        Bits 7 to 0: flow; reads 0
 ===============  ==================  ======  ========  =======================
 
-Bits that the table does not name read as zero and ignore writes. The
-counters are 32 bits, wrap, and are cleared only by a core reset. ``SEGMENTS``
-counts every segment taken, dropped ones too.
+Bits that the table does not name read as zero and ignore writes.
+``HDR_BASE_LO`` holds ``HDR_BASE`` bits 31 to 11 in its bits 31 to 11, and its
+bits 10 to 0 read as zero. The counters are 32 bits, wrap, and are cleared
+only by a core reset. ``SEGMENTS`` counts every segment taken, dropped ones
+too. ``SEGMENTS``, ``DROPPED`` and ``OUT_OF_SEQUENCE`` count a segment when its
+first beat leaves the slice's ingress, which is later than that beat's
+handshake while the slice's write port is stalled. ``COMPLETIONS`` counts the
+completions that slice S has passed on to the top, and up to four of them may
+still wait there for ``cpl_ready``.
 
 7 Resets
 ========
@@ -369,8 +389,10 @@ register is acknowledged with ``csr_error`` and has no effect.
 
 ``STATUS`` bit 0 and the error answer to core registers last for up to 4
 ``reg_clk`` cycles after ``core_rst_n`` rises. After the release each slice
-sets every flow to unsynced, which takes 128 cycles, and then takes beats again once it holds 4 pages and ``CTRL.ENABLE``
-is set. Responses to writes issued before a core reset must never arrive
+sets every flow to unsynced, which takes 128 cycles, and then takes beats
+again once it holds 4 pages and ``CTRL.ENABLE`` is set. The next beat taken
+after a core reset starts a segment, so the parser restarts at a segment
+boundary. Responses to writes issued before a core reset must never arrive
 after it, so the host's write slaves, and the partners on the completion and
 page links, must be reset with ``core_rst_n``.
 
@@ -396,12 +418,18 @@ rises, and beats may be offered in the first ``core_clk`` cycle after
 8 Throughput
 ============
 
-A slice takes one beat a cycle on the sustained workload: headers of 54 to
-128 bytes, payloads of 512 to 1,460 bytes, 64 flows in runs of one flow, and
-1% of segments out of sequence, with its write port always ready. Short
-segments of interleaved flows need more writes than beats and run slower, at
-the rate measured in the specification. A group carries at most two writes a
-cycle, one on each master, so four busy slices of a group share that rate.
+A slice takes one beat a cycle on the sustained workload, with its write
+port always ready. In that workload header and payload lengths are drawn
+uniformly from 54 to 128 and from 512 to 1,460 bytes, 64 flows are used with
+no two consecutive segments of one flow, and 1% of segments are out of
+sequence. The rate is measured over 4,000 cycles that start 1,000 cycles
+after the first beat. Short segments of interleaved flows need more writes
+than beats and run slower, at the rates measured in the specification. A
+group carries at most two writes a cycle, one on each master, so four busy
+slices of a group share that rate.
+
+The slice parameter ``LANES`` is 4 or 8. At 4 a slice takes at most one beat
+every other cycle, and the rates of this section halve.
 
 9 Slice ports
 =============

@@ -151,8 +151,10 @@ egress queue.
 
 The egress queue uses 32 of the 64 rows of its macros, with the metadata
 of each entry (page, line, byte range, pairing and flow) in flip-flops. The
-egress issues one 64-byte write a cycle on ``wr_*``. It merges two
-half-lines of one line into one write, and reads header lines from staging.
+egress issues at most one 64-byte write a cycle on ``wr_*``. It reads one
+32-byte half-line of payload from its queue a cycle and merges the two
+half-lines of one line into one write, so a full payload line takes two
+cycles. Header lines come from staging at one a cycle.
 Header lines and completion requests carry a tag, the number of half-lines
 made before them, and leave in that order. A close for an out-of-sequence
 segment leaves before the new segment's header, a ``FULL`` close after the
