@@ -55,101 +55,169 @@ module rxc_group_merge #(
   // the selects of the 636-bit multiplexers come from flip-flops. A grant
   // goes to a slice that requests in the cycle before, on the expectation
   // that it still holds a write in the cycle of the grant.
-  logic [SLICES-1:0]             pointer;
   logic [1:0][SLICES-1:0]        grant;
   logic [1:0]                    room;
   logic [1:0]                    room_copy;
-  logic [SLICES-1:0][SLICES-1:0] in_round;
+  logic [SLICES-1:0]             first_grant;
+  logic [SLICES-1:0]             second_grant;
+  logic                          first_master;
+  logic                          passed;
+  logic [SLICES-1:0]             pointer;
+  logic [SLICES-1:0]             resume;
+
+  // Outcome of the grants held in this cycle. A granted slice is counted as
+  // holding its write, which keeps the slices' valid out of the pointer.
+  // Only a slice whose write was taken in the cycle before can be granted
+  // without one.
+  logic first_room;
+  logic second_room;
+  logic first_withdrawn;
+  logic second_taken;
+
+  assign first_room      = first_master ? room_copy[1] : room_copy[0];
+  assign second_room     = first_master ? room_copy[0] : room_copy[1];
+  assign first_withdrawn = (|first_grant) & ~first_room;
+  assign second_taken    = (|second_grant) & second_room;
+
+  // The round of the next grants starts at the pointer as it stands after
+  // this cycle's writes. It stays at a first grant that met a full queue,
+  // so that slice keeps its turn, and else moves past the last write taken.
+  // A slice that was taken while the first grant's slice was withdrawn has
+  // had its turn, so the round resumes past it once that slice is served.
+  localparam int STARTS = 3;
+
+  logic                           passed_next;
+  logic [SLICES-1:0]              start_taken;
+  logic [STARTS-1:0][SLICES-1:0]  start;
+  logic [STARTS-1:0]              start_chosen;
+  logic [SLICES-1:0]              pointer_next;
+  logic [SLICES-1:0]              resume_next;
+
+  assign passed_next = first_withdrawn & (passed | second_taken);
+
+  // Start once the first grant's write is taken, or with no grant held
+  assign start_taken = ~(|first_grant) ? pointer :
+                       passed          ? resume  :
+                                         {first_grant[SLICES-2:0], first_grant[SLICES-1]};
+
+  assign start[0] = first_grant;
+  assign start[1] = {second_grant[SLICES-2:0], second_grant[SLICES-1]};
+  assign start[2] = start_taken;
+
+  assign start_chosen[0] = first_withdrawn;
+  assign start_chosen[1] = ~first_withdrawn & second_taken;
+  assign start_chosen[2] = ~first_withdrawn & ~second_taken;
+
+  always_comb begin
+    pointer_next = '0;
+    for (int c = 0; c < STARTS; c++) begin
+      pointer_next = pointer_next | (start[c] & {SLICES{start_chosen[c]}});
+    end
+  end
+
+  assign resume_next = (first_withdrawn & second_taken) ? start[1] : resume;
+
+  // First and second request of the round from each start. The three are
+  // formed from registers and the requests alone, and the room picks one
+  // of them last, which keeps the host readies' registers off the round.
+  logic [STARTS-1:0][SLICES-1:0] first_from;
+  logic [STARTS-1:0][SLICES-1:0] second_from;
   logic [SLICES-1:0]             first;
   logic [SLICES-1:0]             second;
 
-  // Slice j ahead of slice k in the round from the pointer
   always_comb begin
-    for (int k = 0; k < SLICES; k++) begin
-      for (int j = 0; j < SLICES; j++) begin
-        in_round[k][j] = 1'b0;
-        for (int from = 0; from < SLICES; from++) begin
-          if (((j - from + SLICES) % SLICES) < ((k - from + SLICES) % SLICES)) begin
-            in_round[k][j] = in_round[k][j] | pointer[from];
+    for (int c = 0; c < STARTS; c++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        logic [SLICES-2:0] ahead;
+        logic              ahead_any;
+        logic              ahead_two;
+
+        // Requests ahead of slice k in the round from start c
+        for (int i = 0; i < SLICES - 1; i++) begin
+          logic in_round;
+          in_round = 1'b0;
+          for (int from = 0; from < SLICES; from++) begin
+            if (((k + 1 + i - from + SLICES) % SLICES) < ((k - from + SLICES) % SLICES)) begin
+              in_round = in_round | start[c][from];
+            end
           end
+          ahead[i] = in_round & slice_wr_valid[(k + 1 + i) % SLICES];
         end
+        ahead_any = |ahead;
+        ahead_two = (ahead[0] & ahead[1]) | (ahead[0] & ahead[2]) | (ahead[1] & ahead[2]);
+
+        first_from[c][k]  = slice_wr_valid[k] & ~ahead_any;
+        second_from[c][k] = slice_wr_valid[k] & ahead_any & ~ahead_two;
       end
     end
   end
-
-  // A slice whose write is taken in this cycle may hold no other, so it
-  // goes after every slice that is not taken, and both sets keep the
-  // round's order. Two requests that are not taken then get the grants
-  // ahead of it, which avoids an idle master. A grant without room leaves
-  // its slice among those not taken, so a withdrawn write keeps its turn.
-  logic [SLICES-1:0]             taken_now;
-  logic [SLICES-1:0][SLICES-1:0] precedes;
-
-  assign taken_now = (grant[0] & {SLICES{room_copy[0]}}) | (grant[1] & {SLICES{room_copy[1]}});
 
   always_comb begin
-    for (int k = 0; k < SLICES; k++) begin
-      for (int j = 0; j < SLICES; j++) begin
-        precedes[k][j] = (taken_now[k] & ~taken_now[j]) | (~(taken_now[k] ^ taken_now[j]) & in_round[k][j]);
-      end
+    first  = '0;
+    second = '0;
+    for (int c = 0; c < STARTS; c++) begin
+      first  = first | (first_from[c] & {SLICES{start_chosen[c]}});
+      second = second | (second_from[c] & {SLICES{start_chosen[c]}});
     end
   end
 
-  // First and second request in that order
-  logic [SLICES-1:0] ahead_any;
-  logic [SLICES-1:0] ahead_two;
+  // A master that has room and holds no grant in this cycle keeps its room
+  // in the next, whatever the host does
+  logic [1:0] room_sure;
 
   always_comb begin
-    for (int k = 0; k < SLICES; k++) begin
-      logic [SLICES-2:0] ahead;
-      for (int i = 0; i < SLICES - 1; i++) begin
-        ahead[i] = precedes[k][(k + 1 + i) % SLICES] & slice_wr_valid[(k + 1 + i) % SLICES];
-      end
-      ahead_any[k] = |ahead;
-      ahead_two[k] = (ahead[0] & ahead[1]) | (ahead[0] & ahead[2]) | (ahead[1] & ahead[2]);
+    for (int m = 0; m < 2; m++) begin
+      room_sure[m] = room_copy[m] & ~(|grant[m]);
     end
   end
-
-  assign first  = slice_wr_valid & ~ahead_any;
-  assign second = slice_wr_valid & ahead_any & ~ahead_two;
 
   // Each master has its own candidate, the first or the second requester.
-  // The first goes to the master that is expected to have room when the
-  // grant arrives, and the second to the other. The room of the next cycle
-  // follows the ready pins, which the allocator must not read, so it is
-  // guessed from registers: a master with room now and one cycle before is
-  // taken to keep it, and else the room of one cycle before is taken to
-  // repeat, which holds for a master that is held, always ready or ready
-  // on alternate cycles. Where the guess does not tell the masters apart,
-  // the first alternates between them every cycle, so a slice alone uses
-  // both. The candidate is granted whatever its master's queue holds, since
-  // the queue sees a handshake only one cycle after it. wr_ready gates the
-  // grant with the queue's room, so a grant that meets a full queue is
-  // withdrawn and the slice keeps its write.
+  // The first goes to a master that is sure to have room, and else to the
+  // master that is expected to have room when the grant arrives, and the
+  // second to the other. The room of the next cycle follows the ready pins,
+  // which the allocator must not read, so it is guessed from registers: a
+  // master with room now and one cycle before is taken to keep it, and
+  // else the room of one cycle before is taken to repeat, which holds for a
+  // master that is held, always ready or ready on alternate cycles. Where
+  // the guess does not tell the masters apart, the first alternates between
+  // them every cycle, so a slice alone uses both. The candidate is granted
+  // whatever its master's queue holds, since the queue sees a handshake
+  // only one cycle after it. wr_ready gates the grant with the queue's
+  // room, so a grant that meets a full queue is withdrawn and the slice
+  // keeps its write.
   logic                   lead;
   logic [1:0]             room_before;
   logic [1:0]             room_kept;
   logic                   first_to_one;
-  logic                   first_master;
+  logic [SLICES-1:0]      second_granted;
   logic [1:0][SLICES-1:0] grant_next;
   logic                   any_request;
   logic                   two_requests;
   logic [1:0]             grant_any;
 
   assign room_kept    = room_copy & room_before;
-  assign first_to_one = (room_kept[0] ^ room_kept[1])     ? room_kept[1]   :
+  assign first_to_one = (room_sure[0] ^ room_sure[1])     ? room_sure[1]   :
+                        (room_kept[0] ^ room_kept[1])     ? room_kept[1]   :
                         (room_before[0] ^ room_before[1]) ? room_before[1] :
                                                             lead;
 
-  assign grant_next[0] = first_to_one ? second : first;
-  assign grant_next[1] = first_to_one ? first : second;
+  // A first grant's slice that was withdrawn while another slice's write
+  // was taken is granted alone until it is served. A guess that is wrong in
+  // step with the host readies then lets at most one write pass it, and it
+  // is served at the latest in the cycle after the next one in which a
+  // master has room. The other master can then run out of writes for one
+  // cycle, also right after the host releases a group that it held full.
+  assign second_granted = second & {SLICES{~passed_next}};
+
+  assign grant_next[0] = first_to_one ? second_granted : first;
+  assign grant_next[1] = first_to_one ? first : second_granted;
 
   // Whether each master gets a grant. The count of requests gives it with
   // less depth than the grants, for the entry load enables.
   assign any_request  = |slice_wr_valid;
-  assign two_requests = (slice_wr_valid[0] & (|slice_wr_valid[3:1])) |
-                        (slice_wr_valid[1] & (|slice_wr_valid[3:2])) |
-                        (slice_wr_valid[2] & slice_wr_valid[3]);
+  assign two_requests = ((slice_wr_valid[0] & (|slice_wr_valid[3:1])) |
+                         (slice_wr_valid[1] & (|slice_wr_valid[3:2])) |
+                         (slice_wr_valid[2] & slice_wr_valid[3])) & ~passed_next;
   assign grant_any[0] = first_to_one ? two_requests : any_request;
   assign grant_any[1] = first_to_one ? any_request : two_requests;
 
@@ -158,12 +226,22 @@ module rxc_group_merge #(
       lead         <= 1'b0;
       room_before  <= '0;
       first_master <= 1'b0;
+      passed       <= 1'b0;
+      pointer      <= 4'b0001;
+      resume       <= 4'b0001;
       grant        <= '0;
+      first_grant  <= '0;
+      second_grant <= '0;
     end else begin
       lead         <= ~lead;
       room_before  <= room_copy;
       first_master <= first_to_one;
+      passed       <= passed_next;
+      pointer      <= pointer_next;
+      resume       <= resume_next;
       grant        <= grant_next;
+      first_grant  <= first;
+      second_grant <= second_granted;
     end
   end
 
@@ -191,44 +269,6 @@ module rxc_group_merge #(
   end
 
   assign slice_wr_master = grant[1];
-
-  // Grants in round order, registered apart from the masters' multiplexers
-  logic [SLICES-1:0] first_grant;
-  logic [SLICES-1:0] second_grant;
-  logic              first_room;
-  logic              second_room;
-  logic              first_offered;
-  logic              second_offered;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_grant  <= '0;
-      second_grant <= '0;
-    end else begin
-      first_grant  <= first;
-      second_grant <= second;
-    end
-  end
-
-  assign first_room     = first_master ? room_copy[1] : room_copy[0];
-  assign second_room    = first_master ? room_copy[0] : room_copy[1];
-  assign first_offered  = |(first_grant & slice_wr_valid);
-  assign second_offered = |(second_grant & slice_wr_valid);
-
-  // The pointer moves only on writes taken. It moves to a first grant
-  // that met a full queue, so that slice keeps its turn, and else past the
-  // last write taken.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pointer <= 4'b0001;
-    end else if (first_offered && !first_room) begin
-      pointer <= first_grant;
-    end else if (second_offered && second_room) begin
-      pointer <= {second_grant[SLICES-2:0], second_grant[SLICES-1]};
-    end else if (first_offered) begin
-      pointer <= {first_grant[SLICES-2:0], first_grant[SLICES-1]};
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Master queues
