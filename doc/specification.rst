@@ -202,18 +202,30 @@ gate enable and no register but the selects takes a host ready.
 
 A write taken from a slice is offered on its master in the next cycle when
 the queue is empty, and a master offers a new write in every cycle while
-the host holds both readies high. A grant is made whatever its master's
+the host holds both readies high, unless a passed slice waits (see below). A grant is made whatever its master's
 queue holds, because the queue learns of a handshake only one cycle after
 it. A slice's ``wr_ready`` is its grant gated by the room of the queue, so a
 grant that meets two held entries is withdrawn in its own cycle and the
 slice keeps its write.
 
 The grants follow a round that starts at a pointer. The first and the
-second request in the round are granted. The first goes to the master that
-is expected to have room when the grant arrives, and the second to the
-other. That room follows the host readies of the current cycle, which the
-allocator does not read, so it is taken from the allocator's copies of the
-room in the current and the previous cycle:
+second request in the round are granted, one on each master. The round of
+the next grants starts where the pointer stands after the writes of the
+current cycle, so the allocator forms them from its registers, the room and
+the requests of that cycle. The pointer stays at the first granted slice
+when that grant was withdrawn, so a withdrawn write keeps its turn, and else
+moves past the last slice whose write was taken. A slice whose write was
+just taken therefore comes late in the next round. If it is granted again
+in the next cycle and then holds no write, its master takes none in that
+cycle.
+
+A master that has room and holds no grant in the current cycle still has
+room in the next, whatever the host does, because the queue gains no write.
+The first grant goes to such a master. Where neither or both masters are
+sure of their room, it goes to the master that is expected to have room when
+the grant arrives. That room follows the host readies of the current cycle,
+which the allocator does not read, so it is taken from the allocator's
+copies of the room in the current and the previous cycle:
 
 - a master with room in both cycles, when the other has not, gets the first;
 - else a master with room in the previous cycle alone gets it, which is
@@ -221,20 +233,33 @@ room in the current and the previous cycle:
   cycles;
 - else the first changes masters every cycle, so a slice alone uses both.
 
-The pointer moves only when a write is
-taken. It moves past the last slice whose write was taken, or to the first
-granted slice when that grant was withdrawn, so a withdrawn write keeps its
-turn. A slice whose write is being taken may hold no other, so the next
-grants place it after every requesting slice that is not being taken, and
-two such requests get both grants. Only when fewer than two other slices
-request is a slice granted again in the cycle after its write was taken. If
-it then holds no write, its master takes none in that cycle. The allocator
-reads the room through its own copy of the queue's full flags, which adds
-no load to ``wr_ready`` and the clock gate enables.
+The second grant goes to the other master. When the first grant is withdrawn
+in a cycle in which the second grant's write is taken, the first slice has
+been passed. It is then granted alone, on a master sure of its room if there
+is one, until its write is taken, and the pointer then moves past the slice
+that passed it, which has had its turn. Meanwhile the other master gets no
+grant, so it can have no write to offer for one cycle, also in the second
+cycle after the host releases a group whose masters it held full while a
+passed slice waited. A second grant in that state would let the same slice
+be passed again under a suited pattern of readies. The allocator reads the
+room through its own copy of the queue's full flags, which adds no load to
+``wr_ready`` and the clock gate enables.
+
+These rules bound the wait under every pattern of host readies. No other
+write of the group is taken before a passed slice's write, and that write is
+taken at the latest in the cycle after the next one in which a master of the
+group has room. The writes of slices that always request therefore follow
+the round, except that a slice may pass the one just before it, and no
+slice is passed twice in a round. With n such slices, at most n + 1 writes
+of other slices of the group are taken between two writes of one slice.
+A cycle in which a master has room and takes no write is followed by one
+that takes a write, so between two writes of one slice there are at most
+2n + 3 cycles in which a master of the group has room, which is 11 with
+four slices.
 
 With master 0 ready on every other cycle and master 1 always ready, each of
-four busy slices gets 249 to 251 of every 1,000 writes of the group, and
-waits at most 4 cycles between two writes (top bench, run
+four busy slices gets 248 to 252 of every 1,000 writes of the group, and
+waits at most 5 cycles between two writes (top bench, run
 ``ready_stall+fair_share+fair_held``).
 
 The register block crosses a request to ``core_clk`` by a toggle handshake
