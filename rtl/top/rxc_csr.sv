@@ -36,7 +36,9 @@ module rxc_csr (
   input  logic [1:0][31:0] ctl_rdata
 );
 
+  logic        core_alive_sync;
   logic        core_alive;
+  logic        reg_alive_sync;
   logic        reg_alive;
   logic        req_toggle;
   logic        req_toggle_sync;
@@ -59,15 +61,26 @@ module rxc_csr (
     .clk   (reg_clk),
     .rst_n (core_rst_async_n),
     .d     (core_rst_n),
-    .q     (core_alive)
+    .q     (core_alive_sync)
   );
 
   rxc_sync u_reg_alive_sync (
     .clk   (core_clk),
     .rst_n (reg_rst_async_n),
     .d     (reg_rst_n),
-    .q     (reg_alive)
+    .q     (reg_alive_sync)
   );
+
+  // The synchronizer's output falls whenever the other reset pin does, so
+  // one register of the reading clock samples it and every consumer reads
+  // that copy. All of them then see the other domain's reset in one cycle.
+  always_ff @(posedge reg_clk) begin
+    core_alive <= core_alive_sync;
+  end
+
+  always_ff @(posedge core_clk) begin
+    reg_alive <= reg_alive_sync;
+  end
 
   // --------------------------------------------------------------------------
   // Request and acknowledge toggles

@@ -144,14 +144,17 @@ module rxc_csr_reg (
   // --------------------------------------------------------------------------
 
   logic ack_q;
+  logic ack_returned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_q     <= 1'b0;
-      csr_error <= 1'b0;
+      ack_q        <= 1'b0;
+      ack_returned <= 1'b0;
+      csr_error    <= 1'b0;
     end else begin
-      ack_q     <= ack_next;
-      csr_error <= answer_now & error_now;
+      ack_q        <= ack_next;
+      ack_returned <= returned;
+      csr_error    <= answer_now & error_now;
     end
   end
 
@@ -163,6 +166,10 @@ module rxc_csr_reg (
     end
   end
 
-  assign csr_ack = ack_q & rst_n;
+  // The copy core_alive shows a core reset one cycle late, so an answer of
+  // the core side raised in that cycle is withheld. The held request is then
+  // answered afresh with csr_error, as for any core register access during
+  // a core reset.
+  assign csr_ack = ack_q & rst_n & (core_alive | ~ack_returned);
 
 endmodule
