@@ -50,6 +50,7 @@ module rxc_csr (
   logic [3:0]  xfer_index;
   logic [31:0] xfer_wdata;
   logic [31:0] core_rdata;
+  logic        core_failed;
 
   // --------------------------------------------------------------------------
   // Resets seen in the other domain
@@ -124,7 +125,8 @@ module rxc_csr (
     .xfer_slice      (xfer_slice),
     .xfer_index      (xfer_index),
     .xfer_wdata      (xfer_wdata),
-    .core_rdata      (core_rdata)
+    .core_rdata      (core_rdata),
+    .core_failed     (core_failed)
   );
 
   rxc_csr_core u_core (
@@ -140,6 +142,7 @@ module rxc_csr (
     .xfer_index       (xfer_index),
     .xfer_wdata       (xfer_wdata),
     .core_rdata       (core_rdata),
+    .core_failed      (core_failed),
     .ctl_enable       (ctl_enable),
     .ctl_hdr_base     (ctl_hdr_base),
     .ctl_hdr_bits     (ctl_hdr_bits),

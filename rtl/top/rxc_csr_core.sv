@@ -18,6 +18,7 @@ module rxc_csr_core (
   input  logic [3:0]       xfer_index,
   input  logic [31:0]      xfer_wdata,
   output logic [31:0]      core_rdata,
+  output logic             core_failed,
 
   // Registers broadcast to the slices
   output logic             ctl_enable,
@@ -38,29 +39,39 @@ module rxc_csr_core (
   // Request detection
   // --------------------------------------------------------------------------
 
-  logic req_seen;
-  logic slice_busy;
-  logic live;
-  logic accept;
-  logic slice_done;
-  logic core_access;
-  logic core_written;
-  logic core_read_load;
-  logic slice_start;
-  logic slice_answered;
+  logic       req_seen;
+  logic [1:0] group_busy;
+  logic [2:0] slice_number;
+  logic       live;
+  logic       accept;
+  logic       refused;
+  logic       slice_done;
+  logic       core_access;
+  logic       core_written;
+  logic       core_read_load;
+  logic       slice_start;
+  logic       slice_answered;
+
+  assign group_busy[0] = |ctl_req[3:0];
+  assign group_busy[1] = |ctl_req[7:4];
 
   // The register side's toggle is taken only while that side is out of
   // reset, so a toggle left over from before a register reset is never
-  // served.
-  assign accept     = reg_alive & ~slice_busy & ~slice_start & ~core_access & ~core_written & (req_toggle_sync != req_seen);
+  // served. A slice access left over from before a register reset does not
+  // hold up the next access. One to the group that still serves it is
+  // refused with an error, since the group's relay takes one access at a
+  // time, and every other access is served.
+  assign accept     = reg_alive & ~live & ~slice_start & ~core_access & ~core_written & (req_toggle_sync != req_seen);
+  assign refused    = xfer_select[5] & group_busy[xfer_slice[2]];
   // Each group's relay answers only its own slices' requests
-  assign slice_done = slice_busy & (|ctl_ack);
+  assign slice_done = live & ctl_ack[slice_number[2]];
 
   // A core register is written one cycle after the request is taken, and
   // the broadcast stages beside the groups copy it in the next. The
   // acknowledge toggles with that copy, so a write is seen by every slice
-  // before the register port can answer it. core_read_load is a copy of
-  // core_access for the read data's clock gate.
+  // before the register port can answer it. A refused slice access takes
+  // the same path with no write. core_read_load is a copy of core_access for
+  // the read data's clock gate.
   always_ff @(posedge clk) begin
     if (!rst_n || !reg_alive) begin
       req_seen       <= 1'b0;
@@ -74,11 +85,11 @@ module rxc_csr_core (
       if (accept) begin
         req_seen <= req_toggle_sync;
       end
-      core_access    <= accept & ~xfer_select[5];
+      core_access    <= accept & (~xfer_select[5] | refused);
       core_written   <= core_access;
-      core_read_load <= accept & ~xfer_select[5];
-      slice_start    <= accept & xfer_select[5];
-      slice_answered <= slice_done & live;
+      core_read_load <= accept & (~xfer_select[5] | refused);
+      slice_start    <= accept & xfer_select[5] & ~refused;
+      slice_answered <= slice_done;
       if (core_written || slice_answered) begin
         ack_toggle <= ~ack_toggle;
       end
@@ -153,40 +164,45 @@ module rxc_csr_core (
   // Slice access
   // --------------------------------------------------------------------------
 
-  logic [2:0]  slice_number;
   logic [31:0] slice_rdata;
   logic        field_load;
   logic        data_load;
 
-  // A slice access starts one cycle after the request is taken. Once
-  // started it runs to its ctl_ack even when a reset of the register side
-  // drops it, because the slice port has no way to withdraw a request.
+  // A slice access starts one cycle after the request is taken, in a group
+  // with no access outstanding. Once started it runs to its group's ctl_ack
+  // even when a reset of the register side drops it, because the slice port
+  // has no way to withdraw a request. live marks the access that the
+  // register side still waits for, and only its acknowledge is answered.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctl_req    <= '0;
-      slice_busy <= 1'b0;
-      live       <= 1'b0;
+      ctl_req <= '0;
+      live    <= 1'b0;
     end else begin
+      for (int g = 0; g < 2; g++) begin
+        if (ctl_ack[g]) begin
+          ctl_req[4*g +: 4] <= '0;
+        end
+      end
       if (slice_start) begin
-        ctl_req    <= 8'd1 << xfer_slice;
-        slice_busy <= 1'b1;
-      end else if (slice_done) begin
-        ctl_req    <= '0;
-        slice_busy <= 1'b0;
+        ctl_req[xfer_slice] <= 1'b1;
       end
       if (!reg_alive) begin
         live <= 1'b0;
       end else if (slice_start) begin
         live <= 1'b1;
+      end else if (slice_done) begin
+        live <= 1'b0;
       end
     end
   end
 
   // Copies of slice_start load the access fields, so that the request's
-  // own flip-flop drives only the few registers of the handshake.
+  // own flip-flop drives only the few registers of the handshake. The
+  // fields are shared by both groups, and a group left serving an access
+  // from before a register reset took its own copy of them when it started.
   always_ff @(posedge clk) begin
-    field_load <= accept & xfer_select[5];
-    data_load  <= accept & xfer_select[5];
+    field_load <= accept & xfer_select[5] & ~refused;
+    data_load  <= accept & xfer_select[5] & ~refused;
   end
 
   always_ff @(posedge clk) begin
@@ -220,7 +236,7 @@ module rxc_csr_core (
   logic        rdata_clk;
   logic [31:0] slice_read;
 
-  assign slice_read = slice_rdata & {32{xfer_select[5] & ~ctl_write}};
+  assign slice_read = slice_rdata & {32{slice_answered & ~ctl_write}};
 
   rxc_clock_gate u_rdata_gate (
     .clk         (clk),
@@ -230,7 +246,8 @@ module rxc_csr_core (
   );
 
   always_ff @(posedge rdata_clk) begin
-    core_rdata <= core_read | slice_read;
+    core_rdata  <= core_read | slice_read;
+    core_failed <= xfer_select[5] & ~slice_answered;
   end
 
 endmodule

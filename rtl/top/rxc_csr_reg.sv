@@ -25,7 +25,8 @@ module rxc_csr_reg (
   output logic [2:0]  xfer_slice,
   output logic [3:0]  xfer_index,
   output logic [31:0] xfer_wdata,
-  input  logic [31:0] core_rdata
+  input  logic [31:0] core_rdata,
+  input  logic        core_failed
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5258_4331;
@@ -154,7 +155,7 @@ module rxc_csr_reg (
     end else begin
       ack_q        <= ack_next;
       ack_returned <= returned;
-      csr_error    <= answer_now & error_now;
+      csr_error    <= (answer_now & error_now) | (returned & core_failed);
     end
   end
 
