@@ -406,6 +406,11 @@ traffic and keeps its registers. An access that was in progress when
 that was in progress when ``core_rst_n`` was asserted is acknowledged with
 ``csr_error``. In both cases a write has taken effect at most once.
 
+A slice register access that was in progress when ``reg_rst_n`` was asserted
+still runs to its end in the slice, and its answer is dropped. Until then an
+access to any slice of the same group is acknowledged with ``csr_error`` and
+has no effect, and every other access is served as usual.
+
 7.3 Minimum length and timing
 -----------------------------
 
@@ -505,6 +510,8 @@ Completions of one slice                     In close order
 Completions of different slices              Order free
 Register access during a core reset          As in 7.1
 Register access during a register reset      Not acknowledged
+Slice access while a register reset's cut    ``csr_error`` if in the same
+access still runs in the slice               group (7.2)
 Two resets together                          Both domains cleared; first access
                                              after both releases completes
 ===========================================  ==================================

@@ -264,8 +264,11 @@ waits at most 5 cycles between two writes (top bench, run
 
 The register block crosses a request to ``core_clk`` by a toggle handshake
 through two-stage synchronizers and answers it after the core side has
-applied it. Each reset is also synchronized into the other domain, and while
-either is asserted both ends of the handshake are held cleared.
+applied it. Each reset is also synchronized into the other domain and read
+there through one register of that domain's clock, and while either is
+asserted both ends of the handshake are held cleared. A slice access cut by a
+register reset keeps its group's control relay until the slice answers, and
+only accesses to that group are refused meanwhile.
 
 4 Clocks and modes
 ==================
