@@ -114,13 +114,15 @@ set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}] $::
 # The synchronizers absorb any arrival of the release, so no hold is checked.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
-# Every other path from a reset pin runs through its synchronizer's test
-# bypass, which test_mode = 0 closes. The bypass keeps a consensus term for
-# unknown values, so the timer cannot see it closed and is told here.
-set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_outputs]
+# The register reset synchronizer's test bypass, which test_mode = 0
+# closes, passes reg_rst_n on to csr_ack. The bypass keeps a consensus term
+# for unknown values, so the timer cannot see it closed and is told here.
+set_false_path -from [get_ports reg_rst_n] -to [get_ports csr_ack]
 
-# The same bypass reaches every register's data pin.
-set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [all_registers -data_pins]
+# The same bypass reaches the register port's own registers and the first
+# stage that carries the register reset into core_clk. The core reset's
+# bypass reaches clear pins alone.
+set_false_path -from [get_ports reg_rst_n] -to [get_pins {u_csr.u_reg.*/D u_csr.u_reg_alive_sync.stage*/D}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings

@@ -106,11 +106,18 @@ reason = "in test mode each reset pin bypasses its synchronizer and drives its o
 # synchronizer's own stages, so the release is still the second stage's.
 [[crossing]]
 scheme = "other"
-from   = ["core_rst_n", "reg_rst_n"]
+from   = ["core_rst_n"]
 to     = ["u_cpl_reset_sync.stage", "u_csr_reset_sync.stage", "u_group0_reset_sync.stage",
-          "u_group1_reset_sync.stage", "u_link*.u_reset_sync.stage", "u_csr.u_reg.*"]
+          "u_group1_reset_sync.stage", "u_link*.u_reset_sync.stage"]
 modes  = ["func"]
-reason = "the local reset stages and the register block's reg_clk registers take the synchronized reset, which the raw pin reaches only through the synchronizer's test bypass while it also clears the synchronizer, so their release is the synchronizer's"
+reason = "the local core reset stages take the synchronized core reset at their clear pins, which the raw pin reaches only through the synchronizer's test bypass while it also clears the synchronizer, so their release is the synchronizer's"
+
+[[crossing]]
+scheme = "other"
+from   = ["reg_rst_n"]
+to     = ["u_csr.u_reg.*"]
+modes  = ["func"]
+reason = "the register port's reg_clk registers take the synchronized register reset as a synchronous clear, which the raw pin reaches only through the synchronizer's test bypass while it also clears the synchronizer, so they see the synchronizer's release"
 
 [[crossing]]
 scheme = "reset"
@@ -145,8 +152,8 @@ reason = "the request is held in reg_clk registers from the toggle's launch unti
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_csr.u_core.core_rdata"]
-reason = "the read data is held in core_clk registers from before the acknowledge toggle changes, and the register side loads it only after the synchronized toggle changes"
+from   = ["u_csr.u_core.core_rdata", "u_csr.u_core.core_failed"]
+reason = "the read data and the refusal flag are held in core_clk registers from before the acknowledge toggle changes, and the register side takes them only after the synchronized toggle changes"
 
 # ----------------------------------------------------------------------------
 # Constant outputs and unread inputs
