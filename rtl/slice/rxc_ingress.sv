@@ -20,7 +20,6 @@ module rxc_ingress #(
 
   // Conditions for taking a beat
   input  logic         running,
-  input  logic         enable,
   input  logic         enable_pin,
   input  logic         page_ok,
   input  logic         init_request,
@@ -395,7 +394,7 @@ module rxc_ingress #(
                              5'(side_return) + 5'(side_read);
   assign stage_free_next   = stage_free - 6'(stage_take) + 6'(stage_return);
 
-  assign can_move = running && enable && page_ok && lane_slot && queue_ok && side_ok &&
+  assign can_move = running && page_ok && lane_slot && queue_ok && side_ok &&
                     (!f_needs_stage || stage_ok) &&
                     !(flush_block && f_payload) &&
                     !(init_hold && f_first);

@@ -92,7 +92,6 @@ module rxc_slice #(
   // the second by the logic that reads them. The sweep enable is decoded
   // from the first, so it changes in the same cycle as idle_timeout_q. A
   // sweep that runs with a zero timeout finds every open page idle.
-  logic         enable_q;
   logic [63:11] hdr_base_pin_q;
   logic [4:0]   hdr_bits_pin_q;
   logic [15:0]  idle_timeout_pin_q;
@@ -102,7 +101,6 @@ module rxc_slice #(
   logic         sweep_enable_q;
 
   always_ff @(posedge core_clk) begin
-    enable_q           <= ctl_enable;
     hdr_base_pin_q     <= ctl_hdr_base;
     hdr_bits_pin_q     <= ctl_hdr_bits;
     idle_timeout_pin_q <= ctl_idle_timeout;
@@ -170,7 +168,6 @@ module rxc_slice #(
     .in_tvalid       (in_tvalid),
     .in_tready       (in_tready),
     .running         (running),
-    .enable          (enable_q),
     .enable_pin      (ctl_enable),
     .page_ok         (page_ok),
     .init_request    (init_request),
