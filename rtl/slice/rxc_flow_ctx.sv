@@ -92,6 +92,7 @@ module rxc_flow_ctx (
   logic        init_active;
   logic [3:0]  tick_divider;
   logic [15:0] tick;
+  logic        tick_wrap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,6 +101,7 @@ module rxc_flow_ctx (
       running      <= 1'b0;
       tick_divider <= '0;
       tick         <= '0;
+      tick_wrap    <= 1'b0;
     end else begin
       if (init_active) begin
         init_count <= init_count + 8'd1;
@@ -112,6 +114,7 @@ module rxc_flow_ctx (
       if (tick_divider == 4'hf) begin
         tick <= tick + 16'd1;
       end
+      tick_wrap <= (tick_divider == 4'he) && (tick == 16'hffff);
     end
   end
 
@@ -204,6 +207,7 @@ module rxc_flow_ctx (
   logic        d_sweep;
   logic        d_init;
   logic [7:0]  d_flow;
+  logic [7:0]  d_sweep_flow;
   logic [7:0]  d_beat_flow;
   logic [7:0]  d_hdr_len;
   logic [31:0] d_seq;
@@ -239,6 +243,7 @@ module rxc_flow_ctx (
     d_state         <= a_state;
     d_last          <= a_last;
     d_flow          <= read_flow;
+    d_sweep_flow    <= sweep_flow;
     d_beat_flow     <= a_flow;
     d_hdr_len       <= a_hdr_len;
     d_seq           <= a_seq;
@@ -572,6 +577,71 @@ module rxc_flow_ctx (
   assign side_take = r_sweep_valid;
 
   // ==========================================================================
+  // Time stamp wraps
+  // ==========================================================================
+
+  // Each flow counts the tick's wraps since its time stamp, up to two, in
+  // flip-flops, because the sweep may stay away from a flow for any time.
+  // A wrap at the edge that writes the stamp counts. The counts have no
+  // reset: a page opens only with a time stamp write, which sets its count.
+  logic [255:0] wrapped_once;
+  logic [255:0] wrapped_twice;
+  logic         stamp_write;
+  logic [7:0]   stamp_flow;
+  logic [15:0]  sweep_column;
+  logic [15:0]  d_column_once;
+  logic [15:0]  d_column_twice;
+  logic         u_wrapped_once;
+  logic         u_wrapped_twice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp_write <= 1'b0;
+    end else begin
+      stamp_write <= d_valid && d_state && d_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stamp_flow <= d_beat_flow;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 256; i++) begin
+      if (stamp_write && (stamp_flow == 8'(i))) begin
+        wrapped_once[i]  <= tick_wrap;
+        wrapped_twice[i] <= 1'b0;
+      end else if (tick_wrap) begin
+        wrapped_once[i]  <= 1'b1;
+        wrapped_twice[i] <= wrapped_once[i];
+      end
+    end
+  end
+
+  // The sweep's counts are read over two cycles, by the low flow bits in A
+  // and the high ones in D. Each step takes the wrap at its own edge, so the
+  // counts match the tick in U. A one-hot copy of the sweep counter's low
+  // bits selects in A, to keep the decode and the load off the macro address.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_column <= 16'd1;
+    end else if (slot_sweep) begin
+      sweep_column <= {sweep_column[14:0], sweep_column[15]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 16; row++) begin
+      d_column_once[row]  <= |(wrapped_once[row * 16 +: 16] & sweep_column) || tick_wrap;
+      d_column_twice[row] <= |(wrapped_twice[row * 16 +: 16] & sweep_column) ||
+                             (|(wrapped_once[row * 16 +: 16] & sweep_column) && tick_wrap);
+    end
+    u_wrapped_once  <= d_column_once[d_sweep_flow[7:4]] || tick_wrap;
+    u_wrapped_twice <= d_column_twice[d_sweep_flow[7:4]] ||
+                       (d_column_once[d_sweep_flow[7:4]] && tick_wrap);
+  end
+
+  // ==========================================================================
   // Stage U: sweep and flow init
   // ==========================================================================
 
@@ -591,9 +661,15 @@ module rxc_flow_ctx (
   logic bank_open [2];
   logic bank_idle [2];
 
+  // A flow whose tick has wrapped twice since its stamp, or once and passed
+  // the stamp again, has been idle for 2^16 ticks or more.
   for (genvar bank = 0; bank < 2; bank++) begin : g_op_test
+    logic [16:0] age;
+
+    assign age             = {1'b0, tick} - {1'b0, u_ctx_read[bank][59:44]};
     assign bank_open[bank] = u_ctx_read[bank][CTX_OPEN];
-    assign bank_idle[bank] = (16'(tick - u_ctx_read[bank][59:44]) >= idle_timeout);
+    assign bank_idle[bank] = (age[15:0] >= idle_timeout) || u_wrapped_twice ||
+                             (u_wrapped_once && !age[16]);
   end
 
   assign op_ctx    = u_op_flow[7] ? u_ctx_read[1] : u_ctx_read[0];
