@@ -32,6 +32,10 @@ module rxc_flow_ctx (
   // Control
   input  logic [15:0]  idle_timeout,
   input  logic         sweep_enable,
+  input  logic [2:0]   wait_valid,
+  input  logic [23:0]  wait_flow,
+  input  logic         taken_valid,
+  input  logic [7:0]   taken_flow,
   input  logic         init_request,
   input  logic         init_clear,
   input  logic [7:0]   init_flow,
@@ -284,6 +288,7 @@ module rxc_flow_ctx (
   logic [63:0] bypass_ctx;
   logic [56:0] bypass_pfd;
   logic        exclude;
+  logic        wait_hit;
 
   assign match_live = u_valid && u_state && u_last && (u_flow == d_flow);
   assign match_w1   = w1_valid && !w1_all && (w1_key == d_flow);
@@ -301,6 +306,12 @@ module rxc_flow_ctx (
                    (w1_valid && (w1_key == d_flow)) ||
                    (w2_valid && (w2_flow == d_flow));
 
+  // The sweep also passes over a flow with beats waiting in the ingress.
+  // A flow init must not, because a beat held for the init waits there.
+  assign wait_hit = (wait_valid[0] && (wait_flow[7:0] == d_sweep_flow)) ||
+                    (wait_valid[1] && (wait_flow[15:8] == d_sweep_flow)) ||
+                    (wait_valid[2] && (wait_flow[23:16] == d_sweep_flow));
+
   logic        u_sel_live;
   logic        u_sel_bypass;
   logic        u_sel_read0;
@@ -317,6 +328,7 @@ module rxc_flow_ctx (
   logic [63:0] u_ctx_read [2];
   logic [63:0] u_pfd_read [2];
   logic        u_clear;
+  logic        u_wait_clear;
   logic [7:0]  u_hdr_len;
   logic [5:0]  u_pay_start;
   logic [5:0]  u_pay_end;
@@ -359,6 +371,7 @@ module rxc_flow_ctx (
     u_bypass_ctx    <= bypass_ctx;
     u_bypass_pfd    <= bypass_pfd;
     u_clear         <= !exclude;
+    u_wait_clear    <= !wait_hit;
     u_lead          <= d_lead;
     u_state         <= d_state;
     u_last          <= d_last;
@@ -650,6 +663,7 @@ module rxc_flow_ctx (
   logic        op_open;
   logic        op_idle;
   logic        port_free;
+  logic        ingress_free;
   logic        sweep_close;
   logic        init_go;
   logic        init_close;
@@ -678,7 +692,11 @@ module rxc_flow_ctx (
   assign op_idle   = u_op_bank ? bank_idle[1] : bank_idle[0];
   assign port_free = u_clear && !(beat_active && u_last);
 
-  assign sweep_close = u_sweep && port_free && op_open && op_idle && sweep_on && side_spare;
+  // The beat taken at the D edge is checked here, the others in D.
+  assign ingress_free = u_wait_clear && !(taken_valid && (taken_flow == u_op_flow));
+
+  assign sweep_close = u_sweep && port_free && ingress_free && op_open && op_idle && sweep_on &&
+                       side_spare;
   assign init_go     = u_init && port_free && (!op_open || side_spare);
   assign init_close  = init_go && op_open;
   assign op_write    = sweep_close || init_go;

@@ -56,6 +56,12 @@ module rxc_ingress #(
   output logic [1:0]   a_side_reserve,
   output logic [255:0] a_data,
 
+  // Beats waiting for the sweep's exclusion
+  output logic [2:0]   wait_valid,
+  output logic [23:0]  wait_flow,
+  output logic         taken_valid,
+  output logic [7:0]   taken_flow,
+
   // Counter events
   output logic         segment_taken,
   output logic         segment_dropped
@@ -167,8 +173,12 @@ module rxc_ingress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_in_segment <= 1'b0;
-    end else if (push) begin
-      push_in_segment <= !in_tlast;
+      taken_valid     <= 1'b0;
+    end else begin
+      if (push) begin
+        push_in_segment <= !in_tlast;
+      end
+      taken_valid <= push;
     end
   end
 
@@ -183,6 +193,8 @@ module rxc_ingress #(
       end
     end
   end
+
+  assign taken_flow = push_flow_q;
 
   // The entry at the write pointer is free whenever ready_q is high, so it
   // is written on ready_q alone. An entry written without in_tvalid is never
@@ -337,6 +349,12 @@ module rxc_ingress #(
       f_data          <= beat_data;
     end
   end
+
+  // Beats held in the skid and frame registers
+  assign wait_valid[0] = (skid_count == 2'd2) || ((skid_count == 2'd1) && !skid_read_ptr);
+  assign wait_valid[1] = (skid_count == 2'd2) || ((skid_count == 2'd1) && skid_read_ptr);
+  assign wait_valid[2] = f_valid;
+  assign wait_flow     = {f_flow, skid_flow[1], skid_flow[0]};
 
   // ==========================================================================
   // Credits

@@ -116,6 +116,10 @@ module rxc_slice #(
 
   logic         running;
   logic         page_ok;
+  logic [2:0]   wait_valid;
+  logic [23:0]  wait_flow;
+  logic         taken_valid;
+  logic [7:0]   taken_flow;
   logic         init_pending;
   logic         init_request;
   logic         init_clear;
@@ -199,6 +203,10 @@ module rxc_slice #(
     .a_queue_reserve (a_queue_reserve),
     .a_side_reserve  (a_side_reserve),
     .a_data          (a_data),
+    .wait_valid      (wait_valid),
+    .wait_flow       (wait_flow),
+    .taken_valid     (taken_valid),
+    .taken_flow      (taken_flow),
     .segment_taken   (segment_taken),
     .segment_dropped (segment_dropped)
   );
@@ -269,6 +277,10 @@ module rxc_slice #(
     .page_pop        (page_pop),
     .idle_timeout    (idle_timeout_q),
     .sweep_enable    (sweep_enable_q),
+    .wait_valid      (wait_valid),
+    .wait_flow       (wait_flow),
+    .taken_valid     (taken_valid),
+    .taken_flow      (taken_flow),
     .init_request    (init_request),
     .init_clear      (init_clear),
     .init_flow       (init_flow),
