@@ -22,6 +22,8 @@ module rxc_ingress #(
   input  logic         running,
   input  logic         enable_pin,
   input  logic         page_ok,
+  input  logic         page_pop,
+  input  logic         page_write,
   input  logic         init_request,
   input  logic         init_pending,
   output logic         init_clear,
@@ -123,8 +125,6 @@ module rxc_ingress #(
   // The enable pin meets the ready flip-flops through a single gate, so a
   // cleared enable stops the stream at the next edge. The port copy drives
   // in_tready alone.
-  assign ready_next = running && page_ok && (skid_count_next < 2'd2);
-
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       ready_q    <= 1'b0;
@@ -170,13 +170,30 @@ module rxc_ingress #(
     end
   end
 
+  // The page room is picked by the handshake and the segment state alone,
+  // from flags prepared a cycle ahead. After a beat taken in this cycle the
+  // next one is taken as a segment start. The segment state is held twice,
+  // so the ready path does not carry the load of the push fields.
+  logic segment_start;
+  logic segment_open;
+  logic room_start;
+  logic room_now;
+  logic room_more;
+
+  assign segment_start = push && !segment_open;
+  assign ready_next    = running && (skid_count_next < 2'd2) &&
+                         (segment_start ? room_start :
+                          (push || !segment_open) ? room_now : room_more);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_in_segment <= 1'b0;
+      segment_open    <= 1'b0;
       taken_valid     <= 1'b0;
     end else begin
       if (push) begin
         push_in_segment <= !in_tlast;
+        segment_open    <= !in_tlast;
       end
       taken_valid <= push;
     end
@@ -412,7 +429,7 @@ module rxc_ingress #(
                              5'(side_return) + 5'(side_read);
   assign stage_free_next   = stage_free - 6'(stage_take) + 6'(stage_return);
 
-  assign can_move = running && page_ok && lane_slot && queue_ok && side_ok &&
+  assign can_move = running && lane_slot && queue_ok && side_ok &&
                     (!f_needs_stage || stage_ok) &&
                     !(flush_block && f_payload) &&
                     !(init_hold && f_first);
@@ -468,6 +485,82 @@ module rxc_ingress #(
   end else begin : g_lanes_bad
     $error("rxc_ingress: LANES must be 4 or 8");
   end
+
+  // ==========================================================================
+  // Page reservation
+  // ==========================================================================
+
+  // A segment pops at most one page while its beats are between the pins and
+  // the end of stage U, since its pops lie at least 128 beats apart. So one
+  // page is held back for each segment taken and not yet past U, counted
+  // from start_q on. A beat in U that may pop and go on with its segment
+  // holds one more, since its pop reaches the queue before its segment ends.
+  // free_base follows the queue's count less the held-back segments.
+  logic              start_q;
+  logic              a_end;
+  logic              d_end;
+  logic              u_end;
+  logic              d_more;
+  logic signed [4:0] free_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q   <= 1'b0;
+      a_end     <= 1'b0;
+      d_end     <= 1'b0;
+      u_end     <= 1'b0;
+      d_more    <= 1'b0;
+      free_base <= '0;
+    end else begin
+      start_q   <= segment_start;
+      a_end     <= move && f_last;
+      d_end     <= a_end;
+      u_end     <= d_end;
+      d_more    <= a_valid && a_state && !a_last;
+      free_base <= free_base + 5'(page_write) + 5'(u_end) - 5'(page_pop) - 5'(start_q);
+    end
+  end
+
+  // Room flags for the next cycle, at least 0 to 7 pages beyond the held
+  // ones. They compare free_base with constants and shift the result by the
+  // next cycle's changes, so no sum lies before the flip-flops.
+  logic [14:0] free_at_least;
+  logic [2:0]  room_shift;
+  logic [7:0]  page_room;
+
+  for (genvar j = 0; j < 15; j++) begin : g_free
+    assign free_at_least[j] = (free_base >= $signed(5'(j - 2)));
+  end
+
+  assign room_shift = 3'd2 + 3'(d_more) + 3'(page_pop) + 3'(start_q) - 3'(page_write) - 3'(u_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_room <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        page_room[k] <= free_at_least[k + int'(room_shift)];
+      end
+    end
+  end
+
+  // The flags count the queue and the reserved pages up to this cycle. The
+  // pop applied now, the start of last cycle and a start in this cycle each
+  // need one page more, and the page written now gives one. A segment start
+  // needs 4 pages beyond the reserved ones, a later beat of an open segment
+  // one, besides the 4 pages that every beat needs.
+  logic [1:0] room_index;
+  logic [3:0] room_one;
+  logic [3:0] room_four;
+  logic [3:0] room_five;
+
+  assign room_index = 2'd1 + 2'(page_pop) + 2'(start_q) - 2'(page_write);
+  assign room_one   = page_room[3:0];
+  assign room_four  = page_room[6:3];
+  assign room_five  = page_room[7:4];
+  assign room_more  = page_ok && room_one[room_index];
+  assign room_now   = room_four[room_index];
+  assign room_start = room_five[room_index];
 
   // ==========================================================================
   // Stage A register

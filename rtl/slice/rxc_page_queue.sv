@@ -17,6 +17,7 @@ module rxc_page_queue (
   input  logic         pop,
   output logic [51:0]  head_page,
   output logic [51:0]  second_page,
+  output logic         page_write,
   output logic         page_ok
 );
 
@@ -112,5 +113,7 @@ module rxc_page_queue (
 
   // A pop decided last cycle is applied this cycle and is not yet in count.
   assign page_ok = pop ? five_q : four_q;
+
+  assign page_write = take_q;
 
 endmodule

@@ -116,6 +116,8 @@ module rxc_slice #(
 
   logic         running;
   logic         page_ok;
+  logic         page_write;
+  logic         page_pop;
   logic [2:0]   wait_valid;
   logic [23:0]  wait_flow;
   logic         taken_valid;
@@ -174,6 +176,8 @@ module rxc_slice #(
     .running         (running),
     .enable_pin      (ctl_enable),
     .page_ok         (page_ok),
+    .page_pop        (page_pop),
+    .page_write      (page_write),
     .init_request    (init_request),
     .init_pending    (init_pending),
     .init_clear      (init_clear),
@@ -211,7 +215,6 @@ module rxc_slice #(
     .segment_dropped (segment_dropped)
   );
 
-  logic         page_pop;
   logic [51:0]  head_page;
   logic [51:0]  second_page;
   logic [3:0]   pages_held;
@@ -228,6 +231,7 @@ module rxc_slice #(
     .pop         (page_pop),
     .head_page   (head_page),
     .second_page (second_page),
+    .page_write  (page_write),
     .page_ok     (page_ok)
   );
 
