@@ -24,9 +24,9 @@
       "+test=workload +seed=1",
       "+test=short +seed=1",
       "+test=slots +seed=1",
-      "+test=idle +seed=1",
+      "+test=idle+sweep_wait+idle_age +seed=1",
       "+test=hdr_alt +seed=1",
-      "+test=starve +seed=1",
+      "+test=starve+few_pages +seed=1",
       "+test=responses +seed=1",
       "+test=errors +seed=1",
       "+test=reset +seed=1",

@@ -31,13 +31,13 @@
       "+test=group+ready_rate+fair_anti +seed=3",
       "+test=bresp +seed=4",
       "+test=core_reset +seed=5",
-      "+test=reg_reset +seed=6",
+      "+test=reg_reset+enable_init +seed=6",
       "+test=reset_cycles +seed=7",
       "+test=both_resets +seed=8",
       "+test=csr +seed=9",
-      "+test=pages +seed=10",
+      "+test=pages+few_pages +seed=10",
       "+test=ready_toggle+ready_late+ready_split +seed=11",
-      "+test=ready_stall+fair_share+fair_held +seed=12"
+      "+test=ready_stall+fair_share+fair_held+fair_cyclic +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

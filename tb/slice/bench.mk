@@ -9,12 +9,14 @@ SLICE_TB_FILES  := $(SLICE_TB_RTL) $(shell grep -v '^//' tb/slice/rxc_slice_tb.f
 SLICE_TB_BIN    := $(SLICE_TB_DIR)/obj/Vrxc_slice_tb
 SLICE_TB_PERIOD := 0.69444
 SLICE_TB_THREADS ?= 2
+SLICE_TB_CPU     ?= 0
 
-# Runs, one entry each, as the sign-off configuration lists them
+# Runs, one entry each, as the sign-off configuration lists them. The
+# sign-off bench takes at most twelve runs, so later tests join a run by '+'.
 SLICE_TB_RUNS := test=workload,seed=1 test=short,seed=1 test=slots,seed=1 \
-                 test=idle,seed=1 test=hdr_alt,seed=1 test=starve,seed=1 \
-                 test=responses,seed=1 test=errors,seed=1 test=reset,seed=1 \
-                 test=init,seed=1 test=random,seed=1 test=random,seed=2
+                 test=idle+sweep_wait+idle_age,seed=1 test=hdr_alt,seed=1 \
+                 test=starve+few_pages,seed=1 test=responses,seed=1 test=errors,seed=1 \
+                 test=reset,seed=1 test=init,seed=1 test=random,seed=1 test=random,seed=2
 
 .PHONY: bench-slice bench-slice-build bench-slice-sim
 
@@ -35,11 +37,11 @@ bench-slice: $(SLICE_TB_BIN)
 	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
 	  log=$(SLICE_TB_DIR)/$$(echo $$run | tr '=,' '_-').log; \
 	  start=$$(date +%s.%N); \
-	  timeout 120 taskset -c 0 $(SLICE_TB_BIN) $$args +period_ns=$(SLICE_TB_PERIOD) > $$log 2>&1; \
+	  timeout 120 taskset -c $(SLICE_TB_CPU) $(SLICE_TB_BIN) $$args +period_ns=$(SLICE_TB_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|BENCH ERROR\|%Error" $$log; then \
 	    result=PASS; else result=FAIL; fail=1; fi; \
-	  printf '%-26s %s %6.1f s  %s\n' "$$run" $$result $$(echo "$$end - $$start" | bc) \
+	  printf '%-36s %s %6.1f s  %s\n' "$$run" $$result $$(echo "$$end - $$start" | bc) \
 	    "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	[ $$fail -eq 0 ]
@@ -56,6 +58,6 @@ bench-slice-sim:
 	    $$args +period_ns=$(SLICE_TB_PERIOD) > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | grep 'BENCH' | tail -n 1)" = "BENCH PASS" ]; then \
 	    result=PASS; else result=FAIL; fail=1; fi; \
-	  printf '%-26s %s\n' "$$run" $$result; \
+	  printf '%-36s %s\n' "$$run" $$result; \
 	done; \
 	[ $$fail -eq 0 ]

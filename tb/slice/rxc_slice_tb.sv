@@ -204,12 +204,15 @@ module rxc_slice_tb;
   bit              ring_pause = 1'b0;
   bit [51:0]       slow_page = '1;
   int              slow_cycles = 0;
+  int              page_credit = -1;
+  int              cycle_limit = MAX_CYCLES;
 
   // ==========================================================================
   // Bench state
   // ==========================================================================
 
   bit [63:0]       cycle = '0;
+  bit [63:0]       test_start = '0;
   int              error_count = 0;
   bit              checks_on = 1'b0;
   bit              rst_seen_prev = 1'b0;
@@ -308,6 +311,8 @@ module rxc_slice_tb;
   int              pop_index = 0;
 
   // directed cases
+  string           tests [$];
+  int              name_start = 0;
   string           case_name = "";
   int              case_errors = 0;
 
@@ -805,6 +810,9 @@ module rxc_slice_tb;
       $display("BENCH completion at cycle %0d: %s", cycle, cpl_text(c));
     end
     page_state[c.page] = PAGE_COMPLETED;
+    if (page_credit >= 0) begin
+      page_credit++;
+    end
     dut_cpl[c.page] = c;
     arrival.push_back(c.page);
     dut_cpl_count++;
@@ -889,6 +897,12 @@ module rxc_slice_tb;
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_until(bit [63:0] target);
+    while (cycle < target) begin
+      @(negedge core_clk);
+    end
   endtask
 
   task automatic wait_sent();
@@ -1086,6 +1100,9 @@ module rxc_slice_tb;
         hdr_owner[20'(64'(page_addr) & ((64'd1 << hdr_width) - 64'd1))] = page_addr;
         taken_since_reset++;
         ring_index++;
+        if (page_credit > 0) begin
+          page_credit--;
+        end
       end
 
       // host writes
@@ -1156,7 +1173,7 @@ module rxc_slice_tb;
 
     // page ring
     if (page_taken || !page_valid) begin
-      if (!ring_pause && checks_on && chance(page_rate_pct)) begin
+      if (!ring_pause && page_credit != 0 && checks_on && chance(page_rate_pct)) begin
         page_valid <= 1'b1;
         page_addr <= ring_page(ring_index);
       end else begin
@@ -1212,8 +1229,8 @@ module rxc_slice_tb;
     enable_prev = ctl_enable;
 
     // watchdogs
-    if (cycle > MAX_CYCLES) begin
-      fail($sformatf("watchdog: run still going at cycle %0d", cycle));
+    if (cycle - test_start > 64'(cycle_limit)) begin
+      fail($sformatf("watchdog: test %s still going at cycle %0d", test_name, cycle));
       end_run();
     end
     if (checks_on && cur_active && cycle - last_beat_cycle > STALL_CYCLES && any_beat) begin
@@ -1269,6 +1286,27 @@ module rxc_slice_tb;
   // Loops from here on carry a pragma that stops Verilator from unrolling
   // them: unrolled around the inlined stimulus tasks, they made the build
   // five times longer.
+
+  // Settings that a run changes, back to their start values for the next
+  // test of a joined run
+  task automatic defaults();
+    wr_ready_pct     = 100;
+    cpl_ready_pct    = 100;
+    page_rate_pct    = 100;
+    beat_gap_pct     = 0;
+    latency_min      = '{4, 10};
+    latency_max      = '{20, 40};
+    error_per_mille  = 0;
+    err_noise        = 1'b0;
+    error_page_write = -1;
+    ring_pause       = 1'b0;
+    slow_page        = '1;
+    slow_cycles      = 0;
+    page_credit      = -1;
+    cycle_limit      = MAX_CYCLES;
+    ready_watch      = 1'b0;
+    ctl_idle_timeout = 16'd0;
+  endtask
 
   task automatic apply_reset(int length);
     @(negedge core_clk);
@@ -1925,6 +1963,228 @@ module rxc_slice_tb;
   endtask
 
   // ==========================================================================
+  // Idle age, waiting beats and few pages
+  // ==========================================================================
+
+  localparam int AGE_LIMIT     = 65535;
+  localparam int SWEEP_ROUND   = 512;
+  localparam int RELEASE_SLACK = 300;
+
+  // Four pages idle for 2^16 + 6 ticks with the sweep off, then the largest
+  // IDLE_TIMEOUT, which must close them in one round. Four younger pages,
+  // whose segments fall at different points of the sweep's round, must then
+  // close one round after their 65,535th tick.
+  task automatic run_idle_age();
+    int        old_flows [4] = '{0, 1, 2, 3};
+    int        young_flows [4] = '{9, 77, 140, 203};
+    bit [63:0] old_last;
+    bit [63:0] young_last;
+    bit [63:0] raise;
+    bit [63:0] early;
+    bit [63:0] late;
+    bit [51:0] page;
+    cycle_limit = 16 * (AGE_LIMIT + 100) + 8000;
+    start();
+
+    // pages idle past 2^16 ticks
+    /*verilator unroll_disable*/
+    foreach (old_flows[i]) begin
+      send(old_flows[i], 10, 90);
+    end
+    drain(20);
+    old_last = flow_last_cycle[old_flows[3]];
+
+    // pages that reach the limit later
+    wait_cycles(16 * 12);
+    /*verilator unroll_disable*/
+    foreach (young_flows[i]) begin
+      wait_cycles(16 * 3 + 5 * i);
+      send(young_flows[i], 10, 90);
+      wait_sent();
+    end
+    drain(20);
+    young_last = flow_last_cycle[young_flows[3]];
+    $display("BENCH idle_age: old pages' last beat at cycle %0d, young pages' from cycle %0d to %0d",
+             old_last, flow_last_cycle[young_flows[0]], young_last);
+
+    // timeout raised after 2^16 + 6 ticks
+    wait_until(old_last + 64'(16 * (AGE_LIMIT + 7)));
+    raise = cycle;
+    ctl_idle_timeout = 16'(AGE_LIMIT);
+    wait_cycles(SWEEP_ROUND + 128);
+    /*verilator unroll_disable*/
+    foreach (old_flows[i]) begin
+      page = flow_page[old_flows[i]];
+      if (!dut_cpl.exists(page)) begin
+        fail($sformatf("idle_age: flow %0d idle for %0d ticks got no completion in %0d cycles after IDLE_TIMEOUT rose to %0d",
+                       old_flows[i], (raise - flow_last_cycle[old_flows[i]]) / 16, SWEEP_ROUND + 128, AGE_LIMIT));
+      end else if (seen_close(old_flows[i], REASON_IDLE)) begin
+        model_command(CMD_CLOSE, old_flows[i], REASON_IDLE);
+      end
+    end
+    /*verilator unroll_disable*/
+    foreach (young_flows[i]) begin
+      if (dut_cpl.exists(flow_page[young_flows[i]])) begin
+        fail($sformatf("idle_age: flow %0d closed at cycle %0d, before its 65,535th idle tick",
+                       young_flows[i], dut_cpl[flow_page[young_flows[i]]].cycle));
+      end
+    end
+
+    // pages at the limit
+    wait_until(young_last + 64'(16 * AGE_LIMIT + 16 + SWEEP_ROUND + RELEASE_SLACK));
+    /*verilator unroll_disable*/
+    foreach (young_flows[i]) begin
+      page = flow_page[young_flows[i]];
+      early = flow_last_cycle[young_flows[i]] + 64'(16 * AGE_LIMIT - 16);
+      late = flow_last_cycle[young_flows[i]] + 64'(16 * AGE_LIMIT + 16 + SWEEP_ROUND + RELEASE_SLACK);
+      if (!dut_cpl.exists(page)) begin
+        fail($sformatf("idle_age: flow %0d got no completion by cycle %0d, its last beat at cycle %0d and IDLE_TIMEOUT %0d",
+                       young_flows[i], cycle, flow_last_cycle[young_flows[i]], AGE_LIMIT));
+      end else if (dut_cpl[page].cycle < early || dut_cpl[page].cycle > late) begin
+        fail($sformatf("idle_age: flow %0d completed at cycle %0d, outside %0d to %0d",
+                       young_flows[i], dut_cpl[page].cycle, early, late));
+      end else begin
+        $display("BENCH idle_age: flow %0d completed at cycle %0d, %0d cycles after its last beat",
+                 young_flows[i], dut_cpl[page].cycle, dut_cpl[page].cycle - flow_last_cycle[young_flows[i]]);
+      end
+      if (seen_close(young_flows[i], REASON_IDLE)) begin
+        model_command(CMD_CLOSE, young_flows[i], REASON_IDLE);
+      end
+    end
+    ctl_idle_timeout = 16'd0;
+  endtask
+
+  // A flow sends a one-beat segment every 20 cycles, so it never idles for
+  // IDLE_TIMEOUT ticks. ENABLE falls 0 to 3 cycles after its sixth segment
+  // is taken and stays low for 300 cycles. The page must stay open while
+  // that segment waits, and close with all six once the flow is idle.
+  task automatic sweep_wait_case(int flow, int delay);
+    int        started;
+    int        count_before;
+    bit [51:0] page;
+    case_begin($sformatf("sweep_wait flow %0d, ENABLE cleared %0d cycles after the take", flow, delay));
+    ctl_idle_timeout = 16'd4;
+    started = segments_started;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      send(flow, 16, 16, 0, (i == 0) ? 0 : 19);
+    end
+    while (segments_started < started + 6) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(delay);
+    ctl_enable = 1'b0;
+    page = flow_page[flow];
+    count_before = arrival.size();
+    wait_cycles(300);
+    ctl_enable = 1'b1;
+    drain(20);
+    wait_cycles(16 * 4 + 16 + SWEEP_ROUND);
+    /*verilator unroll_disable*/
+    for (int i = count_before; i < arrival.size(); i++) begin
+      if (int'(dut_cpl[arrival[i]].flow) == flow && dut_cpl[arrival[i]].segments < 5'd6) begin
+        fail($sformatf("sweep_wait: flow %0d's page closed while its sixth segment waited: %s",
+                       flow, cpl_text(dut_cpl[arrival[i]])));
+      end
+    end
+    expect_completion(page, REASON_IDLE, 96, 6, "sweep_wait");
+    if (seen_close(flow, REASON_IDLE)) begin
+      model_command(CMD_CLOSE, flow, REASON_IDLE);
+    end
+    ctl_idle_timeout = 16'd0;
+    case_end();
+  endtask
+
+  task automatic run_sweep_wait();
+    start();
+    /*verilator unroll_disable*/
+    for (int delay = 0; delay < 4; delay++) begin
+      sweep_wait_case(42 + 16 * delay, delay);
+    end
+  endtask
+
+  // The host has four pages for the slice and gives each again only after
+  // its completion, so the slice holds four while no page is open. A
+  // two-beat segment of flow 18 with no header and 34 bytes arrives then,
+  // its second beat three cycles after the first. The first opens a page,
+  // and the second holds 2 bytes that fit in it. The segment must be
+  // processed and its page closed once the flow is idle, and the short
+  // segments of other flows that follow must go on.
+  task automatic run_few_pages();
+    int        flow;
+    int        used [int];
+    int        flows [$];
+    bit [63:0] taken;
+    bit [51:0] page;
+    page_credit = 4;
+    start();
+    ctl_idle_timeout = 16'd2;
+    while (page_count != 4'd4) begin
+      @(negedge core_clk);
+    end
+    send(18, 0, 34, 0, 0, -1, 3);
+    used[18] = 1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 9; i++) begin
+      do begin
+        flow = rand_range(0, 63) * 4;
+      end while (used.exists(flow));
+      used[flow] = 1;
+      flows.push_back(flow);
+      send(flow, rand_range(0, 24), rand_range(1, 40), 0, (i == 0) ? 40 : rand_range(0, 3));
+    end
+    while (segments_started == 0) begin
+      @(negedge core_clk);
+    end
+    taken = cycle;
+    while (!matched.exists(flow_page[18]) && cycle - taken < 3000) begin
+      @(negedge core_clk);
+      if (flow_open[18] && seen_close(18, REASON_IDLE)) begin
+        model_command(CMD_CLOSE, 18, REASON_IDLE);
+      end
+    end
+    if (!flow_open[18] && !matched.exists(flow_page[18])) begin
+      fail($sformatf("few_pages: flow 18's segment, first beat taken at cycle %0d, not processed by cycle %0d (page_count %0d)",
+                     taken, cycle, page_count));
+      end_run();
+    end else if (!matched.exists(flow_page[18])) begin
+      fail($sformatf("few_pages: flow 18's page not completed by cycle %0d, its first beat taken at cycle %0d (page_count %0d)",
+                     cycle, taken, page_count));
+      end_run();
+    end
+
+    // the rest, one page at a time
+    while ((seg_q.size() > 0 || cur_active) && cycle - last_beat_cycle < 3000) begin
+      @(negedge core_clk);
+      /*verilator unroll_disable*/
+      foreach (flows[i]) begin
+        if (flow_open[flows[i]] && seen_close(flows[i], REASON_IDLE)) begin
+          model_command(CMD_CLOSE, flows[i], REASON_IDLE);
+        end
+      end
+    end
+    if (seg_q.size() > 0 || cur_active) begin
+      fail($sformatf("few_pages: no beat taken since cycle %0d, %0d segments left, page_count %0d",
+                     last_beat_cycle, seg_q.size() + int'(cur_active), page_count));
+      end_run();
+    end
+    drain(20);
+    wait_cycles(16 * 3 + SWEEP_ROUND + RELEASE_SLACK);
+    /*verilator unroll_disable*/
+    foreach (flows[i]) begin
+      if (flow_open[flows[i]]) begin
+        if (seen_close(flows[i], REASON_IDLE)) begin
+          model_command(CMD_CLOSE, flows[i], REASON_IDLE);
+        end else begin
+          fail($sformatf("few_pages: flow %0d's page not closed once idle", flows[i]));
+        end
+      end
+    end
+    $display("BENCH few_pages: flow 18 and %0d other segments in %0d cycles, %0d completions",
+             flows.size(), cycle - taken, arrival.size());
+  endtask
+
+  // ==========================================================================
   // Cases from the pipeline model
   // ==========================================================================
 
@@ -2228,23 +2488,46 @@ module rxc_slice_tb;
       flow_first_cycle[f] = '0;
     end
     $display("BENCH test %s seed %0d period %0.5f ns reset %0d cycles", test_name, seed, period_ns, reset_cycles);
-    case (test_name)
-      "workload":  run_workload();
-      "short":     run_short();
-      "slots":     run_slots();
-      "idle":      run_idle();
-      "hdr_alt":   run_hdr_alt();
-      "starve":    run_starve();
-      "responses": run_responses();
-      "errors":    run_errors();
-      "reset":     run_reset();
-      "init":      run_init();
-      "random":    run_random();
-      default: begin
-        fail($sformatf("unknown test %s", test_name));
-        end_run();
+
+    // Tests joined by '+' run one after the other, each from its own reset
+    name_start = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        tests.push_back(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
       end
-    endcase
+    end
+    /*verilator unroll_disable*/
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        drain(200);
+        final_checks();
+        defaults();
+        $display("BENCH test %s from cycle %0d", tests[i], cycle);
+      end
+      test_start = cycle;
+      case (tests[i])
+        "workload":   run_workload();
+        "short":      run_short();
+        "slots":      run_slots();
+        "idle":       run_idle();
+        "hdr_alt":    run_hdr_alt();
+        "starve":     run_starve();
+        "responses":  run_responses();
+        "errors":     run_errors();
+        "reset":      run_reset();
+        "init":       run_init();
+        "random":     run_random();
+        "idle_age":   run_idle_age();
+        "sweep_wait": run_sweep_wait();
+        "few_pages":  run_few_pages();
+        default: begin
+          fail($sformatf("unknown test %s", tests[i]));
+          end_run();
+        end
+      endcase
+    end
     finish_test();
   end
 

@@ -25,6 +25,7 @@ module rxc_top_tb;
   localparam int READY_RANDOM = 0;
   localparam int READY_TOGGLE = 1;
   localparam int READY_LATE   = 2;
+  localparam int READY_CYCLIC = 3;
 
   localparam int PAGES_FREE    = 0;
   localparam int PAGES_OFF     = 1;
@@ -338,6 +339,10 @@ module rxc_top_tb;
   bit  w_toggle_phase  [4];
   bit  aw_hold        [4];
   bit  w_hold         [4];
+  int  aw_period      [4];
+  int  w_period       [4];
+  bit [5:0] aw_pattern [4];
+  bit [5:0] w_pattern  [4];
   int  b_latency_min  [4];
   int  b_latency_max  [4];
   bit  b_pulse;
@@ -348,6 +353,7 @@ module rxc_top_tb;
   int  page_mode      [2];
   int  page_gap_max;
   int  page_credit    [2];
+  bit  page_refill    [2];
 
   // Measurement window
   bit     window_on;
@@ -358,6 +364,40 @@ module rxc_top_tb;
   longint window_slice_writes [8];
   longint window_last_write   [8];
   longint window_longest_gap  [8];
+
+  // Windows of 1,000 writes of group 0 under cyclic readies
+  localparam int CYCLIC_WINDOW = 1000;
+
+  bit     cyclic_on;
+  bit     cyclic_busy    [4];
+  int     cyclic_count   [4];
+  int     cyclic_total;
+  int     cyclic_windows;
+  longint cyclic_last    [4];
+  longint cyclic_longest [4];
+  int     cyclic_least   [4];
+  int     cyclic_most    [4];
+
+  function automatic void cyclic_write(int slice);
+    if (cyclic_busy[slice] && core_cycle - cyclic_last[slice] > cyclic_longest[slice]) begin
+      cyclic_longest[slice] = core_cycle - cyclic_last[slice];
+    end
+    cyclic_last[slice] = core_cycle;
+    cyclic_count[slice]++;
+    cyclic_total++;
+    if (cyclic_total < CYCLIC_WINDOW) begin
+      return;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (cyclic_busy[k]) begin
+        cyclic_least[k] = (cyclic_count[k] < cyclic_least[k]) ? cyclic_count[k] : cyclic_least[k];
+        cyclic_most[k]  = (cyclic_count[k] > cyclic_most[k]) ? cyclic_count[k] : cyclic_most[k];
+      end
+      cyclic_count[k] = 0;
+    end
+    cyclic_total = 0;
+    cyclic_windows++;
+  endfunction
 
   // ==========================================================================
   // Reference model of segment processing
@@ -547,6 +587,8 @@ module rxc_top_tb;
   longint      beats_taken     [8];
   bit          stream_hold     [8];
   bit          planned_on      [8];
+  int          planned_gap_pct [8];
+  bit          planned_hold    [8];
   Segment      planned         [8][$];
   int          planned_wait    [8];
   longint      planned_stalls  [8];
@@ -709,6 +751,11 @@ module rxc_top_tb;
 
       // Planned segments, each followed by a fixed number of idle cycles
       if (planned_on[s]) begin
+        if (current_segment[s] != null && current_beat[s] > 0 &&
+            (planned_hold[s] || chance(planned_gap_pct[s]))) begin
+          rx_tvalid[s] <= 1'b0;
+          continue;
+        end
         if (current_segment[s] == null && planned_wait[s] > 0) begin
           planned_wait[s]--;
         end else if (current_segment[s] == null && planned[s].size() > 0) begin
@@ -806,13 +853,14 @@ module rxc_top_tb;
   // Ready for the next cycle. A late ready rises only after valid was seen
   // without it, so it is never high before the offer.
   function automatic bit next_ready(int mode, int percent, bit hold, bit toggle_phase,
-                                    logic valid, logic ready);
+                                    logic valid, logic ready, int period, logic [5:0] pattern);
     if (hold) begin
       return 0;
     end
     case (mode)
       READY_TOGGLE: return toggle_bit ^ toggle_phase;
       READY_LATE:   return valid === 1'b1 && ready !== 1'b1;
+      READY_CYCLIC: return pattern[(core_cycle + 1) % period];
       default:      return chance(percent);
     endcase
   endfunction
@@ -910,6 +958,9 @@ module rxc_top_tb;
       return;
     end
     slice_master_writes[slice][master % 2]++;
+    if (cyclic_on && slice < 4) begin
+      cyclic_write(slice);
+    end
     if (address[5:0] != 0) begin
       fail("awaddr", $sformatf("master %0d address %h is not line aligned", master, address));
       return;
@@ -1226,9 +1277,9 @@ module rxc_top_tb;
       end
 
       host_awready[m] <= next_ready(aw_ready_mode[m], aw_ready_pct[m], aw_hold[m], aw_toggle_phase[m],
-                                    host_awvalid[m], host_awready[m]);
+                                    host_awvalid[m], host_awready[m], aw_period[m], aw_pattern[m]);
       host_wready[m]  <= next_ready(w_ready_mode[m], w_ready_pct[m], w_hold[m], w_toggle_phase[m],
-                                    host_wvalid[m], host_wready[m]);
+                                    host_wvalid[m], host_wready[m], w_period[m], w_pattern[m]);
       aw_ready_late[m] = aw_ready_mode[m] == READY_LATE && !aw_hold[m];
       w_ready_late[m]  = w_ready_mode[m] == READY_LATE && !w_hold[m];
     end
@@ -1371,6 +1422,9 @@ module rxc_top_tb;
         cpl_presented = 1;
       end
       if (cpl_valid === 1'b1 && cpl_ready) begin
+        if (page_refill[int'(cpl_data[80:79])]) begin
+          page_credit[int'(cpl_data[80:79])]++;
+        end
         expect_completions[int'(cpl_data[80:78])]++;
         completions_seen[int'(cpl_data[80:78])]++;
         cpl_presented = 0;
@@ -1937,16 +1991,23 @@ module rxc_top_tb;
       w_toggle_phase[m]  = 0;
       aw_hold[m]         = 0;
       w_hold[m]          = 0;
+      aw_period[m]       = 1;
+      w_period[m]        = 1;
+      aw_pattern[m]      = 6'h1;
+      w_pattern[m]       = 6'h1;
       b_latency_min[m]   = 2;
       b_latency_max[m]   = 12;
     end
     for (int g = 0; g < 2; g++) begin
       page_mode[g]   = PAGES_FREE;
       page_credit[g] = 0;
+      page_refill[g] = 0;
     end
     for (int s = 0; s < 8; s++) begin
-      flow_offset[s] = rand_range(0, 15);
-      flow_limit[s]  = 16;
+      flow_offset[s]     = rand_range(0, 15);
+      flow_limit[s]      = 16;
+      planned_gap_pct[s] = 0;
+      planned_hold[s]    = 0;
     end
   endtask
 
@@ -3345,6 +3406,401 @@ module rxc_top_tb;
   endtask
 
   // ==========================================================================
+  // Group merge under cyclic host readies
+  // ==========================================================================
+
+  // Each channel of each master of group 0 is ready in a fixed set of cycles
+  // of a period of 1 to 6. Every busy slice must get a share of each 1,000
+  // writes of the group within 25% of an equal one, and each of its writes
+  // must follow the one before within the wait limit. The bench sees no
+  // slice's own request, so a busy slice's wait is the gap between two of
+  // its writes at the masters.
+  localparam int CYCLIC_WAIT_LIMIT = 48;
+  localparam int CYCLIC_SETTLE     = 150;
+  localparam int SWEEP_PATTERNS    = 2;
+
+  function automatic void cyclic_channel(int master, bit address, int period, logic [5:0] pattern);
+    if (address) begin
+      aw_ready_mode[master] = READY_CYCLIC;
+      aw_period[master]     = period;
+      aw_pattern[master]    = pattern;
+    end else begin
+      w_ready_mode[master]  = READY_CYCLIC;
+      w_period[master]      = period;
+      w_pattern[master]     = pattern;
+    end
+  endfunction
+
+  function automatic logic [5:0] random_pattern(int period);
+    logic [5:0] pattern;
+    pattern = 6'(rand32()) & 6'((1 << period) - 1);
+    if (pattern == 0) begin
+      pattern[rand_range(0, period - 1)] = 1'b1;
+    end
+    return pattern;
+  endfunction
+
+  function automatic string pattern_text(int master);
+    return $sformatf("master %0d AW %b/%0d W %b/%0d", master, aw_pattern[master] & 6'((1 << aw_period[master]) - 1),
+                     aw_period[master], w_pattern[master] & 6'((1 << w_period[master]) - 1), w_period[master]);
+  endfunction
+
+  // Busy slices of group 0, from a random first one
+  task automatic cyclic_slices(int count);
+    int first;
+    first = rand_range(0, 3);
+    for (int k = 0; k < 4; k++) begin
+      cyclic_busy[k] = 0;
+      traffic_on[k]  = 0;
+    end
+    for (int i = 0; i < count; i++) begin
+      cyclic_busy[(first + i) % 4] = 1;
+      traffic_on[(first + i) % 4]  = 1;
+    end
+  endtask
+
+  task automatic cyclic_judge(string name, int windows);
+    int     busy;
+    int     waited;
+    longint start;
+    busy = 0;
+    for (int k = 0; k < 4; k++) begin
+      busy += int'(cyclic_busy[k]);
+    end
+    wait_core(CYCLIC_SETTLE);
+    for (int k = 0; k < 4; k++) begin
+      cyclic_count[k]   = 0;
+      cyclic_last[k]    = core_cycle;
+      cyclic_longest[k] = 0;
+      cyclic_least[k]   = CYCLIC_WINDOW;
+      cyclic_most[k]    = 0;
+    end
+    cyclic_total   = 0;
+    cyclic_windows = 0;
+    start          = core_cycle;
+    cyclic_on      = 1;
+    waited         = 0;
+    while (cyclic_windows < windows && waited < windows * 4 * CYCLIC_WINDOW && !run_over) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cyclic_on = 0;
+    $display("NOTE %s: %s, %s, %0d busy slices, %0d windows in %0d cycles", name, pattern_text(0), pattern_text(1),
+             busy, cyclic_windows, core_cycle - start);
+    if (cyclic_windows < windows) begin
+      fail(name, $sformatf("group 0 carried %0d writes in %0d cycles", cyclic_windows * CYCLIC_WINDOW + cyclic_total,
+                           core_cycle - start));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (!cyclic_busy[k]) begin
+        continue;
+      end
+      if (core_cycle - cyclic_last[k] > cyclic_longest[k]) begin
+        cyclic_longest[k] = core_cycle - cyclic_last[k];
+      end
+      $display("NOTE %s slice %0d: %0d to %0d of each 1,000 writes, longest wait %0d cycles",
+               name, k, cyclic_least[k], cyclic_most[k], cyclic_longest[k]);
+      if (cyclic_windows > 0 && (cyclic_least[k] * 4 * busy < 3 * CYCLIC_WINDOW ||
+                                 cyclic_most[k] * 4 * busy > 5 * CYCLIC_WINDOW)) begin
+        fail({name, "_share"}, $sformatf("slice %0d got %0d to %0d of each 1,000 writes of %0d busy slices",
+                                         k, cyclic_least[k], cyclic_most[k], busy));
+      end
+      if (cyclic_longest[k] > CYCLIC_WAIT_LIMIT) begin
+        fail({name, "_wait"}, $sformatf("slice %0d waited %0d cycles between two writes, over %0d",
+                                        k, cyclic_longest[k], CYCLIC_WAIT_LIMIT));
+      end
+    end
+  endtask
+
+  // Four busy slices while master 0 takes AW and W together one cycle in
+  // four and master 1 takes AW one cycle in four and W on every cycle. Then
+  // three busy slices while master 0 takes AW on every cycle and W on every
+  // other, and master 1 takes AW every third cycle, at each phase, and W on
+  // the cycles between master 0's. Then random patterns, with two, three
+  // and four busy slices.
+  task automatic run_fair_cyclic();
+    ready_settings();
+    settings_workload();
+    cyclic_slices(4);
+    cyclic_channel(0, 1, 4, 6'b000100);
+    cyclic_channel(0, 0, 4, 6'b000100);
+    cyclic_channel(1, 1, 4, 6'b000001);
+    cyclic_channel(1, 0, 1, 6'b000001);
+    wait_core(300);
+    cyclic_judge("fair_cyclic", 1);
+    cyclic_slices(3);
+    cyclic_channel(0, 1, 1, 6'b000001);
+    cyclic_channel(0, 0, 2, 6'b000001);
+    cyclic_channel(1, 0, 2, 6'b000010);
+    for (int phase = 0; phase < 3 && !run_over; phase++) begin
+      cyclic_channel(1, 1, 3, 6'(1 << phase));
+      cyclic_judge("fair_cyclic", 1);
+    end
+    for (int busy = 2; busy <= 4 && !run_over; busy++) begin
+      cyclic_slices(busy);
+      for (int pattern = 0; pattern < SWEEP_PATTERNS && !run_over; pattern++) begin
+        for (int m = 0; m < 2; m++) begin
+          aw_period[m] = rand_range(1, 6);
+          w_period[m]  = rand_range(1, 6);
+          cyclic_channel(m, 1, aw_period[m], random_pattern(aw_period[m]));
+          cyclic_channel(m, 0, w_period[m], random_pattern(w_period[m]));
+        end
+        cyclic_judge("fair_sweep", 1);
+      end
+    end
+    set_traffic(0);
+    drain();
+    final_checks(1);
+  endtask
+
+  // ==========================================================================
+  // FLOW_INIT behind a segment that ENABLE stopped
+  // ==========================================================================
+
+  // Payload bytes of a page that were written to the host
+  function automatic int bytes_written(Page page);
+    int count;
+    count = 0;
+    for (int i = 0; i < PAGE_BYTES; i++) begin
+      count += int'(page.payload_state[i] != 0);
+    end
+    return count;
+  endfunction
+
+  // One-beat segment of a flow, in sequence, planned on a slice's stream
+  function automatic Segment plan_open(int slice, int flow, int header);
+    return plan_segment(slice, flow, header, 1, 0);
+  endfunction
+
+  // A segment of 1,400 bytes with a 40-byte header comes from a parser that
+  // pauses between beats. CTRL is written 0 inside it, so the beats already
+  // taken must still be processed and no more taken. A FLOW_INIT of the
+  // slice then waits for the segment's end, until a register reset cuts its
+  // access. CTRL = 1 in the first register cycle after the release must be
+  // acknowledged without error. While the slice still holds the cut init,
+  // an access to it fails and changes nothing. Once the segment ends the
+  // init takes effect, and the slice answers again.
+  task automatic run_enable_init();
+    logic [31:0] rdata;
+    bit          error;
+    bit          acked;
+    int          slice;
+    int          flow;
+    int          init_flow;
+    int          kept_flow;
+    int          taken;
+    int          written;
+    Segment      segment;
+    Page         page;
+    ready_settings();
+    set_traffic(0);
+    wait_streams_idle(20000);
+    wait_quiet(50, 20000);
+    slice = rand_range(0, 7);
+    flow  = rand_range(0, 63) * 4;
+    init_flow = flow + 1;
+    kept_flow = flow + 2;
+
+    // Open pages of the flow to initialize and of a flow to keep
+    planned_on[slice] = 1;
+    void'(plan_open(slice, init_flow, 20));
+    void'(plan_open(slice, kept_flow, 20));
+    wait_streams_idle(20000);
+    wait_quiet(50, 20000);
+    if (flow_page[slice][init_flow] == null || flow_page[slice][kept_flow] == null) begin
+      fail("bench_stimulus", "enable_init: no open pages before the stopped segment");
+      return;
+    end
+
+    // Long segment from a pausing parser, stopped by CTRL
+    segment = new(slice, flow, 40, 1400, next_sequence[slice][flow], segment_number[slice]);
+    segment_number[slice]++;
+    next_sequence[slice][flow] = segment.sequence_number + 32'(1400 - 40);
+    planned[slice].push_back(segment);
+    planned_gap_pct[slice] = 30;
+    while (!(current_segment[slice] == segment && current_beat[slice] >= 12) && !run_over) begin
+      @(posedge core_clk);
+    end
+    write_core_register(ADDR_CTRL, 32'h0);
+    taken = current_beat[slice];
+    wait_core(300);
+    page = flow_page[slice][flow];
+    if (current_beat[slice] != taken) begin
+      fail("enable_init", $sformatf("slice %0d took %0d beats after CTRL was written 0", slice,
+                                    current_beat[slice] - taken));
+    end
+    written = (page == null) ? 0 : bytes_written(page);
+    $display("NOTE enable_init: slice %0d flow %0d, %0d beats taken before ENABLE fell, %0d payload bytes written",
+             slice, flow, taken, written);
+    if (written < taken * 32 - 40 - 63) begin
+      fail("enable_taken_beats", $sformatf("slice %0d: %0d beats were taken before ENABLE fell, but only %0d of their %0d payload bytes were written while it was clear",
+                                           slice, taken, written, taken * 32 - 40));
+    end
+
+    // FLOW_INIT behind the stopped segment, cut by a register reset
+    init_pending[slice][init_flow] = 1;
+    reg_edge();
+    csr_abort = 0;
+    fork
+      begin
+        csr_access(1, slice_address(slice, COUNTER_FLOW_INIT), 32'(init_flow), rdata, error, acked);
+        if (acked) begin
+          fail("init_waits_segment", $sformatf("FLOW_INIT of slice %0d acknowledged inside a stopped segment", slice));
+        end
+      end
+      begin
+        #(reg_period * 30.0 + inside_cycle(reg_period));
+        csr_abort = 1;
+        assert_reg_reset();
+        #(40.0 + real'(rand_range(0, 20)));
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    // CTRL = 1 in the first register cycle after the release
+    planned_hold[slice] = 1;
+    reg_edge();
+    csr_abort = 0;
+    csr_access(1, ADDR_CTRL, 32'h1, rdata, error, acked);
+    if (!acked || error) begin
+      fail("enable_after_reg_reset", $sformatf("CTRL = 1 after the register reset: acked %0d error %0d", acked, error));
+      finish_run();
+      return;
+    end
+    reg_ctrl = 1;
+    csr_idle(1);
+
+    // The slice still holds the cut init
+    csr_access(1, slice_address(slice, COUNTER_FLOW_INIT), 32'(kept_flow), rdata, error, acked);
+    if (!acked || !error) begin
+      fail("busy_slice_access", $sformatf("FLOW_INIT of slice %0d while it holds the cut init: acked %0d error %0d",
+                                          slice, acked, error));
+    end
+    csr_idle(1);
+
+    // The segment ends and the cut init takes effect
+    planned_hold[slice] = 0;
+    planned_gap_pct[slice] = 0;
+    wait_streams_idle(20000);
+    wait_quiet(50, 20000);
+    if (flow_page[slice][init_flow] != null) begin
+      fail("init_after_reg_reset", $sformatf("slice %0d flow %0d: the cut FLOW_INIT never took effect", slice, init_flow));
+    end
+    if (flow_page[slice][kept_flow] == null) begin
+      fail("busy_slice_access", $sformatf("slice %0d flow %0d lost its page to the failed FLOW_INIT", slice, kept_flow));
+    end
+    init_pending[slice][init_flow] = 0;
+    csr_read(slice_address(slice, COUNTER_SEGMENTS), rdata);
+    if (rdata !== 32'(expect_segments[slice])) begin
+      fail("init_after_reg_reset", $sformatf("slice %0d SEGMENTS reads %0d, expected %0d", slice, rdata,
+                                             expect_segments[slice]));
+    end
+    planned_on[slice] = 0;
+    drain();
+    final_checks(2);
+    check_counters(slice);
+  endtask
+
+  // ==========================================================================
+  // Few pages in a group
+  // ==========================================================================
+
+  // Two-beat segment of one flow, its second beat a few cycles after the
+  // first
+  function automatic Segment plan_two_beats(int slice, int flow, int length);
+    Segment segment;
+    segment = new(slice, flow, 0, length, next_sequence[slice][flow], segment_number[slice]);
+    segment_number[slice]++;
+    next_sequence[slice][flow] = segment.sequence_number + 32'(length);
+    planned[slice].push_back(segment);
+    return segment;
+  endfunction
+
+  // After a core reset the group's ring holds 16 pages and gives a page
+  // again only after a completion, so each slice of the group holds four
+  // and the others' free pages stay in their queues. One slice then gets a
+  // two-beat segment of flow 18 with no header and 34 bytes, its second
+  // beat three cycles after the first, and more short segments. Every
+  // segment must be processed and each page closed once its flow is idle.
+  task automatic run_few_pages();
+    int     group;
+    int     slice;
+    int     waited;
+    Segment segment;
+    ready_settings();
+    set_traffic(0);
+    wait_streams_idle(20000);
+    wait_quiet(20, 5000);
+    group = rand_range(0, 1);
+    slice = 4 * group + rand_range(0, 3);
+    page_mode[group]   = PAGES_COUNTED;
+    page_credit[group] = 16;
+    page_refill[group] = 1;
+    page_mode[1 - group] = PAGES_OFF;
+    reg_edge();
+    #(inside_cycle(reg_period));
+    pulse_core_reset();
+    reg_edge();
+    wait_core_ready();
+    configure(next_hdr_bits());
+    write_core_register(ADDR_IDLE_TIMEOUT, 32'h2);
+    idle_allowed = 1;
+    waited = 0;
+    while ((page_credit[group] != 0 || page_offer[group] >= 0) && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_core(50);
+    check_pages_held(group);
+
+    // The two-beat segment, then short segments of other flows
+    planned_on[slice]   = 1;
+    planned_hold[slice] = 1;
+    segment = plan_two_beats(slice, 18, 34);
+    while (!(current_segment[slice] == segment && current_beat[slice] == 1) && !run_over) begin
+      @(posedge core_clk);
+    end
+    wait_core(3);
+    planned_hold[slice] = 0;
+    for (int i = 0; i < 6; i++) begin
+      if (i % 2 == 0) begin
+        void'(plan_two_beats(slice, 4 * rand_range(0, 63) + 2, rand_range(33, 64)));
+      end else begin
+        void'(plan_segment(slice, 4 * rand_range(0, 63) + 3, rand_range(0, 24), 1, rand_range(0, 3)));
+      end
+    end
+    waited = 0;
+    while (!streams_idle() && waited < 5000 && !run_over) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!streams_idle()) begin
+      fail("few_pages", $sformatf("slice %0d stopped with %0d segments left, flow 18's page open %0d",
+                                  slice, planned[slice].size() + int'(current_segment[slice] != null),
+                                  flow_page[slice][18] != null));
+      finish_run();
+      return;
+    end
+    planned_on[slice] = 0;
+    wait_quiet(50, 5000);
+    waited = 0;
+    while (open_page_count() != 0 && waited < 3000 && !run_over) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (open_page_count() != 0) begin
+      fail("few_pages", $sformatf("slice %0d: %0d pages still open 3,000 cycles after the last segment",
+                                  slice, open_page_count()));
+    end
+    $display("NOTE few_pages: slice %0d took its segments with 16 pages in group %0d", slice, group);
+    drain();
+    final_checks(1);
+    page_refill[group]   = 0;
+    page_mode[group]     = PAGES_FREE;
+    page_mode[1 - group] = PAGES_FREE;
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -3396,6 +3852,7 @@ module rxc_top_tb;
     for (int r = 0; r < 5; r++) begin
       cpl_reasons[r] = 0;
     end
+    cyclic_on              = 0;
     tx_samples             = 0;
     tx_checked             = 0;
     core_awake             = 0;
@@ -3422,6 +3879,8 @@ module rxc_top_tb;
       beats_taken[s]          = 0;
       stream_hold[s]          = 0;
       planned_on[s]           = 0;
+      planned_gap_pct[s]      = 0;
+      planned_hold[s]         = 0;
       planned_wait[s]         = 0;
       planned_stalls[s]       = 0;
       traffic_on[s]           = 0;
@@ -3542,6 +4001,9 @@ module rxc_top_tb;
         "lone_slice":   run_lone_slice();
         "ready_split":  run_ready_split();
         "ready_rate":   run_ready_rate();
+        "enable_init":  run_enable_init();
+        "fair_cyclic":  run_fair_cyclic();
+        "few_pages":    run_few_pages();
         default:        fail("bench", $sformatf("unknown test %s", tests[i]));
       endcase
     end
