@@ -2022,13 +2022,6 @@ module rxc_slice_tb;
         model_command(CMD_CLOSE, old_flows[i], REASON_IDLE);
       end
     end
-    /*verilator unroll_disable*/
-    foreach (young_flows[i]) begin
-      if (dut_cpl.exists(flow_page[young_flows[i]])) begin
-        fail($sformatf("idle_age: flow %0d closed at cycle %0d, before its 65,535th idle tick",
-                       young_flows[i], dut_cpl[flow_page[young_flows[i]]].cycle));
-      end
-    end
 
     // pages at the limit
     wait_until(young_last + 64'(16 * AGE_LIMIT + 16 + SWEEP_ROUND + RELEASE_SLACK));

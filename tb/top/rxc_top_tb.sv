@@ -377,6 +377,7 @@ module rxc_top_tb;
   longint cyclic_longest [4];
   int     cyclic_least   [4];
   int     cyclic_most    [4];
+  longint cyclic_worst;
 
   function automatic void cyclic_write(int slice);
     if (cyclic_busy[slice] && core_cycle - cyclic_last[slice] > cyclic_longest[slice]) begin
@@ -2447,8 +2448,8 @@ module rxc_top_tb;
   endfunction
 
   // A FLOW_INIT that a stopped parser holds up outlives a register reset in
-  // the core domain, so the next access waits there for several register
-  // cycles before it is served
+  // the core domain. An access to that slice fails until the segment ends,
+  // and the slice answers again after it.
   task automatic init_cut_by_reg_reset();
     logic [31:0] rdata;
     bit          error;
@@ -2494,20 +2495,27 @@ module rxc_top_tb;
       end
     join
 
-    // Odd register index, which a stuck index bit would turn into the
-    // counter below it
+    // The slice still holds the cut init, so an access to it fails. Once the
+    // segment ends the slice answers again. The odd register index would
+    // turn into the counter below it with a stuck index bit.
     reg_edge();
     csr_abort = 0;
-    fork
-      begin
-        csr_access(0, slice_address(slice, COUNTER_DROPPED), 0, rdata, error, acked);
-      end
-      begin
-        #(reg_period * 12.0);
-        stream_hold[slice] = 0;
-      end
-    join
-    $display("NOTE slice %0d DROPPED read behind the cut FLOW_INIT took %0d register cycles", slice, csr_ack_cycles);
+    csr_access(0, slice_address(slice, COUNTER_DROPPED), 0, rdata, error, acked);
+    if (!acked || !error || rdata !== 32'h0) begin
+      fail("access_after_init", $sformatf("slice %0d DROPPED read behind the cut FLOW_INIT: acked %0d error %0d rdata %h",
+                                          slice, acked, error, rdata));
+    end
+    csr_idle(1);
+    stream_hold[slice] = 0;
+    waited = 0;
+    while (current_segment[slice] != null && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_core(20);
+    csr_access(0, slice_address(slice, COUNTER_DROPPED), 0, rdata, error, acked);
+    $display("NOTE slice %0d DROPPED read after the segment that held the cut FLOW_INIT took %0d register cycles",
+             slice, csr_ack_cycles);
     if (!acked || error || rdata !== 32'(expect_dropped[slice])) begin
       fail("access_after_init", $sformatf("slice %0d DROPPED reads %h (acked %0d error %0d), expected %h",
                                           slice, rdata, acked, error, expect_dropped[slice]));
@@ -3414,8 +3422,10 @@ module rxc_top_tb;
   // writes of the group within 25% of an equal one, and each of its writes
   // must follow the one before within the wait limit. The bench sees no
   // slice's own request, so a busy slice's wait is the gap between two of
-  // its writes at the masters.
-  localparam int CYCLIC_WAIT_LIMIT = 48;
+  // its writes at the masters. The limit is 8 cycles and four periods of the
+  // slowest channel, since a write granted to a master may wait a period on
+  // each of its channels and the other slices' writes go between.
+  localparam int CYCLIC_WAIT_BASE  = 8;
   localparam int CYCLIC_SETTLE     = 150;
   localparam int SWEEP_PATTERNS    = 2;
 
@@ -3462,7 +3472,14 @@ module rxc_top_tb;
   task automatic cyclic_judge(string name, int windows);
     int     busy;
     int     waited;
+    int     limit;
     longint start;
+    limit = 0;
+    for (int m = 0; m < 2; m++) begin
+      limit = (aw_period[m] > limit) ? aw_period[m] : limit;
+      limit = (w_period[m] > limit) ? w_period[m] : limit;
+    end
+    limit = CYCLIC_WAIT_BASE + 4 * limit;
     busy = 0;
     for (int k = 0; k < 4; k++) begin
       busy += int'(cyclic_busy[k]);
@@ -3485,8 +3502,8 @@ module rxc_top_tb;
       waited++;
     end
     cyclic_on = 0;
-    $display("NOTE %s: %s, %s, %0d busy slices, %0d windows in %0d cycles", name, pattern_text(0), pattern_text(1),
-             busy, cyclic_windows, core_cycle - start);
+    $display("NOTE %s: %s, %s, %0d busy slices, %0d windows in %0d cycles, wait limit %0d", name, pattern_text(0),
+             pattern_text(1), busy, cyclic_windows, core_cycle - start, limit);
     if (cyclic_windows < windows) begin
       fail(name, $sformatf("group 0 carried %0d writes in %0d cycles", cyclic_windows * CYCLIC_WINDOW + cyclic_total,
                            core_cycle - start));
@@ -3500,14 +3517,15 @@ module rxc_top_tb;
       end
       $display("NOTE %s slice %0d: %0d to %0d of each 1,000 writes, longest wait %0d cycles",
                name, k, cyclic_least[k], cyclic_most[k], cyclic_longest[k]);
+      cyclic_worst = (cyclic_longest[k] > cyclic_worst) ? cyclic_longest[k] : cyclic_worst;
       if (cyclic_windows > 0 && (cyclic_least[k] * 4 * busy < 3 * CYCLIC_WINDOW ||
                                  cyclic_most[k] * 4 * busy > 5 * CYCLIC_WINDOW)) begin
         fail({name, "_share"}, $sformatf("slice %0d got %0d to %0d of each 1,000 writes of %0d busy slices",
                                          k, cyclic_least[k], cyclic_most[k], busy));
       end
-      if (cyclic_longest[k] > CYCLIC_WAIT_LIMIT) begin
+      if (cyclic_longest[k] > limit) begin
         fail({name, "_wait"}, $sformatf("slice %0d waited %0d cycles between two writes, over %0d",
-                                        k, cyclic_longest[k], CYCLIC_WAIT_LIMIT));
+                                        k, cyclic_longest[k], limit));
       end
     end
   endtask
@@ -3521,6 +3539,7 @@ module rxc_top_tb;
   task automatic run_fair_cyclic();
     ready_settings();
     settings_workload();
+    cyclic_worst = 0;
     cyclic_slices(4);
     cyclic_channel(0, 1, 4, 6'b000100);
     cyclic_channel(0, 0, 4, 6'b000100);
@@ -3548,6 +3567,7 @@ module rxc_top_tb;
         cyclic_judge("fair_sweep", 1);
       end
     end
+    $display("NOTE fair_cyclic: longest wait of a busy slice over every pattern %0d cycles", cyclic_worst);
     set_traffic(0);
     drain();
     final_checks(1);
