@@ -213,6 +213,7 @@ module rxc_slice_tb;
 
   bit [63:0]       cycle = '0;
   bit [63:0]       test_start = '0;
+  bit [63:0]       release_cycle = '0;
   int              error_count = 0;
   bit              checks_on = 1'b0;
   bit              rst_seen_prev = 1'b0;
@@ -238,6 +239,7 @@ module rxc_slice_tb;
   bit [63:0]       first_beat_cycle = '0;
   bit              any_beat = 1'b0;
   bit [63:0]       last_beat_cycle = '0;
+  bit [63:0]       offer_start = '0;
   bit [63:0]       last_activity = '0;
   bit [63:0]       window_start = '0;
   bit [63:0]       window_end = '0;
@@ -1195,6 +1197,7 @@ module rxc_slice_tb;
     if (!cur_active && seg_q.size() > 0 && (checks_on || !core_rst_n)) begin
       cur_seg = seg_q.pop_front();
       cur_active = 1'b1;
+      offer_start = cycle;
       cur_beat = 0;
       gap_left = int'(cur_seg.gap);
     end
@@ -1233,7 +1236,8 @@ module rxc_slice_tb;
       fail($sformatf("watchdog: test %s still going at cycle %0d", test_name, cycle));
       end_run();
     end
-    if (checks_on && cur_active && cycle - last_beat_cycle > STALL_CYCLES && any_beat) begin
+    if (checks_on && cur_active && cycle - last_beat_cycle > STALL_CYCLES && cycle - offer_start > STALL_CYCLES &&
+        any_beat) begin
       fail($sformatf("watchdog: no beat taken for %0d cycles", STALL_CYCLES));
       end_run();
     end
@@ -1313,6 +1317,7 @@ module rxc_slice_tb;
     core_rst_n = 1'b0;
     wait_cycles(length);
     core_rst_n = 1'b1;
+    release_cycle = cycle;
   endtask
 
   task automatic configure(int bits);
@@ -1973,10 +1978,12 @@ module rxc_slice_tb;
   // Four pages idle for 2^16 + 6 ticks with the sweep off, then the largest
   // IDLE_TIMEOUT, which must close them in one round. Four younger pages,
   // whose segments fall at different points of the sweep's round, must then
-  // close one round after their 65,535th tick.
+  // close one round after their 65,535th tick. Pages stamped in the last
+  // ticks before the tick counter wraps and the first after it stay open.
   task automatic run_idle_age();
     int        old_flows [4] = '{0, 1, 2, 3};
     int        young_flows [4] = '{9, 77, 140, 203};
+    int        wrap_flows [16];
     bit [63:0] old_last;
     bit [63:0] young_last;
     bit [63:0] raise;
@@ -2004,6 +2011,17 @@ module rxc_slice_tb;
     end
     drain(20);
     young_last = flow_last_cycle[young_flows[3]];
+
+    // pages stamped around the wrap
+    wait_until(release_cycle + 64'(16 * (AGE_LIMIT + 1)) - 64'd28);
+    /*verilator unroll_disable*/
+    foreach (wrap_flows[i]) begin
+      wrap_flows[i] = 30 + i;
+      send(wrap_flows[i], 10, 20, 0, 2);
+    end
+    drain(20);
+    $display("BENCH idle_age: pages stamped from cycle %0d to %0d, the tick wrapping near cycle %0d",
+             flow_last_cycle[wrap_flows[0]], flow_last_cycle[wrap_flows[15]], release_cycle + 64'(16 * (AGE_LIMIT + 1)));
     $display("BENCH idle_age: old pages' last beat at cycle %0d, young pages' from cycle %0d to %0d",
              old_last, flow_last_cycle[young_flows[0]], young_last);
 
@@ -2042,6 +2060,13 @@ module rxc_slice_tb;
       end
       if (seen_close(young_flows[i], REASON_IDLE)) begin
         model_command(CMD_CLOSE, young_flows[i], REASON_IDLE);
+      end
+    end
+    /*verilator unroll_disable*/
+    foreach (wrap_flows[i]) begin
+      if (dut_cpl.exists(flow_page[wrap_flows[i]])) begin
+        fail($sformatf("idle_age: flow %0d, its last beat at cycle %0d near the tick's wrap, closed at cycle %0d",
+                       wrap_flows[i], flow_last_cycle[wrap_flows[i]], dut_cpl[flow_page[wrap_flows[i]]].cycle));
       end
     end
     ctl_idle_timeout = 16'd0;
