@@ -27,7 +27,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=one_slice+lone_slice +seed=2",
+      "+test=one_slice+lone_slice+fair_cyclic +seed=2",
       "+test=group+ready_rate+fair_anti +seed=3",
       "+test=bresp +seed=4",
       "+test=core_reset +seed=5",
@@ -37,7 +37,7 @@
       "+test=csr +seed=9",
       "+test=pages+few_pages +seed=10",
       "+test=ready_toggle+ready_late+ready_split +seed=11",
-      "+test=ready_stall+fair_share+fair_held+fair_cyclic +seed=12"
+      "+test=ready_stall+fair_share+fair_held +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

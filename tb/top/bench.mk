@@ -25,7 +25,7 @@ TOP_TB_SOURCES := $(wildcard rtl/common/*.sv) \
 # The sign-off bench takes at most twelve runs, so later tests join a run
 # of their own kind, by '+'
 TOP_TB_RUNS := test=workload,seed=1 \
-               test=one_slice+lone_slice,seed=2 \
+               test=one_slice+lone_slice+fair_cyclic,seed=2 \
                test=group+ready_rate+fair_anti,seed=3 \
                test=bresp,seed=4 \
                test=core_reset,seed=5 \
@@ -35,7 +35,7 @@ TOP_TB_RUNS := test=workload,seed=1 \
                test=csr,seed=9 \
                test=pages+few_pages,seed=10 \
                test=ready_toggle+ready_late+ready_split,seed=11 \
-               test=ready_stall+fair_share+fair_held+fair_cyclic,seed=12
+               test=ready_stall+fair_share+fair_held,seed=12
 
 TOP_TB_PERIOD  := +period_ns=0.69444
 TOP_TB_BINARY  := $(TOP_TB_DIR)/obj/Vrxc_top_tb
