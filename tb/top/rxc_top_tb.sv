@@ -1423,8 +1423,8 @@ module rxc_top_tb;
         cpl_presented = 1;
       end
       if (cpl_valid === 1'b1 && cpl_ready) begin
-        if (page_refill[int'(cpl_data[80:79])]) begin
-          page_credit[int'(cpl_data[80:79])]++;
+        if (page_refill[int'(cpl_data[80])]) begin
+          page_credit[int'(cpl_data[80])]++;
         end
         expect_completions[int'(cpl_data[80:78])]++;
         completions_seen[int'(cpl_data[80:78])]++;
@@ -2098,6 +2098,7 @@ module rxc_top_tb;
   endtask
 
   task automatic run_bresp();
+    int slice;
     settings_default();
     b_pulse        = 1;
     fail_permille  = 30;
@@ -2113,6 +2114,21 @@ module rxc_top_tb;
     end
     set_traffic(1);
     wait_core(2000);
+
+    // A page closed at its sixteenth segment and one closed full, whatever
+    // the random traffic gave
+    set_traffic(0);
+    wait_streams_idle(20000);
+    slice = rand_range(0, 7);
+    planned_on[slice] = 1;
+    for (int i = 0; i < SLOTS; i++) begin
+      void'(plan_segment(slice, 250, rand_range(0, 20), 1, 0));
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(plan_payload(slice, 251, 1500));
+    end
+    wait_streams_idle(20000);
+    planned_on[slice] = 0;
     drain();
     final_checks(4);
     $display("NOTE %0d and %0d cycles with responses on both masters of group 0 and 1, %0d completions with error",
@@ -3725,9 +3741,8 @@ module rxc_top_tb;
   // Few pages in a group
   // ==========================================================================
 
-  // Two-beat segment of one flow, its second beat a few cycles after the
-  // first
-  function automatic Segment plan_two_beats(int slice, int flow, int length);
+  // Segment of one flow with no header, in sequence
+  function automatic Segment plan_payload(int slice, int flow, int length);
     Segment segment;
     segment = new(slice, flow, 0, length, next_sequence[slice][flow], segment_number[slice]);
     segment_number[slice]++;
@@ -3776,7 +3791,7 @@ module rxc_top_tb;
     // The two-beat segment, then short segments of other flows
     planned_on[slice]   = 1;
     planned_hold[slice] = 1;
-    segment = plan_two_beats(slice, 18, 34);
+    segment = plan_payload(slice, 18, 34);
     while (!(current_segment[slice] == segment && current_beat[slice] == 1) && !run_over) begin
       @(posedge core_clk);
     end
@@ -3784,7 +3799,7 @@ module rxc_top_tb;
     planned_hold[slice] = 0;
     for (int i = 0; i < 6; i++) begin
       if (i % 2 == 0) begin
-        void'(plan_two_beats(slice, 4 * rand_range(0, 63) + 2, rand_range(33, 64)));
+        void'(plan_payload(slice, 4 * rand_range(0, 63) + 2, rand_range(33, 64)));
       end else begin
         void'(plan_segment(slice, 4 * rand_range(0, 63) + 3, rand_range(0, 24), 1, rand_range(0, 3)));
       end
