@@ -76,6 +76,7 @@ SIGNOFF_LANE_LAYOUT = $(call ci_lane,layout,$(CI_SIGNOFF_CPUS)) \
 
 SIGNOFF_LANE_CHECKS = $(call ci_lane,checks,$(CI_LEVEL_CPUS)) TIMING_THREADS=$(CI_LEVEL_THREADS) \
                       check-xprop check-xprop-bad check-vt-bad check-floorplan-bad check-ir-sum-bad check-eco-counts-bad check-round-figures-bad \
+                      check-reset-copies check-reset-copies-bad \
                       check-scan-slice:slice-final check-scan-slice-bad:slice-final \
                       check-xprop-netlist:slice-final \
                       check-scan-top:top-final check-scan-top-bad:top-final \
@@ -150,6 +151,7 @@ CI_LANE_FUNCTION = $(call ci_lane,function,$(CI_FUNCTION_CPUS)) SIGNOFF_JOBS=$(C
 CI_LANE_LEVEL    = $(call ci_lane,level,$(CI_LEVEL_CPUS)) \
                    FLOW_THREADS=$(CI_LEVEL_THREADS) SIGNOFF_JOBS=$(CI_LEVEL_THREADS) \
                    model-test check-xprop check-xprop-bad check-floorplan-bad check-vt-bad check-ir-sum-bad check-round-figures-bad \
+                   check-reset-copies check-reset-copies-bad \
                    check-flow-slice:slice-place early-slice:slice-place check-xprop-netlist:slice-place \
                    check-scan-slice:slice-place check-scan-slice-bad:slice-place eq-slice-synth:slice-place \
                    check-flow-slice-route:slice-final eq-slice-final:slice-final \

@@ -1,9 +1,10 @@
 # ============================================================================
 # struct_checks.mk
-# Transmit bus stages and summed IR drop checks
+# Transmit bus stages, summed IR drop and reset copy checks
 # ============================================================================
 
-.PHONY: check-tx-stages check-tx-stages-bad check-ir-sum check-ir-sum-bad
+.PHONY: check-tx-stages check-tx-stages-bad check-ir-sum check-ir-sum-bad \
+        check-reset-copies check-reset-copies-bad
 
 STRUCT_BUILD    := build/struct_checks
 STRUCT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -98,3 +99,56 @@ check-ir-sum-bad:
 	  echo "PASS check-ir-sum-bad: top without an ir run caught"; \
 	else cat $$log/not_run.log; echo "FAIL check-ir-sum-bad: top without an ir run not caught"; status=1; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Resets read across the clock domains
+# ----------------------------------------------------------------------------
+
+RESET_COPIES_BUILD   := $(STRUCT_BUILD)/reset_copies
+RESET_COPIES_YOSYS   ?= yosys
+RESET_COPIES_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard tb/models/*.sv)) \
+                        $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# Each reset pin with the clock of the domain that reads it. test_mode is
+# held at 0, as in the functional constraints, because the test bypass of
+# the register reset synchronizer passes reg_rst_n on to the data pin of
+# the first stage that carries it into core_clk.
+RESET_COPIES_ARGS := --top rxc_top --reset core_rst_n:reg_clk --reset reg_rst_n:core_clk --hold test_mode=0
+
+# The bad copy lets one register of the core side read the synchronizer's
+# output through an upward reference instead of the copy
+RESET_COPIES_BAD_FILE     ?= rtl/top/rxc_csr_core.sv
+RESET_COPIES_BAD_FROM     ?= if (!reg_alive) begin
+RESET_COPIES_BAD_TO       ?= if (!rxc_csr.reg_alive_sync) begin
+RESET_COPIES_BAD_REGISTER ?= u_csr.u_core.live
+RESET_COPIES_BAD_LINE     ?= ^FAIL core_clk <- reg_rst_n: the output of .* feeds 2 registers, not one copy:
+RESET_COPIES_BAD_COPY     := $(RESET_COPIES_BUILD)/bad_rtl/$(notdir $(RESET_COPIES_BAD_FILE))
+RESET_COPIES_BAD_SOURCES  := $(patsubst $(RESET_COPIES_BAD_FILE),$(RESET_COPIES_BAD_COPY),$(RESET_COPIES_SOURCES))
+
+# Check of one set of sources: $(1) work folder, $(2) sources
+reset_copies = mkdir -p $(1) && timeout $(STRUCT_TIMEOUT) taskset -c $(STRUCT_CPUS) \
+	python3 scripts/check_reset_copies.py $(RESET_COPIES_ARGS) --yosys $(RESET_COPIES_YOSYS) \
+	  --timeout $(STRUCT_TIMEOUT) --work $(1) $(2) > $(1)/check.log 2>&1
+
+check-reset-copies:
+	@$(call reset_copies,$(RESET_COPIES_BUILD)/current,$(RESET_COPIES_SOURCES)); status=$$?; \
+	log=$(RESET_COPIES_BUILD)/current/check.log; \
+	grep -E "^(PASS|FAIL|INFO|RESET COPIES)" $$log; \
+	if [ $$status -eq 0 ] && grep -q "^RESET COPIES PASS$$" $$log && ! grep -q "^FAIL" $$log; then exit 0; fi; \
+	grep -q "^RESET COPIES" $$log || tail -5 $$log; echo "FAIL check-reset-copies"; exit 1
+
+# The edited copy must fail on the core side alone, naming the register
+check-reset-copies-bad:
+	@mkdir -p $(dir $(RESET_COPIES_BAD_COPY))
+	@sed "s/$(RESET_COPIES_BAD_FROM)/$(RESET_COPIES_BAD_TO)/" $(RESET_COPIES_BAD_FILE) > $(RESET_COPIES_BAD_COPY); \
+	edited=$$(diff $(RESET_COPIES_BAD_FILE) $(RESET_COPIES_BAD_COPY) | grep -c "^>"); \
+	if [ $$edited -ne 1 ]; then \
+	  echo "FAIL check-reset-copies-bad: $$edited lines edited in $(RESET_COPIES_BAD_FILE), not 1"; exit 1; fi; \
+	$(call reset_copies,$(RESET_COPIES_BUILD)/bad,$(RESET_COPIES_BAD_SOURCES)); status=$$?; \
+	log=$(RESET_COPIES_BUILD)/bad/check.log; \
+	grep -E "^(PASS|FAIL|RESET COPIES)" $$log; \
+	if [ $$status -ne 0 ] && grep -q "^RESET COPIES FAIL$$" $$log && \
+	   grep -E "$(RESET_COPIES_BAD_LINE)" $$log | grep -qw "$(RESET_COPIES_BAD_REGISTER)" && \
+	   [ $$(grep -c "^FAIL" $$log) -eq 2 ] && grep -q "^PASS reg_clk <- core_rst_n: the output" $$log; then \
+	  echo "PASS check-reset-copies-bad: $(RESET_COPIES_BAD_REGISTER) reading the synchronizer caught alone"; else \
+	  echo "FAIL check-reset-copies-bad: $(RESET_COPIES_BAD_REGISTER) reading the synchronizer not caught alone"; exit 1; fi

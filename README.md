@@ -152,8 +152,8 @@ levels through placement with the flow gate and the early sign-off, and
 through detailed routing and GDS with the flow gate on the final database
 and the top's closing ECO,
 the equivalence of the synthesized and routed netlists, and the project's
-scan shift, four-state reset, floorplan, SLVT and transmit stage checks,
-each with its bad case, and the ECO's round tests. A clean clone of
+scan shift, four-state reset, reset copy, floorplan, SLVT and transmit
+stage checks, each with its bad case, and the ECO's round tests. A clean clone of
 commit f5de382 ran it in 15 minutes (33 steps passed, 913 s, on the
 machine's 15 cores in three lanes, with an empty HOME), and
 reproduced the top's routed layout of run L and its closed layout (the
@@ -172,6 +172,7 @@ Other targets:
 | `make handoff` | The hand-off views of both levels and steppings in `build/handoff/` |
 | `make signoff` | Every level from a clean checkout, the sign-off command on each, and the project's own checks |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
+| `make check-reset-copies` | Each clock domain reads the other domain's reset pin through one synchronizer and one register of its own clock (RTL of the top, `test_mode` at 0) |
 | `make eq` | Equivalence of the synthesized, placed and routed netlists with the RTL |
 | `make pictures` | Pictures of both routed levels |
 
@@ -184,7 +185,8 @@ The project needs the team's synthesis, layout, simulation and equivalence
 tools (see `tools/README.rst` for which tool runs each step and their
 versions), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, the
 `signoff` command, which is the project's sign-off, Rumur for `make model`,
-and Python 3 with pytest. Only SIGNOFF PASS from `signoff` counts as signed
+Yosys with its SystemVerilog front end (`read_slang`) for the reset copy
+check, and Python 3 with pytest. Only SIGNOFF PASS from `signoff` counts as signed
 off.
 
 ## Documents
