@@ -289,10 +289,12 @@ clear. Pages are taken from the page links whatever its value.
 4 Pages and flow control
 ========================
 
-Each slice holds up to 8 free pages in a queue. A beat is taken only in a
-cycle in which ``page_count``, less the pages that the beats already taken
-may still need, is at least 4, so a page is always there when a segment
-needs one. A beat once taken never waits for a page.
+Each slice holds up to 8 free pages in a queue, and holds back one of them
+for each segment that has beats taken and not yet processed. A beat that
+starts a segment is taken only in a cycle in which ``page_count``, less the
+pages held back, is at least 4. A later beat of a segment is taken while at
+least one page is left beyond those held back. A page is therefore always
+there when a taken beat needs one, and a taken beat never waits for a page.
 A group's page link hands each page to exactly one slice of the group: the
 one that holds the fewest pages, and of those the lowest numbered, among the
 slices whose queue is not full. Pages are taken in the order of the ring.

@@ -65,6 +65,13 @@ page-fill descriptor holds the page number (52 bits) and the page's segment
 count (5 bits). A page never stays open at 4,096 bytes, so 12 bits of byte
 count serve.
 
+Two flip-flops a flow beside the macros count the wraps of the 16-bit tick
+since the flow's time stamp was written, up to two. They advance for every
+flow at once, so the idle test reads a flow's true age whenever the sweep
+comes. A flow is idle for a timeout T when the tick less its stamp, modulo
+2^16, is at least T, when the tick has wrapped twice, or when it has wrapped
+once and the tick is not below the stamp.
+
 2.3 Context pipeline
 --------------------
 
@@ -75,9 +82,17 @@ beat in which its header ends (its first beat for headers of up to 32
 bytes). The header checks are decided in the ingress by then, so a dropped
 segment never enters the context pipeline.
 
-The context pipeline has no stall. Back-pressure acts only at the ingress,
-which takes a beat when every unit behind it has room for all beats in flight
-(by credit), the page queue holds at least 4 pages and ``ctl_enable`` is set.
+The context pipeline has no stall. Back-pressure acts only at the ingress.
+It takes a beat from the pins while ``ctl_enable`` is set and the page queue
+has room, and moves a taken beat into A when every unit behind it has room
+for all beats in flight (by credit). The page room holds back one page for
+each segment that has a beat taken and not yet past U, since a segment pops
+at most one page in the six beats that the ingress and A to U hold. A
+segment's first beat needs 4 pages beyond those held back and a later beat
+one, so every pop finds a page and a taken beat never waits for one. The
+room is kept as flags registered a cycle ahead, and ``in_tready`` picks one
+of them by the current handshake. Beats already taken move on whatever
+``ctl_enable`` is.
 
 A beat moves through three stages, and a segment's state is written back
 through two more:
@@ -117,9 +132,9 @@ data.
 The sweep uses the read port in cycles when A holds no lead beat. Its read
 comes back in step with D, where its test is made and registered, and it
 acts in U. It closes a page only when its flow is in none of A, D, U, W1 and
-W2, is not the flow of a segment whose lead beat has passed U and whose last
-beat has not, is not the flow of a sweep or init already in U, and U makes no
-write-back in that cycle. Otherwise it moves on and returns in its next
+W2, has no beat in the skid or frame register, is not the flow of a segment
+whose lead beat has passed U and whose last beat has not, is not the flow of
+a sweep or init already in U, and U makes no write-back in that cycle. Otherwise it moves on and returns in its next
 round. A ``FLOW_INIT`` request takes the sweep's place and waits for the same
 conditions. The ingress holds back new segments while an init is pending and
 lets it take its slot only when no segment is open, so an init of a flow

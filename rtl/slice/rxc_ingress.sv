@@ -21,7 +21,6 @@ module rxc_ingress #(
   // Conditions for taking a beat
   input  logic         running,
   input  logic         enable_pin,
-  input  logic         page_ok,
   input  logic         page_pop,
   input  logic         page_write,
   input  logic         init_request,
@@ -547,8 +546,10 @@ module rxc_ingress #(
   // The flags count the queue and the reserved pages up to this cycle. The
   // pop applied now, the start of last cycle and a start in this cycle each
   // need one page more, and the page written now gives one. A segment start
-  // needs 4 pages beyond the reserved ones, a later beat of an open segment
-  // one, besides the 4 pages that every beat needs.
+  // needs 4 pages beyond the reserved ones, and a later beat of an open
+  // segment one. The later beat does not wait for 4 pages, or a host with
+  // few pages could leave a segment open for good, with its flow's page
+  // kept from the sweep.
   logic [1:0] room_index;
   logic [3:0] room_one;
   logic [3:0] room_four;
@@ -558,7 +559,7 @@ module rxc_ingress #(
   assign room_one   = page_room[3:0];
   assign room_four  = page_room[6:3];
   assign room_five  = page_room[7:4];
-  assign room_more  = page_ok && room_one[room_index];
+  assign room_more  = room_one[room_index];
   assign room_now   = room_four[room_index];
   assign room_start = room_five[room_index];
 

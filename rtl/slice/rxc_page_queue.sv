@@ -17,8 +17,7 @@ module rxc_page_queue (
   input  logic         pop,
   output logic [51:0]  head_page,
   output logic [51:0]  second_page,
-  output logic         page_write,
-  output logic         page_ok
+  output logic         page_write
 );
 
   // ==========================================================================
@@ -75,8 +74,6 @@ module rxc_page_queue (
   logic [2:0]  read_ptr;
   logic [3:0]  count;
   logic [3:0]  count_next;
-  logic        four_q;
-  logic        five_q;
 
   assign count_next = count + 4'(take_q) - 4'(pop);
 
@@ -86,8 +83,6 @@ module rxc_page_queue (
       write_ptr <= '0;
       read_ptr  <= '0;
       count     <= '0;
-      four_q    <= 1'b0;
-      five_q    <= 1'b0;
     end else begin
       take_q <= take;
       if (take_q) begin
@@ -97,8 +92,6 @@ module rxc_page_queue (
         read_ptr <= read_ptr + 3'd1;
       end
       count  <= count_next;
-      four_q <= (count_next >= 4'd4);
-      five_q <= (count_next >= 4'd5);
     end
   end
 
@@ -110,9 +103,6 @@ module rxc_page_queue (
 
   assign head_page   = entry[read_ptr];
   assign second_page = entry[read_ptr + 3'd1];
-
-  // A pop decided last cycle is applied this cycle and is not yet in count.
-  assign page_ok = pop ? five_q : four_q;
 
   assign page_write = take_q;
 

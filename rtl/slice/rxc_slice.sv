@@ -115,7 +115,6 @@ module rxc_slice #(
   // ==========================================================================
 
   logic         running;
-  logic         page_ok;
   logic         page_write;
   logic         page_pop;
   logic [2:0]   wait_valid;
@@ -175,7 +174,6 @@ module rxc_slice #(
     .in_tready       (in_tready),
     .running         (running),
     .enable_pin      (ctl_enable),
-    .page_ok         (page_ok),
     .page_pop        (page_pop),
     .page_write      (page_write),
     .init_request    (init_request),
@@ -231,8 +229,7 @@ module rxc_slice #(
     .pop         (page_pop),
     .head_page   (head_page),
     .second_page (second_page),
-    .page_write  (page_write),
-    .page_ok     (page_ok)
+    .page_write  (page_write)
   );
 
   logic         r_valid;
