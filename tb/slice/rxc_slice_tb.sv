@@ -205,6 +205,7 @@ module rxc_slice_tb;
   bit [51:0]       slow_page = '1;
   int              slow_cycles = 0;
   int              page_credit = -1;
+  bit              hold_until_pop = 1'b0;
   int              cycle_limit = MAX_CYCLES;
 
   // ==========================================================================
@@ -1062,8 +1063,12 @@ module rxc_slice_tb;
         if (cycle >= window_start && cycle < window_end) begin
           window_beats++;
         end
-        if (page_count < 4'd4) begin
-          fail($sformatf("beat taken with page_count %0d", page_count));
+        // pages left for the beat
+        if (cur_beat == 0 && page_count < 4'd4) begin
+          fail($sformatf("first beat of a segment taken with page_count %0d", page_count));
+        end
+        if (page_count == 4'd0) begin
+          fail("beat taken with page_count 0");
         end
         if (!ctl_enable && !enable_prev) begin
           fail("beat taken while ctl_enable is low");
@@ -1203,7 +1208,7 @@ module rxc_slice_tb;
     end
     if (in_tvalid && !beat_taken && cur_active && checks_on) begin
       // held until taken
-    end else if (cur_active && gap_left == 0) begin
+    end else if (cur_active && gap_left == 0 && !(hold_until_pop && cur_beat > 0 && page_count >= 4'd4)) begin
       drive_beat(cur_seg, cur_beat);
     end else begin
       in_tvalid <= 1'b0;
@@ -1307,6 +1312,7 @@ module rxc_slice_tb;
     slow_page        = '1;
     slow_cycles      = 0;
     page_credit      = -1;
+    hold_until_pop   = 1'b0;
     cycle_limit      = MAX_CYCLES;
     ready_watch      = 1'b0;
     ctl_idle_timeout = 16'd0;
@@ -2128,12 +2134,24 @@ module rxc_slice_tb;
   // and the second holds 2 bytes that fit in it. The segment must be
   // processed and its page closed once the flow is idle, and the short
   // segments of other flows that follow must go on.
+  //
+  // Then, with the four pages back in the slice, a four-beat segment of
+  // flow 22 arrives, and its later beats are held back until the first
+  // beat's pop has left three pages. They must still be taken.
+  //
+  // Last, with the ring paused, a segment of flow 26 fills four pages and
+  // more. Its later beats must wait once no page is left beyond those held
+  // back, and go on when the ring resumes.
   task automatic run_few_pages();
     int        flow;
     int        used [int];
     int        flows [$];
     bit [63:0] taken;
     bit [51:0] page;
+    bit [63:0] lead_taken;
+    int        offered;
+    int        refused;
+    int        waited_count;
     page_credit = 4;
     start();
     ctl_idle_timeout = 16'd2;
@@ -2198,8 +2216,83 @@ module rxc_slice_tb;
         end
       end
     end
-    $display("BENCH few_pages: flow 18 and %0d other segments in %0d cycles, %0d completions",
-             flows.size(), cycle - taken, arrival.size());
+
+    // later beats behind the first beat's pop
+    while (page_count != 4'd4 && cycle - last_activity < 3000) begin
+      @(negedge core_clk);
+    end
+    if (page_count != 4'd4) begin
+      fail($sformatf("few_pages: the slice holds %0d pages, expected 4 before flow 22's segment", page_count));
+      end_run();
+      return;
+    end
+    hold_until_pop = 1'b1;
+    send(22, 0, 100);
+    while (!(cur_active && cur_seg.flow == 8'd22 && cur_beat == 1 && in_tvalid) && cycle - last_activity < 3000) begin
+      @(negedge core_clk);
+    end
+    if (!(cur_active && cur_seg.flow == 8'd22 && cur_beat == 1)) begin
+      fail($sformatf("few_pages: flow 22's first beat not taken by cycle %0d (page_count %0d)", cycle, page_count));
+      end_run();
+      return;
+    end
+    offered = int'(page_count);
+    lead_taken = flow_first_cycle[22];
+    if (offered != 3) begin
+      fail($sformatf("few_pages: flow 22's later beats offered with page_count %0d, expected 3", offered));
+    end
+    while (!flow_open[22] && cycle - lead_taken < 2000) begin
+      @(negedge core_clk);
+    end
+    if (!flow_open[22]) begin
+      fail($sformatf("few_pages: flow 22's segment, first beat taken at cycle %0d, not processed by cycle %0d (page_count %0d)",
+                     lead_taken, cycle, page_count));
+      end_run();
+      return;
+    end
+    while (!matched.exists(flow_page[22]) && cycle - lead_taken < 2000) begin
+      @(negedge core_clk);
+      if (flow_open[22] && seen_close(22, REASON_IDLE)) begin
+        model_command(CMD_CLOSE, 22, REASON_IDLE);
+      end
+    end
+    if (!matched.exists(flow_page[22])) begin
+      fail($sformatf("few_pages: flow 22's page not completed by cycle %0d, its first beat taken at cycle %0d (page_count %0d)",
+                     cycle, lead_taken, page_count));
+      end_run();
+      return;
+    end
+    hold_until_pop = 1'b0;
+
+    // long segment on a paused ring
+    while (page_count != 4'd4 && cycle - last_activity < 3000) begin
+      @(negedge core_clk);
+    end
+    ring_pause = 1'b1;
+    send(26, 0, 4 * 4096 + 200);
+    refused = 0;
+    while (refused < 200 && cycle - last_activity < 3000) begin
+      @(negedge core_clk);
+      refused = (in_tvalid && !in_tready) ? refused + 1 : 0;
+    end
+    if (refused < 200 || !cur_active || cur_seg.flow != 8'd26) begin
+      fail($sformatf("few_pages: flow 26's segment did not wait on the paused ring (page_count %0d)", page_count));
+    end
+    waited_count = int'(page_count);
+    ring_pause = 1'b0;
+    while ((seg_q.size() > 0 || cur_active) && cycle - last_beat_cycle < 3000) begin
+      @(negedge core_clk);
+    end
+    drain(20);
+    wait_cycles(16 * 3 + SWEEP_ROUND + RELEASE_SLACK);
+    if (flow_open[26] && seen_close(26, REASON_IDLE)) begin
+      model_command(CMD_CLOSE, 26, REASON_IDLE);
+    end
+    if (flow_open[26]) begin
+      fail("few_pages: flow 26's page not closed once idle");
+    end
+    $display("BENCH few_pages: flow 18 and %0d other segments in %0d cycles, flow 22's later beats offered at page_count %0d, flow 26 waited at page_count %0d, %0d completions",
+             flows.size(), cycle - taken, offered, waited_count, arrival.size());
   endtask
 
   // ==========================================================================
