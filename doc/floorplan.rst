@@ -45,8 +45,11 @@ is never below 72.144 um, which the south pins need (section 2.4).
 
 Utilization is the area of standard cells, with scan, taps, clock and repair
 buffers and hold buffers but without fill, over the core area that the macros
-and their keep-out leave free. It must be 62%. The placed area is planned
-from the synthesized area with the growth items below.
+and their keep-out leave free. The outline was solved for 62% at RTL freeze,
+from the growth items below, and is held there since, as the limits fix it.
+The RTL changes after the freeze (the idle age's wrap flags, 512 flops) place
+63.8% in it, and the floorplan check holds utilization within 2 points of
+64%.
 
 =============================  ================  ===============================
 Item                           Area (um2)        Basis
@@ -62,6 +65,10 @@ Free core area needed          18,623.0          11,546.3 / 0.62
 Macros with keep-out           5,984.8           Section 2.2
 Outline                        85.536 x 289.44   (18,623.0 + 5,984.8) / 85.536, raised to 2.16 um
 =============================  ================  ===============================
+
+The table gives the figures of the RTL freeze. ``flow/common/outline.tcl``
+prints those of the current netlist beside each build
+(``build/rxc_slice/outline.mk``).
 
 The scan growth is counted exactly, flop by flop, from the LEF sizes of each
 flop and its scan twin (1.08 against 1.35 um wide for the single-drive flop). Scan
@@ -505,7 +512,7 @@ check fails on both.
 Check                  Fails when
 =====================  =======================================================
 utilization            The slice's placed cells, with the planned clock tree
-                       and hold buffers, are off 62% by over 2 points
+                       and hold buffers, are off 64% by over 2 points
 macros_on_die          A macro lies outside the die
 macros_on_grid         A macro origin is off the manufacturing grid
 macro_overlap          Two macros overlap

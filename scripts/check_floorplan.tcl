@@ -39,11 +39,11 @@ proc microns {value} {
 }
 
 # Targets
-# Utilization is held within 2 points of 62%. The outline is set in steps of
-# 2.16 um of height, about 0.6 points, and the clock tree and hold repair
-# that follow placement vary by about a point between runs, so a closer band
-# would fail on noise and a wider one would let the outline drift.
-set target_utilization 62.0
+# Utilization is held within 2 points of 64%, what the RTL now places in
+# the outline frozen at 62%. The clock tree and hold repair that follow
+# placement vary by about a point between runs, so a closer band would fail
+# on noise and a wider one would let the outline drift.
+set target_utilization 64.0
 set utilization_tolerance 2.0
 set channel_limit 10.0
 

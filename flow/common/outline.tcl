@@ -133,6 +133,14 @@ if {$level eq "rxc_slice"} {
     set width [snap_up [expr {max($geometry(min_width), $fitting)}] $geometry(width_step)]
     set height [snap_up [expr {($free + $blocked) / $width}] $geometry(height_step)]
   }
+  if {[info exists geometry(frozen_outline)]} {
+    lassign $geometry(frozen_outline) width height
+    set rows [expr {$height / $row_height}]
+    set taps_per_row [expr {2 + $width / (2 * $geometry(tap_distance))}]
+    set tap_area [expr {$rows * $taps_per_row * [area_of $geometry(tap_cell)]}]
+    set placed [expr {$cell_area + $scan_growth + $tap_area + $repair_area + $clock_area + $hold_area}]
+    set free [expr {$width * $height - $blocked}]
+  }
 
   puts [format "# %-28s %10.1f um2" "taps" $tap_area]
   puts [format "# %-28s %10.1f um2" "repair allowance" $repair_area]
@@ -142,7 +150,12 @@ if {$level eq "rxc_slice"} {
   puts [format "# %-28s %10.1f um2" "placed cell area, planned" $placed]
   puts [format "# %-28s %10.1f um2" "macro area" $macro_area]
   puts [format "# %-28s %10.1f um2" "macros with keep-out" $blocked]
-  puts [format "# %-28s %10.1f um2" "free core area needed" $free]
+  if {[info exists geometry(frozen_outline)]} {
+    puts [format "# %-28s %10.1f um2" "free core area, frozen" $free]
+    puts [format "# %-28s %10.1f %%" "utilization, planned" [expr {100.0 * $placed / $free}]]
+  } else {
+    puts [format "# %-28s %10.1f um2" "free core area needed" $free]
+  }
   puts [format "# %-28s %10.3f x %.3f um" "outline" $width $height]
   puts "export DIE_AREA  = 0 0 $width $height"
   puts "export CORE_AREA = 0 0 $width $height"

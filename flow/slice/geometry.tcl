@@ -11,6 +11,10 @@ set geometry(min_width)          72.144
 set geometry(width_step)         0.432
 set geometry(top_aspect)         2.0
 set geometry(utilization)        0.62
+
+# The outline is held at the one solved for 62% at RTL freeze, which the
+# limits fix. Later RTL changes raise the utilization inside it instead.
+set geometry(frozen_outline)     {85.536 289.440}
 set geometry(site_width)         0.054
 set geometry(row_height)         0.270
 set geometry(height_step)        2.160
