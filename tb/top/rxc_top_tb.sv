@@ -2308,16 +2308,16 @@ module rxc_top_tb;
   endfunction
 
   localparam int SWEEP_FLOWS   = 48;
-  localparam int SWEEP_FILLER  = 252;
+  localparam int SWEEP_STEP    = 3;
   localparam int SWEEP_TIMEOUT = 8;
 
   // A core reset leaves every sweep at flow 0, where it waits while
   // IDLE_TIMEOUT is zero, so the sweep starts behind a train of segments that
-  // is already running when the timeout is set. Each out-of-sequence train
-  // segment is followed by a filler segment and two idle cycles, in which the
-  // sweep reads two flows. It gains one flow a segment, and so reads one train
-  // flow in exactly the cycle before that flow's lead beat enters the context
-  // pipeline.
+  // is already running when the timeout is set. The train's flows lie
+  // SWEEP_STEP apart, and each out-of-sequence train segment is followed by
+  // SWEEP_STEP + 1 idle cycles, in which the sweep reads as many flows. It
+  // gains one flow a segment, and so reads one train flow in exactly the
+  // cycle before that flow's lead beat enters the context pipeline.
   task automatic sweep_round(int first, int second);
     int     slices [2];
     int     met;
@@ -2338,25 +2338,22 @@ module rxc_top_tb;
     foreach (slices[i]) begin
       planned_on[slices[i]] = 1;
       for (int f = 0; f < SWEEP_FLOWS; f++) begin
-        void'(plan_segment(slices[i], f, rand_range(0, 30), 1, 0));
-      end
-      for (int k = 0; k < 4; k++) begin
-        void'(plan_segment(slices[i], SWEEP_FILLER + k, 0, 1, 0));
+        void'(plan_segment(slices[i], SWEEP_STEP * f, rand_range(0, 30), 1, 0));
       end
     end
     wait_streams_idle(20000);
     wait_quiet(50, 20000);
     wait_core(16 * SWEEP_TIMEOUT + 32);
 
-    // Train. Every train segment takes a page, as fast as the group's page
-    // link refills the queue, and the filler flows' pages stay open, so no
-    // page is missing before the sweep meets the train.
+    // Train. Every train segment takes a page, one every SWEEP_STEP + 2
+    // cycles, and the group's page link gives one every 4 cycles at most. The
+    // queue must keep 4 pages beyond those held back for segments in flight,
+    // so a faster train stalls once the link's refill latency has drained it.
     idle_allowed = 1;
     foreach (slices[i]) begin
       planned_stalls[slices[i]] = 0;
       for (int f = 0; f < SWEEP_FLOWS; f++) begin
-        train[i][f] = plan_segment(slices[i], f, rand_range(0, 30), 0, 0);
-        void'(plan_segment(slices[i], SWEEP_FILLER + f % 4, 0, 1, 2));
+        train[i][f] = plan_segment(slices[i], SWEEP_STEP * f, rand_range(0, 30), 0, SWEEP_STEP + 1);
       end
     end
     wait_core(rand_range(0, 8));
@@ -2383,7 +2380,7 @@ module rxc_top_tb;
         end
       end
       $display("NOTE slice %0d: the sweep met the train at flow %0d, %0d first pages closed idle, %0d stalled cycles",
-               slices[i], met - 1, idle, planned_stalls[slices[i]]);
+               slices[i], (met > 0) ? train[i][met - 1].flow : -1, idle, planned_stalls[slices[i]]);
       if (met == 0 || idle == 0) begin
         fail("sweep_meets_train", $sformatf("slice %0d: the sweep never met the train", slices[i]));
       end else if (train[i][met - 1].stalls_before != 0) begin
