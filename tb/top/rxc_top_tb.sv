@@ -1544,8 +1544,15 @@ module rxc_top_tb;
     scan_in <= 31'(rand32());
   end
 
+  real core_fall_time;
+
+  // A core reset that falls in the time step of a clock edge is already seen
+  // here, but the outputs are still those of the cycle before, since the
+  // reset's clears act in the same step. That edge is left unjudged.
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && $realtime == core_fall_time) begin
+      core_awake <= 0;
+    end else if (!core_rst_n) begin
       core_awake <= 0;
       for (int s = 0; s < 8; s++) begin
         if (rx_tready[s] !== 1'b0) begin
@@ -1935,7 +1942,8 @@ module rxc_top_tb;
   real reset_length;
 
   task automatic assert_core_reset();
-    core_rst_n = 1'b0;
+    core_fall_time = $realtime;
+    core_rst_n     = 1'b0;
     reset_model();
   endtask
 
