@@ -24,7 +24,7 @@
       "+test=workload +seed=1",
       "+test=short +seed=1",
       "+test=slots +seed=1",
-      "+test=idle+sweep_wait+idle_age +seed=1",
+      "+test=idle+sweep_wait+sweep_credit+idle_age +seed=1",
       "+test=hdr_alt +seed=1",
       "+test=starve+few_pages +seed=1",
       "+test=responses +seed=1",

@@ -14,7 +14,7 @@ SLICE_TB_CPU     ?= 0
 # Runs, one entry each, as the sign-off configuration lists them. The
 # sign-off bench takes at most twelve runs, so later tests join a run by '+'.
 SLICE_TB_RUNS := test=workload,seed=1 test=short,seed=1 test=slots,seed=1 \
-                 test=idle+sweep_wait+idle_age,seed=1 test=hdr_alt,seed=1 \
+                 test=idle+sweep_wait+sweep_credit+idle_age,seed=1 test=hdr_alt,seed=1 \
                  test=starve+few_pages,seed=1 test=responses,seed=1 test=errors,seed=1 \
                  test=reset,seed=1 test=init,seed=1 test=random,seed=1 test=random,seed=2
 

@@ -2127,6 +2127,67 @@ module rxc_slice_tb;
     end
   endtask
 
+  localparam int CREDIT_FLOW     = 99;
+  localparam int CREDIT_FILLER   = 7;
+  localparam int CREDIT_FILL     = 30;
+  localparam int CREDIT_SEGMENTS = 15;
+
+  // One-beat segments with wr_ready held low, so the egress runs out of
+  // credits after about 35 of them. Those of a filler flow come first, and
+  // the later ones of the flow under test then wait in the ingress as taken
+  // beats. The flow is idle for IDLE_TIMEOUT long before the hold ends, but
+  // its page must stay open while they wait and close with every segment
+  // once the flow is idle.
+  task automatic run_sweep_credit();
+    int        started;
+    int        taken;
+    int        count_before;
+    bit [51:0] page;
+    start();
+    case_begin("sweep_credit");
+    wr_ready_pct = 0;
+    started = segments_started;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CREDIT_FILL; i++) begin
+      send(CREDIT_FILLER, 0, 32);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CREDIT_SEGMENTS; i++) begin
+      send(CREDIT_FLOW, 0, 32);
+    end
+    while (segments_started == started || cycle - last_beat_cycle < 64'd100) begin
+      @(negedge core_clk);
+    end
+    taken = segments_started - started - CREDIT_FILL;
+    if (taken < 1 || taken >= CREDIT_SEGMENTS) begin
+      fail($sformatf("bench: sweep_credit: %0d of flow %0d's segments taken before the stream stopped, so none of them waits",
+                     taken, CREDIT_FLOW));
+    end
+    count_before = arrival.size();
+    ctl_idle_timeout = 16'd4;
+    wait_cycles(16 * 4 + 16 + SWEEP_ROUND);
+    wr_ready_pct = 100;
+    drain(20);
+    wait_cycles(16 * 4 + 16 + SWEEP_ROUND);
+    /*verilator unroll_disable*/
+    for (int i = count_before; i < arrival.size(); i++) begin
+      if (int'(dut_cpl[arrival[i]].flow) == CREDIT_FLOW && dut_cpl[arrival[i]].segments < 5'(CREDIT_SEGMENTS)) begin
+        fail($sformatf("sweep_credit: flow %0d's page closed while its segments waited: %s",
+                       CREDIT_FLOW, cpl_text(dut_cpl[arrival[i]])));
+      end
+    end
+    page = flow_page[CREDIT_FLOW];
+    expect_completion(page, REASON_IDLE, 32 * CREDIT_SEGMENTS, CREDIT_SEGMENTS, "sweep_credit");
+    if (seen_close(CREDIT_FLOW, REASON_IDLE)) begin
+      model_command(CMD_CLOSE, CREDIT_FLOW, REASON_IDLE);
+    end
+    if (seen_close(CREDIT_FILLER, REASON_IDLE)) begin
+      model_command(CMD_CLOSE, CREDIT_FILLER, REASON_IDLE);
+    end
+    ctl_idle_timeout = 16'd0;
+    case_end();
+  endtask
+
   // The host has four pages for the slice and gives each again only after
   // its completion, so the slice holds four while no page is open. A
   // two-beat segment of flow 18 with no header and 34 bytes arrives then,
@@ -2619,20 +2680,21 @@ module rxc_slice_tb;
       end
       test_start = cycle;
       case (tests[i])
-        "workload":   run_workload();
-        "short":      run_short();
-        "slots":      run_slots();
-        "idle":       run_idle();
-        "hdr_alt":    run_hdr_alt();
-        "starve":     run_starve();
-        "responses":  run_responses();
-        "errors":     run_errors();
-        "reset":      run_reset();
-        "init":       run_init();
-        "random":     run_random();
-        "idle_age":   run_idle_age();
-        "sweep_wait": run_sweep_wait();
-        "few_pages":  run_few_pages();
+        "workload":     run_workload();
+        "short":        run_short();
+        "slots":        run_slots();
+        "idle":         run_idle();
+        "hdr_alt":      run_hdr_alt();
+        "starve":       run_starve();
+        "responses":    run_responses();
+        "errors":       run_errors();
+        "reset":        run_reset();
+        "init":         run_init();
+        "random":       run_random();
+        "idle_age":     run_idle_age();
+        "sweep_wait":   run_sweep_wait();
+        "sweep_credit": run_sweep_credit();
+        "few_pages":    run_few_pages();
         default: begin
           fail($sformatf("unknown test %s", tests[i]));
           end_run();
