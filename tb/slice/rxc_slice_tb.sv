@@ -39,6 +39,8 @@ module rxc_slice_tb;
   localparam int STALL_CYCLES    = 4000;
   localparam int CTL_TIMEOUT     = 3000;
   localparam int MAX_ERRORS      = 40;
+  localparam int SHORT_SEGMENTS  = 320;
+  localparam int SHORT_WINDOW    = 800;
 
   // ==========================================================================
   // Types
@@ -207,6 +209,8 @@ module rxc_slice_tb;
   int              page_credit = -1;
   bit              hold_until_pop = 1'b0;
   int              cycle_limit = MAX_CYCLES;
+  int              short_segments = SHORT_SEGMENTS;
+  int              short_window = SHORT_WINDOW;
 
   // ==========================================================================
   // Bench state
@@ -1491,9 +1495,12 @@ module rxc_slice_tb;
     int previous;
     int window;
     start();
+    if (short_segments > SHORT_SEGMENTS) begin
+      cycle_limit = MAX_CYCLES + 6 * (short_segments - SHORT_SEGMENTS);
+    end
     previous = -1;
     /*verilator unroll_disable*/
-    for (int i = 0; i < 320; i++) begin
+    for (int i = 0; i < short_segments; i++) begin
       do begin
         flow = rand_range(0, 47) * 5;
       end while (flow == previous);
@@ -1503,7 +1510,7 @@ module rxc_slice_tb;
     while (!any_beat) begin
       @(negedge core_clk);
     end
-    window = 800;
+    window = short_window;
     window_start = first_beat_cycle + 64;
     window_end = window_start + 64'(window);
     while (cycle < window_end) begin
@@ -2643,6 +2650,8 @@ module rxc_slice_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("short_segments=%d", short_segments));
+    void'($value$plusargs("window=%d", short_window));
     verbose = $test$plusargs("verbose");
     reset_cycles = int'($ceil(40.0 / period_ns));
     rng_state = rng_state ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);

@@ -3304,13 +3304,17 @@ module rxc_top_tb;
              per_kcycle(slice_master_writes[0][1] - earlier[1]), per_kcycle(window_beats[0]));
   endtask
 
+  localparam int LONE_WINDOW = 1000;
+
+  int lone_window = LONE_WINDOW;
+
   task automatic run_lone_slice();
     ready_settings();
     settings_workload();
     profile = PROFILE_SHORT;
     traffic_on[0] = 1;
     wait_core(300);
-    lone_phase("both ready", 0, 0, 1000);
+    lone_phase("both ready", 0, 0, lone_window);
     wait_core(100);
     lone_phase("awready0 low", 1, 0, 1000);
     wait_core(100);
@@ -3862,6 +3866,7 @@ module rxc_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("lone_window=%d", lone_window));
 
     // Tests joined by '+' run one after the other in one run
     name_start = 0;
@@ -4074,7 +4079,7 @@ module rxc_top_tb;
   // Watchdog
   initial begin
     wait (settings_done);
-    #(80000.0);
+    #(80000.0 + real'(lone_window - LONE_WINDOW) * core_period);
     fail("watchdog", "run did not finish in 80 us");
     finish_run();
   end
