@@ -516,3 +516,88 @@ are listed below.
        registers and the scan shift through the moved stages were not
        checked.
      - Top bench ``tx_two_cycles`` check in every run (passes)
+
+6 Defects of release 1.0
+========================
+
+The defects below were found in release 1.0 after its sign-off. Each was
+mended in the RTL, with a test that fails on the release and passes on the
+mended design, and both levels were laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - The idle age was the 16-bit difference of the tick and the time
+       stamp, so it wrapped every 2^16 ticks. With ``IDLE_TIMEOUT`` at
+       65535 the page of an idle flow never closed, and a page idle for
+       over 2^16 ticks, with the timeout off or the sweep kept away, was
+       taken for young.
+     - high
+     - Two flip-flops a flow count the tick's wraps since the time stamp,
+       up to two, for every flow at once (Design Specification, section
+       2.2).
+     - ``slice:idle_age``: the timeout at 65535, and pages idle for 2^16 +
+       6 ticks with the timeout raised later
+   * - 41
+     - ``FLOW_INIT`` written while ``ENABLE`` held a segment half taken
+       waited for the segment's end, and the taken beats could not move
+       while ``ENABLE`` was clear. A register reset left the slice access
+       running, and the core side took no further access, so the write of
+       ``ENABLE`` that would end the segment was never served.
+     - high
+     - Taken beats move whatever ``ENABLE`` is. After a register reset the
+       core side takes the next access, refuses with ``csr_error`` an access
+       to the group still serving the old one, and drops the old answer
+       (Interface Specification, section 7.2).
+     - ``top:enable_init``, ``top:reg_reset``
+   * - 42
+     - The idle sweep closed a flow's page while the flow's next segment
+       waited in the ingress's skid or frame register, so that segment then
+       opened a new page.
+     - medium
+     - The sweep also passes over a flow with a beat in the skid or frame
+       register.
+     - ``slice:sweep_credit``: beats of an idle flow held in the ingress
+       for want of credits; ``slice:sweep_wait``: the case with ``ENABLE``
+   * - 43
+     - Every taken beat waited for 4 pages, and the count behind
+       ``in_tready`` left out the pages that taken beats would pop. With
+       four pages reachable, a beat that needed no page waited for good,
+       and its open segment kept its flow's page from the sweep.
+     - high
+     - Taken beats never wait for pages. One page is held back for each
+       segment in flight, a segment's first beat needs 4 pages beyond those
+       and a later beat one (Interface Specification, section 4).
+     - ``slice:few_pages``, ``top:few_pages``
+   * - 44
+     - Under periodic host readies the group merge's pointer stayed at a
+       withdrawn first grant whose master was full in every cycle, and one
+       slice took every write (5,000 of 5,000 in one case; 2,000, 1,000 and
+       2,000 in another).
+     - high
+     - A master with room and no grant is sure to keep its room, and gets
+       the first grant. A first grant passed by another slice's write is
+       granted alone until it is served, so at most n + 1 writes of other
+       slices come between two of a busy slice (Design Specification,
+       section 3).
+     - ``top:fair_cyclic``: both cases and six random patterns of period 1
+       to 6, each busy slice within 25% of an equal share and a bounded
+       wait
+   * - 45
+     - Each clock domain read the other's reset pin through a synchronizer
+       whose output fed several flip-flops through different logic, so a
+       reset edge near the reading clock could leave them disagreeing (an
+       acknowledge without ``csr_error`` for a write that never reached the
+       core; fields of the previous access given to a slice).
+     - high
+     - Each side reads the other's reset through one register of its own
+       clock, and every consumer reads that copy. The false paths and the
+       crossing entries cover only what the test bypass reaches.
+     - ``make check-reset-copies``, which fails on the release's RTL
