@@ -193,10 +193,9 @@ $$($(1)_ECO_FINAL)/$(3).lef: $$($(1)_ECO_FINAL)/$(3).gds $$(STAGE_COMMON)/abstra
 
 endef
 
-# Parasitics of a round: B0's rounds extract the wires from the routed DEF
-# as sign-off does (eco_round.tcl); the A0 closing keeps the database's
-# own extraction, with which the top was closed and released at A0.
-close_ECO_DEF_PARASITICS = 0
+# Parasitics of a round: every round extracts the wires from the routed
+# DEF as sign-off does (eco_round.tcl).
+close_ECO_DEF_PARASITICS = 1
 slice_ECO_DEF_PARASITICS = 1
 top_ECO_DEF_PARASITICS   = 1
 
@@ -206,18 +205,18 @@ top_ECO_DEF_PARASITICS   = 1
 # detoured 100 um west and back, and the transmit hops ran through BUFx3
 # repeaters on 20 to 30 fF, paths that the layout tool's repair did not
 # see fail.
-close_ECO_VIEW_PROPOSALS = 0
+close_ECO_VIEW_PROPOSALS = 1
 slice_ECO_VIEW_PROPOSALS = 1
 top_ECO_VIEW_PROPOSALS   = 1
 
-# A B0 round that ends with less setup slack than it began with, by
+# A round that ends with less setup slack than it began with, by
 # sign-off's view of the round (eco/slack_view.tcl) or else by its own
 # timing, is not kept, and the rounds stop there: run M of the seventh
 # pass kept a third round that went from -12.6 to -37.1 ps by its own
-# timing, after its repair had taken the wires off 4,820 nets. The A0
-# closing keeps its rounds as it was closed and released: its first round
-# lost slack that the second won back.
-close_ECO_KEEP_BEST = 0
+# timing, after its repair had taken the wires off 4,820 nets, and the
+# tenth pass's A0 closing, on its database's own extraction and without
+# sign-off's view, took the top from -14.0 to -110.7 ps in its first round.
+close_ECO_KEEP_BEST = 1
 slice_ECO_KEEP_BEST = 1
 top_ECO_KEEP_BEST   = 1
 
@@ -225,7 +224,8 @@ top_ECO_KEEP_BEST   = 1
 # and with sign-off's view among those choosing the cells, its first three
 # rounds gained 11.7, 4.2 and 2.4 ps in that view (seventh pass, run R).
 # A round that loses stops them; there the fourth lost 2.0 ps.
-top_ECO_ROUNDS = 8
+top_ECO_ROUNDS   = 8
+close_ECO_ROUNDS = 8
 
 # A0 closing: the top's last misses at sign-off are fixed by the same
 # rounds on its routed database at A0's own period. The flow's repairs price
