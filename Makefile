@@ -7,6 +7,10 @@
 
 all: flow
 
+# Stepping whose databases the project's checks read (a0 or b0). The
+# checks' -b0 targets set b0.
+CHECK_STEPPING ?= a0
+
 include tools/tools.mk
 -include tb/bench.mk
 -include model/model.mk

@@ -12,6 +12,12 @@ proc fail {message} {
   exit 1
 }
 
+# A stepping's own period is set ahead of the top's constraints, which
+# derive the uncertainty and the port budgets from it
+if {[info exists ::env(FLAT_CORE_PERIOD)] && $::env(FLAT_CORE_PERIOD) ne ""} {
+  set ::core_period $::env(FLAT_CORE_PERIOD)
+}
+
 # ----------------------------------------------------------------------------
 # Estimate of the placed top
 # ----------------------------------------------------------------------------
@@ -104,8 +110,9 @@ if {$setup < 0 || $hold < 0} {
   set status FAIL
 }
 set source [expr {$::env(FLAT_ESTIMATE) ? " (top on placement estimate)" : ""}]
-puts [format "%s %s setup %+.1f ps hold %+.1f ps tns %.1f / %.1f ps%s" $status $label \
-  $setup $hold $setup_tns $hold_tns $source]
+set period [get_property [get_clocks core_clk] period]
+puts [format "%s %s setup %+.1f ps hold %+.1f ps tns %.1f / %.1f ps, core_clk %.2f ps%s" $status $label \
+  $setup $hold $setup_tns $hold_tns $period $source]
 
 foreach {side slack} [list max $setup min $hold] {
   if {$slack >= 0} {

@@ -11,6 +11,12 @@ proc fail {message} {
   exit 1
 }
 
+# A stepping's own period is set ahead of the top's constraints, which
+# derive the uncertainty and the port budgets from it
+if {[info exists ::env(FLAT_CORE_PERIOD)] && $::env(FLAT_CORE_PERIOD) ne ""} {
+  set ::core_period $::env(FLAT_CORE_PERIOD)
+}
+
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # ----------------------------------------------------------------------------
@@ -113,8 +119,8 @@ dict for {clock entries} $port_arrivals {
     set verdict FAIL
     set status 1
   }
-  puts [format "%s %s %s: flat mean %.1f ps over %d registers, worst %s %+.1f ps, %d over the limit of %.1f ps%s" \
-    $verdict $label $clock $mean [llength $times] $worst_pin $worst_signed [llength $over] $limit $source]
+  puts [format "%s %s %s (period %.2f ps): flat mean %.1f ps over %d registers, worst %s %+.1f ps, %d over the limit of %.1f ps%s" \
+    $verdict $label $clock $period $mean [llength $times] $worst_pin $worst_signed [llength $over] $limit $source]
   foreach side {top slice} {
     set number [dict get $count $side]
     if {!$number} {

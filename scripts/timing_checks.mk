@@ -3,7 +3,8 @@
 # Flat timing and port register clocks across the levels
 # ============================================================================
 
-.PHONY: check-flat-timing check-flat-timing-bad check-port-clock check-port-clock-bad
+.PHONY: check-flat-timing check-flat-timing-bad check-port-clock check-port-clock-bad \
+        check-flat-timing-b0 check-flat-timing-bad-b0 check-port-clock-b0 check-port-clock-bad-b0
 
 TIMING_BUILD   := build/timing_checks
 TIMING_EXE     ?= $(OPENROAD_EXE)
@@ -38,16 +39,39 @@ timing_top_libs   = $(call timing_cells,$(1)) $(TIMING_SLICE_VIEWS)/rxc_slice_$(
 # Inputs
 # ----------------------------------------------------------------------------
 
-TIMING_SLICE_BASE    ?= build/rxc_slice/results/asap7/rxc_slice/base
+# Routed databases of each stepping. A0's top is the one after its closing
+# ECO and B0's are those of the B0 ECO (eco/eco.mk). The -b0 targets also
+# set the B0 period before the top's constraints are read, as the B0
+# sign-off does.
+TIMING_SLICE_BASE_a0  = build/rxc_slice/results/asap7/rxc_slice/base
+TIMING_SLICE_FINAL_a0 = build/rxc_slice/final
+TIMING_TOP_BASE_a0    = build/a0/rxc_top/results/asap7/rxc_top/base
+TIMING_TOP_FINAL_a0   = build/a0/rxc_top/final
+TIMING_PERIOD_a0      = $(A0_PERIOD)
+TIMING_DIR_a0         = $(TIMING_BUILD)
+
+TIMING_SLICE_BASE_b0  = build/b0/rxc_slice/results/asap7/rxc_slice/base
+TIMING_SLICE_FINAL_b0 = build/b0/rxc_slice/final
+TIMING_TOP_BASE_b0    = build/b0/rxc_top/results/asap7/rxc_top/base
+TIMING_TOP_FINAL_b0   = build/b0/rxc_top/final
+TIMING_PERIOD_b0      = $(ECO_PERIOD)
+TIMING_DIR_b0         = $(TIMING_BUILD)/b0
+
+check-flat-timing-b0 check-flat-timing-bad-b0 check-port-clock-b0 check-port-clock-bad-b0: CHECK_STEPPING = b0
+
+TIMING_DIR            = $(TIMING_DIR_$(CHECK_STEPPING))
+TIMING_PERIOD        ?= $(TIMING_PERIOD_$(CHECK_STEPPING))
+
+TIMING_SLICE_BASE    ?= $(TIMING_SLICE_BASE_$(CHECK_STEPPING))
 TIMING_SLICE_NETLIST ?= $(TIMING_SLICE_BASE)/6_final.v
 TIMING_SLICE_DB      ?= $(TIMING_SLICE_BASE)/6_final.odb
-TIMING_SLICE_VIEWS   ?= build/rxc_slice/final
+TIMING_SLICE_VIEWS   ?= $(TIMING_SLICE_FINAL_$(CHECK_STEPPING))
 
-# The top's routed A0 is the one after its closing ECO (eco/eco.mk); its
-# placed database is the layout flow's
-TIMING_TOP_BASE      ?= build/a0/rxc_top/results/asap7/rxc_top/base
+TIMING_TOP_BASE      ?= $(TIMING_TOP_BASE_$(CHECK_STEPPING))
 TIMING_TOP_NETLIST   ?= $(TIMING_TOP_BASE)/6_final.v
 TIMING_TOP_DB        ?= $(TIMING_TOP_BASE)/6_final.odb
+
+# The placed top is the layout flow's, at A0 only
 TIMING_TOP_PLACED    ?= build/rxc_top/results/asap7/rxc_top/base/3_place.odb
 
 # Parasitics of the routed levels as sign-off extracts them: each level's
@@ -57,10 +81,10 @@ TIMING_TOP_PLACED    ?= build/rxc_top/results/asap7/rxc_top/base/3_place.odb
 # from sign-off; flat, the closed A0 top's host outputs read -29.3 ps from
 # the flow's files and -22.7 ps from these (seventh pass).
 EXTRACT_EXE        ?= openroad
-TIMING_SLICE_DEF   ?= build/rxc_slice/final/rxc_slice.def
-TIMING_TOP_DEF     ?= build/a0/rxc_top/final/rxc_top.def
-TIMING_SLICE_SPEF  ?= $(TIMING_BUILD)/parasitics/rxc_slice.spef
-TIMING_TOP_SPEF    ?= $(TIMING_BUILD)/parasitics/rxc_top.spef
+TIMING_SLICE_DEF   ?= $(TIMING_SLICE_FINAL_$(CHECK_STEPPING))/rxc_slice.def
+TIMING_TOP_DEF     ?= $(TIMING_TOP_FINAL_$(CHECK_STEPPING))/rxc_top.def
+TIMING_SLICE_SPEF  ?= $(TIMING_DIR)/parasitics/rxc_slice.spef
+TIMING_TOP_SPEF    ?= $(TIMING_DIR)/parasitics/rxc_top.spef
 TIMING_CELL_LEFS    = $(TIMING_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL SRAM,$(TIMING_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(TIMING_MACROS),$(TIMING_PLATFORM)/lef/$(macro).lef)
@@ -101,7 +125,7 @@ FLAT_TOP        ?= routed
 FLAT_TRIAL_TREE ?= 1
 FLAT_MODES      ?= func shift
 FLAT_CORNERS    ?= SS FF
-FLAT_DIR         = $(TIMING_BUILD)/flat_$(FLAT_TOP)
+FLAT_DIR         = $(TIMING_DIR)/flat_$(FLAT_TOP)
 
 ifeq ($(FLAT_TOP),placed)
 FLAT_TOP_NETLIST = $(FLAT_DIR)/rxc_top.v
@@ -143,6 +167,7 @@ $(TIMING_BUILD)/flat_placed/rxc_top.v: $(wildcard $(TIMING_TOP_PLACED) $(TIMING_
 # -24.8 ps in the one and +30.2 ps in the other. The flat check's host
 # outputs therefore read some 55 ps under sign-off's.
 flat_session = FLAT_STEP=constraints FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call timing_top_libs,$(2))" \
+	  FLAT_CORE_PERIOD=$(TIMING_PERIOD) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SDC=$(TIMING_TOP_SDC_$(1)) FLAT_RESOLVED_SDC=$(4:.log=.sdc) \
 	  FLAT_LEFS="$(TIMING_CELL_LEFS) $(TIMING_SLICE_VIEWS)/rxc_slice.lef" \
@@ -159,7 +184,7 @@ flat_step = $(call flat_session,$(1),$(2),$(TIMING_SLICE_SPEF),$(FLAT_DIR)/$(1)_
 	  grep -E "^(PASS|FAIL)|^  (worst|inside)" $(FLAT_DIR)/$(1)_$(2).log || \
 	  { tail -5 $(FLAT_DIR)/$(1)_$(2).log; echo "FAIL flat $(1) $(2): no result"; status=1; };
 
-check-flat-timing: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+check-flat-timing check-flat-timing-b0: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
 	@$(timing_parasitics)
 	@$(call timing_inputs,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF) \
 	  $(TIMING_TOP_SDC_func) $(TIMING_TOP_SDC_shift))
@@ -174,20 +199,20 @@ check-flat-timing: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed
 FLAT_BAD_DRIVER ?= u_hdr_pack.g_bank[0].u_stage.u_macro/rd_out[31]
 FLAT_BAD_SCALE  ?= 20
 
-check-flat-timing-bad: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+check-flat-timing-bad check-flat-timing-bad-b0: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
 	@$(timing_parasitics)
 	@$(call timing_inputs,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF) $(TIMING_TOP_SDC_func))
 	@mkdir -p $(FLAT_DIR)/bad
 	@awk -v driver='$(FLAT_BAD_DRIVER)' -v scale=$(FLAT_BAD_SCALE) -f tests/cases/timing_flat_scaled_net.awk \
 	  $(TIMING_SLICE_SPEF) > $(FLAT_DIR)/bad/rxc_slice.spef 2> $(FLAT_DIR)/bad/scaled.txt; cat $(FLAT_DIR)/bad/scaled.txt
-	@grep -q "^1 nets scaled" $(FLAT_DIR)/bad/scaled.txt || { echo "FAIL check-flat-timing-bad: the damaged net was not found"; exit 1; }
+	@grep -q "^1 nets scaled" $(FLAT_DIR)/bad/scaled.txt || { echo "FAIL $@: the damaged net was not found"; exit 1; }
 	@log=$(FLAT_DIR)/bad/func_SS.log; \
 	if $(call flat_session,func,SS,$(FLAT_DIR)/bad/rxc_slice.spef,$(FLAT_DIR)/bad/func_SS.log); then \
-	  grep -E "^(PASS|FAIL)" $$log; echo "FAIL check-flat-timing-bad: the scaled net was not caught"; exit 1; fi; \
+	  grep -E "^(PASS|FAIL)" $$log; echo "FAIL $@: the scaled net was not caught"; exit 1; fi; \
 	grep -E "^(PASS|FAIL)|^  (worst|inside)" $$log; \
 	if grep "^  worst setup path u_slice" $$log | grep -qF "/$(firstword $(subst /, ,$(FLAT_BAD_DRIVER)))/"; then \
-	  echo "PASS check-flat-timing-bad: the scaled net fails setup"; \
-	else echo "FAIL check-flat-timing-bad: the run failed, but not on the scaled net"; exit 1; fi
+	  echo "PASS $@: the scaled net fails setup"; \
+	else echo "FAIL $@: the run failed, but not on the scaled net"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Port register clocks across the hierarchy
@@ -200,10 +225,10 @@ check-flat-timing-bad: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_pl
 PORT_SKEW_PCT ?= 5
 PORT_SKEW_PS  ?= 30
 PORT_CORNERS  ?= SS TT FF
-PORT_DIR       = $(TIMING_BUILD)/port_clock_$(FLAT_TOP)
+PORT_DIR       = $(TIMING_DIR)/port_clock_$(FLAT_TOP)
 
 # One session: $(1) corner, $(2) slice netlist, $(3) log
-port_session = FLAT_CORNER=$(1) FLAT_LIBS="$(call timing_slice_libs,$(1))" \
+port_session = FLAT_CORNER=$(1) FLAT_LIBS="$(call timing_slice_libs,$(1))" FLAT_CORE_PERIOD=$(TIMING_PERIOD) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_SLICE_NETLIST=$(2) FLAT_SLICE_SPEF=$(TIMING_SLICE_SPEF) \
 	  FLAT_SDC=$(TIMING_TOP_SDC_func) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
@@ -219,7 +244,7 @@ port_step = $(call port_session,$(1),$(TIMING_SLICE_NETLIST),$(PORT_DIR)/$(1).lo
 
 port_inputs = $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF) $(TIMING_TOP_SDC_func)
 
-check-port-clock: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+check-port-clock check-port-clock-b0: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
 	@$(timing_parasitics)
 	@$(call timing_inputs,$(port_inputs))
 	@mkdir -p $(PORT_DIR)
@@ -237,21 +262,21 @@ PORT_BAD_DIR   = $(PORT_DIR)/bad
 # One corner of the bad case, as a shell step: $(1) corner
 port_bad_step = log=$(PORT_BAD_DIR)/$(1).log; \
 	if $(call port_session,$(1),$(PORT_BAD_DIR)/rxc_slice.v,$(PORT_BAD_DIR)/$(1).log); then \
-	    $(call port_result,$$log); echo "FAIL check-port-clock-bad: the delayed register passed at $(1)"; status=1; \
+	    $(call port_result,$$log); echo "FAIL $@: the delayed register passed at $(1)"; status=1; \
 	  elif [ "$$(grep -scF "/$$delayed " $(PORT_BAD_DIR)/$(1).rpt)" = 8 ]; then \
 	    $(call port_result,$$log); \
-	  else tail -5 $$log; echo "FAIL check-port-clock-bad: the delayed register of every slice is not over the limit at $(1)"; status=1; fi;
+	  else tail -5 $$log; echo "FAIL $@: the delayed register of every slice is not over the limit at $(1)"; status=1; fi;
 
-check-port-clock-bad: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
+check-port-clock-bad check-port-clock-bad-b0: $(if $(filter placed,$(FLAT_TOP)),$(TIMING_BUILD)/flat_placed/rxc_top.v)
 	@$(timing_parasitics)
 	@$(call timing_inputs,$(TIMING_SLICE_DB) $(port_inputs))
 	@mkdir -p $(PORT_BAD_DIR)
 	@BAD_SOURCE_DB=$(TIMING_SLICE_DB) BAD_NETLIST=$(PORT_BAD_DIR)/rxc_slice.v \
 	  BAD_PORT=$(PORT_BAD_PORT) BAD_DELAY_CELL=$(PORT_BAD_CELL) \
 	  $(TIMING_RUN) tests/cases/timing_port_clock_bad.tcl > $(PORT_BAD_DIR)/edit.log 2>&1 || \
-	  { tail -5 $(PORT_BAD_DIR)/edit.log; echo "FAIL check-port-clock-bad: the copy was not made"; exit 1; }
+	  { tail -5 $(PORT_BAD_DIR)/edit.log; echo "FAIL $@: the copy was not made"; exit 1; }
 	@grep "^Delay cell" $(PORT_BAD_DIR)/edit.log
 	@status=0; \
 	delayed=$$(sed -n 's/^Delay cell .* put before //p' $(PORT_BAD_DIR)/edit.log | tr -d '\\'); \
 	$(foreach corner,$(PORT_CORNERS),$(call port_bad_step,$(corner))) \
-	if [ $$status -eq 0 ]; then echo "PASS check-port-clock-bad: the delayed register fails in every slice at every corner"; fi; exit $$status
+	if [ $$status -eq 0 ]; then echo "PASS $@: the delayed register fails in every slice at every corner"; fi; exit $$status
