@@ -46,16 +46,13 @@ early-top:
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff-slice signoff-top check-tx-stages-final
+.PHONY: signoff-slice signoff-top
 
 signoff-slice:
 	$(SIGNOFF) run signoff/rxc_slice.toml --out build/signoff/rxc_slice -j $(SIGNOFF_JOBS)
 
 signoff-top:
 	$(SIGNOFF) run signoff/rxc_top.toml --out build/signoff/rxc_top -j $(SIGNOFF_JOBS)
-
-check-tx-stages-final:
-	$(MAKE) check-tx-stages TX_NETLIST=build/a0/rxc_top/results/asap7/rxc_top/base/6_final.v
 
 # Every level is built to its views, then signed off one level at a time,
 # the B0 ECO runs on the routed A0 levels and is signed off in turn, and

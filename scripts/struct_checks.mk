@@ -4,6 +4,7 @@
 # ============================================================================
 
 .PHONY: check-tx-stages check-tx-stages-bad check-ir-sum check-ir-sum-bad \
+        check-tx-stages-final check-tx-stages-b0 check-tx-stages-bad-b0 check-ir-sum-b0 \
         check-reset-copies check-reset-copies-bad
 
 STRUCT_BUILD    := build/struct_checks
@@ -19,22 +20,36 @@ STRUCT_TIMEOUT  ?= 180
 # The netlist is written from the top's layout database unless a netlist is
 # named, such as the routed top's 6_final.v.
 TX_LAYOUT    ?= build/rxc_top/results/asap7/rxc_top/base/3_place.odb
-TX_WRITTEN   := $(STRUCT_BUILD)/tx/rxc_top.v
+TX_DIR       ?= $(TX_DIR_$(CHECK_STEPPING))
+TX_WRITTEN    = $(TX_DIR)/rxc_top.v
 TX_NETLIST   ?= $(TX_WRITTEN)
-TX_SLICE_LEF ?= build/rxc_slice/final/rxc_slice.lef
+TX_SLICE_LEF ?= $(TX_SLICE_LEF_$(CHECK_STEPPING))
 TX_BAD_BIT   ?= 300
+
+# Routed top of each stepping: A0 after its closing ECO, B0 after the B0
+# ECO (eco/eco.mk), each with its own slice abstract
+TX_ROUTED_a0    = build/a0/rxc_top/results/asap7/rxc_top/base/6_final.v
+TX_SLICE_LEF_a0 = build/rxc_slice/final/rxc_slice.lef
+TX_DIR_a0       = $(STRUCT_BUILD)/tx
+
+TX_ROUTED_b0    = build/b0/rxc_top/results/asap7/rxc_top/base/6_final.v
+TX_SLICE_LEF_b0 = build/b0/rxc_slice/final/rxc_slice.lef
+TX_DIR_b0       = $(STRUCT_BUILD)/tx_b0
+
+check-tx-stages-b0 check-tx-stages-bad-b0: CHECK_STEPPING = b0
+check-tx-stages-final check-tx-stages-b0 check-tx-stages-bad-b0: TX_NETLIST = $(TX_ROUTED_$(CHECK_STEPPING))
 
 TX_ENV = PLATFORM_DIR=$(STRUCT_PLATFORM) TX_EXTRA_LEFS="$(TX_SLICE_LEF)" TX_TOP=rxc_top \
 	TX_WIDTH=576 TX_CLOCK=core_clk TX_SCAN_ENABLE=scan_en
 
 # Netlist of the layout, written afresh on each run
 define tx_netlist
-	@mkdir -p $(STRUCT_BUILD)/tx
+	@mkdir -p $(TX_DIR)
 	@if [ "$(TX_NETLIST)" = "$(TX_WRITTEN)" ]; then \
 	  test -s $(TX_LAYOUT) || { echo "FAIL tx_stages: no layout $(TX_LAYOUT)"; exit 1; }; \
 	  TX_LAYOUT=$(TX_LAYOUT) TX_NETLIST=$(TX_WRITTEN) timeout $(STRUCT_TIMEOUT) taskset -c $(STRUCT_CPUS) \
-	    $(PNR) -exit -no_init scripts/check_tx_stages.tcl > $(STRUCT_BUILD)/tx/netlist.log 2>&1 || \
-	    { tail -20 $(STRUCT_BUILD)/tx/netlist.log; echo "FAIL tx_stages: netlist of $(TX_LAYOUT) not written"; exit 1; }; \
+	    $(PNR) -exit -no_init scripts/check_tx_stages.tcl > $(TX_DIR)/netlist.log 2>&1 || \
+	    { tail -20 $(TX_DIR)/netlist.log; echo "FAIL tx_stages: netlist of $(TX_LAYOUT) not written"; exit 1; }; \
 	fi
 endef
 
@@ -42,41 +57,48 @@ endef
 tx_check = $(TX_ENV) TX_NETLIST=$(1) timeout $(STRUCT_TIMEOUT) taskset -c $(STRUCT_CPUS) \
 	$(STRUCT_OPENROAD) -exit -no_init -threads 1 scripts/check_tx_stages.tcl > $(2) 2>&1
 
-check-tx-stages:
+check-tx-stages check-tx-stages-final check-tx-stages-b0:
 	$(call tx_netlist)
-	@$(call tx_check,$(TX_NETLIST),$(STRUCT_BUILD)/tx/check.log); status=$$?; \
-	grep -E "^(PASS|FAIL|INFO|TX STAGES)" $(STRUCT_BUILD)/tx/check.log; \
-	if [ $$status -eq 0 ] && grep -q "^TX STAGES PASS" $(STRUCT_BUILD)/tx/check.log; then exit 0; fi; \
-	tail -5 $(STRUCT_BUILD)/tx/check.log; echo "FAIL check-tx-stages"; exit 1
+	@$(call tx_check,$(TX_NETLIST),$(TX_DIR)/check.log); status=$$?; \
+	grep -E "^(PASS|FAIL|INFO|TX STAGES)" $(TX_DIR)/check.log; \
+	if [ $$status -eq 0 ] && grep -q "^TX STAGES PASS" $(TX_DIR)/check.log; then exit 0; fi; \
+	tail -5 $(TX_DIR)/check.log; echo "FAIL $@"; exit 1
 
 # A copy of the netlist in which one bit's second stage is bypassed must
 # fail on that bit alone
-check-tx-stages-bad:
+check-tx-stages-bad check-tx-stages-bad-b0:
 	$(call tx_netlist)
-	@dir=$(STRUCT_BUILD)/tx; \
+	@dir=$(TX_DIR); \
 	$(TX_ENV) TX_NETLIST=$(TX_NETLIST) TX_BYPASS_BIT=$(TX_BAD_BIT) TX_BYPASS_NETLIST=$$dir/rxc_top_bypass.v \
 	  timeout $(STRUCT_TIMEOUT) taskset -c $(STRUCT_CPUS) $(STRUCT_OPENROAD) -exit -no_init -threads 1 \
 	  scripts/check_tx_stages.tcl > $$dir/bypass.log 2>&1 || \
-	  { tail -20 $$dir/bypass.log; echo "FAIL check-tx-stages-bad: bypassed copy not written"; exit 1; }; \
+	  { tail -20 $$dir/bypass.log; echo "FAIL $@: bypassed copy not written"; exit 1; }; \
 	grep "^INFO tx_bypass" $$dir/bypass.log; \
 	$(call tx_check,$$dir/rxc_top_bypass.v,$$dir/bad.log); status=$$?; \
 	grep -E "^(PASS|FAIL|TX STAGES)" $$dir/bad.log; \
 	if [ $$status -ne 0 ] && grep -q "^FAIL tx_stages: bit $(TX_BAD_BIT): 1 register stage$$" $$dir/bad.log && \
 	   grep -q "^FAIL tx_stages: 575 of 576 bits" $$dir/bad.log; then \
-	  echo "PASS check-tx-stages-bad: the bypassed bit $(TX_BAD_BIT) fails alone"; else \
-	  echo "FAIL check-tx-stages-bad: the bypassed bit $(TX_BAD_BIT) was not caught alone"; exit 1; fi
+	  echo "PASS $@: the bypassed bit $(TX_BAD_BIT) fails alone"; else \
+	  echo "FAIL $@: the bypassed bit $(TX_BAD_BIT) was not caught alone"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # IR drop of both levels added
 # ----------------------------------------------------------------------------
 
-IR_SLICE_REPORT ?= build/signoff/rxc_slice/report.json
-IR_TOP_REPORT   ?= build/signoff/rxc_top/report.json
+# The sign-off runs of each stepping's two levels (make signoff-slice,
+# signoff-top, and their -b0 twins)
+IR_RUN_a0 = build/signoff/rxc_slice build/signoff/rxc_top
+IR_RUN_b0 = build/signoff/rxc_slice_b0 build/signoff/rxc_top_b0
+
+check-ir-sum-b0: CHECK_STEPPING = b0
+
+IR_SLICE_REPORT ?= $(word 1,$(IR_RUN_$(CHECK_STEPPING)))/report.json
+IR_TOP_REPORT   ?= $(word 2,$(IR_RUN_$(CHECK_STEPPING)))/report.json
 IR_SUM_LIMIT    ?= 2.5
 
 ir_sum = python3 scripts/check_ir_sum.py --limit $(IR_SUM_LIMIT) $(1) $(2)
 
-check-ir-sum:
+check-ir-sum check-ir-sum-b0:
 	@$(call ir_sum,$(IR_SLICE_REPORT),$(IR_TOP_REPORT))
 
 # The control pair must pass. A pair over the limit, a top without its
