@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: check-scan-slice check-scan-slice-bad check-scan-top check-scan-top-bad \
-        check-xprop check-xprop-bad check-xprop-netlist check-vt check-vt-bad
+        check-xprop check-xprop-bad check-xprop-netlist check-vt check-vt-bad check-vt-final check-vt-b0
 
 include tools/checks_sim.mk
 
@@ -21,9 +21,21 @@ CHECKS_CPUS     ?= 0-1
 
 VT_SLVT_LIMIT ?= 35
 
-check-vt:
-	@status=0; for level in rxc_slice rxc_top; do \
-	  tclsh scripts/check_vt_share.tcl build/$$level/place/$$level.def $(VT_SLVT_LIMIT) || status=1; \
+# The placed DEFs in CI. The final DEFs of each stepping carry the cells
+# that the clock trees, the repairs and the ECOs add: the A0 slice from the
+# layout flow, the A0 top after its closing ECO, and both B0 levels.
+VT_PLACED_DEFS   = build/rxc_slice/place/rxc_slice.def build/rxc_top/place/rxc_top.def
+VT_FINAL_DEFS_a0 = build/rxc_slice/final/rxc_slice.def build/a0/rxc_top/final/rxc_top.def
+VT_FINAL_DEFS_b0 = build/b0/rxc_slice/final/rxc_slice.def build/b0/rxc_top/final/rxc_top.def
+
+check-vt-b0: CHECK_STEPPING = b0
+check-vt-final check-vt-b0: VT_DEFS = $(VT_FINAL_DEFS_$(CHECK_STEPPING))
+
+VT_DEFS ?= $(VT_PLACED_DEFS)
+
+check-vt check-vt-final check-vt-b0:
+	@status=0; for def in $(VT_DEFS); do \
+	  tclsh scripts/check_vt_share.tcl $$def $(VT_SLVT_LIMIT) || status=1; \
 	done; exit $$status
 
 # The bad case must fail, and exactly on its share
