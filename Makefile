@@ -60,6 +60,10 @@ signoff-top:
 # on its own, so a failing sign-off still leaves the other results. The
 # sign-off runs stay in the layout lane, one after the other, because two
 # at once may not fit in memory; the project's checks run beside them.
+# Each check across the levels runs on the final layouts of both
+# steppings: A0 once the top is closed, B0 once its ECO is done. The IR
+# sum reads the sign-off reports, so it follows each stepping's two
+# sign-off runs in the layout lane.
 #
 # The sign-off runs there take ten cores each: at two, the default of the
 # function checks, a clean checkout's A0 slice took 45 minutes and the A0
@@ -73,7 +77,7 @@ SIGNOFF_LANE_LAYOUT = $(call ci_lane,layout,$(CI_SIGNOFF_CPUS)) \
                       slice-final top-final:slice-final close-top:top-final handoff-a0:close-top \
                       signoff-slice:slice-final signoff-top:close-top check-ir-sum \
                       eco-slice:slice-final eco-top:eco-slice,close-top check-eco-counts:eco-top \
-                      signoff-slice-b0:eco-slice signoff-top-b0:eco-top handoff-b0:eco-top
+                      signoff-slice-b0:eco-slice signoff-top-b0:eco-top check-ir-sum-b0 handoff-b0:eco-top
 
 SIGNOFF_LANE_CHECKS = $(call ci_lane,checks,$(CI_LEVEL_CPUS)) TIMING_THREADS=$(CI_LEVEL_THREADS) \
                       check-xprop check-xprop-bad check-vt-bad check-floorplan-bad check-ir-sum-bad check-eco-counts-bad check-round-figures-bad \
@@ -83,8 +87,11 @@ SIGNOFF_LANE_CHECKS = $(call ci_lane,checks,$(CI_LEVEL_CPUS)) TIMING_THREADS=$(C
                       check-scan-top:top-final check-scan-top-bad:top-final \
                       check-flat-timing:close-top check-flat-timing-bad:close-top \
                       check-port-clock:close-top check-port-clock-bad:close-top \
-                      check-vt:top-final check-floorplan:top-final \
-                      check-tx-stages-final:close-top check-tx-stages-bad:top-final
+                      check-vt-final:close-top check-floorplan:top-final \
+                      check-tx-stages-final:close-top check-tx-stages-bad:top-final \
+                      check-flat-timing-b0:eco-top check-flat-timing-bad-b0:eco-top \
+                      check-port-clock-b0:eco-top check-port-clock-bad-b0:eco-top \
+                      check-vt-b0:eco-top check-tx-stages-b0:eco-top check-tx-stages-bad-b0:eco-top
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_LANE_LAYOUT) $(SIGNOFF_LANE_CHECKS)
