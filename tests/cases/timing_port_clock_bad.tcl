@@ -52,6 +52,10 @@ set master [[ord::get_db] findMaster $::env(BAD_DELAY_CELL)]
 set delay [odb::dbInst_create $block $master port_clock_delay]
 set delayed [odb::dbNet_create $block port_clock_delay_net]
 $delayed setSigType CLOCK
+
+# The mark that the B0 ECO puts on the clock nets would stop the edit. It
+# is lifted in this copy only.
+$clock_net setDoNotTouch 0
 $clock_pin disconnect
 [$delay findITerm A] connect $clock_net
 [$delay findITerm Y] connect $delayed
