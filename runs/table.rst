@@ -925,3 +925,12 @@ standard-cell area.
      - -
      - 0
      - 8,707
+   * - checks_on_final_layouts
+     - flat
+     - B0 flat timing across both levels on the B0 DEFs of make eco (as the ninth pass's), make check-flat-timing-b0
+     - -28.3
+     - -2.683
+     - +1.3
+     - -
+     - -
+     - -
