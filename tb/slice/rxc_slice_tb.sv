@@ -1991,12 +1991,18 @@ module rxc_slice_tb;
   // Four pages idle for 2^16 + 6 ticks with the sweep off, then the largest
   // IDLE_TIMEOUT, which must close them in one round. Four younger pages,
   // whose segments fall at different points of the sweep's round, must then
-  // close one round after their 65,535th tick. Pages stamped in the last
+  // close one round after their 65,535th tick. Every other flow but those
+  // stamped near the wrap opens a page a little later, which the tick's
+  // wrap and a full round of the sweep under that IDLE_TIMEOUT must leave
+  // open, and which must close in its own window. Pages stamped in the last
   // ticks before the tick counter wraps and the first after it stay open.
   task automatic run_idle_age();
     int        old_flows [4] = '{0, 1, 2, 3};
     int        young_flows [4] = '{9, 77, 140, 203};
     int        wrap_flows [16];
+    int        spread_flows [$];
+    bit        taken_flows [256];
+    bit [63:0] spread_late;
     bit [63:0] old_last;
     bit [63:0] young_last;
     bit [63:0] raise;
@@ -2025,11 +2031,38 @@ module rxc_slice_tb;
     drain(20);
     young_last = flow_last_cycle[young_flows[3]];
 
+    // pages on every other flow, due only after the sweep's first round
+    // under the raised IDLE_TIMEOUT
+    /*verilator unroll_disable*/
+    foreach (old_flows[i]) begin
+      taken_flows[old_flows[i]] = 1'b1;
+    end
+    /*verilator unroll_disable*/
+    foreach (young_flows[i]) begin
+      taken_flows[young_flows[i]] = 1'b1;
+    end
+    /*verilator unroll_disable*/
+    foreach (wrap_flows[i]) begin
+      wrap_flows[i] = 30 + i;
+      taken_flows[wrap_flows[i]] = 1'b1;
+    end
+    wait_until(old_last + 64'(16 * 8 + SWEEP_ROUND + RELEASE_SLACK));
+    /*verilator unroll_disable*/
+    for (int f = 0; f < 256; f++) begin
+      if (!taken_flows[f]) begin
+        spread_flows.push_back(f);
+        send(f, 10, 20);
+      end
+    end
+    drain(20);
+    spread_late = flow_last_cycle[spread_flows[$]] + 64'(16 * AGE_LIMIT + 16 + SWEEP_ROUND + RELEASE_SLACK);
+    $display("BENCH idle_age: %0d pages on the other flows, their last beats from cycle %0d to %0d",
+             spread_flows.size(), flow_last_cycle[spread_flows[0]], flow_last_cycle[spread_flows[$]]);
+
     // pages stamped around the wrap
     wait_until(release_cycle + 64'(16 * (AGE_LIMIT + 1)) - 64'd28);
     /*verilator unroll_disable*/
     foreach (wrap_flows[i]) begin
-      wrap_flows[i] = 30 + i;
       send(wrap_flows[i], 10, 20, 0, 2);
     end
     drain(20);
@@ -2080,6 +2113,25 @@ module rxc_slice_tb;
       if (dut_cpl.exists(flow_page[wrap_flows[i]])) begin
         fail($sformatf("idle_age: flow %0d, its last beat at cycle %0d near the tick's wrap, closed at cycle %0d",
                        wrap_flows[i], flow_last_cycle[wrap_flows[i]], dut_cpl[flow_page[wrap_flows[i]]].cycle));
+      end
+    end
+
+    // pages on the other flows, each in its own window
+    wait_until(spread_late);
+    /*verilator unroll_disable*/
+    foreach (spread_flows[i]) begin
+      page = flow_page[spread_flows[i]];
+      early = flow_last_cycle[spread_flows[i]] + 64'(16 * AGE_LIMIT - 16);
+      late = flow_last_cycle[spread_flows[i]] + 64'(16 * AGE_LIMIT + 16 + SWEEP_ROUND + RELEASE_SLACK);
+      if (!dut_cpl.exists(page)) begin
+        fail($sformatf("idle_age: flow %0d got no completion by cycle %0d, its last beat at cycle %0d and IDLE_TIMEOUT %0d",
+                       spread_flows[i], cycle, flow_last_cycle[spread_flows[i]], AGE_LIMIT));
+      end else if (dut_cpl[page].cycle < early || dut_cpl[page].cycle > late) begin
+        fail($sformatf("idle_age: flow %0d completed at cycle %0d, outside %0d to %0d",
+                       spread_flows[i], dut_cpl[page].cycle, early, late));
+      end
+      if (seen_close(spread_flows[i], REASON_IDLE)) begin
+        model_command(CMD_CLOSE, spread_flows[i], REASON_IDLE);
       end
     end
     ctl_idle_timeout = 16'd0;
