@@ -27,7 +27,7 @@ TOP_TB_SOURCES := $(wildcard rtl/common/*.sv) \
 TOP_TB_RUNS := test=workload,seed=1 \
                test=one_slice+lone_slice+fair_cyclic,seed=2 \
                test=group+ready_rate+fair_anti,seed=3 \
-               test=bresp,seed=4 \
+               test=bresp+idle_hold,seed=4 \
                test=core_reset,seed=5 \
                test=reg_reset+enable_init,seed=6 \
                test=reset_cycles,seed=7 \

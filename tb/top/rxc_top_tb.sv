@@ -2397,6 +2397,51 @@ module rxc_top_tb;
     end
   endtask
 
+  localparam int HOLD_TIMEOUT = 200;
+  localparam int HOLD_TICKS   = 150;
+
+  // One page on a flow of each group of sixteen flows in every slice, then
+  // an IDLE_TIMEOUT of 200 ticks, while no page is idle for more than 150.
+  // The sweep visits every flow several times in that window, and any idle
+  // close fails, since idle closes are not allowed until the drain.
+  task automatic run_idle_hold();
+    longint planned_at;
+    settings_default();
+    cpl_ready_pct = 100;
+    idle_allowed  = 0;
+    write_core_register(ADDR_IDLE_TIMEOUT, 32'h0);
+    planned_at    = core_cycle;
+
+    // pages on every flow group
+    for (int s = 0; s < 8; s++) begin
+      planned_on[s] = 1;
+      for (int group = 0; group < 16; group++) begin
+        void'(plan_segment(s, 16 * group + (group + s) % 16, rand_range(0, 30), 1, 0));
+      end
+    end
+    wait_streams_idle(20000);
+    for (int s = 0; s < 8; s++) begin
+      planned_on[s] = 0;
+    end
+
+    // sweep under a timeout not yet reached
+    write_core_register(ADDR_IDLE_TIMEOUT, 32'(HOLD_TIMEOUT));
+    if (core_cycle - planned_at > longint'(16 * HOLD_TICKS - 1100)) begin
+      fail("idle_hold", $sformatf("bench: IDLE_TIMEOUT set %0d cycles after the first segment, too late for two sweep rounds",
+                                  core_cycle - planned_at));
+    end
+    while (core_cycle - planned_at < longint'(16 * HOLD_TICKS)) begin
+      @(posedge core_clk);
+    end
+    $display("NOTE idle_hold: %0d pages open %0d cycles after the first segment, IDLE_TIMEOUT %0d ticks",
+             open_page_count(), core_cycle - planned_at, HOLD_TIMEOUT);
+    if (open_page_count() != 8 * 16) begin
+      fail("idle_hold", $sformatf("%0d pages open, expected %0d", open_page_count(), 8 * 16));
+    end
+    drain();
+    final_checks(0);
+  endtask
+
   task automatic run_reg_reset();
     logic [31:0] rdata;
     logic [31:0] value;
@@ -4049,6 +4094,7 @@ module rxc_top_tb;
         "enable_init":  run_enable_init();
         "fair_cyclic":  run_fair_cyclic();
         "few_pages":    run_few_pages();
+        "idle_hold":    run_idle_hold();
         default:        fail("bench", $sformatf("unknown test %s", tests[i]));
       endcase
     end
