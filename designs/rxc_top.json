@@ -32,7 +32,7 @@
       "+test=bresp+idle_hold +seed=4",
       "+test=core_reset +seed=5",
       "+test=reg_reset+enable_init +seed=6",
-      "+test=reset_cycles +seed=7",
+      "+test=reset_cycles+test_reset +seed=7",
       "+test=both_resets +seed=8",
       "+test=csr +seed=9",
       "+test=pages+few_pages +seed=10",

@@ -2714,6 +2714,110 @@ module rxc_top_tb;
     final_checks(3);
   endtask
 
+  // ==========================================================================
+  // Resets in test mode
+  // ==========================================================================
+
+  // Release counts measured on the RTL. In test mode the synchronizers are
+  // bypassed, so each release is two cycles earlier than in function mode.
+  localparam int CORE_RELEASE_TEST     = 2;
+  localparam int CORE_RELEASE_FUNCTION = 4;
+  localparam int REG_RELEASE_TEST      = 1;
+  localparam int REG_RELEASE_FUNCTION  = 3;
+
+  // Core cycles from the release of core_rst_n to the first cycle with every
+  // bready and page ready high
+  task automatic core_release_cycles(output int cycles);
+    bit all_high;
+    core_reset_time   = $realtime;
+    core_release_time = 1.0e12;
+    assert_core_reset();
+    #(reset_length);
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n        = 1'b1;
+    core_release_time = $realtime;
+
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      cycles++;
+      @(negedge core_clk);
+      all_high = page_ready[0] === 1'b1 && page_ready[1] === 1'b1;
+      for (int m = 0; m < 4; m++) begin
+        all_high &= host_bready[m] === 1'b1;
+      end
+    end while (!all_high && cycles < 20);
+  endtask
+
+  // Register cycles from the release of reg_rst_n to the acknowledge of a
+  // read of ID that was requested during the reset
+  task automatic reg_release_cycles(output int cycles);
+    bit acked;
+    reg_edge();
+    assert_reg_reset();
+    csr_req   <= 1'b1;
+    csr_write <= 1'b0;
+    csr_addr  <= ADDR_ID;
+    csr_wdata <= rand32();
+    #(reset_length);
+    @(posedge reg_clk);
+    #(reg_period * 0.3);
+    reg_rst_n = 1'b1;
+
+    cycles = 0;
+    do begin
+      @(posedge reg_clk);
+      cycles++;
+      @(negedge reg_clk);
+      acked = csr_ack === 1'b1;
+      if (acked && (csr_error !== 1'b0 || csr_rdata !== BLOCK_ID)) begin
+        fail("test_reset", $sformatf("read of ID after the register reset: error %b data %h",
+                                     csr_error, csr_rdata));
+      end
+    end while (!acked && cycles < 20);
+    reg_edge();
+    csr_req <= 1'b0;
+    reg_edge();
+  endtask
+
+  task automatic expect_release(string name, int cycles, int expected);
+    if (cycles != expected) begin
+      fail("test_reset", $sformatf("%s released after %0d cycles, expected %0d", name, cycles, expected));
+    end
+  endtask
+
+  // Scan capture first, then function mode, so the run ends as it began
+  task automatic run_test_reset();
+    int core_test;
+    int core_function;
+    int reg_test;
+    int reg_function;
+    set_traffic(0);
+    wait_streams_idle(2000);
+
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    core_release_cycles(core_test);
+    reg_release_cycles(reg_test);
+
+    test_mode = 1'b0;
+    core_release_cycles(core_function);
+    reg_release_cycles(reg_function);
+
+    $display("NOTE release in test mode: core %0d cycles, register %0d cycles", core_test, reg_test);
+    $display("NOTE release in function mode: core %0d cycles, register %0d cycles", core_function, reg_function);
+    expect_release("core reset in test mode",         core_test,     CORE_RELEASE_TEST);
+    expect_release("register reset in test mode",     reg_test,      REG_RELEASE_TEST);
+    expect_release("core reset in function mode",     core_function, CORE_RELEASE_FUNCTION);
+    expect_release("register reset in function mode", reg_function,  REG_RELEASE_FUNCTION);
+
+    wait_core_ready();
+    csr_expect(ADDR_ID, BLOCK_ID, "test_reset");
+    csr_expect(ADDR_IDLE_TIMEOUT, 32'h0, "reset_write_once");
+    configure(next_hdr_bits());
+  endtask
+
   task automatic run_csr();
     logic [31:0]  rdata;
     logic [31:0]  value;
@@ -4080,6 +4184,7 @@ module rxc_top_tb;
         "reg_reset":    run_reg_reset();
         "reset_cycles": run_reset_cycles();
         "both_resets":  run_both_resets();
+        "test_reset":   run_test_reset();
         "csr":          run_csr();
         "pages":        run_pages();
         "ready_toggle": run_ready_toggle();
