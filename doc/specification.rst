@@ -272,10 +272,16 @@ that takes a write, so between two writes of one slice there are at most
 2n + 3 cycles in which a master of the group has room, which is 11 with
 four slices.
 
-With master 0 ready on every other cycle and master 1 always ready, each of
-four busy slices gets 248 to 252 of every 1,000 writes of the group, and
-waits at most 5 cycles between two writes (top bench, run
-``ready_stall+fair_share+fair_held``).
+A busy slice holds a write in every cycle, while every write is eventually
+taken. Its share is counted over every 1,000 writes of the group, and its
+wait between two of its writes at their AW handshakes on the host ports.
+Over every ready pattern that the top bench drives (``fair_share``,
+``fair_held``, ``fair_anti`` and the cyclic patterns of ``fair_cyclic``, with
+two, three and four busy slices), each busy slice got within 0.8% of an
+equal share (248 to 252 of 1,000 with four, 332 to 334 with three, 499 to
+501 with two) and waited at most 9 cycles between two writes (runs
+``ready_stall+fair_share+fair_held``, ``group+ready_rate+fair_anti`` and
+``one_slice+lone_slice+fair_cyclic`` at commit 3614676).
 
 The register block crosses a request to ``core_clk`` by a toggle handshake
 through two-stage synchronizers and answers it after the core side has
@@ -370,25 +376,37 @@ slice ECO serves all eight placements.
 ============
 
 The rates below were measured by the testbenches with the write port or the
-masters always ready, the slice's at commit 2ed2973 and the top's in the
-sign-off runs ``group+ready_rate+fair_anti`` and ``workload`` with the allocator of
-section 3.
+masters always ready: the sustained workload and the group in the sign-off
+runs ``workload`` and ``group+ready_rate+fair_anti``, the short segments over
+long windows of the runs ``short`` (slice) and ``lone_slice`` (top), at
+commit 3614676.
 
 =================================================  ==========================
 Case                                               Rate
 =================================================  ==========================
 Sustained workload, one slice                      1000 beats per 1,000 cycles
-Short segments of interleaved flows, one slice     807 beats per 1,000 cycles
+Short segments, one slice at its own port          761 beats per 1,000 cycles
+Short segments, one busy slice at the top          684 beats per 1,000 cycles
 One busy group, four slices                        2000 writes per 1,000 cycles
 Every slice busy with the sustained workload       942 beats per 1,000 cycles
                                                    per slice
 =================================================  ==========================
 
-The short segments have 66-byte headers and 30-byte payloads, and
-consecutive segments belong to different flows. They need more
-writes than beats, so the slice's single write port sets their rate. With
-every slice busy the two masters of each group carry at most two writes a
-cycle, which is less than four slices of the sustained workload need.
+The sustained workload draws header and payload lengths uniformly from 54
+to 128 and from 512 to 1,460 bytes, uses 64 flows with no two consecutive
+segments of one flow, and puts 1% of segments out of sequence. It is
+measured over 4,000 cycles from 1,000 cycles after the first beat. The
+short segments have 66-byte headers and 30-byte payloads, on 48 flows with
+no two consecutive segments of one flow. At the slice they are measured
+over 100,000 cycles of 40,000 segments (``+short_segments=40000
++window=100000``; the sign-off run's 800 cycles right after the start give
+807), and at the top over 100,000 cycles of the both-ready phase of
+``lone_slice`` (``+lone_window=100000``). They need more writes than beats,
+so the slice's single write port sets their rate. The top is lower because
+the group merge grants from the request of the cycle before, so each cycle
+in which the slice holds no write also costs the next one. With every slice
+busy the two masters of each group carry at most two writes a cycle, which
+is less than four slices of the sustained workload need.
 
 10 RTL freeze
 =============
