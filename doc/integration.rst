@@ -123,8 +123,8 @@ of 2.0 um straps, the rails alternating every 5 um, meant to be fed from
 bumps of 16 um on a 50 um grid for each rail: VSS bumps at x = 5 + 50i,
 y = 5 + 50j um and VDD bumps at x = 30 + 50i, y = 20 + 50j um from the
 die's origin (120 VDD and 128 VSS bumps on the die of 767.232 by
-386.640 um). The slices draw about 1.14 W of the block's 1.21 W at the
-workload. The macros are counted at 1.2 mW for each of the 64 two-port
+386.640 um). The slices draw about 1.15 W of the block's 1.26 W at the
+workload (A0). The macros are counted at 1.2 mW for each of the 64 two-port
 register files and 2 mW for each of the 16 single-port SRAMs, 108.8 mW in
 all. Sign-off feeds each rail at five points on the M9 strap under each
 bump pad. The slice's abstract describes each of its M5 supply straps as
@@ -138,10 +138,11 @@ run that made them.
 ============================
 
 The A0 top is the layout flow's routed top after a closing ECO at A0's
-own period (694.44 ps): the same rounds as B0's below, which time the
-extracted wires afresh and fix what the flow's repairs, pricing the wires
-apart from the final extraction, left a few ps short at sign-off. Its
-views come from ``build/a0/rxc_top``. The slice needs none.
+own period (694.44 ps): the same rounds as B0's below, with the same
+settings, which time the extracted wires afresh and fix what the flow's
+repairs, pricing the wires apart from the final extraction, left a few ps
+short at sign-off. Its views come from ``build/a0/rxc_top``. The slice
+needs none.
 
 B0 raises ``core_clk`` to 1.5 GHz (666.67 ps, 20.0 ps of setup
 uncertainty) by a timing ECO on A0's routed databases (the slice's and the
@@ -159,9 +160,11 @@ Each B0 round extracts its layout from the DEF as sign-off does and reads
 its setup slack with sign-off's timer as well as with the layout flow's;
 a round that loses slack by sign-off's reading is not kept. Sign-off's
 reading also proposes the moves and sizes of cells on the paths that it
-fails (the top's first round moved 133 cells of detouring paths by up to
-100 um), so the B0 top's placement differs from A0's in those cells; its
-clock tree, pins and outline do not. The flow's
+fails (the top's first round moved 54 cells in the tenth pass), so the B0
+top's placement differs from A0's in those cells; its clock tree, pins and
+outline do not. The B0 top of release 1.1 misses setup by 24.9 ps on the
+slices' requests into the group merges' grant registers (README), so its
+views time at a period that it does not yet meet. The flow's
 own extraction and timer read the same layout otherwise: long wires up to
 19 ps earlier on one 150 um hop, and port budgets some 55 ps apart on the
 host data outputs, since they price the reference register's clock from
