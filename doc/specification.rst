@@ -2,7 +2,7 @@
 Senigallia-RXC Design Specification
 ======================================
 
-Release 1.0. Steppings A0 (1.44 GHz) and B0 (1.5 GHz by ECO).
+Release 1.1. Steppings A0 (1.44 GHz) and B0 (1.5 GHz by ECO).
 
 1 Design
 ========
@@ -415,6 +415,10 @@ The RTL of both levels is frozen at commit ff182dd, the state that the first
 full layout pass of both levels (clock trees, routing, GDS and sign-off runs)
 was built from. Every later change to ``rtl/`` names, in its commit message,
 the sign-off report line, review finding or failing test that needs it.
+
+Release 1.1 changed the slice's ingress, page queue and flow contexts, the
+group merge and the register block, for the defects that the Design Review
+lists in section 6, and both levels were laid out again from it.
 
 The group merge was changed after the freeze, at commit 00f323f. The routed
 top missed setup by 78.6 ps from ``host2_wready`` to
