@@ -43,3 +43,19 @@ rxc_top,setup_slack_ns,0.001714
 rxc_top,synth_cells,24077
 rxc_top,timed_endpoints,54712
 rxc_top,wire_length_um,2.20843e+06
+rxc_top_b0,bench_beats_per_kcycle,940
+rxc_top_b0,bench_cycles,5399
+rxc_top_b0,bench_group_writes_per_kcycle,2000
+rxc_top_b0,cell_area_um2,8466.07
+rxc_top_b0,core_area_um2,296643
+rxc_top_b0,die_area_um2,296643
+rxc_top_b0,excepted_endpoints,1210
+rxc_top_b0,exceptions,16
+rxc_top_b0,hold_slack_ns,-0.000462
+rxc_top_b0,max_delays_ns,5.66667
+rxc_top_b0,period_ns,0.66667
+rxc_top_b0,power_mw,1261.87
+rxc_top_b0,setup_slack_ns,-0.024938
+rxc_top_b0,synth_cells,24077
+rxc_top_b0,timed_endpoints,54712
+rxc_top_b0,wire_length_um,2.20781e+06

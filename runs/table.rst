@@ -934,3 +934,120 @@ standard-cell area.
      - -
      - -
      - -
+   * - tenth_pass
+     - slice
+     - release 1.1 RTL, outline frozen at 85.536 x 289.44 um: final report
+     - +32.3
+     - 0.000
+     - +12.0
+     - -
+     - 0
+     - -
+   * - tenth_pass
+     - top
+     - release 1.1: placement (ideal clocks)
+     - +20.8
+     - 0.000
+     - -
+     - -
+     - -
+     - -
+   * - tenth_pass
+     - top
+     - global route
+     - -58.3
+     - -27.224
+     - +0.6
+     - -
+     - -
+     - -
+   * - tenth_pass
+     - top
+     - detailed route and final report
+     - -14.0
+     - -0.140
+     - +1.1
+     - -
+     - 0
+     - -
+   * - tenth_pass
+     - top
+     - A0 closing ECO on its own extraction, no view: round 1 (kept as released settings had it; not used)
+     - -110.7
+     - -0.827
+     - +1.1
+     - -
+     - 0
+     - -
+   * - tenth_pass
+     - top
+     - A0 closing ECO on sign-off's extraction and view: round 1, sign-off's view (kept, met)
+     - +1.7
+     - 0.000
+     - +0.5
+     - -
+     - 0
+     - -
+   * - tenth_pass
+     - slice
+     - A0 sign-off, --record (28 passed)
+     - +38.3
+     - 0.000
+     - +9.8
+     - -
+     - 0
+     - 11,836
+   * - tenth_pass
+     - top
+     - A0 sign-off, --record (28 passed; levels failed on the B0 slice's stale pending row)
+     - +1.7
+     - 0.000
+     - +0.5
+     - -
+     - 0
+     - 8,463
+   * - tenth_pass
+     - slice
+     - B0 ECO (no cell changed) and sign-off, --record (29 passed)
+     - +11.4
+     - 0.000
+     - +9.8
+     - -
+     - 0
+     - 11,836
+   * - tenth_pass
+     - top
+     - B0 ECO round 1, sign-off's view (kept); round 2 lost 0.6 ps and was dropped
+     - -24.9
+     - -0.661
+     - +0.5
+     - -
+     - 0
+     - -
+   * - tenth_pass
+     - flat
+     - A0 flat timing across both levels, make check-flat-timing (hold at FF)
+     - -6.3
+     - -0.062
+     - -3.5
+     - -
+     - -
+     - -
+   * - tenth_pass
+     - flat
+     - B0 flat timing across both levels, make check-flat-timing-b0 (hold at FF)
+     - -26.8
+     - -2.250
+     - -3.8
+     - -
+     - -
+     - -
+   * - tenth_pass
+     - top
+     - B0 sign-off, --record (29 passed; slack failed: setup, and hold at FF by 0.46 ps)
+     - -24.9
+     - -0.661
+     - -0.5
+     - -
+     - 0
+     - 8,466

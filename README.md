@@ -10,8 +10,10 @@ out free pages from two host rings, holds the register port and carries the
 576-bit transmit bus through two register stages. The slice is hardened once
 (ten SRAM macros) and placed eight times under the top.
 
-This is release 1.0. A0 runs `core_clk` at 1.44 GHz; B0 raises it to
-1.5 GHz by a timing ECO on A0's routed databases.
+This is release 1.1. It mends seven defects of release 1.0 (Design Review,
+section 6), and both levels were laid out again from its RTL. A0 runs
+`core_clk` at 1.44 GHz; B0 raises it to 1.5 GHz by a timing ECO on A0's
+routed databases.
 
 <img src="runs/pictures/rxc_top_final.png" alt="Routed top level" width="480">
 
@@ -21,124 +23,122 @@ the top's logic along the south edge, and the top's wires on M6 and M7.
 
 ## Targets and results
 
-The top's figures come from the layout that commit 2336b8d builds (run L
-of the sixth pass, after its closing ECO at A0's period; later commits
-touch documents, records and checks only), the slice's from the layout of
-commit 5c3fe73, which later commits leave unchanged but for its
-abstract (pin openings; supply straps written one rectangle per rail),
-and all from the runs recorded in `runs/` (run record of the sixth pass,
-`runs/2026-12-25_sixth_pass.rst`, and its sign-off record; the slice's in
-the fourth pass's records). The B0 top's figures come from the B0 ECO of
-commit 4043e81 on that closed top (run W of the eighth pass,
-`runs/2026-12-25_eighth_pass.rst`; later commits touch comments,
-documents and records only). Timing is at the slow corner (SS, 0.63 V,
-100 C) with scan, 5% OCV and the specification's uncertainty, on extracted
-parasitics. Figures that rest on the memories' typical-only views are
-estimates.
+Every figure below comes from the layouts that commit 3614676 builds
+(tenth pass, `runs/2026-12-26_tenth_pass.rst`): the slice and the routed
+top from `make slice-final` and `make top-final`, the A0 top after its
+closing ECO (`make close-top`), and B0 from the B0 ECO (`make eco`). Later
+commits touch documents, records and pending rows only. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with scan, 5% OCV and the specification's
+uncertainty, on extracted parasitics. Figures that rest on the memories'
+typical-only views are estimates.
 
 | Target | Specification | A0 (1.44 GHz) | B0 (1.5 GHz) | Run |
 |---|---|---|---|---|
-| Slice setup, sign-off | met | +29.0 ps, **SIGNOFF PASS**, released | +16.0 ps, no cell changed | slice sign-off; B0 slice sign-off in `make signoff` from a clean checkout of f357804 (ninth pass: 27 passed, frozen among them; open only on the locked uncertainty and record) |
-| Slice hold, sign-off | met, 8 ps uncertainty | +10.7 ps | +10.7 ps | same |
-| Top setup, sign-off | met | **+1.2 ps, SIGNOFF PASS** | **+1.0 ps**, met (no endpoint misses) | top sign-off of run L, closed; B0 top sign-off of run W, whole (eighth pass), and again in `make signoff` from a clean checkout of f357804 (ninth pass, same figures) |
-| Top setup, flow | met | -0.9 ps (TNS -1.6 ps) on host0 data outputs, which sign-off passes; the same after the closing ECO | -37.0 ps (TNS -5.27 ns) on host data outputs, which the flow's timer prices otherwise than sign-off's; the rounds' own reading by sign-off's timer +1.0 ps | run L; closing and B0 ECO (run W) |
-| Top hold | met | +1.7 ps (sign-off); +1.0 ps at FF (flow) | +1.3 ps (sign-off) | run L, closed; B0 run W |
-| Slew and load limits | 0.32 ns at SS | slice met; top met | top met | sign-off |
-| Clock insertion | slice 250 ps, top 450 ps at SS | slice 233.2 ps, top 445.4 ps (skew 15.1 ps) | frozen | fourth pass; run L |
-| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.402% VDD, 0.432% VSS; top 1.30% VDD, 1.25% VSS; added 1.70%, 1.68% | slice 0.418%, 0.450%; top 1.34%, 1.29% (each slice counted with its B0 run's 147.5 mW) | sign-off; `make check-ir-sum` (A0) |
-| Power | measured | slice 142.2 mW; top 1,207 mW with its slices | slice 147.5 mW; top 1,253 mW with its slices | sign-off, typical corner |
+| Slice setup, sign-off | met | +38.3 ps, **SIGNOFF PASS** | +11.4 ps, no cell changed | sign-off of each stepping |
+| Slice hold, sign-off | met, 8 ps uncertainty | +9.8 ps | +9.8 ps | same |
+| Top setup, sign-off | met | +1.7 ps (28 of 29 checks passed, `levels` below) | **-24.9 ps**, missed (56 endpoints, TNS -0.66 ns) | sign-off of each stepping |
+| Top setup, flow | met | -6.1 ps (TNS -44.5 ps) on host data outputs after the closing ECO; -14.0 ps routed | -22.8 ps (TNS -1.69 ns) after the B0 ECO | flow's final report |
+| Top hold | met | +0.5 ps at FF (sign-off); the ECO read +0.5 ps | **-0.46 ps** at FF, one endpoint (sign-off) | sign-off |
+| Flat timing across both levels | met (the project's check) | **-6.3 ps** setup on host data outputs; **-3.5 ps** hold at FF on parser inputs into slice 2 | **-26.8 ps** setup; -3.8 ps hold at FF | `make check-flat-timing`, `check-flat-timing-b0` |
+| Slew and load limits | 0.32 ns at SS | slice met; top met (worst slew 0.286 ns) | slice met; top met | sign-off |
+| Clock insertion | slice 250 ps, top 450 ps at SS | slice 235.7 ps (skew 17.5 ps); top 409.1 ps (skew 24.5 ps) | frozen | sign-off |
+| Port register clock | within 30 ps of the flat mean | worst +22.4 ps at SS | worst +22.4 ps at SS | `make check-port-clock`, `-b0` |
+| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.428% VDD, 0.423% VSS; top 1.355% VDD, 1.306% VSS; added 1.78%, 1.73% | slice 0.446%, 0.441%; top 1.355%, 1.306%; added 1.80%, 1.75% | sign-off; `make check-ir-sum`, `-b0` |
+| Power | measured | slice 143.5 mW; top 1,259 mW with its slices | slice 148.8 mW; top 1,262 mW | sign-off, typical corner |
+| SLVT share | at most 35% of cells at each level | slice 3.66%; top 28.92% after its closing ECO | slice 3.66%; top 29.91% | `make check-vt-final`, `check-vt-b0` on the final DEFs (placed: `make check-vt`) |
+| Size | slice about 34,000 cells, top about 30,000 | slice 63,127 synthesized cells (limit 68,000); top's own 24,077 | same | synthesis, sign-off `size` |
+| Outline | slice at most 25,000 um2, top at most 300,000 um2 | slice 24,758 um2 (85.536 x 289.44 um, held at the RTL freeze's outline, 63.8% planned utilization); top 296,643 um2 | frozen | floorplan, sign-off `goals` |
 | Router violations | none | slice 0, top 0 | slice 0 (no change); top 0 | flow, ECO |
 | LVS | clean | slice clean; top clean | slice clean; top clean | sign-off |
-| DRC | clean | slice clean; top clean | slice clean; top clean | sign-off (B0: slice seventh pass, top eighth pass) |
+| DRC | clean | slice clean; top clean | slice clean; top clean | sign-off |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | same RTL | slice bench `workload` |
+| Short segments, sustained | measured | 761 beats per 1,000 cycles at the slice's port; 684 at the top with one busy slice | same RTL | slice `short`, top `lone_slice`, long windows (Design Specification, section 9) |
 | Group rate | 2 writes a cycle | 2000 writes per 1,000 cycles | same RTL | top bench `group` |
-| Fair share | each busy slice within 25% of its share | 248 to 252 per 1,000 in every case | same RTL | top bench `fair_share`, `fair_held`, `fair_anti` |
-| Outline | slice at most 25,000 um2, top at most 300,000 um2 | slice 24,758 um2; top 296,643 um2 | frozen | floorplan |
-| ECO size | at most 5% touched and 1% added a round | top closing: 660/313, 95/0, 11/3 (limits 2,875 / 575) | slice 0; top 1,633/0, 1,011/11, 31/0, 3/2 (limits 2,891 / 578, 2,892 / 578 from round 3) | `make close-top`, `make eco` on run L (B0: run W) |
-| Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 26 and 15 | same RTL | sign-off |
-| Coverage | 90% of lines and branches | slice 99.8% and 99.5%; top 99.6% and 99.0% | same RTL | sign-off |
+| Fair share | each busy slice within 25% of its share | within 0.8% of an equal share in every tested pattern (248 to 252 of 1,000 with four busy slices, 332 to 334 with three, 499 to 501 with two), longest wait 9 cycles | same RTL | top bench `fair_share`, `fair_held`, `fair_anti`, `fair_cyclic` |
+| ECO size | at most 5% touched and 1% added a round | top closing: 138 / 9 (limits 2,709 / 541) | slice 0; top 1,150 / 0 (round 2, 1,059 / 302, lost and dropped) | `make close-top`, `make eco` |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 and 19 in its A0 run, 29 and 19 once `idle_age` covered every flow (B0 run); top 26 and 16 | same RTL | sign-off |
+| Coverage | 90% of lines and branches | slice 99.8% and 99.6%; top 99.6% and 99.2% | same RTL | sign-off |
 | Equivalence | proved | both levels, synthesized and routed netlists | - | sign-off `equiv`, `make eq` |
+
+LANES = 4 takes a beat every other cycle and saves no area, since the
+payload path stays 32 bytes wide: its synthesis gives 62,617 cells and
+14,666 um2 against 63,137 cells and 14,691 um2 at LANES = 8
+(`make synth-slice-lanes4`, tenth pass).
+
+A busy slice, for the fair share, holds a write in every cycle while every
+write is eventually taken. Its share is counted over every 1,000 writes of
+the group, and its wait between two writes at the AW handshakes on the
+host ports.
 
 ## Status
 
-**Signed off at 1.44 GHz:** both levels.
+**Not signed off.** The sign-off command passes the A0 slice and the B0
+slice, and every check of the A0 top but one that followed from a stale
+row; the project's own flat timing check misses at A0 and B0, and the B0
+top misses setup. Each miss stands in `signoff/pending` with its figure
+and cause.
 
-- The slice: SIGNOFF PASS, recorded in `runs/signoff.csv`, released by
-  `signoff run --release` on the GDS of commit 5c3fe73.
-- The top: SIGNOFF PASS, 29 checks passed, in a whole run with
-  `--record` on the closed layout of run L (its figures stand in
-  `runs/signoff.csv`), and released by `signoff run --release` on the
-  same files (SIGNOFF PASS, 30 checks passed, the record check among
-  them).
+- A0 slice: SIGNOFF PASS, 28 checks passed, recorded in `runs/signoff.csv`
+  (setup +38.3 ps, hold +9.8 ps, 143.5 mW). The `--release` run was not
+  repeated on this layout.
+- A0 top: SIGNOFF FAIL, 28 of 29 checks passed (setup +1.7 ps, hold
+  +0.5 ps at FF, drop 1.355%, DRC and LVS clean, mutants 26 of 30 and 16 of
+  20), recorded. Its one failure is `levels`: the run read the B0 slice's
+  sign-off, which then failed only on a pending row that nothing failed
+  under any more (`rxc_slice_b0:record`, removed since); the A0 slice's
+  own run passed. Run alone once the B0 slice's run passed, `levels`
+  passes (`--only levels`, SIGNOFF PARTIAL); the whole run was not
+  repeated.
+- B0 slice: SIGNOFF PASS, 29 checks passed, frozen and the B0 limits'
+  uncertainty among them, recorded (setup +11.4 ps at 1.5 GHz, hold
+  +9.8 ps, 148.8 mW). Its ECO changes no cell.
+- B0 top: SIGNOFF FAIL, 29 of 30 checks passed (frozen, levels, the B0
+  limits' uncertainty, drop 1.355%, DRC and LVS clean, 1,262 mW), recorded.
+  Its failure is `slack`: setup misses by 24.9 ps at SS (56 endpoints, TNS
+  -0.66 ns) from the slices' `wr_valid` into group merge 0's grant
+  registers, 426 ps inside the slice, 173 ps of wire and buffers to the
+  band and the mended allocator's request-to-grant logic, three gates
+  deeper than release 1.0's. A0 holds +1.7 ps on the same path; the 27.8 ps
+  of B0's shorter period need a shallower allocator or a registered
+  request, an RTL change that this pass did not make. The ECO's first round
+  gained 0.3 ps by sign-off's view and its second lost and was dropped. The
+  first round also left one hold miss of 0.46 ps at FF (`host2_awready`
+  into group merge 1), listed after the run.
+- Flat timing across both levels (`make check-flat-timing`) misses at A0:
+  setup -6.3 ps (TNS -61.5 ps) on host data outputs that sign-off passes
+  by +42.5 ps, and hold -3.5 ps at FF (TNS -80.1 ps; -0.2 ps in shift) on
+  parser inputs into slice 2's skid registers, where the top's sign-off
+  reads +0.5 ps. Both come from how the flat session prices a port's
+  budget: from the reference register's early clock arrival, with
+  reconvergence credit. The Timing Budgets (section 5.1) define the
+  budgets that way, so the miss is the project's own, and A0 is not
+  signed off while it stands. At B0 it reads -26.8 ps (the B0 top's own
+  miss) and -3.8 ps hold.
+- The flow's final report of the routed top misses setup by 14.0 ps on
+  host data outputs (-6.1 ps after the closing ECO), which sign-off's view
+  passes; the flow gate lists it. The placed top now meets setup
+  (+20.8 ps).
+- The project's other checks pass on the final layouts of both steppings:
+  port register clock (worst +22.4 ps at A0 and B0), IR sum (A0 1.78% and
+  1.73%; B0 1.80% and 1.75%), SLVT share (A0 slice 3.66%, top 28.92%; B0 top
+  29.91%), transmit stages, reset copies, scan shift, four-state reset and
+  floorplan.
 
-**Not signed off:** both levels at 1.5 GHz. Both meet timing there at
-sign-off; each open item stands in `signoff/pending` with its figure and
-cause:
-
-- B0 stands open at both levels on one locked limit: it holds
-  `core_clk`'s setup uncertainty to 20.9 ps, 3% of the A0 period, where
-  the specification gives 20.0 ps for B0. That limit misstates the
-  requirement for B0 and stands as a pending row at each level, with
-  the record rows that follow from it.
-- The B0 top meets setup (+1.0 ps at SS) and hold (+1.3 ps at FF) at
-  sign-off after four ECO rounds on the closed A0 top (eighth pass, run
-  W). Each round's own reading by sign-off's timer now proposes moves and
-  sizes for the paths that it fails, which the layout tool's repair does
-  not see fail: the first round straightened the detours of
-  `host3_wready`, `host3_bvalid` and sixteen further chains, register
-  paths of the register block among them,
-  and the later rounds' flavour swaps and sizes took the rest (from
-  -7.4 ps in the seventh pass). Its whole
-  sign-off run (`signoff run signoff/rxc_top_b0.toml`, -j 10): SIGNOFF
-  OPEN, 28 checks passed (frozen, LVS, DRC, routing, drop 1.34% / 1.29%,
-  power 1,253 mW with its slices among them); open only on the locked
-  uncertainty, on its check of the levels (the B0 slice's own run stands
-  open on its pending rows) and on the record.
-- The slice's B0 frozen check now compares the B0 slice with the routed
-  A0 slice written as the open OpenROAD's database
-  (`eco/write_start_db.tcl`): its ECO changes no cell, so the A0 DEF equals
-  the B0 DEF and the check had stopped on it as a tool row. It passes 6
-  of 6 items (ninth pass).
-- `make signoff` from a clean checkout of commit f357804 ran to its end
-  in 2 h 54 min (ninth pass, `runs/2026-12-25_ninth_pass.rst`): every
-  layout came out byte for byte as in the working build, and its steps
-  ended 32 passed, 1 failed (flat timing, below). Sign-off verdicts: A0
-  slice SIGNOFF PASS (28 passed), A0 top SIGNOFF PASS (29 passed), B0
-  slice SIGNOFF OPEN (27 passed; open only on the locked uncertainty and
-  the record), B0 top SIGNOFF OPEN (27 passed; open only on the locked
-  uncertainty, levels and the record). The lock check has nothing to
-  compare in a clone that stands alone (N/A); in the working build it
-  passes.
-- The flow's final report misses setup by 0.9 ps on host0 data outputs
-  that sign-off passes; the flow's gate lists it, as it does the placed
-  top (-16.2 ps). The layout flow's timer prices an output's budget from
-  the reference register's early clock arrival, with reconvergence
-  credit, and sign-off's from its late arrival without: 55 ps apart on
-  `host0_wdata[31]` with the same files (seventh pass).
-- Flat timing of both levels (`make check-flat-timing`) reads -24.8 ps on
-  host data outputs that sign-off passes, the layout flow's pricing of
-  their budget above. Both levels are now extracted as sign-off extracts
-  them and the top's constraints resolved by sign-off's timer, which
-  picks sign-off's reference register; the flat session stays on the
-  layout tool, since the open timer drops the parasitics of the nets
-  across the slices' edges. Paths inside the slices read +13.9 ps, hold
-  at FF +1.8 ps, scan shift passes.
-- The project's other checks pass on the closed top: port register clock
-  (worst +17.1 ps from the flat mean at SS, on sign-off's extraction), IR
-  sum, transmit stages.
-
-Closed in the ninth pass: the B0 slice's frozen check, and `make signoff` from a clean checkout run to its end. Closed in the eighth pass: the B0 top's setup at sign-off (moves and
-sizes proposed by sign-off's timer in the ECO's rounds). Closed in the
-sixth pass: the top's static drop (the slice's abstract
-wrote each supply strap as one rectangle, so the analysis took each
-slice's current at 20 points at mid-height; the top's M8 and M9 now carry
-the slices' 1.14 W on 2.0 um straps at 10 um a rail; the M7 straps stay
-whole across the slices' north edges) and the top's last setup miss at
-sign-off (a closing ECO at A0's period, `make close-top`). Closed before:
-the top's LVS shorts, extraction against sign-off's, a router short in a
-pin band, the last slew pin, the slice's static drop, the group merge's
-fairness and release bubble, removal of `reg_rst_n` in scan shift, the
-transmit stages' hop, and the hand-off views of both steppings.
+The release 1.0 defects closed in this pass: the idle age's wrap at 2^16
+ticks, a `FLOW_INIT` behind a segment stopped by `ENABLE` that hung the
+register port, the sweep closing a page while the flow's beats waited in
+the ingress, a slice with few reachable pages stopping for good, the group
+merge starving busy slices under periodic host readies, each clock domain
+reading the other's reset pin through several flip-flops, and the B0
+limits (the B0 configurations now read their own limits files). Design
+Review, section 6, lists each with its test. The slice's outline is held
+at the one frozen at RTL freeze: the new RTL adds 600 flip-flops, and the
+outline solved from its netlist at 62% came to 25,508 um2, over the
+25,000 um2 limit. The A0 closing ECO now runs on sign-off's extraction
+and view and drops a round that loses, as the B0 ECO does: on the old
+settings its first round took the routed top from -14.0 to -110.7 ps. No
+ECO script or patch of release 1.0 was set aside: the closing and B0 ECOs
+are scripted stages and ran on the new layouts.
 
 ## Building and testing
 
@@ -150,14 +150,14 @@ It runs the reference model's tests, the function checks of the sign-off
 command on both levels (lock, design, bench, mutants and coverage), both
 levels through placement with the flow gate and the early sign-off, and
 through detailed routing and GDS with the flow gate on the final database
-and the top's closing ECO,
-the equivalence of the synthesized and routed netlists, and the project's
-scan shift, four-state reset, reset copy, floorplan, SLVT and transmit
-stage checks, each with its bad case, and the ECO's round tests. A clean clone of
-commit f5de382 ran it in 15 minutes (33 steps passed, 913 s, on the
-machine's 15 cores in three lanes, with an empty HOME), and
-reproduced the top's routed layout of run L and its closed layout (the
-same DEFs).
+and the top's closing ECO, the equivalence of the synthesized and routed
+netlists, and the project's scan shift, four-state reset, reset copy,
+floorplan, SLVT and transmit stage checks, each with its bad case, and the
+ECO's round tests. A clean clone of commit bea8e41 ran it in 25 minutes
+(35 steps passed, 1,510 s, on the machine's 15 cores in three lanes, with
+an empty HOME, beside the B0 top's sign-off run), and reproduced the
+slice, the routed top and the closed A0 top of the working build (the same
+DEFs).
 Other targets:
 
 | Target | What it does |
@@ -172,6 +172,7 @@ Other targets:
 | `make handoff` | The hand-off views of both levels and steppings in `build/handoff/` |
 | `make signoff` | Every level from a clean checkout, the sign-off command on each, and the project's own checks |
 | `make check-floorplan` | Floorplan and scan targets of both placed levels |
+| `make check-flat-timing`, `check-port-clock`, `check-tx-stages-final`, `check-ir-sum`, `check-vt-final` | The project's checks on the final A0 layouts; each has a twin ending in `-b0` for B0 |
 | `make check-reset-copies` | Each clock domain reads the other domain's reset pin through one synchronizer and one register of its own clock (RTL of the top, `test_mode` at 0) |
 | `make eq` | Equivalence of the synthesized, placed and routed netlists with the RTL |
 | `make pictures` | Pictures of both routed levels |
