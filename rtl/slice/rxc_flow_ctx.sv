@@ -41,6 +41,8 @@ module rxc_flow_ctx (
   input  logic [7:0]   init_flow,
   output logic         init_done,
   output logic         init_pending,
+  input  logic         init_refuse,
+  output logic         init_refused,
   input  logic         side_spare,
   output logic         side_take,
   output logic         running,
@@ -708,13 +710,14 @@ module rxc_flow_ctx (
       init_pending  <= 1'b0;
       init_inflight <= 1'b0;
       init_done     <= 1'b0;
+      init_refused  <= 1'b0;
     end else begin
       if (slot_sweep) begin
         sweep_flow <= sweep_flow + 8'd1;
       end
       if (init_request && !init_pending) begin
         init_pending <= 1'b1;
-      end else if (init_go) begin
+      end else if (init_go || init_refuse) begin
         init_pending <= 1'b0;
       end
       if (slot_init) begin
@@ -722,7 +725,8 @@ module rxc_flow_ctx (
       end else if (u_init) begin
         init_inflight <= 1'b0;
       end
-      init_done <= init_go;
+      init_done    <= init_go;
+      init_refused <= init_refuse;
     end
   end
 

@@ -26,6 +26,7 @@ module rxc_ingress #(
   input  logic         init_request,
   input  logic         init_pending,
   output logic         init_clear,
+  output logic         init_refuse,
 
   // Credit returns
   input  logic [1:0]   queue_return,
@@ -395,6 +396,12 @@ module rxc_ingress #(
   // segment they started, then holds back new segments until it is done.
   assign init_hold  = init_pending && (init_drain == 2'd0);
   assign init_clear = (init_drain == 2'd0) && !seg_open;
+
+  // A cleared enable leaves an open segment without its next beat, and the
+  // register port takes nothing else while the init waits, so the init is
+  // refused once no taken beat of the segment is left and none can come.
+  assign init_refuse = init_pending && seg_open && !enable_pin && !ready_q &&
+                       (skid_count == 2'd0) && !f_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

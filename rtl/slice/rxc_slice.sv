@@ -126,6 +126,8 @@ module rxc_slice #(
   logic         init_clear;
   logic [7:0]   init_flow;
   logic         init_done;
+  logic         init_refuse;
+  logic         init_refused;
   logic         side_spare;
   logic         side_take;
   logic         out_of_sequence;
@@ -179,6 +181,7 @@ module rxc_slice #(
     .init_request    (init_request),
     .init_pending    (init_pending),
     .init_clear      (init_clear),
+    .init_refuse     (init_refuse),
     .queue_return    (queue_return),
     .queue_read      (queue_read),
     .side_return     (side_return),
@@ -287,6 +290,8 @@ module rxc_slice #(
     .init_flow       (init_flow),
     .init_done       (init_done),
     .init_pending    (init_pending),
+    .init_refuse     (init_refuse),
+    .init_refused    (init_refused),
     .side_spare      (side_spare),
     .side_take       (side_take),
     .running         (running),
@@ -493,7 +498,8 @@ module rxc_slice #(
     .completion_sent (completion_sent),
     .init_request    (init_request),
     .init_flow       (init_flow),
-    .init_done       (init_done)
+    .init_done       (init_done),
+    .init_refused    (init_refused)
   );
 
   // ==========================================================================

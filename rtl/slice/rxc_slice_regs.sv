@@ -27,7 +27,8 @@ module rxc_slice_regs (
   // Flow init
   output logic        init_request,
   output logic [7:0]  init_flow,
-  input  logic        init_done
+  input  logic        init_done,
+  input  logic        init_refused
 );
 
   localparam logic [3:0] REG_SEGMENTS     = 4'd0;
@@ -90,7 +91,8 @@ module rxc_slice_regs (
   // The port is registered before it is decoded. The request is still high
   // in the cycle after the acknowledge as seen through that register, so
   // no access starts for two cycles after an acknowledge. A write of
-  // FLOW_INIT is answered once it has taken effect.
+  // FLOW_INIT is answered once it has taken effect, or with bit 0 of the
+  // read data set when it was refused.
   logic        req_q;
   logic        write_q;
   logic [3:0]  addr_q;
@@ -130,7 +132,8 @@ module rxc_slice_regs (
   end
 
   assign start    = req_q && !busy && !ack_q && !ack_hold;
-  assign ack_next = (start && !(write_q && (addr_q == REG_FLOW_INIT))) || (busy && init_done);
+  assign ack_next = (start && !(write_q && (addr_q == REG_FLOW_INIT))) ||
+                    (busy && (init_done || init_refused));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,9 +152,9 @@ module rxc_slice_regs (
           ctl_rdata <= write_q ? 32'd0 : read_value;
         end
       end
-      if (busy && init_done) begin
+      if (busy && (init_done || init_refused)) begin
         busy      <= 1'b0;
-        ctl_rdata <= '0;
+        ctl_rdata <= {31'd0, init_refused};
       end
     end
   end

@@ -247,7 +247,7 @@ module rxc_csr_core (
 
   always_ff @(posedge rdata_clk) begin
     core_rdata  <= core_read | slice_read;
-    core_failed <= xfer_select[5] & ~slice_answered;
+    core_failed <= (xfer_select[5] & ~slice_answered) | (slice_answered & ctl_write & slice_rdata[0]);
   end
 
 endmodule

@@ -117,47 +117,42 @@ module rxc_group_merge #(
 
   assign resume_next = (first_withdrawn & second_taken) ? start[1] : resume;
 
-  // First and second request of the round from each start. The three are
-  // formed from registers and the requests alone, and the room picks one
-  // of them last, which keeps the host readies' registers off the round.
-  logic [STARTS-1:0][SLICES-1:0] first_from;
-  logic [STARTS-1:0][SLICES-1:0] second_from;
-  logic [SLICES-1:0]             first;
-  logic [SLICES-1:0]             second;
+  // Slices ahead of each slice in the round from the next pointer. The
+  // pointer comes from registers and the room alone, so the requests meet
+  // the grants only in the last few gates, through these masks.
+  (* keep *) logic [SLICES-1:0][SLICES-2:0] ahead_mask;
 
   always_comb begin
-    for (int c = 0; c < STARTS; c++) begin
-      for (int k = 0; k < SLICES; k++) begin
-        logic [SLICES-2:0] ahead;
-        logic              ahead_any;
-        logic              ahead_two;
-
-        // Requests ahead of slice k in the round from start c
-        for (int i = 0; i < SLICES - 1; i++) begin
-          logic in_round;
-          in_round = 1'b0;
-          for (int from = 0; from < SLICES; from++) begin
-            if (((k + 1 + i - from + SLICES) % SLICES) < ((k - from + SLICES) % SLICES)) begin
-              in_round = in_round | start[c][from];
-            end
+    for (int k = 0; k < SLICES; k++) begin
+      for (int i = 0; i < SLICES - 1; i++) begin
+        ahead_mask[k][i] = 1'b0;
+        for (int from = 0; from < SLICES; from++) begin
+          if (((k + 1 + i - from + SLICES) % SLICES) < ((k - from + SLICES) % SLICES)) begin
+            ahead_mask[k][i] = ahead_mask[k][i] | pointer_next[from];
           end
-          ahead[i] = in_round & slice_wr_valid[(k + 1 + i) % SLICES];
         end
-        ahead_any = |ahead;
-        ahead_two = (ahead[0] & ahead[1]) | (ahead[0] & ahead[2]) | (ahead[1] & ahead[2]);
-
-        first_from[c][k]  = slice_wr_valid[k] & ~ahead_any;
-        second_from[c][k] = slice_wr_valid[k] & ahead_any & ~ahead_two;
       end
     end
   end
 
+  // First and second request of the round
+  logic [SLICES-1:0] ahead_any;
+  logic [SLICES-1:0] ahead_two;
+  logic [SLICES-1:0] first;
+  logic [SLICES-1:0] second;
+
   always_comb begin
-    first  = '0;
-    second = '0;
-    for (int c = 0; c < STARTS; c++) begin
-      first  = first | (first_from[c] & {SLICES{start_chosen[c]}});
-      second = second | (second_from[c] & {SLICES{start_chosen[c]}});
+    for (int k = 0; k < SLICES; k++) begin
+      logic [SLICES-2:0] ahead;
+
+      for (int i = 0; i < SLICES - 1; i++) begin
+        ahead[i] = ahead_mask[k][i] & slice_wr_valid[(k + 1 + i) % SLICES];
+      end
+      ahead_any[k] = |ahead;
+      ahead_two[k] = (ahead[0] & ahead[1]) | (ahead[0] & ahead[2]) | (ahead[1] & ahead[2]);
+
+      first[k]  = slice_wr_valid[k] & ~ahead_any[k];
+      second[k] = slice_wr_valid[k] & ahead_any[k] & ~ahead_two[k];
     end
   end
 
@@ -209,8 +204,23 @@ module rxc_group_merge #(
   // cycle, also right after the host releases a group that it held full.
   assign second_granted = second & {SLICES{~passed_next}};
 
-  assign grant_next[0] = first_to_one ? second_granted : first;
-  assign grant_next[1] = first_to_one ? first : second_granted;
+  // Each master's grant as one term of the requests, with its choice of
+  // the first or second requester taken from registers beforehand
+  (* keep *) logic [1:0] take_first;
+  (* keep *) logic [1:0] take_second;
+
+  assign take_first  = {first_to_one, ~first_to_one};
+  assign take_second = {~first_to_one, first_to_one} & {2{~passed_next}};
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      for (int k = 0; k < SLICES; k++) begin
+        grant_next[m][k] = slice_wr_valid[k] &
+                           ((take_first[m] & ~ahead_any[k]) |
+                            (take_second[m] & ahead_any[k] & ~ahead_two[k]));
+      end
+    end
+  end
 
   // Whether each master gets a grant. The count of requests gives it with
   // less depth than the grants, for the entry load enables.
