@@ -30,7 +30,7 @@
       "+test=responses +seed=1",
       "+test=errors +seed=1",
       "+test=reset +seed=1",
-      "+test=init +seed=1",
+      "+test=init+enable_init +seed=1",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

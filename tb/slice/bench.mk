@@ -16,7 +16,7 @@ SLICE_TB_CPU     ?= 0
 SLICE_TB_RUNS := test=workload,seed=1 test=short,seed=1 test=slots,seed=1 \
                  test=idle+sweep_wait+sweep_credit+idle_age,seed=1 test=hdr_alt,seed=1 \
                  test=starve+few_pages,seed=1 test=responses,seed=1 test=errors,seed=1 \
-                 test=reset,seed=1 test=init,seed=1 test=random,seed=1 test=random,seed=2
+                 test=reset,seed=1 test=init+enable_init,seed=1 test=random,seed=1 test=random,seed=2
 
 .PHONY: bench-slice bench-slice-build bench-slice-sim
 

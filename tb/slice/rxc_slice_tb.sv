@@ -290,6 +290,7 @@ module rxc_slice_tb;
   int              ctl_posted = 0;
   int              ctl_done = 0;
   bit              ctl_busy = 1'b0;
+  bit              refusal_allowed = 1'b0;
   bit [63:0]       ctl_start = '0;
   bit [63:0]       ctl_req_cycle [$];
   bit [63:0]       ctl_ack_cycle [$];
@@ -1133,7 +1134,8 @@ module rxc_slice_tb;
         if (!ctl_req) begin
           fail("ctl_ack without ctl_req");
         end else begin
-          if (ctl_write && ctl_rdata !== 32'd0) begin
+          if (ctl_write && ctl_rdata !== 32'd0 &&
+              !(refusal_allowed && ctl_addr == 4'(REG_FLOW_INIT) && ctl_rdata === 32'd1)) begin
             fail($sformatf("ctl_rdata %h on a write", ctl_rdata));
           end
           ctl_results.push_back(ctl_rdata);
@@ -2416,6 +2418,137 @@ module rxc_slice_tb;
   endtask
 
   // ==========================================================================
+  // FLOW_INIT behind a segment that ENABLE stopped
+  // ==========================================================================
+
+  localparam int STOP_FLOW     = 40;
+  localparam int OTHER_FLOW    = 41;
+  localparam int REFUSE_CYCLES = 400;
+
+  // A segment of STOP_FLOW is stopped by ENABLE after its fourth beat, and
+  // FLOW_INIT of each given flow is written the given number of cycles
+  // later. Each must be answered within the bound with ctl_rdata 1 and close
+  // no page. A write that waits instead can end only with the segment, so
+  // ENABLE is then set to let it go.
+  task automatic stopped_init(int first, int second, int delay);
+    int        ticket;
+    int        waited;
+    int        taken;
+    int        count_before;
+    int        flows [2];
+    bit [31:0] data;
+    case_begin(second < 0 ? $sformatf("enable_init flow %0d behind flow %0d", first, STOP_FLOW) :
+                            $sformatf("enable_init flows %0d and %0d behind flow %0d", first, second, STOP_FLOW));
+    flows = '{first, second};
+    count_before = arrival.size();
+    send(STOP_FLOW, 40, 1400);
+    while (!(cur_active && cur_beat >= 4)) begin
+      @(negedge core_clk);
+    end
+    ctl_enable = 1'b0;
+    taken = cur_beat;
+    wait_cycles(delay);
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2; i++) begin
+      if (flows[i] < 0) begin
+        continue;
+      end
+      refusal_allowed = 1'b1;
+      ctl_post(1'b1, REG_FLOW_INIT, 32'(flows[i]), ticket);
+      waited = 0;
+      while (ctl_done <= ticket && waited < REFUSE_CYCLES) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (ctl_done <= ticket) begin
+        fail($sformatf("enable_init: FLOW_INIT of flow %0d not acknowledged within %0d cycles behind a segment of flow %0d stopped by ENABLE",
+                       flows[i], REFUSE_CYCLES, STOP_FLOW));
+        ctl_enable = 1'b1;
+        ctl_wait(ticket, data);
+      end else begin
+        $display("BENCH enable_init: FLOW_INIT of flow %0d answered %0d cycles after its request with ctl_rdata %h",
+                 flows[i], ctl_ack_cycle[ticket] - ctl_req_cycle[ticket], ctl_results[ticket]);
+        if (ctl_results[ticket] !== 32'd1) begin
+          fail($sformatf("enable_init: FLOW_INIT of flow %0d behind a segment of flow %0d stopped by ENABLE acknowledged with ctl_rdata %h, expected 1",
+                         flows[i], STOP_FLOW, ctl_results[ticket]));
+        end
+      end
+      refusal_allowed = 1'b0;
+    end
+
+    // Checked only while ENABLE is still clear
+    wait_cycles(40);
+    if (!ctl_enable && cur_beat > taken + 1) begin
+      fail($sformatf("enable_init: %0d beats taken after ENABLE fell", cur_beat - taken));
+    end
+    if (!ctl_enable && !cur_active) begin
+      fail("bench: enable_init segment ended before ENABLE rose");
+    end
+
+    // The segment ends as usual, and no page closes
+    ctl_enable = 1'b1;
+    wait_sent();
+    drain(40);
+    if (arrival.size() != count_before) begin
+      fail($sformatf("enable_init: %0d completions after the refused FLOW_INIT, expected none",
+                     arrival.size() - count_before));
+    end
+    case_end();
+  endtask
+
+  // FLOW_INIT that must take effect: ctl_rdata 0 and the flow's page closed
+  // with reason INIT
+  task automatic applied_init(int flow, string what);
+    int        ticket;
+    int        bytes;
+    int        segments;
+    bit [31:0] data;
+    bit [51:0] page;
+    if (!flow_open[flow]) begin
+      fail($sformatf("bench: %s flow %0d has no open page", what, flow));
+    end
+    page = flow_page[flow];
+    bytes = flow_bytes[flow];
+    segments = flow_segs[flow];
+    ctl_post(1'b1, REG_FLOW_INIT, 32'(flow), ticket);
+    ctl_wait(ticket, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("%s: FLOW_INIT of flow %0d acknowledged with ctl_rdata %h, expected 0", what, flow, data));
+    end
+    model_command(CMD_INIT, flow);
+    expect_completion(page, REASON_INIT, bytes, segments, what);
+  endtask
+
+  // FLOW_INIT of another flow and of the segment's own flow behind a
+  // segment that ENABLE stopped, then of the own flow alone behind a second
+  // one, written as ENABLE falls. After each segment has ended, the other
+  // flow is still synced, and FLOW_INIT takes effect with ENABLE clear and
+  // again with it set.
+  task automatic run_enable_init();
+    bit [51:0] page;
+    start();
+    send(STOP_FLOW, 54, 200, 2);
+    send(OTHER_FLOW, 54, 300, 2);
+    drain(40);
+    stopped_init(OTHER_FLOW, STOP_FLOW, 40);
+    stopped_init(STOP_FLOW, -1, 0);
+
+    // The refused init left the other flow synced, so this segment is out of
+    // sequence and closes its page
+    page = flow_page[OTHER_FLOW];
+    send(OTHER_FLOW, 54, 100, 1);
+    drain(40);
+    expect_completion(page, REASON_SEQUENCE, 300, 1, "enable_init: flow synced after the refused FLOW_INIT");
+
+    ctl_enable = 1'b0;
+    wait_cycles(20);
+    applied_init(OTHER_FLOW, "enable_init with ENABLE clear");
+    ctl_enable = 1'b1;
+    applied_init(STOP_FLOW, "enable_init after the segments");
+  endtask
+
+  // ==========================================================================
   // Cases from the pipeline model
   // ==========================================================================
 
@@ -2555,11 +2688,20 @@ module rxc_slice_tb;
       ctl_enable = 1'b0;
     end
     wait_cycles(8);
+    refusal_allowed = use_enable;
     ctl_post(1'b1, REG_FLOW_INIT, 32'd8, ticket);
     wait_cycles(200);
-    if (ctl_done > ticket) begin
+    if (use_enable) begin
+      if (ctl_done <= ticket || ctl_results[ticket] !== 32'd1) begin
+        fail("model_paused_segment: FLOW_INIT behind a segment stopped by ENABLE not refused");
+      end
+      ctl_enable = 1'b1;
+      wait_sent();
+      ctl_post(1'b1, REG_FLOW_INIT, 32'd8, ticket);
+    end else if (ctl_done > ticket) begin
       fail("model_paused_segment: FLOW_INIT acknowledged while a segment of its flow is paused");
     end
+    refusal_allowed = 1'b0;
     ctl_enable = 1'b1;
     ctl_wait(ticket, data);
     if (ctl_ack_cycle[ticket] <= flow_last_cycle[8]) begin
@@ -2756,6 +2898,7 @@ module rxc_slice_tb;
         "sweep_wait":   run_sweep_wait();
         "sweep_credit": run_sweep_credit();
         "few_pages":    run_few_pages();
+        "enable_init":  run_enable_init();
         default: begin
           fail($sformatf("unknown test %s", tests[i]));
           end_run();

@@ -2515,13 +2515,15 @@ module rxc_top_tb;
 
   // A FLOW_INIT that a stopped parser holds up outlives a register reset in
   // the core domain. An access to that slice fails until the segment ends,
-  // and the slice answers again after it.
+  // while a core register is still served, and the slice answers again
+  // after it.
   task automatic init_cut_by_reg_reset();
     logic [31:0] rdata;
     bit          error;
     bit          acked;
     int          slice;
     int          flow;
+    int          kept;
     int          first;
     int          waited;
     slice  = rand_range(0, 7);
@@ -2572,6 +2574,30 @@ module rxc_top_tb;
                                           slice, acked, error, rdata));
     end
     csr_idle(1);
+
+    // Meanwhile a core register is written as usual, and a FLOW_INIT of a
+    // flow with an open page fails and closes nothing
+    csr_access(1, ADDR_CTRL, 32'h1, rdata, error, acked);
+    if (!acked || error) begin
+      fail("enable_after_reg_reset", $sformatf("CTRL = 1 behind the cut FLOW_INIT: acked %0d error %0d", acked, error));
+    end
+    csr_idle(1);
+    kept = -1;
+    for (int f = 0; f < 256 && kept < 0; f++) begin
+      if (flow_page[slice][f] != null) begin
+        kept = f;
+      end
+    end
+    if (kept < 0) begin
+      fail("bench_stimulus", $sformatf("slice %0d has no open page behind the cut FLOW_INIT", slice));
+    end else begin
+      csr_access(1, slice_address(slice, COUNTER_FLOW_INIT), 32'(kept), rdata, error, acked);
+      if (!acked || !error) begin
+        fail("busy_slice_access", $sformatf("FLOW_INIT of slice %0d while it holds the cut init: acked %0d error %0d",
+                                            slice, acked, error));
+      end
+      csr_idle(1);
+    end
     stream_hold[slice] = 0;
     waited = 0;
     while (current_segment[slice] != null && waited < 5000) begin
@@ -3766,130 +3792,211 @@ module rxc_top_tb;
     return plan_segment(slice, flow, header, 1, 0);
   endfunction
 
-  // A segment of 1,400 bytes with a 40-byte header comes from a parser that
-  // pauses between beats. CTRL is written 0 inside it, so the beats already
-  // taken must still be processed and no more taken. A FLOW_INIT of the
-  // slice then waits for the segment's end, until a register reset cuts its
-  // access. CTRL = 1 in the first register cycle after the release must be
-  // acknowledged without error. While the slice still holds the cut init,
-  // an access to it fails and changes nothing. Once the segment ends the
-  // init takes effect, and the slice answers again.
-  task automatic run_enable_init();
-    logic [31:0] rdata;
-    bit          error;
-    bit          acked;
-    int          slice;
-    int          flow;
-    int          init_flow;
-    int          kept_flow;
-    int          taken;
-    int          written;
-    Segment      segment;
-    Page         page;
-    ready_settings();
-    set_traffic(0);
-    wait_streams_idle(20000);
-    wait_quiet(50, 20000);
-    slice = rand_range(0, 7);
-    flow  = rand_range(0, 63) * 4;
-    init_flow = flow + 1;
-    kept_flow = flow + 2;
+  localparam int STOP_HEADER   = 40;
+  localparam int STOP_PAYLOAD  = 1400;
+  localparam int STOP_GAP_PCT  = 90;
+  localparam int REFUSE_CYCLES = 150;
 
-    // Open pages of the flow to initialize and of a flow to keep
-    planned_on[slice] = 1;
-    void'(plan_open(slice, init_flow, 20));
-    void'(plan_open(slice, kept_flow, 20));
-    wait_streams_idle(20000);
-    wait_quiet(50, 20000);
-    if (flow_page[slice][init_flow] == null || flow_page[slice][kept_flow] == null) begin
-      fail("bench_stimulus", "enable_init: no open pages before the stopped segment");
-      return;
-    end
-
-    // Long segment from a pausing parser, stopped by CTRL
-    segment = new(slice, flow, 40, 1400, next_sequence[slice][flow], segment_number[slice]);
+  // A segment of 45 beats comes from a parser that offers a beat in about
+  // one cycle in ten, and CTRL is written 0 after a few of them. The beats
+  // already taken must still be processed and no more taken.
+  task automatic stop_segment(int slice, int flow);
+    Segment segment;
+    Page    page;
+    int     previous_bytes;
+    int     taken;
+    int     written;
+    segment = new(slice, flow, STOP_HEADER, STOP_HEADER + STOP_PAYLOAD, next_sequence[slice][flow],
+                  segment_number[slice]);
     segment_number[slice]++;
-    next_sequence[slice][flow] = segment.sequence_number + 32'(1400 - 40);
+    next_sequence[slice][flow] = segment.sequence_number + 32'(STOP_PAYLOAD);
+    previous_bytes = (flow_page[slice][flow] == null) ? 0 : flow_page[slice][flow].bytes;
     planned[slice].push_back(segment);
-    planned_gap_pct[slice] = 30;
-    while (!(current_segment[slice] == segment && current_beat[slice] >= 12) && !run_over) begin
+    planned_gap_pct[slice] = STOP_GAP_PCT;
+    while (!(current_segment[slice] == segment && current_beat[slice] >= 4) && !run_over) begin
       @(posedge core_clk);
     end
     write_core_register(ADDR_CTRL, 32'h0);
     taken = current_beat[slice];
+    if (current_segment[slice] != segment) begin
+      fail("bench_stimulus", $sformatf("slice %0d: the segment ended before ENABLE fell", slice));
+    end
     wait_core(300);
-    page = flow_page[slice][flow];
     if (current_beat[slice] != taken) begin
       fail("enable_init", $sformatf("slice %0d took %0d beats after CTRL was written 0", slice,
                                     current_beat[slice] - taken));
     end
+    page    = flow_page[slice][flow];
     written = (page == null) ? 0 : bytes_written(page);
-    $display("NOTE enable_init: slice %0d flow %0d, %0d beats taken before ENABLE fell, %0d payload bytes written",
-             slice, flow, taken, written);
-    if (written < taken * 32 - 40 - 63) begin
-      fail("enable_taken_beats", $sformatf("slice %0d: %0d beats were taken before ENABLE fell, but only %0d of their %0d payload bytes were written while it was clear",
-                                           slice, taken, written, taken * 32 - 40));
+    $display("NOTE enable_init: slice %0d flow %0d, %0d of %0d beats taken before ENABLE fell, %0d payload bytes written",
+             slice, flow, taken, segment.beats(), written);
+    if (written < previous_bytes + taken * 32 - STOP_HEADER - 63) begin
+      fail("enable_taken_beats", $sformatf("slice %0d: %0d beats were taken before ENABLE fell, but only %0d of %0d payload bytes were written while it was clear",
+                                           slice, taken, written, previous_bytes + taken * 32 - STOP_HEADER));
     end
+  endtask
 
-    // FLOW_INIT behind the stopped segment, cut by a register reset
-    init_pending[slice][init_flow] = 1;
+  // FLOW_INIT while the slice holds a segment that ENABLE stopped. It must be
+  // answered with csr_error within the bound and close no page. The port of
+  // a slice that waits instead is freed by a register reset, so that the
+  // checks after it still run.
+  task automatic refused_init(int slice, int flow, string check);
+    logic [31:0] rdata;
+    bit          error;
+    bit          acked;
+    bit          done;
+    int          waited;
+    int          completions;
+    Page         page;
+    page        = flow_page[slice][flow];
+    completions = completions_seen[slice];
+    done        = 0;
     reg_edge();
     csr_abort = 0;
     fork
       begin
-        csr_access(1, slice_address(slice, COUNTER_FLOW_INIT), 32'(init_flow), rdata, error, acked);
-        if (acked) begin
-          fail("init_waits_segment", $sformatf("FLOW_INIT of slice %0d acknowledged inside a stopped segment", slice));
-        end
+        csr_access(1, slice_address(slice, COUNTER_FLOW_INIT), 32'(flow), rdata, error, acked);
+        done = 1;
       end
       begin
-        #(reg_period * 30.0 + inside_cycle(reg_period));
-        csr_abort = 1;
-        assert_reg_reset();
-        #(40.0 + real'(rand_range(0, 20)));
-        reg_rst_n = 1'b1;
+        waited = 0;
+        while (!done && waited < REFUSE_CYCLES) begin
+          reg_edge();
+          waited++;
+        end
+        csr_abort = !done;
       end
     join
-
-    // CTRL = 1 in the first register cycle after the release
-    planned_hold[slice] = 1;
-    reg_edge();
-    csr_abort = 0;
-    csr_access(1, ADDR_CTRL, 32'h1, rdata, error, acked);
-    if (!acked || error) begin
-      fail("enable_after_reg_reset", $sformatf("CTRL = 1 after the register reset: acked %0d error %0d", acked, error));
-      finish_run();
+    if (!acked) begin
+      fail(check, $sformatf("FLOW_INIT of slice %0d flow %0d behind a segment stopped by ENABLE: no acknowledge within %0d register cycles",
+                            slice, flow, REFUSE_CYCLES));
+      #(inside_cycle(reg_period));
+      pulse_reg_reset();
+      reg_edge();
+      csr_abort = 0;
       return;
     end
-    reg_ctrl = 1;
-    csr_idle(1);
-
-    // The slice still holds the cut init
-    csr_access(1, slice_address(slice, COUNTER_FLOW_INIT), 32'(kept_flow), rdata, error, acked);
-    if (!acked || !error) begin
-      fail("busy_slice_access", $sformatf("FLOW_INIT of slice %0d while it holds the cut init: acked %0d error %0d",
-                                          slice, acked, error));
+    $display("NOTE %s: FLOW_INIT of slice %0d flow %0d answered after %0d register cycles, csr_error %0d",
+             check, slice, flow, csr_ack_cycles, error);
+    if (!error) begin
+      fail(check, $sformatf("FLOW_INIT of slice %0d flow %0d behind a segment stopped by ENABLE acknowledged without csr_error",
+                            slice, flow));
     end
     csr_idle(1);
+    wait_core(100);
+    if (flow_page[slice][flow] != page || page == null || completions_seen[slice] != completions) begin
+      fail(check, $sformatf("slice %0d flow %0d: the refused FLOW_INIT closed a page", slice, flow));
+    end
+  endtask
 
-    // The segment ends and the cut init takes effect
-    planned_hold[slice] = 0;
-    planned_gap_pct[slice] = 0;
+  // CTRL = 1 lets the stopped segment end. No page of the slice may close,
+  // and the segment's payload must be written.
+  task automatic resume_segment(int slice, int flow, int completions, string check);
+    Page page;
+    write_core_register(ADDR_CTRL, 32'h1);
+    wait_streams_idle(20000);
+    wait_quiet(100, 20000);
+    page = flow_page[slice][flow];
+    if (completions_seen[slice] != completions) begin
+      fail(check, $sformatf("slice %0d sent %0d completions after a refused FLOW_INIT, expected none",
+                            slice, completions_seen[slice] - completions));
+    end
+    if (page == null || page.reported) begin
+      fail(check, $sformatf("slice %0d flow %0d has no open page after its segment", slice, flow));
+    end else if (bytes_written(page) < page.bytes - 63) begin
+      fail("enable_resume", $sformatf("slice %0d flow %0d: %0d of %0d payload bytes written after the segment ended",
+                                      slice, flow, bytes_written(page), page.bytes));
+    end
+  endtask
+
+  // FLOW_INIT that must take effect: acknowledged without csr_error, and
+  // the flow's page closed with reason INIT
+  task automatic applied_init(int slice, int flow, string check);
+    logic [31:0] rdata;
+    bit          error;
+    bit          acked;
+    Page         page;
+    page = flow_page[slice][flow];
+    init_pending[slice][flow] = 1;
+    csr_access(1, slice_address(slice, COUNTER_FLOW_INIT), 32'(flow), rdata, error, acked);
+    if (!acked || error) begin
+      fail(check, $sformatf("FLOW_INIT of slice %0d flow %0d: acked %0d error %0d", slice, flow, acked, error));
+    end
+    csr_idle(1);
+    wait_quiet(50, 5000);
+    if (page == null || !page.reported || page.reason != REASON_INIT) begin
+      fail(check, $sformatf("slice %0d flow %0d: no page closed with reason INIT", slice, flow));
+    end
+    init_pending[slice][flow] = 0;
+  endtask
+
+  // Slice S holds a segment of flow F that ENABLE stopped. A FLOW_INIT of
+  // another flow with an open page, then one of F, must be refused. CTRL = 1
+  // lets the segment end, and a second segment of F is stopped the same way
+  // for a FLOW_INIT of F alone. After it ends, the other flow must still be
+  // synced. FLOW_INIT of F then takes effect, and so does one of the other
+  // flow while ENABLE is clear with no segment open. Host ports are always
+  // ready.
+  task automatic run_enable_init();
+    int  slice;
+    int  flow;
+    int  other_flow;
+    int  completions;
+    Page page;
+    ready_settings();
+    cpl_ready_pct = 100;
+    for (int m = 0; m < 4; m++) begin
+      aw_ready_pct[m] = 100;
+      w_ready_pct[m]  = 100;
+    end
+    set_traffic(0);
     wait_streams_idle(20000);
     wait_quiet(50, 20000);
-    if (flow_page[slice][init_flow] != null) begin
-      fail("init_after_reg_reset", $sformatf("slice %0d flow %0d: the cut FLOW_INIT never took effect", slice, init_flow));
+    slice      = rand_range(0, 7);
+    flow       = rand_range(0, 63) * 4;
+    other_flow = flow + 1;
+
+    // Open page of the other flow
+    planned_on[slice] = 1;
+    void'(plan_open(slice, other_flow, 20));
+    wait_streams_idle(20000);
+    wait_quiet(50, 20000);
+    if (flow_page[slice][other_flow] == null) begin
+      fail("bench_stimulus", "enable_init: no open page of the other flow");
+      return;
     end
-    if (flow_page[slice][kept_flow] == null) begin
-      fail("busy_slice_access", $sformatf("slice %0d flow %0d lost its page to the failed FLOW_INIT", slice, kept_flow));
+    completions = completions_seen[slice];
+
+    // Another flow, then the segment's own flow
+    stop_segment(slice, flow);
+    refused_init(slice, other_flow, "init_refused_other");
+    refused_init(slice, flow, "init_refused_own");
+    resume_segment(slice, flow, completions, "init_refused_effect");
+
+    // The segment's own flow alone
+    stop_segment(slice, flow);
+    refused_init(slice, flow, "init_refused_own");
+    resume_segment(slice, flow, completions, "init_refused_effect");
+
+    // The refused init left the other flow synced, so this segment is out
+    // of sequence and closes its page
+    page = flow_page[slice][other_flow];
+    void'(plan_segment(slice, other_flow, 20, 0, 0));
+    wait_streams_idle(20000);
+    wait_quiet(50, 20000);
+    if (page == null || !page.reported || page.reason != REASON_SEQUENCE) begin
+      fail("init_refused_effect", $sformatf("slice %0d flow %0d: no out-of-sequence close after the refused FLOW_INIT",
+                                            slice, other_flow));
     end
-    init_pending[slice][init_flow] = 0;
-    csr_read(slice_address(slice, COUNTER_SEGMENTS), rdata);
-    if (rdata !== 32'(expect_segments[slice])) begin
-      fail("init_after_reg_reset", $sformatf("slice %0d SEGMENTS reads %0d, expected %0d", slice, rdata,
-                                             expect_segments[slice]));
-    end
-    planned_on[slice] = 0;
+
+    // Inits that take effect
+    applied_init(slice, flow, "init_after_enable");
+    write_core_register(ADDR_CTRL, 32'h0);
+    applied_init(slice, other_flow, "init_enable_clear");
+    write_core_register(ADDR_CTRL, 32'h1);
+
+    planned_gap_pct[slice] = 0;
+    planned_on[slice]      = 0;
     drain();
     final_checks(2);
     check_counters(slice);
