@@ -272,9 +272,13 @@ after it has taken effect. A segment of F whose first beat was taken before
 ``csr_req`` rose is processed with the old state. One taken after
 ``csr_ack`` is processed with the new state. For one taken in between, either
 outcome is allowed. The init waits for the end of every segment already
-taken, so a parser that stops in mid-segment, or an ``ENABLE`` cleared in
-mid-segment, delays the acknowledge until the segment ends. Section 7.2 gives
-how a register reset ends that wait at the register port.
+taken, so a parser that stops in mid-segment delays the acknowledge until the
+segment ends. A segment stopped by a cleared ``ENABLE`` cannot end before
+``ENABLE`` is set, which the register port cannot do while the write waits.
+A write of ``FLOW_INIT`` to a slice that holds such a segment, with none of
+its taken beats left to process, is therefore acknowledged with
+``csr_error`` and has no effect, whatever the flow. Section 7.2 gives how a
+register reset ends a wait at the register port.
 
 3.7 Enable
 ----------
@@ -479,7 +483,7 @@ Port                    Dir   Width  Function
 ``ctl_addr``            in    4      Register index: byte offset in 6.1 / 4
 ``ctl_wdata``           in    32
 ``ctl_ack``             out   1
-``ctl_rdata``           out   32
+``ctl_rdata``           out   32     Read data; for a write, bit 0 set if refused
 ``test_mode``           in    1
 ``scan_en``             in    1
 ``scan_in``             in    20
@@ -489,7 +493,9 @@ Port                    Dir   Width  Function
 ``wr_ack`` and ``wr_err`` carry at most one response a cycle from each
 master, and a response comes at least one cycle after its write was taken. The ``ctl_`` access follows the rules of the register port in 2.7, on
 ``core_clk``, without an error output: the register block sends a slice only
-the indices 0 to 6. ``page_ready`` is high while the slice holds fewer than 8
+the indices 0 to 6. A write that the slice refuses (a ``FLOW_INIT`` as in
+3.6) is acknowledged with bit 0 of ``ctl_rdata`` set, which the register
+block answers with ``csr_error``. ``page_ready`` is high while the slice holds fewer than 8
 pages and is out of reset.
 
 10 Ordering
