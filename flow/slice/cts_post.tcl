@@ -120,7 +120,8 @@ set pairs [lsort -integer -unique $pairs]
 set fixed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
-    lappend fixed [list {*}[[$inst getBBox] getBox] $inst]
+    set box [$inst getBBox]
+    lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
   }
 }
 
