@@ -67,15 +67,15 @@ ECO_ADD_PCT       ?= 1
 ECO_SLVT_PCT      ?= 35
 
 # Setup is repaired with 5 ps in hand on the round's extracted wires. Hold
-# is repaired below 5 ps in the slice and below 0 in the top, whose hold at
-# the fast corner read +4.3 ps in the flow and +9.4 ps at sign-off at A0;
-# with 5 ps there, each round's hold buffers took back setup on the
-# transmit inputs. A cell keeps its flavour where its hold slack at the
+# is repaired below 5 ps in the slice and below 2 ps in the top. With 5 ps
+# there, each round's hold buffers took back setup on the transmit inputs,
+# and with none a B0 round left a host ready input 0.46 ps short of hold at
+# sign-off's fast corner. A cell keeps its flavour where its hold slack at the
 # fast corner is under 10 ps, about what a faster flavour takes from a
 # buffer there.
 ECO_SETUP_MARGIN      ?= 5
 ECO_HOLD_MARGIN_slice ?= 5
-ECO_HOLD_MARGIN_top   ?= 0
+ECO_HOLD_MARGIN_top   ?= 2
 ECO_VT_HOLD_GUARD ?= 10
 ECO_SLEW_MARGIN   ?= 10
 ECO_CAP_MARGIN    ?= 10

@@ -12,3 +12,10 @@
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$reg_outside  -min 0 [get_ports reg_rst_n]
 unset_path_exceptions -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# The slices' Liberty models read the hold of the parser inputs about 4 ps
+# higher than the flat paths through the slices do, and the repair's
+# extraction about 5 ps higher than sign-off's, so the repair sees the
+# parser streams arrive 8 ps early. The flat check read -3.5 ps at the
+# fast corner where the top's sign-off read +0.5 ps.
+set_input_delay {*}$core_outside -min -8 [get_ports -filter "direction == input" rx*]
