@@ -45,11 +45,10 @@ is never below 72.144 um, which the south pins need (section 2.4).
 
 Utilization is the area of standard cells, with scan, taps, clock and repair
 buffers and hold buffers but without fill, over the core area that the macros
-and their keep-out leave free. The outline was solved for 62% at RTL freeze,
-from the growth items below, and is held there since, as the limits fix it.
-The RTL changes after the freeze (the idle age's wrap flags, 512 flops) place
-63.8% in it, and the floorplan check holds utilization within 2 points of
-64%.
+and their keep-out leave free. It must be 62%, and the floorplan check
+holds it within 2 points. The outline was solved for 62% at RTL freeze, from
+the growth items below, and is held there, as the limits fix it. The current
+netlist plans 63.7% in it, 1.7 points over the target and inside the band.
 
 =============================  ================  ===============================
 Item                           Area (um2)        Basis
@@ -512,7 +511,7 @@ check fails on both.
 Check                  Fails when
 =====================  =======================================================
 utilization            The slice's placed cells, with the planned clock tree
-                       and hold buffers, are off 64% by over 2 points
+                       and hold buffers, are off 62% by over 2 points
 macros_on_die          A macro lies outside the die
 macros_on_grid         A macro origin is off the manufacturing grid
 macro_overlap          Two macros overlap

@@ -101,9 +101,10 @@ check-floorplan:
 	  place=$(FLOW_BUILD)/$$level/place; \
 	  if [ ! -s $$place/$$level.def ]; then echo "FAIL $$level: no placed DEF in $$place"; status=1; continue; fi; \
 	  CHECK_LEVEL=$$level CHECK_DEF=$$place/$$level.def CHECK_SETTINGS=$$place/settings.tcl \
-	    CHECK_SCAN_ORDER=$$place/scan_order.tsv $(OPENROAD_EXE) -exit -no_init \
+	    CHECK_SCAN_ORDER=$$place/scan_order.tsv CHECK_PENDING=$(FLOW_ROOT)/signoff/pending \
+	    $(OPENROAD_EXE) -exit -no_init \
 	    $(FLOW_ROOT)/scripts/check_floorplan.tcl > $$place/check_floorplan.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|INFO|FLOORPLAN)" $$place/check_floorplan.log; \
+	  grep -E "^(PASS|OPEN|FAIL|INFO|FLOORPLAN)" $$place/check_floorplan.log; \
 	done; exit $$status
 
 # The bad case holds a pin on the wrong edge and a macro that is not

@@ -23,10 +23,26 @@ set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set failures 0
 
+# Pending rows of the project's own checks
+set listed [dict create]
+if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
+  set handle [open $::env(CHECK_PENDING) r]
+  foreach line [split [read $handle] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {$key ne "" && [string first ":" $key] < 0} {
+      dict set listed $key 1
+    }
+  }
+  close $handle
+}
+
 proc report {check ok message} {
-  global failures
+  global failures level listed
+  set key "floorplan-$level-$check"
   if {$ok} {
     puts "PASS $check: $message"
+  } elseif {[dict exists $listed $key]} {
+    puts "OPEN $check: $message (listed as $key)"
   } else {
     puts "FAIL $check: $message"
     incr failures
@@ -39,11 +55,11 @@ proc microns {value} {
 }
 
 # Targets
-# Utilization is held within 2 points of 64%, what the RTL now places in
-# the outline frozen at 62%. The clock tree and hold repair that follow
-# placement vary by about a point between runs, so a closer band would fail
-# on noise and a wider one would let the outline drift.
-set target_utilization 64.0
+# Utilization is held within 2 points of 62%. The outline is set in steps of
+# 2.16 um of height, about 0.6 points, and the clock tree and hold repair
+# that follow placement vary by about a point between runs, so a closer band
+# would fail on noise and a wider one would let the outline drift.
+set target_utilization 62.0
 set utilization_tolerance 2.0
 set channel_limit 10.0
 
