@@ -115,6 +115,7 @@ $(1)_ECO_MAKE = cd $$($(1)_ECO_DIR) && timeout $$(ECO_TIMEOUT) taskset -c $$(ECO
   NUM_CORES=$$(ECO_THREADS) ECO_PERIOD=$(6) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN_$(2)) \
   ECO_DEF_PARASITICS=$$(or $$($(1)_ECO_DEF_PARASITICS),0) \
   ECO_VIEW_PROPOSALS=$$(or $$($(1)_ECO_VIEW_PROPOSALS),0) \
+  ECO_REPAIR_TCL=$$($(1)_ECO_REPAIR_TCL) \
   $$(FINAL_SETTINGS) $$($(2)_ROUTE_SETTINGS)
 
 # Start: the routed database, its outline, and constraints that set the
@@ -132,7 +133,7 @@ $$($(1)_ECO_BASE)/eco_0.odb: $(4)/6_final.odb
 # Rounds, until setup and hold are met or the rounds run out. Each round
 # writes its counts, and one over the limits stops the ECO.
 $$($(1)_ECO_BASE)/6_1_fill.odb: $$($(1)_ECO_BASE)/eco_0.odb eco/eco_round.tcl eco/slack_view.tcl \
-  eco/view_proposals.tcl eco/round_figures.awk flow/common/extract_def.tcl
+  eco/view_proposals.tcl eco/round_figures.awk flow/common/extract_def.tcl $$($(1)_ECO_REPAIR_TCL)
 	rm -f $$($(1)_ECO_LOGS)/round_*.counts.tsv $$($(1)_ECO_LOGS)/round_*.discarded.tsv $$($(1)_ECO_BASE)/eco_[1-9]*.odb
 	last=0; for round in $$$$(seq 1 $$(or $$($(1)_ECO_ROUNDS),$$(ECO_ROUNDS))); do \
 	  test $$$$round -eq 1 || cp $$($(1)_ECO_BASE)/eco_0.sdc $$($(1)_ECO_BASE)/eco_$$$$((round - 1)).sdc; \
@@ -216,6 +217,10 @@ top_ECO_VIEW_PROPOSALS   = 1
 # timing, after its repair had taken the wires off 4,820 nets, and the
 # tenth pass's A0 closing, on its database's own extraction and without
 # sign-off's view, took the top from -14.0 to -110.7 ps in its first round.
+# The B0 top's repair takes group merge 1's host outputs at the flat
+# check's budgets (eco/top_b0_repair.tcl gives the figures).
+top_ECO_REPAIR_TCL = $(FLOW_ROOT)/eco/top_b0_repair.tcl
+
 close_ECO_KEEP_BEST = 1
 slice_ECO_KEEP_BEST = 1
 top_ECO_KEEP_BEST   = 1
