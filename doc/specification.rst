@@ -2,7 +2,7 @@
 Senigallia-RXC Design Specification
 ======================================
 
-Release 1.1. Steppings A0 (1.44 GHz) and B0 (1.5 GHz by ECO).
+Release 1.2. Steppings A0 (1.44 GHz) and B0 (1.5 GHz by ECO).
 
 1 Design
 ========
@@ -139,6 +139,9 @@ round. A ``FLOW_INIT`` request takes the sweep's place and waits for the same
 conditions. The ingress holds back new segments while an init is pending and
 lets it take its slot only when no segment is open, so an init of a flow
 whose segment is paused between beats waits for that segment's end. ``ctl_ack`` is raised once the init has been written.
+An init that meets a segment stopped by a cleared ``ENABLE``, with none of
+its taken beats left, is refused instead: ``ctl_ack`` rises with bit 0 of
+``ctl_rdata`` set, and the register block answers ``csr_error``.
 
 2.4 Data path
 -------------
@@ -150,8 +153,13 @@ when the egress takes the header's last line. Header words alternate between
 the two macros along the whole header stream, and each slot records which
 macro holds its first word. A one-word write buffer lets a read use a macro
 while the write waits. Alternating header-only segments of 54 and 66 bytes
-keep the staging fully busy at one beat a cycle. A dropped segment's words
-are abandoned.
+keep the staging fully busy at one beat a cycle. Each page close takes an
+egress cycle and a place in the completion release, so header-only segments
+run at one beat a cycle only between closes. With eight flows whose pages
+close together, every 16 segments of each, the 54- and 66-byte load runs at
+917 to 942 beats per 1,000 cycles (800 segments on flows 0 to 7 in turn, 16
+seeds of the slice testbench, eleventh pass). A dropped segment's words are
+abandoned.
 
 The payload is rotated by ``(o - H) mod 32`` bytes, where ``o`` is the flow's
 byte count at the segment's start, in two stages (16 bytes, then bytes). The
@@ -227,8 +235,11 @@ The grants follow a round that starts at a pointer. The first and the
 second request in the round are granted, one on each master. The round of
 the next grants starts where the pointer stands after the writes of the
 current cycle, so the allocator forms them from its registers, the room and
-the requests of that cycle. The pointer stays at the first granted slice
-when that grant was withdrawn, so a withdrawn write keeps its turn, and else
+the requests of that cycle. The round's start is chosen first, from the
+registers and the room, and the requests meet a mask of the slices ahead of
+each slice in the last few gates before the grant registers. The pointer
+stays at the first granted slice when that grant was withdrawn, so a
+withdrawn write keeps its turn, and else
 moves past the last slice whose write was taken. A slice whose write was
 just taken therefore comes late in the next round. If it is granted again
 in the next cycle and then holds no write, its master takes none in that
@@ -416,30 +427,5 @@ full layout pass of both levels (clock trees, routing, GDS and sign-off runs)
 was built from. Every later change to ``rtl/`` names, in its commit message,
 the sign-off report line, review finding or failing test that needs it.
 
-Release 1.1 changed the slice's ingress, page queue and flow contexts, the
-group merge and the register block, for the defects that the Design Review
-lists in section 6, and both levels were laid out again from it.
-
-The group merge was changed after the freeze, at commit 00f323f. The routed
-top missed setup by 78.6 ps from ``host2_wready`` to
-``u_group_merge1.skid_full[9]`` at the slow corner, since each host ready
-ran through five gates into the merge's flags and clock gate enables. The
-readies now land in the port selects of section 3.
-
-Its allocator was changed after two top bench runs failed on it. In run
-``group+ready_rate+fair_anti`` a master offered no write on 1 of 256 cycles with both
-readies high after a release (``release_bubble``), since the grants were
-formed from a pointer one cycle behind and could go again to a slice whose
-last write was being taken. In run ``ready_stall+fair_share+fair_held`` two busy
-slices got 1/3 of the group's writes and two got 1/6 (``fair_share``), since
-the pointer moved past grants that were withdrawn. Both runs pass with the
-allocator of section 3.
-
-The assignment of the first and second request to the masters was changed
-later. It swapped the masters every cycle, so with master 0 held and master
-1 ready on alternate cycles, or with the two masters ready on alternate
-cycles in opposite phase, a withdrawn first request met a full master on
-every retry and one or two slices took all writes of the group. A master
-with room could also hold a grant for a slice with no write while the
-waiting write was granted to the full master. The first request now goes
-to the master expected to have room, as section 3 describes.
+The Design Review lists the changes made since, with the findings and tests
+that needed them (sections 4 to 7).
