@@ -556,7 +556,7 @@ mended design, and both levels were laid out again.
        core side takes the next access, refuses with ``csr_error`` an access
        to the group still serving the old one, and drops the old answer
        (Interface Specification, section 7.2).
-     - ``top:enable_init``, ``top:reg_reset``
+     - ``top:reg_reset`` (the register reset behind a waiting init)
    * - 42
      - The idle sweep closed a flow's page while the flow's next segment
        waited in the ingress's skid or frame register, so that segment then
@@ -601,3 +601,61 @@ mended design, and both levels were laid out again.
        clock, and every consumer reads that copy. The false paths and the
        crossing entries cover only what the test bypass reaches.
      - ``make check-reset-copies``, which fails on the release's RTL
+
+7 Defects of release 1.1
+========================
+
+The defects below were found in release 1.1 after its layout. Each was
+mended in the RTL or the layout flow, with a test or run that fails on the
+release and passes on the mended design, and both levels were laid out
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 46
+     - ``FLOW_INIT`` written while ``ENABLE`` held a segment half taken still
+       waited for the segment's end, which could not come: the port took no
+       other access meanwhile, so ``ENABLE`` could not be set again, and
+       only a register reset freed the port.
+     - high
+     - Such a write is refused with ``csr_error`` and has no effect, for
+       any flow (Interface Specification, section 3.6).
+     - ``top:enable_init``, ``slice:enable_init``, ``slice:init``
+   * - 47
+     - The B0 top missed setup by 24.9 ps from the slices' ``wr_valid`` into
+       the group merge's grant registers: the starvation mend had put about
+       six gates between the requests and the grants.
+     - high
+     - The round's start is chosen from registers and the room before the
+       requests are read, which leaves four gates after them. The new
+       allocator is proven equivalent to the old one, so the bounded wait
+       and the share are kept (Design Specification, section 3).
+     - Sign-off of the B0 top; every ``fair_*`` run
+   * - 48
+     - Flat timing missed hold by 3.5 ps at the fast corner on parser inputs
+       into slice 2's skid registers, which the top's sign-off passed by
+       0.5 ps through the slices' Liberty models. The B0 ECO left one host
+       ready input 0.46 ps short of hold at the fast corner. Flat setup at
+       B0 missed by 24.8 ps on group merge 1's host outputs once the B0
+       ECO had met sign-off's view.
+     - medium
+     - The top's repairs see the parser streams arrive 8 ps early, the B0
+       ECO repairs hold up to 2 ps, and its repair takes group merge 1's
+       host outputs at the flat check's budgets.
+     - ``make check-flat-timing``, ``check-flat-timing-b0``; sign-off of the
+       B0 top
+   * - 49
+     - The floorplan check held the slice's utilization within 2 points of
+       64%, not of the 62% that the requirements set.
+     - low
+     - The check's target is 62% again, with its band of 2 points. The
+       slice plans 64.3% in its frozen outline, which misses it, and the
+       miss is listed as pending.
+     - ``make check-floorplan``

@@ -160,12 +160,13 @@ Each B0 round extracts its layout from the DEF as sign-off does and reads
 its setup slack with sign-off's timer as well as with the layout flow's;
 a round that loses slack by sign-off's reading is not kept. Sign-off's
 reading also proposes the moves and sizes of cells on the paths that it
-fails (the top's first round moved 54 cells in the tenth pass), so the B0
-top's placement differs from A0's in those cells; its clock tree, pins and
-outline do not. The B0 top of release 1.1 misses setup by 24.9 ps on the
-slices' requests into the group merges' grant registers (README), so its
-views time at a period that it does not yet meet. The flow's
-own extraction and timer read the same layout otherwise: long wires up to
+fails, and the rounds move cells of failing paths (the top's first round
+moved 323 cells in the eleventh pass), so the B0 top's placement differs
+from A0's in those cells; its clock tree, pins and outline do not. The B0
+top's repair also aims 30 ps further on group merge 1's host outputs,
+whose budgets the flat check takes from a reference register in group
+merge 0. The flow's own extraction and timer read the same layout
+otherwise: long wires up to
 19 ps earlier on one 150 um hop, and port budgets some 55 ps apart on the
 host data outputs, since they price the reference register's clock from
 its early rather than its late arrival. Timing of the hand-off views
