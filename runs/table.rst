@@ -1051,3 +1051,165 @@ standard-cell area.
      - -
      - 0
      - 8,466
+   * - eleventh_pass
+     - slice
+     - placement, release 1.2 RTL (FLOW_INIT refusal), frozen outline
+     - +39.9
+     - 0.000
+     - -
+     - -
+     - -
+     - -
+   * - eleventh_pass
+     - slice
+     - clock tree, tree buffers kept off fixed cells
+     - +9.3
+     - 0.000
+     - -
+     - -
+     - -
+     - -
+   * - eleventh_pass
+     - slice
+     - global route
+     - +18.2
+     - 0.000
+     - +27.4
+     - 20
+     - -
+     - -
+   * - eleventh_pass
+     - slice
+     - final report
+     - +35.1
+     - 0.000
+     - +18.1
+     - -
+     - 0
+     - 11,792
+   * - eleventh_pass
+     - top
+     - placement, release 1.2 RTL (allocator start chosen first)
+     - +10.9
+     - 0.000
+     - -
+     - -
+     - -
+     - -
+   * - eleventh_pass
+     - top
+     - clock tree, parser inputs repaired 8 ps early
+     - -21.1
+     - -0.180
+     - +2.2
+     - -
+     - -
+     - -
+   * - eleventh_pass
+     - top
+     - global route
+     - -60.3
+     - -17.650
+     - +32.5
+     - 18
+     - -
+     - -
+   * - eleventh_pass
+     - top
+     - final report (host data outputs, flow gate pending)
+     - -5.7
+     - -0.032
+     - +2.8
+     - -
+     - 0
+     - -
+   * - eleventh_pass
+     - top
+     - A0 closing ECO round 1, sign-off's view (-5.6 before)
+     - +8.3
+     - 0.000
+     - +2.7
+     - -
+     - 0
+     - -
+   * - eleventh_pass
+     - top
+     - B0 ECO run 1, round 1, sign-off's view (-18.5 before); flat check -24.8 ps
+     - +1.6
+     - 0.000
+     - +2.7
+     - -
+     - 0
+     - -
+   * - eleventh_pass
+     - top
+     - B0 ECO with group merge 1's host outputs 30 ps further, round 1
+     - -0.1
+     - -0.000
+     - +2.5
+     - -
+     - 0
+     - -
+   * - eleventh_pass
+     - top
+     - B0 ECO round 2, sign-off's view (kept)
+     - +3.4
+     - 0.000
+     - +2.5
+     - -
+     - 0
+     - -
+   * - eleventh_pass
+     - flat
+     - A0 flat timing across both levels, make check-flat-timing (hold at FF)
+     - +4.8
+     - 0.000
+     - +2.2
+     - -
+     - -
+     - -
+   * - eleventh_pass
+     - flat
+     - B0 flat timing across both levels, make check-flat-timing-b0 (hold at FF)
+     - +1.3
+     - 0.000
+     - +2.3
+     - -
+     - -
+     - -
+   * - eleventh_pass
+     - slice
+     - A0 sign-off, --record (28 passed)
+     - +37.3
+     - 0.000
+     - +17.0
+     - -
+     - 0
+     - 11,792
+   * - eleventh_pass
+     - slice
+     - B0 sign-off, --record (29 passed)
+     - +16.1
+     - 0.000
+     - +17.0
+     - -
+     - 0
+     - 11,792
+   * - eleventh_pass
+     - top
+     - A0 sign-off, --record (29 passed)
+     - +8.3
+     - 0.000
+     - +2.3
+     - -
+     - 0
+     - 8,716
+   * - eleventh_pass
+     - top
+     - B0 sign-off, --record (30 passed)
+     - +3.4
+     - 0.000
+     - +2.3
+     - -
+     - 0
+     - 8,773

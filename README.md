@@ -10,10 +10,8 @@ out free pages from two host rings, holds the register port and carries the
 576-bit transmit bus through two register stages. The slice is hardened once
 (ten SRAM macros) and placed eight times under the top.
 
-This is release 1.1. It mends seven defects of release 1.0 (Design Review,
-section 6), and both levels were laid out again from its RTL. A0 runs
-`core_clk` at 1.44 GHz; B0 raises it to 1.5 GHz by a timing ECO on A0's
-routed databases.
+This is release 1.2. A0 runs `core_clk` at 1.44 GHz; B0 raises it to
+1.5 GHz by a timing ECO on A0's routed databases.
 
 <img src="runs/pictures/rxc_top_final.png" alt="Routed top level" width="480">
 
@@ -23,40 +21,42 @@ the top's logic along the south edge, and the top's wires on M6 and M7.
 
 ## Targets and results
 
-Every figure below comes from the layouts that commit 3614676 builds
-(tenth pass, `runs/2026-12-26_tenth_pass.rst`): the slice and the routed
-top from `make slice-final` and `make top-final`, the A0 top after its
-closing ECO (`make close-top`), and B0 from the B0 ECO (`make eco`). Later
-commits touch documents, records and pending rows only. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with scan, 5% OCV and the specification's
-uncertainty, on extracted parasitics. Figures that rest on the memories'
-typical-only views are estimates.
+Every figure below comes from the layouts that commit 272f7c2 builds
+(eleventh pass, `runs/2026-12-26_eleventh_pass.rst`): the slice and the
+routed top from `make slice-final` and `make top-final`, the A0 top after
+its closing ECO (`make close-top`), and B0 from the B0 ECO (`make eco`).
+Later commits touch documents, records and pending rows only. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with scan, 5% OCV and the
+specification's uncertainty, on extracted parasitics. Figures that rest on
+the memories' typical-only views are estimates.
 
 | Target | Specification | A0 (1.44 GHz) | B0 (1.5 GHz) | Run |
 |---|---|---|---|---|
-| Slice setup, sign-off | met | +38.3 ps, **SIGNOFF PASS** | +11.4 ps, no cell changed | sign-off of each stepping |
-| Slice hold, sign-off | met, 8 ps uncertainty | +9.8 ps | +9.8 ps | same |
-| Top setup, sign-off | met | +1.7 ps (28 of 29 checks passed, `levels` below) | **-24.9 ps**, missed (56 endpoints, TNS -0.66 ns) | sign-off of each stepping |
-| Top setup, flow | met | -6.1 ps (TNS -44.5 ps) on host data outputs after the closing ECO; -14.0 ps routed | -22.8 ps (TNS -1.69 ns) after the B0 ECO | flow's final report |
-| Top hold | met | +0.5 ps at FF (sign-off); the ECO read +0.5 ps | **-0.46 ps** at FF, one endpoint (sign-off) | sign-off |
-| Flat timing across both levels | met (the project's check) | **-6.3 ps** setup on host data outputs; **-3.5 ps** hold at FF on parser inputs into slice 2 | **-26.8 ps** setup; -3.8 ps hold at FF | `make check-flat-timing`, `check-flat-timing-b0` |
-| Slew and load limits | 0.32 ns at SS | slice met; top met (worst slew 0.286 ns) | slice met; top met | sign-off |
-| Clock insertion | slice 250 ps, top 450 ps at SS | slice 235.7 ps (skew 17.5 ps); top 409.1 ps (skew 24.5 ps) | frozen | sign-off |
-| Port register clock | within 30 ps of the flat mean | worst +22.4 ps at SS | worst +22.4 ps at SS | `make check-port-clock`, `-b0` |
-| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.428% VDD, 0.423% VSS; top 1.355% VDD, 1.306% VSS; added 1.78%, 1.73% | slice 0.446%, 0.441%; top 1.355%, 1.306%; added 1.80%, 1.75% | sign-off; `make check-ir-sum`, `-b0` |
-| Power | measured | slice 143.5 mW; top 1,259 mW with its slices | slice 148.8 mW; top 1,262 mW | sign-off, typical corner |
-| SLVT share | at most 35% of cells at each level | slice 3.66%; top 28.92% after its closing ECO | slice 3.66%; top 29.91% | `make check-vt-final`, `check-vt-b0` on the final DEFs (placed: `make check-vt`) |
-| Size | slice about 34,000 cells, top about 30,000 | slice 63,127 synthesized cells (limit 68,000); top's own 24,077 | same | synthesis, sign-off `size` |
-| Outline | slice at most 25,000 um2, top at most 300,000 um2 | slice 24,758 um2 (85.536 x 289.44 um, held at the RTL freeze's outline, 63.8% planned utilization); top 296,643 um2 | frozen | floorplan, sign-off `goals` |
+| Slice setup, sign-off | met | +37.3 ps, **SIGNOFF PASS** | +16.1 ps, **SIGNOFF PASS**, no cell changed | sign-off of each stepping |
+| Slice hold, sign-off | met, 8 ps uncertainty | +17.0 ps at FF | +17.0 ps | same |
+| Top setup, sign-off | met | +8.3 ps, **SIGNOFF PASS** | +3.4 ps, **SIGNOFF PASS** (`host1_wready`; the grant registers +14.3 ps) | sign-off of each stepping |
+| Top hold, sign-off | met | +2.3 ps at FF (`host2_bvalid`) | +2.3 ps at FF | same |
+| Top setup, flow | met | -1.4 ps on host data outputs after the closing ECO, -5.7 ps routed (the layout tool's port pricing; pending) | -5.7 ps (TNS -41.9 ps) after the B0 ECO | flow's final report |
+| Flat timing across both levels | met (the project's check) | setup +4.8 ps, hold +2.2 ps at FF | setup +1.3 ps, hold +2.3 ps at FF | `make check-flat-timing`, `check-flat-timing-b0` |
+| Slew and load limits | 0.32 ns at SS | slice met (worst 0.272 ns); top met (0.289 ns) | slice met; top met (0.289 ns) | sign-off |
+| Clock insertion | slice 250 ps, top 450 ps at SS | slice 239.4 ps (skew 15.9 ps); top 410.5 ps (skew 30.2 ps) | frozen | sign-off |
+| Port register clock | within 30 ps of the flat mean | worst +21.1 ps (FF) | worst +20.8 ps (SS) | `make check-port-clock`, `-b0` |
+| Static IR drop | 0.5% slice, 2.0% top, 2.5% added | slice 0.466% VDD, 0.469% VSS; top 1.358%, 1.308%; added 1.82%, 1.78% | slice 0.486%, 0.488%; top 1.358%, 1.309%; added 1.84%, 1.80% | sign-off; `make check-ir-sum`, `-b0` |
+| Power | measured | slice 143.8 mW; top 1,263 mW with its slices | slice 149.2 mW; top 1,267 mW | sign-off, typical corner |
+| SLVT share | at most 35% of cells at each level | slice 5.14%; top 28.69% after its closing ECO | slice 5.14%; top 29.22% | `make check-vt-final`, `check-vt-b0` on the final DEFs (placed: `make check-vt`) |
+| Size | slice about 34,000 cells, top about 30,000 | slice 63,432 synthesized cells (limit 68,000); top's own 23,808 | same | synthesis, sign-off `size` |
+| Outline | slice at most 25,000 um2, top at most 300,000 um2 | slice 24,758 um2 (85.536 x 289.44 um, the RTL freeze's outline); top 296,643 um2 | frozen | floorplan, sign-off `goals` |
+| Slice utilization | 62% +- 2 | **64.3%, missed** (61.2% placed with 588 um2 of clock tree and hold buffers to come; pending) | same layout | `make check-floorplan` |
 | Router violations | none | slice 0, top 0 | slice 0 (no change); top 0 | flow, ECO |
 | LVS | clean | slice clean; top clean | slice clean; top clean | sign-off |
 | DRC | clean | slice clean; top clean | slice clean; top clean | sign-off |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | same RTL | slice bench `workload` |
-| Short segments, sustained | measured | 761 beats per 1,000 cycles at the slice's port; 684 at the top with one busy slice | same RTL | slice `short`, top `lone_slice`, long windows (Design Specification, section 9) |
+| Header-only segments | measured | 917 to 942 beats per 1,000 cycles with eight flows closing pages together (Design Specification, section 2.4) | same RTL | eleventh pass, 16 seeds |
+| Short segments, sustained | measured | 761 beats per 1,000 cycles at the slice's port; 684 at the top with one busy slice (tenth pass) | same RTL | slice `short`, top `lone_slice`, long windows (Design Specification, section 9) |
 | Group rate | 2 writes a cycle | 2000 writes per 1,000 cycles | same RTL | top bench `group` |
-| Fair share | each busy slice within 25% of its share | within 0.8% of an equal share in every tested pattern (248 to 252 of 1,000 with four busy slices, 332 to 334 with three, 499 to 501 with two), longest wait 9 cycles | same RTL | top bench `fair_share`, `fair_held`, `fair_anti`, `fair_cyclic` |
-| ECO size | at most 5% touched and 1% added a round | top closing: 138 / 9 (limits 2,709 / 541) | slice 0; top 1,150 / 0 (round 2, 1,059 / 302, lost and dropped) | `make close-top`, `make eco` |
-| Mutants | 26 of 30 and 14 of 20 | slice 28 and 19 in its A0 run, 29 and 19 once `idle_age` covered every flow (B0 run); top 26 and 16 | same RTL | sign-off |
+| Fair share | each busy slice within 25% of its share | within 0.8% of an equal share in every tested pattern (248 to 252 of 1,000 with four busy slices, 332 to 334 with three, 499 to 501 with two), longest wait 9 cycles (tenth pass; the allocator of release 1.2 is proven equivalent) | same RTL | top bench `fair_share`, `fair_held`, `fair_anti`, `fair_cyclic` |
+| ECO size | at most 5% touched and 1% added a round | top closing: 64 / 6 (limits 2,868 / 573) | slice 0; top 1,986 / 1 and 71 / 4 | `make close-top`, `make eco` |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 and 19; top 27 and 16 | same RTL | sign-off |
 | Coverage | 90% of lines and branches | slice 99.8% and 99.6%; top 99.6% and 99.2% | same RTL | sign-off |
 | Equivalence | proved | both levels, synthesized and routed netlists | - | sign-off `equiv`, `make eq` |
 
@@ -72,73 +72,50 @@ host ports.
 
 ## Status
 
-**Not signed off.** The sign-off command passes the A0 slice and the B0
-slice, and every check of the A0 top but one that followed from a stale
-row; the project's own flat timing check misses at A0 and B0, and the B0
-top misses setup. Each miss stands in `signoff/pending` with its figure
-and cause.
+**SIGNOFF PASS at both levels and both steppings; the slice's utilization
+target is missed.** The sign-off command passes the slice and the top at
+A0 and at B0. Two of the project's own checks stay open, each in
+`signoff/pending` with its figure and cause: the slice's utilization misses
+62% +- 2, and the flow gate reads the routed top 5.7 ps short on host
+outputs that sign-off passes.
 
 - A0 slice: SIGNOFF PASS, 28 checks passed, recorded in `runs/signoff.csv`
-  (setup +38.3 ps, hold +9.8 ps, 143.5 mW). The `--release` run was not
-  repeated on this layout.
-- A0 top: SIGNOFF FAIL, 28 of 29 checks passed (setup +1.7 ps, hold
-  +0.5 ps at FF, drop 1.355%, DRC and LVS clean, mutants 26 of 30 and 16 of
-  20), recorded. Its one failure is `levels`: the run read the B0 slice's
-  sign-off, which then failed only on a pending row that nothing failed
-  under any more (`rxc_slice_b0:record`, removed since); the A0 slice's
-  own run passed. Run alone once the B0 slice's run passed, `levels`
-  passes (`--only levels`, SIGNOFF PARTIAL); the whole run was not
-  repeated.
+  (setup +37.3 ps, hold +17.0 ps, 143.8 mW, drop 0.469%).
+- A0 top: SIGNOFF PASS, 29 checks passed, `levels` among them, recorded
+  (setup +8.3 ps, hold +2.3 ps at FF, drop 1.358%, 1,263 mW, DRC and LVS
+  clean, mutants 27 of 30 and 16 of 20).
 - B0 slice: SIGNOFF PASS, 29 checks passed, frozen and the B0 limits'
-  uncertainty among them, recorded (setup +11.4 ps at 1.5 GHz, hold
-  +9.8 ps, 148.8 mW). Its ECO changes no cell.
-- B0 top: SIGNOFF FAIL, 29 of 30 checks passed (frozen, levels, the B0
-  limits' uncertainty, drop 1.355%, DRC and LVS clean, 1,262 mW), recorded.
-  Its failure is `slack`: setup misses by 24.9 ps at SS (56 endpoints, TNS
-  -0.66 ns) from the slices' `wr_valid` into group merge 0's grant
-  registers, 426 ps inside the slice, 173 ps of wire and buffers to the
-  band and the mended allocator's request-to-grant logic, three gates
-  deeper than release 1.0's. A0 holds +1.7 ps on the same path; the 27.8 ps
-  of B0's shorter period need a shallower allocator or a registered
-  request, an RTL change that this pass did not make. The ECO's first round
-  gained 0.3 ps by sign-off's view and its second lost and was dropped. The
-  first round also left one hold miss of 0.46 ps at FF (`host2_awready`
-  into group merge 1), listed after the run.
-- Flat timing across both levels (`make check-flat-timing`) misses at A0:
-  setup -6.3 ps (TNS -61.5 ps) on host data outputs that sign-off passes
-  by +42.5 ps, and hold -3.5 ps at FF (TNS -80.1 ps; -0.2 ps in shift) on
-  parser inputs into slice 2's skid registers, where the top's sign-off
-  reads +0.5 ps. Both come from how the flat session prices a port's
-  budget: from the reference register's early clock arrival, with
-  reconvergence credit. The Timing Budgets (section 5.1) define the
-  budgets that way, so the miss is the project's own, and A0 is not
-  signed off while it stands. At B0 it reads -26.8 ps (the B0 top's own
-  miss) and -3.8 ps hold.
-- The flow's final report of the routed top misses setup by 14.0 ps on
-  host data outputs (-6.1 ps after the closing ECO), which sign-off's view
-  passes; the flow gate lists it. The placed top now meets setup
-  (+20.8 ps).
+  uncertainty among them, recorded (setup +16.1 ps at 1.5 GHz, hold
+  +17.0 ps, 149.2 mW, drop 0.488%). Its ECO changes no cell.
+- B0 top: SIGNOFF PASS, 30 checks passed, frozen, levels and the B0
+  limits' uncertainty among them, recorded (setup +3.4 ps at 1.5 GHz, hold
+  +2.3 ps at FF, drop 1.358%, 1,267 mW, DRC and LVS clean). The slices'
+  requests now reach group merge 0's grant registers with +81.8 ps, where
+  release 1.1 missed by 24.9 ps.
+- Flat timing across both levels passes at both steppings: setup +4.8 ps
+  and hold +2.2 ps at FF at A0, +1.3 ps and +2.3 ps at B0. The B0 ECO's
+  repair takes group merge 1's host outputs at the budgets that the flat
+  check resolves, 30 ps beyond its own timer's.
+- The slice's utilization misses the floorplan check's 62% +- 2: 64.3%
+  with the planned clock tree and hold buffers, in the outline frozen at
+  RTL freeze (85.536 x 289.44 um). Release 1.1's mends added about 600
+  flip-flops, 512 of them the idle age's wrap flags, and an outline solved
+  for 62% from that netlist exceeds the slice's 25,000 um2 and the top's
+  300,000 um2. The miss stands in `signoff/pending`.
+- The flow's final report of the routed top misses setup by 5.7 ps on
+  host data outputs (-1.4 ps after the closing ECO), which sign-off's view
+  passes; the flow gate lists it. Its timer prices an output's budget from
+  another reference register than sign-off's.
 - The project's other checks pass on the final layouts of both steppings:
-  port register clock (worst +22.4 ps at A0 and B0), IR sum (A0 1.78% and
-  1.73%; B0 1.80% and 1.75%), SLVT share (A0 slice 3.66%, top 28.92%; B0 top
-  29.91%), transmit stages, reset copies, scan shift, four-state reset and
-  floorplan.
+  port register clock (worst +21.1 ps at A0, +20.8 ps at B0), IR sum (A0
+  1.82% and 1.78%; B0 1.84% and 1.80%), SLVT share (slice 5.14%, A0 top 28.69%,
+  B0 top 29.22%), transmit stages, reset copies, scan shift and four-state
+  reset.
+- The `--release` runs were not repeated on these layouts.
 
-The release 1.0 defects closed in this pass: the idle age's wrap at 2^16
-ticks, a `FLOW_INIT` behind a segment stopped by `ENABLE` that hung the
-register port, the sweep closing a page while the flow's beats waited in
-the ingress, a slice with few reachable pages stopping for good, the group
-merge starving busy slices under periodic host readies, each clock domain
-reading the other's reset pin through several flip-flops, and the B0
-limits (the B0 configurations now read their own limits files). Design
-Review, section 6, lists each with its test. The slice's outline is held
-at the one frozen at RTL freeze: the new RTL adds 600 flip-flops, and the
-outline solved from its netlist at 62% came to 25,508 um2, over the
-25,000 um2 limit. The A0 closing ECO now runs on sign-off's extraction
-and view and drops a round that loses, as the B0 ECO does: on the old
-settings its first round took the routed top from -14.0 to -110.7 ps. No
-ECO script or patch of release 1.0 was set aside: the closing and B0 ECOs
-are scripted stages and ran on the new layouts.
+The slice's outline is the one frozen at RTL freeze. No ECO script or
+patch is set aside: the closing and B0 ECOs are scripted stages of the
+build and ran on these layouts.
 
 ## Building and testing
 
@@ -153,11 +130,12 @@ through detailed routing and GDS with the flow gate on the final database
 and the top's closing ECO, the equivalence of the synthesized and routed
 netlists, and the project's scan shift, four-state reset, reset copy,
 floorplan, SLVT and transmit stage checks, each with its bad case, and the
-ECO's round tests. A clean clone of commit bea8e41 ran it in 25 minutes
-(35 steps passed, 1,510 s, on the machine's 15 cores in three lanes, with
-an empty HOME, beside the B0 top's sign-off run), and reproduced the
+ECO's round tests. A clean clone of commit 41d852b ran it in 26 minutes
+(35 steps passed, 1,579 s, on the machine's 15 cores in three lanes, with
+an empty HOME, beside the A0 top's sign-off run), and reproduced the
 slice, the routed top and the closed A0 top of the working build (the same
 DEFs).
+
 Other targets:
 
 | Target | What it does |
