@@ -185,7 +185,8 @@ mutants 27 of 30 and 16 of 20, coverage 99.6% of lines and 99.2% of
 branches, DRC and LVS clean. The slice: drop 0.469% at A0 and 0.488% at
 B0, clock insertion 239.4 ps with 15.9 ps of skew, mutants 29 of 30 and
 19 of 20. The A0 top ran beside the CI dry run of commit 41d852b (35
-steps passed, 1,579 s), which reproduced the slice, the routed top and the
+steps passed, 1,579 s). A second clean clone, of commit c03e6ba, passed
+the 35 steps in 1,421 s. Both reproduced the slice, the routed top and the
 closed A0 top byte for byte.
 
 5 The project's checks on the final layouts

@@ -130,11 +130,10 @@ through detailed routing and GDS with the flow gate on the final database
 and the top's closing ECO, the equivalence of the synthesized and routed
 netlists, and the project's scan shift, four-state reset, reset copy,
 floorplan, SLVT and transmit stage checks, each with its bad case, and the
-ECO's round tests. A clean clone of commit 41d852b ran it in 26 minutes
-(35 steps passed, 1,579 s, on the machine's 15 cores in three lanes, with
-an empty HOME, beside the A0 top's sign-off run), and reproduced the
-slice, the routed top and the closed A0 top of the working build (the same
-DEFs).
+ECO's round tests. A clean clone of commit c03e6ba ran it in 24 minutes
+(35 steps passed, 1,421 s, on the machine's 15 cores in three lanes, with
+an empty HOME), and reproduced the slice, the routed top and the closed A0
+top of the working build (the same DEFs).
 
 Other targets:
 
