@@ -47,8 +47,8 @@ Utilization is the area of standard cells, with scan, taps, clock and repair
 buffers and hold buffers but without fill, over the core area that the macros
 and their keep-out leave free. It must be 62%, and the floorplan check
 holds it within 2 points. The outline was solved for 62% at RTL freeze, from
-the growth items below, and is held there, as the limits fix it. The current
-netlist plans 63.7% in it, 1.7 points over the target and inside the band.
+the growth items below, and is held there, as the limits fix it. The floorplan
+check reads 64.3% for the current netlist in it, which misses the band.
 
 =============================  ================  ===============================
 Item                           Area (um2)        Basis

@@ -154,12 +154,16 @@ the two macros along the whole header stream, and each slot records which
 macro holds its first word. A one-word write buffer lets a read use a macro
 while the write waits. Alternating header-only segments of 54 and 66 bytes
 keep the staging fully busy at one beat a cycle. Each page close takes an
-egress cycle and a place in the completion release, so header-only segments
-run at one beat a cycle only between closes. With eight flows whose pages
-close together, every 16 segments of each, the 54- and 66-byte load runs at
-917 to 942 beats per 1,000 cycles (800 segments on flows 0 to 7 in turn, 16
-seeds of the slice testbench, eleventh pass). A dropped segment's words are
-abandoned.
+egress cycle and one of the completion release's four places, which it keeps
+until the host has answered the writes ahead of it. The rate of header-only
+segments therefore depends on the host's response latency when many pages
+close together. With eight flows whose pages close every 16 segments of each,
+the 54- and 66-byte load (800 segments on flows 0 to 7 in turn) runs from its
+first beat to its last at 1,000 beats per 1,000 cycles when every write is
+answered after 4 cycles, 968 after 16 and 931 after 32. With the slice
+testbench's random latencies (4 to 20 cycles on master 0, 10 to 40 on
+master 1) it runs at 917 to 943 over 16 seeds (run record, header-only rate
+against response latency). A dropped segment's words are abandoned.
 
 The payload is rotated by ``(o - H) mod 32`` bytes, where ``o`` is the flow's
 byte count at the segment's start, in two stages (16 bytes, then bytes). The

@@ -51,7 +51,7 @@ the memories' typical-only views are estimates.
 | LVS | clean | slice clean; top clean | slice clean; top clean | sign-off |
 | DRC | clean | slice clean; top clean | slice clean; top clean | sign-off |
 | Slice throughput | 1000 beats per 1,000 cycles | 1000 | same RTL | slice bench `workload` |
-| Header-only segments | measured | 917 to 942 beats per 1,000 cycles with eight flows closing pages together (Design Specification, section 2.4) | same RTL | eleventh pass, 16 seeds |
+| Header-only segments | measured | from the first beat to the last, with eight flows closing pages together: 1,000 beats per 1,000 cycles with writes answered after 4 cycles, 968 after 16, 931 after 32; 917 to 943 with the bench's random latencies (Design Specification, section 2.4) | same RTL | header-only rate run (`runs/2026-12-27_header_rate.rst`), 16 seeds |
 | Short segments, sustained | measured | 761 beats per 1,000 cycles at the slice's port; 684 at the top with one busy slice (tenth pass) | same RTL | slice `short`, top `lone_slice`, long windows (Design Specification, section 9) |
 | Group rate | 2 writes a cycle | 2000 writes per 1,000 cycles | same RTL | top bench `group` |
 | Fair share | each busy slice within 25% of its share | within 0.8% of an equal share in every tested pattern (248 to 252 of 1,000 with four busy slices, 332 to 334 with three, 499 to 501 with two), longest wait 9 cycles (tenth pass; the allocator of release 1.2 is proven equivalent) | same RTL | top bench `fair_share`, `fair_held`, `fair_anti`, `fair_cyclic` |
