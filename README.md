@@ -72,12 +72,15 @@ host ports.
 
 ## Status
 
-**SIGNOFF PASS at both levels and both steppings; the slice's utilization
-target is missed.** The sign-off command passes the slice and the top at
-A0 and at B0. Two of the project's own checks stay open, each in
-`signoff/pending` with its figure and cause: the slice's utilization misses
-62% +- 2, and the flow gate reads the routed top 5.7 ps short on host
-outputs that sign-off passes.
+**Not signed off.** The design is signed off when one `make signoff` run
+from a clean checkout gives SIGNOFF PASS at every level and the project's
+own checks pass in it. No such run has been made, and two of the
+project's checks miss: the slice's utilization (64.3% against 62% +- 2)
+and the flow gate on the routed top (5.7 ps short on host outputs). Both
+stand in `signoff/pending` with their figures and causes.
+
+The sign-off command passes the slice and the top at A0 and at B0 on the
+final layouts, in runs made one at a time in the working build:
 
 - A0 slice: SIGNOFF PASS, 28 checks passed, recorded in `runs/signoff.csv`
   (setup +37.3 ps, hold +17.0 ps, 143.8 mW, drop 0.469%).
@@ -89,29 +92,30 @@ outputs that sign-off passes.
   +17.0 ps, 149.2 mW, drop 0.488%). Its ECO changes no cell.
 - B0 top: SIGNOFF PASS, 30 checks passed, frozen, levels and the B0
   limits' uncertainty among them, recorded (setup +3.4 ps at 1.5 GHz, hold
-  +2.3 ps at FF, drop 1.358%, 1,267 mW, DRC and LVS clean). The slices'
-  requests now reach group merge 0's grant registers with +81.8 ps, where
-  release 1.1 missed by 24.9 ps.
-- Flat timing across both levels passes at both steppings: setup +4.8 ps
-  and hold +2.2 ps at FF at A0, +1.3 ps and +2.3 ps at B0. The B0 ECO's
-  repair takes group merge 1's host outputs at the budgets that the flat
-  check resolves, 30 ps beyond its own timer's.
+  +2.3 ps at FF, drop 1.358%, 1,267 mW, DRC and LVS clean).
+
+The project's own checks, run one by one in the working build:
+
 - The slice's utilization misses the floorplan check's 62% +- 2: 64.3%
   with the planned clock tree and hold buffers, in the outline frozen at
-  RTL freeze (85.536 x 289.44 um). Release 1.1's mends added about 600
-  flip-flops, 512 of them the idle age's wrap flags, and an outline solved
-  for 62% from that netlist exceeds the slice's 25,000 um2 and the top's
-  300,000 um2. The miss stands in `signoff/pending`.
+  RTL freeze (85.536 x 289.44 um). The netlist holds the idle age's wrap
+  flags (512 flip-flops, two a flow), and an outline solved for 62% from
+  it exceeds the slice's 25,000 um2 and the top's 300,000 um2.
 - The flow's final report of the routed top misses setup by 5.7 ps on
   host data outputs (-1.4 ps after the closing ECO), which sign-off's view
   passes; the flow gate lists it. Its timer prices an output's budget from
   another reference register than sign-off's.
-- The project's other checks pass on the final layouts of both steppings:
-  port register clock (worst +21.1 ps at A0, +20.8 ps at B0), IR sum (A0
-  1.82% and 1.78%; B0 1.84% and 1.80%), SLVT share (slice 5.14%, A0 top 28.69%,
+- Flat timing across both levels passes at both steppings: setup +4.8 ps
+  and hold +2.2 ps at FF at A0, +1.3 ps and +2.3 ps at B0. The B0 ECO's
+  repair takes group merge 1's host outputs at the budgets that the flat
+  check resolves, 30 ps beyond its own timer's.
+- The other checks pass on the final layouts of both steppings: port
+  register clock (worst +21.1 ps at A0, +20.8 ps at B0), IR sum (A0 1.82%
+  and 1.78%; B0 1.84% and 1.80%), SLVT share (slice 5.14%, A0 top 28.69%,
   B0 top 29.22%), transmit stages, reset copies, scan shift and four-state
   reset.
-- The `--release` runs were not repeated on these layouts.
+- `make signoff` has not run as one run from a clean checkout, and the
+  `--release` runs were not repeated on these layouts.
 
 The slice's outline is the one frozen at RTL freeze. No ECO script or
 patch is set aside: the closing and B0 ECOs are scripted stages of the
@@ -164,8 +168,9 @@ tools (see `tools/README.rst` for which tool runs each step and their
 versions), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, the
 `signoff` command, which is the project's sign-off, Rumur for `make model`,
 Yosys with its SystemVerilog front end (`read_slang`) for the reset copy
-check, and Python 3 with pytest. Only SIGNOFF PASS from `signoff` counts as signed
-off.
+check, and Python 3 with pytest. The design counts as signed off only when
+one `make signoff` run from a clean checkout gives SIGNOFF PASS from
+`signoff` at every level and the project's own checks pass in that run.
 
 ## Documents
 
